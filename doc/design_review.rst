@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and
+worked concrete cases through it. A second reading of the plan added six cases (S1 to S6). Every finding below was
+shown with a failing case, and the plan was fixed for each. The last column names the test or run that covers the
+finding, and says where that test does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - An SPI register read at 20 MHz. The host samples data bit 31 one SCK period after the last address bit, before
+       the core has seen the command, so every read returns a shifted word with an unknown top bit.
+     - One turnaround byte between address and data. MISO is launched on the rising edge and sampled on the next.
+     - bench ``test=registers``: register and queue reads at 20 MHz, first and burst words
+   * - R2
+     - high
+     - The host raises ``spi_cs_n`` 25 ns after the last SCK edge while the core's synchronizer still captures the
+       word, so the write is lost or done twice. After ``rst_n``, an SCK reset synchronizer would frame the first word
+       two bits late.
+     - CS resets only the bit counter and shift register. The completed word and its toggle sit in flops CS does not
+       clear, and the core takes the toggle as its reference on leaving reset. No SCK reset synchronizer.
+     - bench ``test=registers`` (CS raised half a period after the last edge) and ``test=resets`` (first SPI access
+       after each reset)
+   * - R3
+     - high
+     - Cycle start to link request: the first unit list put six registers between the last byte at the pad and the
+       LREQ start bit, 113.7 ns against 101.7 ns for five SYSCLK cycles.
+     - ``u_phy`` finds the end of the cycle start by byte count and loads the LREQ shift register, whose first stage
+       is the output register. Three registers remain.
+     - bench ``test=latency``: pad-to-pad latency at S100 and S400, asserted at most five SYSCLK cycles
+   * - R4
+     - medium
+     - 48 kHz non-blocking AM824 (SYT_INTERVAL 8, six blocks a packet): most blocks have no SYT of their own, and one
+       packet in four carries 0xFFFF. Releasing at SYT sends six blocks in 4 us instead of one every 20.8 us.
+     - Each block's time is the last SYT plus the block period times the blocks between them. The period is a context
+       field in 24.576 MHz ticks.
+     - bench ``test=presentation``: 48 kHz non-blocking receive, output block spacing checked
+   * - R5
+     - high
+     - East edge: the corner pairs and a column of four queue SRAMs make eight pin edges with seven gaps, so one
+       60 um gap (about 250 to 285 tracks on Metal3 and Metal5) must carry 372 nets.
+     - The queue SRAMs form a two-by-two block in the east middle, the upper row facing up and the lower row down,
+       one channel per pin edge, with 260 um of edge open above and below.
+     - trial placement and global route with no overflow; the floorplan check script holds macro orientation and
+       channels (global route is not run yet)
+   * - R6
+     - high
+     - Stagger: 2.4 ns steps at fast become 15.8 ns over three steps at slow (delay cell ratio 2.19). A group 3 chain
+       ending in a group 0 flop misses shift setup by about 0.6 ns, and the ``scan_en`` change window shrinks to
+       about 1 ns.
+     - Step sized at both corners: at least 2.0 ns plus the group spread at fast, three steps at most 14.5 ns at
+       slow. Chains step up one group per flop at their start and down one group per flop at their end. The clock
+       is held low two periods around each ``scan_en`` change.
+     - stagger script at every corner, shift setup and hold in sign-off, and the scan shift simulation (not built
+       yet; they come with the first routed layout)
+   * - R7
+     - medium
+     - All clock roots at the west middle: SYSCLK travels 0.98 mm from its north pad to the roots and back, 0.17 to
+       0.35 ns of the 3.5 ns cap, and SPI about 3 mm more.
+     - Each domain's roots sit beside its own pad, and the test clock reaches them with matched delay.
+     - insertion script in ``func`` at the slow corner and the stagger script (not built yet; first routed layout)
+   * - R8
+     - medium
+     - In ``shift`` the scan port registers lie in four groups, so their arrivals spread 5.4 ns around the mean at
+       fast, against 500 ps allowed for port registers.
+     - Every scan input and output is registered in a group 0 flop beside its pad.
+     - sign-off clocks check in ``shift`` and ``capture`` (first routed layout)
+   * - R9
+     - medium
+     - MOSI timed from the rising SCK edge gives 30 ns, but a mode 0 host launches it on the falling edge, leaving
+       5 ns.
+     - MOSI and ``spi_cs_n`` input delay counted from the falling edge.
+     - sign-off timing in ``func`` on the SPI inputs; ``signoff run --early`` holds the constraint in CI
+   * - R10
+     - high
+     - The host clears LPS, the PHY stops SYSCLK, and LPS and LinkOn logic on SYSCLK can never run again. Only
+       ``rst_n`` wakes the link, and every stream drops.
+     - ``phy_lps`` comes from a core register, and ``phy_linkon`` is synchronized into the core (``u_lps``).
+     - bench ``test=lps``: LPS low, SYSCLK stopped by the PHY model, LPS raised again, and a LinkOn pulse while
+       SYSCLK is stopped
+   * - R11
+     - high
+     - In ``shift`` timing still checks the functional D pins of scan flops and the GATE pins of clock gates. A group 0
+       to group 1 path fails hold by about 2.1 ns, and repairing some 700 such endpoints costs about 11% of cell area
+       (limit 8%) and breaks functional setup.
+     - The shift SDC removes those checks with a written reason. The SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN``
+       low while ``scan_en`` is 1.
+     - shift hold at both corners in sign-off, the hold-buffer area script and the scan shift simulation (first
+       routed layout)
+   * - R12
+     - high
+     - A reset of the isochronous engines during a 64-quadlet asynchronous block write clears the receive FIFO that
+       ``u_aq`` shares, and the host reads a short request that the sender saw acknowledged.
+     - FIFO pointers between clock domains are reset by ``rst_n`` alone. A writer reset alone ends its packet with an
+       abort word, and a reader leaving reset discards to the next packet start.
+     - bench ``test=resets``: each soft reset in mid-traffic, then the first access after it
+   * - S1
+     - high
+     - One transmit FIFO for both kinds of packet. With eight channels transmitting, the next round's first quadlets
+       fill the FIFO after the isochronous period, and an asynchronous request cannot pass for the rest of the
+       cycle. Written the other way round, an asynchronous packet at the head makes the isochronous packets behind
+       it miss their cycle.
+     - Separate isochronous and asynchronous transmit FIFOs. The type of grant selects the FIFO that ``u_link_tx``
+       reads.
+     - bench ``test=workload`` with asynchronous requests during the isochronous load
+   * - S2
+     - high
+     - A PHY register write (17 LREQ bits) is half sent when a cycle start ends. Loading the IsoReq at once corrupts
+       the write and loses the request, and waiting for the write breaks the five-cycle limit.
+     - No register, fair or priority request starts from the first byte of a received packet until it is known not
+       to be a cycle start. A transfer started earlier ends before byte 20 at every speed.
+     - bench ``test=latency`` with a register write in flight at the cycle start
+   * - S3
+     - high
+     - A register reset asserted asynchronously clears a unit's write-valid flop just before a SYSCLK edge, so a FIFO
+       pointer moving from 0111 to 1000 loads some bits and holds others. The core then reads words that were never
+       written.
+     - Each register reset is sequenced in the unit's own clock domain: the FIFO enables are blocked first, and the
+       reset is asserted a few cycles later and released through a flop.
+     - bench ``test=resets`` (soft resets swept over the cycles of a crossing); the reset crossing is also held by the
+       sign-off crossings check (first routed layout)
+   * - S4
+     - high
+     - A quadlet write request with one bit error turns its tcode into 8. It has the length of a cycle start, so an
+       armed IsoReq would be sent outside the isochronous period.
+     - ``u_phy`` runs the header CRC on the byte stream and loads the IsoReq only if it matches at byte 20.
+     - bench ``test=latency``: a false cycle start with a wrong header CRC starts no IsoReq
+   * - S5
+     - high
+     - The isochronous engines are held in reset for 5 us while ``u_irx`` is reading a long packet. Nothing drains the
+       shared receive FIFO, which fills in 1.3 us at S400, and an asynchronous request behind it is lost.
+     - The logic that reads and routes the receive FIFO (``u_rxroute``) is outside the isochronous reset and discards
+       isochronous packets while ``u_irx`` is in reset.
+     - bench ``test=resets``: iso reset held 5 us with an asynchronous request behind an isochronous packet
+   * - S6
+     - medium
+     - The isochronous reset reaches ``sinN_ready`` through a synchronizer about three SYSCLK cycles late, and the port
+       takes two or three bytes while the engines are in reset.
+     - On a reset request both ready signals fall first. The engines are reset only after the sys domain
+       acknowledges, and ready rises only after they leave reset.
+     - bench ``test=resets``: no byte accepted while the engines are in reset

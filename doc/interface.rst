@@ -1,0 +1,516 @@
+Piombino interface
+==================
+
+This document specifies what is seen at Piombino's pads and registers: the PHY-link interface, the stream ports,
+the SPI frame, the register map, and the outcome wherever two requests can meet on one address or resource. The
+testbench is written from it.
+
+Ports
+-----
+
+All stream and PHY ports are timed to SYSCLK (``phy_sysclk``) and sampled or launched on its rising edge, except
+``phy_lps`` and ``phy_linkon``, which are asynchronous. SPI ports are timed to ``spi_sck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - side
+     - function
+   * - ``phy_sysclk``
+     - in
+     - north
+     - SYSCLK from the PHY, 49.152 MHz
+   * - ``phy_ctl[1:0]``
+     - inout
+     - north
+     - PHY-link control
+   * - ``phy_d[7:0]``
+     - inout
+     - north
+     - PHY-link data
+   * - ``phy_lreq``
+     - out
+     - north
+     - link request, serial
+   * - ``phy_lps``
+     - out
+     - north
+     - link power status (1 = link powered)
+   * - ``phy_linkon``
+     - in
+     - north
+     - LinkOn indication from the PHY, asynchronous
+   * - ``sin0_data[7:0]``, ``sin0_valid``, ``sin0_start``
+     - in
+     - east
+     - stream input 0
+   * - ``sin0_ready``
+     - out
+     - east
+     - stream input 0 can accept a byte
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - east
+     - SPI, mode 0
+   * - ``spi_miso``
+     - out (tri-state)
+     - east
+     - SPI data out, driven while ``spi_cs_n`` is low
+   * - ``spi_irq_n``
+     - out
+     - east
+     - interrupt, low while any unmasked STATUS bit is set
+   * - ``sin1_data[7:0]``, ``sin1_valid``, ``sin1_start``
+     - in
+     - west
+     - stream input 1
+   * - ``sin1_ready``
+     - out
+     - west
+     - stream input 1 can accept a byte
+   * - ``core_clk``
+     - in
+     - west
+     - core clock, 115.2 MHz; the test clock at 50 MHz in test mode
+   * - ``rst_n``
+     - in
+     - west
+     - chip reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - west
+     - 1 selects scan; 0 in normal operation
+   * - ``scan_en``
+     - in
+     - west
+     - 1 shifts the scan chains; 0 in normal operation
+   * - ``sout0_data[7:0]``, ``sout0_valid``, ``sout0_start``
+     - out
+     - south
+     - stream output 0
+   * - ``sout1_data[7:0]``, ``sout1_valid``, ``sout1_start``
+     - out
+     - south
+     - stream output 1
+
+In test mode ``sin1_data[g]`` and ``sin0_data[g]`` (g = 0 to 3) are the scan inputs of chains 2g and 2g+1, and
+``sout1_data[g]`` and ``sout0_data[g]`` their outputs.
+
+PHY-link interface
+------------------
+
+The link follows the IEEE 1394a-2000 PHY-link interface (clause 5) in the subset below. Bytes travel in bus order
+and quadlets are big-endian, so the first byte of a quadlet is bits 31:24.
+
+The PHY drives ``phy_ctl`` and ``phy_d`` except between a grant and the link's release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``phy_ctl`` from the PHY
+     - meaning
+   * - 00
+     - idle
+   * - 01
+     - status: 8 cycles, 2 bits a cycle on ``phy_d[7:6]``, most significant first
+   * - 10
+     - receive
+   * - 11
+     - grant, exactly one cycle
+
+The 16-bit status word holds, from bit 15 down, arbitration reset gap, subaction gap, bus reset, PHY interrupt, a
+4-bit register address and 8 bits of register data. A status that follows a register read request carries that
+register.
+
+A receive starts with one or more cycles of ``phy_d`` = 0xFF (data-on), followed by one cycle with the speed code on
+``phy_d[7:4]`` (0000 S100, 0100 S200, 0101 S400). Data follows most significant bit first, 2 bits a cycle on
+``phy_d[7:6]`` at S100, 4 bits on ``phy_d[7:4]`` at S200 and 8 bits at S400. ``phy_ctl`` returning to 00 ends the
+packet on a byte boundary. An acknowledge is a receive of one byte, ``{ack_code[3:0], ~ack_code[3:0]}``.
+
+After a grant, the link drives ``phy_ctl`` and ``phy_d`` from the next cycle. It may drive 01 (hold) with ``phy_d`` = 0,
+then drives 10 (transmit) with the data at the granted speed, placed as in a receive but without data-on or speed
+code, then 00 (idle) for one cycle with ``phy_d`` = 0, and then releases both.
+
+Link requests on ``phy_lreq`` are sent one bit a SYSCLK cycle, first bit first. The line idles at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - bits
+     - format
+   * - bus request
+     - 8
+     - 1, type[2:0], speed[2:0], 0; type 000 ImmReq, 001 IsoReq, 010 PriReq, 011 FairReq; speed 000 S100, 010 S200,
+       100 S400
+   * - register read
+     - 9
+     - 1, 100, addr[3:0], 0
+   * - register write
+     - 17
+     - 1, 101, addr[3:0], data[7:0], 0
+
+Request rules:
+
+- An acknowledge is sent after an ImmReq, which the PHY grants at the end of the packet being received.
+- Asynchronous packets are sent after a FairReq, at most one per fairness interval. An arbitration reset gap in
+  the status opens the next interval.
+- As cycle master, the link sends the cycle start after a PriReq at S100.
+- Isochronous packets are sent after an IsoReq each.
+- No register read or write, FairReq or PriReq starts from the first byte of a received packet until the packet is
+  known not to be a cycle start, which is at its first quadlet (tcode not 8) or at its end.
+- When a good cycle start ends and an isochronous packet is ready, the IsoReq start bit is on ``phy_lreq`` at most
+  five SYSCLK cycles after the last byte of the cycle start was on ``phy_d`` (at S100, its last bit pair). A packet
+  that has tcode 8 but a wrong header CRC starts no IsoReq.
+
+Packets
+-------
+
+CRC-32 is that of IEEE 1394-1995 (clause 6.2): polynomial 0x04C11DB7, register preset to all ones, data taken a
+quadlet at a time most significant bit first, and the complement of the register sent. The header CRC follows the
+header quadlets. The data CRC follows the data quadlets, with data padded to whole quadlets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - quadlets
+   * - isochronous
+     - {data_length[15:0], tag[1:0], channel[5:0], tcode = 0xA, sy[3:0]}, header CRC, data, data CRC
+   * - cycle start
+     - {0xFFFF, 0x00, tcode = 0x8, 0x0}, {source_ID, 0xFFFF}, 0xF0000200, cycle time, header CRC (20 bytes)
+   * - asynchronous
+     - header quadlets by tcode (below), header CRC, then for block packets data and data CRC
+
+The CIP header (IEC 61883-1, clause 6.2) is the first two data quadlets of every isochronous packet, with tag 01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quadlet
+     - fields, from bit 31
+   * - CIP0
+     - 00, SID[5:0], DBS[7:0], FN[1:0], QPC[2:0], SPH, 00, DBC[7:0]
+   * - CIP1
+     - 10, FMT[5:0], FDF[7:0], SYT[15:0]
+
+.. list-table::
+   :header-rows: 1
+
+   * - tcode
+     - packet
+     - header quadlets
+     - data block
+   * - 0
+     - quadlet write request
+     - 4
+     - no
+   * - 1
+     - block write request
+     - 4
+     - data_length bytes
+   * - 2
+     - write response
+     - 3
+     - no
+   * - 4
+     - quadlet read request
+     - 3
+     - no
+   * - 5
+     - block read request
+     - 4
+     - no
+   * - 6
+     - quadlet read response
+     - 4
+     - no
+   * - 7
+     - block read response
+     - 4
+     - data_length bytes
+   * - 9
+     - lock request
+     - 4
+     - data_length bytes
+   * - B
+     - lock response
+     - 4
+     - data_length bytes
+
+The destination is Q0[31:16], and data_length is Q3[31:16]. A packet is for this node when its destination equals
+NODE_ID or is the broadcast address 0xFFFF.
+
+Acknowledge decision, for a packet addressed to this node (broadcast packets get no acknowledge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - acknowledge
+     - packet
+   * - header CRC wrong
+     - none
+     - dropped, HEADER_CRC_ERROR
+   * - receive queue without room for the whole packet
+     - busy_X (0100)
+     - dropped
+   * - data CRC wrong
+     - data_error (1101)
+     - dropped, DATA_CRC_ERROR
+   * - request
+     - pending (0010)
+     - queued in the request receive queue
+   * - response
+     - complete (0001)
+     - queued in the response receive queue
+
+Acknowledge codes are 0001 complete, 0010 pending, 0100 busy_X, 0101 busy_A, 0110 busy_B, 1101 data_error and 1110
+type_error.
+
+Cycle timer
+-----------
+
+The cycle timer holds a 12-bit offset that counts 0 to 3071 at 24.576 MHz (every other SYSCLK edge), a 13-bit
+count from 0 to 7999 and 7-bit seconds. A new cycle begins when the offset wraps. As cycle master
+(CONTROL.CYCLE_MASTER = 1) the link sends a cycle start at each cycle begin with the timer value taken at that
+moment. Otherwise the timer is loaded from every good received cycle start in one SYSCLK cycle.
+
+Times inside the chip are ticks: tick = count[3:0] x 3072 + offset, modulo 49152 (16 cycles, 2 ms). The SYT
+format is {count[3:0], offset[11:0]}.
+
+Stream ports
+------------
+
+A byte is transferred on an input port at a SYSCLK edge with ``valid`` and ``ready`` high. A block is a tag byte with
+``start`` = 1, which carries the transmit context number (0 to 31), followed by DBS x 4 data bytes with ``start`` = 0.
+The port stamps the tag byte with the cycle timer's tick. ``ready`` is low while the port's FIFO has room for fewer
+than two words, and while the isochronous engines are held in reset. A ``start`` inside a block ends the partial
+block, which is dropped, and begins a new one. A block for a context that is disabled or receives is dropped.
+
+An output port sends a block as the tag byte (``start`` = 1, the receive context number) and then its DBS x 4 data
+bytes, one byte a cycle with ``valid`` = 1. Output ports have no ready: the host accepts every byte.
+
+Isochronous transmit
+--------------------
+
+The engine works in rounds. A round begins at the first new cycle number after the previous round and builds one
+packet for every enabled transmit context, in context order, from the blocks complete at that moment, up to
+MAX_BLOCKS. A context with no complete block sends a packet with the CIP header alone (data_length 8). The packet's
+DBC is the context's DBC, which then advances by the number of blocks sent. SYT is the tick of the first block i of
+the packet with (DBC + i) mod SYT_INTERVAL = 0, plus TRANSFER_DELAY, in SYT format, or 0xFFFF if the packet has no
+such block. The link sends the round's packets after the next cycle start, one IsoReq each, and none after the
+round's last until the next cycle start.
+
+Isochronous receive
+-------------------
+
+An isochronous packet is taken by the enabled receive context whose CHANNEL matches. The CIP header is checked
+(CIP0[31:30] = 00, CIP1[31:30] = 10, DBS and FMT equal to the context's); a packet that fails is dropped and counted
+in CTX_STATUS. A DBC that does not continue the previous packet is counted and the packet accepted. A block that
+does not fit in the region is dropped and counted.
+
+Each block gets a presentation time. The block whose DBC is a multiple of SYT_INTERVAL takes the packet's SYT as
+ticks and becomes the anchor. Every other block takes the anchor's time plus BLOCK_PERIOD times the DBC difference.
+A packet with SYT 0xFFFF extends the last anchor in the same way. A block is sent to the context's output port once
+the current tick minus its time, modulo 49152, is below 24576.
+
+SPI frame
+---------
+
+SPI is mode 0, most significant bit first. ``spi_cs_n`` low frames one command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - write frame
+     - read frame
+   * - 0
+     - {0, 000, addr[11:8]}
+     - {1, 000, addr[11:8]}
+   * - 1
+     - addr[7:0]
+     - addr[7:0]
+   * - 2
+     - data word, 4 bytes
+     - turnaround (MISO 0)
+   * - then
+     - further words to addr + 1, addr + 2
+     - data words of addr, addr + 1
+
+The address is a word address. FIFO-port registers (ASYNC_*_DATA) keep their address through a burst. MISO is
+launched on the rising SCK edge and the host samples it on the next rising edge. The turnaround byte gives the core
+time to fetch the first word, and every further word is fetched while the previous one shifts out. ``spi_cs_n`` high
+resets only the bit counter and the shift register, so a completed word is never lost when the frame ends early.
+
+Registers
+---------
+
+All registers are 32 bits. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x13940A01
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0 LINK_ENABLE, 1 CYCLE_MASTER, 2 LINK_RESET (reads 1 until done), 3 ISO_RESET (reads 1 until done),
+       4 LPS (reset 1), 5 CYCLE_TIMER_ENABLE (reset 1), 8 BIST_START (reads 1 while running), 9 BIST_INJECT
+   * - 0x002
+     - STATUS
+     - RO, write 1 to clear
+     - 0 LINKON, 1 RX_REQ, 2 RX_RSP, 3 TX_DONE, 4 HEADER_CRC_ERROR, 5 DATA_CRC_ERROR, 6 CYCLE_LOST, 7 BIST_DONE,
+       8 BIST_FAIL, 9 BUS_RESET, 10 PHY_REG_DONE, 11 TX_ERROR
+   * - 0x003
+     - IRQ_MASK
+     - RW
+     - the STATUS bits
+   * - 0x004
+     - NODE_ID
+     - RW
+     - 15:0 node ID (reset 0xFFC0)
+   * - 0x005
+     - CYCLE_TIME
+     - RO
+     - {seconds[6:0], count[12:0], offset[11:0]}
+   * - 0x006
+     - PHY_ACCESS
+     - RW
+     - write: 31 read, 30 write, 27:24 address, 7:0 data; read: 31 busy, 23:16 last read data
+   * - 0x007
+     - BIST_RESULT
+     - RO
+     - 31 done, 11:0 failed memories (bit i for memory i)
+   * - 0x008
+     - ASYNC_TX_REQ_DATA
+     - WO
+     - next quadlet of the request being written
+   * - 0x009
+     - ASYNC_TX_REQ_COMMIT
+     - WO
+     - 18:16 header quadlets, 8:0 data quadlets; queues the request
+   * - 0x00A
+     - ASYNC_TX_RSP_DATA
+     - WO
+     - next quadlet of the response being written
+   * - 0x00B
+     - ASYNC_TX_RSP_COMMIT
+     - WO
+     - as ASYNC_TX_REQ_COMMIT, for responses
+   * - 0x00C
+     - ASYNC_TX_STATUS
+     - RO
+     - 3:0 last acknowledge, 5:4 retries, 8 busy, 9 missing acknowledge, 15:12 packets queued
+   * - 0x010
+     - ASYNC_RX_REQ_DATA
+     - RO, pops
+     - next quadlet of the request receive queue (0 when empty)
+   * - 0x011
+     - ASYNC_RX_REQ_STATUS
+     - RO
+     - 7:0 packets, 24:16 quadlets used
+   * - 0x012
+     - ASYNC_RX_RSP_DATA
+     - RO, pops
+     - next quadlet of the response receive queue
+   * - 0x013
+     - ASYNC_RX_RSP_STATUS
+     - RO
+     - as ASYNC_RX_REQ_STATUS
+   * - 0x014
+     - ERROR_COUNT
+     - RO
+     - 15:0 header CRC errors, 31:16 data CRC errors, saturating
+   * - 0x100 + 8n + k
+     - context n
+     - see below
+     - n from 0 to 31; contexts at or above NUM_CHANNELS read 0 and ignore writes
+
+Each received asynchronous packet is read from its queue as a length quadlet (31:16 quadlets that follow, 3:0
+tcode) and then the packet's quadlets without CRCs.
+
+.. list-table:: Context registers
+   :header-rows: 1
+
+   * - k
+     - name
+     - access
+     - fields
+   * - 0
+     - CTX_CONTROL
+     - RW
+     - 0 ENABLE, 1 DIRECTION (0 transmit, 1 receive), 2 PORT, 13:8 CHANNEL, 17:16 SPEED (00 S100, 01 S200, 10 S400),
+       23:20 SY, 31:24 MAX_BLOCKS
+   * - 1
+     - CTX_REGION
+     - RW
+     - 1:0 BANK, 12:4 BASE (quadlets), 25:16 SIZE (quadlets, 1 to 512)
+   * - 2
+     - CTX_CIP0
+     - RW
+     - 5:0 SID, 15:8 DBS (quadlets), 17:16 FN, 20:18 QPC, 21 SPH, 31:24 DBC
+   * - 3
+     - CTX_CIP1
+     - RW
+     - 5:0 FMT, 15:8 FDF, 19:16 SYT_INTERVAL as a power of two
+   * - 4
+     - CTX_TIMING
+     - RW
+     - 15:0 TRANSFER_DELAY (ticks), 31:16 BLOCK_PERIOD (ticks, 512 at 48 kHz)
+   * - 5
+     - CTX_STATUS
+     - RO, write clears
+     - 7:0 overrun blocks, 15:8 CIP errors, 23:16 DBC discontinuities, 31:24 blocks buffered
+
+A region holds one timestamp quadlet and DBS data quadlets for each block, so SIZE must be a multiple of DBS + 1.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - bank port
+     - stream writer and packet reader in the same cycle
+     - the reader wins, the writer waits a cycle
+   * - stream input FIFO full
+     - byte offered with ``ready`` low
+     - not taken; the host holds it
+   * - asynchronous receive queue full
+     - packet for this node
+     - acknowledged busy_X and dropped
+   * - context DBC
+     - host write and engine update in the same cycle
+     - the host write wins
+   * - context reconfigured while enabled
+     - host write during a packet
+     - takes effect at the context's next packet
+   * - context disabled while active
+     - ENABLE written 0
+     - the packet in progress ends, then the context stops
+   * - isochronous and asynchronous transmit
+     - both queues hold packets
+     - each has its own FIFO; the grant type selects the FIFO
+   * - LREQ
+     - a register or fair request and a cycle start in reception
+     - the request waits until the packet is known not to be a cycle start; the IsoReq after a cycle start goes first
+   * - STATUS bit
+     - hardware set and host clear in the same cycle
+     - the bit stays set
+   * - BIST and traffic
+     - BIST_START while packets flow
+     - the order is free; BIST owns the memories until done, and traffic during BIST is lost

@@ -1,0 +1,374 @@
+Piombino implementation plan
+============================
+
+Piombino is an IEEE 1394a isochronous link-layer controller in IHP SG13G2. It sits beside a separate 1394a PHY,
+sends and receives IEC 61883 isochronous streams through four byte-wide stream ports, queues asynchronous packets
+for a host on SPI, and can act as cycle master. The chip is one flat level, ``piombino``, with its pad ring in the
+RTL top. Ports, packet formats and registers are specified in the interface document (doc/interface.rst); this
+note covers the structure, the clocks, the floorplan and the budgets that the layout must meet.
+
+Units
+-----
+
+Every unit is one module in rtl/. The instance names are the ones the flow scripts query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - domain
+     - function
+   * - ``u_pads``
+     - ``pad_ring``
+     - none
+     - 79 pads behind wrappers, scan port registers and the test output mux
+   * - ``u_clk``
+     - ``clock_reset``
+     - all
+     - clock root muxes, stagger chains, reset synchronizers, soft reset sequencers
+   * - ``u_phy``
+     - ``phy_interface``
+     - sys
+     - PHY-link signalling, receive and transmit at S100, S200 and S400, LREQ serializer, cycle start fast path
+   * - ``u_link_rx``
+     - ``link_rx``
+     - sys
+     - packet receive, header and data CRC-32 check, packet class, acknowledge decision
+   * - ``u_link_tx``
+     - ``link_tx``
+     - sys
+     - arbitration requests, packet transmit, acknowledges, retries, cycle start as cycle master
+   * - ``u_cycle``
+     - ``cycle_timer``
+     - sys
+     - cycle timer, cycle start every 125 us, snapshot to the core
+   * - ``u_lps``
+     - ``lps_control``
+     - core
+     - ``phy_lps`` from a core register, ``phy_linkon`` synchronized into the core
+   * - ``u_sin0``, ``u_sin1``
+     - ``stream_in``
+     - sys to core
+     - stream input ports, arrival timestamps, 16-entry FIFO to the core
+   * - ``u_sout0``, ``u_sout1``
+     - ``stream_out``
+     - core to sys
+     - stream output ports, 16-entry FIFO from the core
+   * - ``u_ctx``
+     - ``context_store``
+     - core
+     - ``NUM_CHANNELS`` channel contexts in flops
+   * - ``u_itx``
+     - ``iso_tx``
+     - core
+     - isochronous transmit with four 512x32 banks, CIP headers, DBC, SYT, CRC-32
+   * - ``u_irx``
+     - ``iso_rx``
+     - core
+     - isochronous receive with four 512x32 banks, channel match, CIP checks, presentation times
+   * - ``u_rxroute``
+     - ``rx_router``
+     - core
+     - reads the receive packet FIFO and routes packets to ``u_irx`` or ``u_aq``
+   * - ``u_aq``
+     - ``async_queues``
+     - core
+     - asynchronous request and response queues, two 256x32 memories each way, retries
+   * - ``u_spi``
+     - ``spi_slave``
+     - spi
+     - SPI mode 0 shift register and bit counter
+   * - ``u_regs``
+     - ``register_file``
+     - core
+     - register file, SPI crossing, read prefetch
+   * - ``u_mbist``
+     - ``memory_bist``
+     - core
+     - March C- BIST of all 12 SRAMs through their BIST ports
+
+Three packet FIFOs of 16 words of 34 bits cross between the sys and core domains: ``u_txiso_fifo`` (isochronous
+transmit), ``u_txasync_fifo`` (asynchronous transmit) and ``u_rx_fifo`` (receive). Isochronous and asynchronous
+transmit packets have separate FIFOs, and the type of bus grant selects which one ``u_link_tx`` reads, so neither
+kind can block the other at the head of a shared queue.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad (side)
+     - SDC name
+     - period
+     - clocks
+   * - core
+     - ``core_clk`` (west)
+     - ``core_clk``
+     - 8.680 ns (115.2 MHz)
+     - engines, contexts, queues, registers, BIST, all 12 SRAMs
+   * - SYSCLK
+     - ``phy_sysclk`` (north)
+     - ``sys_clk``
+     - 20.345 ns (49.152 MHz)
+     - PHY-link interface, link transmit and receive, cycle timer, stream ports
+   * - SPI
+     - ``spi_sck`` (east)
+     - ``spi_clk``
+     - 50 ns (20 MHz)
+     - SPI shift register only
+
+The three clocks are asynchronous to each other. Every crossing goes through a ``sync_2ff`` synchronizer: Gray
+pointers for the FIFOs, a request and acknowledge handshake for the cycle time snapshot, and toggles for events and
+SPI words. Each crossing is bounded by ``set_max_delay`` of one core period.
+
+There are three modes. In ``func`` each domain runs from its own pad. In ``shift`` and ``capture`` ``test_mode`` is 1
+and every flop runs from the ``core_clk`` pad at 20 ns (50 MHz), so the SDC of those modes defines one clock,
+``core_clk``.
+
+Each domain D (core, sys, spi) has four clock roots ``u_clk.root_D_g``, one for each stagger group g from 0 to 3.
+A root is a clock mux that selects the test clock of group g in test mode and the pad of D otherwise. It replaces
+the root buffer, so the stagger adds no delay element to functional insertion. The test clock of group g is the
+``core_clk`` pad delayed by g steps of a delay chain while ``scan_en`` is 1, and the undelayed pad otherwise, so
+capture is unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
+by location after global placement, four regions of about equal flop count, and a flow script moves their clock
+pins to the group's root net. The tree builder then balances all four groups of a domain together.
+
+The stagger step is sized at both corners:
+
+- At the fast corner a step must be at least 2.0 ns plus the spread of arrivals inside a group (all three domains
+  together, target 0.15 ns), so 2.15 ns or more.
+- At the slow corner three steps must stay within 14.5 ns, so a step is at most 4.83 ns. A group 3 flop then
+  still has 20 - 14.5 = 5.5 ns to reach a group 0 flop in the next shift cycle.
+- The delay cell ``sg13g2_dlygate4sd3_1`` is about 2.2 times slower at slow than at fast, which places the step
+  near 2.2 ns at fast and 4.8 ns at slow.
+
+``scan_en`` may change only while ``core_clk`` is held low for at least two 20 ns periods before and after the
+change. The stagger mux switches between two phases of one clock, and group 3 falls up to 14.5 ns after group 0,
+so a change at any other time can cut a clock pulse.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. A gate and
+all of its flops belong to one group. In ``shift`` the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low.
+
+Scan
+----
+
+There are eight chains, two per stagger group. Chain 2g takes its scan input from ``sin1_data[g]`` and chain 2g+1
+from ``sin0_data[g]``. Chain 2g drives ``sout1_data[g]`` and chain 2g+1 ``sout0_data[g]`` through the output mux that
+``test_mode`` selects. Every scan input and output is registered in a group 0 flop beside its pad, so all port
+registers of the test modes share one clock arrival. A chain of group g starts from its group 0 input flop and steps
+up one group per flop. It ends by stepping down one group per flop, placed beside its last flop, so no hop spans
+more than one stagger step. No chain ends on the first stage of a synchronizer. Chains are within 5% of equal length.
+
+In ``shift`` the SDC removes the checks on the functional D pins of scan flops and on the GATE pins of clock gates,
+because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from one
+group into a later one would fail hold by one to three steps, and repairing them would cost more than the 8% of
+cell area allowed for hold buffers.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``u_itx.u_bank0`` to ``u_bank3``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - transmit FIFO, 2048 quadlets
+   * - ``u_irx.u_bank0`` to ``u_bank3``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - receive FIFO, 2048 quadlets
+   * - ``u_aq.u_txreq``, ``u_txrsp``, ``u_rxreq``, ``u_rxrsp``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - asynchronous queues, two each way
+
+Each context owns one region (base and size in quadlets) inside one bank of its direction. A bank port is shared by
+the stream writer and the packet reader through a fixed-priority arbiter that favours the reader. Each SRAM sits
+behind a wrapper (``sram_512x32``, ``sram_256x32``) that ties ``A_DLY`` to 1 and registers ``A_DOUT`` in flops along
+the macro's pin edge. The read latency is two cycles, plus one for the bank mux.
+
+Pipelines
+---------
+
+Transmit read, the expected worst setup path:
+
+1. Address to the SRAM.
+2. SRAM clock to ``A_DOUT`` (6.38 to 6.52 ns at the slow corner for the 512x32 macro, by the kit's Liberty) into
+   the wrapper's read register, with no logic between.
+3. Four-bank mux into a register.
+4. 32-bit parallel CRC-32 and header insertion into the packet FIFO's write register.
+
+The SRAM clock pins are placed about 0.4 ns earlier than the read registers' by useful skew.
+
+Cycle start to link request. ``u_link_tx`` keeps an isochronous request armed while the isochronous transmit FIFO
+holds the head of a packet for the current round. ``u_phy`` counts the bytes of every received packet, runs the
+header CRC on the byte stream, and when the 20th byte arrives with tcode 8, destination 0xFFFF and a matching CRC, it
+loads the IsoReq into the LREQ shift register, whose first stage is the output register. From the last byte on the
+pads to the LREQ start bit on the pads there are three registers (input register, LREQ load, output register),
+against the limit of five SYSCLK cycles. A corrupted packet that only looks like a cycle start fails the CRC and
+loads nothing. To keep LREQ free at that moment, no register, fair or priority request starts from the first byte
+of a received packet until the packet is known not to be a cycle start. A 17-bit register write started before the
+packet began ends before byte 20 at every speed.
+
+Presentation. A received data block is released at its presentation time. The SYT of a packet gives the time of
+the block whose DBC is a multiple of SYT_INTERVAL. Every other block takes the time of the last block that had one,
+plus the block period times the number of blocks between them. The block period is a context field in ticks of
+24.576 MHz (512 at 48 kHz), and a packet whose SYT is 0xFFFF extends the last time the same way.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - pad, asserted asynchronously, released through ``reset_sync`` in the core and sys domains
+     - every flop of the core and sys domains, all FIFO pointers, the SPI word and toggle flops
+     - 100 ns low
+   * - link reset
+     - CONTROL.LINK_RESET, sequenced in the sys domain
+     - ``u_phy``, ``u_link_rx``, ``u_link_tx`` state
+     - self-timed, 8 SYSCLK cycles of reset after the enables are blocked
+   * - isochronous reset
+     - CONTROL.ISO_RESET, sequenced in the core domain
+     - ``u_itx``, ``u_irx`` state (contexts keep their configuration)
+     - self-timed, 16 core cycles of reset after the stream inputs are held
+   * - ``spi_cs_n`` high
+     - pad
+     - SPI bit counter and shift register only
+     - one SCK period (50 ns)
+
+``rst_n`` must stay low for 100 ns. The assertion clears every flop at once, so no clock has to run for it, but
+the release must reach each synchronizer cleanly. 100 ns covers two SYSCLK periods and the input pad, so the sys
+synchronizer has seen the reset at any phase of SYSCLK.
+
+The two soft resets are written as one register bit each and run to the end by themselves, so a register write is
+always long enough. The bit reads 1 until its sequence is over. Each sequence first blocks the unit's FIFO enables
+in the unit's own clock domain, then asserts the reset a few cycles later, and releases it through a flop. This
+keeps a FIFO pointer from loading some bits and holding others when the reset falls inside its setup window.
+
+- Isochronous reset: the core raises a hold request, which reaches the sys domain through a synchronizer and drops
+  ``sin0_ready`` and ``sin1_ready`` at once. The sys domain acknowledges, and only then are the engines' FIFO enables
+  blocked and ``rst_iso_n`` asserted. After release, ready rises again. No stream port accepts a byte while the
+  engines behind it are in reset, and a partial block is discarded by ``u_itx`` up to the next tag byte.
+- Link reset: the core's request crosses to the sys domain by a toggle. The link units' FIFO enables are blocked,
+  ``rst_link_n`` is asserted for 8 SYSCLK cycles, and the done toggle returns to the core. ``u_phy`` drives nothing
+  while in reset.
+
+FIFO pointers between two clock domains are reset by ``rst_n`` alone. A unit that is reset alone never clears a FIFO
+that another unit is still using. When the writer is reset, the FIFO's write side closes the open packet with an
+abort word, and a reader leaving reset discards words up to the next packet start. The logic that reads and routes
+the receive FIFO (``u_rxroute``) is outside the isochronous reset and discards isochronous packets while ``u_irx``
+is in reset, so an asynchronous packet behind them reaches ``u_aq`` whole.
+
+``spi_cs_n`` high resets only the SPI bit counter and shift register. Its release comes before the first SCK edge,
+so the SPI domain needs no reset synchronizer. The completed word and its toggle sit in flops that ``spi_cs_n`` does
+not clear, and the core takes the toggle's value as its reference when it leaves reset.
+
+In ``shift`` and ``capture`` the reset synchronizers are bypassed and ``rst_n`` drives every reset directly.
+
+Floorplan
+---------
+
+The die is square and pad-limited. The south side holds 24 pads of 80 um, which with 180 um corners, 70 um bond
+pads and the 70 um seal-ring offset gives about 2.6 mm. The core is about 1.72 mm square at 53% utilization:
+0.836 mm2 of SRAM and about 0.72 mm2 of cells after the tree and repair give 2.94 mm2 at 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+   * - north (18)
+     - ``phy_sysclk``, ``phy_ctl[1:0]``, ``phy_d[7:0]``, ``phy_lreq``, ``phy_lps``, ``phy_linkon``, VDD/VSS, IOVDD/IOVSS
+   * - east (20)
+     - ``sin0_data[7:0]``, ``sin0_valid``, ``sin0_start``, ``sin0_ready``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, ``spi_irq_n``, VDD/VSS, IOVDD/IOVSS
+   * - west (17)
+     - ``sin1_data[7:0]``, ``sin1_valid``, ``sin1_start``, ``sin1_ready``, ``core_clk``, ``rst_n``, ``test_mode``,
+       ``scan_en``, VDD/VSS
+   * - south (24)
+     - ``sout0_data[7:0]``, ``sout0_valid``, ``sout0_start``, ``sout1_data[7:0]``, ``sout1_valid``, ``sout1_start``,
+       VDD/VSS, IOVDD/IOVSS
+
+West has no I/O supply pair because it drives one output.
+
+- North centre: ``u_phy``, ``u_link_rx``, ``u_link_tx``, ``u_cycle``, with the PHY port registers within 200 um of
+  their pads.
+- North-west and north-east corners: the transmit banks, two stacked in each corner, pins facing the centre.
+  ``u_itx``'s bank mux and CRC sit between them, below the link.
+- South-west and south-east corners: the receive banks, two stacked in each corner, pins facing the centre.
+  ``u_irx`` and the stream outputs sit between them, along the south.
+- East middle: the four queue SRAMs as a block of two by two, the upper row with pins facing up and the lower row
+  facing down, so each pin edge has a channel of its own. About 260 um of the east edge stays open above and below
+  the block for ``u_sin0`` and ``u_spi``.
+- West middle: ``u_sin1``, the clock roots and stagger chains beside ``core_clk``, and the test pads.
+- Centre: ``u_ctx``, ``u_regs``, ``u_aq`` logic and ``u_mbist``.
+- Channels between SRAMs are at least 60 um, with soft blockages in their mouths. Macros keep a 20 um halo.
+
+Signals route on Metal1 to Metal5. The grid is a core ring and straps on TopMetal1 and TopMetal2 over the whole
+core, SRAMs included, joined to each SRAM's Metal4 supply pins through Metal5 stripes. Metal1 rails follow the
+rows. TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside them for over 50 um.
+
+Budgets
+-------
+
+Core setup. The period is 8.680 ns, less 0.260 ns of uncertainty (3%), leaving 8.420 ns. On the SRAM read path the
+macro's clock to output is 6.45 ns, which the 5% late derate makes 6.77 ns. With 0.3 ns of wire and 0.15 ns of
+setup at the read register, 1.2 ns is left, and the 0.4 ns of useful skew on the SRAM clock raises that to about
+1.6 ns before the clock paths' own derate (about 0.2 ns on the part of the tree the two pins do not share).
+
+Insertion. At most 3.5 ns from the pad to every flop and SRAM pin, for both the core clock and SYSCLK, in ``func``
+at the slow corner. The cap comes from the SYSCLK ports: the PHY and the host time their I/O on the same SYSCLK
+edge as the chip, so every nanosecond of insertion is taken from the output budget and added to the input hold
+requirement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - budget
+     - derivation
+   * - SYSCLK inputs (``phy_*``, ``sin*``)
+     - input delay 10 ns max, 2 ns min
+     - 20.345 - 10 - 0.610 (3%) = 9.7 ns for pad, wire and setup. For hold, the 2 ns plus the input pad delay must
+       cover the insertion to the capturing flop plus 50 ps.
+   * - SYSCLK outputs (``phy_*``, ``sout*``, ``sin*_ready``)
+     - output delay 8.345 ns (12 ns clock to out into 10 pF)
+     - 12 ns = insertion (3.5) + clock to Q and wire + output pad (about 4.4 ns at 10 pF), so about 4 ns is left
+       for the register and its wire to the pad
+   * - SPI inputs (``spi_mosi``, ``spi_cs_n``)
+     - input delay 20 ns from the falling SCK edge
+     - the host launches on the falling edge, so 25 - 20 - 1.5 (3%) = 3.5 ns from pad to the rising-edge flop,
+       helped by the SPI clock insertion
+   * - SPI outputs (``spi_miso``, ``spi_irq_n``)
+     - output delay 20 ns to the rising edge
+     - launched on the rising edge and sampled on the next one: 50 - 20 - 1.5 = 28.5 ns
+   * - test ports in ``shift`` and ``capture``
+     - input and output delay 8 ns max, 0 ns min, at 20 ns
+     - every scan port register is a group 0 flop beside its pad
+
+Stagger. At least 2 ns between consecutive groups at every flop and every corner. The step is about 2.2 ns at fast
+and 4.8 ns at slow. A group 3 hop into group 2 keeps about 15 ns of the 20 ns period at slow.
+
+Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
+
+IR drop. 24 mV (2%) per rail at 1.25 times the power of the full load and of shift at 50% toggle, fed by the four
+core pads per rail. Static drop is linear in current, so the drop at 1.0 times the power must stay under 19.2 mV
+(1.6%).
+
+Throughput. At S400 the bus moves one quadlet every four SYSCLK cycles (81.4 ns). Up to 80% of each 125 us cycle is
+isochronous and shared by both directions, about 1,230 quadlets a cycle. The core moves one quadlet per core cycle
+(8.68 ns) into and out of the banks, so it never limits the ports.

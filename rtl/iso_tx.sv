@@ -1,0 +1,285 @@
+// Isochronous transmit engine with its four transmit banks.
+
+module iso_tx #(
+  parameter int NUM_CHANNELS = 16
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          iso_block,
+
+  // STREAM INPUT FIFOS
+  output logic                          sin0_rd_en,
+  input  logic [32:0]                   sin0_rd_data,
+  input  logic                          sin0_rd_empty,
+  output logic                          sin1_rd_en,
+  input  logic [32:0]                   sin1_rd_data,
+  input  logic                          sin1_rd_empty,
+
+  // ISO TRANSMIT FIFO
+  output logic                          txiso_wr_en,
+  output logic [33:0]                   txiso_wr_data,
+  input  logic [4:0]                    txiso_wr_room,
+
+  // CYCLE TIME
+  input  logic [31:0]                   cycle_time_core,
+  input  logic                          cycle_time_core_valid,
+
+  // CONTEXT FIELDS
+  input  logic [NUM_CHANNELS-1:0]       ctx_enable,
+  input  logic [NUM_CHANNELS-1:0]       ctx_direction,
+  input  logic [NUM_CHANNELS-1:0][5:0]  ctx_channel,
+  input  logic [NUM_CHANNELS-1:0][3:0]  ctx_sy,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_max_blocks,
+  input  logic [NUM_CHANNELS-1:0][1:0]  ctx_bank,
+  input  logic [NUM_CHANNELS-1:0][8:0]  ctx_base,
+  input  logic [NUM_CHANNELS-1:0][9:0]  ctx_size,
+  input  logic [NUM_CHANNELS-1:0][5:0]  ctx_sid,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_dbs,
+  input  logic [NUM_CHANNELS-1:0][1:0]  ctx_fn,
+  input  logic [NUM_CHANNELS-1:0][2:0]  ctx_qpc,
+  input  logic [NUM_CHANNELS-1:0]       ctx_sph,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_dbc,
+  input  logic [NUM_CHANNELS-1:0][5:0]  ctx_fmt,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_fdf,
+  input  logic [NUM_CHANNELS-1:0][3:0]  ctx_syt_log2,
+  input  logic [NUM_CHANNELS-1:0][15:0] ctx_transfer_delay,
+
+  // CONTEXT UPDATES
+  output logic                          itx_dbc_wr,
+  output logic [4:0]                    itx_dbc_index,
+  output logic [7:0]                    itx_dbc_value,
+  output logic                          itx_overrun_inc,
+  output logic [4:0]                    itx_overrun_index,
+  output logic [NUM_CHANNELS-1:0][7:0]  itx_blocks,
+
+  // MEMORY BIST
+  input  logic                          bist_en,
+  input  logic [3:0]                    itx_bist_sel,
+  input  logic                          bist_we,
+  input  logic [8:0]                    bist_addr,
+  input  logic [31:0]                   bist_wdata,
+  output logic [127:0]                  itx_bist_rdata
+);
+
+  // REGION STATE
+  logic [NUM_CHANNELS-1:0][8:0] region_write_offset;
+  logic [NUM_CHANNELS-1:0][8:0] region_read_offset;
+  logic [NUM_CHANNELS-1:0][7:0] region_blocks;
+
+  logic        write_req;
+  logic [1:0]  write_bank;
+  logic [8:0]  write_addr;
+  logic [31:0] write_data;
+  logic        write_commit;
+  logic [4:0]  write_commit_index;
+  logic [8:0]  write_commit_offset;
+  logic        write_grant;
+  logic        release_block;
+  logic [4:0]  release_index;
+  logic [8:0]  release_offset;
+
+  // A context that is off or set to receive loses its buffered blocks.
+  for (genvar n = 0; n < NUM_CHANNELS; n++) begin : gen_region
+    logic commit_hit;
+    logic release_hit;
+    logic clear;
+
+    assign commit_hit = write_req && write_grant && write_commit && (write_commit_index == 5'(n));
+    assign release_hit = release_block && (release_index == 5'(n));
+    assign clear = !ctx_enable[n] || ctx_direction[n];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        region_write_offset[n] <= '0;
+        region_read_offset[n] <= '0;
+        region_blocks[n] <= '0;
+      end else if (clear) begin
+        region_write_offset[n] <= '0;
+        region_read_offset[n] <= '0;
+        region_blocks[n] <= '0;
+      end else begin
+        if (commit_hit)
+          region_write_offset[n] <= write_commit_offset;
+        if (release_hit)
+          region_read_offset[n] <= release_offset;
+        if (commit_hit && !release_hit)
+          region_blocks[n] <= region_blocks[n] + 8'd1;
+        else if (release_hit && !commit_hit)
+          region_blocks[n] <= region_blocks[n] - 8'd1;
+      end
+    end
+  end
+
+  assign itx_blocks = region_blocks;
+
+  // STREAM WRITER
+  itx_bank_writer #(
+    .NUM_CHANNELS(NUM_CHANNELS)
+  ) u_writer (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .iso_block           (iso_block),
+    .sin0_rd_en          (sin0_rd_en),
+    .sin0_rd_data        (sin0_rd_data),
+    .sin0_rd_empty       (sin0_rd_empty),
+    .sin1_rd_en          (sin1_rd_en),
+    .sin1_rd_data        (sin1_rd_data),
+    .sin1_rd_empty       (sin1_rd_empty),
+    .ctx_enable          (ctx_enable),
+    .ctx_direction       (ctx_direction),
+    .ctx_bank            (ctx_bank),
+    .ctx_base            (ctx_base),
+    .ctx_size            (ctx_size),
+    .ctx_dbs             (ctx_dbs),
+    .region_write_offset (region_write_offset),
+    .region_read_offset  (region_read_offset),
+    .region_blocks       (region_blocks),
+    .write_req           (write_req),
+    .write_bank          (write_bank),
+    .write_addr          (write_addr),
+    .write_data          (write_data),
+    .write_commit        (write_commit),
+    .write_commit_index  (write_commit_index),
+    .write_commit_offset (write_commit_offset),
+    .write_grant         (write_grant),
+    .overrun_inc         (itx_overrun_inc),
+    .overrun_index       (itx_overrun_index)
+  );
+
+  // PACKET BUILDER
+  logic            read_req;
+  logic [1:0]      read_bank;
+  logic [8:0]      read_addr;
+  logic [3:0][31:0] bank_rdata;
+
+  itx_packet_builder #(
+    .NUM_CHANNELS(NUM_CHANNELS)
+  ) u_builder (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .iso_block             (iso_block),
+    .cycle_time_core       (cycle_time_core),
+    .cycle_time_core_valid (cycle_time_core_valid),
+    .ctx_enable            (ctx_enable),
+    .ctx_direction         (ctx_direction),
+    .ctx_channel           (ctx_channel),
+    .ctx_sy                (ctx_sy),
+    .ctx_max_blocks        (ctx_max_blocks),
+    .ctx_bank              (ctx_bank),
+    .ctx_base              (ctx_base),
+    .ctx_size              (ctx_size),
+    .ctx_sid               (ctx_sid),
+    .ctx_dbs               (ctx_dbs),
+    .ctx_fn                (ctx_fn),
+    .ctx_qpc               (ctx_qpc),
+    .ctx_sph               (ctx_sph),
+    .ctx_dbc               (ctx_dbc),
+    .ctx_fmt               (ctx_fmt),
+    .ctx_fdf               (ctx_fdf),
+    .ctx_syt_log2          (ctx_syt_log2),
+    .ctx_transfer_delay    (ctx_transfer_delay),
+    .region_read_offset    (region_read_offset),
+    .region_blocks         (region_blocks),
+    .release_block         (release_block),
+    .release_index         (release_index),
+    .release_offset        (release_offset),
+    .read_req              (read_req),
+    .read_bank             (read_bank),
+    .read_addr             (read_addr),
+    .bank_rdata            (bank_rdata),
+    .txiso_wr_en           (txiso_wr_en),
+    .txiso_wr_data         (txiso_wr_data),
+    .txiso_wr_room         (txiso_wr_room),
+    .itx_dbc_wr            (itx_dbc_wr),
+    .itx_dbc_index         (itx_dbc_index),
+    .itx_dbc_value         (itx_dbc_value)
+  );
+
+  // BANK ARBITRATION
+  // The reader never waits. A write to the bank being read stays in its register and goes next cycle.
+  logic functional;
+
+  assign functional = !iso_block && !bist_en;
+  assign write_grant = functional && !(read_req && (read_bank == write_bank));
+
+  // TRANSMIT BANKS
+  logic [3:0]      bank_req;
+  logic [3:0]      bank_we;
+  logic [3:0][8:0] bank_addr;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_req[b] = functional && ((read_req && (read_bank == 2'(b))) || (write_req && (write_bank == 2'(b))));
+      bank_we[b] = !(read_req && (read_bank == 2'(b)));
+      bank_addr[b] = bank_we[b] ? write_addr : read_addr;
+    end
+  end
+
+  sram_512x32 u_bank0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .req        (bank_req[0]),
+    .we         (bank_we[0]),
+    .addr       (bank_addr[0]),
+    .wdata      (write_data),
+    .rdata      (bank_rdata[0]),
+    .bist_en    (bist_en),
+    .bist_req   (itx_bist_sel[0]),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
+  );
+
+  sram_512x32 u_bank1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .req        (bank_req[1]),
+    .we         (bank_we[1]),
+    .addr       (bank_addr[1]),
+    .wdata      (write_data),
+    .rdata      (bank_rdata[1]),
+    .bist_en    (bist_en),
+    .bist_req   (itx_bist_sel[1]),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
+  );
+
+  sram_512x32 u_bank2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .req        (bank_req[2]),
+    .we         (bank_we[2]),
+    .addr       (bank_addr[2]),
+    .wdata      (write_data),
+    .rdata      (bank_rdata[2]),
+    .bist_en    (bist_en),
+    .bist_req   (itx_bist_sel[2]),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
+  );
+
+  sram_512x32 u_bank3 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .req        (bank_req[3]),
+    .we         (bank_we[3]),
+    .addr       (bank_addr[3]),
+    .wdata      (write_data),
+    .rdata      (bank_rdata[3]),
+    .bist_en    (bist_en),
+    .bist_req   (itx_bist_sel[3]),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
+  );
+
+  assign itx_bist_rdata = bank_rdata;
+
+endmodule

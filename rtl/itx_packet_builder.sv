@@ -1,0 +1,570 @@
+// Builds one CIP packet per transmit context in each round and writes it to the transmit FIFO.
+
+module itx_packet_builder
+  import piombino_pkg::*;
+#(
+  parameter int NUM_CHANNELS = 16
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          iso_block,
+
+  // CYCLE TIME
+  input  logic [31:0]                   cycle_time_core,
+  input  logic                          cycle_time_core_valid,
+
+  // CONTEXT FIELDS
+  input  logic [NUM_CHANNELS-1:0]       ctx_enable,
+  input  logic [NUM_CHANNELS-1:0]       ctx_direction,
+  input  logic [NUM_CHANNELS-1:0][5:0]  ctx_channel,
+  input  logic [NUM_CHANNELS-1:0][3:0]  ctx_sy,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_max_blocks,
+  input  logic [NUM_CHANNELS-1:0][1:0]  ctx_bank,
+  input  logic [NUM_CHANNELS-1:0][8:0]  ctx_base,
+  input  logic [NUM_CHANNELS-1:0][9:0]  ctx_size,
+  input  logic [NUM_CHANNELS-1:0][5:0]  ctx_sid,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_dbs,
+  input  logic [NUM_CHANNELS-1:0][1:0]  ctx_fn,
+  input  logic [NUM_CHANNELS-1:0][2:0]  ctx_qpc,
+  input  logic [NUM_CHANNELS-1:0]       ctx_sph,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_dbc,
+  input  logic [NUM_CHANNELS-1:0][5:0]  ctx_fmt,
+  input  logic [NUM_CHANNELS-1:0][7:0]  ctx_fdf,
+  input  logic [NUM_CHANNELS-1:0][3:0]  ctx_syt_log2,
+  input  logic [NUM_CHANNELS-1:0][15:0] ctx_transfer_delay,
+
+  // REGION STATE
+  input  logic [NUM_CHANNELS-1:0][8:0]  region_read_offset,
+  input  logic [NUM_CHANNELS-1:0][7:0]  region_blocks,
+  output logic                          release_block,
+  output logic [4:0]                    release_index,
+  output logic [8:0]                    release_offset,
+
+  // BANK READ
+  output logic                          read_req,
+  output logic [1:0]                    read_bank,
+  output logic [8:0]                    read_addr,
+  input  logic [3:0][31:0]              bank_rdata,
+
+  // ISO TRANSMIT FIFO
+  output logic                          txiso_wr_en,
+  output logic [33:0]                   txiso_wr_data,
+  input  logic [4:0]                    txiso_wr_room,
+
+  // DBC UPDATE
+  output logic                          itx_dbc_wr,
+  output logic [4:0]                    itx_dbc_index,
+  output logic [7:0]                    itx_dbc_value
+);
+
+  localparam int INDEX_BITS = $clog2(NUM_CHANNELS);
+
+  // Words are issued only while the FIFO shows at least this much room. Up to eight issued words can
+  // still be on their way (five pipeline stages and the room register), so nothing is ever dropped.
+  localparam logic [4:0] ROOM_NEEDED = 5'd9;
+
+  typedef enum logic [3:0] {
+    BUILD_IDLE,
+    BUILD_SCAN,
+    BUILD_SETUP,
+    BUILD_WALK,
+    BUILD_STAMP_READ,
+    BUILD_STAMP_WAIT,
+    BUILD_SYT_REDUCE,
+    BUILD_SYT_CONVERT,
+    BUILD_HEADER,
+    BUILD_EMIT,
+    BUILD_SKIP,
+    BUILD_READ,
+    BUILD_DATA_CRC,
+    BUILD_NEXT,
+    BUILD_MARKER
+  } build_state_t;
+
+  typedef enum logic [2:0] {
+    WORD_HEADER,
+    WORD_HEADER_CRC,
+    WORD_CIP,
+    WORD_DATA,
+    WORD_DATA_CRC,
+    WORD_MARKER,
+    WORD_STAMP
+  } word_kind_t;
+
+  build_state_t state;
+
+  // ROUND TRIGGER
+  logic [12:0] cycle_count;
+  logic [12:0] round_count;
+  logic        round_due;
+  logic        any_transmit;
+  logic        room_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      round_due <= 1'b0;
+      any_transmit <= 1'b0;
+      room_ok <= 1'b0;
+    end else begin
+      if (cycle_time_core_valid)
+        cycle_count <= cycle_time_core[24:12];
+      round_due <= (cycle_count != round_count);
+      any_transmit <= |(ctx_enable & ~ctx_direction);
+      room_ok <= (txiso_wr_room >= ROOM_NEEDED) && !iso_block;
+    end
+  end
+
+  // PACKET FIELDS
+  logic [INDEX_BITS-1:0]   scan_index;
+  logic [NUM_CHANNELS-1:0] scan_select;       // one-hot copy of scan_index
+  logic                    scan_usable;
+  logic                    scan_last;
+  logic [5:0]              packet_channel;
+  logic [3:0]              packet_sy;
+  logic [7:0]              packet_max_blocks;
+  logic [1:0]              packet_bank;
+  logic [8:0]              packet_base;
+  logic [9:0]              packet_size;
+  logic [5:0]              packet_sid;
+  logic [7:0]              packet_dbs;
+  logic [1:0]              packet_fn;
+  logic [2:0]              packet_qpc;
+  logic                    packet_sph;
+  logic [7:0]              packet_dbc;
+  logic [5:0]              packet_fmt;
+  logic [7:0]              packet_fdf;
+  logic [3:0]              packet_syt_log2;
+  logic [15:0]             packet_transfer_delay;
+  logic [8:0]              packet_offset;
+  logic [7:0]              packet_blocks;
+
+  assign scan_usable = |(scan_select & ctx_enable & ~ctx_direction);
+  assign scan_last = scan_select[NUM_CHANNELS-1];
+
+  localparam int FIELD_BITS = 118;
+
+  logic [FIELD_BITS-1:0] selected_fields;
+
+  always_comb begin
+    selected_fields = '0;
+    for (int n = 0; n < NUM_CHANNELS; n++)
+      selected_fields |= {FIELD_BITS{scan_select[n]}}
+                         & {ctx_channel[n], ctx_sy[n], ctx_max_blocks[n], ctx_bank[n], ctx_base[n], ctx_size[n],
+                            ctx_sid[n], ctx_dbs[n], ctx_fn[n], ctx_qpc[n], ctx_sph[n], ctx_dbc[n], ctx_fmt[n],
+                            ctx_fdf[n], ctx_syt_log2[n], ctx_transfer_delay[n], region_read_offset[n],
+                            region_blocks[n]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == BUILD_SCAN) begin
+      {packet_channel, packet_sy, packet_max_blocks, packet_bank, packet_base, packet_size, packet_sid,
+       packet_dbs, packet_fn, packet_qpc, packet_sph, packet_dbc, packet_fmt, packet_fdf, packet_syt_log2,
+       packet_transfer_delay, packet_offset, packet_blocks} <= selected_fields;
+    end
+  end
+
+  // PACKET SETUP
+  logic [7:0]         block_count;
+  logic [7:0]         syt_mask;
+  logic [7:0]         syt_block;
+  logic signed [10:0] stride_minus_size;
+  logic [8:0]         stride;
+
+  always_ff @(posedge clk) begin
+    if (state == BUILD_SETUP) begin
+      block_count <= (packet_blocks < packet_max_blocks) ? packet_blocks : packet_max_blocks;
+      syt_mask <= (packet_syt_log2 >= 4'd8) ? 8'hFF : 8'((9'd1 << packet_syt_log2) - 9'd1);
+      stride <= {1'b0, packet_dbs} + 9'd1;
+      stride_minus_size <= $signed({3'b000, packet_dbs}) + 11'sd1 - $signed({1'b0, packet_size});
+    end
+  end
+
+  assign syt_block = (8'd0 - packet_dbc) & syt_mask;
+
+  // BLOCK WALK
+  logic [7:0]         walk_index;
+  logic [8:0]         walk_offset;
+  logic [8:0]         walk_sum;
+  logic signed [11:0] walk_wrapped;
+  logic [9:0]         payload_quadlets;
+  logic               syt_found;
+  logic [8:0]         syt_offset;
+  logic               walk_done;
+
+  assign walk_sum = walk_offset + stride;
+  assign walk_wrapped = $signed({3'b000, walk_offset}) + 12'(stride_minus_size);
+  assign walk_done = (walk_index == block_count);
+
+  always_ff @(posedge clk) begin
+    if (state == BUILD_SETUP) begin
+      walk_index <= '0;
+      walk_offset <= packet_offset;
+      payload_quadlets <= '0;
+      syt_found <= 1'b0;
+    end else if ((state == BUILD_WALK) && !walk_done) begin
+      if (walk_index == syt_block) begin
+        syt_found <= 1'b1;
+        syt_offset <= walk_offset;
+      end
+      walk_index <= walk_index + 8'd1;
+      walk_offset <= (walk_wrapped >= 12'sd0) ? walk_wrapped[8:0] : walk_sum;
+      payload_quadlets <= payload_quadlets + {2'b00, packet_dbs};
+    end
+  end
+
+  // SYT
+  logic [16:0] stamp_sum;
+  logic [15:0] stamp_ticks;
+  logic [15:0] syt_value;
+  logic        stamp_arrived;
+  logic [31:0] stage4_word;
+
+  always_ff @(posedge clk) begin
+    if (stamp_arrived)
+      stamp_sum <= {1'b0, stage4_word[15:0]} + {1'b0, packet_transfer_delay};
+    if (state == BUILD_SYT_REDUCE)
+      stamp_ticks <= (stamp_sum >= 17'(TICKS_MODULO)) ? 16'(stamp_sum - 17'(TICKS_MODULO)) : stamp_sum[15:0];
+    if (state == BUILD_SETUP)
+      syt_value <= 16'hFFFF;
+    else if (state == BUILD_SYT_CONVERT)
+      syt_value <= ticks_to_syt(stamp_ticks);
+  end
+
+  // HEADER WORDS
+  logic [31:0] header_word;
+  logic [31:0] cip0_word;
+  logic [31:0] cip1_word;
+  logic [15:0] data_length;
+
+  assign data_length = {4'd0, payload_quadlets, 2'b00} + 16'd8;
+
+  always_ff @(posedge clk) begin
+    if (state == BUILD_HEADER) begin
+      header_word <= {data_length, 2'b01, packet_channel, TCODE_ISOCHRONOUS, packet_sy};
+      cip0_word <= {2'b00, packet_sid, packet_dbs, packet_fn, packet_qpc, packet_sph, 2'b00, packet_dbc};
+      cip1_word <= {2'b10, packet_fmt, packet_fdf, syt_value};
+    end
+  end
+
+  // READ SEQUENCE
+  logic [1:0] emit_count;
+  logic [7:0] blocks_left;
+  logic [7:0] quadlets_left;
+  logic [8:0] read_offset;
+  logic [9:0] read_offset_plus_one;
+  logic [8:0] read_offset_next;
+
+  assign read_offset_plus_one = {1'b0, read_offset} + 10'd1;
+  assign read_offset_next = (read_offset_plus_one == packet_size) ? 9'd0 : read_offset_plus_one[8:0];
+
+  // ISSUE
+  logic        issue;
+  logic        issue_read;
+  word_kind_t  issue_kind;
+  logic [31:0] issue_word;
+  logic [8:0]  issue_offset;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_read = 1'b0;
+    issue_kind = WORD_MARKER;
+    issue_word = '0;
+    issue_offset = read_offset;
+    case (state)
+      BUILD_STAMP_READ: begin
+        issue = !iso_block;
+        issue_read = !iso_block;
+        issue_kind = WORD_STAMP;
+        issue_offset = syt_offset;
+      end
+      BUILD_EMIT: begin
+        issue = room_ok;
+        case (emit_count)
+          2'd0: begin
+            issue_kind = WORD_HEADER;
+            issue_word = header_word;
+          end
+          2'd1: begin
+            issue_kind = WORD_HEADER_CRC;
+          end
+          2'd2: begin
+            issue_kind = WORD_CIP;
+            issue_word = cip0_word;
+          end
+          default: begin
+            issue_kind = WORD_CIP;
+            issue_word = cip1_word;
+          end
+        endcase
+      end
+      BUILD_READ: begin
+        issue = room_ok;
+        issue_read = room_ok;
+        issue_kind = WORD_DATA;
+      end
+      BUILD_DATA_CRC: begin
+        issue = room_ok;
+        issue_kind = WORD_DATA_CRC;
+      end
+      BUILD_MARKER: begin
+        issue = room_ok;
+        issue_kind = WORD_MARKER;
+      end
+      default: begin
+        issue = 1'b0;
+      end
+    endcase
+  end
+
+  // BUILDER STATE MACHINE
+  logic [4:0] packet_index;
+
+  assign packet_index = 5'(scan_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= BUILD_IDLE;
+      round_count <= '0;
+      scan_index <= '0;
+      scan_select <= '0;
+      emit_count <= '0;
+      blocks_left <= '0;
+      quadlets_left <= '0;
+      read_offset <= '0;
+      release_block <= 1'b0;
+      release_index <= '0;
+      release_offset <= '0;
+      itx_dbc_wr <= 1'b0;
+      itx_dbc_index <= '0;
+      itx_dbc_value <= '0;
+    end else begin
+      release_block <= 1'b0;
+      itx_dbc_wr <= 1'b0;
+
+      case (state)
+        // A round with no transmit context is skipped, so no end-of-round markers pile up in the FIFO
+        // while every context is off.
+        BUILD_IDLE: begin
+          if (round_due) begin
+            round_count <= cycle_count;
+            scan_index <= '0;
+            scan_select <= NUM_CHANNELS'(1);
+            if (any_transmit)
+              state <= BUILD_SCAN;
+          end
+        end
+
+        BUILD_SCAN: begin
+          if (scan_usable)
+            state <= BUILD_SETUP;
+          else if (scan_last)
+            state <= BUILD_MARKER;
+          else begin
+            scan_index <= scan_index + 1'b1;
+            scan_select <= scan_select << 1;
+          end
+        end
+
+        BUILD_SETUP: begin
+          state <= BUILD_WALK;
+        end
+
+        BUILD_WALK: begin
+          if (walk_done)
+            state <= syt_found ? BUILD_STAMP_READ : BUILD_HEADER;
+        end
+
+        BUILD_STAMP_READ: begin
+          if (issue)
+            state <= BUILD_STAMP_WAIT;
+        end
+
+        BUILD_STAMP_WAIT: begin
+          if (stamp_arrived)
+            state <= BUILD_SYT_REDUCE;
+        end
+
+        BUILD_SYT_REDUCE: begin
+          state <= BUILD_SYT_CONVERT;
+        end
+
+        BUILD_SYT_CONVERT: begin
+          state <= BUILD_HEADER;
+        end
+
+        BUILD_HEADER: begin
+          emit_count <= '0;
+          blocks_left <= block_count;
+          read_offset <= packet_offset;
+          state <= BUILD_EMIT;
+        end
+
+        BUILD_EMIT: begin
+          if (issue) begin
+            emit_count <= emit_count + 2'd1;
+            if (emit_count == 2'd3)
+              state <= (blocks_left == 8'd0) ? BUILD_DATA_CRC : BUILD_SKIP;
+          end
+        end
+
+        // Step over the timestamp quadlet at the head of each block.
+        BUILD_SKIP: begin
+          read_offset <= read_offset_next;
+          quadlets_left <= packet_dbs;
+          if (packet_dbs == 8'd0) begin
+            release_block <= 1'b1;
+            release_index <= packet_index;
+            release_offset <= read_offset_next;
+            blocks_left <= blocks_left - 8'd1;
+            if (blocks_left == 8'd1)
+              state <= BUILD_DATA_CRC;
+          end else begin
+            state <= BUILD_READ;
+          end
+        end
+
+        BUILD_READ: begin
+          if (issue) begin
+            read_offset <= read_offset_next;
+            quadlets_left <= quadlets_left - 8'd1;
+            if (quadlets_left == 8'd1) begin
+              release_block <= 1'b1;
+              release_index <= packet_index;
+              release_offset <= read_offset_next;
+              blocks_left <= blocks_left - 8'd1;
+              state <= (blocks_left == 8'd1) ? BUILD_DATA_CRC : BUILD_SKIP;
+            end
+          end
+        end
+
+        BUILD_DATA_CRC: begin
+          if (issue)
+            state <= BUILD_NEXT;
+        end
+
+        BUILD_NEXT: begin
+          itx_dbc_wr <= (block_count != 8'd0);
+          itx_dbc_index <= packet_index;
+          itx_dbc_value <= packet_dbc + block_count;
+          if (scan_last) begin
+            state <= BUILD_MARKER;
+          end else begin
+            scan_index <= scan_index + 1'b1;
+            scan_select <= scan_select << 1;
+            state <= BUILD_SCAN;
+          end
+        end
+
+        BUILD_MARKER: begin
+          if (issue)
+            state <= BUILD_IDLE;
+        end
+
+        default: begin
+          state <= BUILD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // PIPELINE VALIDS
+  logic       stage2_valid;
+  logic       stage3_valid;
+  logic       stage4_valid;
+  word_kind_t stage1_kind;
+  word_kind_t stage2_kind;
+  word_kind_t stage3_kind;
+  word_kind_t stage4_kind;
+  logic       stage1_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+      read_req <= 1'b0;
+    end else begin
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+      read_req <= issue_read;
+    end
+  end
+
+  assign stamp_arrived = stage4_valid && (stage4_kind == WORD_STAMP);
+
+  // CYCLE 1, ADDRESS TO BANK
+  logic [31:0] stage1_word;
+
+  always_ff @(posedge clk) begin
+    stage1_kind <= issue_kind;
+    stage1_word <= issue_word;
+    if (issue_read) begin
+      read_bank <= packet_bank;
+      read_addr <= packet_base + issue_offset;
+    end
+  end
+
+  // CYCLE 2, BANK TO WRAPPER REGISTER
+  logic [31:0] stage2_word;
+  logic [1:0]  stage2_bank;
+  logic [31:0] stage3_word;
+  logic [1:0]  stage3_bank;
+
+  always_ff @(posedge clk) begin
+    stage2_kind <= stage1_kind;
+    stage2_word <= stage1_word;
+    stage2_bank <= read_bank;
+    stage3_kind <= stage2_kind;
+    stage3_word <= stage2_word;
+    stage3_bank <= stage2_bank;
+  end
+
+  // CYCLE 3, BANK MUX
+  logic stage3_from_bank;
+
+  assign stage3_from_bank = (stage3_kind == WORD_DATA) || (stage3_kind == WORD_STAMP);
+
+  always_ff @(posedge clk) begin
+    stage4_kind <= stage3_kind;
+    stage4_word <= stage3_from_bank ? bank_rdata[stage3_bank] : stage3_word;
+  end
+
+  // CYCLE 4, CRC AND FIFO WRITE
+  logic [31:0] crc;
+  logic [31:0] crc_start;
+  logic [31:0] crc_next;
+  logic        crc_load;
+
+  assign crc_start = (stage4_kind == WORD_HEADER) ? CRC32_PRESET : crc;
+  assign crc_next = crc32_quadlet(crc_start, stage4_word);
+  assign crc_load = stage4_valid && ((stage4_kind == WORD_HEADER) || (stage4_kind == WORD_CIP)
+                                     || (stage4_kind == WORD_DATA));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= CRC32_PRESET;
+      txiso_wr_en <= 1'b0;
+    end else begin
+      if (stage4_valid && (stage4_kind == WORD_HEADER_CRC))
+        crc <= CRC32_PRESET;
+      else if (crc_load)
+        crc <= crc_next;
+      txiso_wr_en <= stage4_valid && (stage4_kind != WORD_STAMP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (stage4_kind)
+      WORD_HEADER:     txiso_wr_data <= {TAG_FIRST, stage4_word};
+      WORD_HEADER_CRC: txiso_wr_data <= {TAG_MIDDLE, ~crc};
+      WORD_DATA_CRC:   txiso_wr_data <= {TAG_LAST, ~crc};
+      WORD_MARKER:     txiso_wr_data <= {TAG_MARKER, 32'd0};
+      default:         txiso_wr_data <= {TAG_MIDDLE, stage4_word};
+    endcase
+  end
+
+endmodule
