@@ -1,0 +1,46 @@
+# Piombino top-level make file: RTL checks, models, flow stages and sign-off.
+
+SHELL := /bin/bash
+BUILD ?= build
+CONFIG := signoff/piombino.toml
+JOBS ?= 8
+
+.PHONY: all lint test bench mutants coverage model model-counterexamples early check-floorplan signoff clean
+
+all: place
+
+# RTL
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  -y $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
+	  --top-module piombino $(RTL_FILES)
+
+# SIGN-OFF GROUPS USED WHILE WORKING
+test:
+	signoff lock
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+
+bench:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+coverage:
+	signoff run $(CONFIG) -j $(JOBS) --only coverage --out $(BUILD)/signoff/coverage
+
+model:
+	$(MAKE) -C model BUILD=$(CURDIR)/$(BUILD)/model
+
+model-counterexamples:
+	$(MAKE) -C model BUILD=$(CURDIR)/$(BUILD)/model counterexamples
+
+early: $(BUILD)/piombino/place/piombino.odb
+	signoff run $(CONFIG) -j $(JOBS) --early $< --out $(BUILD)/signoff/early
+
+include flow/flow.mk
+
+signoff:
+	signoff run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/piombino $(BUILD)/signoff
