@@ -78,6 +78,7 @@ module pad_ring (
   input  logic       sout1_start_out
 );
 
+  logic [7:0] scan_data_in;
   logic [7:0] scan_in_q;
   logic [7:0] scan_chain_out;
   logic [7:0] scan_out_q;
@@ -465,13 +466,17 @@ module pad_ring (
   // SCAN LOOP-BACK
   // Each chain has length zero in RTL. The flow cuts the loop-back and stitches the real chains
   // between scan_in_q and scan_out_q.
+  // The scan inputs are gated by test_mode, so that in functional mode the core clock never
+  // samples the SYSCLK-timed stream data pads.
+  assign scan_data_in = {8{test_mode_in}} & {sin0_data_in[3], sin1_data_in[3], sin0_data_in[2], sin1_data_in[2],
+                                             sin0_data_in[1], sin1_data_in[1], sin0_data_in[0], sin1_data_in[0]};
+
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       scan_in_q <= '0;
       scan_out_q <= '0;
     end else begin
-      scan_in_q <= {sin0_data_in[3], sin1_data_in[3], sin0_data_in[2], sin1_data_in[2],
-                    sin0_data_in[1], sin1_data_in[1], sin0_data_in[0], sin1_data_in[0]};
+      scan_in_q <= scan_data_in;
       scan_out_q <= scan_chain_out;
     end
   end

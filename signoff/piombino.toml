@@ -25,6 +25,10 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+[[timing.macro_pin]]
+name = ["u_pads.u_pad_*.u_cell/pad"]
+reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit, inside the range of their delay tables"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = []

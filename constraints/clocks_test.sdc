@@ -1,0 +1,8 @@
+# MODE SELECTION
+# Both test modes clock every flop of every domain from the core_clk pad through the group roots.
+set_case_analysis 1 [get_ports test_mode]
+
+# TEST CLOCK
+create_clock -name core_clk -period 20.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks core_clk]

@@ -1,0 +1,42 @@
+# FLOW SETTINGS
+FLOW_BUILD ?= $(BUILD)/piombino
+FLOW_THREADS ?= 4
+FLOW_COMMON := flow/setup.tcl
+SDC_FILES := $(wildcard constraints/*.sdc)
+OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+export FLOW_BUILD FLOW_THREADS RTL_FILES
+
+.PHONY: synth floorplan place global-place
+
+synth: $(FLOW_BUILD)/synth/piombino.v
+floorplan: $(FLOW_BUILD)/pdn/piombino.odb
+place: $(FLOW_BUILD)/place/piombino.odb
+global-place: place
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth/piombino.v: flow/synth.tcl $(FLOW_COMMON) $(RTL_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	yosys -q -l $(FLOW_BUILD)/logs/synth.log -c flow/synth.tcl
+
+# OPENROAD STAGES
+# Each stage reads the database of the one before and writes its own, so make restarts at the
+# first stage whose script, constraints or input changed. A constraint that matches nothing fails
+# the stage, because the timer only warns about it.
+define openroad_stage
+$(FLOW_BUILD)/$(1)/piombino.odb: $(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null || { rm -f $$@; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/$(1).log; then rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call openroad_stage,floorplan,$(FLOW_BUILD)/synth/piombino.v))
+$(eval $(call openroad_stage,pads,$(FLOW_BUILD)/floorplan/piombino.odb))
+$(eval $(call openroad_stage,macros,$(FLOW_BUILD)/pads/piombino.odb))
+$(eval $(call openroad_stage,scan,$(FLOW_BUILD)/macros/piombino.odb))
+$(eval $(call openroad_stage,pdn,$(FLOW_BUILD)/scan/piombino.odb))
+$(eval $(call openroad_stage,place,$(FLOW_BUILD)/pdn/piombino.odb))
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW_BUILD)/place/piombino.odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl

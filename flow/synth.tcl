@@ -1,0 +1,63 @@
+yosys -import
+
+source flow/setup.tcl
+
+set slow_libs [corner_libs slow]
+set cell_lib [lindex $slow_libs 0]
+set rtl_files $::env(RTL_FILES)
+file mkdir $build_dir/synth $build_dir/reports
+set report_dir $build_dir/reports
+
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+
+# READ
+foreach lib $slow_libs {
+  read_liberty -lib $lib
+}
+read_slang --top $top {*}$rtl_files
+hierarchy -check -top $top
+chformal -remove
+delete {t:$check} {t:$print}
+
+# Pads, clock muxes, delay chains and clock gates are instantiated on purpose and must survive every
+# optimisation, including those whose outputs are unused in RTL (group 1 to 3 clock roots).
+setattr -set keep 1 t:sg13g2_IOPad* t:sg13g2_mux2_1 t:sg13g2_dlygate4sd3_1 t:sg13g2_slgcp_1 t:RM_IHPSG13_*
+
+# GENERIC SYNTHESIS
+synth -top $top -flatten
+opt -purge
+
+# CLOCK GATES
+# Every set of eight or more flops that share an enable gets a gated clock instead of a hold mux
+# on each flop. The kit has no enable flop, so this saves about one mux per register bit. The gate's
+# test enable is tied low here and joined to scan_en by the scan stage.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+
+# FLOPS
+# Flops are named after the register they hold, so that constraints and flow scripts can find them.
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt
+yosys rename -wire -suffix _reg t:sg13g2_dfrbp*
+
+# LOGIC MAPPING
+# Delay-driven map with area recovery, at the core period in picoseconds.
+setundef -zero
+abc -D 8680 -liberty $cell_lib {*}$dont_use_args \
+  -script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,{D},-c;dnsize,{D},-c"
+splitnets
+opt_clean -purge
+
+# TIES AND PASS-THROUGH WIRES
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean
+
+# REPORTS
+tee -o $report_dir/synth_check.txt check -mapped
+tee -o $report_dir/synth_stat.txt stat -liberty $cell_lib
+tee -o $report_dir/synth_stat_unbuffered.txt stat -liberty $cell_lib t:* t:sg13g2_buf_* %d
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth/$top.v
