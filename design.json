@@ -68,21 +68,59 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "piombino_tb",
+    "files": [
+      "model/piombino_model.sv",
+      "tb/bench_pkg.sv",
+      "tb/phy_model.sv",
+      "tb/spi_host.sv",
+      "tb/stream_source.sv",
+      "tb/stream_sink.sv",
+      "tb/piombino_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=async",
+      "+test=phy_timing",
+      "+test=receive",
+      "+test=resets",
+      "+test=soft_resets",
+      "+test=power",
+      "+test=bist",
+      "+test=master"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/piombino_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_iso_share_pct",
     "claimed": null
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "IEEE 1394-1995",
+      "IEEE 1394a-2000",
+      "IEC 61883-1"
+    ]
   }
 }

@@ -36,14 +36,14 @@ finding, and says where that test does not exist yet.
        LREQ start bit, 113.7 ns against 101.7 ns for five SYSCLK cycles.
      - ``u_phy`` finds the end of the cycle start by byte count and loads the LREQ shift register, whose first stage
        is the output register. Three registers remain.
-     - bench ``test=latency``: pad-to-pad latency at S100 and S400, asserted at most five SYSCLK cycles
+     - bench ``test=phy_timing``: pad-to-pad latency at S100 and S400, asserted at most five SYSCLK cycles
    * - R4
      - medium
      - 48 kHz non-blocking AM824 (SYT_INTERVAL 8, six blocks a packet): most blocks have no SYT of their own, and one
        packet in four carries 0xFFFF. Releasing at SYT sends six blocks in 4 us instead of one every 20.8 us.
      - Each block's time is the last SYT plus the block period times the blocks between them. The period is a context
        field in 24.576 MHz ticks.
-     - bench ``test=presentation``: 48 kHz non-blocking receive, output block spacing checked
+     - bench ``test=receive``: 48 kHz non-blocking receive, output block spacing checked
    * - R5
      - high
      - East edge: the corner pairs and a column of four queue SRAMs make eight pin edges with seven gaps, so one
@@ -85,7 +85,7 @@ finding, and says where that test does not exist yet.
      - The host clears LPS, the PHY stops SYSCLK, and LPS and LinkOn logic on SYSCLK can never run again. Only
        ``rst_n`` wakes the link, and every stream drops.
      - ``phy_lps`` comes from a core register, and ``phy_linkon`` is synchronized into the core (``u_lps``).
-     - bench ``test=lps``: LPS low, SYSCLK stopped by the PHY model, LPS raised again, and a LinkOn pulse while
+     - bench ``test=power``: LPS low, SYSCLK stopped by the PHY model, LPS raised again, and a LinkOn pulse while
        SYSCLK is stopped
    * - R11
      - high
@@ -102,7 +102,7 @@ finding, and says where that test does not exist yet.
        ``u_aq`` shares, and the host reads a short request that the sender saw acknowledged.
      - FIFO pointers between clock domains are reset by ``rst_n`` alone. A writer reset alone ends its packet with an
        abort word, and a reader leaving reset discards to the next packet start.
-     - bench ``test=resets``: each soft reset in mid-traffic, then the first access after it
+     - bench ``test=soft_resets``: an iso reset during a 64-quadlet block write and a link reset during an isochronous packet; ``test=resets``: each reset in mid-traffic, then the first access after it
    * - S1
      - high
      - One transmit FIFO for both kinds of packet. With eight channels transmitting, the next round's first quadlets
@@ -118,7 +118,7 @@ finding, and says where that test does not exist yet.
        the write and loses the request, and waiting for the write breaks the five-cycle limit.
      - No register, fair or priority request starts from the first byte of a received packet until it is known not
        to be a cycle start. A transfer started earlier ends before byte 20 at every speed.
-     - bench ``test=latency`` with a register write in flight at the cycle start
+     - bench ``test=phy_timing`` with a register write in flight at the cycle start
    * - S3
      - high
      - A register reset asserted asynchronously clears a unit's write-valid flop just before a SYSCLK edge, so a FIFO
@@ -133,14 +133,14 @@ finding, and says where that test does not exist yet.
      - A quadlet write request with one bit error turns its tcode into 8. It has the length of a cycle start, so an
        armed IsoReq would be sent outside the isochronous period.
      - ``u_phy`` runs the header CRC on the byte stream and loads the IsoReq only if it matches at byte 20.
-     - bench ``test=latency``: a false cycle start with a wrong header CRC starts no IsoReq
+     - bench ``test=phy_timing``: a false cycle start with a wrong header CRC starts no IsoReq
    * - S5
      - high
      - The isochronous engines are held in reset for 5 us while ``u_irx`` is reading a long packet. Nothing drains the
        shared receive FIFO, which fills in 1.3 us at S400, and an asynchronous request behind it is lost.
      - The logic that reads and routes the receive FIFO (``u_rxroute``) is outside the isochronous reset and discards
        isochronous packets while ``u_irx`` is in reset.
-     - bench ``test=resets``: iso reset held 5 us with an asynchronous request behind an isochronous packet
+     - bench ``test=soft_resets``: iso resets over 5 us with an asynchronous request behind an isochronous packet
    * - S6
      - medium
      - The isochronous reset reaches ``sinN_ready`` through a synchronizer about three SYSCLK cycles late, and the port

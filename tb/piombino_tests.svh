@@ -1,0 +1,1191 @@
+  // HELPERS FOR TESTS
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  function automatic realtime next_boundary();
+    longint cycle_number;
+    cycle_number = cycle_number_of_ticks(ticks_at($realtime));
+    return realtime'(cycle_number + 1) * TICKS_PER_CYCLE * TICK_NS;
+  endfunction
+
+  task automatic release_reset_with_access(string what);
+    logic [31:0] value;
+    fork
+      rst_n = 1'b1;
+      reg_read(REG_ID, value);
+    join
+    if (value !== CHIP_ID)
+      fail($sformatf("%s: first access after reset reads ID %08h", what, value));
+  endtask
+
+  task automatic enable_all_workload_contexts();
+    for (int n = 0; n < 8; n++) begin
+      context_t c;
+      c = tx_context(n);
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+    for (int n = 8; n < 16; n++) begin
+      context_t c;
+      c = rx_context(n);
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+  endtask
+
+  task automatic start_workload_streams(int tx_blocks, int rx_blocks);
+    for (int n = 0; n < 8; n++)
+      start_tx_stream(n, tx_blocks, (n % 4) * 3900.0 + 500.0);
+    for (int n = 8; n < 16; n++) begin
+      start_rx_stream(n, rx_blocks, 4608 + (n % 4) * 96);
+      rx_streaming[n] = 1;
+    end
+  endtask
+
+  task automatic check_drained(string what);
+    for (int n = 0; n < 32; n++) begin
+      if (contexts[n].enable && !contexts[n].direction && tx_block_interval_ns[n] == 0.0 && tx_source_seq[n] > 0
+          && tx_last_seq[n] != tx_source_seq[n] - 1)
+        fail($sformatf("%s: context %0d sent blocks up to %0d of %0d, stream input backlog %0d bytes", what, n,
+                       tx_last_seq[n], tx_source_seq[n], contexts[n].port ? source1.backlog() : source0.backlog()));
+      if (contexts[n].enable && contexts[n].direction && rx_seq[n] > 0 && rx_last_out[n] != rx_seq[n] - 1
+          && !rx_skippable(n, rx_last_out[n] + 1, rx_seq[n]))
+        fail($sformatf("%s: context %0d released blocks up to %0d of %0d", what, n, rx_last_out[n], rx_seq[n]));
+    end
+  endtask
+
+  task automatic read_context_status(int n, output logic [31:0] value);
+    reg_read(context_address(n, 5), value);
+  endtask
+
+  task automatic print_traffic(string what);
+    int tx_total;
+    int rx_total;
+    tx_total = 0;
+    rx_total = 0;
+    for (int n = 0; n < 32; n++) begin
+      tx_total += tx_blocks[n];
+      rx_total += rx_blocks_out[n];
+    end
+    note($sformatf("%s: %0d transmit blocks checked, %0d receive blocks checked, %0d SYT checks, %0d CIP-only packets",
+                   what, tx_total, rx_total, syt_checks, tx_empty_packets));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    realtime start_time;
+    realtime end_time;
+    real share_sum;
+    int share_count;
+    int worst_r3;
+    note("workload: 8 transmit and 8 receive contexts at S400, all four stream ports, iso share over two cycles");
+    note("workload: checks headers, CIP, DBC, SYT, data and CRC of every packet, data and release of every block");
+    chip_reset(200.0);
+    wait_cycles(4);
+    expect_reg(REG_ID, CHIP_ID, '1, "ID");
+    link_up(0);
+    enable_all_workload_contexts();
+    wait_cycle_starts(1);
+    start_workload_streams(8, 8);
+    wait_cycle_starts(3);
+    tx_cycle_check = 1;
+    phy.r3_latency = {};
+    start_time = $realtime;
+    wait_cycle_starts(2);
+    end_time = $realtime;
+    tx_cycle_check = 0;
+    share_sum = 0.0;
+    share_count = 0;
+    foreach (phy.share_log[index])
+      if (phy.share_start[index] >= start_time - 1.0 && phy.share_start[index] < end_time - 1.0) begin
+        note($sformatf("cycle at %0.0f ns: isochronous share %0.2f %%", phy.share_start[index], phy.share_log[index]));
+        share_sum += phy.share_log[index];
+        share_count++;
+      end
+    if (share_count < 2)
+      fail($sformatf("workload: %0d measured cycles", share_count));
+    else
+      $display("FIGURE iso_share_pct %0.2f", share_sum / share_count);
+    $display("FIGURE workload_start_ns %0d", longint'(start_time));
+    $display("FIGURE workload_end_ns %0d", longint'(end_time));
+    worst_r3 = 0;
+    foreach (phy.r3_latency[index])
+      if (phy.r3_latency[index] > worst_r3)
+        worst_r3 = phy.r3_latency[index];
+    note($sformatf("workload: latest IsoReq start %0d SYSCLK cycles after a cycle start", worst_r3));
+    for (int n = 0; n < 8; n++)
+      if (tx_packets[n] < 5 || tx_blocks[n] < 24)
+        fail($sformatf("workload: context %0d sent %0d packets with %0d blocks", n, tx_packets[n], tx_blocks[n]));
+
+    stop_streams();
+    wait_cycle_starts(3);
+    check_drained("workload");
+    print_traffic("workload");
+  endtask
+
+  // REGISTERS AND SPI
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] words[$];
+    logic [31:0] expected[$];
+    logic [31:0] masks[5];
+    longint chip_ticks;
+    longint bench_ticks;
+    note("registers: reset values, read and write of every field, context registers, SPI bursts at 20 MHz (R1)");
+    note("registers: CS raised half a period after the last edge (R2), CS cut in mid word, first access after reset");
+    note("registers: STATUS write-one-to-clear, interrupt pin, PHY register access, bus reset, cycle time");
+    rst_n = 1'b0;
+    #(200.0);
+    release_reset_with_access("rst_n");
+    expect_reg(REG_CONTROL, CONTROL_RESET_VALUE, 32'h0000_033F, "CONTROL reset value");
+    expect_reg(REG_STATUS, 32'h0, 32'h0000_0FFE, "STATUS reset value");
+    expect_reg(REG_IRQ_MASK, 32'h0, '1, "IRQ_MASK reset value");
+    expect_reg(REG_NODE_ID, 32'h0000_FFC0, '1, "NODE_ID reset value");
+    expect_reg(REG_ERROR_COUNT, 32'h0, '1, "ERROR_COUNT reset value");
+    expect_reg(REG_RX_REQ_STATUS, 32'h0, '1, "request receive queue after reset");
+    expect_reg(REG_RX_RSP_STATUS, 32'h0, '1, "response receive queue after reset");
+    expect_reg(REG_BIST_RESULT, 32'h0, '1, "BIST_RESULT reset value");
+    if (spi_irq_n !== 1'b1)
+      fail("spi_irq_n low after reset");
+
+    // plain registers
+    reg_write(REG_IRQ_MASK, 32'hFFFF_FFFF);
+    expect_reg(REG_IRQ_MASK, 32'h0000_0FFF, '1, "IRQ_MASK all ones");
+    reg_write(REG_IRQ_MASK, 32'h0000_0A5A);
+    expect_reg(REG_IRQ_MASK, 32'h0000_0A5A, '1, "IRQ_MASK pattern");
+    reg_write(REG_IRQ_MASK, 32'h0);
+    reg_write(REG_NODE_ID, 32'hABCD_1234);
+    expect_reg(REG_NODE_ID, 32'h0000_1234, '1, "NODE_ID pattern");
+    reg_write(REG_NODE_ID, {16'h0, CHIP_NODE_ID});
+    expect_reg(REG_NODE_ID, {16'h0, CHIP_NODE_ID}, '1, "NODE_ID");
+    set_control(CONTROL_RESET_VALUE | CONTROL_BIST_INJECT | CONTROL_CYCLE_MASTER);
+    expect_reg(REG_CONTROL, control, 32'h0000_0233, "CONTROL pattern");
+    set_control(CONTROL_RESET_VALUE);
+    expect_reg(REG_CONTROL, CONTROL_RESET_VALUE, 32'h0000_0233, "CONTROL back");
+
+    // context registers, one burst write per context and burst reads
+    masks = '{32'hFFF3_3F07, 32'h03FF_1FF3, 32'hFF3F_FF3F, 32'h000F_FF3F, 32'hFFFF_FFFF};
+    for (int n = 0; n < 32; n += 3) begin
+      words = {};
+      for (int k = 0; k < 5; k++)
+        words.push_back($urandom() & ~32'h0000_0001);
+      spi.write(context_address(n, 0), words);
+      spi.read(context_address(n, 0), 5, expected);
+      for (int k = 0; k < 5; k++) begin
+        value = n < 16 ? words[k] & masks[k] : 32'h0;
+        if ((expected[k] & masks[k]) !== value)
+          fail($sformatf("context %0d register %0d reads %08h, wrote %08h", n, k, expected[k], words[k]));
+        if ((expected[k] & ~masks[k]) != 0)
+          fail($sformatf("context %0d register %0d unlisted bits read %08h", n, k, expected[k] & ~masks[k]));
+      end
+      if (n < 16) begin
+        reg_read(context_address(n, 2), value);
+        if (value !== (words[2] & masks[2]))
+          fail($sformatf("context %0d CIP0 single read %08h", n, value));
+      end
+    end
+    spi.read(REG_ID, 6, words);
+    if (words[0] !== CHIP_ID || words[1] !== CONTROL_RESET_VALUE || words[3] !== 32'h0
+        || words[4] !== {16'h0, CHIP_NODE_ID})
+      fail($sformatf("burst read from ID: %08h %08h %08h %08h %08h", words[0], words[1], words[2], words[3],
+                     words[4]));
+
+    // CS cut inside a word, then a frame half a period later
+    spi.cs_high_ns = 25.0;
+    spi.write_cut(REG_NODE_ID, 32'h0000_1111, 20);
+    expect_reg(REG_NODE_ID, {16'h0, CHIP_NODE_ID}, '1, "NODE_ID after a cut frame");
+    spi.write_cut(REG_IRQ_MASK, 32'h0000_0FFF, 5);
+    spi.write_cut(REG_IRQ_MASK, 32'h0000_0FFF, 0);
+    expect_reg(REG_IRQ_MASK, 32'h0, '1, "IRQ_MASK after cut frames");
+    spi.cs_high_ns = 50.0;
+
+    // link, PHY registers, status and interrupt
+    link_up(0);
+    wait_cycle_starts(2);
+    reg_write(REG_IRQ_MASK, 32'h0000_0600);
+    clear_status();
+    phy_access(1, 5, 8'hA5, value);
+    if (phy.registers[5] !== 8'hA5)
+      fail($sformatf("PHY register 5 holds %02h after a write of A5", phy.registers[5]));
+    expect_status_bit(STATUS_PHY_REG_DONE, 1, "PHY register write");
+    wait_cycles(4);
+    if (spi_irq_n !== 1'b0)
+      fail("spi_irq_n high with PHY_REG_DONE set and unmasked");
+    reg_write(REG_STATUS, 32'h0000_0400);
+    expect_status_bit(STATUS_PHY_REG_DONE, 0, "PHY_REG_DONE cleared");
+    wait_cycles(4);
+    if (spi_irq_n !== 1'b1)
+      fail("spi_irq_n low after STATUS was cleared");
+    phy_access(0, 9, 0, value);
+    if (value[23:16] !== 8'h99)
+      fail($sformatf("PHY register 9 read gives %02h, expected 99", value[23:16]));
+    phy_access(0, 5, 0, value);
+    if (value[23:16] !== 8'hA5)
+      fail($sformatf("PHY register 5 read gives %02h, expected A5", value[23:16]));
+    if (phy.register_writes != 1 || phy.register_reads != 2)
+      fail($sformatf("PHY saw %0d register writes and %0d reads", phy.register_writes, phy.register_reads));
+    phy.report_bus_reset();
+    wait_cycles(100);
+    expect_status_bit(STATUS_BUS_RESET, 1, "bus reset status");
+    if (spi_irq_n !== 1'b0)
+      fail("spi_irq_n high with BUS_RESET set and unmasked");
+    reg_write(REG_STATUS, 32'h0000_0200);
+    expect_status_bit(STATUS_BUS_RESET, 0, "BUS_RESET cleared");
+    reg_write(REG_IRQ_MASK, 32'h0);
+
+    // cycle time snapshot against the bench timer, taken during the turnaround byte
+    bench_ticks = ticks_at($realtime + 16 * 2 * SPI_HALF_NS);
+    reg_read(REG_CYCLE_TIME, value);
+    chip_ticks = longint'(value[24:12]) * 3072 + longint'(value[11:0]);
+    if (value[24:12] >= 8000 || value[11:0] >= 3072)
+      fail($sformatf("CYCLE_TIME %08h out of range", value));
+    if (signed_ticks_difference(chip_ticks % TICK_WRAP, bench_ticks % TICK_WRAP) < -150
+        || signed_ticks_difference(chip_ticks % TICK_WRAP, bench_ticks % TICK_WRAP) > 40)
+      fail($sformatf("CYCLE_TIME %08h is %0d ticks from the bench timer", value,
+                     signed_ticks_difference(chip_ticks % TICK_WRAP, bench_ticks % TICK_WRAP)));
+  endtask
+
+  // ASYNCHRONOUS QUEUES
+  task automatic test_async();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    quadlet_t words[$];
+    bus_packet packet;
+    bus_packet sent[$];
+    logic [31:0] value;
+    logic [31:0] errors_before;
+    int tcode;
+    int accepted;
+    int busy;
+    note("async: requests and responses through the queues over SPI, acknowledges, retry after busy, missing ack");
+    note("async: received requests and responses, header and data CRC errors, other node, broadcast, queue full");
+    chip_reset(200.0);
+    wait_cycles(4);
+    link_up(0);
+    wait_cycle_starts(1);
+
+    // quadlet write request, written one quadlet a frame
+    write_request(16'hFFC5, 1, 0, 1, header, data);
+    host_send(0, header, data, 0);
+    expect_async(header, data, 40000.0, packet, "quadlet write request");
+    if (packet != null && packet.request != REQ_FAIR)
+      fail($sformatf("request sent after a grant of type %0d", packet.request));
+    wait_cycles(200);
+    reg_read(REG_TX_STATUS, value);
+    if (value[3:0] != ACK_PENDING || value[8] || value[9] || value[5:4] != 0)
+      fail($sformatf("ASYNC_TX_STATUS %08h after ack_pending", value));
+    expect_status_bit(STATUS_TX_DONE, 1, "TX_DONE");
+
+    // block write request in one burst, busy twice then complete
+    phy.ack_script = '{ACK_BUSY_X, ACK_BUSY_A, ACK_COMPLETE};
+    write_request(16'hFFC5, 2, 16, 2, header, data);
+    host_send(0, header, data, 1);
+    for (int attempt = 0; attempt < 3; attempt++)
+      expect_async(header, data, 60000.0, packet, $sformatf("block write attempt %0d", attempt));
+    wait_cycles(300);
+    if (async_from_link.size() != 0)
+      fail("packet sent again after ack_complete");
+    reg_read(REG_TX_STATUS, value);
+    if (value[3:0] != ACK_COMPLETE || value[5:4] != 2 || value[8])
+      fail($sformatf("ASYNC_TX_STATUS %08h after two busy acknowledges", value));
+
+    // retries run out
+    phy.ack_script = '{ACK_BUSY_B, ACK_BUSY_B, ACK_BUSY_B, ACK_BUSY_B};
+    write_request(16'hFFC5, 3, 4, 3, header, data);
+    host_send(0, header, data, 1);
+    for (int attempt = 0; attempt < 4; attempt++)
+      expect_async(header, data, 60000.0, packet, $sformatf("busy attempt %0d", attempt));
+    wait_cycle_starts(2);
+    if (async_from_link.size() != 0)
+      fail($sformatf("%0d packets after the last retry", async_from_link.size()));
+    async_from_link = {};
+    reg_read(REG_TX_STATUS, value);
+    if (value[3:0] != ACK_BUSY_B || value[8])
+      fail($sformatf("ASYNC_TX_STATUS %08h after retries ran out", value));
+
+    // response with ack complete
+    header = '{{16'hFFC5, 6'd1, 2'b01, 4'h2, 4'h0}, {CHIP_NODE_ID, 16'h0000}, 32'h0000_0000};
+    data = {};
+    host_send(1, header, data, 1);
+    expect_async(header, data, 40000.0, packet, "write response");
+    wait_cycles(200);
+    reg_read(REG_TX_STATUS, value);
+    if (value[3:0] != ACK_COMPLETE)
+      fail($sformatf("ASYNC_TX_STATUS %08h after the response", value));
+
+    // missing acknowledge
+    phy.ack_script = '{ACK_NONE};
+    write_request(16'hFFC5, 4, 0, 4, header, data);
+    host_send(0, header, data, 1);
+    expect_async(header, data, 40000.0, packet, "unacknowledged request");
+    wait_cycle_starts(1);
+    if (async_from_link.size() != 0)
+      fail("packet sent again after a missing acknowledge");
+    async_from_link = {};
+    reg_read(REG_TX_STATUS, value);
+    if (!value[9])
+      fail($sformatf("ASYNC_TX_STATUS %08h does not flag the missing acknowledge", value));
+
+    // broadcast request needs no acknowledge
+    write_request(BROADCAST_ID, 5, 0, 5, header, data);
+    host_send(0, header, data, 1);
+    expect_async(header, data, 40000.0, packet, "broadcast request");
+    if (packet != null && packet.ack_sent != ACK_NONE)
+      fail("bench acknowledged a broadcast");
+    wait_cycle_starts(1);
+    if (async_from_link.size() != 0)
+      fail("broadcast sent again");
+    async_from_link = {};
+
+    // received quadlet and block write requests, queue read in bursts (R1)
+    clear_status();
+    write_request(CHIP_NODE_ID, 6, 0, 6, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_PENDING)
+      fail($sformatf("received quadlet write acknowledged %0d", packet.ack_received));
+    expect_status_bit(STATUS_RX_REQ, 1, "RX_REQ");
+    check_received(0, header, data, "received quadlet write");
+    write_request(CHIP_NODE_ID, 7, 64, 7, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_PENDING)
+      fail($sformatf("received block write acknowledged %0d", packet.ack_received));
+    check_received(0, header, data, "received block write");
+    expect_queue_empty(0, "request queue after reading");
+
+    // received response
+    header = '{{CHIP_NODE_ID, 6'd9, 2'b01, 4'h6, 4'h0}, {BENCH_NODE_ID, 16'h0000}, 32'h0, 32'hCAFE_F00D};
+    data = {};
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_COMPLETE)
+      fail($sformatf("received response acknowledged %0d", packet.ack_received));
+    expect_status_bit(STATUS_RX_RSP, 1, "RX_RSP");
+    check_received(1, header, data, "received read response");
+    expect_queue_empty(1, "response queue after reading");
+
+    // header CRC, data CRC, other node, broadcast
+    reg_read(REG_ERROR_COUNT, errors_before);
+    clear_status();
+    write_request(CHIP_NODE_ID, 10, 8, 10, header, data);
+    packet = build_async(header, data, FAULT_HEADER_CRC);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_NONE)
+      fail($sformatf("packet with a bad header CRC acknowledged %0d", packet.ack_received));
+    packet = build_async(header, data, FAULT_DATA_CRC);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_DATA_ERROR)
+      fail($sformatf("packet with a bad data CRC acknowledged %0d", packet.ack_received));
+    expect_reg(REG_ERROR_COUNT, errors_before + 32'h0001_0001, '1, "ERROR_COUNT after CRC errors");
+    expect_status_bit(STATUS_HEADER_CRC_ERROR, 1, "HEADER_CRC_ERROR");
+    expect_status_bit(STATUS_DATA_CRC_ERROR, 1, "DATA_CRC_ERROR");
+    write_request(OTHER_NODE_ID, 11, 0, 11, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_NONE)
+      fail("packet for another node acknowledged");
+    expect_queue_empty(0, "request queue after CRC errors and another node's packet");
+    write_request(BROADCAST_ID, 12, 0, 12, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_NONE)
+      fail("broadcast acknowledged");
+    check_received(0, header, data, "received broadcast");
+
+    // queue full: busy_X and nothing partial queued
+    sent = {};
+    for (int index = 0; index < 5; index++) begin
+      write_request(CHIP_NODE_ID, 20 + index, 64, 20 + index, header, data);
+      packet = build_async(header, data, FAULT_NONE);
+      sent.push_back(packet);
+      phy.async_queue.push_back(packet);
+    end
+    wait_done(sent[4]);
+    accepted = 0;
+    busy = 0;
+    foreach (sent[index]) begin
+      if (sent[index].ack_received == ACK_PENDING)
+        accepted++;
+      else if (sent[index].ack_received == ACK_BUSY_X)
+        busy++;
+      else
+        fail($sformatf("block write %0d into a filling queue acknowledged %0d", index, sent[index].ack_received));
+    end
+    if (accepted < 1 || busy < 1)
+      fail($sformatf("queue full: %0d accepted and %0d busy of 5", accepted, busy));
+    foreach (sent[index])
+      if (sent[index].ack_received == ACK_PENDING) begin
+        write_request(CHIP_NODE_ID, 20 + index, 64, 20 + index, header, data);
+        check_received(0, header, data, $sformatf("accepted block write %0d", index));
+      end
+    expect_queue_empty(0, "request queue after the full test");
+    foreach (sent[index])
+      if (sent[index].ack_received == ACK_BUSY_X) begin
+        write_request(CHIP_NODE_ID, 20 + index, 64, 20 + index, header, data);
+        packet = build_async(header, data, FAULT_NONE);
+        send_async_packet(packet);
+        if (packet.ack_received != ACK_PENDING)
+          fail($sformatf("retried block write %0d acknowledged %0d", index, packet.ack_received));
+        check_received(0, header, data, $sformatf("retried block write %0d", index));
+      end
+  endtask
+
+  // PHY TIMING (R3)
+  task automatic check_r3(int speed, int count, string what);
+    int worst;
+    worst = 0;
+    if (phy.r3_latency.size() < count)
+      fail($sformatf("%s: %0d IsoReq latencies measured, expected %0d", what, phy.r3_latency.size(), count));
+    foreach (phy.r3_latency[index]) begin
+      if (phy.r3_speed[index] != speed)
+        continue;
+      if (phy.r3_latency[index] > worst)
+        worst = phy.r3_latency[index];
+      if (phy.r3_latency[index] > 5 || phy.r3_latency[index] < 1)
+        fail($sformatf("%s: IsoReq start bit %0d SYSCLK cycles after the last byte", what, phy.r3_latency[index]));
+    end
+    $display("FIGURE r3_%s_cycles %0d", what, worst);
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+  endtask
+
+  task automatic held_write_cycle_start(int speed, int address, int data, string what);
+    logic [31:0] value;
+    realtime boundary;
+    phy.cycle_start_speed = speed;
+    wait_cycle_starts(1);
+    boundary = next_boundary();
+    wait_until(boundary - 2000.0);
+    phy.write_seen = 0;
+    phy.cycle_start_on_write = 1;
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_until(boundary + 2000.0);
+    reg_write(REG_PHY_ACCESS, {2'b01, 2'b00, 4'(address), 16'h0000, 8'(data)});
+    wait_cycle_starts(1);
+    if (phy.cycle_start_on_write)
+      fail($sformatf("%s: cycle start was never released", what));
+    check_r3(speed, 1, what);
+    reg_read(REG_PHY_ACCESS, value);
+    if (value[31])
+      fail($sformatf("%s: PHY_ACCESS still busy", what));
+    if (phy.registers[address] !== 8'(data))
+      fail($sformatf("%s: PHY register %0d holds %02h", what, address, phy.registers[address]));
+  endtask
+
+  task automatic false_cycle_start(int speed, string what);
+    bus_packet fake;
+    quadlet_t header[$];
+    quadlet_t good[$];
+    realtime boundary;
+    realtime fake_end;
+    realtime real_end;
+    logic [31:0] previous;
+    logic [31:0] current;
+    int requests;
+    reg_read(REG_ERROR_COUNT, previous);
+    phy.cycle_start_speed = speed;
+    phy.cycle_start_delay_ns = 8000.0;
+    wait_cycle_starts(1);
+    boundary = next_boundary();
+    header = '{32'hFFFF_0000, {BENCH_NODE_ID, 16'hFFFF}, 32'hF000_0200, cycle_time_of_ticks(ticks_at(boundary))};
+    good = header;
+    good[0] = 32'hFFFF_0080;
+    fake = new();
+    fake.speed = speed;
+    foreach (good[index])
+      fake.add_quadlet(good[index]);
+    fake.add_quadlet(crc_of(header));
+    wait_until(boundary + 4000.0);
+    requests = phy.request_log.size();
+    phy.urgent_queue.push_back(fake);
+    wait_done(fake);
+    fake_end = $realtime;
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_cycle_starts(1);
+    real_end = $realtime;
+    for (int index = requests; index < phy.request_log.size(); index++)
+      if (phy.request_log[index].kind == REQ_ISO && phy.request_log[index].start_time < boundary + 8000.0)
+        fail($sformatf("%s: IsoReq %0.0f ns after a cycle start with a bad header CRC", what,
+                       phy.request_log[index].start_time - fake_end));
+    check_r3(speed, 1, {what, "_after"});
+    phy.cycle_start_delay_ns = 4000.0;
+    reg_read(REG_ERROR_COUNT, current);
+    if (current[15:0] != previous[15:0] + 1)
+      fail($sformatf("%s: header CRC errors went from %0d to %0d", what, previous[15:0], current[15:0]));
+  endtask
+
+  task automatic test_phy_timing();
+    context_t c;
+    logic [31:0] value;
+    note("phy_timing: cycle start to IsoReq at most 5 SYSCLK cycles at S100 and S400 (R3)");
+    note("phy_timing: PHY register write in flight at a cycle start, false cycle start with a bad header CRC");
+    note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
+    watchdog_ns = 5000000.0;
+    chip_reset(200.0);
+    wait_cycles(4);
+    phy.cycle_start_delay_ns = 4000.0;
+    link_up(0);
+    c = tx_context(0);
+    c.enable = 1'b1;
+    configure_context(0, c);
+    wait_cycle_starts(2);
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_cycle_starts(3);
+    check_r3(S100, 3, "s100");
+    phy.cycle_start_speed = S400;
+    wait_cycle_starts(2);
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_cycle_starts(3);
+    check_r3(S400, 3, "s400");
+
+    held_write_cycle_start(S100, 3, 8'h3C, "write_s100");
+    held_write_cycle_start(S400, 7, 8'hC3, "write_s400");
+    false_cycle_start(S100, "false_s100");
+    false_cycle_start(S400, "false_s400");
+
+    // a missing cycle start
+    phy.cycle_start_speed = S100;
+    wait_cycle_starts(1);
+    clear_status();
+    wait_cycle_starts(2);
+    expect_status_bit(STATUS_CYCLE_LOST, 0, "CYCLE_LOST with every cycle start present");
+    phy.skip_cycle_starts = 1;
+    wait_cycle_starts(2);
+    expect_status_bit(STATUS_CYCLE_LOST, 1, "CYCLE_LOST after a missing cycle start");
+    if (tx_packets[0] < 8)
+      fail($sformatf("phy_timing: %0d CIP-only packets", tx_packets[0]));
+  endtask
+
+  // ISOCHRONOUS RECEIVE
+  task automatic test_receive();
+    context_t c;
+    logic [31:0] previous;
+    logic [31:0] current;
+    logic [31:0] errors_before;
+    real spacing;
+    real worst;
+    note("receive: 48 kHz non-blocking receive, six blocks a packet, output spacing one block period (R4)");
+    note("receive: CIP errors, DBC discontinuity, unknown channel, header and data CRC errors, region overrun");
+    chip_reset(200.0);
+    wait_cycles(4);
+    link_up(0);
+
+    c = rx_context(8);
+    c.dbs = 2;
+    c.size = 240;
+    c.block_period = 512;
+    c.syt_log2 = 3;
+    c.channel = 33;
+    c.enable = 1'b1;
+    configure_context(8, c);
+    c = rx_context(12);
+    c.dbs = 4;
+    c.size = 250;
+    c.channel = 34;
+    c.enable = 1'b1;
+    configure_context(12, c);
+    c = rx_context(9);
+    c.dbs = 2;
+    c.size = 9;
+    c.block_period = 512;
+    c.channel = 35;
+    c.enable = 1'b1;
+    configure_context(9, c);
+    wait_cycle_starts(1);
+    start_rx_stream(8, 6, 4000);
+    rx_streaming[8] = 1;
+    start_rx_stream(12, 8, 3000);
+    rx_streaming[12] = 1;
+    reg_read(REG_ERROR_COUNT, errors_before);
+    wait_cycle_starts(2);
+
+    // faults on context 12
+    read_context_status(12, previous);
+    phy.iso_queue.push_back(build_rx_packet(12, 8, FAULT_DBS));
+    wait_cycle_starts(1);
+    phy.iso_queue.push_back(build_rx_packet(12, 8, FAULT_FMT));
+    wait_cycle_starts(1);
+    phy.iso_queue.push_back(build_rx_packet(12, 8, FAULT_CIP_TAG));
+    phy.iso_queue.push_back(build_rx_packet(12, 8, FAULT_CHANNEL));
+    wait_cycle_starts(1);
+    phy.iso_queue.push_back(build_rx_packet(12, 8, FAULT_HEADER_CRC));
+    phy.iso_queue.push_back(build_rx_packet(12, 8, FAULT_DATA_CRC));
+    wait_cycle_starts(1);
+    rx_streaming[12] = 0;
+    phy.iso_queue.push_back(build_rx_packet(12, 8, FAULT_DBC_JUMP));
+    wait_cycle_starts(1);
+    rx_streaming[12] = 1;
+    wait_cycle_starts(1);
+    read_context_status(12, current);
+    if (current[15:8] != previous[15:8] + 3)
+      fail($sformatf("context 12: CIP errors went from %0d to %0d", previous[15:8], current[15:8]));
+    if (current[23:16] != previous[23:16] + 1)
+      fail($sformatf("context 12: DBC discontinuities went from %0d to %0d", previous[23:16], current[23:16]));
+    reg_read(REG_ERROR_COUNT, current);
+    if (current[15:0] != errors_before[15:0] + 1 || current[31:16] != errors_before[31:16] + 1)
+      fail($sformatf("ERROR_COUNT went from %08h to %08h", errors_before, current));
+
+    // overrun on context 9: nine quadlets hold three blocks
+    read_context_status(9, previous);
+    start_rx_stream(9, 6, 4000);
+    rx_loss_window = 1;
+    phy.iso_queue.push_back(build_rx_packet(9, 6, FAULT_NONE));
+    wait_cycle_starts(1);
+    read_context_status(9, current);
+    if (current[7:0] != previous[7:0] + 3)
+      fail($sformatf("context 9: overrun blocks went from %0d to %0d", previous[7:0], current[7:0]));
+    if (current[31:24] > 3)
+      fail($sformatf("context 9: %0d blocks buffered in a region of three", current[31:24]));
+    wait_cycle_starts(2);
+    rx_loss_window = 0;
+    if (rx_blocks_out[9] != 3)
+      fail($sformatf("context 9: %0d blocks released, expected 3", rx_blocks_out[9]));
+    for (int seq = 3; seq < 6; seq++)
+      rx_dropped[rx_key(9, seq)] = 1;
+
+    stop_streams();
+    wait_cycle_starts(3);
+    check_drained("receive");
+
+    // R4 spacing
+    worst = 0.0;
+    for (int index = 1; index < rx_out_time[8].size(); index++) begin
+      spacing = rx_out_time[8][index] - rx_out_time[8][index - 1];
+      if (spacing - 512 * TICK_NS > worst)
+        worst = spacing - 512 * TICK_NS;
+      if (512 * TICK_NS - spacing > worst)
+        worst = 512 * TICK_NS - spacing;
+    end
+    if (rx_out_time[8].size() < 30)
+      fail($sformatf("context 8: %0d blocks released", rx_out_time[8].size()));
+    if (worst > 500.0)
+      fail($sformatf("context 8: block spacing off by up to %0.0f ns from %0.0f ns", worst, 512 * TICK_NS));
+    $display("FIGURE r4_spacing_error_ns %0d", int'(worst));
+    print_traffic("receive");
+  endtask
+
+  // BIST
+  task automatic run_bist(bit inject, output logic [31:0] result);
+    realtime begin_time;
+    set_control(CONTROL_RESET_VALUE | (inject ? CONTROL_BIST_INJECT : 32'h0) | CONTROL_BIST_START);
+    control = CONTROL_RESET_VALUE | (inject ? CONTROL_BIST_INJECT : 32'h0);
+    begin_time = $realtime;
+    do begin
+      #(20000.0);
+      reg_read(REG_BIST_RESULT, result);
+      if ($realtime - begin_time > 2500000.0) begin
+        fail("BIST does not finish");
+        return;
+      end
+    end while (!result[31]);
+    note($sformatf("BIST finished after %0.0f us, BIST_RESULT %08h", ($realtime - begin_time) / 1000.0, result));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] result;
+    logic [31:0] value;
+    watchdog_ns = 6000000.0;
+    note("bist: March C- over the 12 SRAMs passes, then BIST_INJECT reports memory 5");
+    chip_reset(200.0);
+    wait_cycles(4);
+    clear_status();
+    run_bist(0, result);
+    if (result !== 32'h8000_0000)
+      fail($sformatf("BIST_RESULT %08h after a clean run", result));
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_BIST_DONE] || value[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %08h after a clean BIST", value));
+    expect_reg(REG_CONTROL, CONTROL_RESET_VALUE, 32'h0000_0133, "CONTROL after BIST");
+    clear_status();
+    run_bist(1, result);
+    if (result !== 32'h8000_0020)
+      fail($sformatf("BIST_RESULT %08h with BIST_INJECT, expected memory 5 alone", result));
+    expect_status_bit(STATUS_BIST_FAIL, 1, "BIST_FAIL with BIST_INJECT");
+    set_control(CONTROL_RESET_VALUE);
+
+    // the memories work current BIST
+    link_up(0);
+    begin
+      quadlet_t header[$];
+      quadlet_t data[$];
+      bus_packet packet;
+      write_request(CHIP_NODE_ID, 3, 32, 3, header, data);
+      packet = build_async(header, data, FAULT_NONE);
+      send_async_packet(packet);
+      check_received(0, header, data, "block write after BIST");
+    end
+  endtask
+
+  // LINK POWER (R10)
+  task automatic test_power();
+    context_t c;
+    logic [31:0] value;
+    realtime stopped_at;
+    note("power: LPS low stops SYSCLK, SPI and LinkOn work without it, LPS high restarts the link (R10)");
+    chip_reset(200.0);
+    wait_cycles(4);
+    link_up(0);
+    c = tx_context(0);
+    c.enable = 1'b1;
+    configure_context(0, c);
+    wait_cycle_starts(2);
+    reg_write(REG_IRQ_MASK, 32'h0000_0001);
+    clear_status();
+    phy.stop_on_lps = 1;
+    set_control(control & ~CONTROL_LPS);
+    #(500.0);
+    if (phy_lps !== 1'b0)
+      fail("phy_lps still high 500 ns after LPS was cleared");
+    #(1500.0);
+    if (phy.clock_enable)
+      fail("PHY model did not stop SYSCLK");
+    stopped_at = $realtime;
+    tx_loss_window = 1;
+    expect_reg(REG_ID, CHIP_ID, '1, "ID with SYSCLK stopped");
+    expect_reg(REG_CONTROL, control, 32'h0000_0033, "CONTROL with SYSCLK stopped");
+    phy.pulse_linkon(600.0);
+    #(1000.0);
+    expect_status_bit(STATUS_LINKON, 1, "LINKON with SYSCLK stopped");
+    if (spi_irq_n !== 1'b0)
+      fail("spi_irq_n high with LINKON set and unmasked");
+    reg_write(REG_STATUS, 32'h1);
+    expect_status_bit(STATUS_LINKON, 0, "LINKON cleared");
+    reg_write(REG_PHY_ACCESS, {2'b10, 2'b00, 4'd2, 24'h0});
+    #(2000.0);
+    reg_read(REG_PHY_ACCESS, value);
+    if (!value[31])
+      fail("PHY register read finished while SYSCLK was stopped");
+    if ($realtime - stopped_at < 5000.0 || phy.clock_enable)
+      fail("SYSCLK was not stopped through the whole check");
+
+    set_control(control | CONTROL_LPS);
+    #(500.0);
+    if (phy_lps !== 1'b1)
+      fail("phy_lps still low 500 ns after LPS was set");
+    #(1000.0);
+    if (!phy.clock_enable)
+      fail("PHY model did not restart SYSCLK");
+    reg_write(REG_IRQ_MASK, 32'h0);
+    wait_cycle_starts(2);
+    reg_read(REG_PHY_ACCESS, value);
+    if (value[31] || value[23:16] != 8'h22)
+      fail($sformatf("PHY_ACCESS %08h after SYSCLK returned, expected register 2 = 22", value));
+    tx_loss_window = 0;
+    tx_next_dbc[0] = -1;
+    tx_packets[0] = 0;
+    wait_cycle_starts(3);
+    if (tx_packets[0] < 2)
+      fail($sformatf("%0d packets after the link woke up", tx_packets[0]));
+    phy_access(1, 4, 8'h5A, value);
+    if (phy.registers[4] !== 8'h5A)
+      fail("PHY register write after wake-up lost");
+  endtask
+
+  // CYCLE MASTER AND PROGRESS
+  bit async_pump = 0;
+  int async_pumped = 0;
+
+  task automatic pump_async();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    while (async_pump) begin
+      write_request(16'hFFC5, async_pumped % 64, 16, 40 + async_pumped, header, data);
+      host_send(0, header, data, 1);
+      async_pumped++;
+      expect_async(header, data, 400000.0, packet, $sformatf("pumped request %0d", async_pumped));
+    end
+  endtask
+
+  task automatic test_master();
+    bus_packet packet;
+    logic [31:0] q3;
+    logic [31:0] last_q3;
+    realtime last_time;
+    int async_cycles[$];
+    int async_before;
+    note("master: the chip as cycle master sends a cycle start every 125 us at S100 after a PriReq");
+    note("master: eight transmit contexts and asynchronous requests both progress in every cycle");
+    chip_reset(200.0);
+    wait_cycles(4);
+    phy.master_enable = 0;
+    link_up(1);
+    for (int n = 0; n < 8; n++) begin
+      context_t c;
+      c = tx_context(n);
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+    for (int n = 0; n < 8; n++)
+      start_tx_stream(n, 4, n * 1900.0);
+    wait_cycle_starts(3);
+    async_pump = 1;
+    fork
+      pump_async();
+    join_none
+    wait_cycle_starts(1);
+    tx_cycle_check = 1;
+    cycle_starts_from_link = {};
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      async_before = async_pumped;
+      wait_cycle_starts(1);
+      async_cycles.push_back(async_pumped - async_before);
+    end
+    tx_cycle_check = 0;
+    async_pump = 0;
+    foreach (async_cycles[index])
+      if (async_cycles[index] < 1)
+        fail($sformatf("master: no asynchronous packet in cycle %0d", index));
+
+    // cycle starts
+    if (cycle_starts_from_link.size() < 4)
+      fail($sformatf("master: %0d cycle starts", cycle_starts_from_link.size()));
+    foreach (cycle_starts_from_link[index]) begin
+      quadlet_t header[$];
+      packet = cycle_starts_from_link[index];
+      for (int word = 0; word < 4; word++)
+        header.push_back(packet.quadlet(word));
+      if (packet.bytes.size() != 20 || header[0] !== 32'hFFFF_0080 || header[1] !== {CHIP_NODE_ID, 16'hFFFF}
+          || header[2] !== 32'hF000_0200 || packet.quadlet(4) !== crc_of(header))
+        fail($sformatf("master: cycle start %08h %08h %08h %08h %08h", header[0], header[1], header[2], header[3],
+                       packet.quadlet(4)));
+      if (packet.request != REQ_PRI || packet.speed != S100)
+        fail($sformatf("master: cycle start after request %0d at speed %0d", packet.request, packet.speed));
+      q3 = header[3];
+      if (q3[11:0] > 200)
+        fail($sformatf("master: cycle start offset %0d", q3[11:0]));
+      if (index > 0) begin
+        if (q3[24:12] != (last_q3[24:12] + 1) % 8000)
+          fail($sformatf("master: cycle count %0d after %0d", q3[24:12], last_q3[24:12]));
+        if (packet.start_time - last_time < CYCLE_NS - 5000.0 || packet.start_time - last_time > CYCLE_NS + 5000.0)
+          fail($sformatf("master: cycle starts %0.0f ns apart", packet.start_time - last_time));
+      end
+      last_q3 = q3;
+      last_time = packet.start_time;
+    end
+    stop_streams();
+    wait_cycle_starts(2);
+    check_drained("master");
+    print_traffic("master");
+  endtask
+
+  // RESETS
+  task automatic start_small_traffic();
+    context_t c;
+    link_up(0);
+    for (int n = 0; n < 2; n++) begin
+      c = tx_context(n * 4);
+      c.enable = 1'b1;
+      configure_context(n * 4, c);
+    end
+    for (int n = 8; n < 16; n += 4) begin
+      c = rx_context(n);
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+    start_tx_stream(0, 8, 300.0);
+    start_tx_stream(4, 8, 2300.0);
+    start_rx_stream(8, 8, 4608);
+    start_rx_stream(12, 8, 4700);
+    rx_streaming[8] = 1;
+    rx_streaming[12] = 1;
+  endtask
+
+  task automatic expect_reset_values(string what);
+    expect_reg(REG_CONTROL, CONTROL_RESET_VALUE, 32'h0000_033F, {what, ": CONTROL"});
+    expect_reg(REG_NODE_ID, 32'h0000_FFC0, '1, {what, ": NODE_ID"});
+    expect_reg(REG_IRQ_MASK, 32'h0, '1, {what, ": IRQ_MASK"});
+    expect_reg(REG_RX_REQ_STATUS, 32'h0, '1, {what, ": request queue"});
+    expect_reg(context_address(0, 0), 32'h0, '1, {what, ": context 0"});
+  endtask
+
+  task automatic quadlet_exchange(int label, string what);
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    write_request(CHIP_NODE_ID, label, 0, label, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_PENDING)
+      fail($sformatf("%s: request acknowledged %0d", what, packet.ack_received));
+    check_received(0, header, data, what);
+  endtask
+
+  task automatic pulse_reset_mid_traffic(real low_ns, string what);
+    open_loss_window();
+    rst_n = 1'b0;
+    bench_flush();
+    phy.pending_iso = 0;
+    phy.pending_fair = 0;
+    phy.pending_pri = 0;
+    phy.pending_imm = 0;
+    phy.async_queue = {};
+    #(low_ns);
+    release_reset_with_access(what);
+    expect_reset_values(what);
+    wait_cycles(50);
+    close_loss_window();
+    async_from_link = {};
+  endtask
+
+  task automatic soft_reset(logic [31:0] bits, string what);
+    open_loss_window();
+    reg_write(REG_CONTROL, control | bits);
+    wait_control_clear(bits, 20000.0, what);
+  endtask
+
+  task automatic end_soft_reset_window();
+    wait_cycle_starts(2);
+    close_loss_window();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    int previous[32];
+    watchdog_ns = 5000000.0;
+    note("resets: rst_n, link reset, iso reset and spi_cs_n alone in mid-traffic, each followed by an access");
+    note("resets: rst_n at its 100 ns minimum swept over a packet crossing, resets together, random start times");
+    note("resets: stream ready low while the iso engines are in reset");
+    chip_reset(200.0);
+    wait_cycles(4);
+    start_small_traffic();
+    wait_cycle_starts(3);
+
+    // rst_n at a random moment of traffic
+    wait_cycles($urandom_range(6000));
+    pulse_reset_mid_traffic(100.0, "rst_n in traffic");
+    start_small_traffic();
+    wait_cycle_starts(3);
+    for (int n = 0; n < 32; n++)
+      previous[n] = tx_packets[n] + rx_blocks_out[n];
+    wait_cycle_starts(1);
+    if (tx_packets[0] + rx_blocks_out[0] == previous[0] || rx_blocks_out[8] == 0)
+      fail("traffic did not resume after rst_n");
+
+    // SPI write while rst_n is low is ignored
+    rst_n = 1'b0;
+    bench_flush();
+    phy.reset_window = 1;
+    reg_write(REG_IRQ_MASK, 32'h0000_0FFF);
+    #(300.0);
+    rst_n = 1'b1;
+    wait_cycles(2);
+    expect_reg(REG_IRQ_MASK, 32'h0, '1, "IRQ_MASK written during rst_n");
+    phy.reset_window = 0;
+
+    // minimum rst_n swept over the crossing of a received packet
+    link_up(0);
+    wait_cycle_starts(1);
+    for (int offset = 0; offset < 8; offset++) begin
+      write_request(CHIP_NODE_ID, offset, 4, 50 + offset, header, data);
+      packet = build_async(header, data, FAULT_NONE);
+      packet.expect_ack = 0;
+      phy.reset_window = 1;
+      phy.urgent_queue.push_back(packet);
+      wait_done(packet);
+      wait_cycles(offset);
+      phy.reset_window = 1;
+      rst_n = 1'b0;
+      bench_flush();
+      #(100.0);
+      release_reset_with_access($sformatf("rst_n %0d cycles after a packet", offset));
+      expect_queue_empty(0, $sformatf("rst_n %0d cycles after a packet", offset));
+      phy.pending_imm = 0;
+      phy.reset_window = 0;
+      link_up(0);
+      quadlet_exchange(60 + offset, $sformatf("exchange after rst_n sweep step %0d", offset));
+    end
+
+    // rst_n and a cut SPI frame together, then CS alone in the middle of a frame
+    fork
+      spi.write_cut(REG_IRQ_MASK, 32'h0000_0FFF, 12);
+      begin
+        #(1400.0);
+        rst_n = 1'b0;
+        bench_flush();
+        #(100.0);
+        rst_n = 1'b1;
+      end
+    join
+    expect_reset_values("rst_n with a cut frame");
+    link_up(0);
+    reg_write(REG_IRQ_MASK, 32'h0000_0003);
+    spi.cs_high_ns = 25.0;
+    spi.write_cut(REG_IRQ_MASK, 32'h0000_0FFF, 31);
+    expect_reg(REG_IRQ_MASK, 32'h0000_0003, '1, "IRQ_MASK after CS cut one bit short");
+    spi.cs_high_ns = 50.0;
+    reg_write(REG_IRQ_MASK, 32'h0);
+
+    // iso reset swept against the stream input crossings
+    start_small_traffic();
+    wait_cycle_starts(2);
+    for (int step = 0; step < 8; step++) begin
+      #(11.0 * step + 3.0);
+      watch_ready();
+      soft_reset(CONTROL_ISO_RESET, $sformatf("iso reset step %0d", step));
+      ready_watch = 0;
+      if (ready_low_longest[0] < 16 * core_period_ns || ready_low_longest[1] < 16 * core_period_ns)
+        fail($sformatf("iso reset step %0d: ready low for %0.0f and %0.0f ns only", step, ready_low_longest[0],
+                       ready_low_longest[1]));
+      #(3000.0);
+    end
+    end_soft_reset_window();
+    for (int n = 0; n < 32; n++)
+      previous[n] = tx_packets[n];
+    wait_cycle_starts(3);
+    if (tx_packets[0] < previous[0] + 2 || tx_packets[4] < previous[4] + 2)
+      fail("transmit did not resume after the iso resets");
+
+    // link reset swept against received packets
+    for (int step = 0; step < 6; step++) begin
+      wait_cycles(37 * step);
+      soft_reset(CONTROL_LINK_RESET, $sformatf("link reset step %0d", step));
+      #(2000.0);
+    end
+    end_soft_reset_window();
+    quadlet_exchange(70, "exchange after link resets");
+
+    // both soft resets together
+    soft_reset(CONTROL_LINK_RESET | CONTROL_ISO_RESET, "link and iso reset together");
+    end_soft_reset_window();
+    quadlet_exchange(71, "exchange after both soft resets");
+    for (int n = 0; n < 32; n++)
+      previous[n] = tx_packets[n];
+    wait_cycle_starts(3);
+    if (tx_packets[0] < previous[0] + 2)
+      fail("transmit did not resume after both soft resets");
+    stop_streams();
+    wait_cycle_starts(3);
+    check_drained("resets");
+    print_traffic("resets");
+  endtask
+
+  // SOFT RESETS IN FLIGHT (R12 and the second review cases)
+  task automatic test_soft_resets();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    bus_packet iso;
+    context_t c;
+    realtime boundary;
+    int previous;
+    watchdog_ns = 5000000.0;
+    note("soft_resets: iso reset during a 64-quadlet block write, the host reads the whole request (R12)");
+    note("soft_resets: link reset during a transmitted and during a received isochronous packet");
+    note("soft_resets: iso resets over 5 us while an asynchronous request follows an isochronous packet");
+    chip_reset(200.0);
+    wait_cycles(4);
+    link_up(0);
+    c = rx_context(8);
+    c.enable = 1'b1;
+    configure_context(8, c);
+    c = tx_context(0);
+    c.enable = 1'b1;
+    c.dbs = 16;
+    c.size = 510;
+    c.max_blocks = 12;
+    configure_context(0, c);
+    start_tx_stream(0, 12, 0.0);
+    start_rx_stream(8, 8, 4608);
+    wait_cycle_starts(3);
+
+    // R12: iso reset lands at three points of a block write that follows an isochronous packet
+    for (int step = 0; step < 3; step++) begin
+      write_request(CHIP_NODE_ID, step, 64, 80 + step, header, data);
+      packet = build_async(header, data, FAULT_NONE);
+      rebase_rx_stream(8, 3000);
+      iso = build_rx_packet(8, 8, FAULT_NONE);
+      open_loss_window();
+      fork
+        begin
+          phy.async_queue.push_back(iso);
+          phy.async_queue.push_back(packet);
+        end
+        begin
+          wait_done(iso);
+          #(1500.0 * step);
+          reg_write(REG_CONTROL, control | CONTROL_ISO_RESET);
+        end
+      join
+      wait_done(packet);
+      wait_control_clear(CONTROL_ISO_RESET, 20000.0, "iso reset during a block write");
+      if (packet.ack_received != ACK_PENDING)
+        fail($sformatf("R12 step %0d: block write acknowledged %0d", step, packet.ack_received));
+      check_received(0, header, data, $sformatf("R12 step %0d", step));
+      end_soft_reset_window();
+    end
+
+    // link reset in the middle of a transmitted isochronous packet of about 16 us
+    wait_cycle_starts(1);
+    previous = tx_truncated;
+    boundary = next_boundary();
+    open_loss_window();
+    wait_until(boundary + phy.cycle_start_delay_ns + 6000.0 - 2500.0);
+    reg_write(REG_CONTROL, control | CONTROL_LINK_RESET);
+    wait_control_clear(CONTROL_LINK_RESET, 20000.0, "link reset in a transmitted packet");
+    end_soft_reset_window();
+    if (tx_truncated == previous)
+      note("link reset did not cut a transmitted packet");
+    previous = tx_packets[0];
+    wait_cycle_starts(3);
+    if (tx_packets[0] < previous + 2)
+      fail("transmit did not resume after a link reset in a packet");
+
+    // link reset in the middle of a received isochronous packet, sent at S100 to last 28 us
+    rebase_rx_stream(8, 3000);
+    iso = build_rx_packet(8, 8, FAULT_NONE);
+    iso.speed = S100;
+    open_loss_window();
+    fork
+      phy.urgent_queue.push_back(iso);
+      begin
+        while (phy.urgent_queue.size() != 0)
+          @(negedge phy_sysclk);
+        #(1000.0);
+        reg_write(REG_CONTROL, control | CONTROL_LINK_RESET);
+      end
+    join
+    wait_control_clear(CONTROL_LINK_RESET, 20000.0, "link reset in a received packet");
+    end_soft_reset_window();
+    quadlet_exchange(90, "exchange after a link reset in a received packet");
+
+    // iso resets over 5 us while an asynchronous request follows an isochronous packet
+    for (int step = 0; step < 4; step++) begin
+      write_request(CHIP_NODE_ID, 40 + step, 8, 100 + step, header, data);
+      packet = build_async(header, data, FAULT_NONE);
+      rebase_rx_stream(8, 3000);
+      iso = build_rx_packet(8, 8, FAULT_NONE);
+      open_loss_window();
+      fork
+        begin
+          for (int repeat_index = 0; repeat_index < 3; repeat_index++)
+            reg_write(REG_CONTROL, control | CONTROL_ISO_RESET);
+        end
+        begin
+          #(400.0 + 1200.0 * step);
+          phy.urgent_queue.push_back(iso);
+          phy.urgent_queue.push_back(packet);
+        end
+      join
+      wait_done(packet);
+      wait_control_clear(CONTROL_ISO_RESET, 20000.0, "repeated iso resets");
+      if (packet.ack_received != ACK_PENDING)
+        fail($sformatf("iso resets step %0d: request acknowledged %0d", step, packet.ack_received));
+      check_received(0, header, data, $sformatf("request behind an isochronous packet, step %0d", step));
+      end_soft_reset_window();
+    end
+    stop_streams();
+    wait_cycle_starts(3);
+    check_drained("soft_resets");
+    print_traffic("soft_resets");
+  endtask
