@@ -95,7 +95,9 @@
       "+test=soft_resets",
       "+test=power",
       "+test=bist",
-      "+test=master"
+      "+test=master",
+      "+test=contexts",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -302,7 +302,9 @@ MAX_BLOCKS. A context with no complete block sends a packet with the CIP header 
 DBC is the context's DBC, which then advances by the number of blocks sent. SYT is the tick of the first block i of
 the packet with (DBC + i) mod SYT_INTERVAL = 0, plus TRANSFER_DELAY, in SYT format, or 0xFFFF if the packet has no
 such block. The link sends the round's packets after the next cycle start, one IsoReq each, and none after the
-round's last until the next cycle start.
+round's last until the next cycle start. A cycle start opens sending for its own cycle only. A packet that has
+not been sent by the next cycle boundary of the link's timer waits for the following cycle start. Each packet is
+requested and sent at its context's SPEED, and the reserved code 11 is sent as S100.
 
 Isochronous receive
 -------------------
@@ -494,8 +496,8 @@ Requests that meet
      - packet for this node
      - acknowledged busy_X and dropped
    * - context DBC
-     - host write and engine update in the same cycle
-     - the host write wins
+     - host write while a packet of that context is built or received, or in the cycle of the engine's update
+     - the host write wins, and the context's next packet starts from the written DBC
    * - context reconfigured while enabled
      - host write during a packet
      - takes effect at the context's next packet

@@ -44,6 +44,10 @@ module context_store #(
   input  logic                          irx_dbc_wr,
   input  logic [4:0]                    irx_dbc_index,
   input  logic [7:0]                    irx_dbc_value,
+  input  logic                          itx_dbc_sample,    // engine takes ctx_dbc for a packet
+  input  logic [4:0]                    itx_dbc_sample_index,
+  input  logic                          irx_dbc_sample,
+  input  logic [4:0]                    irx_dbc_sample_index,
   input  logic                          itx_overrun_inc,
   input  logic [4:0]                    itx_overrun_index,
   input  logic                          irx_overrun_inc,
@@ -101,6 +105,7 @@ module context_store #(
   assign write_status = write_pending && (write_reg == 3'd5);
 
   // STATUS COUNTERS
+  logic [NUM_CHANNELS-1:0]      dbc_written;   // host DBC not yet taken by an engine
   logic [NUM_CHANNELS-1:0][7:0] overrun_count;
   logic [NUM_CHANNELS-1:0][7:0] cip_error_count;
   logic [NUM_CHANNELS-1:0][7:0] dbc_error_count;
@@ -110,11 +115,14 @@ module context_store #(
     logic overrun_hit;
     logic cip_error_hit;
     logic dbc_error_hit;
+    logic dbc_sample_hit;
 
     assign overrun_hit = (itx_overrun_inc && (itx_overrun_index == 5'(n)))
                       || (irx_overrun_inc && (irx_overrun_index == 5'(n)));
     assign cip_error_hit = irx_cip_error_inc && (irx_cip_error_index == 5'(n));
     assign dbc_error_hit = irx_dbc_error_inc && (irx_dbc_error_index == 5'(n));
+    assign dbc_sample_hit = (itx_dbc_sample && (itx_dbc_sample_index == 5'(n)))
+                         || (irx_dbc_sample && (irx_dbc_sample_index == 5'(n)));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -134,6 +142,7 @@ module context_store #(
         ctx_qpc[n] <= '0;
         ctx_sph[n] <= 1'b0;
         ctx_dbc[n] <= '0;
+        dbc_written[n] <= 1'b0;
         ctx_fmt[n] <= '0;
         ctx_fdf[n] <= '0;
         ctx_syt_log2[n] <= '0;
@@ -159,7 +168,9 @@ module context_store #(
           ctx_size[n] <= write_data[25:16];
         end
 
-        // A host write wins over an engine update in the same cycle.
+        // A host write wins over an engine update in the same cycle. An update is also dropped while
+        // the host value has not been taken yet, because that update belongs to a packet that began
+        // with the DBC the host has just replaced.
         if (write_cip0 && write_select[n]) begin
           ctx_sid[n] <= write_data[5:0];
           ctx_dbs[n] <= write_data[15:8];
@@ -167,11 +178,16 @@ module context_store #(
           ctx_qpc[n] <= write_data[20:18];
           ctx_sph[n] <= write_data[21];
           ctx_dbc[n] <= write_data[31:24];
-        end else if (itx_dbc_wr && (itx_dbc_index == 5'(n))) begin
+        end else if (itx_dbc_wr && (itx_dbc_index == 5'(n)) && !dbc_written[n]) begin
           ctx_dbc[n] <= itx_dbc_value;
-        end else if (irx_dbc_wr && (irx_dbc_index == 5'(n))) begin
+        end else if (irx_dbc_wr && (irx_dbc_index == 5'(n)) && !dbc_written[n]) begin
           ctx_dbc[n] <= irx_dbc_value;
         end
+
+        if (write_cip0 && write_select[n])
+          dbc_written[n] <= 1'b1;
+        else if (dbc_sample_hit)
+          dbc_written[n] <= 1'b0;
 
         if (write_cip1 && write_select[n]) begin
           ctx_fmt[n] <= write_data[5:0];

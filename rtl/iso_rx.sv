@@ -34,6 +34,8 @@ module iso_rx
   input  logic [NUM_CHANNELS-1:0][15:0] ctx_block_period,
 
   // CONTEXT UPDATES
+  output logic                          irx_dbc_sample,
+  output logic [4:0]                    irx_dbc_sample_index,
   output logic                          irx_dbc_wr,
   output logic [4:0]                    irx_dbc_index,
   output logic [7:0]                    irx_dbc_value,
@@ -548,6 +550,9 @@ module iso_rx
   end
 
   // CONTEXT UPDATES
+  assign irx_dbc_sample       = (state_q == WRITE_FIELDS);
+  assign irx_dbc_sample_index = 5'(pkt_index_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irx_dbc_wr          <= 1'b0;

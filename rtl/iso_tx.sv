@@ -18,7 +18,7 @@ module iso_tx #(
 
   // ISO TRANSMIT FIFO
   output logic                          txiso_wr_en,
-  output logic [33:0]                   txiso_wr_data,
+  output logic [35:0]                   txiso_wr_data,     // {speed, tag, quadlet}
   input  logic [4:0]                    txiso_wr_room,
 
   // CYCLE TIME
@@ -29,6 +29,7 @@ module iso_tx #(
   input  logic [NUM_CHANNELS-1:0]       ctx_enable,
   input  logic [NUM_CHANNELS-1:0]       ctx_direction,
   input  logic [NUM_CHANNELS-1:0][5:0]  ctx_channel,
+  input  logic [NUM_CHANNELS-1:0][1:0]  ctx_speed,
   input  logic [NUM_CHANNELS-1:0][3:0]  ctx_sy,
   input  logic [NUM_CHANNELS-1:0][7:0]  ctx_max_blocks,
   input  logic [NUM_CHANNELS-1:0][1:0]  ctx_bank,
@@ -46,6 +47,8 @@ module iso_tx #(
   input  logic [NUM_CHANNELS-1:0][15:0] ctx_transfer_delay,
 
   // CONTEXT UPDATES
+  output logic                          itx_dbc_sample,
+  output logic [4:0]                    itx_dbc_sample_index,
   output logic                          itx_dbc_wr,
   output logic [4:0]                    itx_dbc_index,
   output logic [7:0]                    itx_dbc_value,
@@ -164,6 +167,7 @@ module iso_tx #(
     .ctx_enable            (ctx_enable),
     .ctx_direction         (ctx_direction),
     .ctx_channel           (ctx_channel),
+    .ctx_speed             (ctx_speed),
     .ctx_sy                (ctx_sy),
     .ctx_max_blocks        (ctx_max_blocks),
     .ctx_bank              (ctx_bank),
@@ -191,6 +195,8 @@ module iso_tx #(
     .txiso_wr_en           (txiso_wr_en),
     .txiso_wr_data         (txiso_wr_data),
     .txiso_wr_room         (txiso_wr_room),
+    .itx_dbc_sample        (itx_dbc_sample),
+    .itx_dbc_sample_index  (itx_dbc_sample_index),
     .itx_dbc_wr            (itx_dbc_wr),
     .itx_dbc_index         (itx_dbc_index),
     .itx_dbc_value         (itx_dbc_value)
@@ -198,9 +204,18 @@ module iso_tx #(
 
   // BANK ARBITRATION
   // The reader never waits. A write to the bank being read stays in its register and goes next cycle.
+  // The enable is registered here because iso_block and bist_en come from flops across the core,
+  // and both only change while the engine is idle or about to be reset.
   logic functional;
 
-  assign functional = !iso_block && !bist_en;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      functional <= 1'b0;
+    end else begin
+      functional <= !iso_block && !bist_en;
+    end
+  end
+
   assign write_grant = functional && !(read_req && (read_bank == write_bank));
 
   // TRANSMIT BANKS

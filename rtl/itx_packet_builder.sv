@@ -17,6 +17,7 @@ module itx_packet_builder
   input  logic [NUM_CHANNELS-1:0]       ctx_enable,
   input  logic [NUM_CHANNELS-1:0]       ctx_direction,
   input  logic [NUM_CHANNELS-1:0][5:0]  ctx_channel,
+  input  logic [NUM_CHANNELS-1:0][1:0]  ctx_speed,
   input  logic [NUM_CHANNELS-1:0][3:0]  ctx_sy,
   input  logic [NUM_CHANNELS-1:0][7:0]  ctx_max_blocks,
   input  logic [NUM_CHANNELS-1:0][1:0]  ctx_bank,
@@ -48,10 +49,12 @@ module itx_packet_builder
 
   // ISO TRANSMIT FIFO
   output logic                          txiso_wr_en,
-  output logic [33:0]                   txiso_wr_data,
+  output logic [35:0]                   txiso_wr_data,     // {speed, tag, quadlet}
   input  logic [4:0]                    txiso_wr_room,
 
   // DBC UPDATE
+  output logic                          itx_dbc_sample,
+  output logic [4:0]                    itx_dbc_sample_index,
   output logic                          itx_dbc_wr,
   output logic [4:0]                    itx_dbc_index,
   output logic [7:0]                    itx_dbc_value
@@ -121,6 +124,7 @@ module itx_packet_builder
   logic                    scan_usable;
   logic                    scan_last;
   logic [5:0]              packet_channel;
+  logic [1:0]              packet_speed;
   logic [3:0]              packet_sy;
   logic [7:0]              packet_max_blocks;
   logic [1:0]              packet_bank;
@@ -142,7 +146,7 @@ module itx_packet_builder
   assign scan_usable = |(scan_select & ctx_enable & ~ctx_direction);
   assign scan_last = scan_select[NUM_CHANNELS-1];
 
-  localparam int FIELD_BITS = 118;
+  localparam int FIELD_BITS = 120;
 
   logic [FIELD_BITS-1:0] selected_fields;
 
@@ -150,7 +154,7 @@ module itx_packet_builder
     selected_fields = '0;
     for (int n = 0; n < NUM_CHANNELS; n++)
       selected_fields |= {FIELD_BITS{scan_select[n]}}
-                         & {ctx_channel[n], ctx_sy[n], ctx_max_blocks[n], ctx_bank[n], ctx_base[n], ctx_size[n],
+                         & {ctx_channel[n], ctx_speed[n], ctx_sy[n], ctx_max_blocks[n], ctx_bank[n], ctx_base[n], ctx_size[n],
                             ctx_sid[n], ctx_dbs[n], ctx_fn[n], ctx_qpc[n], ctx_sph[n], ctx_dbc[n], ctx_fmt[n],
                             ctx_fdf[n], ctx_syt_log2[n], ctx_transfer_delay[n], region_read_offset[n],
                             region_blocks[n]};
@@ -158,7 +162,7 @@ module itx_packet_builder
 
   always_ff @(posedge clk) begin
     if (state == BUILD_SCAN) begin
-      {packet_channel, packet_sy, packet_max_blocks, packet_bank, packet_base, packet_size, packet_sid,
+      {packet_channel, packet_speed, packet_sy, packet_max_blocks, packet_bank, packet_base, packet_size, packet_sid,
        packet_dbs, packet_fn, packet_qpc, packet_sph, packet_dbc, packet_fmt, packet_fdf, packet_syt_log2,
        packet_transfer_delay, packet_offset, packet_blocks} <= selected_fields;
     end
@@ -321,6 +325,11 @@ module itx_packet_builder
   logic [4:0] packet_index;
 
   assign packet_index = 5'(scan_index);
+
+  // The packet fields are taken in the last scan cycle, and the DBC in them from then on belongs to
+  // this packet.
+  assign itx_dbc_sample = (state == BUILD_SCAN) && scan_usable;
+  assign itx_dbc_sample_index = packet_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -534,6 +543,8 @@ module itx_packet_builder
   end
 
   // CYCLE 4, CRC AND FIFO WRITE
+  // The speed goes with the first word only, which the link reads for its request. The fields of the
+  // next packet are taken at least four words later, so packet_speed still holds for the header here.
   logic [31:0] crc;
   logic [31:0] crc_start;
   logic [31:0] crc_next;
@@ -559,11 +570,11 @@ module itx_packet_builder
 
   always_ff @(posedge clk) begin
     case (stage4_kind)
-      WORD_HEADER:     txiso_wr_data <= {TAG_FIRST, stage4_word};
-      WORD_HEADER_CRC: txiso_wr_data <= {TAG_MIDDLE, ~crc};
-      WORD_DATA_CRC:   txiso_wr_data <= {TAG_LAST, ~crc};
-      WORD_MARKER:     txiso_wr_data <= {TAG_MARKER, 32'd0};
-      default:         txiso_wr_data <= {TAG_MIDDLE, stage4_word};
+      WORD_HEADER:     txiso_wr_data <= {packet_speed, TAG_FIRST, stage4_word};
+      WORD_HEADER_CRC: txiso_wr_data <= {2'b00, TAG_MIDDLE, ~crc};
+      WORD_DATA_CRC:   txiso_wr_data <= {2'b00, TAG_LAST, ~crc};
+      WORD_MARKER:     txiso_wr_data <= {2'b00, TAG_MARKER, 32'd0};
+      default:         txiso_wr_data <= {2'b00, TAG_MIDDLE, stage4_word};
     endcase
   end
 

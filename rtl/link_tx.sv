@@ -2,7 +2,6 @@
 module link_tx
   import piombino_pkg::*;
 #(
-  parameter logic [1:0] ISO_SPEED   = 2'b10,  // S400
   parameter logic [1:0] ASYNC_SPEED = 2'b00   // S100
 ) (
   input  logic        clk,
@@ -16,7 +15,7 @@ module link_tx
 
   // ISOCHRONOUS FIFO
   output logic        txiso_rd_en,
-  input  logic [33:0] txiso_rd_data,
+  input  logic [35:0] txiso_rd_data,      // {speed, tag, quadlet}
   input  logic        txiso_rd_empty,
 
   // ASYNCHRONOUS FIFO
@@ -92,11 +91,13 @@ module link_tx
 
   // FIFO HEADS
   logic [1:0] iso_tag;
+  logic [1:0] iso_head_speed;
   logic [1:0] async_tag;
   logic       iso_head_first;
   logic       async_head_first;
 
   assign iso_tag          = txiso_rd_data[33:32];
+  assign iso_head_speed   = txiso_rd_data[35:34];
   assign async_tag        = txasync_rd_data[33:32];
   assign iso_head_first   = !txiso_rd_empty && (iso_tag == TAG_FIRST);
   assign async_head_first = !txasync_rd_empty && (async_tag == TAG_FIRST);
@@ -188,7 +189,7 @@ module link_tx
       want_speed = SPEED_S100;
     end else if (can_iso) begin
       want_type  = REQ_ISO;
-      want_speed = ISO_SPEED;
+      want_speed = iso_head_speed;
     end else if (!can_async || seq_q != SEQ_IDLE) begin
       want = 1'b0;
     end
@@ -198,7 +199,7 @@ module link_tx
   assign bus_req_type  = want_type;
   assign bus_req_speed = want_speed;
   assign iso_armed     = link_enable && !round_active_q && !round_discard_q && iso_head_first;
-  assign iso_speed     = ISO_SPEED;
+  assign iso_speed     = iso_head_speed;
 
   // TRANSMIT WORDS
   logic [31:0] word_q;
@@ -418,6 +419,8 @@ module link_tx
       end
 
       // rounds
+      // A cycle start opens the round for its own cycle only. The next cycle begin closes a round
+      // that is still open, because a round built after that boundary must wait for its own cycle start.
       if (bus_reset && round_active_q) begin
         round_active_q  <= 1'b0;
         round_discard_q <= 1'b1;
@@ -426,7 +429,7 @@ module link_tx
           round_discard_q <= 1'b0;
         end
       end else if (round_active_q) begin
-        if (txiso_rd_en && iso_tag == TAG_MARKER) begin
+        if ((txiso_rd_en && iso_tag == TAG_MARKER) || cycle_begin) begin
           round_active_q <= 1'b0;
         end
       end else if (cycle_start_event) begin
@@ -459,7 +462,7 @@ module link_tx
               KIND_ISO: begin
                 word_q      <= txiso_rd_data[31:0];
                 word_last_q <= 1'b0;
-                tx_speed    <= ISO_SPEED;
+                tx_speed    <= iso_head_speed;
               end
               default: begin
                 word_q      <= txasync_rd_data[31:0];

@@ -1,30 +1,32 @@
 // Packet FIFO between clock domains with block and abort controls.
-module packet_fifo (
-  input  logic        wclk,
-  input  logic        wrst_n,
-  input  logic        wr_en,
-  input  logic [33:0] wr_data,
-  output logic [4:0]  wr_room,
-  input  logic        wr_abort,
-  input  logic        wr_block,
-  input  logic        rclk,
-  input  logic        rrst_n,
-  input  logic        rd_en,
-  output logic [33:0] rd_data,
-  output logic        rd_empty,
-  input  logic        rd_block
+module packet_fifo #(
+  parameter int WIDTH = 34                // tag in bits 33:32, side bits above it
+) (
+  input  logic             wclk,
+  input  logic             wrst_n,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic [4:0]       wr_room,
+  input  logic             wr_abort,
+  input  logic             wr_block,
+  input  logic             rclk,
+  input  logic             rrst_n,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty,
+  input  logic             rd_block
 );
 
   import piombino_pkg::*;
 
-  logic        fifo_wr_en;
-  logic [33:0] fifo_wdata;
-  logic        fifo_full;
-  logic [4:0]  fifo_room;
-  logic        writer_en;
-  logic        open_q;
-  logic        abort_pending_q;
-  logic        push_marker;
+  logic             fifo_wr_en;
+  logic [WIDTH-1:0] fifo_wdata;
+  logic             fifo_full;
+  logic [4:0]       fifo_room;
+  logic             writer_en;
+  logic             open_q;
+  logic             abort_pending_q;
+  logic             push_marker;
 
   // WRITER STATE
   assign writer_en = wr_en & ~wr_block & ~abort_pending_q;
@@ -53,12 +55,12 @@ module packet_fifo (
   end
 
   assign fifo_wr_en = writer_en | push_marker;
-  assign fifo_wdata = push_marker ? {TAG_MARKER, 32'd0} : wr_data;
+  assign fifo_wdata = push_marker ? WIDTH'({TAG_MARKER, 32'd0}) : wr_data;
   assign wr_room = abort_pending_q ? 5'd0 : fifo_room;
 
   // FIFO
   async_fifo #(
-    .WIDTH     (34),
+    .WIDTH     (WIDTH),
     .DEPTH_LOG2(4)
   ) u_fifo (
     .wclk   (wclk),

@@ -80,7 +80,6 @@ module pad_ring (
 
   logic [7:0] scan_data_in;
   logic [7:0] scan_in_q;
-  logic [7:0] scan_chain_out;
   logic [7:0] scan_out_q;
   logic [7:0] sout0_pad_data;
   logic [7:0] sout1_pad_data;
@@ -477,11 +476,10 @@ module pad_ring (
       scan_out_q <= '0;
     end else begin
       scan_in_q <= scan_data_in;
-      scan_out_q <= scan_chain_out;
+      scan_out_q <= scan_in_q;
     end
   end
 
-  assign scan_chain_out = scan_in_q;
 
   // SCAN OUTPUT MUX
   assign sout1_pad_data[0] = test_mode_in ? scan_out_q[0] : sout1_data_out[0];

@@ -158,10 +158,10 @@ module piombino #(
 
   // PACKET FIFOS
   logic        txiso_wr_en;
-  logic [33:0] txiso_wr_data;
+  logic [35:0] txiso_wr_data;            // {speed, tag, quadlet}
   logic [4:0]  txiso_wr_room;
   logic        txiso_rd_en;
-  logic [33:0] txiso_rd_data;
+  logic [35:0] txiso_rd_data;
   logic        txiso_rd_empty;
   logic        txasync_wr_en;
   logic [33:0] txasync_wr_data;
@@ -261,6 +261,10 @@ module piombino #(
   logic [NUM_CHANNELS-1:0][15:0] ctx_block_period;
 
   // CONTEXT UPDATES
+  logic                          itx_dbc_sample;
+  logic [4:0]                    itx_dbc_sample_index;
+  logic                          irx_dbc_sample;
+  logic [4:0]                    irx_dbc_sample_index;
   logic                          itx_dbc_wr;
   logic [4:0]                    itx_dbc_index;
   logic [7:0]                    itx_dbc_value;
@@ -535,7 +539,9 @@ module piombino #(
   );
 
   // PACKET FIFOS
-  packet_fifo u_txiso_fifo (
+  packet_fifo #(
+    .WIDTH(36)
+  ) u_txiso_fifo (
     .wclk    (clk_core),
     .wrst_n  (rst_core_n),
     .wr_en   (txiso_wr_en),
@@ -688,6 +694,10 @@ module piombino #(
     .irx_dbc_wr         (irx_dbc_wr),
     .irx_dbc_index      (irx_dbc_index),
     .irx_dbc_value      (irx_dbc_value),
+    .itx_dbc_sample     (itx_dbc_sample),
+    .itx_dbc_sample_index(itx_dbc_sample_index),
+    .irx_dbc_sample     (irx_dbc_sample),
+    .irx_dbc_sample_index(irx_dbc_sample_index),
     .itx_overrun_inc    (itx_overrun_inc),
     .itx_overrun_index  (itx_overrun_index),
     .irx_overrun_inc    (irx_overrun_inc),
@@ -722,6 +732,7 @@ module piombino #(
     .ctx_enable           (ctx_enable),
     .ctx_direction        (ctx_direction),
     .ctx_channel          (ctx_channel),
+    .ctx_speed            (ctx_speed),
     .ctx_sy               (ctx_sy),
     .ctx_max_blocks       (ctx_max_blocks),
     .ctx_bank             (ctx_bank),
@@ -737,6 +748,8 @@ module piombino #(
     .ctx_fdf              (ctx_fdf),
     .ctx_syt_log2         (ctx_syt_log2),
     .ctx_transfer_delay   (ctx_transfer_delay),
+    .itx_dbc_sample       (itx_dbc_sample),
+    .itx_dbc_sample_index (itx_dbc_sample_index),
     .itx_dbc_wr           (itx_dbc_wr),
     .itx_dbc_index        (itx_dbc_index),
     .itx_dbc_value        (itx_dbc_value),
@@ -793,6 +806,8 @@ module piombino #(
     .ctx_fmt              (ctx_fmt),
     .ctx_syt_log2         (ctx_syt_log2),
     .ctx_block_period     (ctx_block_period),
+    .irx_dbc_sample       (irx_dbc_sample),
+    .irx_dbc_sample_index (irx_dbc_sample_index),
     .irx_dbc_wr           (irx_dbc_wr),
     .irx_dbc_index        (irx_dbc_index),
     .irx_dbc_value        (irx_dbc_value),

@@ -21,6 +21,11 @@ module stream_out (
   logic [32:0] rd_data;
   logic        rd_empty;
   logic        unused_full;
+  logic        word_idle;
+  logic        send_tag;
+  logic        take_tag;
+  logic        tag_held_q;
+  logic [4:0]  tag_context_q;
   logic [1:0]  bytes_left_q;
   logic [23:0] shift_q;
   logic [7:0]  data_q;
@@ -45,14 +50,33 @@ module stream_out (
     .rempty (rd_empty)
   );
 
-  // BYTE SEQUENCER
-  assign rd_en = (bytes_left_q == 2'd0) & ~rd_empty;
+  // TAG HOLD
+  // The tag word is held back until the first data word has crossed, because the block must leave
+  // back to back and the crossing of that word would otherwise open a gap after the tag byte. A tag
+  // that meets another tag (a block cut by an isochronous reset) is replaced and never sent.
+  assign word_idle = (bytes_left_q == 2'd0);
+  assign send_tag  = word_idle & tag_held_q & ~rd_empty & ~rd_data[32];
+  assign rd_en     = word_idle & ~rd_empty & ~send_tag;
+  assign take_tag  = rd_en & rd_data[32];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_held_q <= 1'b0;
+      tag_context_q <= '0;
+    end else if (take_tag) begin
+      tag_held_q <= 1'b1;
+      tag_context_q <= rd_data[31:27];
+    end else if (send_tag) begin
+      tag_held_q <= 1'b0;
+    end
+  end
+
+  // BYTE SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bytes_left_q <= '0;
       shift_q <= '0;
-    end else if (bytes_left_q != 2'd0) begin
+    end else if (!word_idle) begin
       bytes_left_q <= bytes_left_q - 2'd1;
       shift_q <= {shift_q[15:0], 8'd0};
     end else if (rd_en & ~rd_data[32]) begin
@@ -67,14 +91,18 @@ module stream_out (
       data_q <= '0;
       valid_q <= 1'b0;
       start_q <= 1'b0;
-    end else if (bytes_left_q != 2'd0) begin
+    end else if (!word_idle) begin
       data_q <= shift_q[23:16];
       valid_q <= 1'b1;
       start_q <= 1'b0;
-    end else if (rd_en) begin
-      data_q <= rd_data[32] ? {3'd0, rd_data[31:27]} : rd_data[31:24];
+    end else if (send_tag) begin
+      data_q <= {3'd0, tag_context_q};
       valid_q <= 1'b1;
-      start_q <= rd_data[32];
+      start_q <= 1'b1;
+    end else if (rd_en & ~rd_data[32]) begin
+      data_q <= rd_data[31:24];
+      valid_q <= 1'b1;
+      start_q <= 1'b0;
     end else begin
       data_q <= '0;
       valid_q <= 1'b0;

@@ -27,6 +27,7 @@ module phy_model
   bit stop_on_lps = 0;
   bit reset_window = 0;                // truncated transfers are expected
   bit verbose = 0;
+  bit scan_mode = 0;                   // the chip is in test mode, so its PHY pads carry no protocol
   int ack_script[$];
 
   int errors = 0;
@@ -99,6 +100,8 @@ module phy_model
   endtask
 
   function automatic void fail(string message);
+    if (scan_mode)
+      return;
     errors++;
     $display("BENCH FAIL: phy model at %0.0f ns: %s", $realtime, message);
   endfunction

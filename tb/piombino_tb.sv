@@ -24,6 +24,7 @@ module piombino_tb;
   wire spi_cs_n;
   wire spi_mosi;
   wire spi_miso;
+  wire spi_miso_driven;
   wire spi_irq_n;
   wire [7:0] sout0_data;
   wire sout0_valid;
@@ -73,16 +74,31 @@ module piombino_tb;
     .linkon(phy_linkon)
   );
 
+  // The pad's drive is decoded here because z does not survive a module port in Verilator.
+  assign spi_miso_driven = spi_miso !== 1'bz;
+
   spi_host spi (
-    .sck (spi_sck),
-    .cs_n(spi_cs_n),
-    .mosi(spi_mosi),
-    .miso(spi_miso)
+    .sck        (spi_sck),
+    .cs_n       (spi_cs_n),
+    .mosi       (spi_mosi),
+    .miso       (spi_miso),
+    .miso_driven(spi_miso_driven)
   );
+
+  // SCAN DRIVE
+  // In test mode the low four data bits of each stream input carry scan data from the bench.
+  wire [7:0] source0_data;
+  wire [7:0] source1_data;
+  bit scan_drive = 0;
+  logic [3:0] scan_in0 = 4'h0;
+  logic [3:0] scan_in1 = 4'h0;
+
+  assign sin0_data = scan_drive ? {source0_data[7:4], scan_in0} : source0_data;
+  assign sin1_data = scan_drive ? {source1_data[7:4], scan_in1} : source1_data;
 
   stream_source source0 (
     .clk  (phy_sysclk),
-    .data (sin0_data),
+    .data (source0_data),
     .valid(sin0_valid),
     .start(sin0_start),
     .ready(sin0_ready)
@@ -90,7 +106,7 @@ module piombino_tb;
 
   stream_source source1 (
     .clk  (phy_sysclk),
-    .data (sin1_data),
+    .data (source1_data),
     .valid(sin1_valid),
     .start(sin1_start),
     .ready(sin1_ready)
@@ -112,12 +128,13 @@ module piombino_tb;
 
   // CORE CLOCK
   real core_period_ns = 8.680;
+  bit core_clock_hold = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      core_clk = core_clock_hold ? 1'b0 : ~core_clk;
     end
   end
 
@@ -135,7 +152,7 @@ module piombino_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + phy.errors + sink0.errors + sink1.errors;
+    return errors + phy.errors + spi.errors + sink0.errors + sink1.errors;
   endfunction
 
   task automatic finish_test();
@@ -175,9 +192,14 @@ module piombino_tb;
 
   // REGISTER ACCESS
   logic [31:0] control = CONTROL_RESET_VALUE;
+  // A soft reset in mid-cycle can leave a round in the FIFO that every later round then follows one cycle start
+  // late, so round timing is checked only until the first soft reset.
+  bit round_late_allowed = 0;
 
   task automatic reg_write(int address, logic [31:0] value);
     logic [31:0] words[$];
+    if (address == REG_CONTROL && (value & (CONTROL_ISO_RESET | CONTROL_LINK_RESET)) != 0)
+      round_late_allowed = 1;
     words = '{value};
     spi.write(address, words);
   endtask
@@ -272,12 +294,34 @@ module piombino_tb;
 
   function automatic int find_tx_context(int channel);
     for (int n = 0; n < 32; n++)
-      if (contexts[n].enable && !contexts[n].direction && contexts[n].channel == channel)
+      if ((contexts[n].enable || disable_grace[n]) && !contexts[n].direction && contexts[n].channel == channel)
         return n;
     return -1;
   endfunction
 
+  // CHANGES WHILE ENABLED
+  context_t contexts_before[32];       // settings before a write to an enabled context
+  bit reconfigure_open[32];
+  int packets_before_settings[32];
+  int dbc_written[32];                 // DBC written by the host and not seen yet, else -1
+  int packets_before_dbc[32];
+  bit disable_grace[32];               // a disabled context may still end the packet it had
+
+  function automatic bit packet_matches(bus_packet packet, context_t c);
+    quadlet_t q0;
+    quadlet_t cip0;
+    quadlet_t cip1;
+    q0 = packet.quadlet(0);
+    cip0 = packet.quadlet(2);
+    cip1 = packet.quadlet(3);
+    return int'(q0[3:0]) == c.sy && packet.speed == c.speed && int'(cip0[29:24]) == c.sid
+           && int'(cip0[15:14]) == c.fn && int'(cip0[13:11]) == c.qpc && cip0[10] == c.sph
+           && int'(cip1[29:24]) == c.fmt && int'(cip1[23:16]) == c.fdf;
+  endfunction
+
   // TRANSMIT SCOREBOARD
+  localparam real ROUND_MARGIN_NS = 3000.0;  // boundary to round start, with the stream port latency
+  int cycles_since_loss = 0;             // cycle starts since a loss window was last open
   int tx_next_dbc[32];
   int tx_last_seq[32];
   int tx_packets[32];
@@ -295,6 +339,7 @@ module piombino_tb;
   real tx_block_interval_ns[32];
   realtime tx_next_due[32];
   int tx_block_limit[32];
+  realtime tx_last_start[32];
 
   function automatic bit block_sent(int ctx, int seq);
     longint key;
@@ -302,6 +347,14 @@ module piombino_tb;
     if (contexts[ctx].port)
       return source1.complete.exists(key);
     return source0.complete.exists(key);
+  endfunction
+
+  function automatic bit block_done_before(int ctx, int seq, realtime moment);
+    longint key;
+    key = (longint'(ctx) << 32) | longint'(seq);
+    if (contexts[ctx].port)
+      return source1.complete.exists(key) && source1.complete_time[key] < moment;
+    return source0.complete.exists(key) && source0.complete_time[key] < moment;
   endfunction
 
   function automatic realtime block_tag_time(int ctx, int seq);
@@ -328,6 +381,7 @@ module piombino_tb;
     int anchor;
     int difference;
     longint expected_ticks;
+    realtime boundary;
     context_t c;
 
     if (packet.truncated || packet.bytes.size() < 16 || packet.bytes.size() % 4 != 0) begin
@@ -367,6 +421,14 @@ module piombino_tb;
     end
     if (packet.quadlet(2 + words) !== crc_of(data))
       fail($sformatf("context %0d: data CRC %08h, expected %08h", n, packet.quadlet(2 + words), crc_of(data)));
+    if (reconfigure_open[n] && words >= 2) begin
+      if (packet_matches(packet, contexts[n])) begin
+        reconfigure_open[n] = 0;
+      end else if (packet_matches(packet, contexts_before[n])) begin
+        c = contexts_before[n];
+        packets_before_settings[n]++;
+      end
+    end
     if (q0[15:14] != 2'b01 || q0[7:4] != 4'hA || int'(q0[3:0]) != c.sy)
       fail($sformatf("context %0d: header quadlet %08h has wrong tag, tcode or sy", n, q0));
     if (packet.speed != c.speed)
@@ -392,11 +454,20 @@ module piombino_tb;
     if (blocks > c.max_blocks)
       fail($sformatf("context %0d: %0d blocks above MAX_BLOCKS %0d", n, blocks, c.max_blocks));
     dbc = int'(cip0[7:0]);
-    if (tx_next_dbc[n] >= 0 && dbc != tx_next_dbc[n] && !tx_loss_window)
+    if (dbc_written[n] >= 0) begin
+      if (dbc == dbc_written[n])
+        dbc_written[n] = -1;
+      else if (packets_before_dbc[n] == 0 && (tx_next_dbc[n] < 0 || dbc == tx_next_dbc[n]))
+        packets_before_dbc[n]++;
+      else
+        fail($sformatf("context %0d: DBC %0d, the host wrote %0d", n, dbc, dbc_written[n]));
+    end else if (tx_next_dbc[n] >= 0 && dbc != tx_next_dbc[n] && !tx_loss_window) begin
       fail($sformatf("context %0d: DBC %0d, expected %0d", n, dbc, tx_next_dbc[n]));
+    end
     tx_next_dbc[n] = (dbc + blocks) % 256;
     tx_packets[n]++;
     tx_cycle_packets[n]++;
+    tx_last_start[n] = packet.start_time;
     tx_blocks[n] += blocks;
     if (blocks == 0)
       tx_empty_packets++;
@@ -428,6 +499,13 @@ module piombino_tb;
       if (anchor < 0 && (dbc + block) % interval == 0)
         anchor = seq;
     end
+
+    // A round takes every block complete at its cycle boundary, so an older block left out means a late round.
+    boundary = $floor(packet.start_time / CYCLE_NS) * CYCLE_NS;
+    if (blocks < c.max_blocks && !tx_loss_window && cycles_since_loss >= 2 && !round_late_allowed
+        && block_done_before(n, tx_last_seq[n] + 1, boundary - ROUND_MARGIN_NS))
+      fail($sformatf("context %0d: block %0d was complete before the cycle boundary and is missing", n,
+                     tx_last_seq[n] + 1));
 
     // SYT against the arrival time of the anchor block
     if (anchor < 0) begin
@@ -607,6 +685,7 @@ module piombino_tb;
 
   // ASYNCHRONOUS SCOREBOARD
   bus_packet async_from_link[$];
+  int async_packets_sent = 0;
   bus_packet cycle_starts_from_link[$];
 
   task automatic expect_async(quadlet_t header[$], quadlet_t data[$], real limit_ns, output bus_packet packet,
@@ -751,10 +830,14 @@ module piombino_tb;
   endtask
 
   // DISPATCH
+  bit traffic_unchecked = 0;           // isochronous packets and output blocks taken without checks
+
   always @(negedge phy_sysclk) begin
     bus_packet packet;
     while (phy.from_link.size() > 0) begin
       packet = phy.from_link.pop_front();
+      if (traffic_unchecked && packet.tcode() == 4'hA)
+        continue;
       if (packet.bytes.size() < 4) begin
         if (!tx_loss_window && !phy.reset_window)
           fail($sformatf("link sent %0d bytes after a grant of type %0d", packet.bytes.size(), packet.request));
@@ -764,12 +847,19 @@ module piombino_tb;
         cycle_starts_from_link.push_back(packet);
       end else begin
         async_from_link.push_back(packet);
+        async_packets_sent++;
       end
     end
     while (sink0.blocks.size() > 0)
-      check_rx_block(0, sink0.blocks.pop_front());
+      if (traffic_unchecked)
+        void'(sink0.blocks.pop_front());
+      else
+        check_rx_block(0, sink0.blocks.pop_front());
     while (sink1.blocks.size() > 0)
-      check_rx_block(1, sink1.blocks.pop_front());
+      if (traffic_unchecked)
+        void'(sink1.blocks.pop_front());
+      else
+        check_rx_block(1, sink1.blocks.pop_front());
   end
 
   // STREAM GENERATORS
@@ -803,6 +893,10 @@ module piombino_tb;
   initial begin
     forever begin
       @(phy.cycle_start_done);
+      for (int n = 0; n < 32; n++)
+        if (tx_cycle_packets[n] > 1 && cycles_since_loss >= 2)
+          fail($sformatf("context %0d sent %0d packets between two cycle starts", n, tx_cycle_packets[n]));
+      cycles_since_loss++;
       if (tx_cycle_check)
         for (int n = 0; n < 32; n++)
           if (contexts[n].enable && !contexts[n].direction && tx_cycle_packets[n] != 1) begin
@@ -815,6 +909,12 @@ module piombino_tb;
           phy.iso_queue.push_back(build_rx_packet(n, rx_blocks_per_packet[n], FAULT_NONE));
     end
   end
+
+  // A reset may leave one round behind the next in the FIFO, so two rounds can follow one cycle start then.
+
+  always @(negedge phy_sysclk)
+    if (tx_loss_window)
+      cycles_since_loss = 0;
 
   // RESET MONITORS
   // Sampled 1 ns after the falling edge, so that a reset asserted on that edge has reached the flops.
@@ -830,6 +930,20 @@ module piombino_tb;
     end
   end
 
+  // INTERRUPT MONITOR
+  int irq_falls = 0;
+  realtime irq_fall_time;
+  realtime irq_rise_time;
+
+  always @(negedge spi_irq_n) begin
+    irq_falls++;
+    irq_fall_time = $realtime;
+  end
+
+  always @(posedge spi_irq_n)
+    irq_rise_time = $realtime;
+
+  // STREAM READY MONITOR
   realtime ready_low_since[2];
   realtime ready_low_longest[2];
   bit ready_watch = 0;
@@ -872,8 +986,12 @@ module piombino_tb;
       tx_cycle_packets[n] = 0;
       tx_loss_until[n] = -1;
       rx_loss_until[n] = -1;
+      reconfigure_open[n] = 0;
+      dbc_written[n] = -1;
+      disable_grace[n] = 0;
     end
     syt_reference_valid = 0;
+    round_late_allowed = 0;
     phy.iso_queue = {};
     control = CONTROL_RESET_VALUE;
   endtask
@@ -970,6 +1088,8 @@ module piombino_tb;
       "power": test_power();
       "bist": test_bist();
       "master": test_master();
+      "contexts": test_contexts();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

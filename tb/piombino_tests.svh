@@ -60,6 +60,26 @@
     reg_read(context_address(n, 5), value);
   endtask
 
+  // Counters must be zero in clean traffic, and blocks buffered must match what the bench has sent and seen.
+  // A receive block may be released while its status is read, hence the margin of one.
+  task automatic check_context_status(string what);
+    logic [31:0] value;
+    int expected;
+    for (int n = 0; n < 16; n++) begin
+      if (!contexts[n].enable)
+        continue;
+      read_context_status(n, value);
+      if (contexts[n].direction)
+        expected = rx_seq[n] - (rx_last_out[n] + 1);
+      else
+        expected = (contexts[n].port ? source1.completed[n] : source0.completed[n]) - (tx_last_seq[n] + 1);
+      if (value[23:0] != 0)
+        fail($sformatf("%s: context %0d CTX_STATUS %08h counts errors in clean traffic", what, n, value));
+      if (int'(value[31:24]) < expected - 1 || int'(value[31:24]) > expected)
+        fail($sformatf("%s: context %0d has %0d blocks buffered, expected %0d", what, n, value[31:24], expected));
+    end
+  endtask
+
   task automatic print_traffic(string what);
     int tx_total;
     int rx_total;
@@ -73,6 +93,78 @@
                    what, tx_total, rx_total, syt_checks, tx_empty_packets));
   endtask
 
+  // ASYNCHRONOUS LOAD
+  // The host keeps up to three block write requests queued, and a second process checks them in order.
+  bit request_load = 0;
+  bit request_sending = 0;
+  int requests_queued = 0;
+  int requests_checked = 0;
+  bit request_checker_done = 1;
+
+  function automatic void load_request(int index, output quadlet_t header[$], output quadlet_t data[$]);
+    write_request(16'hFFC5, index % 64, 8 + 8 * (index % 2), 200 + index, header, data);
+  endfunction
+
+  task automatic queue_requests();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    while (request_load) begin
+      if (requests_queued - requests_checked >= 3) begin
+        wait_cycles(16);
+        continue;
+      end
+      request_sending = 1;
+      load_request(requests_queued, header, data);
+      host_send(0, header, data, 1);
+      requests_queued++;
+      request_sending = 0;
+    end
+  endtask
+
+  task automatic check_requests();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    request_checker_done = 0;
+    while (request_load || request_sending || requests_checked < requests_queued) begin
+      if (requests_checked == requests_queued) begin
+        wait_cycles(16);
+        continue;
+      end
+      load_request(requests_checked, header, data);
+      expect_async(header, data, 2.0 * CYCLE_NS, packet, $sformatf("queued request %0d", requests_checked));
+      if (packet == null)
+        break;
+      if (packet.request != REQ_FAIR)
+        fail($sformatf("queued request %0d sent after a grant of type %0d", requests_checked, packet.request));
+      if (packet.ack_sent != ACK_PENDING)
+        fail($sformatf("queued request %0d acknowledged %0d by the bench", requests_checked, packet.ack_sent));
+      requests_checked++;
+    end
+    request_checker_done = 1;
+  endtask
+
+  task automatic start_request_load();
+    request_load = 1;
+    request_checker_done = 0;
+    fork
+      queue_requests();
+      check_requests();
+    join_none
+  endtask
+
+  task automatic stop_request_load(string what);
+    logic [31:0] value;
+    request_load = 0;
+    while (!request_checker_done)
+      wait_cycles(64);
+    wait_cycles(200);
+    reg_read(REG_TX_STATUS, value);
+    if (value[3:0] != ACK_PENDING || value[5:4] != 0 || value[8] || value[9] || value[15:12] != 0)
+      fail($sformatf("%s: ASYNC_TX_STATUS %08h after the queued requests", what, value));
+    expect_status_bit(STATUS_TX_ERROR, 0, {what, ": TX_ERROR after the queued requests"});
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     realtime start_time;
@@ -80,8 +172,10 @@
     real share_sum;
     int share_count;
     int worst_r3;
+    int requests_before;
     note("workload: 8 transmit and 8 receive contexts at S400, all four stream ports, iso share over two cycles");
     note("workload: checks headers, CIP, DBC, SYT, data and CRC of every packet, data and release of every block");
+    note("workload: block write requests queued over SPI throughout, sent and acknowledged in every cycle (S1)");
     chip_reset(200.0);
     wait_cycles(4);
     expect_reg(REG_ID, CHIP_ID, '1, "ID");
@@ -89,13 +183,23 @@
     enable_all_workload_contexts();
     wait_cycle_starts(1);
     start_workload_streams(8, 8);
-    wait_cycle_starts(3);
+    wait_cycle_starts(1);
+    start_request_load();
+    wait_cycle_starts(2);
     tx_cycle_check = 1;
     phy.r3_latency = {};
     start_time = $realtime;
-    wait_cycle_starts(2);
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      requests_before = async_packets_sent;
+      wait_cycle_starts(1);
+      if (async_packets_sent == requests_before)
+        fail($sformatf("workload: no queued request sent in measured cycle %0d", cycle));
+      note($sformatf("workload: %0d queued requests sent in measured cycle %0d", async_packets_sent - requests_before,
+                     cycle));
+    end
     end_time = $realtime;
     tx_cycle_check = 0;
+    stop_request_load("workload");
     share_sum = 0.0;
     share_count = 0;
     foreach (phy.share_log[index])
@@ -120,7 +224,10 @@
         fail($sformatf("workload: context %0d sent %0d packets with %0d blocks", n, tx_packets[n], tx_blocks[n]));
 
     stop_streams();
-    wait_cycle_starts(3);
+    wait_cycle_starts(1);
+    wait_cycles(1000);
+    check_context_status("workload");
+    wait_cycle_starts(2);
     check_drained("workload");
     print_traffic("workload");
   endtask
@@ -136,6 +243,7 @@
     note("registers: reset values, read and write of every field, context registers, SPI bursts at 20 MHz (R1)");
     note("registers: CS raised half a period after the last edge (R2), CS cut in mid word, first access after reset");
     note("registers: STATUS write-one-to-clear, interrupt pin, PHY register access, bus reset, cycle time");
+    note("registers: a STATUS bit set by hardware while the host clears it stays set");
     rst_n = 1'b0;
     #(200.0);
     release_reset_with_access("rst_n");
@@ -245,6 +353,106 @@
         || signed_ticks_difference(chip_ticks % TICK_WRAP, bench_ticks % TICK_WRAP) > 40)
       fail($sformatf("CYCLE_TIME %08h is %0d ticks from the bench timer", value,
                      signed_ticks_difference(chip_ticks % TICK_WRAP, bench_ticks % TICK_WRAP)));
+
+    status_set_against_clear();
+  endtask
+
+  // STATUS SET AGAINST CLEAR
+  task automatic push_bad_header(output bus_packet packet, output realtime pushed);
+    quadlet_t header[$];
+    quadlet_t data[$];
+    write_request(CHIP_NODE_ID, 30, 0, 30, header, data);
+    packet = build_async(header, data, FAULT_HEADER_CRC);
+    packet.expect_ack = 0;
+    pushed = $realtime;
+    phy.urgent_queue.push_back(packet);
+  endtask
+
+  // A header CRC error sets STATUS bit 4 while the host clears that bit, with the clear swept over the set in
+  // 2 ns steps. The bit must be seen set on spi_irq_n in every step, and STATUS must agree with the pin after.
+  task automatic status_set_against_clear();
+    bus_packet packet;
+    logic [31:0] value;
+    logic [31:0] errors_before;
+    realtime pushed;
+    realtime clear_start;
+    real set_delay;
+    real clear_delay;
+    real lead;
+    real wait_ns;
+    int falls;
+    int stayed_set;
+    int cleared;
+    phy.master_enable = 0;
+    wait_cycles(200);
+    reg_write(REG_IRQ_MASK, 32'h1 << STATUS_HEADER_CRC_ERROR);
+    clear_status();
+    reg_read(REG_ERROR_COUNT, errors_before);
+
+    // set and clear latencies
+    @(negedge phy_sysclk);
+    #1.0;
+    falls = irq_falls;
+    push_bad_header(packet, pushed);
+    wait_done(packet);
+    wait_cycles(40);
+    if (irq_falls == falls || spi_irq_n !== 1'b0) begin
+      fail("header CRC error does not assert spi_irq_n");
+      return;
+    end
+    set_delay = irq_fall_time - pushed;
+    clear_start = $realtime;
+    reg_write(REG_STATUS, 32'h1 << STATUS_HEADER_CRC_ERROR);
+    wait_cycles(20);
+    if (spi_irq_n !== 1'b1) begin
+      fail("STATUS clear does not release spi_irq_n");
+      return;
+    end
+    clear_delay = irq_rise_time - clear_start;
+    note($sformatf("registers: STATUS set %0.1f ns after the packet is queued, cleared %0.1f ns after the frame starts",
+                   set_delay, clear_delay));
+
+    stayed_set = 0;
+    cleared = 0;
+    for (int step = -12; step <= 12; step++) begin
+      wait_cycles(80);
+      @(negedge phy_sysclk);
+      #1.0;
+      falls = irq_falls;
+      lead = set_delay - clear_delay + 2.0 * step;
+      wait_ns = lead < 0.0 ? SYSCLK_NS * $ceil(-lead / SYSCLK_NS) : 0.0;
+      fork
+        begin
+          #(wait_ns + lead);
+          reg_write(REG_STATUS, 32'h1 << STATUS_HEADER_CRC_ERROR);
+        end
+        begin
+          #(wait_ns);
+          push_bad_header(packet, pushed);
+          wait_done(packet);
+        end
+      join
+      wait_cycles(20);
+      if (irq_falls == falls)
+        fail($sformatf("STATUS race step %0d: the header CRC error never showed on spi_irq_n", step));
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_HEADER_CRC_ERROR] !== !spi_irq_n)
+        fail($sformatf("STATUS race step %0d: STATUS %08h with spi_irq_n %b", step, value, spi_irq_n));
+      if (value[STATUS_HEADER_CRC_ERROR]) begin
+        stayed_set++;
+        reg_write(REG_STATUS, 32'h1 << STATUS_HEADER_CRC_ERROR);
+      end else begin
+        cleared++;
+      end
+    end
+    note($sformatf("registers: STATUS race left the bit set in %0d steps and cleared in %0d", stayed_set, cleared));
+    if (stayed_set == 0 || cleared == 0)
+      fail($sformatf("STATUS race: %0d steps left the bit set and %0d cleared it, so the sweep missed the set",
+                     stayed_set, cleared));
+    expect_reg(REG_ERROR_COUNT, errors_before + 32'd26, 32'h0000_FFFF, "ERROR_COUNT after the STATUS race");
+    reg_write(REG_IRQ_MASK, 32'h0);
+    phy.master_enable = 1;
+    wait_cycle_starts(1);
   endtask
 
   // ASYNCHRONOUS QUEUES
@@ -466,6 +674,8 @@
     wait_until(boundary + 2000.0);
     reg_write(REG_PHY_ACCESS, {2'b01, 2'b00, 4'(address), 16'h0000, 8'(data)});
     wait_cycle_starts(1);
+    // The PHY model logs the IsoReq only once its eight bits are in.
+    wait_cycles(40);
     if (phy.cycle_start_on_write)
       fail($sformatf("%s: cycle start was never released", what));
     check_r3(speed, 1, what);
@@ -508,6 +718,8 @@
     phy.r3_speed = {};
     wait_cycle_starts(1);
     real_end = $realtime;
+    // The PHY model logs the IsoReq only once its eight bits are in.
+    wait_cycles(40);
     for (int index = requests; index < phy.request_log.size(); index++)
       if (phy.request_log[index].kind == REQ_ISO && phy.request_log[index].start_time < boundary + 8000.0)
         fail($sformatf("%s: IsoReq %0.0f ns after a cycle start with a bad header CRC", what,
@@ -519,13 +731,124 @@
       fail($sformatf("%s: header CRC errors went from %0d to %0d", what, previous[15:0], current[15:0]));
   endtask
 
+  // A PHY register read or an asynchronous request is timed to become due while a cycle start is received, from
+  // its latency measured in the middle of a cycle. The PHY model fails a request that starts inside the cycle
+  // start, and here the IsoReq must be the first request after it.
+  task automatic make_request(bit fair, int step, output quadlet_t header[$], output quadlet_t data[$]);
+    write_request(16'hFFC5, step, 0, 140 + step, header, data);
+    if (fair)
+      host_send(0, header, data, 1);
+    else
+      reg_write(REG_PHY_ACCESS, {2'b10, 2'b00, 4'((3 * step + 1) % 16), 24'h0});
+  endtask
+
+  task automatic finish_request(bit fair, int step, quadlet_t header[$], quadlet_t data[$], string what);
+    bus_packet packet;
+    logic [31:0] value;
+    if (fair) begin
+      expect_async(header, data, CYCLE_NS, packet, $sformatf("%s step %0d", what, step));
+    end else begin
+      phy_access_wait(value);
+      if (value[23:16] !== phy.registers[(3 * step + 1) % 16])
+        fail($sformatf("%s step %0d: PHY register read gives %02h", what, step, value[23:16]));
+    end
+  endtask
+
+  function automatic int request_after(int from_index, bit fair, realtime after);
+    for (int index = from_index; index < phy.request_log.size(); index++)
+      if (phy.request_log[index].kind == (fair ? REQ_FAIR : REQ_READ) && phy.request_log[index].start_time > after)
+        return index;
+    return -1;
+  endfunction
+
+  task automatic requests_at_cycle_start(bit fair, int speed, int steps, inout real latency, input string what);
+    quadlet_t header[$];
+    quadlet_t data[$];
+    realtime boundary;
+    realtime frame_end;
+    real frame_ns;
+    real first_data;
+    real span;
+    longint last_byte;
+    longint starts_before;
+    int requests;
+    int index;
+    frame_ns = (fair ? 144 + 48 : 48) * 2 * SPI_HALF_NS + (fair ? spi.cs_high_ns : 0.0);
+    phy.cycle_start_speed = speed;
+
+    // latency away from cycle starts
+    if (latency < 0.0) begin
+      wait_cycle_starts(1);
+      wait_cycles(2000);
+      requests = phy.request_log.size();
+      frame_end = $realtime + frame_ns;
+      make_request(fair, 0, header, data);
+      wait_cycles(400);
+      index = request_after(requests, fair, frame_end);
+      if (index < 0) begin
+        fail($sformatf("%s: no request after the frame", what));
+        return;
+      end
+      latency = phy.request_log[index].start_time - frame_end;
+      note($sformatf("%s: request starts %0.0f ns after its SPI frame", what, latency));
+      finish_request(fair, 0, header, data, what);
+    end
+
+    // due across the cycle start
+    first_data = phy.cycle_start_delay_ns + 2 * SYSCLK_NS;
+    span = 20 * (speed == S400 ? 1 : 4) * SYSCLK_NS;
+    for (int step = 1; step <= steps; step++) begin
+      boundary = next_boundary();
+      frame_end = boundary + first_data + span * (step - 0.5) / steps - latency;
+      if (frame_end - frame_ns < $realtime + 100.0) begin
+        boundary += CYCLE_NS;
+        frame_end += CYCLE_NS;
+      end
+      requests = phy.request_log.size();
+      starts_before = phy.cycle_starts_sent;
+      wait_until(frame_end - frame_ns);
+      make_request(fair, step, header, data);
+      while (phy.cycle_starts_sent == starts_before)
+        wait_cycles(1);
+      last_byte = phy.cycle_start_last_byte;
+      wait_cycles(400);
+      index = request_after(requests, fair, frame_end);
+      if (index < 0)
+        fail($sformatf("%s step %0d: no request seen", what, step));
+      else if (phy.request_log[index].start_cycle <= last_byte)
+        fail($sformatf("%s step %0d: request started before the end of the cycle start", what, step));
+      index = -1;
+      for (int entry = phy.request_log.size() - 1; entry >= requests; entry--)
+        if (phy.request_log[entry].start_cycle > last_byte)
+          index = entry;
+      if (index < 0 || phy.request_log[index].kind != REQ_ISO)
+        fail($sformatf("%s step %0d: the first request after the cycle start is of type %0d, not IsoReq", what, step,
+                       index < 0 ? -1 : phy.request_log[index].kind));
+      finish_request(fair, step, header, data, what);
+    end
+  endtask
+
+  task automatic phy_access_wait(output logic [31:0] value);
+    realtime begin_time;
+    begin_time = $realtime;
+    do begin
+      reg_read(REG_PHY_ACCESS, value);
+      if ($realtime - begin_time > 60000.0) begin
+        fail("PHY register access stays busy");
+        return;
+      end
+    end while (value[31]);
+  endtask
+
   task automatic test_phy_timing();
     context_t c;
     logic [31:0] value;
+    real latency;
     note("phy_timing: cycle start to IsoReq at most 5 SYSCLK cycles at S100 and S400 (R3)");
     note("phy_timing: PHY register write in flight at a cycle start, false cycle start with a bad header CRC");
     note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
-    watchdog_ns = 5000000.0;
+    note("phy_timing: register reads and fair requests arriving during a cycle start wait behind the IsoReq");
+    watchdog_ns = 7000000.0;
     chip_reset(200.0);
     wait_cycles(4);
     phy.cycle_start_delay_ns = 4000.0;
@@ -549,6 +872,13 @@
     held_write_cycle_start(S400, 7, 8'hC3, "write_s400");
     false_cycle_start(S100, "false_s100");
     false_cycle_start(S400, "false_s400");
+
+    // requests during a cycle start
+    latency = -1.0;
+    requests_at_cycle_start(0, S100, 4, latency, "read_s100");
+    requests_at_cycle_start(0, S400, 3, latency, "read_s400");
+    latency = -1.0;
+    requests_at_cycle_start(1, S100, 4, latency, "fair_s100");
 
     // a missing cycle start
     phy.cycle_start_speed = S100;
@@ -638,6 +968,8 @@
     rx_loss_window = 1;
     phy.iso_queue.push_back(build_rx_packet(9, 6, FAULT_NONE));
     wait_cycle_starts(1);
+    // The packet is sent after the cycle start, so the status is read once it is in.
+    wait_cycles(400);
     read_context_status(9, current);
     if (current[7:0] != previous[7:0] + 3)
       fail($sformatf("context 9: overrun blocks went from %0d to %0d", previous[7:0], current[7:0]));
@@ -674,8 +1006,8 @@
   // BIST
   task automatic run_bist(bit inject, output logic [31:0] result);
     realtime begin_time;
-    set_control(CONTROL_RESET_VALUE | (inject ? CONTROL_BIST_INJECT : 32'h0) | CONTROL_BIST_START);
-    control = CONTROL_RESET_VALUE | (inject ? CONTROL_BIST_INJECT : 32'h0);
+    set_control(control | (inject ? CONTROL_BIST_INJECT : 32'h0) | CONTROL_BIST_START);
+    control = control & ~CONTROL_BIST_START;
     begin_time = $realtime;
     do begin
       #(20000.0);
@@ -691,8 +1023,10 @@
   task automatic test_bist();
     logic [31:0] result;
     logic [31:0] value;
+    int previous[32];
     watchdog_ns = 6000000.0;
     note("bist: March C- over the 12 SRAMs passes, then BIST_INJECT reports memory 5");
+    note("bist: a run started in traffic passes, and traffic resumes after an iso reset");
     chip_reset(200.0);
     wait_cycles(4);
     clear_status();
@@ -721,6 +1055,36 @@
       send_async_packet(packet);
       check_received(0, header, data, "block write after BIST");
     end
+
+    // BIST in traffic
+    start_small_traffic();
+    wait_cycle_starts(3);
+    open_loss_window();
+    traffic_unchecked = 1;
+    clear_status();
+    run_bist(0, result);
+    if (result !== 32'h8000_0000)
+      fail($sformatf("BIST_RESULT %08h after a run in traffic", result));
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_BIST_DONE] || value[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %08h after a BIST in traffic", value));
+
+    // The march leaves its backgrounds in the regions, so the engines are reset before traffic is checked again.
+    soft_reset(CONTROL_ISO_RESET, "iso reset after BIST");
+    wait_cycle_starts(1);
+    traffic_unchecked = 0;
+    end_soft_reset_window();
+    for (int n = 0; n < 32; n++)
+      previous[n] = tx_packets[n] + rx_blocks_out[n];
+    wait_cycle_starts(3);
+    if (tx_packets[0] + rx_blocks_out[0] == previous[0] || tx_packets[4] < 2 || rx_blocks_out[8] == previous[8]
+        || rx_blocks_out[12] == previous[12])
+      fail("traffic did not resume after BIST and an iso reset");
+    quadlet_exchange(44, "exchange after BIST in traffic");
+    stop_streams();
+    wait_cycle_starts(3);
+    check_drained("bist");
+    print_traffic("bist");
   endtask
 
   // LINK POWER (R10)
@@ -876,6 +1240,232 @@
     print_traffic("master");
   endtask
 
+  // CONTEXTS CHANGED WHILE ENABLED
+  task automatic write_dbc(int n, int value);
+    contexts[n].dbc = value;
+    dbc_written[n] = value;
+    packets_before_dbc[n] = 0;
+    reg_write(context_address(n, 2), context_cip0_word(contexts[n]));
+  endtask
+
+  task automatic reconfigure(int n, int k, context_t c);
+    logic [31:0] word;
+    contexts_before[n] = contexts[n];
+    packets_before_settings[n] = 0;
+    reconfigure_open[n] = 1;
+    c.enable = contexts[n].enable;
+    contexts[n] = c;
+    case (k)
+      0: word = context_control_word(c);
+      2: word = context_cip0_word(c);
+      default: word = context_cip1_word(c);
+    endcase
+    if (k == 2) begin
+      dbc_written[n] = c.dbc;
+      packets_before_dbc[n] = 0;
+    end
+    reg_write(context_address(n, k), word);
+  endtask
+
+  task automatic expect_reconfigured(int n, string what);
+    if (reconfigure_open[n])
+      fail($sformatf("%s: context %0d never sent a packet with the new settings", what, n));
+    if (packets_before_settings[n] > 1)
+      fail($sformatf("%s: context %0d sent %0d packets with the old settings after the write", what, n,
+                     packets_before_settings[n]));
+    if (dbc_written[n] >= 0)
+      fail($sformatf("%s: context %0d never sent the DBC %0d that the host wrote", what, n, dbc_written[n]));
+    reconfigure_open[n] = 0;
+    dbc_written[n] = -1;
+  endtask
+
+  task automatic test_contexts();
+    context_t c;
+    realtime boundary;
+    int previous[32];
+    watchdog_ns = 7000000.0;
+    note("contexts: DBC written around the start of a round, the host value is never lost (host write wins)");
+    note("contexts: control, CIP0 and CIP1 rewritten while enabled, each taking effect at the next packet");
+    note("contexts: a context disabled during its packet ends that packet and stops, the others keep every cycle");
+    note("contexts: all sixteen contexts receive at once, each on its own channel");
+    chip_reset(200.0);
+    wait_cycles(4);
+    link_up(0);
+    for (int n = 0; n < 4; n++) begin
+      c = tx_context(n);
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+    for (int n = 0; n < 4; n++)
+      start_tx_stream(n, 4, n * 1900.0 + 300.0);
+    wait_cycle_starts(3);
+    tx_cycle_check = 1;
+
+    // DBC writes around the round start
+    for (int step = 0; step < 8; step++) begin
+      boundary = next_boundary();
+      wait_until(boundary - 48 * 2 * SPI_HALF_NS - 500.0 + 200.0 * step);
+      write_dbc(0, (37 * step + 5) % 256);
+      wait_cycle_starts(2);
+      expect_reconfigured(0, $sformatf("DBC step %0d", step));
+    end
+
+    // settings during the round
+    boundary = next_boundary();
+    wait_until(boundary + 6000.0);
+    c = contexts[1];
+    c.sy = 9;
+    c.speed = S200;
+    c.max_blocks = 6;
+    reconfigure(1, 0, c);
+    c = contexts[2];
+    c.fmt = 6'h20;
+    c.fdf = 8'h05;
+    reconfigure(2, 3, c);
+    c = contexts[3];
+    c.sid = 7;
+    c.fn = 1;
+    c.qpc = 2;
+    c.sph = 1'b1;
+    c.dbc = 100;
+    reconfigure(3, 2, c);
+    wait_cycle_starts(3);
+    for (int n = 1; n < 4; n++)
+      expect_reconfigured(n, "settings while enabled");
+
+    // context 2 disabled during its packet
+    wait_cycle_starts(1);
+    boundary = next_boundary();
+    wait_until(boundary + (tx_last_start[2] - (boundary - CYCLE_NS)) + 1000.0 - 48 * 2 * SPI_HALF_NS);
+    disable_grace[2] = 1;
+    enable_context(2, 0);
+    wait_cycle_starts(2);
+    for (int n = 0; n < 32; n++)
+      previous[n] = tx_packets[n];
+    disable_grace[2] = 0;
+    wait_cycle_starts(3);
+    if (tx_packets[2] != previous[2])
+      fail($sformatf("contexts: context 2 sent %0d packets after it was disabled", tx_packets[2] - previous[2]));
+    for (int n = 0; n < 4; n++)
+      if (n != 2 && tx_packets[n] < previous[n] + 3)
+        fail($sformatf("contexts: context %0d sent %0d packets in three cycles", n, tx_packets[n] - previous[n]));
+    if (tx_truncated != 0)
+      fail($sformatf("contexts: %0d isochronous packets cut", tx_truncated));
+
+    tx_cycle_check = 0;
+    stop_streams();
+    wait_cycle_starts(3);
+    check_drained("contexts");
+
+    // every context as a receiver
+    for (int n = 0; n < 4; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    wait_cycle_starts(2);
+    for (int n = 0; n < 16; n++) begin
+      disable_grace[n] = 0;
+      c = rx_context(8);
+      c.channel = 40 + n;
+      c.port = n % 2;
+      c.bank = n % 4;
+      c.base = (n / 4) * 128;
+      c.size = 120;
+      c.dbs = 2;
+      c.block_period = TICKS_PER_CYCLE / 2;
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+    for (int n = 0; n < 16; n++) begin
+      start_rx_stream(n, 2, 3000 + 40 * n);
+      rx_streaming[n] = 1;
+    end
+    wait_cycle_starts(4);
+    wait_cycles(2000);
+    check_context_status("contexts");
+    stop_streams();
+    wait_cycle_starts(3);
+    check_drained("contexts");
+    for (int n = 0; n < 16; n++)
+      if (rx_blocks_out[n] < 6)
+        fail($sformatf("contexts: receive context %0d released %0d blocks", n, rx_blocks_out[n]));
+    print_traffic("contexts");
+  endtask
+
+  // SCAN SHIFT
+  // A pattern is shifted into every chain after a flush of zeros, and each output must show it whole after a
+  // fixed lag. The lag is found, not assumed, because the chains are stitched only in the layout.
+  localparam int SCAN_FLUSH = 6000;
+  localparam int SCAN_PATTERN = 64;
+
+  task automatic test_scan();
+    bit pattern[8][SCAN_PATTERN];
+    bit seen[8][$];
+    int lag;
+    int index;
+    bit match;
+    watchdog_ns = 1000000.0;
+    note("scan: test_mode and scan_en shift a pattern through each of the eight chains at 50 MHz");
+    chip_reset(200.0);
+    wait_cycles(4);
+    for (int chain = 0; chain < 8; chain++)
+      for (int bit_index = 0; bit_index < SCAN_PATTERN; bit_index++)
+        pattern[chain][bit_index] = bit_index == 0 ? 1'b1 : 1'($urandom_range(1));
+
+    // The clock is held low around each mode change, as the stagger requires.
+    phy.scan_mode = 1;
+    sink0.scan_mode = 1;
+    sink1.scan_mode = 1;
+    traffic_unchecked = 1;
+    scan_drive = 1;
+    @(negedge core_clk);
+    core_clock_hold = 1;
+    #(40.0);
+    test_mode = 1'b1;
+    #(40.0);
+    scan_en = 1'b1;
+    #(40.0);
+    core_period_ns = 20.0;
+    core_clock_hold = 0;
+
+    for (int cycle = 0; cycle < 2 * SCAN_FLUSH + SCAN_PATTERN; cycle++) begin
+      @(negedge core_clk);
+      for (int group = 0; group < 4; group++) begin
+        seen[2 * group].push_back(sout1_data[group] === 1'b1);
+        seen[2 * group + 1].push_back(sout0_data[group] === 1'b1);
+      end
+      index = cycle - SCAN_FLUSH;
+      for (int group = 0; group < 4; group++) begin
+        scan_in1[group] = index >= 0 && index < SCAN_PATTERN ? pattern[2 * group][index] : 1'b0;
+        scan_in0[group] = index >= 0 && index < SCAN_PATTERN ? pattern[2 * group + 1][index] : 1'b0;
+      end
+    end
+
+    for (int chain = 0; chain < 8; chain++) begin
+      lag = -1;
+      for (int offset = 1; offset < SCAN_FLUSH && lag < 0; offset++) begin
+        match = 1;
+        for (int bit_index = 0; bit_index < SCAN_PATTERN && match; bit_index++)
+          if (seen[chain][SCAN_FLUSH + offset + bit_index] != pattern[chain][bit_index])
+            match = 0;
+        if (match)
+          lag = offset;
+      end
+      if (lag < 0)
+        fail($sformatf("scan: chain %0d never shows its pattern", chain));
+      else
+        note($sformatf("scan: chain %0d shifts its pattern out after %0d cycles", chain, lag));
+    end
+
+    @(negedge core_clk);
+    core_clock_hold = 1;
+    #(40.0);
+    scan_en = 1'b0;
+    #(40.0);
+    test_mode = 1'b0;
+    scan_drive = 0;
+  endtask
+
   // RESETS
   task automatic start_small_traffic();
     context_t c;
@@ -952,6 +1542,7 @@
     quadlet_t data[$];
     bus_packet packet;
     int previous[32];
+    int register_requests;
     watchdog_ns = 5000000.0;
     note("resets: rst_n, link reset, iso reset and spi_cs_n alone in mid-traffic, each followed by an access");
     note("resets: rst_n at its 100 ns minimum swept over a packet crossing, resets together, random start times");
@@ -962,6 +1553,9 @@
     wait_cycle_starts(3);
 
     // rst_n at a random moment of traffic
+    // One PHY read leaves the access toggle at 1, so a synchronizer that kept it through rst_n would show.
+    phy_access(0, 2, 0, value);
+    register_requests = phy.register_reads + phy.register_writes;
     wait_cycles($urandom_range(6000));
     pulse_reset_mid_traffic(100.0, "rst_n in traffic");
     start_small_traffic();
@@ -971,17 +1565,20 @@
     wait_cycle_starts(1);
     if (tx_packets[0] + rx_blocks_out[0] == previous[0] || rx_blocks_out[8] == 0)
       fail("traffic did not resume after rst_n");
+    if (phy.register_reads + phy.register_writes != register_requests)
+      fail("PHY register request sent after rst_n without a host access");
+    expect_reg(REG_PHY_ACCESS, 32'h0, 32'hC000_0000, "PHY_ACCESS after rst_n");
 
     // SPI write while rst_n is low is ignored
+    open_loss_window();
     rst_n = 1'b0;
     bench_flush();
-    phy.reset_window = 1;
     reg_write(REG_IRQ_MASK, 32'h0000_0FFF);
     #(300.0);
     rst_n = 1'b1;
     wait_cycles(2);
     expect_reg(REG_IRQ_MASK, 32'h0, '1, "IRQ_MASK written during rst_n");
-    phy.reset_window = 0;
+    close_loss_window();
 
     // minimum rst_n swept over the crossing of a received packet
     link_up(0);

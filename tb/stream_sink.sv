@@ -16,9 +16,12 @@ module stream_sink
   logic [7:0] assembly[$];
   int errors = 0;
   bit reset_window = 0;
+  bit scan_mode = 0;                   // the data pads carry scan outputs
   output_block_t current;
 
   function automatic void fail(string message);
+    if (scan_mode)
+      return;
     errors++;
     $display("BENCH FAIL: %m at %0.0f ns: %s", $realtime, message);
   endfunction

@@ -23,6 +23,8 @@ module stream_source
   // per block, keyed by {ctx, seq}
   realtime tag_time[longint];
   bit complete[longint];
+  realtime complete_time[longint];
+  int completed[32];                   // blocks completed, by context
   longint bytes_taken = 0;
   longint bytes_refused = 0;
 
@@ -70,8 +72,11 @@ module stream_source
       bytes_taken++;
       if (current.start)
         tag_time[current.key] = $realtime - SYSCLK_HIGH_NS;
-      if (current.last)
+      if (current.last) begin
         complete[current.key] = 1;
+        complete_time[current.key] = $realtime - SYSCLK_HIGH_NS;
+        completed[int'(current.key >> 32)]++;
+      end
       presented = 0;
       if (pending.size() > 0)
         void'(pending.pop_front());
