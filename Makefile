@@ -5,7 +5,7 @@ BUILD ?= build
 CONFIG := signoff/piombino.toml
 JOBS ?= 8
 
-.PHONY: all lint test bench mutants coverage model model-counterexamples early check-floorplan signoff clean
+.PHONY: all lint test bench mutants coverage model model-counterexamples early picture check-floorplan signoff clean
 
 all: place
 
@@ -38,6 +38,12 @@ early: $(BUILD)/piombino/place/piombino.odb
 	signoff run $(CONFIG) -j $(JOBS) --early $< --out $(BUILD)/signoff/early
 
 include flow/flow.mk
+
+# LAYOUT PICTURE
+picture: $(BUILD)/piombino/place/piombino.odb
+	echo "read_db $<; write_def $(BUILD)/piombino/place/piombino.def" > $(BUILD)/piombino/write_def.tcl
+	openroad -no_init -exit $(BUILD)/piombino/write_def.tcl > /dev/null
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/piombino/place/piombino.def -rd out_file=runs/place.png -rd size=900
 
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)

@@ -17,3 +17,9 @@ set_clock_uncertainty -setup 1.5 [get_clocks spi_clk]
 
 # HOLD
 set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# PROPAGATED CLOCKS
+# Once the tree is built, every latency comes from it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

@@ -6,12 +6,17 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 export FLOW_BUILD FLOW_THREADS RTL_FILES
 
-.PHONY: synth floorplan place global-place
+.PHONY: synth floorplan place global-place groups chains cts repair groute
 
 synth: $(FLOW_BUILD)/synth/piombino.v
 floorplan: $(FLOW_BUILD)/pdn/piombino.odb
 place: $(FLOW_BUILD)/place/piombino.odb
 global-place: place
+groups: $(FLOW_BUILD)/groups/piombino.odb
+chains: $(FLOW_BUILD)/chains/piombino.odb
+cts: $(FLOW_BUILD)/cts/piombino.odb
+repair: $(FLOW_BUILD)/repair_capture/piombino.odb
+groute: $(FLOW_BUILD)/groute/piombino.odb
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/piombino.v: flow/synth.tcl $(FLOW_COMMON) $(RTL_FILES)
@@ -35,6 +40,24 @@ $(eval $(call openroad_stage,macros,$(FLOW_BUILD)/pads/piombino.odb))
 $(eval $(call openroad_stage,scan,$(FLOW_BUILD)/macros/piombino.odb))
 $(eval $(call openroad_stage,pdn,$(FLOW_BUILD)/scan/piombino.odb))
 $(eval $(call openroad_stage,place,$(FLOW_BUILD)/pdn/piombino.odb))
+$(eval $(call openroad_stage,groups,$(FLOW_BUILD)/place/piombino.odb))
+$(eval $(call openroad_stage,chains,$(FLOW_BUILD)/groups/piombino.odb))
+$(eval $(call openroad_stage,cts,$(FLOW_BUILD)/chains/piombino.odb))
+
+# TIMING REPAIR
+# One script, run once per mode, each run on the database of the one before.
+define repair_stage
+$(FLOW_BUILD)/repair_$(1)/piombino.odb: $(2) flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	REPAIR_MODE=$(1) REPAIR_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/repair_$(1).log flow/repair.tcl > /dev/null || { rm -f $$@; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/repair_$(1).log; then rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call repair_stage,func,$(FLOW_BUILD)/cts/piombino.odb,cts))
+$(eval $(call repair_stage,shift,$(FLOW_BUILD)/repair_func/piombino.odb,repair_func))
+$(eval $(call repair_stage,capture,$(FLOW_BUILD)/repair_shift/piombino.odb,repair_shift))
+
+$(eval $(call openroad_stage,groute,$(FLOW_BUILD)/repair_capture/piombino.odb))
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place/piombino.odb

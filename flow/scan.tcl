@@ -56,17 +56,18 @@ puts "clock gates: $clock_gates"
 
 # SCAN PORT REGISTERS
 # Chain 2g enters on sin1_data[g] and chain 2g+1 on sin0_data[g]. Each scan input register takes its
-# scan input straight from the pad, and until the chains are stitched each output register takes
+# scan input from its own D, the pad gated by test_mode, so that functional mode has no path from the
+# stream pads into the core clock. Until the chains are stitched each output register takes
 # the input register's Q, which keeps the RTL's loop-back in shift.
 set port_flops 0
-foreach chain {0 1 2 3 4 5 6 7} port {sin1_data_0 sin0_data_0 sin1_data_1 sin0_data_1 sin1_data_2 sin0_data_2 sin1_data_3 sin0_data_3} {
-  set pad_net [[[$block findInst u_pads.u_pad_$port.u_cell] findITerm p2c] getNet]
-  set input_flop [$block findInst "u_pads.scan_in_q\[$chain\]_reg"]
-  set output_flop [$block findInst "u_pads.scan_out_q\[$chain\]_reg"]
+foreach chain {0 1 2 3 4 5 6 7} {
+  # The database keeps the netlist's escaped brackets in register names.
+  set input_flop [$block findInst "u_pads.scan_in_q\\\[$chain\\\]_reg"]
+  set output_flop [$block findInst "u_pads.scan_out_q\\\[$chain\\\]_reg"]
   if {$input_flop eq "NULL" || $output_flop eq "NULL"} {
     error "scan port registers of chain $chain not found"
   }
-  [$input_flop findITerm SCD] connect $pad_net
+  [$input_flop findITerm SCD] connect [[$input_flop findITerm D] getNet]
   [$output_flop findITerm SCD] connect [[$input_flop findITerm Q] getNet]
   incr port_flops
 }
