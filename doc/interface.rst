@@ -296,15 +296,23 @@ bytes, one byte a cycle with ``valid`` = 1. Output ports have no ready: the host
 Isochronous transmit
 --------------------
 
-The engine works in rounds. A round begins at the first new cycle number after the previous round and builds one
-packet for every enabled transmit context, in context order, from the blocks complete at that moment, up to
-MAX_BLOCKS. A context with no complete block sends a packet with the CIP header alone (data_length 8). The packet's
-DBC is the context's DBC, which then advances by the number of blocks sent. SYT is the tick of the first block i of
-the packet with (DBC + i) mod SYT_INTERVAL = 0, plus TRANSFER_DELAY, in SYT format, or 0xFFFF if the packet has no
-such block. The link sends the round's packets after the next cycle start, one IsoReq each, and none after the
-round's last until the next cycle start. A cycle start opens sending for its own cycle only. A packet that has
-not been sent by the next cycle boundary of the link's timer waits for the following cycle start. Each packet is
-requested and sent at its context's SPEED, and the reserved code 11 is sent as S100.
+The engine works in rounds. A round begins when the core's copy of the cycle timer shows a new cycle number and
+builds one packet for every enabled transmit context, in context order, from the blocks complete at that moment, up
+to MAX_BLOCKS. A context with no complete block sends a packet with the CIP header alone (data_length 8). The
+packet's DBC is the context's DBC, which then advances by the number of blocks sent. SYT is the tick of the first
+block i of the packet with (DBC + i) mod SYT_INTERVAL = 0, plus TRANSFER_DELAY, in SYT format, or 0xFFFF if the
+packet has no such block. Each packet is requested and sent at its context's SPEED, and the reserved code 11 is
+sent as S100.
+
+Every packet belongs to the cycle of its round. The link sends a round's packets after the cycle start of that
+cycle, one IsoReq each, and none after the round's last until the next cycle start. A packet still queued when the
+link's timer reaches the next cycle is dropped with its blocks, so a context never sends two packets after one cycle
+start and every round goes out in its own cycle.
+
+After an isochronous, link or bus reset, the packets of the cycle in which the reset ends may be lost. The engine
+builds no round for that cycle after an isochronous reset, and the link sends none after a link or bus reset until
+the next cycle start. From the next cycle on, every enabled transmit context sends one packet after each cycle
+start.
 
 Isochronous receive
 -------------------
@@ -507,6 +515,9 @@ Requests that meet
    * - isochronous and asynchronous transmit
      - both queues hold packets
      - each has its own FIFO; the grant type selects the FIFO
+   * - isochronous transmit FIFO
+     - a round not sent in full when the link's timer reaches the next cycle
+     - the rest of the round is dropped, and the next round waits for its own cycle start
    * - LREQ
      - a register or fair request and a cycle start in reception
      - the request waits until the packet is known not to be a cycle start; the IsoReq after a cycle start goes first

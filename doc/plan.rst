@@ -90,8 +90,9 @@ Every unit is one module in rtl/. The instance names are the ones the flow scrip
 
 Three packet FIFOs of 16 words cross between the sys and core domains: ``u_txiso_fifo`` (isochronous transmit),
 ``u_txasync_fifo`` (asynchronous transmit) and ``u_rx_fifo`` (receive). A word is a quadlet with a 2-bit tag
-(first, middle, last, marker). The isochronous transmit FIFO adds the packet's speed code to each first word,
-so it is 36 bits wide, and the other two are 34 bits. Isochronous and asynchronous transmit packets have separate
+(first, middle, last, marker). The isochronous transmit FIFO adds the packet's speed code and the low four bits
+of its round's cycle number to each first word and to the end-of-round marker, so it is 40 bits wide, and the
+other two are 34 bits. The link sends a packet only in the cycle of its round and drops one whose cycle has passed. Isochronous and asynchronous transmit packets have separate
 FIFOs, and the type of bus grant selects which one ``u_link_tx`` reads, so neither kind can block the other at the
 head of a shared queue.
 

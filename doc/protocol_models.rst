@@ -111,8 +111,8 @@ Arbitration and the link:
   ImmReq or IsoReq, on any grant, on a bus reset and on a link reset, and requests again while it still has a
   packet.
 - D3. A bus reset clears the held request and the LREQ transfer in flight. The link ends an acknowledge wait as
-  missing, sends no acknowledge owed from before the reset, drops the rest of the isochronous round and opens
-  the fairness interval. The asynchronous head packet stays queued.
+  missing, sends no acknowledge owed from before the reset, closes the isochronous round (the link drops a
+  packet whose cycle has passed) and opens the fairness interval. The asynchronous head packet stays queued.
 - D4. The outcome flops and a packet-open flag are reset by ``rst_sys_n`` only. Leaving a link reset with the flag
   set, ``u_link_tx`` discards the rest of that packet from the FIFO and reports missing.
 - D5. An acknowledge is taken only while the link waits for one, and only as the first receive after its own
@@ -123,8 +123,9 @@ Arbitration and the link:
   For a cycle start that is its end, not its first quadlet.
 
 Also decided: the PHY takes an undriven ``phy_ctl`` after a grant as the link's release. A link reset closes the
-fairness interval until the next arbitration reset gap, and the link leaving reset discards the isochronous FIFO
-to the next end-of-round marker. The FairReq is sent only in the asynchronous period and never while an
+fairness interval until the next arbitration reset gap, and after it the link sends no isochronous packet until
+the next cycle start. Each isochronous packet carries its round's cycle number, and the link drops one whose cycle
+has passed. The models leave isochronous rounds out. The FairReq is sent only in the asynchronous period and never while an
 acknowledge or an IsoReq is wanted.
 
 Queue pipeline:

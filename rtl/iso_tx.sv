@@ -18,7 +18,7 @@ module iso_tx #(
 
   // ISO TRANSMIT FIFO
   output logic                          txiso_wr_en,
-  output logic [35:0]                   txiso_wr_data,     // {speed, tag, quadlet}
+  output logic [39:0]                   txiso_wr_data,     // {cycle, speed, tag, quadlet}
   input  logic [4:0]                    txiso_wr_room,
 
   // CYCLE TIME

@@ -49,7 +49,7 @@ module itx_packet_builder
 
   // ISO TRANSMIT FIFO
   output logic                          txiso_wr_en,
-  output logic [35:0]                   txiso_wr_data,     // {speed, tag, quadlet}
+  output logic [39:0]                   txiso_wr_data,     // {cycle, speed, tag, quadlet}
   input  logic [4:0]                    txiso_wr_room,
 
   // DBC UPDATE
@@ -99,6 +99,8 @@ module itx_packet_builder
   // ROUND TRIGGER
   logic [12:0] cycle_count;
   logic [12:0] round_count;
+  logic        cycle_known;               // a snapshot has arrived since reset
+  logic        round_armed;
   logic        round_due;
   logic        any_transmit;
   logic        room_ok;
@@ -106,13 +108,18 @@ module itx_packet_builder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
+      cycle_known <= 1'b0;
+      round_armed <= 1'b0;
       round_due <= 1'b0;
       any_transmit <= 1'b0;
       room_ok <= 1'b0;
     end else begin
-      if (cycle_time_core_valid)
+      if (cycle_time_core_valid) begin
         cycle_count <= cycle_time_core[24:12];
-      round_due <= (cycle_count != round_count);
+        cycle_known <= 1'b1;
+      end
+      round_armed <= cycle_known;
+      round_due <= round_armed && (cycle_count != round_count);
       any_transmit <= |(ctx_enable & ~ctx_direction);
       room_ok <= (txiso_wr_room >= ROOM_NEEDED) && !iso_block;
     end
@@ -314,6 +321,7 @@ module itx_packet_builder
       BUILD_MARKER: begin
         issue = room_ok;
         issue_kind = WORD_MARKER;
+        issue_word = {28'd0, round_count[3:0]};
       end
       default: begin
         issue = 1'b0;
@@ -354,8 +362,12 @@ module itx_packet_builder
       case (state)
         // A round with no transmit context is skipped, so no end-of-round markers pile up in the FIFO
         // while every context is off.
+        // The cycle in which a reset ends gets no round. A packet of that cycle may have been sent
+        // before the reset, and a second one would follow the same cycle start.
         BUILD_IDLE: begin
-          if (round_due) begin
+          if (!round_armed) begin
+            round_count <= cycle_count;
+          end else if (round_due) begin
             round_count <= cycle_count;
             scan_index <= '0;
             scan_select <= NUM_CHANNELS'(1);
@@ -545,6 +557,10 @@ module itx_packet_builder
   // CYCLE 4, CRC AND FIFO WRITE
   // The speed goes with the first word only, which the link reads for its request. The fields of the
   // next packet are taken at least four words later, so packet_speed still holds for the header here.
+  // The first word and the end-of-round marker also carry the low bits of the round's cycle number,
+  // which the link compares with its own timer. round_count holds for the header in the same way, but
+  // the next round can start while the marker is still in the pipeline, so the marker carries its cycle
+  // number in its word.
   logic [31:0] crc;
   logic [31:0] crc_start;
   logic [31:0] crc_next;
@@ -570,11 +586,11 @@ module itx_packet_builder
 
   always_ff @(posedge clk) begin
     case (stage4_kind)
-      WORD_HEADER:     txiso_wr_data <= {packet_speed, TAG_FIRST, stage4_word};
-      WORD_HEADER_CRC: txiso_wr_data <= {2'b00, TAG_MIDDLE, ~crc};
-      WORD_DATA_CRC:   txiso_wr_data <= {2'b00, TAG_LAST, ~crc};
-      WORD_MARKER:     txiso_wr_data <= {2'b00, TAG_MARKER, 32'd0};
-      default:         txiso_wr_data <= {2'b00, TAG_MIDDLE, stage4_word};
+      WORD_HEADER:     txiso_wr_data <= {round_count[3:0], packet_speed, TAG_FIRST, stage4_word};
+      WORD_HEADER_CRC: txiso_wr_data <= {4'd0, 2'b00, TAG_MIDDLE, ~crc};
+      WORD_DATA_CRC:   txiso_wr_data <= {4'd0, 2'b00, TAG_LAST, ~crc};
+      WORD_MARKER:     txiso_wr_data <= {stage4_word[3:0], 2'b00, TAG_MARKER, 32'd0};
+      default:         txiso_wr_data <= {4'd0, 2'b00, TAG_MIDDLE, stage4_word};
     endcase
   end
 

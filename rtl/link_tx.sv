@@ -15,7 +15,7 @@ module link_tx
 
   // ISOCHRONOUS FIFO
   output logic        txiso_rd_en,
-  input  logic [35:0] txiso_rd_data,      // {speed, tag, quadlet}
+  input  logic [39:0] txiso_rd_data,      // {cycle, speed, tag, quadlet}
   input  logic        txiso_rd_empty,
 
   // ASYNCHRONOUS FIFO
@@ -92,14 +92,16 @@ module link_tx
   // FIFO HEADS
   logic [1:0] iso_tag;
   logic [1:0] iso_head_speed;
+  logic       iso_head_current;           // head word belongs to the timer's cycle
   logic [1:0] async_tag;
-  logic       iso_head_first;
+  logic       iso_head_due;
   logic       async_head_first;
 
   assign iso_tag          = txiso_rd_data[33:32];
   assign iso_head_speed   = txiso_rd_data[35:34];
+  assign iso_head_current = (txiso_rd_data[39:36] == cycle_time[15:12]);
   assign async_tag        = txasync_rd_data[33:32];
-  assign iso_head_first   = !txiso_rd_empty && (iso_tag == TAG_FIRST);
+  assign iso_head_due     = !txiso_rd_empty && (iso_tag == TAG_FIRST) && iso_head_current;
   assign async_head_first = !txasync_rd_empty && (async_tag == TAG_FIRST);
 
   // SEQUENCER STATE
@@ -120,7 +122,6 @@ module link_tx
   seq_t        seq_q;
   kind_t       kind_q;
   logic        round_active_q;
-  logic        round_discard_q;           // pop to the end-of-round marker
   logic        iso_period_q;
   logic        fairness_q;
   logic        ack_owed_q;
@@ -152,7 +153,7 @@ module link_tx
 
   assign can_ack   = ack_owed_q;
   assign can_cycle = cycle_pending_q;
-  assign can_iso   = round_active_q && !round_discard_q && iso_head_first;
+  assign can_iso   = round_active_q && iso_head_due;
   assign can_async = !iso_period_q && fairness_q && async_head_first;
   assign can_send  = link_enable && (seq_q == SEQ_IDLE) && (can_ack || can_cycle || can_iso || can_async);
 
@@ -198,7 +199,7 @@ module link_tx
   assign bus_req       = link_enable && want && !tx_busy && (seq_q == SEQ_IDLE) && !(held_valid_q && held_type_q == want_type);
   assign bus_req_type  = want_type;
   assign bus_req_speed = want_speed;
-  assign iso_armed     = link_enable && !round_active_q && !round_discard_q && iso_head_first;
+  assign iso_armed     = link_enable && !round_active_q && iso_head_due;
   assign iso_speed     = iso_head_speed;
 
   // TRANSMIT WORDS
@@ -248,7 +249,8 @@ module link_tx
   assign start_async = start_send && (choice == KIND_ASYNC);
   assign flush_pop  = (seq_q == SEQ_FLUSH) && !fifo_empty;
 
-  assign iso_idle_pop   = !txiso_rd_empty && (round_discard_q || (round_active_q && iso_tag != TAG_FIRST) || (!round_active_q && (iso_tag == TAG_MIDDLE || iso_tag == TAG_LAST)));
+  // A packet whose cycle has passed is dropped word by word, as are markers and the rest of a cut packet.
+  assign iso_idle_pop   = !txiso_rd_empty && !iso_head_due;
   assign async_idle_pop = !txasync_rd_empty && (async_tag != TAG_FIRST);
 
   always_comb begin
@@ -351,7 +353,6 @@ module link_tx
       seq_q            <= SEQ_IDLE;
       kind_q           <= KIND_ACK;
       round_active_q   <= 1'b0;
-      round_discard_q  <= 1'b1;
       iso_period_q     <= 1'b0;
       fairness_q       <= 1'b0;
       ack_owed_q       <= 1'b0;
@@ -419,21 +420,12 @@ module link_tx
       end
 
       // rounds
-      // A cycle start opens the round for its own cycle only. The next cycle begin closes a round
-      // that is still open, because a round built after that boundary must wait for its own cycle start.
-      if (bus_reset && round_active_q) begin
-        round_active_q  <= 1'b0;
-        round_discard_q <= 1'b1;
-      end else if (round_discard_q) begin
-        if (txiso_rd_en && iso_tag == TAG_MARKER) begin
-          round_discard_q <= 1'b0;
-        end
-      end else if (round_active_q) begin
-        if ((txiso_rd_en && iso_tag == TAG_MARKER) || cycle_begin) begin
-          round_active_q <= 1'b0;
-        end
-      end else if (cycle_start_event) begin
+      // A cycle start reopens sending even if a round is still open. The marker of an older round can
+      // be popped just after it, so only a marker of the timer's cycle closes the round.
+      if (cycle_start_event) begin
         round_active_q <= 1'b1;
+      end else if (bus_reset || cycle_begin || (txiso_rd_en && iso_tag == TAG_MARKER && iso_head_current)) begin
+        round_active_q <= 1'b0;
       end
 
       // packet sequence

@@ -158,10 +158,10 @@ module piombino #(
 
   // PACKET FIFOS
   logic        txiso_wr_en;
-  logic [35:0] txiso_wr_data;            // {speed, tag, quadlet}
+  logic [39:0] txiso_wr_data;            // {cycle, speed, tag, quadlet}
   logic [4:0]  txiso_wr_room;
   logic        txiso_rd_en;
-  logic [35:0] txiso_rd_data;
+  logic [39:0] txiso_rd_data;
   logic        txiso_rd_empty;
   logic        txasync_wr_en;
   logic [33:0] txasync_wr_data;
@@ -540,7 +540,7 @@ module piombino #(
 
   // PACKET FIFOS
   packet_fifo #(
-    .WIDTH(36)
+    .WIDTH(40)
   ) u_txiso_fifo (
     .wclk    (clk_core),
     .wrst_n  (rst_core_n),

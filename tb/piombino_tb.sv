@@ -192,14 +192,8 @@ module piombino_tb;
 
   // REGISTER ACCESS
   logic [31:0] control = CONTROL_RESET_VALUE;
-  // A soft reset in mid-cycle can leave a round in the FIFO that every later round then follows one cycle start
-  // late, so round timing is checked only until the first soft reset.
-  bit round_late_allowed = 0;
-
   task automatic reg_write(int address, logic [31:0] value);
     logic [31:0] words[$];
-    if (address == REG_CONTROL && (value & (CONTROL_ISO_RESET | CONTROL_LINK_RESET)) != 0)
-      round_late_allowed = 1;
     words = '{value};
     spi.write(address, words);
   endtask
@@ -321,7 +315,6 @@ module piombino_tb;
 
   // TRANSMIT SCOREBOARD
   localparam real ROUND_MARGIN_NS = 3000.0;  // boundary to round start, with the stream port latency
-  int cycles_since_loss = 0;             // cycle starts since a loss window was last open
   int tx_next_dbc[32];
   int tx_last_seq[32];
   int tx_packets[32];
@@ -502,7 +495,7 @@ module piombino_tb;
 
     // A round takes every block complete at its cycle boundary, so an older block left out means a late round.
     boundary = $floor(packet.start_time / CYCLE_NS) * CYCLE_NS;
-    if (blocks < c.max_blocks && !tx_loss_window && cycles_since_loss >= 2 && !round_late_allowed
+    if (blocks < c.max_blocks && !tx_loss_window
         && block_done_before(n, tx_last_seq[n] + 1, boundary - ROUND_MARGIN_NS))
       fail($sformatf("context %0d: block %0d was complete before the cycle boundary and is missing", n,
                      tx_last_seq[n] + 1));
@@ -894,9 +887,8 @@ module piombino_tb;
     forever begin
       @(phy.cycle_start_done);
       for (int n = 0; n < 32; n++)
-        if (tx_cycle_packets[n] > 1 && cycles_since_loss >= 2)
+        if (tx_cycle_packets[n] > 1)
           fail($sformatf("context %0d sent %0d packets between two cycle starts", n, tx_cycle_packets[n]));
-      cycles_since_loss++;
       if (tx_cycle_check)
         for (int n = 0; n < 32; n++)
           if (contexts[n].enable && !contexts[n].direction && tx_cycle_packets[n] != 1) begin
@@ -909,12 +901,6 @@ module piombino_tb;
           phy.iso_queue.push_back(build_rx_packet(n, rx_blocks_per_packet[n], FAULT_NONE));
     end
   end
-
-  // A reset may leave one round behind the next in the FIFO, so two rounds can follow one cycle start then.
-
-  always @(negedge phy_sysclk)
-    if (tx_loss_window)
-      cycles_since_loss = 0;
 
   // RESET MONITORS
   // Sampled 1 ns after the falling edge, so that a reset asserted on that edge has reached the flops.
@@ -991,7 +977,6 @@ module piombino_tb;
       disable_grace[n] = 0;
     end
     syt_reference_valid = 0;
-    round_late_allowed = 0;
     phy.iso_queue = {};
     control = CONTROL_RESET_VALUE;
   endtask
