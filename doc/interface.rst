@@ -510,8 +510,9 @@ Requests that meet
      - host write during a packet
      - takes effect at the context's next packet
    * - context disabled while active
-     - ENABLE written 0
-     - the packet in progress ends, then the context stops
+     - ENABLE written 0, or DIRECTION changed
+     - the packet or block in progress ends, then the context stops and the blocks it holds are dropped, so its
+       region is empty when it is enabled again
    * - isochronous and asynchronous transmit
      - both queues hold packets
      - each has its own FIFO; the grant type selects the FIFO

@@ -8,7 +8,7 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed layout of run r03 (see runs/runs.rst): transmit banks in the north corners, receive banks
+The picture is the placed layout of run r03 (commit d59e73e): transmit banks in the north corners, receive banks
 in the south corners, the queue SRAMs as a two-by-two block in the east middle, and the pad ring with PHY pads on
 the north side.
 
@@ -19,22 +19,27 @@ detailed placement. Clock trees, routing, GDS and the sign-off run come next.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV, placed (ideal clocks) | 8.680 ns, WNS no worse than -0.43 ns | see runs/runs.rst | r03 |
-| SYSCLK and SPI port budgets, placed | met | see runs/runs.rst | r03 |
-| utilization after placement (cells and macros over the core) | 53% | see runs/runs.rst | r03 |
+| core clock setup at slow with 5% OCV, placed, ideal clocks | 8.680 ns, WNS no worse than -0.43 ns | +0.25 ns | r03 |
+| SYSCLK port budgets (10 ns in, 12 ns out into 10 pF), placed | met | +3.92 ns worst | r03 |
+| SPI port budgets (20 ns, MOSI from the falling edge), placed | met | +1.02 ns worst | r03 |
+| crossings, set_max_delay of one core period | met | +0.20 ns worst | r03 |
+| utilization after placement (cells and macros over the core) | 53% | 50.2% | r03 |
 | isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | bench, +test=workload |
 | cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | bench, +test=phy_timing |
-| bench runs on the RTL | all pass, under 40 s | 12 of 12, 28 s simulated | signoff bench |
-| coverage of the RTL | 90% lines and branches | 96.6% lines, 95.7% branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% | signoff mutants |
-| insertion delay, core and SYSCLK | at most 3.5 ns | not measured yet | |
-| shift stagger | 2 ns between groups, chains within 5% | not measured yet | |
-| hold in func, shift and capture | closed at slow and fast | not measured yet | |
-| hold buffers | under 8% of cell area | not measured yet | |
-| static IR drop | 24 mV per rail at 1.25 times the power | not measured yet | |
-| DRC and LVS | clean | not run yet | |
+| bench runs on the RTL | all pass, under 40 s | 12 of 12, 20.9 s simulated | r03 |
+| coverage of the RTL | 90% lines and branches | 96.7% lines, 95.8% branches | r03 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | r03 |
+| insertion delay, core and SYSCLK, func at slow | at most 3.5 ns | 3.97 ns core, 3.56 ns SYSCLK (trial) | r04 |
+| shift stagger | 2 ns between groups, chains within 5% | steps 1.92 to 2.08 ns at fast (trial); chains 0.7% apart | r04 |
+| setup after global route, func at slow | met | -1.34 ns (trial) | r04 |
+| hold in func, shift and capture | closed at slow and fast | func +0.03 ns after repair, capture -0.04 ns at fast (trial) | r04 |
+| hold buffers | under 8% of cell area | 2.1% (trial) | r04 |
+| static IR drop | 24 mV per rail at 1.25 times the power | not measured | |
+| DRC and LVS | clean | not run | |
 
-The figures in this README come from commit e6532fd and the runs that runs/runs.rst lists for it.
+The r03 figures come from commit d59e73e, built from a clean clone with the commands that CI runs. The r04 figures
+come from a trial of the stages after placement on commit e6532fd (runs/r04_clock_tree_trial.rst), which is not a
+result of the committed flow in one go. runs/runs.rst lists every run.
 
 ### Closed
 
@@ -42,17 +47,27 @@ The figures in this README come from commit e6532fd and the runs that runs/runs.
 - Murphi models of the asynchronous transmit, acknowledge and retry rules (doc/protocol_models.rst).
 - The whole RTL at NUM_CHANNELS = 16 and the self-checking bench, which passes with mutants and coverage.
 - Constraints for `func`, `shift` and `capture`, and the flow through placement on the designed floorplan, with
-  `signoff run --early` and the floorplan check in CI.
+  `signoff run --early` and the floorplan check in CI. Placed timing meets at the slow corner with ideal clocks.
+- The six cases of the second review of the plan (S1 to S6 in doc/design_review.rst), each with its bench test.
 
 ### Open
 
-- The chip has about 1.6 times the cells that the plan estimated (runs/r01_first_synthesis.rst). NUM_CHANNELS stays
-  at 16, because the required full-load workload runs 16 channels, so the core grew to 2.0 mm and the die to 2.88 mm.
-- After a soft reset in mid-cycle, isochronous rounds can go out one cycle start late, and one case sent two packets
-  of a context in one cycle. The bench checks round timing only up to the first soft reset.
-- Clock tree, scan chain stitching, routing, GDS, and every sign-off check beyond the function group.
-- The project's own scripts of the next stage (scan shift simulation, memory BIST simulation on the final netlist,
-  insertion, stagger, hold-buffer area, TopMetal2 spacing and shift IR drop).
+- The chip has about 1.5 times the cells that the plan estimated (45,115 without synthesis buffers against about
+  31,000; runs/cell_count.rst). NUM_CHANNELS stays at 16, the smallest value that runs the required 16-channel
+  full load, so the core grew from 1.72 mm to 2.0 mm and the die from 2.6 mm to 2.88 mm.
+- Clock trees, scan chain stitching, timing repair and global route run as a trial (r04) but miss insertion, the
+  stagger window and setup after global route. Detailed routing, GDS and every sign-off check beyond the function
+  group have not run.
+- The project's own scripts of the next stage (scan shift simulation and memory BIST simulation on the final
+  netlist, insertion, stagger, hold-buffer area, TopMetal2 spacing on the final layout, shift IR drop) are not
+  written yet.
+- Surviving mutants (the bars allow them, each is a weakness of the bench): a never-reset read-bank register in
+  ``irx_release`` and an SRAM wrapper's read flag, which the pins cannot show; a transmit region that is not cleared
+  when its context is disabled; a never-reset PHY access synchronizer; and a host push condition that needs two
+  pushes in consecutive core cycles, which SPI cannot produce.
+- The bench's ``+test=scan`` run drives ``test_mode`` and ``scan_en`` to shift through the RTL's loop-back. On a
+  netlist with stitched chains it searches up to 6,000 cycles for each chain's length, and gate-level simulation
+  has not been tried with it.
 
 ## Using the repository
 
@@ -68,8 +83,8 @@ read_slang, OpenROAD, Verilator, KLayout, and rumur for the protocol models, wit
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make picture` | the placed layout as runs/place.png |
 
-`.ci/run` runs `make test`, the flow through placement, `make early` and `make check-floorplan` from a clean build
-folder.
+`.ci/run` runs `make test`, `make coverage`, the flow through placement, `make early` and `make check-floorplan`
+from a clean build folder.
 
 | folder | contents |
 |---|---|
