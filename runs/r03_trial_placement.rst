@@ -67,15 +67,18 @@ Function
 --------
 
 All twelve bench runs pass (20.9 s of simulation), mutants 86.7% of 30 and 95% of 20 in control logic, coverage of
-the RTL 96.7% of lines and 95.8% of branches. Five mutants survive:
+the RTL 96.7% of lines and 95.8% of branches. Five mutants survived that run. Two of them got tests afterwards, and
+the same draw then gave 28 of 30 (93.3%) and 19 of 20 (95%), with 24.9 s of simulation:
 
-- 0: ``u_irx.u_release.read_bank_q`` never reset, and 2: an SRAM wrapper's read flag stuck at 1. Neither changes
-  what the pins show, because the register is loaded before use and the SRAM output changes only on reads.
-- 17: a transmit context's region not cleared when the context is disabled. The specification now states that the
-  blocks are dropped, and a test is being written for it.
-- 21: the PHY access synchronizer's second stage never reset. It did not show after an odd number of accesses
-  before ``rst_n``.
-- 108: the host push condition of ``u_aq``, which only two pushes in consecutive core cycles can reach, and SPI
-  cannot produce them.
+- 17, a transmit context's region not cleared when the context is disabled: now caught by ``+test=contexts``, which
+  disables a context with blocks buffered and checks that none of them is sent after it is enabled again.
+- 21, the PHY access synchronizer's second stage never reset: now caught by ``+test=scan``, which pulses ``rst_n``
+  in test mode with the clocks stopped after a PHY register write, and then checks that the next access goes out
+  exactly once.
+- 0 (``u_irx.u_release.read_bank_q`` never reset) and 2 (an SRAM wrapper's read flag stuck at 1) still survive.
+  Neither changes what the pins show, because the register is loaded before use and the SRAM output changes only
+  on reads.
+- 108, the host push condition of ``u_aq``, still survives. Only two pushes in consecutive core cycles reach it, and
+  SPI cannot produce them.
 
 Not run: clock tree, routing and sign-off timing, which run r04 tried.

@@ -1283,6 +1283,8 @@
     context_t c;
     realtime boundary;
     int previous[32];
+    logic [31:0] status;
+    int first_new;
     watchdog_ns = 7000000.0;
     note("contexts: DBC written around the start of a round, the host value is never lost (host write wins)");
     note("contexts: control, CIP0 and CIP1 rewritten while enabled, each taking effect at the next packet");
@@ -1353,6 +1355,43 @@
       fail($sformatf("contexts: %0d isochronous packets cut", tx_truncated));
 
     tx_cycle_check = 0;
+
+    // context 15 disabled with blocks buffered
+    // MAX_BLOCKS 1 against a burst of six blocks keeps several of them in the region at the disable.
+    c = tx_context(15);
+    c.max_blocks = 1;
+    c.enable = 1'b1;
+    configure_context(15, c);
+    start_tx_stream(15, 8, 300.0);
+    tx_block_limit[15] = 6;
+    wait_cycle_starts(2);
+    read_context_status(15, status);
+    if (status[31:24] < 2)
+      fail($sformatf("contexts: context 15 holds %0d blocks before the disable, expected at least 2",
+                     status[31:24]));
+    disable_grace[15] = 1;
+    enable_context(15, 0);
+    wait_cycle_starts(2);
+    disable_grace[15] = 0;
+    read_context_status(15, status);
+    if (status[31:24] != 0)
+      fail($sformatf("contexts: context 15 still holds %0d blocks after the disable", status[31:24]));
+
+    // A block left over from before the disable now fails the order check.
+    first_new = tx_source_seq[15];
+    tx_last_seq[15] = first_new - 1;
+    tx_next_dbc[15] = -1;
+    previous[15] = tx_blocks[15];
+    enable_context(15, 1);
+    start_tx_stream(15, 8, 300.0);
+    tx_block_limit[15] = 3;
+    wait_cycle_starts(5);
+    if (tx_last_seq[15] != first_new + 2 || tx_blocks[15] != previous[15] + 3)
+      fail($sformatf("contexts: context 15 sent %0d blocks after re-enabling, the last %0d, expected %0d to %0d",
+                     tx_blocks[15] - previous[15], tx_last_seq[15], first_new, first_new + 2));
+    disable_grace[15] = 1;
+    enable_context(15, 0);
+
     stop_streams();
     wait_cycle_starts(3);
     check_drained("contexts");
@@ -1404,8 +1443,55 @@
     int lag;
     int index;
     bit match;
+    logic [31:0] value;
+    int writes;
+    real functional_period_ns;
     watchdog_ns = 1000000.0;
     note("scan: test_mode and scan_en shift a pattern through each of the eight chains at 50 MHz");
+    note("scan: rst_n with every clock stopped in test mode, then no PHY access until the host asks for one");
+    chip_reset(200.0);
+    wait_cycles(4);
+
+    // reset in test mode with the clocks stopped
+    // One write leaves the PHY access toggle at 1. With the synchronizers bypassed and no clock edge during
+    // rst_n, only the asynchronous reset can clear the stages behind it.
+    phy_access(1'b1, 5, 8'h5A, value);
+    functional_period_ns = core_period_ns;
+    phy.scan_mode = 1;
+    @(negedge core_clk);
+    core_clock_hold = 1;
+    #(40.0);
+    test_mode = 1'b1;
+    #(40.0);
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    #(40.0);
+    core_period_ns = 20.0;
+    core_clock_hold = 0;
+    repeat (64) begin
+      @(negedge core_clk);
+      if (phy_lreq !== 1'b0) begin
+        fail("scan: LREQ driven after rst_n in test mode with no PHY access asked for");
+        break;
+      end
+    end
+    @(negedge core_clk);
+    core_clock_hold = 1;
+    #(40.0);
+    test_mode = 1'b0;
+    #(40.0);
+    core_period_ns = functional_period_ns;
+    core_clock_hold = 0;
+    phy.scan_mode = 0;
+
+    // next access goes out once
+    wait_cycles(8);
+    writes = phy.register_writes;
+    phy_access(1'b1, 6, 8'hA5, value);
+    wait_cycles(64);
+    if (phy.register_writes != writes + 1)
+      fail($sformatf("scan: one PHY register write after the reset gave %0d on LREQ", phy.register_writes - writes));
     chip_reset(200.0);
     wait_cycles(4);
     for (int chain = 0; chain < 8; chain++)

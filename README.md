@@ -26,9 +26,9 @@ detailed placement. Clock trees, routing, GDS and the sign-off run come next.
 | utilization after placement (cells and macros over the core) | 53% | 50.2% | r03 |
 | isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | bench, +test=workload |
 | cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | bench, +test=phy_timing |
-| bench runs on the RTL | all pass, under 40 s | 12 of 12, 20.9 s simulated | r03 |
+| bench runs on the RTL | all pass, under 40 s | 12 of 12, 24.9 s simulated | r03 (after the last bench additions) |
 | coverage of the RTL | 90% lines and branches | 96.7% lines, 95.8% branches | r03 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | r03 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | r03 (after the last bench additions) |
 | insertion delay, core and SYSCLK, func at slow | at most 3.5 ns | 3.97 ns core, 3.56 ns SYSCLK (trial) | r04 |
 | shift stagger | 2 ns between groups, chains within 5% | steps 1.92 to 2.08 ns at fast (trial); chains 0.7% apart | r04 |
 | setup after global route, func at slow | met | -1.34 ns (trial) | r04 |
@@ -62,9 +62,8 @@ result of the committed flow in one go. runs/runs.rst lists every run.
   netlist, insertion, stagger, hold-buffer area, TopMetal2 spacing on the final layout, shift IR drop) are not
   written yet.
 - Surviving mutants (the bars allow them, each is a weakness of the bench): a never-reset read-bank register in
-  ``irx_release`` and an SRAM wrapper's read flag, which the pins cannot show; a transmit region that is not cleared
-  when its context is disabled; a never-reset PHY access synchronizer; and a host push condition that needs two
-  pushes in consecutive core cycles, which SPI cannot produce.
+  ``irx_release`` and an SRAM wrapper's read flag, which the pins cannot show, and a host push condition in
+  ``u_aq`` that needs two pushes in consecutive core cycles, which SPI cannot produce.
 - The bench's ``+test=scan`` run drives ``test_mode`` and ``scan_en`` to shift through the RTL's loop-back. On a
   netlist with stitched chains it searches up to 6,000 cycles for each chain's length, and gate-level simulation
   has not been tried with it.
