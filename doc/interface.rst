@@ -287,7 +287,7 @@ Stream ports
 A byte is transferred on an input port at a SYSCLK edge with ``valid`` and ``ready`` high. A block is a tag byte with
 ``start`` = 1, which carries the transmit context number (0 to 31), followed by DBS x 4 data bytes with ``start`` = 0.
 The port stamps the tag byte with the cycle timer's tick. ``ready`` is low while the port's FIFO has room for fewer
-than two words, and while the isochronous engines are held in reset. A ``start`` inside a block ends the partial
+than three words, and while the isochronous engines are held in reset. A ``start`` inside a block ends the partial
 block, which is dropped, and begins a new one. A block for a context that is disabled or receives is dropped.
 
 An output port sends a block as the tag byte (``start`` = 1, the receive context number) and then its DBS x 4 data

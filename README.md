@@ -58,6 +58,8 @@ result of the committed flow in one go. runs/runs.rst lists every run.
 - Clock trees, scan chain stitching, timing repair and global route run as a trial (r04) but miss insertion, the
   stagger window and setup after global route. Detailed routing, GDS and every sign-off check beyond the function
   group have not run.
+- flow/check_floorplan.tcl holds utilization, keep-outs, pin sides, macro orientation, routing layers and the scan
+  swap, but not yet the chains, which are stitched after placement outside CI.
 - The project's own scripts of the next stage (scan shift simulation and memory BIST simulation on the final
   netlist, insertion, stagger, hold-buffer area, TopMetal2 spacing on the final layout, shift IR drop) are not
   written yet.
