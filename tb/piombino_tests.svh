@@ -1,4 +1,4 @@
-  // HELPERS FOR TESTS
+  // COMMON TEST TASKS
   task automatic wait_until(realtime moment);
     if (moment > $realtime)
       #(moment - $realtime);
