@@ -52,6 +52,9 @@ result of the committed flow in one go. runs/runs.rst lists every run.
 
 ### Open
 
+The misses of the project's own checks stand in signoff/pending with their figures. No full sign-off run has been
+made yet, so no sign-off check is listed there.
+
 - The chip has about 1.5 times the cells that the plan estimated (45,115 without synthesis buffers against about
   31,000; runs/cell_count.rst). NUM_CHANNELS stays at 16, the smallest value that runs the required 16-channel
   full load, so the core grew from 1.72 mm to 2.0 mm and the die from 2.6 mm to 2.88 mm.
