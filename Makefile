@@ -38,6 +38,7 @@ early: $(BUILD)/piombino/place/piombino.odb
 	signoff run $(CONFIG) -j $(JOBS) --early $< --out $(BUILD)/signoff/early
 
 include flow/flow.mk
+include checks/checks.mk
 
 # LAYOUT PICTURE
 picture: $(BUILD)/piombino/place/piombino.odb
@@ -45,8 +46,14 @@ picture: $(BUILD)/piombino/place/piombino.odb
 	openroad -no_init -exit $(BUILD)/piombino/write_def.tcl > /dev/null
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/piombino/place/piombino.def -rd out_file=runs/place.png -rd size=900
 
-signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+# SIGN-OFF
+# The flow runs to the GDS and the hand-off views, then the command and the project's own checks.
+# Each half runs whatever the other gives, and a failure of either fails the target.
+signoff: gds handoff
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/piombino $(BUILD)/signoff

@@ -22,3 +22,11 @@ if {[llength $clock_gates]} {
   # The GATE pin of a clock gate is overridden by its SCE pin while scan_en is high.
   set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
 }
+
+# FUNCTIONAL OUTPUTS
+# While scan_en is high the tester strobes only the eight scan outputs, so the other outputs are false in shift.
+# They carry functional data from flops of every group, up to three steps late, and keep their 8 ns budget in
+# capture. The scan shift simulations compare only the scan outputs and assert that no other output is read.
+set_false_path -to [get_ports {phy_ctl[*] phy_d[*] phy_lreq phy_lps sin0_ready sin1_ready spi_miso spi_irq_n}]
+set_false_path -to [get_ports {sout0_data[7] sout0_data[6] sout0_data[5] sout0_data[4] sout0_valid sout0_start}]
+set_false_path -to [get_ports {sout1_data[7] sout1_data[6] sout1_data[5] sout1_data[4] sout1_valid sout1_start}]

@@ -6,7 +6,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 export FLOW_BUILD FLOW_THREADS RTL_FILES
 
-.PHONY: synth floorplan place global-place groups chains cts repair groute
+.PHONY: synth floorplan place global-place groups chains cts repair groute droute final
 
 synth: $(FLOW_BUILD)/synth/piombino.v
 floorplan: $(FLOW_BUILD)/pdn/piombino.odb
@@ -17,6 +17,8 @@ chains: $(FLOW_BUILD)/chains/piombino.odb
 cts: $(FLOW_BUILD)/cts/piombino.odb
 repair: $(FLOW_BUILD)/repair_capture/piombino.odb
 groute: $(FLOW_BUILD)/groute/piombino.odb
+droute: $(FLOW_BUILD)/droute/piombino.odb
+final: $(FLOW_BUILD)/final/piombino.odb
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/piombino.v: flow/synth.tcl $(FLOW_COMMON) $(RTL_FILES)
@@ -58,6 +60,14 @@ $(eval $(call repair_stage,shift,$(FLOW_BUILD)/repair_func/piombino.odb,repair_f
 $(eval $(call repair_stage,capture,$(FLOW_BUILD)/repair_shift/piombino.odb,repair_shift))
 
 $(eval $(call openroad_stage,groute,$(FLOW_BUILD)/repair_capture/piombino.odb))
+$(eval $(call openroad_stage,droute,$(FLOW_BUILD)/groute/piombino.odb))
+
+# FINAL DATABASE
+$(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def &: $(FLOW_BUILD)/droute/piombino.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl > /dev/null || { rm -f $(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def; exit 1; }
+
+include flow/final.mk
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place/piombino.odb

@@ -34,10 +34,12 @@ proc cell_area {} {
 # REPAIR
 # Functional mode gets setup and hold at both corners, and the test modes only hold buffers. Their
 # setup misses are at output ports, which no buffer can mend, so hold repair goes on past them.
+# Slew and capacitance keep a fifth in reserve and setup 0.2 ns, because routed wires are longer than
+# the placement estimate and repair after global route is slow.
 set hold_before [hold_buffer_area]
 if {$mode eq "func"} {
-  repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 0.03
 } else {
   repair_timing -hold -hold_margin 0.03 -allow_setup_violations

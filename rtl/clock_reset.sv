@@ -37,7 +37,7 @@ module clock_reset (
   output logic link_abort
 );
 
-  localparam int STEP_STAGES = 8;        // about 2.0 ns fast, 4.7 ns slow
+  localparam int STEP_STAGES = 9;        // about 2.3 ns fast, 5.1 ns slow
 
   logic delayed_1;
   logic delayed_2;

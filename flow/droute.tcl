@@ -1,0 +1,44 @@
+source flow/setup.tcl
+
+read_kit_libs
+read_db [stage_db groute]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_kit_rc
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+if {![grt::have_routes]} {
+  error "the global route database holds no routes"
+}
+
+# ANTENNAS BEFORE ROUTING
+# Diodes go in on the global routes, where moving a wire is still cheap.
+set report_dir $build_dir/reports
+repair_antennas -iterations 3 -ratio_margin 20
+
+# FILLER CELLS
+# Plain fill only, because the kit's decap cells break Metal1 spacing beside some cells.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+set route_args [list -output_drc $report_dir/droute_drc.rpt -output_maze $build_dir/logs/droute_maze.log \
+  -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS AFTER ROUTING
+# Each round removes the cells' fill under the new diodes, so fill is placed again before routing.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas -ratio_margin 20
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/droute_antennas.txt
+if {![design_is_routed]} {
+  error "detailed route left unrouted nets"
+}
+report_design_area
+
+save_stage droute
