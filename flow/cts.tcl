@@ -73,12 +73,12 @@ foreach domain $domains {
   }
   set root_location [location_um [$block findInst u_clk.u_root_${domain}_0.u_cell]]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] -load_pins [sta_pins [concat $root_pins $test_pins]] \
-    -buffer_name clock_pad_$domain -net_name clock_pad_$domain
+    -buffer_name clock_pad_buffer_$domain -net_name clock_pad_$domain
   set pad_buffer_net [[lindex $root_pins 0] getNet]
   place_at [driver_of $pad_buffer_net] $root_location
   if {[llength $test_pins]} {
     insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_buffer_net getName] -load_pins [sta_pins $test_pins] \
-      -buffer_name clock_test_$domain -net_name clock_test_$domain
+      -buffer_name clock_test_buffer_$domain -net_name clock_test_$domain
     place_at [driver_of [[lindex $test_pins 0] getNet]] [location_um [$block findInst u_clk.u_stagger_1.u_cell]]
   }
 }
@@ -123,7 +123,7 @@ proc add_root_buffer {domain group cell suffix} {
   set root [$::block findInst u_clk.u_root_${domain}_$group.u_cell]
   set net [output_net $root]
   insert_buffer -buffer_cell $cell -net [$net getName] \
-    -buffer_name clock_${suffix}_${domain}_$group -net_name clock_${suffix}_${domain}_$group
+    -buffer_name clock_${suffix}_buffer_${domain}_$group -net_name clock_${suffix}_${domain}_$group
   place_at [driver_of $net] [location_um $root]
 }
 
