@@ -266,6 +266,33 @@ if {[llength $faults]} {
   error [join $faults "\n"]
 }
 
+# PORT REGISTERS
+# Placement pulls the scan port registers toward their chains, up to a millimetre from the pads. Each
+# one is put back on the core edge in front of its pad, so that every test port sees the group 0
+# clock at the pad and the long wire lies inside the shift cycle.
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set inset 8.0
+proc pad_cell {port} {
+  regsub {\[([0-9]+)\]} $port {_\1} stem
+  set pad [$::block findInst u_pads.u_pad_$stem.u_cell]
+  if {$pad eq "NULL"} {
+    error "no pad cell for $port"
+  }
+  return $pad
+}
+dict for {chain cells} $chains {
+  lassign [dict get $chain_ports $chain] scan_in scan_out
+  foreach {register port} [list [lindex $cells 0] $scan_in [lindex $cells end] $scan_out] {
+    set box [[pad_cell $port] getBBox]
+    set x [expr {min(max([um [expr {([$box xMin] + [$box xMax]) / 2}]], $core_x0 + $inset), $core_x1 - $inset - 5.0)}]
+    set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2}]], $core_y0 + $inset), $core_y1 - $inset - 4.0)}]
+    $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $register setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+
 # CHAIN LIST
 # One line per cell, from scan input register to scan output register, for the shift simulation.
 file mkdir $build_dir/chains

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_kit_rc
 
+# CLOCK ROOTS
+# Repair would clone a root mux to shorten a data path, and a flop on the clone leaves its group.
+set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
+
 # LAYER ADJUSTMENTS
 # Metal2 carries the pin escapes from Metal1 and slows detailed routing when crowded, so it keeps
 # the largest reserve.

@@ -6,6 +6,10 @@ read_db [stage_db $::env(REPAIR_INPUT)]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_kit_rc
+
+# CLOCK ROOTS
+# Repair would clone a root mux to shorten a data path, and a flop on the clone leaves its group.
+set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
 set_dont_use $dont_use_place
 estimate_parasitics -placement
 

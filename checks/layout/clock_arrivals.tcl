@@ -1,0 +1,106 @@
+source checks/layout/common.tcl
+
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+set block [read_design $::env(CHECK_ODB)]
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# Arrivals are compared without the 5% on-chip variation derate, which belongs to the timing checks
+# that signoff runs on the same layout.
+unset_timing_derate
+
+# PARASITICS
+# The final stage writes one SPEF per corner. Without it a routed database is extracted with the
+# kit's rules at nominal RC, and an unrouted one is estimated from placement.
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef ne "" && [file exists $spef]} {
+  read_spef $spef
+  set parasitics "SPEF [file tail $spef]"
+} elseif {$routed} {
+  set extracted [file rootname $::env(CHECK_OUT)].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $extracted
+  read_spef $extracted
+  set parasitics "extracted at nominal RC"
+} else {
+  set_kit_rc
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# ARRIVALS BY ROOT
+# Clock pins that no group root reaches are listed in a row of their own, domain other.
+proc arrival_row {domain group sinks} {
+  set unclocked 0
+  set low inf
+  set high -inf
+  set earliest -
+  set latest -
+  foreach iterm $sinks {
+    set name [pin_name $iterm]
+    set pin [sta::find_pin $name]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      incr unclocked
+      continue
+    }
+    if {$early < $low} {
+      set low $early
+      set earliest $name
+    }
+    if {$late > $high} {
+      set high $late
+      set latest $name
+    }
+  }
+  if {$earliest eq "-"} {
+    set low -
+    set high -
+  } else {
+    set low [format %.4f $low]
+    set high [format %.4f $high]
+  }
+  return [format "%-5s %s %6d %4d %8s %8s %s %s" $domain $group [llength $sinks] $unclocked $low $high \
+    [string map {\\ {}} $earliest] [string map {\\ {}} $latest]]
+}
+
+set roots [clock_roots $block]
+set table [open $::env(CHECK_OUT).tmp w]
+puts $table "# mode $mode, corner $corner, parasitics $parasitics"
+puts $table "# domain group sinks unclocked min max earliest latest"
+set found [dict create]
+foreach domain {core sys spi} {
+  for {set group 0} {$group < 4} {incr group} {
+    if {![dict exists $roots "$domain $group"]} {
+      error "clock root u_clk.u_root_${domain}_$group not found"
+    }
+    set sinks {}
+    foreach root [dict get $roots "$domain $group"] {
+      set net [[$root findITerm X] getNet]
+      if {$net ne "NULL"} {
+        lappend sinks {*}[clock_sinks $net]
+      }
+    }
+    foreach iterm $sinks {
+      dict set found $iterm 1
+    }
+    puts $table [arrival_row $domain $group $sinks]
+  }
+}
+set others [lmap iterm [clock_pins $block] {expr {[dict exists $found $iterm] ? [continue] : $iterm}}]
+puts $table [arrival_row other - $others]
+close $table
+file rename -force $::env(CHECK_OUT).tmp $::env(CHECK_OUT)
