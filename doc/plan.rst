@@ -141,12 +141,14 @@ pins to the group's root net. The tree builder then balances all four groups of 
 
 The stagger step is sized at both corners:
 
-- At the fast corner a step must be at least 2.0 ns plus the spread of arrivals inside a group (all three domains
-  together, target 0.15 ns), so 2.15 ns or more.
-- At the slow corner three steps must stay within 14.5 ns, so a step is at most 4.83 ns. A group 3 flop then
-  still has 20 - 14.5 = 5.5 ns to reach a group 0 flop in the next shift cycle.
-- The delay cell ``sg13g2_dlygate4sd3_1`` is about 2.2 times slower at slow than at fast, which places the step
-  near 2.2 ns at fast and 4.8 ns at slow.
+- At the fast corner the earliest edge of group g+1 must come at least 2.0 ns after the latest edge of group g,
+  over every flop and SRAM of all three domains. The spread of arrivals inside a group adds to the step.
+- At the slow corner three steps should stay within 14.5 ns, so that a group 3 flop still has 5.5 ns to reach a
+  group 0 flop in the next shift cycle. No such path exists once the chains step down one group per flop, so this
+  figure is a budget rather than a limit.
+- A step is nine ``sg13g2_dlygate4sd3_1`` cells. The cell is about 2.2 times slower at slow than at fast, so the
+  step is near 2.3 ns at fast and 5.1 ns at slow, and any spread inside a group beyond about 0.1 ns costs the
+  fast-corner margin or the slow-corner budget.
 
 ``scan_en`` may change only while ``core_clk`` is held low for at least two 20 ns periods before and after the
 change. The stagger mux switches between two phases of one clock, and group 3 falls up to 14.5 ns after group 0,
@@ -169,6 +171,14 @@ In ``shift`` the SDC removes the checks on the functional D pins of scan flops a
 because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from one
 group into a later one would fail hold by one to three steps, and repairing them would cost more than the 8% of
 cell area allowed for hold buffers.
+
+The tester strobes only the eight scan outputs while ``scan_en`` is high, so the ``shift`` SDC also drops the
+other outputs. They carry functional data from flops of every group, up to three steps late, and keep their 8 ns
+budget in ``capture``. The scan shift simulation of the final netlist compares only the scan outputs and asserts
+that no other output is read.
+
+The scan port registers are placed on the core edge in front of their pads after the chains are stitched. Where an
+SRAM fills the core edge in front of a pad, the register sits beyond the SRAM's halo.
 
 Memories
 --------

@@ -9,6 +9,10 @@ set_dont_use $dont_use_place
 set block [ord::get_db_block]
 set domains {core sys spi}
 set domain_pads {core u_pads.u_pad_core_clk.u_cell sys u_pads.u_pad_phy_sysclk.u_cell spi u_pads.u_pad_spi_sck.u_cell}
+set trunk_cell sg13g2_buf_16
+set trunk_spacing 500.0
+set delay_cell sg13g2_buf_4
+set sram_lead 0.40                      ;# SRAM clock ahead of the flops, ns at slow
 
 proc um {value} {
   return [ord::dbu_to_microns $value]
@@ -41,21 +45,131 @@ proc output_net {inst} {
   return NULL
 }
 
-proc sta_pins {iterms} {
-  return [lmap iterm $iterms {sta::find_pin [pin_name $iterm]}]
+proc sta_pins {pins} {
+  return [lmap pin $pins {sta::find_pin $pin}]
 }
 
-proc place_at {inst location} {
-  $inst setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
-  $inst setPlacementStatus PLACED
+proc is_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+# Inserts a buffer between the driver of a net and all of its loads, and returns the buffer.
+proc buffer_net {net_name cell location prefix} {
+  insert_buffer -buffer_cell $cell -net $net_name -location $location -buffer_name $prefix -net_name ${prefix}_net
+  return [driver_of [$::block findNet $net_name]]
+}
+
+# Moves some loads of a net onto a new buffer, and returns the name of the buffer's output net.
+proc split_net {pins cell location prefix} {
+  insert_buffer -buffer_cell $cell -load_pins [sta_pins $pins] -location $location -buffer_name $prefix -net_name ${prefix}_net
+  set inst [$::block findInst [lindex [split [lindex $pins 0] /] 0]]
+  set iterm [$inst findITerm [lindex [split [lindex $pins 0] /] 1]]
+  return [[$iterm getNet] getName]
+}
+
+# CORE EDGES AND MACRO KEEP-OUTS
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+
+# Trunk buffers keep twice the macro halo from a macro, because a trunk wire that runs along the
+# edge of a halo was routed with long detours.
+set keep_out [expr {2 * $macro_halo}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[um [$box xMin]] - $keep_out}] [expr {[um [$box yMin]] - $keep_out}] \
+      [expr {[um [$box xMax]] + $keep_out}] [expr {[um [$box yMax]] + $keep_out}]]
+  }
+}
+
+proc over_macro {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves a point over a macro to the nearest edge of its keep-out.
+proc off_macro {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] [list $x0 $y]] [list [expr {$x1 - $x}] [list $x1 $y]] \
+        [list [expr {$y - $y0}] [list $x $y0]] [list [expr {$y1 - $y}] [list $x $y1]]]
+      return [lindex [lsort -real -index 0 $moves] 0 1]
+    }
+  }
+  return $point
+}
+
+# TRUNK BY DISTANCE
+# A trunk is a string of buffers along an L-shaped path, one every trunk_spacing um. Points over a
+# macro are dropped, and the wire crosses the macro on Metal5. The bend is taken on the side that
+# drops fewer points.
+proc path_points {from to horizontal_first} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {$dx + $dy}]
+  set count [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+  set points {}
+  for {set i 0} {$i <= $count} {incr i} {
+    set d [expr {$length * $i / $count}]
+    if {$horizontal_first} {
+      if {$d <= $dx} {
+        set point [list [expr {$x0 + ($x1 > $x0 ? $d : -$d)}] $y0]
+      } else {
+        set point [list $x1 [expr {$y0 + ($y1 > $y0 ? $d - $dx : $dx - $d)}]]
+      }
+    } else {
+      if {$d <= $dy} {
+        set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $d : -$d)}]]
+      } else {
+        set point [list [expr {$x0 + ($x1 > $x0 ? $d - $dy : $dy - $d)}] $y1]
+      }
+    }
+    if {$i == 0 || ![over_macro $point]} {
+      lappend points $point
+    }
+  }
+  return $points
+}
+
+# The first point is left out where the net's driver already is a trunk buffer.
+proc build_trunk {net_name from to prefix {from_buffer 0}} {
+  set first [path_points $from $to 1]
+  set second [path_points $from $to 0]
+  set points [expr {[llength $first] >= [llength $second] ? $first : $second}]
+  if {$from_buffer} {
+    set points [lrange $points 1 end]
+  }
+  set count 0
+  foreach point $points {
+    buffer_net $net_name $::trunk_cell $point ${prefix}_$count
+    incr count
+  }
+  return $count
 }
 
 # PAD DRIVERS
-# A clock pad cell gives 0.7 ns of slew into 0.3 pF, so each pad drives one buf_16 placed beside the
-# roots of its domain. The test clock loads behind it (the stagger chains and the group 0 test inputs
-# of all three domains) get a second buf_16 beside the stagger muxes, so that group 0 reaches the
-# core, sys and spi roots over the same kind of wire as groups 1 to 3. The buffers are moved by hand
-# because insert_buffer places a buffer at the centre of its loads.
+# A clock pad cell gives 0.7 ns of slew into 0.3 pF, so each pad drives one buf_16 beside the roots
+# of its domain. The test clock loads behind the core pad (the stagger chains, the stagger muxes and
+# the group 0 test inputs of all three domains) get a trunk to the stagger muxes.
+set stagger_point [location_um [$block findInst u_clk.u_stagger_1.u_cell]]
 foreach domain $domains {
   set pad [$block findInst [dict get $domain_pads $domain]]
   set pad_net [[$pad findITerm p2c] getNet]
@@ -66,70 +180,222 @@ foreach domain $domains {
       continue
     }
     if {[string match u_clk.u_root_${domain}_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
-      lappend root_pins $iterm
+      lappend root_pins [pin_name $iterm]
     } else {
-      lappend test_pins $iterm
+      lappend test_pins [pin_name $iterm]
     }
   }
   set root_location [location_um [$block findInst u_clk.u_root_${domain}_0.u_cell]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] -load_pins [sta_pins [concat $root_pins $test_pins]] \
-    -buffer_name clock_pad_buffer_$domain -net_name clock_pad_$domain
-  set pad_buffer_net [[lindex $root_pins 0] getNet]
-  place_at [driver_of $pad_buffer_net] $root_location
+  set pad_buffer_net [split_net [concat $root_pins $test_pins] $trunk_cell $root_location clock_pad_$domain]
   if {[llength $test_pins]} {
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_buffer_net getName] -load_pins [sta_pins $test_pins] \
-      -buffer_name clock_test_buffer_$domain -net_name clock_test_$domain
-    place_at [driver_of [[lindex $test_pins 0] getNet]] [location_um [$block findInst u_clk.u_stagger_1.u_cell]]
+    set test_net [split_net $test_pins $trunk_cell $root_location clock_test_$domain]
+    build_trunk $test_net $root_location $stagger_point clock_test_trunk 1
+  }
+}
+
+# GROUP 0 TEST CLOCK
+# Group 0 takes the core pad without a stagger mux, so its three test inputs get their own buffer
+# at the stagger muxes, like the mux outputs of groups 1 to 3.
+set test_sources [dict create]
+set group0_pins [lmap domain $domains {string cat u_clk.u_root_${domain}_0.u_cell/A1}]
+dict set test_sources 0 [split_net $group0_pins $trunk_cell $stagger_point clock_stagger_0]
+for {set group 1} {$group < 4} {incr group} {
+  dict set test_sources $group [[output_net [$block findInst u_clk.u_stagger_$group.u_cell]] getName]
+}
+
+# TEST CLOCK TRUNKS
+# Each group's test clock gets one trunk to each domain's root, which are matched after the tree.
+set test_branches [dict create]
+dict for {group source} $test_sources {
+  foreach domain $domains {
+    set root [$block findInst u_clk.u_root_${domain}_$group.u_cell]
+    set branch [split_net [list [$root getName]/A1] $trunk_cell $stagger_point clock_test_${domain}_$group]
+    build_trunk $branch $stagger_point [location_um $root] clock_test_${domain}_${group}_trunk 1
+    dict set test_branches $group $domain $branch
+  }
+}
+
+# SINKS OF EACH ROOT
+# The sinks of a root are split by class: ungated flops, clock gates, SRAM clock pins and the scan
+# port registers. Flops and gates share one trunk to a hub at their centre and get a net each from
+# there, so that the flops can be held back by the delay of a gate and its subtree. The port
+# registers lie along the pads, away from their group, so they get their own trunk from the root.
+# SRAMs are set ahead of the flops by the useful skew.
+proc centre_of {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [location_um [$::block findInst [lindex [split $pin /] 0]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [off_macro [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]]
+}
+
+set groups [dict create]
+foreach domain $domains {
+  for {set group 0} {$group < 4} {incr group} {
+    set root [$block findInst u_clk.u_root_${domain}_$group.u_cell]
+    set net [output_net $root]
+    set classes [dict create flops {} gates {} srams {} ports {}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^u_pads\.scan_(in|out)_q} [$inst getName]]} {
+        dict lappend classes ports [pin_name $iterm]
+      } elseif {[is_flop $inst]} {
+        dict lappend classes flops [pin_name $iterm]
+      } elseif {[is_gate $inst]} {
+        dict lappend classes gates [pin_name $iterm]
+      } elseif {[[$inst getMaster] isBlock]} {
+        dict lappend classes srams [pin_name $iterm]
+      } else {
+        error "clock root of $domain $group drives [pin_name $iterm]"
+      }
+    }
+    set shared [concat [dict get $classes flops] [dict get $classes gates]]
+    if {[llength $shared] == 0} {
+      puts "root $domain $group drives nothing"
+      continue
+    }
+    set root_location [location_um $root]
+    set branches [dict create]
+
+    # Port registers are taken by core edge in runs of at most four, and each run gets a trunk
+    # from the root and no tree.
+    set by_edge [dict create]
+    foreach pin [dict get $classes ports] {
+      lassign [location_um [$block findInst [lindex [split $pin /] 0]]] x y
+      set edge [lindex [lsort -real -index 0 [list [list [expr {$x - $core_left}] west $y] \
+        [list [expr {$core_right - $x}] east $y] [list [expr {$y - $core_bottom}] south $x] \
+        [list [expr {$core_top - $y}] north $x]]] 0]
+      dict lappend by_edge [lindex $edge 1] [list [lindex $edge 2] $pin]
+    }
+    set runs {}
+    dict for {edge items} $by_edge {
+      set items [lsort -real -index 0 $items]
+      for {set first 0} {$first < [llength $items]} {incr first 4} {
+        lappend runs [lmap item [lrange $items $first [expr {$first + 3}]] {lindex $item 1}]
+      }
+    }
+    set run 0
+    foreach pins $runs {
+      set hub [centre_of $pins]
+      set branch [split_net $pins $trunk_cell $root_location clock_ports_${domain}_$group]
+      build_trunk $branch $root_location $hub clock_ports_${domain}_${group}_trunk 1
+      dict set branches ports:$run $branch
+      incr run
+    }
+
+    set hub [centre_of $shared]
+    set stages [build_trunk [$net getName] $root_location $hub clock_trunk_${domain}_$group]
+    foreach class {flops gates} {
+      set pins [dict get $classes $class]
+      if {[llength $pins]} {
+        dict set branches $class [split_net $pins $trunk_cell $hub clock_${class}_${domain}_$group]
+      }
+    }
+
+    # An SRAM gets a trunk of its own from the hub to its pin edge and no tree, because the tree
+    # builder's macro clustering clocks the SRAM pins later than the flops.
+    set by_macro [dict create]
+    foreach pin [dict get $classes srams] {
+      dict lappend by_macro [lindex [split $pin /] 0] $pin
+    }
+    dict for {macro pins} $by_macro {
+      set box [[[$block findInst $macro] findITerm A_CLK] getBBox]
+      set pin_edge [off_macro [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]]
+      set branch [split_net $pins $trunk_cell $hub clock_sram_${domain}_$group]
+      build_trunk $branch $hub $pin_edge clock_sram_${domain}_${group}_trunk 1
+      dict set branches srams:$macro $branch
+    }
+    dict set groups $domain $group [dict create branches $branches]
+    puts [format "root %s %d: %d flops, %d gates, %d SRAM pins, %d port registers, hub %.0f %.0f um, %d trunk buffers" \
+      $domain $group [llength [dict get $classes flops]] [llength [dict get $classes gates]] \
+      [llength [dict get $classes srams]] [llength [dict get $classes ports]] {*}$hub $stages]
   }
 }
 
 # TREE
 # Leaves take at most eight sinks because the kit's fanout limit of 8 holds on clock nets too. Nets
 # behind clock gates get a tree only when they are listed. The buffer list stops at buf_8 because
-# the tree builder otherwise takes buf_16 for every level of the 500 gated nets.
+# the tree builder otherwise takes buf_16 for every level of the 500 gated nets. The tree builder
+# skips a net whose driver is one of its own buffers, so the hubs and trunks use buf_16 alone.
 set tree_nets {}
-set group_nets [dict create]
-foreach domain $domains {
-  for {set group 0} {$group < 4} {incr group} {
-    set net [output_net [$block findInst u_clk.u_root_${domain}_$group.u_cell]]
-    if {[llength [$net getITerms]] < 2} {
-      puts "root $domain $group drives nothing"
-      continue
+dict for {domain by_group} $groups {
+  dict for {group data} $by_group {
+    foreach class {flops gates} {
+      if {[dict exists $data branches $class]} {
+        lappend tree_nets [dict get $data branches $class]
+      }
     }
-    lappend tree_nets [$net getName]
-    dict set group_nets $domain $group [$net getName]
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[is_gate $inst]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets] \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 200
 
 # A step flop of a scan chain hangs on the tree of a neighbouring group and lies outside that
 # group's region, so its leaf wire can run for a millimetre. Long clock wires get buffers.
 repair_clock_nets
 
-# TRUNK DRIVERS
-# The tree's own root buffer sits at the centre of its sinks, up to 1.5 mm from the root mux, and a
-# mux2_1 cannot drive that wire. Each root mux gets a buf_16 beside it.
-proc add_root_buffer {domain group cell suffix} {
-  set root [$::block findInst u_clk.u_root_${domain}_$group.u_cell]
-  set net [output_net $root]
-  insert_buffer -buffer_cell $cell -net [$net getName] \
-    -buffer_name clock_${suffix}_buffer_${domain}_$group -net_name clock_${suffix}_${domain}_$group
-  place_at [driver_of $net] [location_um $root]
+# FANOUT LIMIT
+# The tree builder leaves a few nets behind clock gates with up to 16 sinks. Their sinks are split
+# by position in runs of at most eight, each behind a buf_8.
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list [lindex [location_um [$iterm getInst]] 0] [pin_name $iterm]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -real -index 0 $loads]
+  set runs [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($runs)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {lindex $load 1}]
+    split_net $pins sg13g2_buf_8 [centre_of $pins] clock_fanout
+  }
+  puts "[$net getName]: [llength $loads] sinks split in $runs runs"
 }
 
-dict for {domain groups} $group_nets {
-  dict for {group net_name} $groups {
-    add_root_buffer $domain $group sg13g2_buf_16 trunk
+# BRANCH FEEDS
+# The tree builder moves the buffer that drives a branch net to the root of the tree it builds,
+# up to 600 um from the hub. Each moved buffer gets its own feed from the hub, buffered by distance.
+estimate_parasitics -placement
+dict for {domain by_group} $groups {
+  dict for {group data} $by_group {
+    foreach class {flops gates} {
+      if {![dict exists $data branches $class]} {
+        continue
+      }
+      set branch_buffer [driver_of [$block findNet [dict get $data branches $class]]]
+      set feed [[$branch_buffer findITerm A] getNet]
+      set from [location_um [driver_of $feed]]
+      set to [location_um $branch_buffer]
+      if {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) > 0.5 * $trunk_spacing} {
+        set feed [split_net [list [$branch_buffer getName]/A] $trunk_cell $from clock_feed_${class}_${domain}_$group]
+        foreach point [lrange [path_points $from $to 1] 1 end-1] {
+          buffer_net $feed $trunk_cell $point clock_feed_${class}_${domain}_${group}_trunk
+        }
+      }
+    }
   }
 }
 detailed_placement
@@ -138,11 +404,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-# GROUP LATENCY
-# Sinks are found from each root mux through the tree and the clock gates.
-proc group_sinks {net} {
+# SINKS BELOW A NET
+proc sinks_below {net_name} {
   set sinks {}
-  set pending [list $net]
+  set pending [list [$::block findNet $net_name]]
   while {[llength $pending]} {
     set pending [lassign $pending current]
     foreach iterm [$current getITerms] {
@@ -150,8 +415,7 @@ proc group_sinks {net} {
         continue
       }
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]} {
+      if {[[$inst getMaster] isBlock] || [is_flop $inst]} {
         lappend sinks [pin_name $iterm]
       } elseif {[output_net $inst] ne "NULL"} {
         lappend pending [output_net $inst]
@@ -161,64 +425,254 @@ proc group_sinks {net} {
   return $sinks
 }
 
-proc latency {pins property} {
-  set values [lmap pin $pins {get_property [sta::find_pin $pin] $property}]
+# The late arrival is the one at the slow corner and the early arrival the one at the fast corner.
+proc mean_arrival {pins {property arrival_max_rise}} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [sta::find_pin $pin] $property]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delay stages go beside the net's driver, so that the last one drives the wire that the driver did.
+proc add_delay {net_name stages prefix} {
+  set location [location_um [driver_of [$::block findNet $net_name]]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    buffer_net $net_name $::delay_cell $location $prefix
+  }
+}
+
+# BALANCE TO A GOAL
+# Each item is {key net goal}. Delay stages go in front of the net's loads while the measured
+# arrival of the key is more than 0.7 of a stage short of its goal, so no goal is passed by more
+# than 0.3 of a stage. The goals stay fixed, so that a stage more or less never moves the other
+# items. The stage delay starts from the given estimate and is measured after each pass.
+proc balance {items measure label stage_delay} {
+  foreach pass {1 2 3} {
+    set inserted [dict create]
+    foreach item $items {
+      lassign $item key net_name goal
+      set before [$measure $key]
+      set stages [expr {int(($goal - $before) / $stage_delay + 0.3)}]
+      if {$stages > 0} {
+        add_delay $net_name $stages clock_balance
+        dict set inserted $key [list $stages $before]
+        puts [format "%s pass %d, %s: %d stages for %.3f ns" $label $pass $key $stages [expr {$goal - $before}]]
+      }
+    }
+    if {[dict size $inserted] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set total_delay 0.0
+    set total_stages 0
+    dict for {key change} $inserted {
+      lassign $change stages before
+      set total_delay [expr {$total_delay + [$measure $key] - $before}]
+      incr total_stages $stages
+    }
+    set stage_delay [expr {max(0.03, $total_delay / $total_stages)}]
+    puts [format "%s pass %d: %.3f ns a stage" $label $pass $stage_delay]
+  }
+}
+
+# GATED BRANCH BALANCE
+# In each group the ungated flops and the flops behind clock gates are brought to the later of
+# their two mean arrivals. This is done at the fast corner, where the shift stagger is tightest,
+# because the gate and the delay stages do not scale alike between the corners. Only the earlier
+# branch is delayed.
+proc fast_arrival {key} {
+  return [mean_arrival [sinks_below $key] arrival_min_rise]
+}
+
+proc slow_arrival {key} {
+  return [mean_arrival [sinks_below $key] arrival_max_rise]
+}
+
+proc flop_target {data measure} {
+  set target 0.0
+  foreach class {flops gates} {
+    if {[dict exists $data branches $class]} {
+      set target [expr {max($target, [$measure [dict get $data branches $class]])}]
+    }
+  }
+  return $target
+}
+
+set items {}
+dict for {domain by_group} $groups {
+  dict for {group data} $by_group {
+    set target [flop_target $data fast_arrival]
+    dict for {class net_name} [dict get $data branches] {
+      if {![string match srams:* $class]} {
+        lappend items [list $net_name $net_name $target]
+      }
+    }
+  }
+}
+balance $items fast_arrival "branch" 0.07
+
+# SRAM USEFUL SKEW
+# SRAM clock pins are set sram_lead ahead of their group's flops at the slow corner, where the
+# read path from the SRAM binds setup.
+set items {}
+dict for {domain by_group} $groups {
+  dict for {group data} $by_group {
+    set target [flop_target $data slow_arrival]
+    dict for {class net_name} [dict get $data branches] {
+      if {[string match srams:* $class]} {
+        lappend items [list $net_name $net_name [expr {$target - $sram_lead}]]
+      }
+    }
+  }
+}
+balance $items slow_arrival "SRAM" 0.15
+
+# GROUP BALANCE
+# Every root, in all three domains, is brought to the longest delay from a root mux to the mean of
+# its flops, at the slow corner where insertion is capped. In func this costs nothing beyond the
+# latest root, and in the test modes it keeps the three domains of a group together behind the
+# matched test trunks.
+proc root_delay {key} {
+  set root [$::block findInst $key]
+  set flops [lmap pin [sinks_below [[output_net $root] getName]] {expr {[string match */CLK $pin] ? $pin : [continue]}}]
+  return [expr {[mean_arrival $flops] - [get_property [sta::find_pin $key/X] arrival_max_rise]}]
+}
+
+set delays [dict create]
+dict for {domain by_group} $groups {
+  dict for {group data} $by_group {
+    set key u_clk.u_root_${domain}_$group.u_cell
+    dict set delays $key [root_delay $key]
+    puts [format "root %s %d: %.3f ns from mux to flops" $domain $group [dict get $delays $key]]
+  }
+}
+set longest [tcl::mathfunc::max {*}[dict values $delays]]
+set items {}
+dict for {key delay} $delays {
+  lappend items [list $key [[output_net [$block findInst $key]] getName] $longest]
+}
+balance $items root_delay "root" 0.13
+
+# TEST TRUNK BALANCE
+# The test trunks of all groups are matched at the fast corner, from the core pad to each root's
+# test input. Their delay is measured in func, where the stagger muxes pass the undelayed pad as
+# they do in capture, so capture is balanced over all groups and domains. The stagger steps of
+# shift are added in front of the stagger muxes afterwards.
+proc test_arrival {key} {
+  return [get_property [sta::find_pin $key/A1] arrival_min_rise]
+}
+
+set latest 0.0
+dict for {group by_domain} $test_branches {
+  foreach domain $domains {
+    set latest [expr {max($latest, [test_arrival u_clk.u_root_${domain}_$group.u_cell])}]
+  }
+}
+set items {}
+dict for {group by_domain} $test_branches {
+  dict for {domain branch} $by_domain {
+    lappend items [list u_clk.u_root_${domain}_$group.u_cell $branch $latest]
+  }
+}
+balance $items test_arrival "test trunk" 0.07
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ARRIVALS BY SCENE
+# Returns the early and late arrival of a clock pin's rising edge at one corner.
+proc pin_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene [sta::find_pin $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin"
+  }
+  return [list $early $late]
+}
+
+proc summary {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
-set group_pins [dict create]
-dict for {domain groups} $group_nets {
-  dict for {group net_name} $groups {
-    set root [$block findInst u_clk.u_root_${domain}_$group.u_cell]
-    dict set group_pins $domain $group [group_sinks [output_net $root]]
-  }
-}
-
-# GROUP BALANCE
-# The tree builder balances each root net alone, so the four groups of a domain are brought to the
-# latest group's mean arrival by buffers between each earlier group's root mux and its trunk driver.
-# A second pass corrects the estimate of one stage's delay.
-proc group_means {domain} {
-  set means [dict create]
-  dict for {group pins} [dict get $::group_pins $domain] {
-    dict set means $group [lindex [latency $pins arrival_max_rise] 1]
-  }
-  return $means
-}
-
-set stage_delay 0.10
-foreach pass {1 2} {
-  foreach domain $domains {
-    set means [group_means $domain]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    dict for {group mean} $means {
-      set stages [expr {int(round(($latest - $mean) / $stage_delay))}]
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        add_root_buffer $domain $group sg13g2_buf_4 balance
-      }
-      if {$stages} {
-        puts [format "pass %d, %s group %d: %d balance buffers for %.2f ns" $pass $domain $group $stages [expr {$latest - $mean}]]
+# Collects early and late arrivals of every sink by domain and group at both corners.
+proc collect_arrivals {} {
+  set result [dict create]
+  dict for {domain by_group} $::groups {
+    dict for {group data} $by_group {
+      set root [$::block findInst u_clk.u_root_${domain}_$group.u_cell]
+      foreach pin [sinks_below [[output_net $root] getName]] {
+        if {$::flops_only && ![string match */CLK $pin]} {
+          continue
+        }
+        foreach scene {slow fast} {
+          lassign [pin_arrival $pin $scene] early late
+          dict lappend result [list $domain $group $scene early] $early
+          dict lappend result [list $domain $group $scene late] $late
+        }
       }
     }
   }
-  detailed_placement
-  estimate_parasitics -placement
+  return $result
 }
-check_placement -verbose
 
 # REPORTS
 set report_dir $build_dir/reports
+set flops_only 0
+set func_arrivals [collect_arrivals]
 set report [open $report_dir/cts_latency.txt w]
-puts $report [format "%-6s %-6s %6s %8s %8s %8s %8s" domain group sinks "min" mean "max" "min fast"]
-dict for {domain groups} $group_pins {
-  dict for {group pins} $groups {
-    lassign [latency $pins arrival_max_rise] low mean high
-    lassign [latency $pins arrival_min_rise] fast_low
-    puts $report [format "%-6s %-6d %6d %8.3f %8.3f %8.3f %8.3f" $domain $group [llength $pins] $low $mean $high $fast_low]
+puts $report "func, pad to flop and SRAM clock pins, ns (early min, mean of late, late max)"
+puts $report [format "%-6s %-6s %6s %8s %8s %8s %8s %8s %8s" domain group sinks "slow min" "mean" "max" "fast min" "mean" "max"]
+dict for {domain by_group} $groups {
+  dict for {group data} $by_group {
+    set line [format "%-6s %-6d %6d" $domain $group [llength [dict get $func_arrivals [list $domain $group slow late]]]]
+    foreach scene {slow fast} {
+      set low [lindex [summary [dict get $func_arrivals [list $domain $group $scene early]]] 0]
+      lassign [summary [dict get $func_arrivals [list $domain $group $scene late]]] -> mean high
+      append line [format " %8.3f %8.3f %8.3f" $low $mean $high]
+    }
+    puts $report $line
+  }
+}
+
+# SRAM LEAD
+# Each SRAM clock pin against the mean of the flops on its data outputs, through any repeaters,
+# late arrivals at slow.
+puts $report "\nSRAM clock lead over the read register, slow, ns"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set wrapper [string range [$inst getName] 0 end-[string length .u_macro]]
+  set registers {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {[$load isOutputSignal]} {
+        continue
+      } elseif {[is_flop $cell]} {
+        lappend registers [$cell getName]/CLK
+      } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        lappend pending [output_net $cell]
+      }
+    }
+  }
+  set sram [get_property [sta::find_pin [$inst getName]/A_CLK] arrival_max_rise]
+  if {[llength $registers]} {
+    puts $report [format "%-24s %8.3f %8.3f %8.3f" $wrapper $sram [mean_arrival $registers] [expr {[mean_arrival $registers] - $sram}]]
   }
 }
 close $report
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -226,4 +680,107 @@ report_tns
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/cts_setup.txt
 
+# SHIFT CLOCK
+# The shift clock is set up on the finished tree: one 20 ns clock on the core pad and both test
+# controls high. SRAMs are left out of the stagger, since they are disabled in shift.
+delete_clock [get_clocks {sys_clk spi_clk}]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+create_clock -name core_clk -period 20.0 [get_ports core_clk]
+set_propagated_clock [all_clocks]
+set flops_only 1
+
+# STAGGER MARGIN
+# Where the earliest flop of a group comes less than stagger_step after the latest flop of the group
+# before it at the fast corner, the delayed input of that group's stagger mux gets delay stages.
+# Only shift passes through them, so neither functional insertion nor capture gets longer.
+set stagger_step 2.10                   ;# 2.0 ns and a margin for routed wires
+proc group_flops {group} {
+  set pins {}
+  foreach domain $::domains {
+    if {[dict exists $::groups $domain $group]} {
+      set root [$::block findInst u_clk.u_root_${domain}_$group.u_cell]
+      lappend pins {*}[lmap pin [sinks_below [[output_net $root] getName]] {expr {[string match */CLK $pin] ? $pin : [continue]}}]
+    }
+  }
+  return $pins
+}
+
+proc fast_early_range {group} {
+  set values [lmap pin [group_flops $group] {lindex [pin_arrival $pin fast] 0}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set stage_delay 0.05
+set previous [fast_early_range 0]
+for {set group 1} {$group < 4} {incr group} {
+  foreach attempt {1 2} {
+    set range [fast_early_range $group]
+    set short [expr {$stagger_step - ([lindex $range 0] - [lindex $previous 1])}]
+    set stages [expr {int(ceil($short / $stage_delay))}]
+    if {$stages <= 0} {
+      break
+    }
+    set mux u_clk.u_stagger_$group.u_cell
+    set input [$block findInst $mux]
+    set net [[$input findITerm A1] getNet]
+    if {[[[driver_of $net] getMaster] getName] ne $delay_cell || [llength [$net getITerms]] > 2} {
+      set net [$block findNet [split_net [list $mux/A1] $delay_cell [location_um $input] clock_stagger]]
+      incr stages -1
+    }
+    add_delay [$net getName] $stages clock_stagger
+    puts [format "stagger group %d: %d stages for %.3f ns" $group $stages $short]
+    estimate_parasitics -placement
+  }
+  set previous [fast_early_range $group]
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 save_stage cts
+
+# STAGGER REPORT
+# The step between groups is the earliest flop of a group against the latest of the group before
+# it, over all three domains together.
+set shift_arrivals [collect_arrivals]
+set report [open $report_dir/cts_latency.txt a]
+puts $report "\nshift, pad to flop clock pins of all domains, ns (early min, mean of late, late max)"
+puts $report [format "%-6s %6s %8s %8s %8s %8s %8s %8s" group sinks "slow min" "mean" "max" "fast min" "mean" "max"]
+set extremes [dict create]
+for {set group 0} {$group < 4} {incr group} {
+  set line ""
+  foreach scene {slow fast} {
+    set early {}
+    set late {}
+    foreach domain $domains {
+      if {[dict exists $shift_arrivals [list $domain $group $scene early]]} {
+        lappend early {*}[dict get $shift_arrivals [list $domain $group $scene early]]
+        lappend late {*}[dict get $shift_arrivals [list $domain $group $scene late]]
+      }
+    }
+    lassign [summary $early] low -> early_high
+    lassign [summary $late] late_low mean high
+    dict set extremes $scene $group [list $low $early_high $late_low $high]
+    append line [format " %8.3f %8.3f %8.3f" $low $mean $high]
+  }
+  puts $report [format "%-6d %6d%s" $group [llength $late] $line]
+}
+
+# The step is given at one derate, early against early and late against late, because the chain
+# and trunk before the group roots are common to both groups. Early against late adds the 5% derate
+# of that common path, which no physical edge shows.
+foreach scene {slow fast} {
+  set steps {}
+  set pessimistic {}
+  for {set group 1} {$group < 4} {incr group} {
+    lassign [dict get $extremes $scene [expr {$group - 1}]] before_low before_early_high before_late_low before_high
+    lassign [dict get $extremes $scene $group] low early_high late_low high
+    lappend steps [format %.3f [expr {min($low - $before_early_high, $late_low - $before_high)}]]
+    lappend pessimistic [format %.3f [expr {$low - $before_high}]]
+  }
+  puts $report "step at $scene, group 1 to 3: $steps (early against late: $pessimistic)"
+}
+puts $report [format "three steps at slow (latest group 3 less earliest group 0): %.3f" \
+  [expr {[lindex [dict get $extremes slow 3] 3] - [lindex [dict get $extremes slow 0] 0]}]]
+close $report

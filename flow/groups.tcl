@@ -175,6 +175,59 @@ foreach domain $domains {
     $root setPlacementStatus PLACED
   }
 }
+
+# STAGGER PLACEMENT
+# The test clock of each group runs from its stagger mux to the core, sys and spi roots with
+# matched delay, so the muxes and delay chains are placed at the point whose longest Manhattan
+# distance to the three root columns is least. Points within twice the macro halo are not taken.
+set root_points [lmap domain $domains {centre [$block findInst u_clk.u_root_${domain}_0.u_cell]}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[um [$box xMin]] - 2 * $macro_halo}] [expr {[um [$box yMin]] - 2 * $macro_halo}] \
+      [expr {[um [$box xMax]] + 2 * $macro_halo}] [expr {[um [$box yMax]] + 2 * $macro_halo}]]
+  }
+}
+set best {}
+set best_distance 1e9
+for {set x [expr {$core_left + 50.0}]} {$x < $core_right - 50.0} {set x [expr {$x + 10.0}]} {
+  for {set y [expr {$core_bottom + 50.0}]} {$y < $core_top - 50.0} {set y [expr {$y + 10.0}]} {
+    set blocked 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set longest 0.0
+    foreach point $root_points {
+      set longest [expr {max($longest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+    }
+    if {$longest < $best_distance} {
+      set best_distance $longest
+      set best [list $x $y]
+    }
+  }
+}
+lassign $best stagger_x stagger_y
+puts [format "stagger point %.0f %.0f um, %.0f um from the farthest root" $stagger_x $stagger_y $best_distance]
+set index 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_clk\.u_(stagger|step)_} $name]} {
+    set dx [expr {($index % 6) * 6.0}]
+    set dy [expr {($index / 6) * 3.78}]
+    $inst setLocation [ord::microns_to_dbu [expr {$stagger_x + $dx}]] [ord::microns_to_dbu [expr {$stagger_y + $dy}]]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
 detailed_placement
 check_placement -verbose
 
