@@ -54,3 +54,64 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_linkon"]
+to = ["u_lps.u_sync_linkon.stage1_q_reg"]
+reason = "the PHY drives LinkOn without a clock while SYSCLK is stopped, so it enters the core through a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_cycle_master_reg", "cfg_cycle_timer_enable", "cfg_link_enable_reg", "cfg_node_id", "cfg_node_id[*]_reg", "ev_bus_reset_toggle_reg", "ev_cycle_lost_toggle_reg", "ev_data_crc_toggle_reg", "ev_header_crc_toggle_reg", "phy_done_toggle_reg", "phy_req_toggle_reg", "rxreq_room_reg", "rxrsp_room_reg", "spi_load_toggle_reg", "spi_word_toggle_reg", "tx_outcome_toggle_reg", "u_clk.held_q_reg", "u_clk.iso_hold_reg", "u_clk.u_link_seq.done_toggle_q_reg", "u_clk.u_link_seq.request_toggle_q_reg", "u_cycle.snap_ack_q_reg", "u_cycle.snap_req_q_reg", "u_rx_fifo.u_fifo.rbin_q[4]_reg", "u_rx_fifo.u_fifo.rgray_q[*]_reg", "u_rx_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_sin0.u_fifo.rbin_q[4]_reg", "u_sin0.u_fifo.rgray_q[*]_reg", "u_sin0.u_fifo.u_wgray_sync.d[*]_reg", "u_sin1.u_fifo.rbin_q[4]_reg", "u_sin1.u_fifo.rgray_q[*]_reg", "u_sin1.u_fifo.u_wgray_sync.d[*]_reg", "u_sout0.u_fifo.rbin_q[4]_reg", "u_sout0.u_fifo.rgray_q[*]_reg", "u_sout0.u_fifo.u_wgray_sync.d[*]_reg", "u_sout1.u_fifo.rbin_q[4]_reg", "u_sout1.u_fifo.rgray_q[*]_reg", "u_sout1.u_fifo.u_wgray_sync.d[*]_reg", "u_txasync_fifo.u_fifo.rbin_q[4]_reg", "u_txasync_fifo.u_fifo.rgray_q[*]_reg", "u_txasync_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_txiso_fifo.u_fifo.rbin_q[4]_reg", "u_txiso_fifo.u_fifo.rgray_q[*]_reg", "u_txiso_fifo.u_fifo.u_wgray_sync.d[*]_reg"]
+reason = "Gray FIFO pointers, request and acknowledge toggles, event toggles, and configuration bits that change only while the receiving unit ignores them, each into a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk.u_core_reset.synced_n_reg", "u_clk.u_core_reset.u_sync.stage1_q_reg", "u_clk.u_sys_reset.synced_n_reg", "u_clk.u_sys_reset.u_sync.stage1_q_reg"]
+modes = ["func"]
+reason = "the chip reset is asserted at once and released through a reset synchronizer in each clocked domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes rst_n only while core_clk is held low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["phy_rd_data[*]_reg", "phy_req_data[*]_reg", "phy_req_addr[*]_reg", "phy_req_write_reg"]
+reason = "PHY register access words, held from the request toggle until the done toggle returns, and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spi_word[*]_reg", "spi_word_command_reg"]
+reason = "SPI words, held from one toggle to the next, and taken on the synchronized word toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_read_data[*]_reg"]
+reason = "the core writes each read word at least eight SCK periods before the SPI shift register loads it, during the turnaround byte for the first word and while the previous word shifts out for the others"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cycle.snap_hold_q[*]_reg"]
+reason = "cycle time snapshot, held from the snapshot request until the acknowledge, and read on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sin0.u_fifo.storage[*][*]_reg", "u_sin1.u_fifo.storage[*][*]_reg", "u_rx_fifo.u_fifo.storage[*][*]_reg", "u_sout0.u_fifo.storage[*][*]_reg", "u_sout1.u_fifo.storage[*][*]_reg", "u_txasync_fifo.u_fifo.storage[*][*]_reg", "u_txiso_fifo.u_fifo.storage[*][*]_reg"]
+reason = "FIFO words, read only at addresses that the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tx_outcome_ack[*]_reg", "tx_outcome_broadcast_reg", "tx_outcome_missing_reg"]
+reason = "transmit outcome, held from the outcome toggle until the next packet, and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk.u_core_reset.synced_n_reg"]
+to = ["spi_load_toggle_reg", "spi_word[*]_reg", "spi_word_command_reg", "spi_word_toggle_reg"]
+reason = "the SPI word flops take the core reset, and SCK is stopped while it is released because the host starts no frame before the chip leaves reset"
