@@ -40,6 +40,9 @@ if {$spef ne "" && [file exists $spef]} {
   set parasitics "placement estimate"
 }
 
+# A pin's arrival asked for before the first timing update crashes the timer, so timing is updated here.
+report_worst_slack -max
+
 # ARRIVALS BY ROOT
 # Clock pins that no group root reaches are listed in a row of their own, domain other.
 proc arrival_row {domain group sinks} {
@@ -51,6 +54,9 @@ proc arrival_row {domain group sinks} {
   foreach iterm $sinks {
     set name [pin_name $iterm]
     set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "the timer finds no pin $name"
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
