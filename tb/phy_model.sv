@@ -136,6 +136,7 @@ module phy_model
 
   // LREQ RECEIVER
   int lreq_count = 0;
+  bit armed = 0;                       // set once the chip reset has acted
   int lreq_length = 8;
   logic [16:0] lreq_bits;
   longint lreq_start_cycle;
@@ -157,7 +158,9 @@ module phy_model
   int cycle_start_measure_speed = S100;
 
   always @(negedge sysclk) begin
-    if (lreq_count == 0) begin
+    if (!armed) begin
+      lreq_count = 0;
+    end else if (lreq_count == 0) begin
       if (lreq === 1'b1) begin
         lreq_count = 1;
         lreq_bits = 17'd1;

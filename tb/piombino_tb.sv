@@ -902,6 +902,17 @@ module piombino_tb;
     end
   end
 
+  // MONITOR START
+  // In gate-level runs every flop starts at a random value, and the resets act only from the first clock edge
+  // with rst_n low. The stream sinks and the LREQ decoder start one SYSCLK cycle later.
+  initial begin
+    @(posedge phy_sysclk);
+    @(negedge phy_sysclk);
+    phy.armed = 1;
+    sink0.armed = 1;
+    sink1.armed = 1;
+  end
+
   // RESET MONITORS
   // Sampled 1 ns after the falling edge, so that a reset asserted on that edge has reached the flops.
   always @(negedge phy_sysclk) begin

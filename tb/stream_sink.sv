@@ -17,6 +17,7 @@ module stream_sink
   int errors = 0;
   bit reset_window = 0;
   bit scan_mode = 0;                   // the data pads carry scan outputs
+  bit armed = 0;                       // set once the chip reset has acted
   output_block_t current;
 
   function automatic void fail(string message);
@@ -38,7 +39,9 @@ module stream_sink
   endfunction
 
   always @(negedge clk) begin
-    if (valid === 1'b1) begin
+    if (!armed) begin
+      open = 0;
+    end else if (valid === 1'b1) begin
       if (start === 1'b1) begin
         if (open && !reset_window)
           fail($sformatf("block of context %0d cut after %0d of %0d bytes", current.ctx, assembly.size(), expected));
