@@ -41,10 +41,8 @@ include flow/flow.mk
 include checks/checks.mk
 
 # LAYOUT PICTURE
-picture: $(BUILD)/piombino/place/piombino.odb
-	echo "read_db $<; write_def $(BUILD)/piombino/place/piombino.def" > $(BUILD)/piombino/write_def.tcl
-	openroad -no_init -exit $(BUILD)/piombino/write_def.tcl > /dev/null
-	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/piombino/place/piombino.def -rd out_file=runs/place.png -rd size=900
+picture: $(BUILD)/piombino/final/piombino.def
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd out_file=runs/layout.png -rd size=900
 
 # SIGN-OFF
 # The flow runs to the GDS and the hand-off views, then the command and the project's own checks.

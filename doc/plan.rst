@@ -373,8 +373,8 @@ requirement.
      - input and output delay 8 ns max, 0 ns min, at 20 ns
      - every scan port register is a group 0 flop beside its pad
 
-Stagger. At least 2 ns between consecutive groups at every flop and every corner. The step is about 2.2 ns at fast
-and 4.8 ns at slow. A group 3 hop into group 2 keeps about 15 ns of the 20 ns period at slow.
+Stagger. At least 2 ns between consecutive groups at every flop and every corner. The step is about 2.3 ns at fast
+and 5.1 ns at slow. A group 3 hop into group 2 keeps about 15 ns of the 20 ns period at slow.
 
 Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
 
@@ -385,3 +385,48 @@ core pads per rail. Static drop is linear in current, so the drop at 1.0 times t
 Throughput. At S400 the bus moves one quadlet every four SYSCLK cycles (81.4 ns). Up to 80% of each 125 us cycle is
 isochronous and shared by both directions, about 1,230 quadlets a cycle. The core moves one quadlet per core cycle
 (8.68 ns) into and out of the banks, so it never limits the ports.
+
+Layout checks
+-------------
+
+The ``signoff`` command judges timing, layout, decks and power. The checks below cover the targets that it does
+not measure, and ``make checks`` runs them on the final database and netlist after ``signoff run``. Each writes
+its verdict with its figure as the last line of build/checks/KEY.txt, and ``make check-cases`` runs each one on the
+bad input kept in tests/cases/KEY, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - rule
+   * - ``insertion_delay``
+     - pad to every flop and SRAM clock pin at most 3.5 ns, core_clk and sys_clk in ``func``, at slow, from the
+       final SPEF and without the OCV derate
+   * - ``stagger_step``
+     - in ``shift``, the earliest clock pin of group g+1 at least 2.0 ns after the latest of group g, over all three
+       domains, at slow, typical and fast. The span from group 0 to group 3 at slow is reported against the 14.5 ns
+       budget
+   * - ``chain_length``
+     - eight chains within 5% of equal length, every scan flop in one chain, the chain order equal to the SI and Q
+       connections, one group step per hop, no chain ending on a synchronizer's first stage, and every scan port
+       register within 200 um of its pad cell
+   * - ``hold_buffer_area``
+     - cells added by hold repair under 8% of the standard cell area
+   * - ``utilization``
+     - standard cells and macros over the core, at most 54% after placement, reported at the final stage
+   * - ``tm2_spacing``
+     - 5 um between TopMetal2 shapes where one is wider than 5 um and they run side by side for over 50 um
+   * - ``scan_shift_sim``
+     - a pattern through all eight chains of the final netlist at 20 ns, following the ``scan_en`` protocol, with
+       ``scan_en`` asserted through every shift and only the scan outputs compared
+   * - ``bist_sim``
+     - the march BIST over all 12 SRAMs on the final netlist, started and read over SPI, passing
+   * - ``xprop_sim``
+     - a four-state simulation of the final netlist in which no output or output enable of a pad is unknown after
+       reset
+   * - ``shift_ir_drop``
+     - static drop at most 24 mV per rail at 1.25 times the shift power, with the activity of 100 shift cycles of
+       random data from ``scan_shift_sim`` and the four core supply pads of each rail as sources
+
+No clock-path transition limit is set in the SDC, so the clock slew at typical is judged by ``signoff`` alone
+(150 ps).

@@ -57,3 +57,23 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - 1.34 (54%)
      - r04_clock_tree_trial.rst
+   * - r05
+     - c5a0f04 (RTL), trial scripts
+     - global route (trial)
+     - +0.02
+     - 0
+     - +0.020
+     - 0
+     - not run
+     - not measured
+     - r05_clock_tree_rework.rst
+   * - r06
+     - d735c8b
+     - GDS and sign-off
+     - -3.89 (sign-off)
+     - -44.9 (88 endpoints)
+     - -0.02 (func), -1.45 (shift), -2.20 (capture)
+     - 0
+     - main deck clean, density misses
+     - 1.375 cells, 0.836 SRAMs (55.4%)
+     - r06_first_full_layout.rst
