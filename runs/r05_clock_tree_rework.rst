@@ -78,3 +78,41 @@ What is left:
   to the stagger point and out to the roots. The scan outputs miss shift setup by 0.3 to 0.5 ns because group 0's
   test clock is held back to balance capture.
 - Clock slew at the sinks was not measured, and none of the trials was routed in detail or extracted.
+
+Through detailed route
+----------------------
+
+The rework was also taken through detailed route and the final stage in a clean clone of commit 84f7492 (four
+threads), and only the timing group of ``signoff run`` was run on it. Against the full layout of run r06 with the
+earlier tree:
+
+.. list-table:: Sign-off timing (ns)
+   :header-rows: 1
+
+   * - item
+     - r06, earlier tree
+     - rework
+   * - setup, func, slow
+     - -3.89 (88 endpoints)
+     - -2.16 (81 endpoints)
+   * - hold, func, fast
+     - -0.0006
+     - -0.066 (SRAM address pins)
+   * - hold, shift, slow
+     - -1.45
+     - -2.71 (scan input register into its first flop)
+   * - hold, capture, slow
+     - -2.20 (748 endpoints)
+     - -1.48 (28 endpoints, ``spi_mosi``)
+   * - capture outputs, slow
+     - -1.32
+     - -0.28
+   * - port skew in func
+     - sys_clk 1.63 over 0.61
+     - met
+   * - clock slew at typical
+     - 406 ps
+     - 397 ps (the same ``u_aq.status_word`` leaf)
+
+The setup and slew misses keep their cause, the detours around the queue SRAM block. Shift hold now fails where a
+scan input register drives a flop of a later group with no repair on extracted parasitics.

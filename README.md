@@ -35,8 +35,8 @@ every miss stands in signoff/pending with its figure. The RTL is frozen (runs/r0
 | utilization, cells and SRAMs over the core | 53% | 50.2% placed, 55.4% final | r06 |
 | isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | bench, +test=workload |
 | cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | bench, +test=phy_timing |
-| coverage of the RTL | 90% lines and branches | 96.7% lines, 95.8% branches | r06 |
-| mutants | 85% of 30, 70% of 20 in control | pass, survivors 0, 2 and 108 | r06 |
+| coverage of the RTL | 90% lines and branches | passes in r06; 96.7% lines, 95.8% branches in r03 | r06, r03 |
+| mutants | 85% of 30, 70% of 20 in control | passes, survivors 0, 2 and 108; 93.3% and 95% in r03 | r06, r03 |
 
 The r06 figures come from `make signoff` in a clean clone. Its layout stages ran at commit d735c8b, and its
 sign-off configuration and own checks at 4d3b3f8. runs/runs.rst lists every run.
@@ -54,8 +54,10 @@ sign-off configuration and own checks at 4d3b3f8. runs/runs.rst lists every run.
 - Setup, slew and clock slew: nets with pins on both sides of the queue SRAM block detour through the congested
   centre in global route (2.8 mm of route for 0.44 mm) and stay unbuffered.
 - Hold after extraction, capture outputs and capture hold: no ECO repairs on extracted parasitics yet, and the
-  r06 tree balances capture poorly. The reworked tree of run r05 (commit 84f7492, tried through global route
-  only) brings insertion to 3.53 ns at the tree stage and balances capture, and is the tree of the next layout.
+  r06 tree balances capture poorly. The reworked tree of run r05 (commit 84f7492) brings insertion to 3.53 ns at the tree stage and
+  balances capture. Taken through detailed route, it gave -2.16 ns of setup, -0.28 ns at the capture outputs and
+  met port skew in func in the sign-off timing group, with shift hold at -2.71 ns. It is the tree of the next
+  layout.
 - Gate-level simulation in sign-off failed from random starts because the bench judged outputs before reset. The
   bench is fixed (commit bfb3c15) and passes from those starts on RTL, and has not been run on the netlists.
 - Fill misses the kit's minimum GatPoly and Metal2 densities, and one antenna net is left.
