@@ -36,8 +36,8 @@ Flow
      - 8 min
      - seal ring, fill (Activ 36.5%, Metal1 to Metal5 32 to 44%), LEF, Liberty, SPEF and SDC
    * - ``signoff run``
-     - over 2 h
-     - FAIL, see below
+     - 2 h 23 min, stopped
+     - every check ended except the extra DRC rules on two tiles, so no verdict line was printed
 
 The flow's report at the final stage read +1.14 ns of setup at slow after its own extraction, against -3.89 ns in
 sign-off, although both parasitic files give about 0.4 pF on the nets of the worst paths. The flow's figure is not
@@ -46,7 +46,9 @@ used until the difference is found.
 Sign-off
 --------
 
-``signoff run`` ran every check. The failed items stand in signoff/pending with their figures.
+``signoff run`` finished every check but one. After two hours, the kit's extra DRC rules were still running on two
+tiles, and the run was stopped, so it printed no verdict line. With the failures below it could
+not have passed. The failed items stand in signoff/pending with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +87,13 @@ Sign-off
      - pass, 27 of 27
      - kit cells, SRAMs and pads as black boxes
    * - drc
-     - fail
+     - fail, not finished
      - main deck clean apart from the bond pad markers that the command notes; density misses (GatPoly 13.7%,
-       Metal2 32%, 52 windows of 800 um under 25% on Metal2 to Metal5)
+       Metal2 32%, 52 windows of 800 um under 25% on Metal2 to Metal5); extra rules clean on four tiles and not
+       finished on two
 
-The project's own checks, run by ``make checks`` on the same layout:
+The project's own checks, run by ``make checks`` on the same layout beside the sign-off run (the run's own call of
+``make checks`` never came, because the run was stopped):
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,9 @@ the north side.
 ## Status
 
 The design is not signed off. Run r06 took the full-size chip from a clean checkout through synthesis, scan,
-clock trees, routing, the GDS with seal ring and fill, and `signoff run` in every mode. The verdict is FAIL, and
-every miss stands in signoff/pending with its figure. The RTL is frozen (runs/r06_first_full_layout.rst).
+clock trees, routing, the GDS with seal ring and fill, and `signoff run` in every mode. The run was stopped after
+2 h 23 min of sign-off with the kit's extra DRC rules unfinished on two tiles, so it printed no verdict, and other
+checks had already failed. Every miss stands in signoff/pending with its figure. The RTL is frozen (runs/r06_first_full_layout.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,7 +31,7 @@ every miss stands in signoff/pending with its figure. The RTL is frozen (runs/r0
 | static IR drop in func (sign-off, 1.0 times the power) | 1.6% | passes | r06 |
 | static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 11.12 mV (own check) | r06 |
 | scan shift and memory BIST on the final netlist | pass | pass, 8 chains and 12 SRAMs | r06 |
-| DRC, LVS | clean | LVS clean; DRC fails on fill density only | r06 |
+| DRC, LVS | clean | LVS clean; DRC fails on fill density, extra rules unfinished on two tiles | r06 |
 | antennas | clean | one net at ratio 206.5 of 200 | r06 |
 | utilization, cells and SRAMs over the core | 53% | 50.2% placed, 55.4% final | r06 |
 | isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | bench, +test=workload |
