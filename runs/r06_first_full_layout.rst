@@ -92,6 +92,8 @@ not have passed. The failed items stand in signoff/pending with their figures.
        Metal2 32%, 52 windows of 800 um under 25% on Metal2 to Metal5); extra rules clean on four tiles and not
        finished on two
 
+Short excerpts of the timing, IR and own-check reports are in runs/r06_reports.txt.
+
 The project's own checks, run by ``make checks`` on the same layout beside the sign-off run (the run's own call of
 ``make checks`` never came, because the run was stopped):
 

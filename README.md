@@ -28,7 +28,7 @@ checks had already failed. Every miss stands in signoff/pending with its figure.
 | shift stagger at every flop and corner | at least 2.0 ns | 1.405 ns (own check) | r06 |
 | chains | within 5% | 1.25%, one port register 252 um from its pad | r06 |
 | hold buffers | under 8% of cell area | 3.53% | r06 |
-| static IR drop in func (sign-off, 1.0 times the power) | 1.6% | passes | r06 |
+| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.99 mV VDD, 2.36 mV VSS | r06 |
 | static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 11.12 mV (own check) | r06 |
 | scan shift and memory BIST on the final netlist | pass | pass, 8 chains and 12 SRAMs | r06 |
 | DRC, LVS | clean | LVS clean; DRC fails on fill density, extra rules unfinished on two tiles | r06 |
