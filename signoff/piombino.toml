@@ -13,6 +13,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The kit's extra DRC rules are left out, as a release run of over 10,000 cells
+# leaves them out: on this 2.93 x 2.93 mm die they ran over two hours on two
+# tiles without finishing (run r06). The main rules and the density rules run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
