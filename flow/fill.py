@@ -79,13 +79,10 @@ def fill_cell(name, shapes):
     return cell
 
 
-def fill(region, cell, footprint, pitch_x, pitch_y, margin=None, origin=pya.Point(0, 0)):
-    """Fill cells on one grid, so that any two keep the pitch's spacing.
-    With a margin, returns what the pass left, that far from its fill."""
-    left = pya.Region() if margin is not None else None
+def fill(region, cell, footprint, pitch_x, pitch_y, origin=pya.Point(0, 0)):
+    """Fill cells on one grid, so that any two keep the pitch's spacing."""
     top.fill_region(region, cell.cell_index(), footprint, pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
-                    origin, left, pya.Vector(um(margin or 0), um(margin or 0)), None)
-    return left
+                    origin, None, pya.Vector(0, 0), None)
 
 
 # GLOBAL DENSITY
@@ -114,40 +111,71 @@ def placed(cell, area_um2):
 
 
 # ACTIV AND GATPOLY
-# One tile holds an Activ square and a GatPoly bar 0.7 um beside it. No rule spaces the two fillers,
-# and the tile's densities (47.8% Activ, 23.9% GatPoly) lift the die over the global minimums
-# (AFil.g, GFil.g) from the open area alone. Fill keeps 1.5 um from every outline, which covers the
-# rules to Activ, GatPoly, Cont, NWell and TRANS (AFil.c to AFil.e, GFil.d to GFil.f) without
-# reading the cells' front end, and 11.2 um from the bond pads (Pad.d1R).
+# One tile holds an Activ square and a GatPoly bar that crosses it, 0.3 um over either edge, as a
+# gate crosses its channel (GFil.j asks 0.18). Stacking the two lifts the tile to 65% Activ and
+# 48% GatPoly, because the open area outside the rows, pads and SRAMs is only a fifth of the die
+# and must carry about 8% of the die's GatPoly for GFil.g. Fill keeps 1.5 um from every outline,
+# which covers the rules to Activ, GatPoly, Cont, NWell and TRANS (AFil.c to AFil.e, GFil.d to
+# GFil.f) without reading the cells' front end, and 11.2 um from the bond pads (Pad.d1R).
 activ, gatpoly = (1, 22), (5, 22)
-front = fill_cell("fill_activ_gatpoly", [(activ, box(0, 0, 4.8, 4.8)), (gatpoly, box(5.5, 0, 7.9, 4.8))])
+front = fill_cell("fill_activ_gatpoly", [(activ, box(0, 0.3, 4.6, 4.9)), (gatpoly, box(0.8, 0, 3.8, 5.2))])
 front_area = inner - (cells + srams + pad_ring).sized(um(1.5)) - bond_pads.sized(um(11.2))
-fill(front_area, front, box(0, 0, 7.9, 4.8), 8.6, 5.6)
-log(f"Activ density {100 * (density(1, drawn(1)) + placed(front, 23.04)):.1f}%, "
-    f"GatPoly {100 * (density(5, drawn(5)) + placed(front, 11.52)):.1f}%")
+fill(front_area, front, box(0, 0, 4.6, 5.2), 5.4, 6.0)
+log(f"Activ density {100 * (density(1, drawn(1)) + placed(front, 21.16)):.1f}%, "
+    f"GatPoly {100 * (density(5, drawn(5)) + placed(front, 15.6)):.1f}%")
 
 # METAL1 TO METAL5
 # Squares of 3 um keep 0.8 um from drawn metal (MFil.c asks 0.42). Their pitch is set so that each
 # layer ends near 45%, inside the global window of 35% to 60% (Mn.j, Mn.k) whatever the routing
-# brought, and never sparser than 20% of the open area, for the 800 um windows (MFil.h). The pitch
-# is rounded to 10 nm, so every filler stays on the 5 nm manufacturing grid. Where the dense grid
-# is reached, 1 um squares fill what it left. Metal1 to Metal4 stay off the SRAMs, which fill those
-# layers themselves. Bond pads hold no Metal1, so Metal1 fill runs under them.
+# brought, and never sparser than 20% of the open area. The pitch is rounded to 10 nm, so every
+# filler stays on the 5 nm manufacturing grid. Metal1 to Metal4 stay off the SRAMs, which fill
+# those layers themselves. Bond pads hold no Metal1, so Metal1 fill runs under them.
 #
 # Inside the rows, Metal1 is open only between the rails, where no square fits, and the rows stay
 # under the 25% local minimum without fill. Bars of 2.0 x 1.4 um go there on the row grid, 0.97 um
 # from either rail. The placed cells give the grid's phase.
+#
+# Over the rows, the routes of Metal2 to Metal5 leave gaps that few squares fit. With squares alone
+# those layers reach only 15% to 25% in the 800 um windows over the core (MFil.h asks 25%), and
+# Metal2 stays near 32% of the die (Mn.j asks 35%). The fill is therefore also cut from the free
+# area itself, at least 1 um wide (MFil.a1), and 0.5 um from drawn metal (MFil.c asks 0.42),
+# because the 0.8 um of the squares leaves those windows near 25%. Slots of 0.5 um on a 5 um grid
+# cut it into pieces below the 5 um maximum (MFil.a2). The squares are grown by the gap of their
+# own grid, so no piece lands between two squares of an open area. The few pieces that still break
+# the width or space rule where two corners meet are dropped.
 row_height = 3.78
 row_phase = next(instance.trans.disp.y for instance in top.each_inst() if standard.match(instance.cell.name))
 row_origin = pya.Point(0, row_phase % um(row_height) + um(1.19))
 metal_target = 0.45
 dense_pitch = 3.8
+piece_space = 0.5
+slot_pitch = 5.0
+
+
+def slots(region):
+    """Slots of piece_space width on the slot_pitch grid, across the region's bounding box."""
+    cut, period = um(piece_space), um(slot_pitch)
+    extent = region.bbox().enlarged(period, period)
+    lines = pya.Region()
+    for x in range(extent.left // period * period, extent.right, period):
+        lines.insert(pya.Box(x - cut // 2, extent.bottom, x + cut - cut // 2, extent.top))
+    for y in range(extent.bottom // period * period, extent.top, period):
+        lines.insert(pya.Box(extent.left, y - cut // 2, extent.right, y + cut - cut // 2))
+    return lines
+
+
+def opened(region, width):
+    """The region without its parts narrower than the width."""
+    return region.sized(-um(width / 2)).sized(um(width / 2))
+
+
 for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4"), (67, "metal5")):
     blocked = pad_ring if number == 67 else pad_ring + srams
     if number != 8:
         blocked = blocked + bond_pads
     metal = drawn(number)
-    area = inner - blocked.sized(um(0.8)) - metal.sized(um(0.8))
+    open_area = inner - blocked.sized(um(0.8))
+    area = open_area - metal.sized(um(0.8))
     before = density(number, metal)
     if number == 8:
         bar = fill_cell("fill_metal1_row", [((number, 22), box(0, 0, 2.0, 1.4))])
@@ -157,14 +185,21 @@ for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4
     share = (metal_target - before) * die.area() / max(area.area(), 1)
     share = min(max(share, 0.2), 9.0 / dense_pitch ** 2)
     pitch = max(round(3.0 / share ** 0.5, 2), dense_pitch)
-    small_squares = pitch == dense_pitch
     large = fill_cell(f"fill_{name}_large", [((number, 22), box(0, 0, 3.0, 3.0))])
-    left = fill(area, large, box(0, 0, 3.0, 3.0), pitch, pitch, margin=0.8)
+    fill(area, large, box(0, 0, 3.0, 3.0), pitch, pitch)
     after = before + placed(large, 9.0)
-    if small_squares:
-        small = fill_cell(f"fill_{name}_small", [((number, 22), box(0, 0, 1.0, 1.0))])
-        fill(left, small, box(0, 0, 1.0, 1.0), 1.6, 1.6)
-        after += placed(small, 1.0)
+    if number != 8:
+        squares = pya.Region(top.begin_shapes_rec(layout.layer(number, 22)))
+        free = open_area - metal.sized(um(piece_space)) - squares.sized(um(pitch - 3.0))
+        pieces = opened(free - slots(free), 1.0)
+        faults = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
+        count = pieces.count()
+        pieces = pieces.not_interacting(faults)
+        channel = layout.create_cell(f"fill_{name}_channel")
+        channel.shapes(layout.layer(number, 22)).insert(pieces)
+        top.insert(pya.CellInstArray(channel.cell_index(), pya.Trans()))
+        after += pieces.area() / die.area()
+        log(f"{name} channel fill {pieces.count()} pieces, {count - pieces.count()} dropped at a corner")
     log(f"{name} on a {pitch:.2f} um grid, density {100 * before:.1f}% before fill, {100 * after:.1f}% after")
 
 # TOPMETAL1 AND TOPMETAL2

@@ -47,11 +47,11 @@ define handoff_run
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/handoff_$(2).log; then rm -f $(3); exit 1; fi
 endef
 
-$(HANDOFF_VIEWS) &: $(FINAL_DIR)/piombino.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_VIEWS) &: $(FINAL_DIR)/piombino.odb flow/handoff.tcl flow/extract.tcl $(FLOW_COMMON)
 	$(call handoff_run,HANDOFF_STEP=views,views,$(HANDOFF_VIEWS))
 
-$(FINAL_DIR)/piombino_%.sdc: $(FINAL_DIR)/piombino.odb flow/handoff.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(FINAL_DIR)/piombino_%.sdc: $(FINAL_DIR)/piombino.odb flow/handoff.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call handoff_run,HANDOFF_STEP=sdc HANDOFF_MODE=$*,$*,$@)
 
-$(FINAL_DIR)/piombino_%.lib $(FINAL_DIR)/piombino_%.spef: $(FINAL_DIR)/piombino.odb flow/handoff.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(FINAL_DIR)/piombino_%.lib $(FINAL_DIR)/piombino_%.spef: $(FINAL_DIR)/piombino.odb flow/handoff.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call handoff_run,HANDOFF_STEP=corner HANDOFF_CORNER=$*,$*,$(FINAL_DIR)/piombino_$*.lib $(FINAL_DIR)/piombino_$*.spef)

@@ -1,22 +1,24 @@
 source flow/setup.tcl
+source flow/extract.tcl
 
 read_kit_libs
-read_db [stage_db droute]
+read_db [stage_db eco_route]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_kit_rc
 global_connect
 
 # DATABASE
-# The database and the DEF are written ahead of extraction, because extraction drops the router's patches.
 set final_dir $build_dir/final
 file mkdir $final_dir
 write_db $final_dir/$top.odb
 write_def $final_dir/$top.def
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_corner_spefs $build_dir/reports {slow fast}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/reports/${top}_$corner.spef
+}
 set report_dir $build_dir/reports
 foreach corner {slow fast} {
   set setup [format %.3f [sta::worst_slack -corner $corner -max]]

@@ -6,7 +6,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 export FLOW_BUILD FLOW_THREADS RTL_FILES
 
-.PHONY: synth floorplan place global-place groups chains cts repair groute droute final
+.PHONY: synth floorplan place global-place groups chains cts repair groute droute eco final
 
 synth: $(FLOW_BUILD)/synth/piombino.v
 floorplan: $(FLOW_BUILD)/pdn/piombino.odb
@@ -18,6 +18,7 @@ cts: $(FLOW_BUILD)/cts/piombino.odb
 repair: $(FLOW_BUILD)/repair_capture/piombino.odb
 groute: $(FLOW_BUILD)/groute/piombino.odb
 droute: $(FLOW_BUILD)/droute/piombino.odb
+eco: $(FLOW_BUILD)/eco_route/piombino.odb
 final: $(FLOW_BUILD)/final/piombino.odb
 
 # SYNTHESIS
@@ -62,8 +63,30 @@ $(eval $(call repair_stage,capture,$(FLOW_BUILD)/repair_shift/piombino.odb,repai
 $(eval $(call openroad_stage,groute,$(FLOW_BUILD)/repair_capture/piombino.odb))
 $(eval $(call openroad_stage,droute,$(FLOW_BUILD)/groute/piombino.odb))
 
+# ECO ON EXTRACTED PARASITICS
+# One session extracts the routed database and writes no database; the next repairs on those
+# parasitics and routes the changed nets.
+ECO_SPEF := $(FLOW_BUILD)/eco/piombino_slow.spef $(FLOW_BUILD)/eco/piombino_fast.spef
+
+$(ECO_SPEF) &: $(FLOW_BUILD)/droute/piombino.odb flow/eco_extract.tcl flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco_extract.log flow/eco_extract.tcl > /dev/null || { rm -f $(ECO_SPEF); exit 1; }
+
+# One session a mode, each on the database of the one before, then one route of the changed nets.
+define eco_stage
+$(FLOW_BUILD)/eco_$(1)/piombino.odb: $(2) $(ECO_SPEF) flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	ECO_MODE=$(1) ECO_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/eco_$(1).log flow/eco.tcl > /dev/null || { rm -f $$@; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/eco_$(1).log; then rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call eco_stage,func,$(FLOW_BUILD)/droute/piombino.odb,droute))
+$(eval $(call eco_stage,shift,$(FLOW_BUILD)/eco_func/piombino.odb,eco_func))
+$(eval $(call eco_stage,capture,$(FLOW_BUILD)/eco_shift/piombino.odb,eco_shift))
+$(eval $(call openroad_stage,eco_route,$(FLOW_BUILD)/eco_capture/piombino.odb))
+
 # FINAL DATABASE
-$(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def &: $(FLOW_BUILD)/droute/piombino.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def &: $(FLOW_BUILD)/eco_route/piombino.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl > /dev/null || { rm -f $(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def; exit 1; }
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/extract.tcl
 
 set final_dir $build_dir/final
 set step $::env(HANDOFF_STEP)
@@ -46,30 +47,11 @@ switch $step {
       read_liberty $lib
     }
 
-    # CUT RESISTANCE
-    # The flow's set_layer_rc rewrites the cut layers' resistance in the database, so the values
-    # that the technology LEF states are put back before extraction.
-    set layer ""
-    set lef [open $tech_lef]
-    foreach line [split [read $lef] \n] {
-      if {[regexp {^LAYER (\S+)} $line -> name]} {
-        set layer $name
-        set cut 0
-      } elseif {[regexp {^\s+TYPE CUT} $line]} {
-        set cut 1
-      } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      }
-    }
-    close $lef
-
     # PARASITICS
-    # The kit's rules are nominal. The slow and fast corners scale the capacitance by 1.12 and
-    # 0.88, the spread of the kit's extraction corners.
-    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    restore_cut_resistance
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -ext_model_file $extraction_rules
+    set scale [dict get $capacitance_scale $corner]
     adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     write_spef $final_dir/${top}_$corner.spef
     read_spef $final_dir/${top}_$corner.spef

@@ -1,0 +1,153 @@
+source flow/setup.tcl
+
+set mode $::env(ECO_MODE)
+read_kit_libs
+read_db [stage_db $::env(ECO_INPUT)]
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_kit_rc
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+# EXTRACTED PARASITICS
+# Repair reads the routed wires, because global route misjudges the detours around the SRAMs and
+# the wiring at their pins. New and changed nets get global-route estimates.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco/${top}_$corner.spef
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    puts [format "%s %s %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $label $::mode $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  report_tns
+}
+report_corners "before ECO"
+
+# SLEW AND CAPACITANCE
+# repair_design judges a wire by its own estimate when it has no global-route parasitics, and so
+# passes the nets that detour around the SRAMs. Each driver that breaks a limit on the extracted
+# wires is therefore upsized, or buffered where it has no larger size. Pads and SRAMs are left to
+# their own limits. Clock pins are held to 180 ps at the slow corner here, which keeps them under
+# the sign-off limit of 150 ps at the typical corner.
+proc buffer_electrical_violators {} {
+  set file $::report_dir/eco_electrical.txt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set report [open $file]
+  set lines [split [read $report] \n]
+  close $report
+  set names {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  set clock_pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.18} {
+      lappend names [get_full_name $pin]
+      incr clock_pins
+    }
+  }
+  set drivers [dict create]
+  foreach name $names {
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set drivers [[$candidate getInst] getName] [list [$candidate getInst] $net]
+      }
+    }
+  }
+  set upsized 0
+  set buffered 0
+  dict for {name entry} $drivers {
+    lassign $entry inst net
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] || [string match u_clk.u_root_* $name]
+        || [string match u_clk.u_stagger_* $name] || [string match sg13g2_*_16 $master]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
+      replace_cell $name sg13g2_${kind}_[expr {$size == 8 ? 16 : 8}]
+      incr upsized
+    } else {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_slew
+      incr buffered
+    }
+  }
+  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit ($clock_pins clock pins), $upsized upsized, $buffered buffered"
+}
+
+# CLOCK ROOTS
+set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
+
+# REPAIR
+# Each mode is repaired in a session of its own, because constraints read later add to those read
+# before. Functional mode gets slew, setup and hold, and the test modes hold only. Fill comes out
+# first so that the buffers find room.
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+if {$mode eq "func"} {
+  buffer_electrical_violators
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin 0.05
+} else {
+  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+}
+
+# LEGALIZE NEW CELLS
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net whose cells are new, resized or moved loses its detailed wires, so that the router takes it
+# again. Other nets keep theirs.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name]
+      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $changed_nets] nets to route again"
+global_route -end_incremental -allow_congestion
+report_corners "after ECO, global route"
+
+save_stage eco_$mode

@@ -1,0 +1,32 @@
+source flow/setup.tcl
+
+read_kit_libs
+read_db [stage_db eco_capture]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_kit_rc
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set report_dir $build_dir/reports
+
+# ROUTE
+# Only the nets that the repair sessions left without wires are routed, on their new guides.
+set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route {*}$route_args
+
+# ANTENNAS
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas -ratio_margin 20
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/eco_antennas.txt
+if {![design_is_routed]} {
+  error "the ECO route left unrouted nets"
+}
+report_design_area
+
+save_stage eco_route
