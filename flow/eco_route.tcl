@@ -16,7 +16,9 @@ global_connect
 detailed_route {*}$route_args
 
 # ANTENNAS
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+# One round, because the detailed route stage has repaired the nets that the ECO left alone, and each
+# round costs another pass of the router over the whole die.
+for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 20
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
