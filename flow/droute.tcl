@@ -22,8 +22,11 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
+# The route stops after ten passes. A few shorts at pins beside the queue SRAMs outlived the
+# stubborn-tile passes, each of which takes a quarter of an hour over the whole die. The ECO route
+# takes up what is left, and the sign-off deck judges the result.
 set route_args [list -output_drc $report_dir/droute_drc.rpt -output_maze $build_dir/logs/droute_maze.log \
-  -drc_report_iter_step 10 -verbose 1]
+  -drc_report_iter_step 10 -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS AFTER ROUTING

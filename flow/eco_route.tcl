@@ -9,8 +9,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set report_dir $build_dir/reports
 
 # ROUTE
-# Only the nets that the repair sessions left without wires are routed, on their new guides.
-set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+# Only the nets that the repair sessions left without wires are routed, on their new guides. The
+# route is bounded like the detailed route stage, and the sign-off deck judges what is left.
+set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1]
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route {*}$route_args
