@@ -77,3 +77,23 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - main deck clean, density misses
      - 1.375 cells, 0.836 SRAMs (55.4%)
      - r06_first_full_layout.rst
+   * - r07
+     - 9817a25 (to global route), 06bd242
+     - GDS and sign-off
+     - -2.254 (sign-off)
+     - -17.6 (13 endpoints)
+     - met in func and shift, -0.020 (capture, fast)
+     - 0
+     - main and density decks clean, extra rules not run
+     - 1.310 cells, 0.836 SRAMs (53.7%)
+     - r07_eco_and_signoff.rst
+   * - r08
+     - 9817a25 with trial scripts
+     - global route (trial)
+     - +0.037 (-1.739 before repair)
+     - -8.29 before repair
+     - +0.123
+     - 0
+     - not run
+     - not measured
+     - r08_queue_channel_trial.rst
