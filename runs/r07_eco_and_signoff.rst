@@ -137,7 +137,7 @@ The run ended with::
        every clock stopped in test mode. The cause is not yet found.
    * - record
      - error
-     - runs/signoff.csv had no row; it was then written for the timing and antenna checks by a run with --only
+     - runs/signoff.csv had no row; it was then written with the eight timing figures by a run with --only
        and --record
 
 A check that says "nothing fails under the pending row" failed only because signoff/pending still held the r06

@@ -72,8 +72,8 @@ detailed route with the script of 9817a25, and every later stage, sign-off and t
 - Gate-level simulation in sign-off: the final netlist fails test=scan from every start, because the link sends
   no bytes after a grant once reset has been applied with every clock stopped in test mode. The synthesized netlist
   and the RTL pass the same test, and the cause is not yet found.
-- The record of figures (runs/signoff.csv) holds r07's timing and antenna figures from a run with --only; a whole
-  run with --record is still to come.
+- The record of figures (runs/signoff.csv, written by `signoff run --record`) holds r07's timing figures from a run
+  with --only. A whole run with --record is still to come.
 - Port skew in shift (scan port registers in group 0, other port registers in later groups) and in capture.
 - Insertion (3.626 ns against 3.5 ns), the smallest stagger step (1.919 ns against 2.0 ns) and one scan port
   register 252 um from its pad (own checks).
