@@ -8,5 +8,5 @@ source constraints/environment.sdc
 source constraints/test_ports.sdc
 
 # RESET
-set_input_delay -clock core_clk -max 8.0 [get_ports rst_n]
-set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
+# The test protocol changes rst_n only while core_clk is held low, and holds it inactive through every capture.
+set_case_analysis 1 [get_ports rst_n]

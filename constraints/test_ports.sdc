@@ -1,5 +1,5 @@
 # TEST PORTS
-# The tester times every signal port against the core_clk pad in both test modes.
+# In capture the tester times every signal port against the core_clk pad.
 set test_inputs [get_ports {phy_sysclk phy_ctl[*] phy_d[*] phy_linkon sin0_data[*] sin0_valid sin0_start sin1_data[*] sin1_valid sin1_start spi_sck spi_cs_n spi_mosi}]
 set test_outputs [get_ports {phy_ctl[*] phy_d[*] phy_lreq phy_lps sin0_ready sin1_ready sout0_* sout1_* spi_miso spi_irq_n}]
 set_input_delay -clock core_clk -max 8.0 $test_inputs

@@ -62,8 +62,34 @@ driver = "sg13g2_buf_4"
 load_ff = 10000.0
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_en", "test_mode", "rst_n"]
 modes = ["shift", "capture"]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["sin0_data[0]", "sin0_data[1]", "sin0_data[2]", "sin0_data[3]", "sin1_data[0]", "sin1_data[1]", "sin1_data[2]", "sin1_data[3]"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["sout0_data[0]", "sout0_data[1]", "sout0_data[2]", "sout0_data[3]", "sout1_data[0]", "sout1_data[1]", "sout1_data[2]", "sout1_data[3]"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
@@ -72,3 +98,14 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_iso_share_pct"
 min = 79.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 8580000.0
+max = 8590000.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um - die_height_um"
+min = 0.0
+max = 0.0
