@@ -17,6 +17,22 @@ set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set_output_delay -clock core_clk -max 8.0 $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
+# OTHER SIGNAL PORTS
+# The tester holds every other input still and strobes no other output while scan_en is high, so
+# their paths are false in shift. They keep the capture budget as a delay, so that no port is left
+# without one. The scan shift simulation drives these inputs to X and ignores these outputs, and the
+# chains still unload exactly.
+set held_inputs [get_ports {phy_ctl[*] phy_d[*] phy_linkon sin0_data[4] sin0_data[5] sin0_data[6] sin0_data[7] sin0_valid sin0_start sin1_data[4] sin1_data[5] sin1_data[6] sin1_data[7] sin1_valid sin1_start spi_cs_n spi_mosi}]
+set unread_outputs [get_ports {phy_ctl[*] phy_d[*] phy_lreq phy_lps sin0_ready sin1_ready sout0_data[4] sout0_data[5] sout0_data[6] sout0_data[7] sout0_valid sout0_start sout1_data[4] sout1_data[5] sout1_data[6] sout1_data[7] sout1_valid sout1_start spi_miso spi_irq_n}]
+set_input_delay -clock core_clk -max 8.0 $held_inputs
+set_input_delay -clock core_clk -min 0.0 $held_inputs
+set_output_delay -clock core_clk -max 8.0 $unread_outputs
+set_output_delay -clock core_clk -min 0.0 $unread_outputs
+# Held inputs launch nothing while scan_en is high.
+set_false_path -from $held_inputs
+# Unread outputs are not strobed while scan_en is high.
+set_false_path -to $unread_outputs
+
 # SCAN EXCEPTIONS
 # With scan_en high a scan flop captures its scan input and never its functional D, and a clock gate is held
 # open by its test enable, so the D and GATE checks are false in shift. Kept, they would fail hold on every

@@ -35,6 +35,10 @@ sdc = ["constraints/capture.sdc"]
 name = ["u_pads.u_pad_*.u_cell/pad"]
 reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit, inside the range of their delay tables"
 
+[[timing.offset]]
+name = ["u_pads.scan_in_q[*]_reg", "u_pads.scan_out_q[*]_reg"]
+reason = "the scan port registers are clocked in stagger group 0 on purpose, so that in shift the tester's 8 ns pin budgets count from the earliest group edge while the other registers follow up to three steps later; in capture, where nothing is staggered, they share the test clock's arrival with every other register"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = []
