@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
 set mode $::env(ECO_MODE)
+set stage $::env(ECO_STAGE)
 read_kit_libs
 read_db [stage_db $::env(ECO_INPUT)]
 set ::clock_tree_built 1
@@ -29,9 +30,11 @@ report_corners "before ECO"
 # SLEW AND CAPACITANCE
 # repair_design judges a wire by its own estimate when it has no global-route parasitics, and so
 # passes the nets that detour around the SRAMs. Each driver that breaks a limit on the extracted
-# wires is therefore upsized, or buffered where it has no larger size. Pads and SRAMs are left to
-# their own limits. Clock pins are held to 180 ps at the slow corner here, which keeps them under
-# the sign-off limit of 150 ps at the typical corner.
+# wires is therefore upsized, or buffered where it has no larger size. A buffer at the driver leaves
+# a long wire as slow as before, so a net whose farthest load is more than 400 um away also gets a
+# repeater halfway between the driver and its loads. Pads and SRAMs are left to their own limits.
+# Clock pins are held to 180 ps at the slow corner here, which keeps them under the sign-off limit
+# of 150 ps at the typical corner.
 proc buffer_electrical_violators {} {
   set file $::report_dir/eco_electrical.txt
   report_check_types -max_slew -max_capacitance -violators > $file
@@ -65,6 +68,7 @@ proc buffer_electrical_violators {} {
   }
   set upsized 0
   set buffered 0
+  set split 0
   dict for {name entry} $drivers {
     lassign $entry inst net
     set master [[$inst getMaster] getName]
@@ -72,17 +76,44 @@ proc buffer_electrical_violators {} {
         || [string match u_clk.u_stagger_* $name] || [string match sg13g2_*_16 $master]} {
       continue
     }
-    if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
+    lassign [$inst getLocation] x y
+    set loads {}
+    set span 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend loads [list $load_x $load_y]
+        set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+    }
+    if {[llength $loads] && [ord::dbu_to_microns $span] > 400.0 && [$net getSigType] ne "CLOCK"} {
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        set sum_x [expr {$sum_x + [lindex $load 0]}]
+        set sum_y [expr {$sum_y + [lindex $load 1]}]
+      }
+      set middle_x [expr {($x + $sum_x / [llength $loads]) / 2}]
+      set middle_y [expr {($y + $sum_y / [llength $loads]) / 2}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
+        -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] -buffer_name eco_slew
+      if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
+        replace_cell $name sg13g2_${kind}_[expr {$size == 8 ? 16 : 8}]
+      } else {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_slew
+      }
+      incr split
+    } elseif {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
       replace_cell $name sg13g2_${kind}_[expr {$size == 8 ? 16 : 8}]
       incr upsized
     } else {
-      lassign [$inst getLocation] x y
       insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_slew
       incr buffered
     }
   }
-  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit ($clock_pins clock pins), $upsized upsized, $buffered buffered"
+  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit ($clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway"
 }
 
 # CLOCK ROOTS
@@ -90,20 +121,25 @@ set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
 
 # REPAIR
 # Each mode is repaired in a session of its own, because constraints read later add to those read
-# before. Functional mode gets slew, setup and hold, and the test modes hold only. Fill comes out
-# first so that the buffers find room.
+# before. Functional mode gets slew, setup and hold, and the test modes hold only. A last functional
+# session repairs setup again, since the test modes' hold buffers also sit on functional paths. Fill
+# comes out first so that the buffers find room.
 set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$stage eq "eco_setup"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+} elseif {$mode eq "func"} {
   buffer_electrical_violators
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 0.05
 } else {
-  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+  # The test modes' margin covers the change from these parasitics to the routed ones, which took
+  # 0.07 ns from one capture endpoint in run r07.
+  repair_timing -hold -hold_margin 0.10 -allow_setup_violations
 }
 
 # LEGALIZE NEW CELLS
@@ -149,5 +185,9 @@ dict for {name net} $changed_nets {
 puts "ECO: [dict size $changed_nets] nets to route again"
 global_route -end_incremental -allow_congestion
 report_corners "after ECO, global route"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_electrical.txt
+set report [open $report_dir/${stage}_electrical.txt]
+puts "ECO: [regexp -all {VIOLATED} [read $report]] pins over a slew or capacitance limit after repair, on extracted wires and estimates of the new ones"
+close $report
 
-save_stage eco_$mode
+save_stage $stage

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 read_kit_libs
-read_db [stage_db eco_capture]
+read_db [stage_db eco_setup]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_kit_rc

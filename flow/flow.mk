@@ -72,18 +72,20 @@ $(ECO_SPEF) &: $(FLOW_BUILD)/droute/piombino.odb flow/eco_extract.tcl flow/extra
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/eco_extract.log flow/eco_extract.tcl > /dev/null || { rm -f $(ECO_SPEF); exit 1; }
 
-# One session a mode, each on the database of the one before, then one route of the changed nets.
+# One session a mode, each on the database of the one before, a last setup session in func, then
+# one route of the changed nets.
 define eco_stage
-$(FLOW_BUILD)/eco_$(1)/piombino.odb: $(2) $(ECO_SPEF) flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(FLOW_BUILD)/$(1)/piombino.odb: $(FLOW_BUILD)/$(3)/piombino.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
-	ECO_MODE=$(1) ECO_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/eco_$(1).log flow/eco.tcl > /dev/null || { rm -f $$@; exit 1; }
-	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/eco_$(1).log; then rm -f $$@; exit 1; fi
+	ECO_STAGE=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > /dev/null || { rm -f $$@; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/$(1).log; then rm -f $$@; exit 1; fi
 endef
 
-$(eval $(call eco_stage,func,$(FLOW_BUILD)/droute/piombino.odb,droute))
-$(eval $(call eco_stage,shift,$(FLOW_BUILD)/eco_func/piombino.odb,eco_func))
-$(eval $(call eco_stage,capture,$(FLOW_BUILD)/eco_shift/piombino.odb,eco_shift))
-$(eval $(call openroad_stage,eco_route,$(FLOW_BUILD)/eco_capture/piombino.odb))
+$(eval $(call eco_stage,eco_func,func,droute))
+$(eval $(call eco_stage,eco_shift,shift,eco_func))
+$(eval $(call eco_stage,eco_capture,capture,eco_shift))
+$(eval $(call eco_stage,eco_setup,func,eco_capture))
+$(eval $(call openroad_stage,eco_route,$(FLOW_BUILD)/eco_setup/piombino.odb))
 
 # FINAL DATABASE
 $(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def &: $(FLOW_BUILD)/eco_route/piombino.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
