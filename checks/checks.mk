@@ -123,7 +123,7 @@ INSERTION_LIMIT_NS ?= 3.5
 STAGGER_STEP_NS ?= 2.0
 STAGGER_SPAN_NS ?= 14.5
 CLOCK_CORNERS := slow typ fast
-LAYOUT_CHECKS := insertion_delay stagger_step chain_length hold_buffer_area utilization tm2_spacing
+LAYOUT_CHECKS := insertion_delay stagger_step chain_length hold_buffer_area utilization tm2_spacing routing_layer
 LAYOUT_CASES := $(CHECKS_BUILD)/cases
 
 .PHONY: $(LAYOUT_CHECKS:%=check-%) $(LAYOUT_CHECKS:%=case-%) FORCE
@@ -197,6 +197,9 @@ check-utilization:
 check-tm2_spacing:
 	$(call database_check,tm2_spacing,PASS,$(CHECKS_BUILD)/tm2_spacing.txt,CHECK_ODB=$(FINAL_ODB))
 
+check-routing_layer:
+	$(call database_check,routing_layer,PASS,$(CHECKS_BUILD)/routing_layer.txt,CHECK_ODB=$(FINAL_ODB))
+
 case-chain_length:
 	$(call database_check,chain_length,FAIL,$(LAYOUT_CASES)/chain_length.txt,CHECK_ODB=tests/cases/chain_length/chains.def \
 	  CHAIN_LIST=tests/cases/chain_length/scan_chains.txt)
@@ -210,3 +213,30 @@ case-utilization:
 
 case-tm2_spacing:
 	$(call database_check,tm2_spacing,FAIL,$(LAYOUT_CASES)/tm2_spacing.txt,CHECK_ODB=tests/cases/tm2_spacing/straps.def)
+
+# The routing case edits a copy of the final database, adding a TopMetal1 wire to a clock net and
+# a TopMetal2 wire that leaves the phy_lreq pads, and both must be found.
+case-routing_layer:
+	@mkdir -p $(LAYOUT_CASES)/routing_layer
+	CASE_SOURCE=$(FINAL_ODB) CASE_ODB=$(LAYOUT_CASES)/routing_layer/piombino.odb \
+	  $(OPENROAD) -log $(LAYOUT_CASES)/routing_layer/edit.log tests/cases/routing_layer/high_wires.tcl > /dev/null
+	$(call database_check,routing_layer,FAIL,$(LAYOUT_CASES)/routing_layer.txt,CHECK_ODB=$(LAYOUT_CASES)/routing_layer/piombino.odb)
+	grep -q '^phy_lreq .* TopMetal2 at ' $(LAYOUT_CASES)/routing_layer.txt
+	grep -q ' TopMetal1 at ' $(LAYOUT_CASES)/routing_layer.txt
+
+# PAD PLAN BAD INPUT
+# A copy of the final database with the phy_lreq and sout0_start pads swapped and the north I/O
+# ground pad removed. The pad plan must refuse it for both reasons.
+.PHONY: case-pad_plan
+check-cases: case-pad_plan
+
+case-pad_plan:
+	@mkdir -p $(LAYOUT_CASES)/pad_plan
+	rm -f $(LAYOUT_CASES)/pad_plan/pad_plan.rst
+	CASE_SOURCE=$(FINAL_ODB) CASE_ODB=$(LAYOUT_CASES)/pad_plan/piombino.odb \
+	  $(OPENROAD) -log $(LAYOUT_CASES)/pad_plan/edit.log tests/cases/pad_plan/swap_sides.tcl > /dev/null
+	! PAD_PLAN_ODB=$(LAYOUT_CASES)/pad_plan/piombino.odb PAD_PLAN_OUT=$(LAYOUT_CASES)/pad_plan/pad_plan.rst \
+	  $(OPENROAD) -log $(LAYOUT_CASES)/pad_plan/pad_plan.log flow/pad_plan.tcl > /dev/null
+	grep -q 'phy_lreq is on the south side' $(LAYOUT_CASES)/pad_plan/pad_plan.log
+	grep -q 'north supply pads are' $(LAYOUT_CASES)/pad_plan/pad_plan.log
+	test ! -e $(LAYOUT_CASES)/pad_plan/pad_plan.rst

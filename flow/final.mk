@@ -4,7 +4,7 @@ GDS_DIR := $(FLOW_BUILD)/gds
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIZE := $(shell sed -n 's/^set die_size \([0-9.]*\).*/\1/p' flow/setup.tcl)
 
-.PHONY: gds handoff
+.PHONY: gds handoff pad-plan reports
 
 gds: $(FINAL_DIR)/piombino.gds
 
@@ -55,3 +55,35 @@ $(FINAL_DIR)/piombino_%.sdc: $(FINAL_DIR)/piombino.odb flow/handoff.tcl flow/ext
 
 $(FINAL_DIR)/piombino_%.lib $(FINAL_DIR)/piombino_%.spef: $(FINAL_DIR)/piombino.odb flow/handoff.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call handoff_run,HANDOFF_STEP=corner HANDOFF_CORNER=$*,$*,$(FINAL_DIR)/piombino_$*.lib $(FINAL_DIR)/piombino_$*.spef)
+
+# PAD PLAN
+# doc/pad_plan.rst is generated from the final database and committed. The script refuses a pad
+# order that leaves the floorplan's sides or supply pairs.
+PAD_PLAN_ODB ?= $(FINAL_DIR)/piombino.odb
+
+pad-plan:
+	@mkdir -p $(FLOW_BUILD)/logs
+	PAD_PLAN_ODB=$(PAD_PLAN_ODB) PAD_PLAN_OUT=doc/pad_plan.rst \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/pad_plan.log flow/pad_plan.tcl > /dev/null
+
+# TIMING REPORTS
+# One session for each mode and corner, on the final database and the corner's SPEF.
+REPORT_ODB ?= $(FINAL_DIR)/piombino.odb
+REPORT_SPEF_slow ?= $(FINAL_DIR)/piombino_slow.spef
+REPORT_SPEF_fast ?= $(FINAL_DIR)/piombino_fast.spef
+REPORT_CORNERS := slow fast
+REPORT_DIR := $(FLOW_BUILD)/reports
+REPORT_TARGETS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(REPORT_CORNERS),report-$(mode)-$(corner)))
+
+.PHONY: $(REPORT_TARGETS)
+reports: $(REPORT_TARGETS)
+
+define timing_report
+report-$(1)-$(2):
+	@mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/timing_$(1)_$(2).txt
+	REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF_$(2)) \
+	  REPORT_OUT=$(REPORT_DIR)/timing_$(1)_$(2).txt $(OPENROAD) -log $(REPORT_DIR)/timing_$(1)_$(2).log flow/reports.tcl > /dev/null
+	@if grep -E '^\[ERROR' $(REPORT_DIR)/timing_$(1)_$(2).log; then exit 1; fi
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
