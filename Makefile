@@ -45,12 +45,14 @@ picture: $(BUILD)/piombino/final/piombino.def
 	klayout -zz -r flow/picture.py -rd def_file=$< -rd out_file=runs/layout.png -rd size=900
 
 # SIGN-OFF
-# The flow runs to the GDS and the hand-off views, then the command and the project's own checks.
-# Each half runs whatever the other gives, and a failure of either fails the target.
+# The flow runs to the GDS and the hand-off views, then the command, the project's own checks, the
+# hand-off timing reports and the pad plan. Each part runs whatever the others give, and a failure
+# of any fails the target.
 signoff: gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k reports pad-plan || status=1; \
 	exit $$status
 
 clean:
