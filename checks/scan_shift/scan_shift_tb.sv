@@ -24,9 +24,16 @@ module scan_shift_tb;
   wire sout1_valid;
   wire sout1_start;
 
+  // HELD INPUTS
+  // The tester holds every input other than the scan data still while scan_en is high, and the shift
+  // SDC treats their paths as false. They are driven to X through every shift, so that any chain cell
+  // that depended on one of them would unload X and fail the compare.
+  wire held = scan_en === 1'b1 ? 1'bx : 1'b0;
+  wire held_high = scan_en === 1'b1 ? 1'bx : 1'b1;
+
   // The PHY keeps driving idle on its side of the link pads.
-  assign (weak0, weak1) phy_ctl = 2'b00;
-  assign (weak0, weak1) phy_d = 8'h00;
+  assign (weak0, weak1) phy_ctl = {2{held}};
+  assign (weak0, weak1) phy_d = {8{held}};
 
   piombino dut (
     .phy_sysclk (1'b0),
@@ -34,19 +41,19 @@ module scan_shift_tb;
     .phy_d      (phy_d),
     .phy_lreq   (phy_lreq),
     .phy_lps    (phy_lps),
-    .phy_linkon (1'b0),
-    .sin0_data  ({4'h0, scan_in0}),
-    .sin0_valid (1'b0),
-    .sin0_start (1'b0),
+    .phy_linkon (held),
+    .sin0_data  ({{4{held}}, scan_in0}),
+    .sin0_valid (held),
+    .sin0_start (held),
     .sin0_ready (sin0_ready),
     .spi_sck    (1'b0),
-    .spi_cs_n   (1'b1),
-    .spi_mosi   (1'b0),
+    .spi_cs_n   (held_high),
+    .spi_mosi   (held),
     .spi_miso   (spi_miso),
     .spi_irq_n  (spi_irq_n),
-    .sin1_data  ({4'h0, scan_in1}),
-    .sin1_valid (1'b0),
-    .sin1_start (1'b0),
+    .sin1_data  ({{4{held}}, scan_in1}),
+    .sin1_valid (held),
+    .sin1_start (held),
     .sin1_ready (sin1_ready),
     .core_clk   (core_clk),
     .rst_n      (rst_n),
