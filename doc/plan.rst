@@ -369,9 +369,17 @@ requirement.
    * - SPI outputs (``spi_miso``, ``spi_irq_n``)
      - output delay 20 ns to the rising edge
      - launched on the rising edge and sampled on the next one: 50 - 20 - 1.5 = 28.5 ns
-   * - test ports in ``shift`` and ``capture``
+   * - scan data ports in ``shift`` (``sin0_data[3:0]``, ``sin1_data[3:0]``, ``sout0_data[3:0]``,
+       ``sout1_data[3:0]``)
      - input and output delay 8 ns max, 0 ns min, at 20 ns
-     - every scan port register is a group 0 flop beside its pad
+     - every scan port register is a group 0 flop beside its pad. The tester holds every other input still and
+       strobes no other output while ``scan_en`` is high, so their paths are false in ``shift``
+   * - signal ports in ``capture``
+     - input and output delay 8 ns max, 0 ns min, at 20 ns
+     - the tester times every signal port against the ``core_clk`` pad
+   * - ``scan_en``, ``test_mode``, ``rst_n`` in ``shift`` and ``capture``
+     - held by case analysis
+     - the test protocol changes them only while ``core_clk`` is held low
 
 Stagger. At least 2 ns between consecutive groups at every flop and every corner. The step is about 2.3 ns at fast
 and 5.1 ns at slow. A group 3 hop into group 2 keeps about 15 ns of the 20 ns period at slow.
@@ -416,6 +424,10 @@ bad input kept in tests/cases/KEY, where it must fail.
      - standard cells and macros over the core, at most 54% after placement, reported at the final stage
    * - ``tm2_spacing``
      - 5 um between TopMetal2 shapes where one is wider than 5 um and they run side by side for over 50 um
+   * - ``routing_layer``
+     - no wire of a signal or clock net above Metal5, except the shapes of a port net that lie inside its own bond
+       pad or pad cell. It stands in for the command's ``top_layer`` item, which counts the 65 port nets whose bond
+       pads lie on TopMetal2
    * - ``scan_shift_sim``
      - a pattern through all eight chains of the final netlist at 20 ns, following the ``scan_en`` protocol, with
        ``scan_en`` asserted through every shift and only the scan outputs compared
