@@ -290,6 +290,67 @@ dict for {chain cells} $chains {
     $register setPlacementStatus PLACED
   }
 }
+
+# LOCKUP LATCHES
+# Where a chain steps up a group, the capturing flop is clocked one stagger step after the launching
+# one. Delay cells on that hop would cost functional setup, because the kit's scan flop times SCD in
+# every mode, so a latch on the launching flop's own clock net holds the bit until the low phase.
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set latches [dict create]
+dict for {chain cells} $chains {
+  dict set latches $chain {}
+  for {set i 1} {$i < [llength $cells]} {incr i} {
+    set from [lindex $cells [expr {$i - 1}]]
+    set to [lindex $cells $i]
+    set group [dict get $flop_group [$to getName]]
+    if {$group != [dict get $flop_group [$from getName]] + 1} {
+      continue
+    }
+    set name scan_lockup_${chain}_$group
+    set latch [odb::dbInst_create $block $latch_master $name]
+    set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+    set reset_net [odb::dbNet_create $block ${name}_reset]
+    [$tie findITerm L_HI] connect $reset_net
+    [$latch findITerm RESET_B] connect $reset_net
+    [$latch findITerm GATE_N] connect [[$from findITerm CLK] getNet]
+    [$latch findITerm D] connect [[$from findITerm Q] getNet]
+    set scan_input [$to findITerm SCD]
+    $scan_input disconnect
+    set latch_net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $latch_net
+    $scan_input connect $latch_net
+
+    # Latch and tie go on the core side of the launching flop, and legalization takes them from there.
+    lassign [$from getLocation] x y
+    set latch_width [[$latch getMaster] getWidth]
+    set tie_width [[$tie getMaster] getWidth]
+    if {[um $x] < ($core_x0 + $core_x1) / 2} {
+      set latch_x [expr {$x + [[$from getMaster] getWidth]}]
+      set tie_x [expr {$latch_x + $latch_width}]
+    } else {
+      set latch_x [expr {$x - $latch_width}]
+      set tie_x [expr {$latch_x - $tie_width}]
+    }
+    foreach {inst inst_x} [list $latch $latch_x $tie $tie_x] {
+      $inst setOrient [$from getOrient]
+      $inst setLocation $inst_x $y
+      $inst setPlacementStatus PLACED
+    }
+    dict lappend latches $chain $latch
+  }
+}
+global_connect
+
+# A chain of group g enters in group 0 and steps up one group at a time, so it holds g latches.
+dict for {chain chain_latches} $latches {
+  if {[llength $chain_latches] != $chain / 2} {
+    lappend faults "chain $chain has [llength $chain_latches] lockup latches for [expr {$chain / 2}] steps up"
+  }
+}
+if {[llength $faults]} {
+  error [join $faults "\n"]
+}
 detailed_placement
 check_placement -verbose
 
@@ -310,10 +371,11 @@ dict for {chain cells} $chains {
 close $list_file
 
 set report [open $build_dir/reports/chains.txt w]
-puts $report [format "%-6s %-14s %-14s %7s" chain "scan in" "scan out" length]
+puts $report [format "%-6s %-14s %-14s %7s %8s" chain "scan in" "scan out" length latches]
 dict for {chain cells} $chains {
   lassign [dict get $chain_ports $chain] scan_in scan_out
-  puts $report [format "%-6d %-14s %-14s %7d" $chain $scan_in $scan_out [expr {[llength $cells] - 2}]]
+  puts $report [format "%-6d %-14s %-14s %7d %8d" $chain $scan_in $scan_out [expr {[llength $cells] - 2}] \
+    [llength [dict get $latches $chain]]]
 }
 puts $report [format "spread from the mean length %.2f%%" $spread]
 set group_flops {0 0 0 0}
@@ -321,7 +383,8 @@ dict for {name group} $flop_group {
   lset group_flops $group [expr {[lindex $group_flops $group] + 1}]
 }
 puts $report "flops per group after the steps: $group_flops"
+puts $report "lockup latches: [join [lmap latch [concat {*}[dict values $latches]] {$latch getName}]]"
 close $report
-puts "chain lengths $lengths, spread [format %.2f $spread]%, flops per group $group_flops"
+puts "chain lengths $lengths, spread [format %.2f $spread]%, flops per group $group_flops, [llength [concat {*}[dict values $latches]]] lockup latches"
 
 save_stage chains

@@ -41,6 +41,11 @@ ports = []
 stage = "layout"
 reason = "scan chains are stitched after placement between the scan port registers, and test_mode selects them onto the stream output pads"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan hop that steps up a shift stagger group passes through a latch on the launching flop's clock, in place of hold delay cells that would cost functional setup on SCD"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
