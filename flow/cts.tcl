@@ -53,6 +53,10 @@ proc is_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
+proc is_latch {inst} {
+  return [string match sg13g2_dl* [[$inst getMaster] getName]]
+}
+
 proc is_gate {inst} {
   return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
 }
@@ -238,12 +242,15 @@ foreach domain $domains {
     set root [$block findInst u_clk.u_root_${domain}_$group.u_cell]
     set net [output_net $root]
     set classes [dict create flops {} gates {} srams {} ports {}]
+    set lockups {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^u_pads\.scan_(in|out)_q} [$inst getName]]} {
+      if {[is_latch $inst]} {
+        lappend lockups [list $iterm [driver_of [[$inst findITerm D] getNet]]]
+      } elseif {[regexp {^u_pads\.scan_(in|out)_q} [$inst getName]]} {
         dict lappend classes ports [pin_name $iterm]
       } elseif {[is_flop $inst]} {
         dict lappend classes flops [pin_name $iterm]
@@ -310,6 +317,14 @@ foreach domain $domains {
       set branch [split_net $pins $trunk_cell $hub clock_sram_${domain}_$group]
       build_trunk $branch $hub $pin_edge clock_sram_${domain}_${group}_trunk 1
       dict set branches srams:$macro $branch
+    }
+
+    # A lockup latch follows its launching flop onto that flop's clock net, so that both take the
+    # same edge and the latch can hold the flop's bit.
+    foreach lockup $lockups {
+      lassign $lockup gate launching
+      $gate disconnect
+      $gate connect [[$launching findITerm CLK] getNet]
     }
     dict set groups $domain $group [dict create branches $branches]
     puts [format "root %s %d: %d flops, %d gates, %d SRAM pins, %d port registers, hub %.0f %.0f um, %d trunk buffers" \
@@ -415,7 +430,7 @@ proc sinks_below {net_name} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [is_flop $inst]} {
+      if {[[$inst getMaster] isBlock] || [is_flop $inst] || [is_latch $inst]} {
         lappend sinks [pin_name $iterm]
       } elseif {[output_net $inst] ne "NULL"} {
         lappend pending [output_net $inst]

@@ -90,12 +90,6 @@ modes = ["func"]
 reason = "the chip reset is asserted at once and released through a reset synchronizer in each clocked domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester changes rst_n only while core_clk is held low"
-
-[[crossing]]
 scheme = "qualified"
 from = ["phy_rd_data[*]_reg", "phy_req_data[*]_reg", "phy_req_addr[*]_reg", "phy_req_write_reg"]
 reason = "PHY register access words, held from the request toggle until the done toggle returns, and taken on the synchronized toggle"

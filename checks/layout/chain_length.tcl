@@ -73,6 +73,10 @@ proc scan_source {inst} {
     if {[string match sg13g2_sdf* [[$source getMaster] getName]]} {
       return [string map {\\ {}} [$source getName]]
     }
+    if {[string match sg13g2_dllrq* [[$source getMaster] getName]]} {
+      set net [[$source findITerm D] getNet]
+      continue
+    }
     set inputs [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $inputs] != 1} {
       return "[$source getName] ([[$source getMaster] getName])"
