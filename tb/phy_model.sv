@@ -157,8 +157,9 @@ module phy_model
   longint cycle_start_window_end = -1;
   int cycle_start_measure_speed = S100;
 
+  // In test mode the chains shift through the LREQ output register, so the pad is not decoded there.
   always @(negedge sysclk) begin
-    if (!armed) begin
+    if (!armed || scan_mode) begin
       lreq_count = 0;
     end else if (lreq_count == 0) begin
       if (lreq === 1'b1) begin

@@ -1,0 +1,1 @@
+s/if (!armed || scan_mode) begin/if (!armed) begin/
