@@ -240,3 +240,7 @@ case-pad_plan:
 	grep -q 'phy_lreq is on the south side' $(LAYOUT_CASES)/pad_plan/pad_plan.log
 	grep -q 'north supply pads are' $(LAYOUT_CASES)/pad_plan/pad_plan.log
 	test ! -e $(LAYOUT_CASES)/pad_plan/pad_plan.rst
+
+include checks/phy_scan/phy_scan.mk
+checks: check-phy_scan_sim
+check-cases: case-phy_scan_sim
