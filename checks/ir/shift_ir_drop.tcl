@@ -127,8 +127,8 @@ dict for {net_name pad} $rail_pads {
 }
 
 # STATIC DROP
-# Every instance draws 1.25 times its shift power. The solve is linear in the load currents, so the
-# drop at the shift power itself is the drop found divided by 1.25.
+# Every instance draws its shift power times power_factor. The solve is linear in the load currents, so
+# drop at the shift power itself is the drop found divided by that factor.
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set results {}
@@ -167,7 +167,7 @@ lappend lines [format "power       %.2f mW in cells and SRAMs, solved at %.2f ti
 dict for {net_name names} $feed_names {
   lappend lines "feed $net_name    [join $names {, }]"
 }
-lappend lines [format "%-5s %12s %12s %9s %7s  %s" rail "1.00x (mV)" "1.25x (mV)" "limit" "result" "worst at"]
+lappend lines [format "%-5s %12s %12s %9s %7s  %s" rail "1.00x (mV)" [format "%.2fx (mV)" $power_factor] "limit" "result" "worst at"]
 dict for {net_name result} $results {
   lassign $result drop_mv worst_at
   set worst_mv [expr {max($worst_mv, $drop_mv)}]
