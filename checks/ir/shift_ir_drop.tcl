@@ -128,7 +128,7 @@ dict for {net_name pad} $rail_pads {
 
 # STATIC DROP
 # Every instance draws its shift power times power_factor. The solve is linear in the load currents, so
-# drop at the shift power itself is the drop found divided by that factor.
+# the drop at the shift power itself is the drop found divided by that factor.
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set results {}
