@@ -121,7 +121,7 @@ FINAL_SPEF_slow ?= $(BUILD)/piombino/final/piombino_slow.spef
 FINAL_SPEF_fast ?= $(BUILD)/piombino/final/piombino_fast.spef
 INSERTION_LIMIT_NS ?= 3.5
 STAGGER_STEP_NS ?= 2.0
-STAGGER_SPAN_NS ?= 14.5
+STAGGER_SPAN_NS ?= 18.0
 CLOCK_CORNERS := slow typ fast
 LAYOUT_CHECKS := insertion_delay stagger_step chain_length hold_buffer_area utilization tm2_spacing
 LAYOUT_CASES := $(CHECKS_BUILD)/cases
@@ -164,11 +164,18 @@ case-insertion_delay:
 	  > $(LAYOUT_CASES)/insertion_delay.txt
 	@$(call verdict,FAIL,insertion_delay,$(LAYOUT_CASES)/insertion_delay.txt)
 
+# The step case has one step under its limit, and the span case only a span over its limit.
 case-stagger_step:
 	@mkdir -p $(LAYOUT_CASES)
-	tclsh checks/layout/stagger_step.tcl tests/cases/stagger_step $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
+	tclsh checks/layout/stagger_step.tcl tests/cases/stagger_step/step $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
 	  > $(LAYOUT_CASES)/stagger_step.txt
 	@$(call verdict,FAIL,stagger_step,$(LAYOUT_CASES)/stagger_step.txt)
+	grep -q ' ends at fast, under ' $(LAYOUT_CASES)/stagger_step.txt
+	tclsh checks/layout/stagger_step.tcl tests/cases/stagger_step/span $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
+	  > $(LAYOUT_CASES)/stagger_span.txt
+	@$(call verdict,FAIL,stagger_step,$(LAYOUT_CASES)/stagger_span.txt)
+	grep -q '^span from group 0 to group 3 at slow is .* over ' $(LAYOUT_CASES)/stagger_span.txt
+	! grep -q ' under ' $(LAYOUT_CASES)/stagger_span.txt
 
 # DATABASE CHECKS
 # $(1) key, $(2) verdict, $(3) report, then the script's inputs. The old report goes first, except

@@ -90,17 +90,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc over_macro {point} {
-  lassign $point x y
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Moves a point over a macro to the nearest edge of its keep-out.
 proc off_macro {point} {
   lassign $point x y
@@ -116,16 +105,19 @@ proc off_macro {point} {
 }
 
 # TRUNK BY DISTANCE
-# A trunk is a string of buffers along an L-shaped path, one every trunk_spacing um. Points over a
-# macro are dropped, and the wire crosses the macro on Metal5. The bend is taken on the side that
-# drops fewer points.
-proc path_points {from to horizontal_first} {
+# A trunk is a string of buffers along an L-shaped path, one every trunk_spacing um or a given
+# number spread evenly. A point over a macro is moved to the nearest edge of its keep-out, because
+# a dropped point left wires of over a millimetre whose slew doubled the delay of the next stage.
+# The bend is taken on the side whose points move least.
+proc path_points {from to horizontal_first {count 0}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr {abs($x1 - $x0)}]
   set dy [expr {abs($y1 - $y0)}]
   set length [expr {$dx + $dy}]
-  set count [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+  if {$count == 0} {
+    set count [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+  }
   set points {}
   for {set i 0} {$i <= $count} {incr i} {
     set d [expr {$length * $i / $count}]
@@ -142,18 +134,34 @@ proc path_points {from to horizontal_first} {
         set point [list [expr {$x0 + ($x1 > $x0 ? $d - $dy : $dy - $d)}] $y1]
       }
     }
-    if {$i == 0 || ![over_macro $point]} {
-      lappend points $point
-    }
+    lappend points [expr {$i == 0 ? $point : [off_macro $point]}]
   }
   return $points
 }
 
+# Distance that the points of a path were moved off macros
+proc path_detour {points from to horizontal_first} {
+  set ideal [path_points_free $from $to $horizontal_first [expr {[llength $points] - 1}]]
+  set detour 0.0
+  foreach point $points free $ideal {
+    set detour [expr {$detour + abs([lindex $point 0] - [lindex $free 0]) + abs([lindex $point 1] - [lindex $free 1])}]
+  }
+  return $detour
+}
+
+proc path_points_free {from to horizontal_first count} {
+  set boxes $::macro_boxes
+  set ::macro_boxes {}
+  set points [path_points $from $to $horizontal_first $count]
+  set ::macro_boxes $boxes
+  return $points
+}
+
 # The first point is left out where the net's driver already is a trunk buffer.
-proc build_trunk {net_name from to prefix {from_buffer 0}} {
-  set first [path_points $from $to 1]
-  set second [path_points $from $to 0]
-  set points [expr {[llength $first] >= [llength $second] ? $first : $second}]
+proc build_trunk {net_name from to prefix {from_buffer 0} {count 0}} {
+  set first [path_points $from $to 1 $count]
+  set second [path_points $from $to 0 $count]
+  set points [expr {[path_detour $first $from $to 1] <= [path_detour $second $from $to 0] ? $first : $second}]
   if {$from_buffer} {
     set points [lrange $points 1 end]
   }
@@ -204,13 +212,23 @@ for {set group 1} {$group < 4} {incr group} {
 }
 
 # TEST CLOCK TRUNKS
-# Each group's test clock gets one trunk to each domain's root, which are matched after the tree.
+# Each group's test clock gets one trunk to each domain's root. All twelve trunks get the stage count
+# of the longest, spread evenly over their own path, so that their arrivals track over the corners
+# and only a small rest is left for the balance after the tree.
+set test_stages 1
+foreach domain $domains {
+  lassign $stagger_point x0 y0
+  lassign [location_um [$block findInst u_clk.u_root_${domain}_0.u_cell]] x1 y1
+  set test_stages [expr {max($test_stages, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_spacing)))}]
+}
+puts "test trunks: $test_stages stages from the stagger muxes to every root"
+
 set test_branches [dict create]
 dict for {group source} $test_sources {
   foreach domain $domains {
     set root [$block findInst u_clk.u_root_${domain}_$group.u_cell]
     set branch [split_net [list [$root getName]/A1] $trunk_cell $stagger_point clock_test_${domain}_$group]
-    build_trunk $branch $stagger_point [location_um $root] clock_test_${domain}_${group}_trunk 1
+    build_trunk $branch $stagger_point [location_um $root] clock_test_${domain}_${group}_trunk 1 $test_stages
     dict set test_branches $group $domain $branch
   }
 }
@@ -263,8 +281,12 @@ foreach domain $domains {
     set root_location [location_um $root]
     set branches [dict create]
 
+    set hub [centre_of $shared]
+    set stages [build_trunk [$net getName] $root_location $hub clock_trunk_${domain}_$group]
+
     # Port registers are taken by core edge in runs of at most four, and each run gets a trunk
-    # from the root and no tree.
+    # from the hub and no tree. Taken at the root, they hung behind the shared trunk and a wire
+    # back from the hub, and came 0.4 ns after the group's flops at fast.
     set by_edge [dict create]
     foreach pin [dict get $classes ports] {
       lassign [location_um [$block findInst [lindex [split $pin /] 0]]] x y
@@ -282,15 +304,13 @@ foreach domain $domains {
     }
     set run 0
     foreach pins $runs {
-      set hub [centre_of $pins]
-      set branch [split_net $pins $trunk_cell $root_location clock_ports_${domain}_$group]
-      build_trunk $branch $root_location $hub clock_ports_${domain}_${group}_trunk 1
+      set port_hub [centre_of $pins]
+      set branch [split_net $pins $trunk_cell $hub clock_ports_${domain}_$group]
+      build_trunk $branch $hub $port_hub clock_ports_${domain}_${group}_trunk 1
       dict set branches ports:$run $branch
       incr run
     }
 
-    set hub [centre_of $shared]
-    set stages [build_trunk [$net getName] $root_location $hub clock_trunk_${domain}_$group]
     foreach class {flops gates} {
       set pins [dict get $classes $class]
       if {[llength $pins]} {
@@ -688,26 +708,28 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 create_clock -name core_clk -period 20.0 [get_ports core_clk]
 set_propagated_clock [all_clocks]
-set flops_only 1
+set flops_only 0
 
 # STAGGER MARGIN
-# Where the earliest flop of a group comes less than stagger_step after the latest flop of the group
+# Where the earliest sink of a group comes less than stagger_step after the latest sink of the group
 # before it at the fast corner, the delayed input of that group's stagger mux gets delay stages.
-# Only shift passes through them, so neither functional insertion nor capture gets longer.
-set stagger_step 2.10                   ;# 2.0 ns and a margin for routed wires
-proc group_flops {group} {
+# Only shift passes through them, so neither functional insertion nor capture gets longer. SRAM clock
+# pins count, although the SRAMs are disabled in shift, because their lead over the flops is the
+# earliest edge of most groups.
+set stagger_step 2.15                   ;# 2.0 ns and a margin for routed wires
+proc group_sinks {group} {
   set pins {}
   foreach domain $::domains {
     if {[dict exists $::groups $domain $group]} {
       set root [$::block findInst u_clk.u_root_${domain}_$group.u_cell]
-      lappend pins {*}[lmap pin [sinks_below [[output_net $root] getName]] {expr {[string match */CLK $pin] ? $pin : [continue]}}]
+      lappend pins {*}[sinks_below [[output_net $root] getName]]
     }
   }
   return $pins
 }
 
 proc fast_early_range {group} {
-  set values [lmap pin [group_flops $group] {lindex [pin_arrival $pin fast] 0}]
+  set values [lmap pin [group_sinks $group] {lindex [pin_arrival $pin fast] 0}]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
@@ -741,11 +763,11 @@ estimate_parasitics -placement
 save_stage cts
 
 # STAGGER REPORT
-# The step between groups is the earliest flop of a group against the latest of the group before
+# The step between groups is the earliest sink of a group against the latest of the group before
 # it, over all three domains together.
 set shift_arrivals [collect_arrivals]
 set report [open $report_dir/cts_latency.txt a]
-puts $report "\nshift, pad to flop clock pins of all domains, ns (early min, mean of late, late max)"
+puts $report "\nshift, pad to flop and SRAM clock pins of all domains, ns (early min, mean of late, late max)"
 puts $report [format "%-6s %6s %8s %8s %8s %8s %8s %8s" group sinks "slow min" "mean" "max" "fast min" "mean" "max"]
 set extremes [dict create]
 for {set group 0} {$group < 4} {incr group} {
@@ -781,6 +803,8 @@ foreach scene {slow fast} {
   }
   puts $report "step at $scene, group 1 to 3: $steps (early against late: $pessimistic)"
 }
-puts $report [format "three steps at slow (latest group 3 less earliest group 0): %.3f" \
-  [expr {[lindex [dict get $extremes slow 3] 3] - [lindex [dict get $extremes slow 0] 0]}]]
+foreach scene {slow fast} {
+  puts $report [format "span at %s (latest group 3 less earliest group 0): %.3f" $scene \
+    [expr {[lindex [dict get $extremes $scene 3] 3] - [lindex [dict get $extremes $scene 0] 0]}]]
+}
 close $report

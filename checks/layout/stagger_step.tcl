@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] arrival_table.tcl]
 
-lassign $argv folder step_min span_budget
+lassign $argv folder step_min span_max
 set faults {}
 set smallest inf
-set span -1.0
+set widest -inf
+set spans {}
 
 puts [format "%-5s %-5s %6s %9s %9s %9s" corner group sinks "min (ns)" "max (ns)" "step (ns)"]
 foreach corner {slow typ fast} {
@@ -45,8 +46,16 @@ foreach corner {slow typ fast} {
     }
     puts [format "%-5s %-5d %6d %9.3f %9.3f %9s" $corner $group $sinks($group) $low($group) $high($group) $step]
   }
-  if {$corner eq "slow" && $high(3) != -inf && $low(0) != inf} {
+
+  # Shift repeats every 20 ns, so group 0 of the next cycle follows group 3 and the whole span
+  # must leave a full step before the next period.
+  if {$high(3) != -inf && $low(0) != inf} {
     set span [expr {$high(3) - $low(0)}]
+    lappend spans [format "%s %.3f" $corner $span]
+    set widest [expr {max($widest, $span)}]
+    if {$span > $span_max} {
+      lappend faults [format "span from group 0 to group 3 at %s is %.3f ns, over %.3f ns" $corner $span $span_max]
+    }
   }
   foreach row $rows {
     lassign $row domain group count unclocked min max earliest latest
@@ -56,7 +65,8 @@ foreach corner {slow typ fast} {
   }
   puts "$corner parasitics: $parasitics"
 }
-puts [format "span at slow from the first group 0 edge to the last group 3 edge %.3f ns, budget %.1f ns (reported)" $span $span_budget]
+puts "span from the first group 0 edge to the last group 3 edge, ns: [join $spans {, }]"
+puts [format "widest span %.3f ns, limit %.3f ns" $widest $span_max]
 puts [format "smallest step %.3f ns, limit %.3f ns, arrivals without the 5%% derate" $smallest $step_min]
 foreach fault $faults {
   puts $fault
