@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set domains {core sys spi}
 set domain_pads {core u_pads.u_pad_core_clk.u_cell sys u_pads.u_pad_phy_sysclk.u_cell spi u_pads.u_pad_spi_sck.u_cell}
 set trunk_cell sg13g2_buf_16
-set trunk_spacing 500.0
+set trunk_spacing 650.0
 set delay_cell sg13g2_buf_4
 set sram_lead 0.40                      ;# SRAM clock ahead of the flops, ns at slow
 
@@ -213,8 +213,8 @@ for {set group 1} {$group < 4} {incr group} {
 
 # TEST CLOCK TRUNKS
 # Each group's test clock gets one trunk to each domain's root. All twelve trunks get the stage count
-# of the longest, spread evenly over their own path, so that their arrivals track over the corners
-# and only a small rest is left for the balance after the tree.
+# of the longest, spread evenly over their own path, so that they differ in wire only and the
+# balance after the tree has little to add.
 set test_stages 1
 foreach domain $domains {
   lassign $stagger_point x0 y0
@@ -708,6 +708,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 create_clock -name core_clk -period 20.0 [get_ports core_clk]
 set_propagated_clock [all_clocks]
+unset_timing_derate
 set flops_only 0
 
 # STAGGER MARGIN
@@ -715,8 +716,11 @@ set flops_only 0
 # before it at the fast corner, the delayed input of that group's stagger mux gets delay stages.
 # Only shift passes through them, so neither functional insertion nor capture gets longer. SRAM clock
 # pins count, although the SRAMs are disabled in shift, because their lead over the flops is the
-# earliest edge of most groups.
-set stagger_step 2.15                   ;# 2.0 ns and a margin for routed wires
+# earliest edge of most groups. Arrivals are taken without the OCV derate, as the stagger check
+# takes them.
+# The margin is kept small, because every 0.1 ns of step at fast costs about 0.7 ns of the span at
+# slow, which must stay within 18 ns. Three steps scale by about 2.3 between the corners.
+set stagger_step 2.08                   ;# 2.0 ns and a margin for routed wires
 proc group_sinks {group} {
   set pins {}
   foreach domain $::domains {
