@@ -702,7 +702,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $report_dir/cts_
 
 # SHIFT CLOCK
 # The shift clock is set up on the finished tree: one 20 ns clock on the core pad and both test
-# controls high. SRAMs are left out of the stagger, since they are disabled in shift.
+# controls high.
 delete_clock [get_clocks {sys_clk spi_clk}]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
