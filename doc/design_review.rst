@@ -58,7 +58,7 @@ finding, and says where that test does not exist yet.
        ending in a group 0 flop misses shift setup by about 0.6 ns, and the ``scan_en`` change window shrinks to
        about 1 ns.
      - Step sized at both corners: at least 2.0 ns plus the group spread at fast, three steps at most 14.5 ns at
-       slow. Chains step up one group per flop at their start and down one group per flop at their end. The clock
+       slow (replaced by the 18.0 ns span of R13). Chains step up one group per flop at their start and down one group per flop at their end. The clock
        is held low two periods around each ``scan_en`` change.
      - stagger script at every corner, shift setup and hold in sign-off, and the scan shift simulation (not built
        yet; they come with the first routed layout)

@@ -141,17 +141,24 @@ pins to the group's root net. The tree builder then balances all four groups of 
 
 The stagger step is sized at both corners:
 
-- At the fast corner the earliest edge of group g+1 must come at least 2.0 ns after the latest edge of group g,
-  over every flop and SRAM of all three domains. The spread of arrivals inside a group adds to the step.
-- At the slow corner three steps should stay within 14.5 ns, so that a group 3 flop still has 5.5 ns to reach a
-  group 0 flop in the next shift cycle. No such path exists once the chains step down one group per flop, so this
-  figure is a budget rather than a limit.
-- A step is nine ``sg13g2_dlygate4sd3_1`` cells. The cell is about 2.2 times slower at slow than at fast, so the
-  step is near 2.3 ns at fast and 5.1 ns at slow, and any spread inside a group beyond about 0.1 ns costs the
-  fast-corner margin or the slow-corner budget.
+- At every corner the earliest edge of group g+1 must come at least 2.0 ns after the latest edge of group g,
+  over every flop, latch and SRAM of all three domains. The spread of arrivals inside a group adds to the step.
+- Shift repeats every 20 ns, so group 0 of the next cycle follows group 3, and the same 2.0 ns must lie between
+  them. The span from the earliest group 0 edge to the latest group 3 edge is therefore at most 18.0 ns at every
+  corner. Without it group 3 and the next group 0 switch together, and the peak current that the stagger spreads
+  adds up again.
+- A step is nine ``sg13g2_dlygate4sd3_1`` cells, 2.34 ns at fast and 5.55 ns at slow once routed. Buffer strings
+  and buffered wire have about the same ratio of slow to fast delay (2.25 to 2.4), so no other element widens the
+  window. With a spread of about 0.37 ns at fast and 0.75 ns at slow, the step measured from root to root at fast
+  must lie between about 2.37 and 2.49 ns. The tree builder trims each root to that window, measured without the
+  OCV derate.
+
+The test clock has a trunk of its own from the ``core_clk`` pad to each of the twelve roots, every one with the
+stage count of the longest, and the scan port registers of a group branch from its hub, so that they share the
+arrival of the group's flops.
 
 ``scan_en`` may change only while ``core_clk`` is held low for at least two 20 ns periods before and after the
-change. The stagger mux switches between two phases of one clock, and group 3 falls up to 14.5 ns after group 0,
+change. The stagger mux switches between two phases of one clock, and group 3 falls up to 18.0 ns after group 0,
 so a change at any other time can cut a clock pulse.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. A gate and
@@ -167,15 +174,21 @@ registers of the test modes share one clock arrival. A chain of group g starts f
 up one group per flop. It ends by stepping down one group per flop, placed beside its last flop, so no hop spans
 more than one stagger step. No chain ends on the first stage of a synchronizer. Chains are within 5% of equal length.
 
+Each hop that steps up one group passes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) on the
+launching flop's own clock net, open while that clock is low. The capturing flop is clocked one step after the
+launching one, so without the latch the hop would need 2 to 8 ns of hold delay cells. The kit's scan flop checks
+``SCD`` in every mode, so those cells cost functional setup, while the latch holds the bit for half a period and
+needs none. The eight chains have 12 latches (g in each chain of group g).
+
 In ``shift`` the SDC removes the checks on the functional D pins of scan flops and on the GATE pins of clock gates,
 because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from one
 group into a later one would fail hold by one to three steps, and repairing them would cost more than the 8% of
 cell area allowed for hold buffers.
 
-The tester strobes only the eight scan outputs while ``scan_en`` is high, so the ``shift`` SDC also drops the
-other outputs. They carry functional data from flops of every group, up to three steps late, and keep their 8 ns
-budget in ``capture``. The scan shift simulation of the final netlist compares only the scan outputs and asserts
-that no other output is read.
+The tester drives only the eight scan inputs and strobes only the eight scan outputs while ``scan_en`` is high, so
+the ``shift`` SDC makes the paths from every other input and to every other output false, and every port keeps its
+8 ns budget in ``capture``. The scan shift simulation of the final netlist drives the other inputs to X through every
+shift and compares only the scan outputs, and the chains still unload exactly.
 
 The scan port registers are placed on the core edge in front of their pads after the chains are stitched. Where an
 SRAM fills the core edge in front of a pad, the register sits beyond the SRAM's halo.
@@ -381,8 +394,9 @@ requirement.
      - held by case analysis
      - the test protocol changes them only while ``core_clk`` is held low
 
-Stagger. At least 2 ns between consecutive groups at every flop and every corner. The step is about 2.3 ns at fast
-and 5.1 ns at slow. A group 3 hop into group 2 keeps about 15 ns of the 20 ns period at slow.
+Stagger. At least 2 ns between consecutive groups at every flop and every corner, group 3 to the next cycle's
+group 0 included, so the span over the four groups is at most 18.0 ns. The step is about 2.34 ns at fast and
+5.55 ns at slow.
 
 Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
 
@@ -412,8 +426,8 @@ bad input kept in tests/cases/KEY, where it must fail.
        final SPEF and without the OCV derate
    * - ``stagger_step``
      - in ``shift``, the earliest clock pin of group g+1 at least 2.0 ns after the latest of group g, over all three
-       domains, at slow, typical and fast. The span from group 0 to group 3 at slow is reported against the 14.5 ns
-       budget
+       domains, at slow, typical and fast, and the span from the earliest group 0 edge to the latest group 3 edge at
+       most 18.0 ns at each of them
    * - ``chain_length``
      - eight chains within 5% of equal length, every scan flop in one chain, the chain order equal to the SI and Q
        connections, one group step per hop, no chain ending on a synchronizer's first stage, and every scan port
