@@ -103,6 +103,16 @@ finding, and says where that test does not exist yet.
      - FIFO pointers between clock domains are reset by ``rst_n`` alone. A writer reset alone ends its packet with an
        abort word, and a reader leaving reset discards to the next packet start.
      - bench ``test=soft_resets``: an iso reset during a 64-quadlet block write and a link reset during an isochronous packet; ``test=resets``: each reset in mid-traffic, then the first access after it
+   * - R13
+     - high
+     - Shift repeats every 20 ns, so group 0 of the next cycle follows group 3. With three steps of 5.55 ns and the
+       spread inside the groups, group 3 ends 20.2 ns after group 0 begins at slow (r07), so group 3 and the next
+       group 0 switch together and the peak current that the stagger exists to spread adds up again. The plan called
+       the span a budget, and the stagger script only printed it.
+     - The span from the earliest group 0 edge to the latest group 3 edge is a limit of 18.0 ns at every corner, so
+       that 2.0 ns lie between group 3 and the next group 0 as between any two groups. The step is trimmed to a
+       window of about 2.37 to 2.49 ns at fast, and the test clock has its own matched trunks to the twelve roots.
+     - ``stagger_step`` at slow, typical and fast, with the bad input tests/cases/stagger_step/span
    * - S1
      - high
      - One transmit FIFO for both kinds of packet. With eight channels transmitting, the next round's first quadlets
