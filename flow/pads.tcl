@@ -4,7 +4,9 @@ read_kit_libs
 read_db [stage_db floorplan]
 
 # PAD ORDER
-# North and south run left to right, east and west bottom to top.
+# North and south run left to right, east and west bottom to top. The receive SRAMs fill the core edge
+# beside the lowest west pads, so scan_en and test_mode, which have no port register, take those places
+# and the scan inputs of sin1 sit beside the channel between the two banks.
 set pad_rows {
   IO_NORTH {
     phy_lps phy_linkon iovdd_north phy_d_7 phy_d_6 phy_d_5 phy_d_4 vdd_north phy_sysclk vss_north
@@ -22,7 +24,7 @@ set pad_rows {
     sout0_valid sout0_start iovss_south
   }
   IO_WEST {
-    sin1_data_0 sin1_data_1 sin1_data_2 sin1_data_3 scan_en test_mode rst_n vdd_west core_clk
+    scan_en test_mode sin1_data_0 sin1_data_1 sin1_data_2 sin1_data_3 rst_n vdd_west core_clk
     vss_west sin1_data_4 sin1_data_5 sin1_data_6 sin1_data_7 sin1_valid sin1_start sin1_ready
   }
 }

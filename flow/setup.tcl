@@ -40,10 +40,11 @@ set dont_use_cells {
 set dont_use_place {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
-# The core is centred in the pad-limited die, on the site and row grid.
-set die_size 2880.0
-set core_box {440.16 442.26 2440.32 2438.1}
-set pad_offset 140.0                    ;# bond pad plus seal-ring offset
+# The die was fixed at RTL freeze for 53% utilization. The core is centred in it on the site and
+# row grid.
+set die_size 2930.0
+set core_box {444.0 442.26 2486.4 2487.24}    ;# 2042.40 by 2044.98 um
+set pad_offset 140.0                          ;# bond pad plus seal-ring offset
 set signal_layers {Metal2 Metal5}
 set macro_halo 20.0
 set channel_min 60.0
