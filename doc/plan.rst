@@ -308,9 +308,10 @@ In ``shift`` and ``capture`` the reset synchronizers are bypassed and ``rst_n`` 
 Floorplan
 ---------
 
-The die is square and pad-limited. The south side holds 24 pads of 80 um, which with 180 um corners, 70 um bond
-pads and the 70 um seal-ring offset gives about 2.6 mm. The core is about 1.72 mm square at 53% utilization:
-0.836 mm2 of SRAM and about 0.72 mm2 of cells after the tree and repair give 2.94 mm2 at 53%.
+The die is 2930 um square and core-limited. The core is 2042.40 by 2044.98 um (4.18 mm2), the outline that RTL
+freeze fixed for 53% utilization at NUM_CHANNELS = 16: 0.836 mm2 of SRAM and about 1.38 mm2 of cells after the
+tree and repair. The pad ring around it has room to spare, since the south side's 24 pads of 80 um need about
+2.6 mm.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,10 @@ pads and the 70 um seal-ring offset gives about 2.6 mm. The core is about 1.72 m
      - ``sout0_data[7:0]``, ``sout0_valid``, ``sout0_start``, ``sout1_data[7:0]``, ``sout1_valid``, ``sout1_start``,
        VDD/VSS, IOVDD/IOVSS
 
-West has no I/O supply pair because it drives one output.
+West has no I/O supply pair because it drives one output. The receive SRAMs fill the core edge beside the lowest
+west pads, so ``scan_en`` and ``test_mode``, which have no port register, take those places, and the scan inputs of
+``sin1`` sit beside the channel between the two banks. doc/pad_plan.rst lists every pad in order, generated from the
+final database.
 
 - North centre: ``u_phy``, ``u_link_rx``, ``u_link_tx``, ``u_cycle``, with the PHY port registers within 200 um of
   their pads.
@@ -345,7 +349,10 @@ West has no I/O supply pair because it drives one output.
 - Channels between SRAMs are at least 60 um, with soft blockages in their mouths. Macros keep a 20 um halo.
 
 Signals route on Metal1 to Metal5. The grid is a core ring and straps on TopMetal1 and TopMetal2 over the whole
-core, SRAMs included, joined to each SRAM's Metal4 supply pins through Metal5 stripes. Metal1 rails follow the
+core, SRAMs included, joined to each SRAM's Metal4 supply pins through Metal5 stripes. Each of the eight core supply
+pads has a strap of its own to the ring on TopMetal1 and TopMetal2, 40 um wide and 6 um from every other net, so that
+each rail is fed by its four pads, one a side. Current needs at most 6.8 um at the whole rail's 101 mA, so IR drop
+and the TopMetal1 density set the width. Metal1 rails follow the
 rows. TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside them for over 50 um.
 
 Budgets
