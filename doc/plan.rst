@@ -150,8 +150,10 @@ The stagger step is sized at both corners:
 - A step is nine ``sg13g2_dlygate4sd3_1`` cells, 2.34 ns at fast and 5.55 ns at slow once routed. Buffer strings
   and buffered wire have about the same ratio of slow to fast delay (2.25 to 2.4), so no other element widens the
   window. With a spread of about 0.37 ns at fast and 0.75 ns at slow, the step measured from root to root at fast
-  must lie between about 2.37 and 2.49 ns. The tree builder trims each root to that window, measured without the
-  OCV derate.
+  must be at least 2.37 ns and at most (18.0 - 0.75) / (3 x 2.37) = 2.43 ns, a window of tens of picoseconds. The
+  tree builder trims the lower end at fast, measured without the OCV derate, and ``stagger_step`` judges both ends
+  on the final parasitics at every corner. The rule applies to rising edges, which clock the flops; falling edges
+  lag by about 0.03 ns more per delay cell at slow, so the falling span is about 0.9 ns longer.
 
 The test clock has a trunk of its own from the ``core_clk`` pad to each of the twelve roots, every one with the
 stage count of the longest, and the scan port registers of a group branch from its hub, so that they share the
@@ -331,8 +333,9 @@ tree and repair. The pad ring around it has room to spare, since the south side'
        VDD/VSS, IOVDD/IOVSS
 
 West has no I/O supply pair because it drives one output. The receive SRAMs fill the core edge beside the lowest
-west pads, so ``scan_en`` and ``test_mode``, which have no port register, take those places, and the scan inputs of
-``sin1`` sit beside the channel between the two banks. doc/pad_plan.rst lists every pad in order, generated from the
+west pads, so ``scan_en`` and ``test_mode``, which have no port register, take those places. ``sin1_data[0]`` then
+faces the channel between the two banks, and the registers of ``sin1_data[1]`` to ``[3]`` sit just above the upper
+bank, within the 200 um that the chain check allows. doc/pad_plan.rst lists every pad in order, generated from the
 final database.
 
 - North centre: ``u_phy``, ``u_link_rx``, ``u_link_tx``, ``u_cycle``, with the PHY port registers within 200 um of
@@ -395,8 +398,12 @@ requirement.
      - every scan port register is a group 0 flop beside its pad. The tester holds every other input still and
        strobes no other output while ``scan_en`` is high, so their paths are false in ``shift``
    * - signal ports in ``capture``
-     - input and output delay 8 ns max, 0 ns min, at 20 ns
-     - the tester times every signal port against the ``core_clk`` pad
+     - input and output delay 8 ns max, 0 ns min, at 20 ns, ``spi_mosi`` and ``spi_cs_n`` from the falling edge
+     - the tester times every signal port against the ``core_clk`` pad. An output gets 20 - 0.6 - 8 = 11.4 ns, as
+       in ``func``, but the test clock reaches the port registers about 4.6 to 4.9 ns after the pad at slow, so
+       with 4.6 ns for the pad about 2 ns is left for clock to Q, logic and wire. The SPI inputs count from the
+       falling edge, as a mode 0 host drives them, because from the rising edge their register would need about
+       2 ns of hold delay at fast (5 ns at slow), more than the functional setup room
    * - ``scan_en``, ``test_mode``, ``rst_n`` in ``shift`` and ``capture``
      - held by case analysis
      - the test protocol changes them only while ``core_clk`` is held low
