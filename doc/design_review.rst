@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and
-worked concrete cases through it. A second reading of the plan added six cases (S1 to S6). Every finding below was
-shown with a failing case, and the plan was fixed for each. The last column names the test or run that covers the
+worked concrete cases through it. A second reading of the plan added six cases (S1 to S6), and a reading of the
+sections changed for the test clock, the lockup latches, the 2930 um floorplan and the test budgets added L1 to L6.
+Every finding below was shown with a failing case, and the plan was fixed for each unless its row says otherwise. The last column names the test or run that covers the
 finding, and says where that test does not exist yet.
 
 .. list-table::
@@ -158,3 +159,51 @@ finding, and says where that test does not exist yet.
      - On a reset request both ready signals fall first. The engines are reset only after the sys domain
        acknowledges, and ready rises only after they leave reset.
      - bench ``test=resets``: no byte accepted while the engines are in reset
+   * - L1
+     - high
+     - In ``capture`` every input has a 0 ns minimum against the ``core_clk`` pad, and the test clock reaches the SPI
+       port register about 2.0 ns after the pad at fast. Its hold delay is then about 4.7 ns at slow, more than the
+       4.9 ns of functional setup room after a falling SCK edge (r07: func setup -1.956 ns at
+       ``u_spi.shift_in[0]_reg``, behind eight delay cells).
+     - ``spi_mosi`` and ``spi_cs_n`` are timed in ``capture`` from the falling test clock edge, as a mode 0 host
+       drives them.
+     - sign-off ``setup/func/slow`` and ``hold/capture/fast`` at the SPI shift register
+   * - L2
+     - high
+     - An output in ``capture`` has 11.4 ns as in ``func``, but the test clock reaches the port registers 4.6 to 4.9
+       ns after the pad at slow against 3.5 ns in ``func``. With 4.6 ns for the pad about 2 ns is left, and an
+       output with logic after its register misses (r07: -0.266 ns at ``phy_d[7]`` from ``phy_ctl_oe_reg``, 12 of 36
+       outputs; ``phy_lps`` has 1.6 ns of logic and wire after its register).
+     - The budget is derived in the plan, and the test clock's arrival at the port registers is kept as low as the
+       stagger allows. A register beside each such pad with nothing after it would end the misses, and needs an RTL
+       change that is not made.
+     - sign-off ``output_setup/capture/slow`` and ``output_setup/shift/slow``
+   * - L3
+     - medium
+     - The plan gave the fast step window as 2.37 to 2.49 ns, but a fast step of 2.46 ns at a ratio of 2.37 gives
+       5.83 ns at slow and a span of 3 x 5.83 + 0.75 = 18.24 ns, over 18.0 ns. The upper end is
+       (18.0 - 0.75) / (3 x 2.37) = 2.43 ns.
+     - The window is derived with its upper end from the span. The tree builder trims the lower end, and the
+       stagger check judges both on the final parasitics.
+     - ``stagger_step`` at slow, typical and fast, bad inputs tests/cases/stagger_step/step and span
+   * - L4
+     - medium
+     - The project's ``routing_layer`` check passes a database on which the command's ``top_layer`` item fails 65
+       nets, so the two disagree.
+     - Kept. The command counts port nets, whose bond pads the requirements put on TopMetal2, so its item stays on
+       the pending list with its figure and cause, and the own check judges the rest of the wiring.
+     - ``routing_layer`` with the bad input tests/cases/routing_layer, and the pending row
+   * - L5
+     - low
+     - The delay cell falls about 0.03 ns slower than it rises at slow, so over 27 cells group 3's falling edge lags
+       by a further 0.86 ns, and a rising span of 17.70 ns is a falling span of about 18.56 ns.
+     - Not changed. The 2.0 ns rule is stated for rising edges, which clock the flops, and the falling span is
+       stated beside it in the plan.
+     - not covered; ``stagger_step`` reads rising arrivals only
+   * - L6
+     - low
+     - On the 2930 um die only ``sin1_data[0]`` faces the channel between the receive banks, while the plan said all
+       four scan inputs of ``sin1`` did. ``sin1_data[1]``'s register falls inside the upper bank and is legalized
+       about 150 um from its pad.
+     - The plan's pad text is corrected, and doc/pad_plan.rst is generated from the final database.
+     - ``chain_length`` (200 um from each pad) and the pad plan's own order check
