@@ -116,6 +116,51 @@ proc buffer_electrical_violators {} {
   puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit ($clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway"
 }
 
+# PAD INPUTS
+# An output pad's delay grows with the edge at its c2p and c2p_en pins, by about 1 ns for each
+# nanosecond of input slew at the 10 pF board load, so a register or a small buffer driving a long
+# wire to the pad costs the output budget twice. Every such driver is upsized, or given a strong
+# buffer beside the pad, wherever the edge at the pad pin is slower than 0.3 ns at the slow corner.
+proc strengthen_pad_inputs {} {
+  set strengthened 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isPad]} {
+      continue
+    }
+    foreach pin_name {c2p c2p_en} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$pin_name]
+      if {[get_property $pin slew_max] <= 0.3} {
+        continue
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isPad]} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind size]} {
+        replace_cell [$driver getName] sg13g2_${kind}_8
+      } else {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_pad
+      }
+      incr strengthened
+    }
+  }
+  puts "ECO: $strengthened pad input drivers strengthened"
+}
+
 # CLOCK ROOTS
 set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
 
@@ -133,6 +178,7 @@ global_route -start_incremental
 if {$stage eq "eco_setup"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 } elseif {$mode eq "func"} {
+  strengthen_pad_inputs
   buffer_electrical_violators
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 0.05
