@@ -1,7 +1,7 @@
 Piombino integration notes
 ==========================
 
-Piombino is a square die in IHP SG13G2 with a ring of 79 pads: 65 signal pads, four core supply pairs (one per
+Piombino is a 2930 um square die in IHP SG13G2 with a ring of 79 pads: 65 signal pads, four core supply pairs (one per
 side) and three I/O supply pairs. On the board it sits beside a 1394a PHY, which supplies SYSCLK, and a host that
 drives the stream ports and the SPI port. The core runs at 115.2 MHz from a clock pad of its own. In test mode the
 same pad clocks all flops at 50 MHz, and the eight scan chains enter and leave through the low four bits of the
@@ -281,7 +281,8 @@ clock of group g is the pad delayed by g steps of a delay chain. While it is 0 a
 pad, and capture is not staggered.
 
 The stagger step is at least 2.0 ns between consecutive groups at each flop and corner. It is about 2.3 ns at the
-fast corner and 5.1 ns at the slow corner, and three steps stay within 14.5 ns at slow.
+fast corner and 5.5 ns at the slow corner. Shift repeats every 20 ns, so the next cycle's group 0 must also come
+2.0 ns after group 3, and the four groups span at most 18.0 ns at every corner.
 
 In shift the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low, and the test enable on ``scan_en`` holds all
 clock gates open. In capture the clock gates follow their functional enables.
@@ -340,8 +341,8 @@ Scan chains
 
 - Each scan input and output passes a group 0 port register placed on the core edge in front of its pad. In test
   mode the output mux puts the scan output register on the pad.
-- Each chain holds about 1,540 scan flops between its two port registers, and the chains are within 5% of equal
-  length. A full load therefore takes about 1,542 shift cycles, or 31 us at 50 MHz.
+- Each chain holds 1,515 to 1,559 scan flops between its two port registers (run r09), within 5% of equal length.
+  A full load therefore takes 1,561 shift cycles, or about 31 us at 50 MHz.
 - A chain of group g starts at its input register and steps up one group per flop to group g. At its end it steps
   down one group per flop to the output register in group 0. No hop spans more than one step.
 - Each step up goes through a lockup latch (``sg13g2_dllrq_1``) that is open while the launching group's clock is
@@ -356,7 +357,7 @@ Shift and capture sequence
 
 ``scan_en``, ``test_mode`` and ``rst_n`` change only while ``core_clk`` is held low. The last falling edge must come
 at least two periods (40 ns) before the change and the next rising edge at least 40 ns after it. The stagger muxes
-switch between two phases of one clock, and group 3 falls up to 14.5 ns after group 0, so a change at any other
+switch between two phases of one clock, and group 3 falls up to 18.0 ns after group 0, so a change at any other
 time can cut a clock pulse.
 
 1. With ``core_clk``, ``phy_sysclk`` and ``spi_sck`` low, set ``test_mode`` to 1.
@@ -382,6 +383,9 @@ edges as the chain has cells, counting that edge.
    * - inputs
      - may change only between 0 ns and 8 ns after a rising edge
      - input delay 8 ns max, 0 ns min
+   * - ``spi_mosi``, ``spi_cs_n`` in capture
+     - may change only between 0 ns and 8 ns after a falling edge
+     - input delay 8 ns max, 0 ns min, from the falling edge
    * - outputs
      - valid from 12 ns after a rising edge until the next rising edge
      - output delay 8 ns max, 0 ns min
@@ -393,7 +397,8 @@ In shift the tester drives only ``sin0_data[3:0]`` and ``sin1_data[3:0]`` and ho
 strobes only ``sout0_data[3:0]`` and ``sout1_data[3:0]``, because the other outputs follow functional logic that the
 shift clock toggles. The output enables of ``phy_ctl`` and ``phy_d`` change with the scan data too. The tester
 therefore holds those pins with weak pulls and no drivers while ``scan_en`` is high. In capture all signal inputs
-are driven and all outputs strobed in the same window. Note that ``sout0_data[3:0]`` and ``sout1_data[3:0]`` show
+are driven and all outputs strobed in the same window, except that ``spi_mosi`` and ``spi_cs_n`` change after the
+falling edge, as a mode 0 host drives them. Note that ``sout0_data[3:0]`` and ``sout1_data[3:0]`` show
 the scan output registers in capture as well.
 
 What the tester sees of the stagger
