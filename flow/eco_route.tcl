@@ -17,9 +17,10 @@ global_connect
 detailed_route {*}$route_args
 
 # ANTENNAS
-# One round, because the detailed route stage has repaired the nets that the ECO left alone, and each
-# round costs another pass of the router over the whole die.
-for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
+# Two rounds at most, because the detailed route stage has repaired the nets that the ECO left alone,
+# and each round costs another pass of the router over the whole die. One round left two nets into
+# SRAM pins over the ratio in run r09.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 20
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
