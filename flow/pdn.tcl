@@ -81,6 +81,31 @@ proc grow {box margin} {
   return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
+# A strap edge that stops short of a shape of its own net by less than the 1.64 um TopMetal1 space
+# leaves a notch (TM1.b, run r09), so the edge is moved onto that shape.
+proc close_notches {box shapes} {
+  set least [ord::microns_to_dbu 1.64]
+  lassign $box x0 y0 x1 y1
+  foreach shape $shapes {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$sy0 < $y1 && $sy1 > $y0} {
+      if {$sx0 > $x1 && $sx0 - $x1 < $least} {
+        set x1 $sx0
+      } elseif {$sx1 < $x0 && $x0 - $sx1 < $least} {
+        set x0 $sx1
+      }
+    }
+    if {$sx0 < $x1 && $sx1 > $x0} {
+      if {$sy0 > $y1 && $sy0 - $y1 < $least} {
+        set y1 $sy0
+      } elseif {$sy1 < $y0 && $y0 - $sy1 < $least} {
+        set y0 $sy1
+      }
+    }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
 # Rectangles of a box that no obstacle covers, found in slabs between the obstacles' y edges.
 proc subtract {box obstacles} {
   lassign $box x0 y0 x1 y1
@@ -315,6 +340,7 @@ foreach inst [$block getInsts] {
 
     set pad_box [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]
     foreach piece [subtract $path $obstacles] {
+      set piece [close_notches $piece [expr {[dict exists $own_shapes $layer] ? [dict get $own_shapes $layer] : {}}]]
       if {[is_area $piece [dbu 2.0]] && [overlap $piece $pad_box] ne $piece} {
         odb::dbSBox_create $swire $layer {*}$piece STRIPE
         dict lappend strap_pieces $layer $piece
