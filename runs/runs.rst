@@ -97,3 +97,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - not measured
      - r08_queue_channel_trial.rst
+   * - r09
+     - b8a7ee3
+     - GDS, sign-off and own checks
+     - -0.874 (sign-off)
+     - -1.73 (2 endpoints)
+     - met in every mode and corner
+     - 0
+     - one TM1.b marker, extra rules not run
+     - 1.320 cells, 0.836 SRAMs (51.6%)
+     - r09_frozen_outline.rst
