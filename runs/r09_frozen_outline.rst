@@ -121,6 +121,12 @@ length (every scan port register within 155 um of its pad, chain 0's at 141 um a
   group 2 grew from 0.41 ns at the tree to 0.90 ns at fast once routed and repaired, and no delay setting fits
   both limits with that spread.
 
+Both misses come from the same sinks. The hand-off reports give the skew inside each group in func at slow as
+1.314 ns for core group 2 and 0.926 ns for sys group 2, against 0.66 to 1.04 ns for the other core groups, and the
+latest sinks of group 2 set both the insertion figure and the late end of the stagger. Which part of the growth
+comes from routed clock wires and which from the ECO's upsizing of 25 clock drivers for pin slew is not yet
+separated. Short excerpts are in runs/r09_reports.txt.
+
 Causes and fixes made after the run
 -----------------------------------
 

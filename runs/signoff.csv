@@ -1,9 +1,26 @@
 name,figure,value
-piombino,excepted_endpoints,14969
+piombino,bench_iso_share_pct,83.2
+piombino,bench_r3_false_s100_after_cycles,3
+piombino,bench_r3_false_s400_after_cycles,3
+piombino,bench_r3_s100_cycles,3
+piombino,bench_r3_s400_cycles,3
+piombino,bench_r3_write_s100_cycles,3
+piombino,bench_r3_write_s400_cycles,3
+piombino,bench_r4_spacing_error_ns,224
+piombino,bench_workload_end_ns,879433
+piombino,bench_workload_start_ns,628966
+piombino,cell_area_um2,1.32017e+06
+piombino,core_area_um2,4.17667e+06
+piombino,die_area_um2,8.5849e+06
+piombino,die_aspect,0
+piombino,excepted_endpoints,15089
 piombino,exceptions,25
-piombino,hold_slack_ns,-0.020351
+piombino,hold_slack_ns,0.065875
 piombino,max_delays_ns,8.68
 piombino,multicycles,3
 piombino,period_ns,8.68
-piombino,setup_slack_ns,-2.25397
-piombino,timed_endpoints,78543
+piombino,power_mw,48.715
+piombino,setup_slack_ns,-0.873982
+piombino,synth_cells,49873
+piombino,timed_endpoints,71686
+piombino,wire_length_um,5.30852e+06
