@@ -461,6 +461,11 @@ bad input kept in tests/cases/KEY, where it must fail.
        ``scan_en`` asserted through every shift and only the scan outputs compared
    * - ``bist_sim``
      - the march BIST over all 12 SRAMs on the final netlist, started and read over SPI, passing
+   * - ``phy_scan_sim``
+     - the bench's PHY model decodes no request, grant or register access from 4000 SYSCLK cycles of scan data
+       on LREQ in test mode, and takes one normal register write after it. The chains shift through the LREQ
+       output register, so a model that decoded LREQ in test mode would fail the gate-level bench for the design's
+       own scan data
    * - ``xprop_sim``
      - a four-state simulation of the final netlist in which no output or output enable of a pad is unknown after
        reset
