@@ -123,9 +123,12 @@ length (every scan port register within 155 um of its pad, chain 0's at 141 um a
 
 Both misses come from the same sinks. The hand-off reports give the skew inside each group in func at slow as
 1.314 ns for core group 2 and 0.926 ns for sys group 2, against 0.66 to 1.04 ns for the other core groups, and the
-latest sinks of group 2 set both the insertion figure and the late end of the stagger. Which part of the growth
-comes from routed clock wires and which from the ECO's upsizing of 25 clock drivers for pin slew is not yet
-separated. Short excerpts are in runs/r09_reports.txt.
+latest sinks of group 2 set both the insertion figure and the late end of the stagger. The shift arrivals on the
+detailed-routed database before the ECO (its extracted SPEF at fast) already show the short steps: group 2 ends
+at 7.428 ns and group 3 begins at 9.015 ns, at ``u_irx.u_bank3.u_macro/A_CLK``. The earliest sink of groups 2 and
+3 is an SRAM clock pin in each, about 0.45 ns earlier than at the tree's placement estimate, so the routed SRAM
+clock branches, not the ECO, take the step away. A trim of the SRAM branches on the routed database would give
+it back. Short excerpts are in runs/r09_reports.txt.
 
 Causes and fixes made after the run
 -----------------------------------
