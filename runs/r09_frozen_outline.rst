@@ -127,8 +127,9 @@ latest sinks of group 2 set both the insertion figure and the late end of the st
 detailed-routed database before the ECO (its extracted SPEF at fast) already show the short steps: group 2 ends
 at 7.428 ns and group 3 begins at 9.015 ns, at ``u_irx.u_bank3.u_macro/A_CLK``. The earliest sink of groups 2 and
 3 is an SRAM clock pin in each, about 0.45 ns earlier than at the tree's placement estimate, so the routed SRAM
-clock branches, not the ECO, take the step away. A trim of the SRAM branches on the routed database would give
-it back. Short excerpts are in runs/r09_reports.txt.
+clock branches, not the ECO, take the step away. The SRAMs are clocked early on purpose, by the plan's 0.4 ns
+of useful skew for the read path, so a trim of their branches on the routed database would give the step back at
+the cost of read-path setup, which had +0.07 ns in r09. Short excerpts are in runs/r09_reports.txt.
 
 Causes and fixes made after the run
 -----------------------------------
