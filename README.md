@@ -29,7 +29,7 @@ Fixes for four of them are committed after r09 and have not been through a route
 | hold in func, shift and capture, slow and fast | met | met, worst +0.066 ns (capture, fast) | r09 |
 | capture outputs (8 ns test budget) | met | -0.539 ns, 12 of 36 outputs | r09 |
 | setup in shift, scan data ports at 8 ns | met | met, worst +1.153 ns at slow | r09 |
-| port skew, registers on port paths | 0.6 ns of the mean | met in func and shift; 0.678 ns at one of 62 in capture | r09 |
+| port skew, registers on port paths | 0.6 ns of the mean | met in func, and in shift with the scan port registers listed as clocked apart; 0.678 ns at one of 62 in capture | r09 |
 | clock-pin slew at typical | 150 ps | 611 ps at 12 pins | r09 |
 | insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.594 ns, sys_clk (own check) | r09 |
 | shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.587 ns at fast, span 18.053 ns at slow (own check) | r09 |
