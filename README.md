@@ -101,6 +101,9 @@ a ceiling of twice the first estimate, which the synthesized netlist meets, so i
 - Surviving mutants 0, 2 and 108 (the bars allow them): a never-reset read-bank register in `irx_release` and an
   SRAM wrapper's read flag, which the pins cannot show, and a host push condition in `u_aq` that needs two pushes
   in consecutive core cycles, which SPI cannot produce.
+- The scan shift simulation runs with zero delay only. With the final layout's delays as SDF, Icarus did not finish
+  the annotation in a usable time (runs/shift_sdf_trial.rst), so the stagger and the lockup latches are judged by
+  timing alone.
 - The hand-off release (release 1.0) is not made, because the chip is not signed off.
 
 ## Using the repository
