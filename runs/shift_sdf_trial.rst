@@ -1,5 +1,5 @@
 Trial: scan shift with layout delays in Icarus (r09)
-==================================================
+====================================================
 
 The scan shift simulation runs on the final netlist with zero cell delays. We tried to run the same
 testbench with the delays of the final layout, written as SDF by OpenSTA from the final database,
