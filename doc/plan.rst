@@ -159,6 +159,18 @@ The test clock has a trunk of its own from the ``core_clk`` pad to each of the t
 stage count of the longest, and the scan port registers of a group branch from its hub, so that they share the
 arrival of the group's flops.
 
+The step flops of the chains (Scan) lie outside their group's region, alone. Left to the tree builder they hung on a
+mid-level buffer of the region's tree with leaf wires of up to 1.4 mm, which gave r09's clock-pin slew of 611 ps at
+typical, its latest capture port register and its latest SYSCLK flop at the slow corner. A flop or clock gate with at
+most three other sinks of its root within 100 um, and more than 300 um from the root's hub, is therefore taken out of
+the tree: such sinks within 100 um of one another form a run, and each run gets a trunk from the hub like the scan
+port registers and is balanced with its group at fast.
+
+Clock wires are estimated before global route at 1.4 ohm/um, not at the kit's 2.49 ohm/um. Routed clock wires run on
+Metal3 to Metal5: in r09 the tree's own nets read about 1.4 ohm/um from their layer mix and the trunks, 82% on Metal4
+and Metal5, about 0.8 ohm/um. At the kit's value every branch on a trunk (SRAMs, port registers) came earlier once
+routed than the tree had balanced it, by about 0.45 ns for the SRAMs.
+
 ``scan_en`` may change only while ``core_clk`` is held low for at least two 20 ns periods before and after the
 change. The stagger mux switches between two phases of one clock, and group 3 falls up to 18.0 ns after group 0,
 so a change at any other time can cut a clock pulse.
@@ -234,7 +246,10 @@ Transmit read, the expected worst setup path:
 3. Four-bank mux into a register.
 4. 32-bit parallel CRC-32 and header insertion into the packet FIFO's write register.
 
-The SRAM clock pins are placed about 0.4 ns earlier than the read registers' by useful skew.
+The SRAM clock pins are placed about 0.15 ns earlier than the read registers' by useful skew, at the slow corner at
+the tree's estimate. The lead was 0.40 ns up to r09, but the SRAM pins are the earliest edge of most stagger groups,
+and with that lead, and routed SRAM branches about 0.45 ns earlier still than the tree's estimate (r09), no stagger
+step was left between the limits of shift (Clocks and modes).
 
 Cycle start to link request. ``u_link_tx`` keeps an isochronous request armed while the isochronous transmit FIFO
 holds the head of a packet for the current round. ``u_phy`` counts the bytes of every received packet, runs the
@@ -363,8 +378,8 @@ Budgets
 
 Core setup. The period is 8.680 ns, less 0.260 ns of uncertainty (3%), leaving 8.420 ns. On the SRAM read path the
 macro's clock to output is 6.45 ns, which the 5% late derate makes 6.77 ns. With 0.3 ns of wire and 0.15 ns of
-setup at the read register, 1.2 ns is left, and the 0.4 ns of useful skew on the SRAM clock raises that to about
-1.6 ns before the clock paths' own derate (about 0.2 ns on the part of the tree the two pins do not share).
+setup at the read register, 1.2 ns is left, and the 0.15 ns of useful skew on the SRAM clock raises that to about
+1.35 ns before the clock paths' own derate (about 0.2 ns on the part of the tree the two pins do not share).
 
 Insertion. At most 3.5 ns from the pad to every flop and SRAM pin, for both the core clock and SYSCLK, in ``func``
 at the slow corner. The cap comes from the SYSCLK ports: the PHY and the host time their I/O on the same SYSCLK

@@ -12,7 +12,10 @@ set domain_pads {core u_pads.u_pad_core_clk.u_cell sys u_pads.u_pad_phy_sysclk.u
 set trunk_cell sg13g2_buf_16
 set trunk_spacing 650.0
 set delay_cell sg13g2_buf_4
-set sram_lead 0.40                      ;# SRAM clock ahead of the flops, ns at slow
+set sram_lead 0.15                      ;# SRAM clock ahead of the flops, ns at slow
+set far_radius 100.0                     ;# um: sinks within this of one another are neighbours
+set far_neighbours 3                     ;# a sink with no more neighbours of its root than this is alone
+set far_distance 300.0                   ;# um from the hub beyond which a lone sink gets its own trunk
 
 proc um {value} {
   return [ord::dbu_to_microns $value]
@@ -318,6 +321,78 @@ foreach domain $domains {
       incr run
     }
 
+    # Step flops of the scan chains, which chains.tcl takes from the ends of a neighbouring group's
+    # serpentine, lie outside their own group's region, alone. Left to the tree builder, they hung on
+    # a mid-level buffer of the region's tree with a leaf wire of up to 1.4 mm (r09: 611 ps of clock
+    # slew at typical, and the latest port register in capture). A flop or gate with at most
+    # far_neighbours other sinks of its root within far_radius um, and over far_distance um from the
+    # hub, is taken out of the tree. Such sinks within far_radius of one another form a run, and each
+    # run gets a trunk from the hub like the port registers, and is balanced with the group.
+    set far_runs {}
+    set cells [dict create]
+    set cell_size $::far_radius
+    foreach class {flops gates} {
+      foreach pin [dict get $classes $class] {
+        lassign [location_um [$block findInst [lindex [split $pin /] 0]]] x y
+        set key "[expr {int($x / $cell_size)}],[expr {int($y / $cell_size)}]"
+        dict lappend cells $key [list $x $y $pin]
+      }
+    }
+    set far_pins {}
+    foreach class {flops gates} {
+      set kept {}
+      foreach pin [dict get $classes $class] {
+        lassign [location_um [$block findInst [lindex [split $pin /] 0]]] x y
+        set cx [expr {int($x / $cell_size)}]
+        set cy [expr {int($y / $cell_size)}]
+        set near 0
+        for {set i -1} {$i <= 1} {incr i} {
+          for {set j -1} {$j <= 1} {incr j} {
+            set key "[expr {$cx + $i}],[expr {$cy + $j}]"
+            if {[dict exists $cells $key]} {
+              foreach other [dict get $cells $key] {
+                if {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y) <= $::far_radius} {
+                  incr near
+                }
+              }
+            }
+          }
+        }
+        set hub_distance [expr {abs($x - [lindex $hub 0]) + abs($y - [lindex $hub 1])}]
+        if {$near - 1 <= $::far_neighbours && $hub_distance > $::far_distance} {
+          lappend far_pins [list $x $y $pin]
+        } else {
+          lappend kept $pin
+        }
+      }
+      dict set classes $class $kept
+    }
+    while {[llength $far_pins]} {
+      set far_pins [lassign $far_pins seed]
+      set run [list [lindex $seed 2]]
+      set rest {}
+      foreach item $far_pins {
+        if {abs([lindex $item 0] - [lindex $seed 0]) + abs([lindex $item 1] - [lindex $seed 1]) <= $::far_radius \
+            && [llength $run] < 8} {
+          lappend run [lindex $item 2]
+        } else {
+          lappend rest $item
+        }
+      }
+      set far_pins $rest
+      lappend far_runs $run
+    }
+    set run 0
+    foreach pins $far_runs {
+      set far_hub [centre_of $pins]
+      set branch [split_net $pins $trunk_cell $hub clock_far_${domain}_$group]
+      build_trunk $branch $hub $far_hub clock_far_${domain}_${group}_trunk 1
+      dict set branches far:$run $branch
+      puts [format "root %s %d: far run %d of %d sinks at %.0f %.0f um: %s" $domain $group $run [llength $pins] \
+        {*}$far_hub [join $pins]]
+      incr run
+    }
+
     foreach class {flops gates} {
       set pins [dict get $classes $class]
       if {[llength $pins]} {
@@ -380,8 +455,8 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200
 
-# A step flop of a scan chain hangs on the tree of a neighbouring group and lies outside that
-# group's region, so its leaf wire can run for a millimetre. Long clock wires get buffers.
+# Long wires between a tree's input and its root buffer get buffers. This reaches no leaf net, so the
+# lone sinks outside a group's region have their own runs above.
 repair_clock_nets
 
 # FANOUT LIMIT
@@ -549,7 +624,9 @@ balance $items fast_arrival "branch" 0.07
 
 # SRAM USEFUL SKEW
 # SRAM clock pins are set sram_lead ahead of their group's flops at the slow corner, where the
-# read path from the SRAM binds setup.
+# read path from the SRAM binds setup. The lead is also the earliest edge of most stagger groups,
+# and at 0.40 ns the spread that it added left no stagger step between the shift limits (r09), so it
+# is 0.15 ns, and the read paths are repaired at global route.
 set items {}
 dict for {domain by_group} $groups {
   dict for {group data} $by_group {

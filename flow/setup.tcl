@@ -67,8 +67,14 @@ proc read_kit_libs {} {
   }
 }
 
+# Clock wires are estimated at the mean resistance of the clock layers' routed mix. The kit's clock
+# value (2.49 ohm/um) is above every clock layer, and r09's routed trunks ran 82% on Metal4 and
+# Metal5 (about 0.65 ohm/um), so branches on trunks came up to 0.45 ns earlier routed than
+# estimated. Metal3 to Metal5 average 0.95 ohm/um; the tree's own nets, which run more on Metal2 and
+# Metal3, read about 1.4 ohm/um routed, which is the value taken.
 proc set_kit_rc {} {
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -resistance 1.40E-03 -capacitance 1.44812E-04
   set_routing_layers -signal [join $::signal_layers -]
 }
 
