@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and
 worked concrete cases through it. A second reading of the plan added six cases (S1 to S6), and a reading of the
 sections changed for the test clock, the lockup latches, the 2930 um floorplan and the test budgets added L1 to L6.
-Every finding below was shown with a failing case, and the plan was fixed for each unless its row says otherwise. The last column names the test or run that covers the
-finding, and says where that test does not exist yet.
+A reading of the sections changed for the clock tree's far runs, the clock wire estimate and the SRAM clock lead
+added L7 to L11. Every finding below was shown with a failing case, and the plan was fixed for each unless its row
+says otherwise. The last column names the test or run that covers the finding, and says where that test does not
+exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +209,42 @@ finding, and says where that test does not exist yet.
        about 150 um from its pad.
      - The plan's pad text is corrected, and doc/pad_plan.rst is generated from the final database.
      - ``chain_length`` (200 um from each pad) and the pad plan's own order check
+   * - L7
+     - high
+     - At global route on the placement of run r11 the stagger steps at fast are 1.983, 2.081 and 1.926 ns, and the
+       span at slow is 17.919 ns. Lifting group 3 by the missing 0.074 ns at fast adds about 0.17 ns at slow, a span
+       of 18.09 ns. The plan's window assumed spreads of 0.37 ns at fast and 0.75 ns at slow inside a group, while
+       the measured spreads reach 0.581 ns and 1.059 ns.
+     - The plan states the spread budget that the two limits leave: 7.11 times the fast spread plus the slow spread
+       at most 3.78 ns, for example 0.41 ns at fast with 0.87 ns at slow. The tree does not meet it yet.
+     - ``stagger_step`` on run r11
+   * - L8
+     - high
+     - The rule that takes lone sinks out of the tree also takes ordinary flops, such as the read registers of
+       ``u_irx.u_bank2`` and ``u_bank3``, ``u_sin1.data_q`` and a synchronizer's first stage. Their run is balanced at
+       fast only, to the group's mean, on the placement estimate, and it is the earliest group 3 sink at global
+       route (9.190 ns at fast), which sets the 1.926 ns step.
+     - Not changed in r11. Runs are to be formed from the step flops that the chain order names, and balanced at both
+       corners into the group's window.
+     - ``stagger_step`` on run r11; not covered for the change itself
+   * - L9
+     - medium
+     - Clock wires are estimated at 1.4 ohm/um, while the trunks route at about 0.8 ohm/um (82% on Metal4 and
+       Metal5). Every branch on a trunk (SRAMs, port registers, far runs) is then balanced against a delay that
+       routing removes, and the SRAM lead at the tree's estimate already ranges from 0.023 to 0.238 ns, because
+       SRAM branches are only ever delayed.
+     - Not changed in r11. Trunk branches are to be measured on global-route parasitics before they are balanced.
+     - the SRAM lead table and ``insertion_delay`` on run r11
+   * - L10
+     - medium
+     - Hold in func at fast is -0.021 ns after the global-route repair on the same placement, at
+       ``ctx_block_period[210]_reg/SCD`` (RSZ-0064), while the trials without the new estimate ended positive.
+     - Left to the ECO on extracted parasitics, which repairs hold in every mode and corner.
+     - sign-off ``slack`` hold in func at fast on run r11
+   * - L11
+     - low
+     - The core setup budget used the SRAM's mean clock to output (6.45 ns) and the lead as planned. At the worst
+       value (6.52 ns, 6.85 ns with the derate) 1.12 ns is left, and with the least lead that the tree placed
+       (0.023 ns) and 0.2 ns of clock path derate the read path keeps 0.95 ns.
+     - The budget in the plan is corrected. The read path needs no useful skew to meet setup.
+     - sign-off ``slack`` setup in func at slow

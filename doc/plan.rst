@@ -154,6 +154,9 @@ The stagger step is sized at both corners:
   tree builder trims the lower end at fast, measured without the OCV derate, and ``stagger_step`` judges both ends
   on the final parasitics at every corner. The rule applies to rising edges, which clock the flops; falling edges
   lag by about 0.03 ns more per delay cell at slow, so the falling span is about 0.9 ns longer.
+- The window exists only while the spreads stay small. With a root-to-root step d at fast, a fast spread s and a
+  slow spread S, the step needs d - s >= 2.0 ns and the span 3 x 2.37 x d + S <= 18.0 ns, so 7.11 s + S may not
+  exceed 3.78 ns, for example 0.41 ns at fast with 0.87 ns at slow in every group.
 
 The test clock has a trunk of its own from the ``core_clk`` pad to each of the twelve roots, every one with the
 stage count of the longest, and the scan port registers of a group branch from its hub, so that they share the
@@ -163,7 +166,7 @@ The step flops of the chains (Scan) lie outside their group's region, alone. Lef
 mid-level buffer of the region's tree with leaf wires of up to 1.4 mm, which gave r09's clock-pin slew of 611 ps at
 typical, its latest capture port register and its latest SYSCLK flop at the slow corner. A flop or clock gate with at
 most three other sinks of its root within 100 um, and more than 300 um from the root's hub, is therefore taken out of
-the tree: such sinks within 100 um of one another form a run, and each run gets a trunk from the hub like the scan
+the tree. Such sinks within 100 um of a first one form a run, and each run gets a trunk from the hub like the scan
 port registers and is balanced with its group at fast.
 
 Clock wires are estimated before global route at 1.4 ohm/um, not at the kit's 2.49 ohm/um. Routed clock wires run on
@@ -377,9 +380,10 @@ Budgets
 -------
 
 Core setup. The period is 8.680 ns, less 0.260 ns of uncertainty (3%), leaving 8.420 ns. On the SRAM read path the
-macro's clock to output is 6.45 ns, which the 5% late derate makes 6.77 ns. With 0.3 ns of wire and 0.15 ns of
-setup at the read register, 1.2 ns is left, and the 0.15 ns of useful skew on the SRAM clock raises that to about
-1.35 ns before the clock paths' own derate (about 0.2 ns on the part of the tree the two pins do not share).
+macro's clock to output is at most 6.52 ns, which the 5% late derate makes 6.85 ns. With 0.3 ns of wire and 0.15 ns
+of setup at the read register, 1.12 ns is left. The clock paths' own derate takes about 0.2 ns on the part of the
+tree that the two pins do not share, and the SRAM lead adds what the tree placed (0.02 to 0.24 ns at its estimate),
+so the read path keeps at least 0.95 ns without any useful skew.
 
 Insertion. At most 3.5 ns from the pad to every flop and SRAM pin, for both the core clock and SYSCLK, in ``func``
 at the slow corner. The cap comes from the SYSCLK ports: the PHY and the host time their I/O on the same SYSCLK
