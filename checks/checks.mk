@@ -158,6 +158,27 @@ check-stagger_step: $(CLOCK_CORNERS:%=$(CHECKS_BUILD)/arrivals/shift_%.txt)
 	  > $(CHECKS_BUILD)/stagger_step.txt
 	@$(call verdict,PASS,stagger_step,$(CHECKS_BUILD)/stagger_step.txt)
 
+# CLOCK TRIALS AT GLOBAL ROUTE
+# The same tables and judgements on the global-route database, with global-route parasitics, for
+# trials of the clock tree before detailed routing. They report and are no part of the checks.
+GROUTE_ODB ?= $(BUILD)/piombino/groute/piombino.odb
+GROUTE_ARRIVALS := $(CHECKS_BUILD)/groute_arrivals
+.PHONY: groute-clocks
+
+define groute_arrivals
+$(GROUTE_ARRIVALS)/$(1)_$(2).txt: $(GROUTE_ODB) checks/layout/clock_arrivals.tcl
+	@mkdir -p $$(@D)
+	CHECK_GROUTE=1 CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_ODB=$(GROUTE_ODB) CHECK_OUT=$$@ \
+	  $(OPENROAD) -log $$(@:.txt=.log) checks/layout/clock_arrivals.tcl > /dev/null
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call groute_arrivals,func,$(corner))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call groute_arrivals,shift,$(corner))))
+
+groute-clocks: $(CLOCK_CORNERS:%=$(GROUTE_ARRIVALS)/func_%.txt) $(CLOCK_CORNERS:%=$(GROUTE_ARRIVALS)/shift_%.txt)
+	tclsh checks/layout/insertion_delay.tcl $(GROUTE_ARRIVALS) $(INSERTION_LIMIT_NS) > $(GROUTE_ARRIVALS)/insertion_delay.txt
+	tclsh checks/layout/stagger_step.tcl $(GROUTE_ARRIVALS) $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) > $(GROUTE_ARRIVALS)/stagger_step.txt
+	cat $(GROUTE_ARRIVALS)/insertion_delay.txt $(GROUTE_ARRIVALS)/stagger_step.txt
+
 case-insertion_delay:
 	@mkdir -p $(LAYOUT_CASES)
 	tclsh checks/layout/insertion_delay.tcl tests/cases/insertion_delay $(INSERTION_LIMIT_NS) \

@@ -34,6 +34,17 @@ if {$spef ne "" && [file exists $spef]} {
   write_spef $extracted
   read_spef $extracted
   set parasitics "extracted at nominal RC"
+} elseif {[info exists ::env(CHECK_GROUTE)]} {
+  # Trials of the clock tree are judged at global route, with the flow's own layer settings.
+  set_kit_rc
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   set_kit_rc
   estimate_parasitics -placement
