@@ -107,3 +107,23 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - one TM1.b marker, extra rules not run
      - 1.320 cells, 0.836 SRAMs (51.6%)
      - r09_frozen_outline.rst
+   * - r10
+     - 873661a
+     - ECO setup session (stopped in the ECO route)
+     - +0.087 (ECO estimate)
+     - 0
+     - +0.100 at fast in the test modes (ECO estimate)
+     - 0
+     - not run
+     - not measured
+     - r10_global_route_trials.rst
+   * - r10 trials
+     - 13d6074 (trial E) and trial copies
+     - global route (trial)
+     - +0.076 (E)
+     - 0
+     - -0.021 at fast (E)
+     - 0
+     - not run
+     - 2.125 with SRAMs (51%, E)
+     - r10_global_route_trials.rst
