@@ -134,6 +134,46 @@ be touched; those nets are now held from repair. A report of fanout violators cr
 (``sta::CheckFanouts::check``) and was left out. The change is on branch ``groute-repair`` (9dbc5a9) and is not in
 r11, which had started.
 
+A further trial
+---------------
+
+A per-sink dump of E's arrivals, with each sink's branch kind, showed two more causes. A far run that holds both a
+lone flop and a clock gate is balanced on the mean of every flop below it, which the gate's own flops set, so the
+lone flop stays a gate and its subtree early: ``rx_wr_en_reg`` (in a run with a gate) came at 6.670 ns at fast on
+the placement estimate against 6.839 ns for the earliest sink of the sys group 2 tree, and the ``read_q`` registers
+of ``u_irx.u_bank2`` and ``u_bank3`` at 9.164 ns against 9.282 ns. The side branches (SRAM, port and far-run
+trunks), balanced at fast only, sat 0.1 to 0.3 ns below their tree at slow.
+
+Trial F (branch ``stagger5-t1``, on 9dbc5a9) formed far runs of flops or of gates only, balanced every side branch
+into the middle of its root's window at both corners with an SRAM lead of 0, and measured every balance on a global
+route of the placed tree:
+
+.. list-table:: global route, trial F against E
+   :header-rows: 1
+
+   * - figure
+     - E (13d6074)
+     - F
+   * - steps at fast (ns)
+     - 1.983, 2.081, 1.926
+     - 2.161, 1.805, 1.665
+   * - span at slow (ns)
+     - 17.919
+     - 17.588
+   * - functional insertion at slow (ns)
+     - 3.469
+     - 3.577
+   * - setup after the global-route repair (ns)
+     - +0.076
+     - +0.033
+
+F is worse and is not taken. The arrivals that its balance used did not hold in the check's own global route of
+the same tree: long clock nets beside the SRAMs moved by 0.2 to 0.4 ns between the two routes (``aq_rdata``
+leaves 0.25 ns later, the ``link_abort_reg`` run 0.37 ns earlier), so a balance measured on one global route is only
+as good as that noise. F also moved the shift output setup at the placement estimate from +0.544 to -0.402 ns
+(``sout0_data``), because the port registers took their clock later at slow. The split of mixed far runs alone
+(a4aeab9, branch ``stagger5``) has a clear cause but was not measured on its own.
+
 Not checked
 -----------
 
