@@ -341,7 +341,7 @@ Scan chains
 
 - Each scan input and output passes a group 0 port register placed on the core edge in front of its pad. In test
   mode the output mux puts the scan output register on the pad.
-- Each chain holds 1,515 to 1,559 scan flops between its two port registers (run r09), within 5% of equal length.
+- Each chain holds 1,515 to 1,559 scan flops between its two port registers (runs r09 and r11), within 5% of equal length.
   A full load therefore takes 1,561 shift cycles, or about 31 us at 50 MHz.
 - A chain of group g starts at its input register and steps up one group per flop to group g. At its end it steps
   down one group per flop to the output register in group 0. No hop spans more than one step.

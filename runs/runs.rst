@@ -127,3 +127,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - 2.125 with SRAMs (51%, E)
      - r10_global_route_trials.rst
+   * - r11
+     - 13d6074 (release 1.0)
+     - GDS, sign-off and own checks
+     - -0.938 (sign-off)
+     - -1.105 (2 endpoints)
+     - met in every mode and corner
+     - 0
+     - clean, extra rules not run
+     - 1.319 cells, 0.836 SRAMs (51.6%)
+     - r11_release.rst
