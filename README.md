@@ -35,7 +35,8 @@ the records, the documents, the pending list and the tools for trials at global 
 | insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.440 ns, core_clk (own check) | r11 |
 | shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.865 ns at fast, span 18.082 ns at slow (own check) | r11 |
 | static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.38 mV (0.198%) | r11 |
-| scan shift and memory BIST on the final netlist | pass | not finished in r11 when this was written; r09's final netlist passed, 8 chains and 12 SRAMs | r11, r09 |
+| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r11 |
+| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 7.03 mV (own check) | r11 |
 | gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r11 |
 | DRC, LVS | clean | clean (extra rules left out), LVS clean | r11 |
 | antennas | clean | clean | r11 |
