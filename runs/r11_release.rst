@@ -96,8 +96,10 @@ route did not look at fanout.
 Own checks
 ----------
 
-The own checks were also run on the same final database in a second folder while the run's own ``make checks``
-went on, to have the figures before the stop:
+The run's own ``make checks`` gave the results below, every one passing but ``stagger_step``, and ``make reports``
+and ``make pad-plan`` ended without error, so ``make signoff`` ended with status 2 on the sign-off verdict and the
+stagger check. The layout checks were also run from a second folder on the same database while the simulations
+went on, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,7 @@ went on, to have the figures before the stop:
 Not checked
 -----------
 
-The scan shift and BIST simulations and the shift IR drop are from the run's own ``make checks``. The pad plan
-written from r11's final database is the same as doc/pad_plan.rst. The kit's extra DRC rules were left out as in
+The pad plan that ``make pad-plan`` wrote from r11's final database is the same as doc/pad_plan.rst. The full
+hand-off reports stay in the run's build folder (build/piombino/reports), and only the sign-off excerpts are
+committed (runs/r11_reports.txt). The kit's extra DRC rules were left out as in
 every run since r06.
