@@ -135,6 +135,7 @@ Not checked
 -----------
 
 The pad plan that ``make pad-plan`` wrote from r11's final database is the same as doc/pad_plan.rst. The full
-hand-off reports stay in the run's build folder (build/piombino/reports), and only the sign-off excerpts are
-committed (runs/r11_reports.txt). The kit's extra DRC rules were left out as in
+hand-off reports stay in the run's build folder (build/piombino/reports). runs/r11_reports.txt holds excerpts of
+them (worst endpoints by group, clock insertion by domain and group, each mode at slow and fast) and of the
+sign-off items. The kit's extra DRC rules were left out as in
 every run since r06.
