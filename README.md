@@ -34,12 +34,15 @@ the records, the documents, the pending list and the tools for trials at global 
 | fanout | 8 | 4 clock trunk pins over, up to 14 | r11 |
 | insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.440 ns, core_clk (own check) | r11 |
 | shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.865 ns at fast, span 18.082 ns at slow (own check) | r11 |
+| chains | within 5%, port registers within 200 um of their pads | 2.90%, 155 um at most (own check) | r11 |
+| hold buffers | under 8% of cell area | 2.36% (own check) | r11 |
 | static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.38 mV (0.198%) | r11 |
 | scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r11 |
 | static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 7.03 mV (own check) | r11 |
 | gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r11 |
 | DRC, LVS | clean | clean (extra rules left out), LVS clean | r11 |
 | antennas | clean | clean | r11 |
+| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.6% final (own check) | r11 |
 | die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r11 |
 | isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r11, +test=workload |
 | cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r11, +test=phy_timing |
@@ -47,9 +50,8 @@ the records, the documents, the pending list and the tools for trials at global 
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r11 |
 
 Every figure comes from run r11 at commit 13d6074 (`make signoff` in a clean clone), from report.json of its
-`signoff run` and from its own checks, with excerpts in runs/r11_reports.txt. The own checks' other figures (chains, hold buffers, utilization, shift IR,
-the final-netlist simulations) are in runs/r11_release.rst. runs/signoff.csv holds the figures that
-`signoff run --record` wrote on the same layout.
+`signoff run` and from its own checks (runs/r11_release.rst), with excerpts in runs/r11_reports.txt.
+runs/signoff.csv holds the figures that `signoff run --record` wrote on the same layout.
 
 ### Size
 
