@@ -5,10 +5,14 @@ read_db [stage_db repair_capture]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_kit_rc
+set_dont_use $dont_use_place
 
 # CLOCK ROOTS
 # Repair would clone a root mux to shorten a data path, and a flop on the clone leaves its group.
 set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
+# Nor may repair buffer the select nets in front of them: a buffer cannot go in front of a pin of a
+# cell that must not be touched, and repair_design stops on that (RSZ-3006).
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}] -filter "direction == input"]]
 
 # LAYER ADJUSTMENTS
 # Metal2 carries the pin escapes from Metal1 and slows detailed routing when crowded, so it keeps
@@ -32,19 +36,24 @@ proc report_corners {label} {
     puts "$label $corner: worst setup slack $setup ns, worst hold slack $hold ns"
   }
   report_tns
+  puts "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violators"
 }
 report_corners "func before repair"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/groute_before_electrical.txt
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/groute_before_setup.txt
 report_checks -path_delay min -group_path_count 5 -format end > $report_dir/groute_before_hold.txt
 report_checks -path_delay min -fields {slew cap input_pins} -digits 3 > $report_dir/groute_before_hold_path.txt
 report_checks -path_delay max -fields {slew cap input_pins} -digits 3 > $report_dir/groute_before_setup_path.txt
 
 # REPAIR ON ROUTED PARASITICS
-# Routed wires make setup about 1.5 ns worse than the placement estimate on the BIST read paths
-# across the core, so setup and hold are repaired again and the changed nets routed incrementally.
-# Slew is left to a later stage, because repair_design here reroutes after every repeater and
-# takes longer than the rest of the flow.
-global_route -start_incremental
+# Nets that global route takes round the SRAMs are longer than placement assumed, so slew, capacitance,
+# setup and hold are repaired again on the routed parasitics and the changed nets routed incrementally.
+# The incremental router takes its settings from the call that starts it, and a bare -start_incremental
+# sets 50 congestion rounds with congestion not allowed. The SRAM pin overflow below cannot be removed,
+# so the repairs reroute with two rounds and accept it.
+global_route -start_incremental -allow_congestion -congestion_iterations 2
+repair_design
+report_corners "func after electrical repair"
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.03
 detailed_placement
@@ -57,6 +66,7 @@ estimate_parasitics -global_routing
 # TIMING AFTER GLOBAL ROUTE
 report_corners "func after repair"
 report_design_area
+report_check_types -max_slew -max_capacitance -violators > $report_dir/groute_electrical.txt
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/groute_setup.txt
 report_checks -path_delay min -group_path_count 5 -format end > $report_dir/groute_hold.txt
 
