@@ -291,8 +291,11 @@ foreach domain $domains {
     set root_location [location_um $root]
     set branches [dict create]
 
+    # The trunk's buffers go in front of the root's loads, so the root's output net keeps its name and
+    # ends at the hub, driven by the last trunk buffer.
     set hub [centre_of $shared]
-    set stages [build_trunk [$net getName] $root_location $hub clock_trunk_${domain}_$group]
+    set hub_net [$net getName]
+    set stages [build_trunk $hub_net $root_location $hub clock_trunk_${domain}_$group]
 
     # Port registers are taken by core edge in runs of at most four, and each run gets a trunk
     # from the hub and no tree. Taken at the root, they hung behind the shared trunk and a wire
@@ -421,7 +424,7 @@ foreach domain $domains {
       $gate disconnect
       $gate connect [[$launching findITerm CLK] getNet]
     }
-    dict set groups $domain $group [dict create branches $branches]
+    dict set groups $domain $group [dict create branches $branches hub_net $hub_net hub $hub]
     puts [format "root %s %d: %d flops, %d gates, %d SRAM pins, %d port registers, hub %.0f %.0f um, %d trunk buffers" \
       $domain $group [llength [dict get $classes flops]] [llength [dict get $classes gates]] \
       [llength [dict get $classes srams]] [llength [dict get $classes ports]] {*}$hub $stages]
@@ -505,6 +508,63 @@ dict for {domain by_group} $groups {
           buffer_net $feed $trunk_cell $point clock_feed_${class}_${domain}_${group}_trunk
         }
       }
+    }
+  }
+}
+
+# HUB FANOUT
+# Each branch of a root starts with a buffer on the hub net: flops, gates, every SRAM, port run and
+# far run. With the far runs, four hubs drove 9 to 14 of them in r11, over the kit's fanout limit of
+# 8. Where a hub drives more than eight, far-run branches and then port-run branches move behind
+# splitter buffers at the hub, at most eight to a splitter, until the hub drives eight. Far runs came
+# before their group's flops (design review L8), so the splitter's stage takes the place of delay
+# stages that the branch balance below would add; the balance evens out the rest.
+proc hub_load {branch hub_net} {
+  set inst [driver_of [$::block findNet $branch]]
+  for {set step 0} {$step < 100} {incr step} {
+    set feed [[$inst findITerm A] getNet]
+    if {[$feed getName] eq $hub_net} {
+      return [$inst getName]/A
+    }
+    set inst [driver_of $feed]
+  }
+  error "branch $branch does not lead back to hub net $hub_net"
+}
+
+dict for {domain by_group} $groups {
+  dict for {group data} $by_group {
+    set hub_net [dict get $data hub_net]
+    set loads [lmap iterm [[$block findNet $hub_net] getITerms] \
+      {expr {[$iterm isOutputSignal] ? [continue] : [pin_name $iterm]}}]
+    set excess [expr {[llength $loads] - 8}]
+    if {$excess <= 0} {
+      continue
+    }
+    set movable {}
+    foreach prefix {far ports} {
+      dict for {class branch} [dict get $data branches] {
+        if {[string match $prefix:* $class]} {
+          lappend movable [hub_load $branch $hub_net]
+        }
+      }
+    }
+    # Moving m loads onto ceil(m / 8) splitters takes m - ceil(m / 8) loads off the hub.
+    set count 0
+    while {$count < [llength $movable]} {
+      incr count
+      if {$count - int(ceil($count / 8.0)) >= $excess} {
+        break
+      }
+    }
+    set moved [lrange $movable 0 [expr {$count - 1}]]
+    for {set first 0} {$first < $count} {incr first 8} {
+      split_net [lrange $moved $first [expr {$first + 7}]] $trunk_cell [dict get $data hub] clock_hub_${domain}_$group
+    }
+    set left [llength [lmap iterm [[$block findNet $hub_net] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]
+    puts [format "root %s %d: hub drove %d branches, %d moved behind %d splitters, now %d" $domain $group \
+      [llength $loads] $count [expr {int(ceil($count / 8.0))}] $left]
+    if {$left > 8} {
+      error "root $domain $group: hub still drives $left loads"
     }
   }
 }
