@@ -515,10 +515,11 @@ dict for {domain by_group} $groups {
 # HUB FANOUT
 # Each branch of a root starts with a buffer on the hub net: flops, gates, every SRAM, port run and
 # far run. With the far runs, four hubs drove 9 to 14 of them in r11, over the kit's fanout limit of
-# 8. Where a hub drives more than eight, far-run branches and then port-run branches move behind
-# splitter buffers at the hub, at most eight to a splitter, until the hub drives eight. Far runs came
-# before their group's flops (design review L8), so the splitter's stage takes the place of delay
-# stages that the branch balance below would add; the balance evens out the rest.
+# 8. Where a hub drives more than eight, far-run branches, then port-run and SRAM branches move
+# behind splitter buffers at the hub, at most eight to a splitter, until the hub drives eight. Far
+# runs came before their group's flops (design review L8), and the SRAM and port trunks are shorter
+# than the flops' trees, so the splitter's stage takes the place of delay stages that the balances
+# below would add; they even out the rest. The flop and gate branches keep their place on the hub.
 proc hub_load {branch hub_net} {
   set inst [driver_of [$::block findNet $branch]]
   for {set step 0} {$step < 100} {incr step} {
@@ -541,7 +542,7 @@ dict for {domain by_group} $groups {
       continue
     }
     set movable {}
-    foreach prefix {far ports} {
+    foreach prefix {far ports srams} {
       dict for {class branch} [dict get $data branches] {
         if {[string match $prefix:* $class]} {
           lappend movable [hub_load $branch $hub_net]
