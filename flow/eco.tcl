@@ -95,14 +95,19 @@ proc buffer_electrical_violators {} {
       }
       set middle_x [expr {($x + $sum_x / [llength $loads]) / 2}]
       set middle_y [expr {($y + $sum_y / [llength $loads]) / 2}]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
-        -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] -buffer_name eco_slew
+      # insert_buffer -net puts the buffer in front of all loads, and the net keeps its name on the
+      # load side. The buffer at the driver therefore goes in first and the halfway repeater after
+      # it. In the other order (r11) the buffer at the driver went in behind the repeater, and the
+      # driver drove the wire to the repeater and back: a sg13g2_a22oi_1 on the BIST read data
+      # drove 297 fF and made the worst functional setup path (-0.938 ns).
       if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
         replace_cell $name sg13g2_${kind}_[expr {$size == 8 ? 16 : 8}]
       } else {
         insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_slew
       }
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
+        -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]] -buffer_name eco_slew
       incr split
     } elseif {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
       replace_cell $name sg13g2_${kind}_[expr {$size == 8 ? 16 : 8}]
