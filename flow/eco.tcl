@@ -55,9 +55,17 @@ proc buffer_electrical_violators {} {
     }
   }
   set drivers [dict create]
+  # The names are the timer's, where a bus bit's brackets are not escaped as they are in the
+  # database, so the database's findITerm misses every pin on a bus-bit register (r11 left all of
+  # them, the two clock pins over the limit among them). The timer finds the pin and gives its
+  # database terminal. A port has none and is left to its pad.
   foreach name $names {
-    set iterm [$::block findITerm $name]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
       continue
     }
     foreach candidate [$net getITerms] {
