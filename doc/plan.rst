@@ -169,6 +169,12 @@ most three other sinks of its root within 100 um, and more than 300 um from the 
 the tree. Such sinks within 100 um of a first one form a run, and each run gets a trunk from the hub like the scan
 port registers and is balanced with its group at fast.
 
+Each branch of a root starts with a buffer on the hub net, and with the far runs four hubs drove 9 to 14 such
+buffers in r11, over the kit's fanout limit of 8. Where a hub drives more than eight, far-run branches, then port-run
+and SRAM branches, move behind splitter buffers at the hub until the hub drives eight; the flop and gate branches keep
+their place. The far runs came before their group's flops, and the SRAM and port trunks are shorter than the flops'
+trees, so the splitter's stage replaces delay stages that the balances would add.
+
 Clock wires are estimated before global route at 1.4 ohm/um, not at the kit's 2.49 ohm/um. Routed clock wires run on
 Metal3 to Metal5: in r09 the tree's own nets read about 1.4 ohm/um from their layer mix and the trunks, 82% on Metal4
 and Metal5, about 0.8 ohm/um. At the kit's value every branch on a trunk (SRAMs, port registers) came earlier once
