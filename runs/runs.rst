@@ -137,3 +137,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.319 cells, 0.836 SRAMs (51.6%)
      - r11_release.rst
+   * - r12 trials
+     - 50dc4bb (trial A) and a trial copy (B)
+     - global route (trial)
+     - -0.034 (A)
+     - not read
+     - -0.048 at fast (A)
+     - 0
+     - not run
+     - 2.128 with SRAMs (51%, A)
+     - r12_trials.rst
