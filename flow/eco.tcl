@@ -77,11 +77,24 @@ proc buffer_electrical_violators {} {
   set upsized 0
   set buffered 0
   set split 0
+  set held 0
   dict for {name entry} $drivers {
     lassign $entry inst net
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] || [string match u_clk.u_root_* $name]
         || [string match u_clk.u_stagger_* $name] || [string match sg13g2_*_16 $master]} {
+      continue
+    }
+
+    # The select and test clock nets of the root and stagger muxes are held since global route, and
+    # a buffer on them stops the ECO (RSZ-3003), so their drivers are only upsized.
+    if {[$net isDoNotTouch]} {
+      if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
+        replace_cell $name sg13g2_${kind}_[expr {$size == 8 ? 16 : 8}]
+        incr upsized
+      } else {
+        incr held
+      }
       continue
     }
     lassign [$inst getLocation] x y
@@ -126,7 +139,7 @@ proc buffer_electrical_violators {} {
       incr buffered
     }
   }
-  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit ($clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway"
+  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit ($clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway, $held left on held nets"
 }
 
 # PAD INPUTS
