@@ -8,6 +8,15 @@ set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set report_dir $build_dir/reports
 
+# HELD NETS
+# Global route holds the select and test clock nets of the root and stagger muxes against repair.
+# The antenna repair cannot put a diode on a held net (ODB-0373), so the hold ends here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # ROUTE
 # Only the nets that the repair sessions left without wires are routed, on their new guides. The
 # route is bounded like the detailed route stage, and the sign-off deck judges what is left.
