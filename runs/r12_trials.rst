@@ -99,3 +99,78 @@ buffers for that register down to the hub, so the 0.26 ns between E and A at tha
 B's far-run split shortens the span at slow by 0.66 ns but breaks the insertion cap at a queue register, so r12
 takes A. The stagger step stays open with the causes in signoff/pending: three reworks of the tree missed it,
 and the spread inside a group moves by 0.2 to 0.4 ns between global routes of the same tree.
+
+Group 2's tail, and a macro-crossing trial
+------------------------------------------
+
+Every clock net of trial A's global-route database was read with its shift arrivals at fast and slow. Clock nets
+route on Metal3 to Metal5, so Metal4 is their only vertical layer, and the SRAMs block it. 42 of 17,917 clock
+segments have both L-shaped paths across an SRAM, and all 9 segments over 100 ps of wire delay at fast are among
+them (no other segment exceeds 76 ps). The four worst make group 2's tail:
+
+.. list-table:: Clock segments across the queue SRAMs in trial A, fast corner
+   :header-rows: 1
+
+   * - segment
+     - distance (um)
+     - routed (um)
+     - wire delay (ps)
+   * - ``clkbuf_3_1__f`` to ``clkbuf_leaf_51`` (core 2 flops, ``aq_rdata[11]_reg`` below)
+     - 394
+     - 2441
+     - 280, and 154 ps in the leaf buffer from the slow edge
+   * - ``clkbuf_3_0__f`` to ``clkbuf_leaf_52`` (core 2 flops)
+     - 428
+     - 2873
+     - 250
+   * - SRAM trunk of core 2 to ``u_aq.u_rxreq``
+     - 552
+     - 2297
+     - 270
+   * - gate subtree to ``u_regs.cycle_time[8]`` and ``[9]``
+     - about 450
+     - not read
+     - 261
+
+The same ``clkbuf_leaf_51`` feed read 129 ps (1512 um routed) in trial E, so the detour also changes from one global
+route to the next. Without these wires group 2 spans 6.92 to 7.18 ns at fast.
+
+Trial C moved every clock load whose two L paths cross an SRAM behind a buffer beside the macro at the driver's
+height, inside a tree fed from the net in front of the driver so that the load keeps its stage count (branch
+``stagger6``, 7fc8893, not adopted). C1 added the buffer behind the driver instead.
+
+.. list-table:: Macro-crossing trials at global route, 3 threads
+   :header-rows: 1
+
+   * - trial
+     - steps at fast
+     - span at slow
+     - group 2 at fast
+     - insertion at slow
+     - setup and hold after repair
+   * - A
+     - 2.065, 2.109, 1.765
+     - 18.087
+     - 6.733 to 7.524
+     - 3.459
+     - -0.034, -0.048
+   * - C1
+     - 2.021, 2.089, 1.846
+     - 18.386
+     - 6.753 to 7.466
+     - 3.406
+     - +0.089, +0.012
+   * - C
+     - 1.994, 2.172, 2.005
+     - 18.354
+     - 6.720 to 7.275
+     - 3.492
+     - +0.078, -0.005
+
+C narrows group 2 from 0.79 to 0.555 ns at fast but still fails ``stagger_step`` (1.994 ns), lengthens the span,
+and its insertion has no margin under the cap. The remaining tail lies in the channel west of the queue SRAMs
+(x about 1400 to 1593 um, y about 1050 to 1900 um), where clock wires that cross no macro still detour 2 to 10
+times their length (a 200 um gate-tree net routed 2016 um, 133 ps), while Metal4 is 15.9% used over the die. Two
+global routes of the same database gave 7.40 and 7.52 ns at one sink, so a single trial does not separate a tree
+change under about 0.15 ns from route noise. Not tried: a detour column outside that channel, clock nets routed
+ahead of signal nets, and balance on a global route of the clock nets inside the tree stage.
