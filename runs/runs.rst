@@ -147,3 +147,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - 2.128 with SRAMs (51%, A)
      - r12_trials.rst
+   * - r12
+     - 50dc4bb, resumed at 969ee6a and 4993f95
+     - GDS, sign-off and own checks
+     - -0.137 (sign-off)
+     - -0.251 (3 endpoints)
+     - met in every mode and corner
+     - 0
+     - clean, extra rules not run
+     - 1.324 cells
+     - r12_closing.rst
