@@ -8,50 +8,51 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run r11 (commit 13d6074), drawn by `make picture` (flow/picture.py): transmit
+The picture is the routed layout of run r12 (commit 4993f95), drawn by `make picture` (flow/picture.py): transmit
 banks in the north corners, receive banks in the south corners, the four queue SRAMs in the east middle, the core
 supply straps faint, and the pad ring with the PHY pads on the north side.
 
 ## Status
 
-Release 1.0 is commit 13d6074, and it is not signed off. Run r11 took that commit from a clean checkout through
-synthesis, scan with lockup latches, the clock trees, routing, the ECO on extracted parasitics, the GDS with seal
-ring and fill, the hand-off views, `signoff run` in every mode, the project's own checks, the hand-off reports and
-the pad plan, on the 2930 um square die fixed at RTL freeze. Its verdict was SIGNOFF FAIL: 23 checks passed, and
-slack, clocks and electrical failed on misses that are listed below and in signoff/pending with their figures and
-causes. antenna, drc and record failed only on rows that r09 had left (nothing failed under them any more, and the
-record had r09's figures), which the commits after the release remove or renew. The later commits change only
-the records, the documents, the pending list and the tools for trials at global route (runs/runs.rst).
+The chip is not signed off. Release 1.0 is commit 13d6074 (run r11), and the latest layout is run r12 at commit
+4993f95. r12 ran `make signoff` in a clean clone from synthesis at 50dc4bb, stopped twice in the ECO on nets that
+global route holds against repair, and was resumed in the same clone after each fix, so make rebuilt only from the
+changed stage. The stages before the ECO had the same inputs at all three commits, but r12 is not a single `make`
+from an empty folder (runs/r12_closing.rst). Against r11 it removes the fanout misses and r11's worst setup path
+(an ECO repeater wired back to its driver), and cuts the slew and capacitance misses from 37 and 69 pins to 14 and
+19. Its verdict was SIGNOFF FAIL: 24 checks passed (r11: 23), antenna and clocks failed on one antenna net and four clock pins that no pending row names, record on r11's runs/signoff.csv, and slack, electrical and routing stayed open under their pending rows. The misses are listed below and in signoff/pending with their figures and causes.
+The commits after 4993f95 change only the records, the pending list and this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | -0.938 ns, 2 endpoints on the BIST read path | r11 |
-| hold in func, shift and capture, slow and fast | met | met, worst +0.014 ns (func and capture, fast) | r11 |
-| capture outputs (8 ns test budget) | met | met, worst +0.285 ns at slow | r11 |
-| setup in shift, scan data ports at 8 ns | met | met, worst +1.121 ns at slow | r11 |
-| port skew, registers on port paths | 0.6 ns of the mean | met in every mode (0.314 ns in capture), with the scan port registers listed as clocked apart in shift | r11 |
-| clock-pin slew at typical | 150 ps | 209.9 ps at 2 pins | r11 |
-| fanout | 8 | 4 clock trunk pins over, up to 14 | r11 |
+| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | -0.137 ns, 3 endpoints behind hold delay cells | r12 |
+| hold in func, shift and capture, slow and fast | met | met, worst +0.009 ns (func and capture, fast) | r12 |
+| capture outputs (8 ns test budget) | met | met, worst +0.394 ns at slow | r12 |
+| setup in shift, scan data ports at 8 ns | met | met, worst +0.990 ns at slow | r12 |
+| port skew, registers on port paths | 0.6 ns of the mean | met in every mode (0.326 ns in capture), with the scan port registers listed as clocked apart in shift | r12 |
+| clock-pin slew at typical | 150 ps | 366.24 ps at 4 pins | r12 |
+| fanout | 8 | met | r12 |
+| slew and capacitance | Liberty limits | 14 and 19 pins over at slow, the 10 pF pads among the 19 | r12 |
 | insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.440 ns, core_clk (own check) | r11 |
 | shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.865 ns at fast, span 18.082 ns at slow (own check) | r11 |
 | chains | within 5%, port registers within 200 um of their pads | 2.90%, 155 um at most (own check) | r11 |
 | hold buffers | under 8% of cell area | 2.36% (own check) | r11 |
-| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.38 mV (0.198%) | r11 |
+| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.42 mV on VSS, 2.09 mV on VDD (0.20%) | r12 |
 | scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r11 |
 | static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 7.03 mV (own check) | r11 |
-| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r11 |
-| DRC, LVS | clean | clean (extra rules left out), LVS clean | r11 |
-| antennas | clean | clean | r11 |
+| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r12 |
+| DRC, LVS | clean | clean (extra rules left out), LVS clean | r12 |
+| antennas | clean | 1 net (ratio 313.9 against 200) | r12 |
 | utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.6% final (own check) | r11 |
-| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r11 |
-| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r11, +test=workload |
-| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r11, +test=phy_timing |
+| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r12 |
+| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r12, +test=workload |
+| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r12, +test=phy_timing |
 | coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r11 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r11 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r12 |
 
-Every figure comes from run r11 at commit 13d6074 (`make signoff` in a clean clone), from report.json of its
-`signoff run` and from its own checks (runs/r11_release.rst), with excerpts in runs/r11_reports.txt.
-runs/signoff.csv holds the figures that `signoff run --record` wrote on the same layout.
+Rows marked r12 come from report.json of r12's `signoff run` at commit 4993f95 and its own checks
+(runs/r12_closing.rst); rows marked r11 come from run r11 at commit 13d6074 (runs/r11_release.rst, excerpts in
+runs/r11_reports.txt). runs/signoff.csv holds the figures that `signoff run --record` wrote on r11's layout.
 
 ### Size
 
@@ -69,25 +70,22 @@ netlist meets, so it is not a miss.
 - The whole RTL at NUM_CHANNELS = 16, frozen, and the self-checking bench with mutants and coverage in CI.
 - The flow from synthesis to GDS and hand-off views, with the ECO stage on extracted parasitics, the hand-off
   timing reports (`make reports`) and the project's own checks, each seen to fail on its bad input.
-- In run r11: hold in every mode and corner, the capture outputs, port skew in every mode, clock insertion,
-  antennas, DRC, LVS, equivalence, crossings, IR drop, power, gate-level simulation of the bench on the final
-  netlist, the frozen 2930 um outline and the straps from all eight core supply pads.
+- In run r12: hold in every mode and corner, the capture outputs, port skew in every mode, fanout, DRC, LVS,
+  equivalence, crossings, IR drop, power, gate-level simulation of the bench on the final netlist, the frozen
+  2930 um outline and the straps from all eight core supply pads.
 
 ### Open
 
-- Setup in func (-0.938 ns, 2 endpoints): on the BIST read path into `u_mbist.read_word[4]_reg` a small gate of the
-  read data mux drives 297 fF of wire to the ECO's repeater with a 3.8 ns edge. The ECO's last setup session
-  estimated +0.058 ns, and the ECO route's two antenna rounds rerouted these nets. Repair of slew and capacitance on
-  global-route parasitics, which buffers such nets before detailed routing, is written on the branch groute-repair
-  and took the violators from 330 to 75 in a trial (runs/r10_global_route_trials.rst), but no routed run has it.
-- Slew and capacitance on long nets to the queue SRAMs and from the BIST controller (37 pins over the slew limit
-  and 69 over the capacitance limit at slow, the pads below among the 69), for the same cause. A floorplan that keeps the queue logic and the BIST controller in
-  a region beside the queue SRAMs is written but not verified.
-- Fanout over 8 at four clock trunk pins (up to 14): the lone sinks that the tree takes apart into their own trunk
-  runs branch from the same hub as the flops, gates, SRAMs and port registers. A second buffer level for the runs
-  is not made.
-- Clock-pin slew (209.9 ps at typical, 2 pins): a leaf of a clock gate's subtree about 270 um from two of its flops.
-  r09's 611 ps at the stream output port registers is gone.
+- Setup in func (-0.137 ns, 3 endpoints, r12): from `irx_dbc_sample_index[1]_reg` into `u_irx.pkt_period_q[1]_reg`
+  through a string of eight small placement repeaters and three hold delay cells (2.27 ns) that the ECO's hold
+  sessions put on the path. The ECO's last setup session estimated +0.050 ns.
+- Slew at slow (14 pins, worst 2.649 ns against 2.507 ns) and SRAM input pins at slow against their own 0.595 ns
+  (worst 0.654 ns), all within 6% of the limit; capacitance at slow on eight SRAM read data outputs over their own
+  64 fF (up to 71.8 fF), which the ECO leaves to the SRAM, and on one register output (306 fF).
+- Clock-pin slew (366.24 ps at typical, 4 pins, r12): one leaf buffer of a clock gate's subtree drives two flops
+  445 um north and two 280 um south of it. The tree builder leaves a gate's few far-apart flops on one leaf, and
+  the ECO's upsizing does not shorten the wire. r11's two pins pass.
+- One antenna net (net21752, ratio 313.9 against 200, r12) that the ECO route's two antenna rounds left.
 - The bidirectional and tristate pads at 10.29 and 10.25 pF against their delay tables' 10 pF: the requirements'
   10 pF board load plus the pad pin's own capacitance. The layout adds none, and every InOut and TriOut pad of the
   kit ends its tables at 10 pF, so this is the kit's limit.
