@@ -158,3 +158,40 @@ Eight ``sg13g2_buf_1`` placement repeaters carry the start point's fanout, and t
 pins are the four flops of one leaf buffer of clock gate ``_74155_``'s subtree (``clkbuf_4_1__f__36723_`` at
 1615.2 1300.32 um), ``u_regs.cycle_time[8]_reg`` and ``[9]_reg`` 445 um north of it and ``u_irx.now_ticks_q[6]_reg``
 and ``[7]_reg`` 280 um south. The leaf was upsized to ``sg13g2_buf_16`` by the ECO, which does not shorten its wire.
+
+Own checks
+----------
+
+The layout checks ran from the run's clone with a check folder of their own (``make -k -j3 check-insertion_delay
+... CHECKS_BUILD=...``) while ``make signoff`` went on to its simulations, on the same final database and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r11
+     - r12
+   * - insertion_delay
+     - PASS 3.440 ns
+     - PASS 3.411 ns (core_clk at ``u_itx.u_builder.packet_max_blocks[7]_reg``; sys_clk 2.883 ns)
+   * - stagger_step
+     - FAIL 1.865 ns, span 18.082 ns
+     - FAIL 1.968 ns (steps at fast 2.004, 1.973, 1.968), span 18.236 ns at slow
+   * - chain_length
+     - PASS 2.90%
+     - PASS 2.90%
+   * - hold_buffer_area
+     - PASS 2.36%
+     - PASS 2.72% (2207 ``sg13g2_dlygate4sd3_1``)
+   * - utilization
+     - PASS 47.97% placed, 51.59% final
+     - PASS 47.97% placed, 51.71% final
+   * - tm2_spacing
+     - PASS
+     - PASS 0 pairs under 5.00 um
+   * - routing_layer
+     - PASS
+     - PASS 0 signal nets above Metal5 outside their pads
+
+Group spreads at fast are 0.343, 0.523, 0.405 and 0.517 ns and at slow 0.848, 0.877, 0.953 and 1.066 ns, so every
+group but group 0 is over the 0.41 ns at fast that the plan's stagger budget allows with 0.87 ns at slow.

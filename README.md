@@ -33,17 +33,17 @@ The commits after 4993f95 change only the records, the pending list and this fil
 | clock-pin slew at typical | 150 ps | 366.24 ps at 4 pins | r12 |
 | fanout | 8 | met | r12 |
 | slew and capacitance | Liberty limits | 14 and 19 pins over at slow, the 10 pF pads among the 19 | r12 |
-| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.440 ns, core_clk (own check) | r11 |
-| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.865 ns at fast, span 18.082 ns at slow (own check) | r11 |
-| chains | within 5%, port registers within 200 um of their pads | 2.90%, 155 um at most (own check) | r11 |
-| hold buffers | under 8% of cell area | 2.36% (own check) | r11 |
+| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.411 ns, core_clk (own check) | r12 |
+| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.968 ns at fast, span 18.236 ns at slow (own check) | r12 |
+| chains | within 5%, port registers within 200 um of their pads | 2.90% (own check; 155 um at most in r11) | r12 |
+| hold buffers | under 8% of cell area | 2.72% (own check) | r12 |
 | static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.42 mV on VSS, 2.09 mV on VDD (0.20%) | r12 |
 | scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r11 |
 | static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 7.03 mV (own check) | r11 |
 | gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r12 |
 | DRC, LVS | clean | clean (extra rules left out), LVS clean | r12 |
 | antennas | clean | 1 net (ratio 313.9 against 200) | r12 |
-| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.6% final (own check) | r11 |
+| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.7% final (own check) | r12 |
 | die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r12 |
 | isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r12, +test=workload |
 | cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r12, +test=phy_timing |
@@ -89,9 +89,11 @@ netlist meets, so it is not a miss.
 - The bidirectional and tristate pads at 10.29 and 10.25 pF against their delay tables' 10 pF: the requirements'
   10 pF board load plus the pad pin's own capacitance. The layout adds none, and every InOut and TriOut pad of the
   kit ends its tables at 10 pF, so this is the kit's limit.
-- The stagger (1.865 ns step at fast, 18.082 ns span at slow), own check. The spread of arrivals inside a group
-  leaves no step between the two limits, and three reworks of the tree have missed it (doc/design_review.rst L7
-  and L8).
+- The stagger (1.968 ns step at fast, 18.236 ns span at slow in r12; r11 read 1.865 and 18.082), own check. The
+  spread of arrivals inside a group leaves no step between the two limits. Three reworks of the tree have missed
+  it (doc/design_review.rst L7 and L8), and a trial at global route that takes clock loads off the SRAM crossings
+  narrowed stagger group 2 from 0.79 to 0.555 ns but missed both limits too (runs/r12_trials.rst). At global route
+  the rest of that group's spread came from clock wires that detour in the channel west of the queue SRAMs.
 - The command's `top_layer` item counts the 65 port nets on the TopMetal2 bond pads, while the requirements put
   the pad connections on TopMetal2. Its pending row starts with 'tool:', and the own check `routing_layer` (no
   signal or clock wire above Metal5 outside the bond pads and pad cells) stands in.
