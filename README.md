@@ -38,8 +38,8 @@ The commits after 4993f95 change only the records, the pending list and this fil
 | chains | within 5%, port registers within 200 um of their pads | 2.90% (own check; 155 um at most in r11) | r12 |
 | hold buffers | under 8% of cell area | 2.72% (own check) | r12 |
 | static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.42 mV on VSS, 2.09 mV on VDD (0.20%) | r12 |
-| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r11 |
-| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 7.03 mV (own check) | r11 |
+| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r12 |
+| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 8.81 mV (own check) | r12 |
 | gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r12 |
 | DRC, LVS | clean | clean (extra rules left out), LVS clean | r12 |
 | antennas | clean | 1 net (ratio 313.9 against 200) | r12 |
