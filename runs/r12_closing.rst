@@ -201,3 +201,12 @@ bits at the pads, 8 chains of 1517 to 1561 cells, 3138 shift cycles at 20 ns), `
 SRAMs, 52650 core cycles) and ``xprop_sim`` PASS (0 unknown values on 36 driving pads over 4000 core cycles).
 ``shift_ir_drop`` PASS at 8.81 mV on VSS at 1.25 times the 50% toggle power (7.05 mV at 1.0), against 24 mV, with
 four pads a rail (r11: 7.03 mV).
+
+Not run
+-------
+
+``make reports`` and ``make pad-plan``, which ``make signoff`` runs last, had not finished when the working period
+ended, so r12 has no hand-off timing reports and its pad plan was not compared with doc/pad_plan.rst.
+runs/r12_reports.txt holds the three worst paths of each mode and corner from the sign-off reports instead. The
+recording ``signoff run --record`` on r12's layout was still running, so runs/signoff.csv keeps r11's figures. The
+kit's extra DRC rules were left out as in every run since r06.

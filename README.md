@@ -21,6 +21,7 @@ changed stage. The stages before the ECO had the same inputs at all three commit
 from an empty folder (runs/r12_closing.rst). Against r11 it removes the fanout misses and r11's worst setup path
 (an ECO repeater wired back to its driver), and cuts the slew and capacitance misses from 37 and 69 pins to 14 and
 19. Its verdict was SIGNOFF FAIL: 24 checks passed (r11: 23), antenna and clocks failed on one antenna net and four clock pins that no pending row names, record on r11's runs/signoff.csv, and slack, electrical and routing stayed open under their pending rows. The misses are listed below and in signoff/pending with their figures and causes.
+`make reports` and `make pad-plan` had not finished on r12 when the working period ended, so its hand-off timing reports and pad plan were not written; doc/pad_plan.rst and runs/r11_reports.txt are r11's, and runs/r12_reports.txt holds the worst paths from r12's sign-off reports.
 The commits after 4993f95 change only the records (with runs/excerpt_paths.py, which writes the path excerpts), the pending list and this file.
 
 | target | specification | measured | run |
