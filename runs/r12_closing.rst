@@ -196,7 +196,9 @@ The layout checks ran from the run's clone with a check folder of their own (``m
 Group spreads at fast are 0.343, 0.523, 0.405 and 0.517 ns and at slow 0.848, 0.877, 0.953 and 1.066 ns, so every
 group but group 0 is over the 0.41 ns at fast that the plan's stagger budget allows with 0.87 ns at slow.
 
-``make signoff`` then ran the simulations on r12's final netlist: ``scan_shift_sim`` PASS (0 mismatches in 12796
+``make signoff``'s own ``make -k checks`` after sign-off gave the same layout results in the run's check folder,
+and ``phy_scan_sim`` PASS (0 LREQ requests decoded from 4000 cycles of scan data in test mode). It also ran the
+simulations on r12's final netlist: ``scan_shift_sim`` PASS (0 mismatches in 12796
 bits at the pads, 8 chains of 1517 to 1561 cells, 3138 shift cycles at 20 ns), ``bist_sim`` PASS (March C- over 12
 SRAMs, 52650 core cycles) and ``xprop_sim`` PASS (0 unknown values on 36 driving pads over 4000 core cycles).
 ``shift_ir_drop`` PASS at 8.81 mV on VSS at 1.25 times the 50% toggle power (7.05 mV at 1.0), against 24 mV, with
