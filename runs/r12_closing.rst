@@ -209,6 +209,7 @@ Not run
 
 ``make reports`` and ``make pad-plan``, which ``make signoff`` runs last, had not finished when the working period
 ended, so r12 has no hand-off timing reports and its pad plan was not compared with doc/pad_plan.rst.
-runs/r12_reports.txt holds the three worst paths of each mode and corner from the sign-off reports instead. The
-recording ``signoff run --record`` on r12's layout was still running, so runs/signoff.csv keeps r11's figures. The
-kit's extra DRC rules were left out as in every run since r06.
+runs/r12_reports.txt holds the three worst paths of each mode and corner from the sign-off reports instead. A
+recording ``signoff run -j 6 --record`` on r12's layout, run beside it, printed the same verdict without the record
+item (``SIGNOFF FAIL piombino (not signed off): 24 passed; failed: antenna, clocks; open: routing, slack,
+electrical``) and wrote runs/signoff.csv. The kit's extra DRC rules were left out as in every run since r06.

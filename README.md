@@ -53,7 +53,7 @@ The commits after 4993f95 change only the records (with runs/excerpt_paths.py, w
 
 Rows marked r12 come from report.json of r12's `signoff run` at commit 4993f95 and its own checks
 (runs/r12_closing.rst); rows marked r11 come from run r11 at commit 13d6074 (runs/r11_release.rst, excerpts in
-runs/r11_reports.txt). runs/signoff.csv holds the figures that `signoff run --record` wrote on r11's layout.
+runs/r11_reports.txt). runs/signoff.csv holds the figures that `signoff run --record` wrote on r12's layout.
 
 ### Size
 
