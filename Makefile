@@ -45,14 +45,19 @@ picture: $(BUILD)/piombino/final/piombino.def
 	klayout -zz -r flow/picture.py -rd def_file=$< -rd out_file=runs/layout.png -rd size=900
 
 # SIGN-OFF
-# The flow runs to the GDS and the hand-off views, then the command, the project's own checks, the
-# hand-off timing reports and the pad plan. Each part runs whatever the others give, and a failure
-# of any fails the target.
+# The flow runs to the GDS and the hand-off views, then the command beside the project's own
+# checks, the hand-off timing reports and the pad plan, which read the same final views and write
+# to folders of their own. The command's output is kept in a file and printed when it ends, so that
+# its verdict is the target's last lines. Each part runs whatever the others give, and a failure of
+# any fails the target.
 signoff: gds handoff
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) > $(BUILD)/signoff/run.log 2>&1 & run=$$!; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k reports pad-plan || status=1; \
+	wait $$run || status=1; \
+	cat $(BUILD)/signoff/run.log; \
 	exit $$status
 
 clean:

@@ -36,15 +36,24 @@ report_corners "before ECO"
 # Clock pins are held to 180 ps at the slow corner here, which keeps them under the sign-off limit
 # of 150 ps at the typical corner.
 proc buffer_electrical_violators {} {
+  # Pins within 8% of a limit are taken with those over it. The ECO route lays longer wires than
+  # the global-route estimates of the nets that this session changes, and r12's ECO, which took
+  # only the pins over a limit, left 14 pins at slow up to 6% over the slew limit after its route.
   set file $::report_dir/eco_electrical.txt
-  report_check_types -max_slew -max_capacitance -violators > $file
+  report_check_types -max_slew -max_capacitance -max_count 20000 > $file
   set report [open $file]
   set lines [split [read $report] \n]
   close $report
   set names {}
+  set near 0
   foreach line $lines {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      lappend names $name
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value slack status]} {
+      if {$status eq "VIOLATED" || $value > 0.92 * $limit} {
+        lappend names $name
+        if {$status eq "MET"} {
+          incr near
+        }
+      }
     }
   }
   set clock_pins 0
@@ -70,17 +79,33 @@ proc buffer_electrical_violators {} {
     }
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
-        dict set drivers [[$candidate getInst] getName] [list [$candidate getInst] $net]
+        # Keyed by the pin, since an SRAM drives many of the nets.
+        dict set drivers "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]" \
+          [list [$candidate getInst] $net $candidate]
       }
     }
   }
   set upsized 0
+  set sram_outputs 0
   set buffered 0
   set split 0
   set held 0
-  dict for {name entry} $drivers {
-    lassign $entry inst net
+  dict for {key entry} $drivers {
+    lassign $entry inst net driver_pin
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
+
+    # An SRAM output gets a buffer beside its pin, so that the SRAM drives a short wire and the
+    # buffer the rest. In r12 eight read data outputs drove up to 71.8 fF against their 64 fF.
+    if {[[$inst getMaster] isBlock] && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+      set box [$driver_pin getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] \
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -buffer_name eco_sram
+      incr sram_outputs
+      continue
+    }
     if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] || [string match u_clk.u_root_* $name]
         || [string match u_clk.u_stagger_* $name] || [string match sg13g2_*_16 $master]} {
       continue
@@ -139,7 +164,103 @@ proc buffer_electrical_violators {} {
       incr buffered
     }
   }
-  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit ($clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway, $held left on held nets"
+  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit or within 8% of it ($near pins within 8%, $clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway, $sram_outputs SRAM outputs buffered, $held left on held nets"
+}
+
+# SPREAD CLOCK LEAVES
+# The tree builder can leave registers far apart on one leaf buffer. In r12 a leaf of the subtree
+# of clock gate _74155_ drove two registers 445 um north and two 280 um south of it over 0.32 pF of
+# wire round the SRAMs, and their clock pins read 366 ps at typical after the leaf was upsized to
+# sg13g2_buf_16, since a larger driver does not speed up the far end of a resistive wire. Each leaf
+# net with a clock pin over 180 ps at slow and a load more than 100 um from its driver is split:
+# its loads are grouped, each group of loads within 120 um of the group's farthest one, and every
+# group gets a buffer at its centre, so that each register on the leaf keeps the same number of
+# stages and the leaf's own skew stays small. The setup and hold repair that follows in the session
+# sees the new arrivals.
+proc split_spread_clock_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.18} {
+      set net [get_nets -of_objects $pin]
+      dict set leaves [get_full_name $net] $net
+    }
+  }
+  set split 0
+  set buffers 0
+  dict for {name net} $leaves {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $location
+      } else {
+        lappend loads [list $pin {*}$location]
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      continue
+    }
+    lassign $driver driver_x driver_y
+    set far 0
+    foreach load $loads {
+      set far [expr {max($far, abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y))}]
+    }
+    if {[ord::dbu_to_microns $far] <= 100.0} {
+      continue
+    }
+    set groups {}
+    while {[llength $loads]} {
+      set seed [lindex $loads 0]
+      set seed_distance -1
+      foreach load $loads {
+        set distance [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}]
+        if {$distance > $seed_distance} {
+          set seed $load
+          set seed_distance $distance
+        }
+      }
+      set group {}
+      set rest {}
+      foreach load $loads {
+        if {[ord::dbu_to_microns [expr {abs([lindex $load 1] - [lindex $seed 1]) + abs([lindex $load 2] - [lindex $seed 2])}]] <= 120.0} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      lappend groups $group
+      set loads $rest
+    }
+    if {[llength $groups] < 2} {
+      continue
+    }
+    foreach group $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lappend pins [lindex $load 0]
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_clock \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+                        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+      incr buffers
+    }
+    incr split
+  }
+  puts "ECO: [dict size $leaves] clock nets with a clock pin over 180 ps at slow, $split split with $buffers buffers"
 }
 
 # PAD INPUTS
@@ -202,9 +323,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$stage eq "eco_setup"} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+  # The test modes' hold cells drive some of the nets anew, so slew and capacitance are repaired
+  # again first: after r12's ECO the estimates still put an SRAM address input at 0.73 ns against
+  # its 0.60 ns, and five SRAM read outputs that the hold cells load over their 64 fF.
+  buffer_electrical_violators
+  # The last setup session's margin covers the change from these estimates to the routed wires:
+  # in r12 this session estimated +0.050 ns at 0.05 ns of margin and sign-off read -0.137 ns on a
+  # path through a string of sg13g2_buf_1 placement repeaters and three of the test modes' hold
+  # cells, so the estimate was 0.19 ns short.
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 20
+  repair_timing -hold -hold_margin 0.05
 } elseif {$mode eq "func"} {
   strengthen_pad_inputs
+  split_spread_clock_leaves
   buffer_electrical_violators
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 0.05
@@ -257,6 +388,8 @@ dict for {name net} $changed_nets {
 puts "ECO: [dict size $changed_nets] nets to route again"
 global_route -end_incremental -allow_congestion
 report_corners "after ECO, global route"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  > $report_dir/${stage}_setup_paths.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_electrical.txt
 set report [open $report_dir/${stage}_electrical.txt]
 puts "ECO: [regexp -all {VIOLATED} [read $report]] pins over a slew or capacitance limit after repair, on extracted wires and estimates of the new ones"

@@ -26,10 +26,11 @@ global_connect
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Two rounds at most, because the detailed route stage has repaired the nets that the ECO left alone,
-# and each round costs another pass of the router over the whole die. One round left two nets into
-# SRAM pins over the ratio in run r09.
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+# Four rounds at most, each only while a violation is left, because each round costs another pass
+# of the router over the whole die. The rounds left fewer nets each time in r12 (65, 6, 1), and
+# one net was still over the ratio after the two rounds that it allowed; one round left two nets
+# into SRAM pins over the ratio in run r09.
+for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 20
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
