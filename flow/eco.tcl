@@ -39,22 +39,52 @@ proc buffer_electrical_violators {} {
   # Pins within 8% of a limit are taken with those over it. The ECO route lays longer wires than
   # the global-route estimates of the nets that this session changes, and r12's ECO, which took
   # only the pins over a limit, left 14 pins at slow up to 6% over the slew limit after its route.
+  # SRAM inputs are taken from 85% of their limit, because sign-off read r12's at up to 19% more
+  # than the ECO's estimate (0.654 ns at A_DIN[14] of u_irx.u_bank0 against about 0.55 ns), and
+  # each gets a buffer beside its pin: the drivers of these nets are mostly repeaters at their
+  # largest size already, and the slew comes from the wire.
   set file $::report_dir/eco_electrical.txt
-  report_check_types -max_slew -max_capacitance -max_count 20000 > $file
+  report_check_types -max_slew -max_capacitance -max_count 20000 -digits 4 > $file
   set report [open $file]
   set lines [split [read $report] \n]
   close $report
   set names {}
+  set sram_pins [dict create]
   set near 0
+  set kind ""
   foreach line $lines {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value slack status]} {
-      if {$status eq "VIOLATED" || $value > 0.92 * $limit} {
-        lappend names $name
-        if {$status eq "MET"} {
-          incr near
-        }
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value slack status]} {
+      continue
+    }
+    if {$kind eq "slew" && $value > 0.85 * $limit && [set pin [sta::find_pin $name]] ne ""} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        dict set sram_pins $name [list $pin $iterm]
+        continue
       }
     }
+    if {$status eq "VIOLATED" || $value > 0.92 * $limit} {
+      lappend names $name
+      if {$status eq "MET"} {
+        incr near
+      }
+    }
+  }
+  set sram_inputs 0
+  dict for {name entry} $sram_pins {
+    lassign $entry pin iterm
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -buffer_name eco_sram_in \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    incr sram_inputs
   }
   set clock_pins 0
   foreach pin [all_registers -clock_pins] {
@@ -164,7 +194,7 @@ proc buffer_electrical_violators {} {
       incr buffered
     }
   }
-  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit or within 8% of it ($near pins within 8%, $clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway, $sram_outputs SRAM outputs buffered, $held left on held nets"
+  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit or within 8% of it ($near pins within 8%, $clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway, $sram_outputs SRAM outputs and $sram_inputs SRAM inputs buffered, $held left on held nets"
 }
 
 # SPREAD CLOCK LEAVES
