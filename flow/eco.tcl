@@ -18,6 +18,47 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco/${top}_$corner.spef
 }
 
+# NETS WITHOUT WIRES
+# A net that an earlier session made or changed has lost its wires, and a net that it made is in no
+# SPEF, so the timer would see such a net with its pins' capacitance alone. In r13 the last setup
+# session read three hold cells' nets on the worst path at 0.003 pF, routed they were 0.026 pF, and
+# its +0.26 ns on that path was -0.157 ns at sign-off. Each net without wires therefore gets a wire
+# load from the half perimeter of its pins, at the kit's signal wire capacitance (0.173 fF/um) and
+# 1.3 times that length for detours. The timer uses the SPEF wherever it has the net, so this
+# changes only the nets that the SPEF lacks, and repair's own estimates replace it on nets that a
+# session changes.
+proc load_unwired_nets {} {
+  set loaded 0
+  set missed 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "" || $sta_net eq "NULL"} {
+      incr missed
+      continue
+    }
+    set_load [expr {1.3 * $length * 1.73072e-4}] $sta_net
+    incr loaded
+  }
+  puts "ECO: $loaded nets without wires given a wire load from their pins' half perimeter, $missed not found in the timer"
+}
+load_unwired_nets
+
 proc report_corners {label} {
   foreach corner {slow fast} {
     puts [format "%s %s %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $label $::mode $corner \
