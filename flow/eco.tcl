@@ -244,10 +244,13 @@ proc buffer_electrical_violators {} {
 # wire round the SRAMs, and their clock pins read 366 ps at typical after the leaf was upsized to
 # sg13g2_buf_16, since a larger driver does not speed up the far end of a resistive wire. Each leaf
 # net with a clock pin over 180 ps at slow and a load more than 100 um from its driver is split:
-# its loads are grouped, each group of loads within 120 um of the group's farthest one, and every
-# group gets a buffer at its centre, so that each register on the leaf keeps the same number of
-# stages and the leaf's own skew stays small. The setup and hold repair that follows in the session
-# sees the new arrivals.
+# its loads are grouped, each group of loads within 120 um of the group's farthest one, and the
+# leaf buffer is copied once for each group but the one nearest to it, the copy at the group's
+# centre on the leaf buffer's own input net. Each register thus keeps its number of stages. r13
+# put a new buffer in front of every group instead, and the stage that it added took the latest
+# core_clk arrival from 3.411 to 3.645 ns, over the 3.5 ns insertion limit. A leaf whose driver is
+# no plain buffer, or whose input net would get more than eight loads, is left to the upsizing
+# below. The setup and hold repair that follows in the session sees the new arrivals.
 proc split_spread_clock_leaves {} {
   set leaves [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -257,36 +260,43 @@ proc split_spread_clock_leaves {} {
     }
   }
   set split 0
-  set buffers 0
+  set copies 0
+  set kept 0
   dict for {name net} $leaves {
     set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net isDoNotTouch]} {
+      incr kept
       continue
     }
     set driver ""
     set loads {}
-    foreach pin [get_pins -of_objects $net] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "" || $iterm eq "NULL"} {
-        continue
-      }
+    foreach iterm [$db_net getITerms] {
       set box [$iterm getBBox]
       set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[get_property $pin direction] eq "output"} {
-        set driver $location
-      } else {
-        lappend loads [list $pin {*}$location]
+      if {[$iterm isOutputSignal]} {
+        set driver [list [$iterm getInst] {*}$location]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}$location]
       }
     }
     if {$driver eq "" || [llength $loads] < 2} {
+      incr kept
       continue
     }
-    lassign $driver driver_x driver_y
+    lassign $driver leaf driver_x driver_y
+    set master [$leaf getMaster]
+    set input [$leaf findITerm A]
+    if {![string match sg13g2_buf_* [$master getName]] || $input eq "NULL" || [set parent [$input getNet]] eq "NULL"
+        || [$parent isDoNotTouch]} {
+      incr kept
+      continue
+    }
     set far 0
     foreach load $loads {
       set far [expr {max($far, abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y))}]
     }
     if {[ord::dbu_to_microns $far] <= 100.0} {
+      incr kept
       continue
     }
     set groups {}
@@ -312,27 +322,67 @@ proc split_spread_clock_leaves {} {
       lappend groups $group
       set loads $rest
     }
-    if {[llength $groups] < 2} {
+    set parent_loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr parent_loads
+      }
+    }
+    if {[llength $groups] < 2 || $parent_loads + [llength $groups] - 1 > 8} {
+      incr kept
       continue
     }
+    # The group nearest to the leaf buffer stays on it.
+    set centres {}
+    set nearest 0
+    set nearest_distance -1
     foreach group $groups {
-      set pins {}
       set sum_x 0
       set sum_y 0
       foreach load $group {
-        lappend pins [lindex $load 0]
         set sum_x [expr {$sum_x + [lindex $load 1]}]
         set sum_y [expr {$sum_y + [lindex $load 2]}]
       }
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_clock \
-        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-                        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-      incr buffers
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest [llength $centres]
+        set nearest_distance $distance
+      }
+      lappend centres [list $x $y]
+    }
+    set index -1
+    foreach group $groups centre $centres {
+      if {[incr index] == $nearest} {
+        continue
+      }
+      set name eco_clock_leaf_$::clock_copies
+      incr ::clock_copies
+      set copy [odb::dbInst_create $::block $master $name]
+      set copy_net [odb::dbNet_create $::block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm X] connect $copy_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation {*}$centre
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    # The leaf's own wires still reach the registers that moved to the copies, and none of the
+    # leaf's cells changed, so the route would keep them.
+    if {[set wire [$db_net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
     incr split
   }
-  puts "ECO: [dict size $leaves] clock nets with a clock pin over 180 ps at slow, $split split with $buffers buffers"
+  puts "ECO: [dict size $leaves] clock nets with a clock pin over 180 ps at slow, $split split with $copies copies of their leaf buffer, $kept left to upsizing"
 }
+set ::clock_copies 0
 
 # PAD INPUTS
 # An output pad's delay grows with the edge at its c2p and c2p_en pins, by about 1 ns for each
