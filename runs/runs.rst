@@ -157,3 +157,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.324 cells
      - r12_closing.rst
+   * - r13
+     - f78fe90, one ``make signoff`` from a clean clone
+     - GDS, sign-off and own checks
+     - -0.157 (sign-off)
+     - -0.157 (1 endpoint)
+     - met in every mode and corner (+0.030)
+     - 0
+     - clean, extra rules not run
+     - 1.328 cells
+     - r13_closing.rst

@@ -8,52 +8,61 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run r12 (commit 4993f95), drawn by `make picture` (flow/picture.py): transmit
+The picture is the routed layout of run r13 (commit f78fe90), drawn by `make picture` (flow/picture.py): transmit
 banks in the north corners, receive banks in the south corners, the four queue SRAMs in the east middle, the core
 supply straps faint, and the pad ring with the PHY pads on the north side.
 
 ## Status
 
-The chip is not signed off. Release 1.0 is commit 13d6074 (run r11), and the latest layout is run r12 at commit
-4993f95. r12 ran `make signoff` in a clean clone from synthesis at 50dc4bb, stopped twice in the ECO on nets that
-global route holds against repair, and was resumed in the same clone after each fix, so make rebuilt only from the
-changed stage. The stages before the ECO had the same inputs at all three commits, but r12 is not a single `make`
-from an empty folder (runs/r12_closing.rst). Against r11 it removes the fanout misses and r11's worst setup path
-(an ECO repeater wired back to its driver), and cuts the slew and capacitance misses from 37 and 69 pins to 14 and
-19. Its verdict was SIGNOFF FAIL: 24 checks passed (r11: 23), antenna and clocks failed on one antenna net and four clock pins that no pending row names, record on r11's runs/signoff.csv, and slack, electrical and routing stayed open under their pending rows. The misses are listed below and in signoff/pending with their figures and causes.
-`make reports` and `make pad-plan` had not finished on r12 when the working period ended, so its hand-off timing reports and pad plan were not written; doc/pad_plan.rst and runs/r11_reports.txt are r11's, and runs/r12_reports.txt holds the worst paths from r12's sign-off reports.
-The commits after 4993f95 change only the records (with runs/excerpt_paths.py, which writes the path excerpts), the pending list and this file.
+The chip is not signed off. Release 1.0 is commit 13d6074 (run r11), and the latest layout is run r13 at commit
+f78fe90: one `make signoff` from a clean clone with an empty build folder, at one commit, without a stop
+(runs/r13_closing.rst). Its verdict was SIGNOFF FAIL: 26 checks passed (r12: 24); slack failed on the setup
+miss, electrical on its slew row and record on its row for the recorded setup figure, both rows under which nothing
+failed, and capacitance and routing stayed open under their rows. Against r12 it removes the clock-pin slew, slew
+and antenna misses and seven of the eight SRAM read outputs over their capacitance limit, and raises the worst hold
+slack to +0.030 ns; it keeps r12's setup miss on one endpoint (-0.157 ns), three other core outputs (five in the
+test modes) now miss capacitance on nets with antenna diodes, and it adds an insertion miss (3.645 ns, own check).
+Two pending rows written before the run from the ECO's estimates were wrong (slew, and the recorded setup figure),
+and the command fails a row under which nothing fails. The misses are listed below and in signoff/pending with
+their figures and causes.
+
+After f78fe90 the ECO gives nets without wires a wire load (the cause of the setup miss) and splits far clock
+leaves by copying the leaf buffer instead of adding a stage (the cause of the insertion miss). Both are tested on
+r13's routed database in the ECO sessions only and have not been through a routed run. The other commits after
+f78fe90 change only the records, the pending list, runs/signoff.csv and this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | -0.137 ns, 3 endpoints behind hold delay cells | r12 |
-| hold in func, shift and capture, slow and fast | met | met, worst +0.009 ns (func and capture, fast) | r12 |
-| capture outputs (8 ns test budget) | met | met, worst +0.394 ns at slow | r12 |
-| setup in shift, scan data ports at 8 ns | met | met, worst +0.990 ns at slow | r12 |
-| port skew, registers on port paths | 0.6 ns of the mean | met in every mode (0.326 ns in capture), with the scan port registers listed as clocked apart in shift | r12 |
-| clock-pin slew at typical | 150 ps | 366.24 ps at 4 pins | r12 |
-| fanout | 8 | met | r12 |
-| slew and capacitance | Liberty limits | 14 and 19 pins over at slow, the 10 pF pads among the 19 | r12 |
-| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.411 ns, core_clk (own check) | r12 |
-| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.968 ns at fast, span 18.236 ns at slow (own check) | r12 |
-| chains | within 5%, port registers within 200 um of their pads | 2.90% (own check; 155 um at most in r11) | r12 |
-| hold buffers | under 8% of cell area | 2.72% (own check) | r12 |
-| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.42 mV on VSS, 2.09 mV on VDD (0.20%) | r12 |
-| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r12 |
-| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 8.81 mV (own check) | r12 |
-| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r12 |
-| DRC, LVS | clean | clean (extra rules left out), LVS clean | r12 |
-| antennas | clean | 1 net (ratio 313.9 against 200) | r12 |
-| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.7% final (own check) | r12 |
-| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r12 |
-| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r12, +test=workload |
-| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r12, +test=phy_timing |
-| coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r11 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r12 |
+| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | -0.157 ns, 1 endpoint behind hold delay cells | r13 |
+| hold in func, shift and capture, slow and fast | met | met, worst +0.030 ns (func and capture, fast) | r13 |
+| capture outputs (8 ns test budget) | met | met, worst +0.349 ns at slow | r13 |
+| setup in shift, scan data ports at 8 ns | met | met, worst +1.012 ns at slow | r13 |
+| port skew, registers on port paths | 0.6 ns of the mean | met in every mode, with the scan port registers listed as clocked apart in shift | r13 |
+| clock-pin slew at typical | 150 ps | met | r13 |
+| fanout | 8 | met (antenna diodes aside, as the command counts) | r13 |
+| slew | Liberty limits | met | r13 |
+| capacitance | Liberty limits | 15 pins over at slow in func: 11 pads at their 10 pF tables, one SRAM output, three gate or register outputs | r13 |
+| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.645 ns, core_clk (own check) | r13 |
+| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.917 ns at fast, span 18.220 ns at slow (own check) | r13 |
+| chains | within 5%, port registers within 200 um of their pads | 2.90% (own check; 155 um at most in r11) | r13 |
+| hold buffers | under 8% of cell area | 2.73% (own check) | r13 |
+| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.42 mV on VSS, 2.10 mV on VDD (0.20%) | r13 |
+| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r13 |
+| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 9.03 mV (own check) | r13 |
+| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r13 |
+| DRC, LVS | clean | clean (extra rules left out), LVS clean | r13 |
+| antennas | clean | clean | r13 |
+| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.8% final (own check) | r13 |
+| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r13 |
+| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r13, +test=workload |
+| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r13, +test=phy_timing |
+| coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r13 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r13 |
 
-Rows marked r12 come from report.json of r12's `signoff run` at commit 4993f95 and its own checks
-(runs/r12_closing.rst); rows marked r11 come from run r11 at commit 13d6074 (runs/r11_release.rst, excerpts in
-runs/r11_reports.txt). runs/signoff.csv holds the figures that `signoff run --record` wrote on r12's layout.
+Rows marked r13 come from report.json of r13's `signoff run` at commit f78fe90 and its own checks
+(runs/r13_closing.rst, excerpts in runs/r13_reports.txt). runs/signoff.csv holds r13's layout figures, renewed by
+`signoff run --record` with `--only` the layout's checks on r13's layout; its bench, size and synthesis figures are
+r12's, whose RTL and bench are r13's.
 
 ### Size
 
@@ -71,26 +80,31 @@ netlist meets, so it is not a miss.
 - The whole RTL at NUM_CHANNELS = 16, frozen, and the self-checking bench with mutants and coverage in CI.
 - The flow from synthesis to GDS and hand-off views, with the ECO stage on extracted parasitics, the hand-off
   timing reports (`make reports`) and the project's own checks, each seen to fail on its bad input.
-- In run r12: hold in every mode and corner, the capture outputs, port skew in every mode, fanout, DRC, LVS,
-  equivalence, crossings, IR drop, power, gate-level simulation of the bench on the final netlist, the frozen
-  2930 um outline and the straps from all eight core supply pads.
+- In run r13: hold in every mode and corner, the capture outputs, port skew in every mode, clock-pin slew, slew,
+  fanout, antennas, DRC, LVS, IR drop, gate-level simulation of the bench on the final netlist, equivalence, crossings, power, the frozen 2930 um outline and the straps from all
+  eight core supply pads.
 
 ### Open
 
-- Setup in func (-0.137 ns, 3 endpoints, r12): from `irx_dbc_sample_index[1]_reg` into `u_irx.pkt_period_q[1]_reg`
-  through a string of eight small placement repeaters and three hold delay cells (2.27 ns) that the ECO's hold
-  sessions put on the path. The ECO's last setup session estimated +0.050 ns.
-- Slew at slow (14 pins, worst 2.649 ns against 2.507 ns) and SRAM input pins at slow against their own 0.595 ns
-  (worst 0.654 ns), all within 6% of the limit; capacitance at slow on eight SRAM read data outputs over their own
-  64 fF (up to 71.8 fF), which the ECO leaves to the SRAM, and on one register output (306 fF).
-- Clock-pin slew (366.24 ps at typical, 4 pins, r12): one leaf buffer of a clock gate's subtree drives two flops
-  445 um north and two 280 um south of it. The tree builder leaves a gate's few far-apart flops on one leaf, and
-  the ECO's upsizing does not shorten the wire. r11's two pins pass.
-- One antenna net (net21752, ratio 313.9 against 200, r12) that the ECO route's two antenna rounds left.
+- Setup in func (-0.157 ns, 1 endpoint, r13): from `irx_dbc_sample_index[1]_reg` into `u_irx.pkt_period_q[1]_reg`
+  through eight small placement repeaters and three hold delay cells of the test-mode ECO sessions. The ECO's last
+  setup session timed the hold cells' new nets with their pins' capacitance only (0.003 pF against 0.026 pF
+  routed), because a net made in an earlier session has no wires and no SPEF entry, and read +0.26 ns on the path.
+  The ECO now gives such nets a wire load; this is not yet through a routed run.
+- Insertion (3.645 ns against 3.5 ns at `u_itx.u_builder.packet_max_blocks[4]_reg`, own check, r13; r12 3.411 ns):
+  the ECO split four far-spread clock leaves with a new buffer in front of each group, one stage more. It now copies
+  the leaf buffer instead (estimated 3.503 ns with the 5% derate); not yet through a routed run.
+- Capacitance at slow on four core pins (r13): `_53380_/Y` 332 fF, `rx_wr_data[12]_reg/Q` 317 fF and
+  `irx_bist_rdata[1]_reg/Q` 302 fF against 300 fF, and `A_DOUT[3]` of `u_irx.u_bank1` 66.1 fF against 64 fF, on
+  nets that the ECO left under 92% of the limit and that the ECO route's antenna rounds loaded with diodes; in
+  shift and capture also the inverters that drive `u_pads.scan_data_in[5]` and `[7]` (344 and 347 fF), whose
+  nets func holds constant.
+- r13's verdict also counts two pending rows that were written from the ECO's estimates before the run and under
+  which nothing failed (slew, and the recorded setup figure). The pending list now holds r13's misses only.
 - The bidirectional and tristate pads at 10.29 and 10.25 pF against their delay tables' 10 pF: the requirements'
   10 pF board load plus the pad pin's own capacitance. The layout adds none, and every InOut and TriOut pad of the
   kit ends its tables at 10 pF, so this is the kit's limit.
-- The stagger (1.968 ns step at fast, 18.236 ns span at slow in r12; r11 read 1.865 and 18.082), own check. The
+- The stagger (1.917 ns step at fast, 18.220 ns span at slow in r13; r12 read 1.968 and 18.236), own check. The
   spread of arrivals inside a group leaves no step between the two limits. Three reworks of the tree have missed
   it (doc/design_review.rst L7 and L8), and a trial at global route that takes clock loads off the SRAM crossings
   narrowed stagger group 2 from 0.79 to 0.555 ns but missed both limits too (runs/r12_trials.rst). At global route
