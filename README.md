@@ -37,7 +37,7 @@ f78fe90 change only the records, the pending list, runs/signoff.csv and this fil
 | hold in func, shift and capture, slow and fast | met | met, worst +0.030 ns (func and capture, fast) | r13 |
 | capture outputs (8 ns test budget) | met | met, worst +0.349 ns at slow | r13 |
 | setup in shift, scan data ports at 8 ns | met | met, worst +1.012 ns at slow | r13 |
-| port skew, registers on port paths | 0.6 ns of the mean | met in every mode, with the scan port registers listed as clocked apart in shift | r13 |
+| port skew, registers on port paths | 0.6 ns of the mean | met in every mode (0.302 ns in capture), with the scan port registers listed as clocked apart in shift | r13 |
 | clock-pin slew at typical | 150 ps | met | r13 |
 | fanout | 8 | met (antenna diodes aside, as the command counts) | r13 |
 | slew | Liberty limits | met | r13 |
@@ -136,7 +136,7 @@ PDK in `$PDK_ROOT`.
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make final` | stagger groups, chains, clock trees, repair by mode, global and detailed route, the ECO on extracted parasitics |
 | `make gds`, `make handoff` | the GDS with seal ring and fill, and the LEF, Liberty, SPEF, SDC and netlists |
-| `make signoff` | everything above from a clean build, then `signoff run`, `make checks`, `make reports` and `make pad-plan` (hours) |
+| `make signoff` | everything above from a clean build, then `signoff run` beside `make checks`, `make reports` and `make pad-plan`, with the command's output printed last (about 5 hours at 12 threads, r13) |
 | `make reports` | worst paths, port budgets, insertion and skew per mode and corner, each in a session of its own, under build/piombino/reports |
 | `make pad-plan` | doc/pad_plan.rst, the table of all 79 pads and the pin order, generated from the final database |
 | `make checks`, `make check-cases` | the project's own checks on the final layout, and each one on its bad input |
