@@ -27,7 +27,7 @@ foreach corner {slow fast} {
 # 1.3 times that length for detours. The timer uses the SPEF wherever it has the net, so this
 # changes only the nets that the SPEF lacks, and repair's own estimates replace it on nets that a
 # session changes.
-proc load_unwired_nets {} {
+proc load_unwired_nets {{factor 1.3}} {
   set loaded 0
   set missed 0
   foreach net [$::block getNets] {
@@ -52,10 +52,10 @@ proc load_unwired_nets {} {
       incr missed
       continue
     }
-    set_load [expr {1.3 * $length * 1.73072e-4}] $sta_net
+    set_load [expr {$factor * $length * 1.73072e-4}] $sta_net
     incr loaded
   }
-  puts "ECO: $loaded nets without wires given a wire load from their pins' half perimeter, $missed not found in the timer"
+  puts "ECO: $loaded nets without wires given a wire load of $factor times their pins' half perimeter, $missed not found in the timer"
 }
 load_unwired_nets
 
@@ -68,6 +68,56 @@ proc report_corners {label} {
 }
 report_corners "before ECO"
 
+# REROUTED NETS
+# A net whose cells an earlier session resized or moved has lost its wires but is still in the SPEF,
+# so the timer reads it at its detailed-route length, and the ECO route can lay it much longer: in
+# r13 the net of _53380_/Y (ten pins across 400 um, round the receive SRAMs) went from 0.120 pF of
+# wire at detailed route to 0.311 pF after the ECO route, 3.1 times its pins' half perimeter at the
+# kit's 0.173 fF/um, and broke the 0.3 pF limit at sign-off. Each signal net without wires is
+# therefore judged once more at the given multiple of its half perimeter, plus its pins' own
+# capacitance, and its driver is taken where that exceeds 85% of its limit. The returned list pairs a driver key with its entry, as below.
+proc rerouted_capacitance_drivers {factor} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength $xs] < 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    # The kit's limit is 0.3 pF for most outputs, and 0.3 pF per unit of drive for its buffers and
+    # inverters (2.4 pF for sg13g2_buf_8); some other cells of size 2 allow 0.6 pF, taken as 0.3.
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      set limit 0.064
+    } elseif {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [$master getName] -> kind size]} {
+      set limit [expr {0.3 * max(1, $size)}]
+    } else {
+      set limit 0.3
+    }
+    # Input pins of the kit's cells are 2 to 8 fF: 6 fF each is taken for them.
+    set estimate [expr {$factor * $length * 1.73072e-4 + 0.006 * ([llength $xs] - 1)}]
+    if {$estimate > 0.85 * $limit} {
+      lappend found "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [list [$driver getInst] $net $driver]
+    }
+  }
+  return $found
+}
+
 # SLEW AND CAPACITANCE
 # repair_design judges a wire by its own estimate when it has no global-route parasitics, and so
 # passes the nets that detour around the SRAMs. Each driver that breaks a limit on the extracted
@@ -76,10 +126,13 @@ report_corners "before ECO"
 # repeater halfway between the driver and its loads. Pads and SRAMs are left to their own limits.
 # Clock pins are held to 180 ps at the slow corner here, which keeps them under the sign-off limit
 # of 150 ps at the typical corner.
-proc buffer_electrical_violators {} {
-  # Pins within 8% of a limit are taken with those over it. The ECO route lays longer wires than
-  # the global-route estimates of the nets that this session changes, and r12's ECO, which took
-  # only the pins over a limit, left 14 pins at slow up to 6% over the slew limit after its route.
+proc buffer_electrical_violators {{with_clock_pins 1} {rerouted_factor 0}} {
+  # Pins within 8% of the slew limit are taken with those over it. The ECO route lays longer wires
+  # than the global-route estimates of the nets that this session changes, and r12's ECO, which
+  # took only the pins over a limit, left 14 pins at slow up to 6% over the slew limit after its
+  # route. Pins within 15% of the capacitance limit are taken, since r13's route took two register
+  # outputs from 0.272 and 0.264 pF at this session to 0.317 and 0.302 pF at sign-off. Clock pins
+  # are judged in functional mode only, where the clock tree is the one that the registers use.
   # SRAM inputs are taken from 85% of their limit, because sign-off read r12's at up to 19% more
   # than the ECO's estimate (0.654 ns at A_DIN[14] of u_irx.u_bank0 against about 0.55 ns), and
   # each gets a buffer beside its pin: the drivers of these nets are mostly repeaters at their
@@ -107,7 +160,7 @@ proc buffer_electrical_violators {} {
         continue
       }
     }
-    if {$status eq "VIOLATED" || $value > 0.92 * $limit} {
+    if {$status eq "VIOLATED" || $value > ($kind eq "capacitance" ? 0.85 : 0.92) * $limit} {
       lappend names $name
       if {$status eq "MET"} {
         incr near
@@ -128,13 +181,22 @@ proc buffer_electrical_violators {} {
     incr sram_inputs
   }
   set clock_pins 0
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > 0.18} {
-      lappend names [get_full_name $pin]
-      incr clock_pins
+  if {$with_clock_pins} {
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] > 0.18} {
+        lappend names [get_full_name $pin]
+        incr clock_pins
+      }
     }
   }
   set drivers [dict create]
+  set rerouted 0
+  if {$rerouted_factor > 0} {
+    foreach {key entry} [rerouted_capacitance_drivers $rerouted_factor] {
+      dict set drivers $key $entry
+      incr rerouted
+    }
+  }
   # The names are the timer's, where a bus bit's brackets are not escaped as they are in the
   # database, so the database's findITerm misses every pin on a bus-bit register (r11 left all of
   # them, the two clock pins over the limit among them). The timer finds the pin and gives its
@@ -235,7 +297,7 @@ proc buffer_electrical_violators {} {
       incr buffered
     }
   }
-  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit or within 8% of it ($near pins within 8%, $clock_pins clock pins), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway, $sram_outputs SRAM outputs and $sram_inputs SRAM inputs buffered, $held left on held nets"
+  puts "ECO: [dict size $drivers] drivers over a slew or capacitance limit or near it ($near pins within 8% of the slew or 15% of the capacitance limit, $clock_pins clock pins, $rerouted rerouted nets), $upsized upsized, $buffered buffered at the driver, $split given a repeater halfway, $sram_outputs SRAM outputs and $sram_inputs SRAM inputs buffered, $held left on held nets"
 }
 
 # SPREAD CLOCK LEAVES
@@ -373,6 +435,19 @@ proc split_spread_clock_leaves {} {
       $copy setPlacementStatus PLACED
       incr copies
     }
+    # The copies load the parent net, which delays the leaf's siblings too: with r13's routed
+    # database the copies on the parent of a leaf under the transmit builder's clock gate put that
+    # gate's other registers at 3.558 ns in the session's estimate, over the 3.5 ns insertion limit.
+    # A parent driver smaller than sg13g2_buf_16 is therefore upsized to it.
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent_driver [$iterm getInst]
+        if {[regexp {^sg13g2_buf_(1|2|4|8)$} [[$parent_driver getMaster] getName]] && ![$parent_driver isDoNotTouch]} {
+          replace_cell [$parent_driver getName] sg13g2_buf_16
+          incr ::clock_parents_upsized
+        }
+      }
+    }
     # The leaf's own wires still reach the registers that moved to the copies, and none of the
     # leaf's cells changed, so the route would keep them.
     if {[set wire [$db_net getWire]] ne "NULL"} {
@@ -380,9 +455,10 @@ proc split_spread_clock_leaves {} {
     }
     incr split
   }
-  puts "ECO: [dict size $leaves] clock nets with a clock pin over 180 ps at slow, $split split with $copies copies of their leaf buffer, $kept left to upsizing"
+  puts "ECO: [dict size $leaves] clock nets with a clock pin over 180 ps at slow, $split split with $copies copies of their leaf buffer, $::clock_parents_upsized parent drivers upsized, $kept left to upsizing"
 }
 set ::clock_copies 0
+set ::clock_parents_upsized 0
 
 # PAD INPUTS
 # An output pad's delay grows with the edge at its c2p and c2p_en pins, by about 1 ns for each
@@ -447,12 +523,18 @@ if {$stage eq "eco_setup"} {
   # The test modes' hold cells drive some of the nets anew, so slew and capacitance are repaired
   # again first: after r12's ECO the estimates still put an SRAM address input at 0.73 ns against
   # its 0.60 ns, and five SRAM read outputs that the hold cells load over their 64 fF.
-  buffer_electrical_violators
+  buffer_electrical_violators 1 3.0
   # The last setup session's margin covers the change from these estimates to the routed wires:
   # in r12 this session estimated +0.050 ns at 0.05 ns of margin and sign-off read -0.137 ns on a
   # path through a string of sg13g2_buf_1 placement repeaters and three of the test modes' hold
   # cells, so the estimate was 0.19 ns short.
+  # Setup is repaired with the nets that the ECO route lays anew at twice their half perimeter, and
+  # hold with 1.3 times it, since a longer wire is pessimistic for setup and optimistic for hold. In
+  # r13 such nets came out of the ECO route at a median of 1.14 times the half perimeter's
+  # capacitance and 2.6 times at the 90th percentile, with the longest detours round the queue SRAMs.
+  load_unwired_nets 2.0
   repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 20
+  load_unwired_nets 1.3
   repair_timing -hold -hold_margin 0.05
 } elseif {$mode eq "func"} {
   strengthen_pad_inputs
@@ -461,6 +543,10 @@ if {$stage eq "eco_setup"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 0.05
 } else {
+  # Nets that toggle only in the test modes are held constant in func, so the functional sessions
+  # never judge them: in r13 two inverters driving scan input data read 344 and 347 fF at slow in
+  # shift and capture. Their drivers are taken here; the clock pins are left to func.
+  buffer_electrical_violators 0
   # The test modes' margin covers the change from these parasitics to the routed ones, which took
   # 0.07 ns from one capture endpoint in run r07.
   repair_timing -hold -hold_margin 0.10 -allow_setup_violations
