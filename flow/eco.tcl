@@ -14,8 +14,10 @@ set report_dir $build_dir/reports
 # EXTRACTED PARASITICS
 # Repair reads the routed wires, because global route misjudges the detours around the SRAMs and
 # the wiring at their pins. New and changed nets get global-route estimates.
+# The last ECO reads the extraction of the ECO route (ECO_SPEF_DIR eco_last).
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "eco"}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco/${top}_$corner.spef
+  read_spef -corner $corner $build_dir/$spef_dir/${top}_$corner.spef
 }
 
 # NETS WITHOUT WIRES
@@ -126,7 +128,7 @@ proc rerouted_capacitance_drivers {factor} {
 # repeater halfway between the driver and its loads. Pads and SRAMs are left to their own limits.
 # Clock pins are held to 180 ps at the slow corner here, which keeps them under the sign-off limit
 # of 150 ps at the typical corner.
-proc buffer_electrical_violators {{with_clock_pins 1} {rerouted_factor 0}} {
+proc buffer_electrical_violators {{with_clock_pins 1} {rerouted_factor 0} {take_near 1}} {
   # Pins within 8% of the slew limit are taken with those over it. The ECO route lays longer wires
   # than the global-route estimates of the nets that this session changes, and r12's ECO, which
   # took only the pins over a limit, left 14 pins at slow up to 6% over the slew limit after its
@@ -153,14 +155,14 @@ proc buffer_electrical_violators {{with_clock_pins 1} {rerouted_factor 0}} {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value slack status]} {
       continue
     }
-    if {$kind eq "slew" && $value > 0.85 * $limit && [set pin [sta::find_pin $name]] ne ""} {
+    if {$kind eq "slew" && $value > ($take_near ? 0.85 : 1.0) * $limit && [set pin [sta::find_pin $name]] ne ""} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
         dict set sram_pins $name [list $pin $iterm]
         continue
       }
     }
-    if {$status eq "VIOLATED" || $value > ($kind eq "capacitance" ? 0.85 : 0.92) * $limit} {
+    if {$status eq "VIOLATED" || ($take_near && $value > ($kind eq "capacitance" ? 0.85 : 0.92) * $limit)} {
       lappend names $name
       if {$status eq "MET"} {
         incr near
@@ -519,7 +521,21 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$stage eq "eco_setup"} {
+if {[string match eco_last_* $stage]} {
+  # LAST VIOLATIONS
+  # The last ECO repairs hold in its mode on the extracted ECO route, with a small margin, and may
+  # not break setup. In r14 one scan hop missed hold by 0.018 ns at fast in every mode, behind a
+  # copied clock leaf buffer whose input wire, new in the ECO, the estimates had not seen (0.119 ns
+  # at fast); the sessions before the ECO route had read it at +0.053 ns.
+  # In func it first buffers what is still over a slew or capacitance limit on the extracted wires
+  # (in r14 one SRAM read output at 80 fF against 64 fF, whose load the last setup repair had
+  # upsized after the electrical repair), and repairs setup on the paths that this slows.
+  if {$mode eq "func"} {
+    buffer_electrical_violators 0 0 0
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+  }
+  repair_timing -hold -hold_margin 0.03
+} elseif {$stage eq "eco_setup"} {
   # The test modes' hold cells drive some of the nets anew, so slew and capacitance are repaired
   # again first: after r12's ECO the estimates still put an SRAM address input at 0.73 ns against
   # its 0.60 ns, and five SRAM read outputs that the hold cells load over their 64 fF.

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/extract.tcl
 
 read_kit_libs
-read_db [stage_db eco_route]
+read_db [stage_db eco_last_route]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_kit_rc

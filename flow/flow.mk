@@ -18,7 +18,7 @@ cts: $(FLOW_BUILD)/cts/piombino.odb
 repair: $(FLOW_BUILD)/repair_capture/piombino.odb
 groute: $(FLOW_BUILD)/groute/piombino.odb
 droute: $(FLOW_BUILD)/droute/piombino.odb
-eco: $(FLOW_BUILD)/eco_route/piombino.odb
+eco: $(FLOW_BUILD)/eco_last_route/piombino.odb
 final: $(FLOW_BUILD)/final/piombino.odb
 
 # SYNTHESIS
@@ -87,8 +87,32 @@ $(eval $(call eco_stage,eco_capture,capture,eco_shift))
 $(eval $(call eco_stage,eco_setup,func,eco_capture))
 $(eval $(call openroad_stage,eco_route,$(FLOW_BUILD)/eco_setup/piombino.odb))
 
+# LAST ECO ON THE ROUTED DATABASE
+# The ECO route is extracted again, hold is repaired in each mode on those parasitics, and the
+# changed nets are routed. Where nothing is left to repair, the route saves the database unchanged.
+ECO_LAST_SPEF := $(FLOW_BUILD)/eco_last/piombino_slow.spef $(FLOW_BUILD)/eco_last/piombino_fast.spef
+
+$(ECO_LAST_SPEF) &: $(FLOW_BUILD)/eco_route/piombino.odb flow/eco_extract.tcl flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/logs
+	EXTRACT_INPUT=eco_route EXTRACT_DIR=eco_last $(OPENROAD) -log $(FLOW_BUILD)/logs/eco_last_extract.log flow/eco_extract.tcl > /dev/null || { rm -f $(ECO_LAST_SPEF); exit 1; }
+
+define eco_last_stage
+$(FLOW_BUILD)/$(1)/piombino.odb: $(FLOW_BUILD)/$(3)/piombino.odb $(ECO_LAST_SPEF) flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	ECO_STAGE=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF_DIR=eco_last $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > /dev/null || { rm -f $$@; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/$(1).log; then rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call eco_last_stage,eco_last_func,func,eco_route))
+$(eval $(call eco_last_stage,eco_last_shift,shift,eco_last_func))
+$(eval $(call eco_last_stage,eco_last_capture,capture,eco_last_shift))
+
+$(FLOW_BUILD)/eco_last_route/piombino.odb: $(FLOW_BUILD)/eco_last_capture/piombino.odb flow/eco_route.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(FLOW_BUILD)/logs
+	ECO_ROUTE_INPUT=eco_last_capture ECO_ROUTE_OUTPUT=eco_last_route $(OPENROAD) -log $(FLOW_BUILD)/logs/eco_last_route.log flow/eco_route.tcl > /dev/null || { rm -f $@; exit 1; }
+
 # FINAL DATABASE
-$(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def &: $(FLOW_BUILD)/eco_route/piombino.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def &: $(FLOW_BUILD)/eco_last_route/piombino.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl > /dev/null || { rm -f $(FLOW_BUILD)/final/piombino.odb $(FLOW_BUILD)/final/piombino.def; exit 1; }
 
