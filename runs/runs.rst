@@ -167,3 +167,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.328 cells
      - r13_closing.rst
+   * - r14
+     - 97b1bd7, one ``make signoff`` from a clean clone
+     - GDS, sign-off and own checks
+     - +0.242 (sign-off)
+     - 0
+     - -0.018 at fast in every mode (1 endpoint)
+     - 0
+     - clean, extra rules not run
+     - 1.333 cells
+     - r14_closing.rst
