@@ -140,22 +140,24 @@ same -0.018 ns).
 The flow now ends with a last ECO on the routed database: the ECO route is extracted again, one session for each
 mode repairs hold with 0.03 ns of margin on those parasitics (in func after buffering what is still over a slew or
 capacitance limit, and setup on the paths that this slows), and the changed nets are routed; where nothing changed
-the route stage saves the database as it is. It was tried on r14's ECO route in a build folder of its own, at
-four threads, with the hold repair alone: the functional session put one hold buffer on the hop (the shift and
-capture sessions then found no hold miss), the route of the two changed nets took 38 minutes and ended with no
-violation and no antenna over its ratio, and the flow's extracted report then read func hold at fast +0.048 ns and
-setup at slow +0.242 ns; sessions of the timer on that database and extraction read hold at fast +0.05 ns in func
-and capture and +0.06 ns in shift. The electrical step came after that trial and was tried in the sessions only:
-one SRAM output buffered, setup at slow +0.186 ns in the session's estimate. None of this has been through
-``make signoff`` or the command.
+the route stage saves the database as it is. It was tried twice on r14's ECO route in build folders of their own,
+on the same extraction of it. The first trial, at four threads, had the hold repair alone: the functional session
+put one hold buffer on the hop (the shift and capture sessions then found no hold miss), the route of the two
+changed nets took 38 minutes and ended with no violation, and the flow's extracted report read func hold at fast
++0.048 ns. The second, at twelve threads with the flow of 13a63b5, also buffered the SRAM output below: the
+sessions took 3 minutes, the route of the four changed nets 11 minutes (no violation left, no antenna over its
+ratio), and the flow's extracted report read setup at slow +0.242 ns, hold at fast +0.048 ns, and no pin over a
+slew or capacitance limit but the pads; sessions of the timer on that final database and extraction read hold at
+fast +0.05 ns in func and capture and +0.06 ns in shift. Neither trial has been through ``make signoff`` or the
+command.
 
 The SRAM output over its limit
 ------------------------------
 
 ``A_DOUT[1]`` of ``u_irx.u_bank1`` drives a repeater 220 um away. The last setup session repaired capacitance
 first and setup after, and the setup repair upsized that repeater from ``sg13g2_buf_4`` to ``sg13g2_buf_16``, whose
-input then loaded the SRAM output to 83.1 fF at slow. The last ECO's functional session buffers it at the pin (one
-SRAM output in its session on r14's routed database).
+input then loaded the SRAM output to 83.1 fF at slow. The last ECO's functional session buffers it at the pin; in
+the second trial above this left no core pin over its limit.
 
 Own checks
 ----------

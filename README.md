@@ -24,12 +24,12 @@ func setup (+0.242 ns, r13 -0.157 ns), removes the capacitance misses on core pi
 
 After 97b1bd7 the flow ends with a last ECO on the routed database: the ECO route is extracted again, hold is
 repaired in each mode on those parasitics, what is still over a slew or capacitance limit is buffered, and the
-changed nets are routed. Run on r14's routed database in a build folder of its own, its hold sessions put one hold
-buffer on the hop, its route of the two changed nets ended with no violation, the flow's extracted report then read
-func hold at fast +0.048 ns and setup at slow +0.242 ns, and sessions of the timer on that final database and
-extraction read hold at fast +0.05 ns in func and capture and +0.06 ns in shift. That trial had the hold repair
-only; the buffer for the SRAM read output was added after it and tried in the ECO sessions only (one output
-buffered, +0.186 ns setup in the session's estimate). None of this has been through `make signoff`. The other
+changed nets are routed. Run on r14's ECO route in a build folder of its own (at 13a63b5's flow), its functional
+session buffered the SRAM read output at its pin and put one hold buffer on the hop, the shift and capture sessions
+found nothing to repair, the route of the four changed nets ended with no violation and no antenna over its ratio,
+and the flow's extracted report then read setup at slow +0.242 ns, hold at fast +0.048 ns and no core pin over a
+slew or capacitance limit; sessions of the timer on that final database and extraction read hold at fast +0.05 ns in
+func and capture and +0.06 ns in shift. None of this has been through `make signoff` or the command. The other
 commits after 97b1bd7 change only the records, the pending list, runs/signoff.csv and this file.
 
 | target | specification | measured | run |
@@ -91,11 +91,11 @@ netlist meets, so it is not a miss.
   into `u_regs.cycle_time[8]_reg/SCD`, whose capture clock passes a copy of a clock leaf buffer that the ECO put at
   the centre of a far group of registers. The wire to the copy is new in the ECO and in no SPEF, so the ECO
   sessions read the hop at +0.053 ns; routed it takes 0.119 ns at fast. The flow now ends with a last ECO on the
-  extracted ECO route (hold in each mode, then the changed nets routed), which on r14's routed database met hold
-  in every mode at fast (+0.05 ns, see Status); not yet through `make signoff`.
+  extracted ECO route (hold in each mode, then the changed nets routed), which in a trial on r14's ECO route met
+  hold in every mode at fast (+0.05 ns, see Status); not yet through `make signoff`.
 - Capacitance at `A_DOUT[1]` of `u_irx.u_bank1` (83.1 fF against 64 fF at slow, r14): the ECO's last setup repair
   upsized the buffer that this output drives 220 um away after the session's electrical repair. The last ECO now
-  buffers such an output at its pin (tried in its sessions only). r13's other core pins over their capacitance
+  buffers such an output at its pin, which in the same trial left no core pin over its limit. r13's other core pins over their capacitance
   limit (nets that the ECO route laid anew up to 3.1 times their half perimeter, and nets that toggle only in the
   test modes) pass in r14.
 - Insertion passes with 20 ps to spare (3.480 ns, r14): the latest register sits behind a copied leaf buffer whose
@@ -136,7 +136,7 @@ PDK in `$PDK_ROOT`.
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make final` | stagger groups, chains, clock trees, repair by mode, global and detailed route, the ECO on extracted parasitics, and the last ECO on the extracted ECO route |
 | `make gds`, `make handoff` | the GDS with seal ring and fill, and the LEF, Liberty, SPEF, SDC and netlists |
-| `make signoff` | everything above from a clean build, then `signoff run` beside `make checks`, `make reports` and `make pad-plan`, with the command's output printed last (about 4.5 hours at 12 threads, r14, before the last ECO stage) |
+| `make signoff` | everything above from a clean build, then `signoff run` beside `make checks`, `make reports` and `make pad-plan`, with the command's output printed last (about 4.5 hours at 12 threads in r14, before the last ECO stage, whose trial on r14 took 15 minutes more) |
 | `make reports` | worst paths, port budgets, insertion and skew per mode and corner, each in a session of its own, under build/piombino/reports |
 | `make pad-plan` | doc/pad_plan.rst, the table of all 79 pads and the pin order, generated from the final database |
 | `make checks`, `make check-cases` | the project's own checks on the final layout, and each one on its bad input |
