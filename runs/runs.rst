@@ -177,3 +177,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.333 cells
      - r14_closing.rst
+   * - r15
+     - ee89f94, one ``make signoff`` from a clean clone
+     - GDS, sign-off and own checks
+     - +0.242 (sign-off)
+     - 0
+     - met in every mode and corner (+0.048)
+     - 0
+     - clean, extra rules not run
+     - 1.333 cells
+     - r15_closing.rst
