@@ -871,9 +871,11 @@ set flops_only 0
 # pins count, although the SRAMs are disabled in shift, because their lead over the flops is the
 # earliest edge of most groups. Arrivals are taken without the OCV derate, as the stagger check
 # takes them.
-# The margin is kept small, because every 0.1 ns of step at fast costs about 0.7 ns of the span at
-# slow, which must stay within 18 ns. Three steps scale by about 2.3 between the corners.
-set stagger_step 2.08                   ;# 2.0 ns and a margin for routed wires
+# Groups 2 and 3 follow the falling edge, half a period after groups 0 and 1, so the span at slow
+# holds one delay chain and the edge delay of each half; every 0.1 ns of step at fast costs about
+# 0.24 ns of the span at slow, which must stay within 18 ns. The step into group 2 is the half period
+# less a chain and takes no stages.
+set stagger_step 2.20                   ;# 2.0 ns and a margin for routed wires
 proc group_sinks {group} {
   set pins {}
   foreach domain $::domains {

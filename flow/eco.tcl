@@ -508,7 +508,7 @@ proc strengthen_pad_inputs {} {
 }
 
 # CLOCK ROOTS
-set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
+set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell u_clk.u_fall_*}]
 
 # REPAIR
 # Each mode is repaired in a session of its own, because constraints read later add to those read

@@ -219,7 +219,7 @@ puts [format "stagger point %.0f %.0f um, %.0f um from the farthest root" $stagg
 set index 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_clk\.u_(stagger|step)_} $name]} {
+  if {[regexp {^u_clk\.u_(stagger|step|fall)_} $name]} {
     set dx [expr {($index % 6) * 6.0}]
     set dy [expr {($index / 6) * 3.78}]
     $inst setLocation [ord::microns_to_dbu [expr {$stagger_x + $dx}]] [ord::microns_to_dbu [expr {$stagger_y + $dy}]]

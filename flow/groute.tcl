@@ -9,7 +9,7 @@ set_dont_use $dont_use_place
 
 # CLOCK ROOTS
 # Repair would clone a root mux to shorten a data path, and a flop on the clone leaves its group.
-set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
+set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell u_clk.u_fall_*}]
 # Nor may repair buffer the select nets in front of them: a buffer cannot go in front of a pin of a
 # cell that must not be touched, and repair_design stops on that (RSZ-3006).
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}] -filter "direction == input"]]

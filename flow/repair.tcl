@@ -9,7 +9,7 @@ set_kit_rc
 
 # CLOCK ROOTS
 # Repair would clone a root mux to shorten a data path, and a flop on the clone leaves its group.
-set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}]
+set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell u_clk.u_fall_*}]
 set_dont_use $dont_use_place
 estimate_parasitics -placement
 

@@ -40,7 +40,8 @@ module clock_reset (
   localparam int STEP_STAGES = 9;        // about 2.3 ns fast, 5.1 ns slow
 
   logic delayed_1;
-  logic delayed_2;
+  logic core_clk_pad_n;
+  logic falling;
   logic delayed_3;
   logic stagger_0;
   logic stagger_1;
@@ -63,6 +64,11 @@ module clock_reset (
   logic held_core;
 
   // STAGGER STEPS
+  // Groups 0 and 1 shift on the rising edge of the core pad and groups 2 and 3 on its falling edge,
+  // half a shift period later at every corner. Groups 1 and 3 follow groups 0 and 2 by one delay
+  // chain each. The chain is about 2.4 times slower at slow than at fast, so steps of three chains
+  // could not give 2.0 ns at fast and keep the span within 18.0 ns at slow; one chain inside each
+  // half period can.
   delay_chain #(
     .STAGES(STEP_STAGES)
   ) u_step_1 (
@@ -70,17 +76,27 @@ module clock_reset (
     .out(delayed_1)
   );
 
-  delay_chain #(
-    .STAGES(STEP_STAGES)
-  ) u_step_2 (
-    .in (delayed_1),
-    .out(delayed_2)
+  // The falling edge passes a latch-based clock gate that opens with scan_en. The pad is held low
+  // whenever scan_en changes, so the inverted pad is high then and the gate's latch is closed: its
+  // output stays low when scan_en rises, and the group 2 and 3 muxes switch between two low inputs
+  // without an edge. The latch opens on the first rising pad edge of the shift, and the first edge
+  // of groups 2 and 3 follows on its falling edge. When scan_en falls the output goes low, which
+  // clocks nothing.
+  (* keep *) sg13g2_inv_1 u_fall_inv (
+    .A(core_clk_pad),
+    .Y(core_clk_pad_n)
+  );
+
+  (* keep *) sg13g2_lgcp_1 u_fall_gate (
+    .GATE(scan_en),
+    .CLK (core_clk_pad_n),
+    .GCLK(falling)
   );
 
   delay_chain #(
     .STAGES(STEP_STAGES)
   ) u_step_3 (
-    .in (delayed_2),
+    .in (falling),
     .out(delayed_3)
   );
 
@@ -97,7 +113,7 @@ module clock_reset (
 
   (* keep *) clock_mux u_stagger_2 (
     .clk0   (core_clk_pad),
-    .clk1   (delayed_2),
+    .clk1   (falling),
     .select (scan_en),
     .clk_out(stagger_2)
   );
