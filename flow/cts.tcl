@@ -754,14 +754,21 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ARRIVALS BY SCENE
-# Returns the early and late arrival of a clock pin's rising edge at one corner.
+# Returns the early and late arrival of a clock pin's rising edge at one corner. In shift the rising
+# edge of a group 2 or 3 pin comes from the falling edge of the pad, so either pad edge is taken; a pin
+# with rising edges from both would be clocked twice a period and stops the stage.
 proc pin_arrival {pin scene} {
   sta::redirect_string_begin
   report_arrival -scene $scene [sta::find_pin $pin]
   set text [sta::redirect_string_end]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  set found [regexp -all -inline {[\^v]\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text]
+  if {[llength $found] == 0} {
     error "no rising clock arrival at $pin"
   }
+  if {[llength $found] > 3} {
+    error "rising clock arrivals from both pad edges at $pin"
+  }
+  lassign $found -> early late
   return [list $early $late]
 }
 

@@ -71,6 +71,7 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   localparam real HALF_NS = 10.0;      // 50 MHz shift clock
+  localparam real SETTLE_NS = 1.0;     // pads and cells are read this long after the falling edge
   localparam int CYCLES = 2 * CHAIN_MAX + 16;
 
   // SHIFT STATE
@@ -191,10 +192,12 @@ module scan_shift_tb;
         $dumpvars(2, dut);
         read_chain_state(previous_state);
       end
-      #(HALF_NS);
+      #(cycle ? HALF_NS - SETTLE_NS : HALF_NS);
       core_clk = 1'b1;
       #(HALF_NS);
       core_clk = 1'b0;
+      // Groups 2 and 3 shift on the falling edge, so pads and cells are read once it has passed.
+      #(SETTLE_NS);
 
       // pads after edge cycle + 1
       for (int chain = 0; chain < 8; chain++)
