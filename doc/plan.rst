@@ -133,9 +133,11 @@ and every flop runs from the ``core_clk`` pad at 20 ns (50 MHz), so the SDC of t
 
 Each domain D (core, sys, spi) has four clock roots ``u_clk.root_D_g``, one for each stagger group g from 0 to 3.
 A root is a clock mux that selects the test clock of group g in test mode and the pad of D otherwise. It replaces
-the root buffer, so the stagger adds no delay element to functional insertion. The test clock of group g is the
-``core_clk`` pad delayed by g steps of a delay chain while ``scan_en`` is 1, and the undelayed pad otherwise, so
-capture is unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
+the root buffer, so the stagger adds no delay element to functional insertion. While ``scan_en`` is 1 groups 0 and 1
+shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge: group 0 takes the pad,
+group 1 the pad behind one delay chain, group 2 the inverted pad behind a latch-based clock gate (``sg13g2_lgcp_1``,
+enabled by ``scan_en``), and group 3 that clock behind a second chain. Otherwise every group takes the undelayed pad,
+so capture is unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
 by location after global placement, four regions of about equal flop count, and a flow script moves their clock
 pins to the group's root net. The tree builder then balances all four groups of a domain together.
 
@@ -147,16 +149,25 @@ The stagger step is sized at both corners:
   them. The span from the earliest group 0 edge to the latest group 3 edge is therefore at most 18.0 ns at every
   corner. Without it group 3 and the next group 0 switch together, and the peak current that the stagger spreads
   adds up again.
-- A step is nine ``sg13g2_dlygate4sd3_1`` cells, 2.34 ns at fast and 5.55 ns at slow once routed. Buffer strings
-  and buffered wire have about the same ratio of slow to fast delay (2.25 to 2.4), so no other element widens the
-  window. With a spread of about 0.37 ns at fast and 0.75 ns at slow, the step measured from root to root at fast
-  must be at least 2.37 ns and at most (18.0 - 0.75) / (3 x 2.37) = 2.43 ns, a window of tens of picoseconds. The
-  tree builder trims the lower end at fast, measured without the OCV derate, and ``stagger_step`` judges both ends
-  on the final parasitics at every corner. The rule applies to rising edges, which clock the flops; falling edges
-  lag by about 0.03 ns more per delay cell at slow, so the falling span is about 0.9 ns longer.
-- The window exists only while the spreads stay small. With a root-to-root step d at fast, a fast spread s and a
-  slow spread S, the step needs d - s >= 2.0 ns and the span 3 x 2.37 x d + S <= 18.0 ns, so 7.11 s + S may not
-  exceed 3.78 ns, for example 0.41 ns at fast with 0.87 ns at slow in every group.
+- A chain is nine ``sg13g2_dlygate4sd3_1`` cells with the stagger mux, 2.35 to 2.50 ns at fast and 5.64 to
+  5.88 ns at slow once routed (r14), 2.4 times slower at slow. Buffer strings and buffered wire have about the same
+  ratio (2.15 to 2.35 in the kit's tables), so no other delay element helps.
+- Up to r15 the groups followed each other by three chains in series. With a chain of d at fast, a fast spread s
+  and a slow spread S, the steps then needed d - s >= 2.0 ns and the span 3 x 2.4 x d + S <= 18.0 ns, so 7.2 s + S
+  could not exceed 3.6 ns. The routed spreads reached 0.51 ns at fast and 1.05 ns at slow (r14), and four reworks of
+  the tree did not bring them into that budget.
+- With groups 2 and 3 on the falling edge, the half period of 10 ns lies between groups 0 and 2 at every corner,
+  and only one chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need
+  d - s >= 2.0 ns at fast; the step into group 2 is the half period plus the edge delay e of the inverter and the
+  clock gate, less a chain and the spread, about 10 + 0.4 - 5.9 - 1.0 = 3.5 ns at slow; the span is the half period,
+  e, one chain and the spread, about 10 + 0.4 + 5.9 + 1.0 = 17.3 ns at slow. A chain of 2.4 to 2.7 ns at fast meets
+  all of them with spreads up to 0.5 ns at fast and 1.1 ns at slow. The tree builder adds buffer stages in front of
+  the group 1 and group 3 muxes until each step reaches 2.2 ns at fast, measured without the OCV derate, and
+  ``stagger_step`` judges every step and the span on the final parasitics at every corner. The rule applies to the
+  rising edges at the flops' clock pins, which in groups 2 and 3 come from the pad's falling edge.
+- The step into group 2 and the span follow the pad's high phase. The shift SDC gives the pad 10 ns high and 10 ns
+  low, and the tester must drive that waveform: each nanosecond of high phase moves the span at slow by a
+  nanosecond, so with the margins above the high phase may lie between about 9.3 and 10.7 ns.
 
 The test clock has a trunk of its own from the ``core_clk`` pad to each of the twelve roots, every one with the
 stage count of the longest, and the scan port registers of a group branch from its hub, so that they share the
@@ -182,7 +193,13 @@ routed than the tree had balanced it, by about 0.45 ns for the SRAMs.
 
 ``scan_en`` may change only while ``core_clk`` is held low for at least two 20 ns periods before and after the
 change. The stagger mux switches between two phases of one clock, and group 3 falls up to 18.0 ns after group 0,
-so a change at any other time can cut a clock pulse.
+so a change at any other time can cut a clock pulse. The groups 2 and 3 clock is the inverted pad, high while the
+pad is held low, so it passes a latch-based clock gate whose latch is closed then: when ``scan_en`` rises the gate's
+output stays low and the group 2 and 3 muxes switch between two low inputs, without an edge. The latch opens on the
+first rising pad edge of the shift, and the first edge of groups 2 and 3 follows on the falling one, so every group
+shifts once a period from the first pulse on. When ``scan_en`` falls their clock falls, which clocks no flop. At
+power-up the latch may hold 1 until the first pad pulse; then the first rise of ``scan_en`` gives groups 2 and 3 one
+edge before the first shift, which moves only the power-up contents, since the load that follows fills every chain.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. A gate and
 all of its flops belong to one group. In ``shift`` the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low.
@@ -197,11 +214,14 @@ registers of the test modes share one clock arrival. A chain of group g starts f
 up one group per flop. It ends by stepping down one group per flop, placed beside its last flop, so no hop spans
 more than one stagger step. No chain ends on the first stage of a synchronizer. Chains are within 5% of equal length.
 
-Each hop that steps up one group passes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) on the
-launching flop's own clock net, open while that clock is low. The capturing flop is clocked one step after the
-launching one, so without the latch the hop would need 2 to 8 ns of hold delay cells. The kit's scan flop checks
-``SCD`` in every mode, so those cells cost functional setup, while the latch holds the bit for half a period and
-needs none. The eight chains have 12 latches (g in each chain of group g).
+Each hop that steps up into group 1 or group 3 passes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied
+high) on the launching flop's own clock net, open while that clock is low. The capturing flop is clocked one step
+after the launching one, so without the latch the hop would need 2 to 6 ns of hold delay cells. The kit's scan flop
+checks ``SCD`` in every mode, so those cells cost functional setup, while the latch holds the bit for half a period
+and needs none. The hop from group 1 into group 2 has no latch: group 2's edge comes half a period after group 0's,
+a chain and its spread after group 1's, and the bit stays for a whole period after it. A latch there, closed while
+group 1's clock is high, would hold the bit past group 2's edge and add a bit to the chain. The eight chains have
+eight latches (one in each chain of groups 1 and 2, two in each chain of group 3).
 
 In ``shift`` the SDC removes the checks on the functional D pins of scan flops and on the GATE pins of clock gates,
 because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from one
@@ -434,8 +454,8 @@ requirement.
      - the test protocol changes them only while ``core_clk`` is held low
 
 Stagger. At least 2 ns between consecutive groups at every flop and every corner, group 3 to the next cycle's
-group 0 included, so the span over the four groups is at most 18.0 ns. The step is about 2.34 ns at fast and
-5.55 ns at slow.
+group 0 included, so the span over the four groups is at most 18.0 ns. Groups 2 and 3 follow the pad's falling
+edge; the chain between groups 0 and 1 and between groups 2 and 3 is about 2.5 ns at fast and 6 ns at slow.
 
 Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
 

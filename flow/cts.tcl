@@ -182,8 +182,8 @@ proc build_trunk {net_name from to prefix {from_buffer 0} {count 0}} {
 
 # PAD DRIVERS
 # A clock pad cell gives 0.7 ns of slew into 0.3 pF, so each pad drives one buf_16 beside the roots
-# of its domain. The test clock loads behind the core pad (the stagger chains, the stagger muxes and
-# the group 0 test inputs of all three domains) get a trunk to the stagger muxes.
+# of its domain. The test clock loads behind the core pad (the stagger chains, the falling-edge
+# inverter and the stagger muxes) get a trunk to the stagger muxes.
 set stagger_point [location_um [$block findInst u_clk.u_stagger_1.u_cell]]
 foreach domain $domains {
   set pad [$block findInst [dict get $domain_pads $domain]]
@@ -208,13 +208,9 @@ foreach domain $domains {
   }
 }
 
-# GROUP 0 TEST CLOCK
-# Group 0 takes the core pad without a stagger mux, so its three test inputs get their own buffer
-# at the stagger muxes, like the mux outputs of groups 1 to 3.
+# TEST CLOCK SOURCES
 set test_sources [dict create]
-set group0_pins [lmap domain $domains {string cat u_clk.u_root_${domain}_0.u_cell/A1}]
-dict set test_sources 0 [split_net $group0_pins $trunk_cell $stagger_point clock_stagger_0]
-for {set group 1} {$group < 4} {incr group} {
+for {set group 0} {$group < 4} {incr group} {
   dict set test_sources $group [[output_net [$block findInst u_clk.u_stagger_$group.u_cell]] getName]
 }
 

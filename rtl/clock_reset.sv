@@ -37,8 +37,10 @@ module clock_reset (
   output logic link_abort
 );
 
+  localparam int LEAD_STAGES = 2;        // about the falling edge's inverter and clock gate
   localparam int STEP_STAGES = 9;        // about 2.3 ns fast, 5.1 ns slow
 
+  logic delayed_0;
   logic delayed_1;
   logic core_clk_pad_n;
   logic falling;
@@ -68,11 +70,19 @@ module clock_reset (
   // half a shift period later at every corner. Groups 1 and 3 follow groups 0 and 2 by one delay
   // chain each. The chain is about 2.4 times slower at slow than at fast, so steps of three chains
   // could not give 2.0 ns at fast and keep the span within 18.0 ns at slow; one chain inside each
-  // half period can.
+  // half period can. Groups 0 and 1 wait behind a short chain for about as long as the falling edge
+  // takes through its inverter and clock gate, which would otherwise lengthen the span at slow.
+  delay_chain #(
+    .STAGES(LEAD_STAGES)
+  ) u_step_0 (
+    .in (core_clk_pad),
+    .out(delayed_0)
+  );
+
   delay_chain #(
     .STAGES(STEP_STAGES)
   ) u_step_1 (
-    .in (core_clk_pad),
+    .in (delayed_0),
     .out(delayed_1)
   );
 
@@ -101,8 +111,12 @@ module clock_reset (
   );
 
   // TEST CLOCKS
-  // Group 0 takes the core pad without a mux, so the step from group 0 to group 1 is one mux longer.
-  assign stagger_0 = core_clk_pad;
+  (* keep *) clock_mux u_stagger_0 (
+    .clk0   (core_clk_pad),
+    .clk1   (delayed_0),
+    .select (scan_en),
+    .clk_out(stagger_0)
+  );
 
   (* keep *) clock_mux u_stagger_1 (
     .clk0   (core_clk_pad),
