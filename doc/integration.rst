@@ -276,13 +276,16 @@ Clock structure
 Each domain (core, sys, spi) has four clock roots, one for each stagger group g from 0 to 3. A root is a clock
 mux that passes the domain's pad in func and the test clock of group g in test mode. The test clock leaves the
 ``core_clk`` pad on a trunk separate from the functional core clock and reaches the test input of all twelve
-roots with matched delay, which keeps the three domains of a group together. While ``scan_en`` is 1 the test
-clock of group g is the pad delayed by g steps of a delay chain. While it is 0 all four groups take the undelayed
-pad, and capture is not staggered.
+roots with matched delay, which keeps the three domains of a group together. While ``scan_en`` is 1, groups 0
+and 1 shift on the rising edge of the pad and groups 2 and 3 on its falling edge, and groups 1 and 3 follow
+groups 0 and 2 by one delay chain. While it is 0 all four groups take the undelayed pad, and capture is not
+staggered.
 
-The stagger step is at least 2.0 ns between consecutive groups at each flop and corner. It is about 2.3 ns at the
-fast corner and 5.5 ns at the slow corner. Shift repeats every 20 ns, so the next cycle's group 0 must also come
-2.0 ns after group 3, and the four groups span at most 18.0 ns at every corner.
+The stagger step is at least 2.0 ns between consecutive groups at each flop and corner. The chain is about 2.5 ns
+at the fast corner and 6 ns at the slow corner. Shift repeats every 20 ns, so the next cycle's group 0 must also
+come 2.0 ns after group 3, and the four groups span at most 18.0 ns at every corner. The step into group 2 and the
+span follow the high phase of the shift clock, so the tester must drive ``core_clk`` 10 ns high and 10 ns low, as
+the shift SDC does.
 
 In shift the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low, and the test enable on ``scan_en`` holds all
 clock gates open. In capture the clock gates follow their functional enables.
@@ -322,22 +325,22 @@ Scan chains
      - 2
      - ``sin1_data[2]``
      - ``sout1_data[2]``
-     - 2
+     - 1
    * - 5
      - 2
      - ``sin0_data[2]``
      - ``sout0_data[2]``
-     - 2
+     - 1
    * - 6
      - 3
      - ``sin1_data[3]``
      - ``sout1_data[3]``
-     - 3
+     - 2
    * - 7
      - 3
      - ``sin0_data[3]``
      - ``sout0_data[3]``
-     - 3
+     - 2
 
 - Each scan input and output passes a group 0 port register placed on the core edge in front of its pad. In test
   mode the output mux puts the scan output register on the pad.
@@ -345,9 +348,11 @@ Scan chains
   A full load therefore takes 1,561 shift cycles, or about 31 us at 50 MHz.
 - A chain of group g starts at its input register and steps up one group per flop to group g. At its end it steps
   down one group per flop to the output register in group 0. No hop spans more than one step.
-- Each step up goes through a lockup latch (``sg13g2_dllrq_1``) that is open while the launching group's clock is
-  low. The latch holds the old bit through the high phase, so the later group's edge, one step after, still takes
-  it. A step down needs no latch, because the capturing group's edge comes first. The latches add no shift cycle.
+- Each step up into group 1 or group 3 goes through a lockup latch (``sg13g2_dllrq_1``) that is open while the
+  launching group's clock is low. The latch holds the old bit through the high phase, so the later group's edge,
+  one step after, still takes it. The step from group 1 into group 2 needs no latch, because group 2's edge comes
+  on the falling pad edge and the bit stays a whole period. A step down needs no latch, because the capturing
+  group's edge comes first. The latches add no shift cycle.
 - The flow writes the chain list (build/piombino/chains/scan_chains.txt). It lists the cells of each chain in
   order, from the input register to the output register, with the group and domain of each cell. A chain takes as
   many shift cycles as it has cells.

@@ -134,9 +134,10 @@ and every flop runs from the ``core_clk`` pad at 20 ns (50 MHz), so the SDC of t
 Each domain D (core, sys, spi) has four clock roots ``u_clk.root_D_g``, one for each stagger group g from 0 to 3.
 A root is a clock mux that selects the test clock of group g in test mode and the pad of D otherwise. It replaces
 the root buffer, so the stagger adds no delay element to functional insertion. While ``scan_en`` is 1 groups 0 and 1
-shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge: group 0 takes the pad,
-group 1 the pad behind one delay chain, group 2 the inverted pad behind a latch-based clock gate (``sg13g2_lgcp_1``,
-enabled by ``scan_en``), and group 3 that clock behind a second chain. Otherwise every group takes the undelayed pad,
+shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge: group 0 takes the pad
+behind a lead of two delay cells, group 1 that clock behind one delay chain, group 2 the inverted pad behind a
+latch-based clock gate (``sg13g2_lgcp_1``, enabled by ``scan_en``), and group 3 that clock behind a second chain.
+Each group's test clock leaves a stagger mux, which passes the undelayed pad when ``scan_en`` is 0. Otherwise every group takes the undelayed pad,
 so capture is unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
 by location after global placement, four regions of about equal flop count, and a flow script moves their clock
 pins to the group's root net. The tree builder then balances all four groups of a domain together.
@@ -158,10 +159,11 @@ The stagger step is sized at both corners:
   the tree did not bring them into that budget.
 - With groups 2 and 3 on the falling edge, the half period of 10 ns lies between groups 0 and 2 at every corner,
   and only one chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need
-  d - s >= 2.0 ns at fast; the step into group 2 is the half period plus the edge delay e of the inverter and the
-  clock gate, less a chain and the spread, about 10 + 0.4 - 5.9 - 1.0 = 3.5 ns at slow; the span is the half period,
-  e, one chain and the spread, about 10 + 0.4 + 5.9 + 1.0 = 17.3 ns at slow. A chain of 2.4 to 2.7 ns at fast meets
-  all of them with spreads up to 0.5 ns at fast and 1.1 ns at slow. The tree builder adds buffer stages in front of
+  d - s >= 2.0 ns at fast. The falling edge takes about 1.1 ns at slow through the inverter and the clock gate,
+  and the lead of groups 0 and 1 takes about as long, so the step into group 2 is the half period less a chain and
+  the spread, about 10 - 5.9 - 1.0 = 3.1 ns at slow, and the span is the half period, one chain and the spread,
+  about 10 + 5.9 + 1.0 = 16.9 ns at slow. A chain of 2.4 to 2.7 ns at fast meets all of them with spreads up to
+  0.5 ns at fast and 1.1 ns at slow. The tree builder adds buffer stages in front of
   the group 1 and group 3 muxes until each step reaches 2.2 ns at fast, measured without the OCV derate, and
   ``stagger_step`` judges every step and the span on the final parasitics at every corner. The rule applies to the
   rising edges at the flops' clock pins, which in groups 2 and 3 come from the pad's falling edge.

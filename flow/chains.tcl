@@ -295,10 +295,6 @@ dict for {chain cells} $chains {
 # Where a chain steps up a group, the capturing flop is clocked one stagger step after the launching
 # one. Delay cells on that hop would cost functional setup, because the kit's scan flop times SCD in
 # every mode, so a latch on the launching flop's own clock net holds the bit until the low phase.
-# The step from group 1 to group 2 is the exception: group 2 shifts on the falling edge of the pad,
-# half a period after group 1's rising edge, so the bit is launched well ahead of that edge and held
-# for a whole period after it. A latch there, closed in group 1's high phase, would hold the bit past
-# group 2's edge and add a bit to the chain.
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set latches [dict create]
@@ -308,7 +304,7 @@ dict for {chain cells} $chains {
     set from [lindex $cells [expr {$i - 1}]]
     set to [lindex $cells $i]
     set group [dict get $flop_group [$to getName]]
-    if {$group != [dict get $flop_group [$from getName]] + 1 || $group == 2} {
+    if {$group != [dict get $flop_group [$from getName]] + 1} {
       continue
     }
     set name scan_lockup_${chain}_$group
@@ -346,13 +342,10 @@ dict for {chain cells} $chains {
 }
 global_connect
 
-# A chain of group g enters in group 0 and steps up one group at a time, so it holds a latch for each
-# step up but the one into group 2: one in groups 1 and 2, two in group 3.
+# A chain of group g enters in group 0 and steps up one group at a time, so it holds g latches.
 dict for {chain chain_latches} $latches {
-  set group [expr {$chain / 2}]
-  set expected [expr {$group - ($group >= 2)}]
-  if {[llength $chain_latches] != $expected} {
-    lappend faults "chain $chain has [llength $chain_latches] lockup latches for $group steps up, $expected expected"
+  if {[llength $chain_latches] != $chain / 2} {
+    lappend faults "chain $chain has [llength $chain_latches] lockup latches for [expr {$chain / 2}] steps up"
   }
 }
 if {[llength $faults]} {

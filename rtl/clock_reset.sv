@@ -43,6 +43,7 @@ module clock_reset (
   logic delayed_0;
   logic delayed_1;
   logic core_clk_pad_n;
+  logic falling_open;
   logic falling;
   logic delayed_3;
   logic stagger_0;
@@ -86,21 +87,28 @@ module clock_reset (
     .out(delayed_1)
   );
 
-  // The falling edge passes a latch-based clock gate that opens with scan_en. The pad is held low
-  // whenever scan_en changes, so the inverted pad is high then and the gate's latch is closed: its
-  // output stays low when scan_en rises, and the group 2 and 3 muxes switch between two low inputs
-  // without an edge. The latch opens on the first rising pad edge of the shift, and the first edge
-  // of groups 2 and 3 follows on its falling edge. When scan_en falls the output goes low, which
-  // clocks nothing.
+  // The inverted pad is high while the pad is held low for a scan_en change, so it is gated by a latch
+  // that scan_en clears and that opens only while the pad is high. When scan_en rises the gate's output
+  // stays low, and the group 2 and 3 muxes switch between two low inputs without an edge. The first
+  // rising pad edge of the shift opens the gate, and groups 2 and 3 take their first edge from the
+  // falling one. A kit clock gate would keep its enable through a scan_en low with no pad pulse and
+  // give groups 2 and 3 an extra edge at the next rise.
   (* keep *) sg13g2_inv_1 u_fall_inv (
     .A(core_clk_pad),
     .Y(core_clk_pad_n)
   );
 
-  (* keep *) sg13g2_lgcp_1 u_fall_gate (
-    .GATE(scan_en),
-    .CLK (core_clk_pad_n),
-    .GCLK(falling)
+  (* keep *) sg13g2_dllrq_1 u_fall_latch (
+    .D      (scan_en),
+    .GATE_N (core_clk_pad_n),
+    .RESET_B(scan_en),
+    .Q      (falling_open)
+  );
+
+  (* keep *) sg13g2_and2_1 u_fall_gate (
+    .A(core_clk_pad_n),
+    .B(falling_open),
+    .X(falling)
   );
 
   delay_chain #(

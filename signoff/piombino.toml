@@ -50,6 +50,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan hop that steps up a shift stagger group passes through a latch on the launching flop's clock, in place of hold delay cells that would cost functional setup on SCD"
 
+[[allow]]
+what = "latch"
+names = ["u_clk.u_fall_latch"]
+reason = "the shift clock of stagger groups 2 and 3 is the inverted core_clk pad, gated by a latch that opens only while the pad is high and that scan_en clears, so that a change of scan_en with the pad held low gives those groups no edge"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
