@@ -2,6 +2,9 @@
 # In functional mode the clock muxes pass the pad of each domain, and the stagger chains are idle.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# scan_en low clears the latch that gates the falling-edge clock of stagger groups 2 and 3. The timer
+# would otherwise carry the latch's own launch through the gate as an arrival at their clock pins.
+set_case_analysis 0 [get_pins u_clk.u_fall_latch/Q]
 
 # CORE CLOCK
 create_clock -name core_clk -period 8.680 [get_ports core_clk]

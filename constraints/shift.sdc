@@ -3,6 +3,10 @@ source constraints/clocks_test.sdc
 # SHIFT SELECTION
 # scan_en high selects the delayed group clocks, the scan inputs of every flop, and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
+# The latch that gates the falling-edge clock of stagger groups 2 and 3 opens on the first pad pulse
+# of a shift and holds 1 while scan_en is high, which the scan shift simulation asserts at every
+# falling edge. Left free, its own launch would reach the group 2 and 3 clock pins as an arrival.
+set_case_analysis 1 [get_pins u_clk.u_fall_latch/Q]
 # The test protocol changes rst_n only while core_clk is held low, and holds it inactive for the whole shift.
 set_case_analysis 1 [get_ports rst_n]
 

@@ -325,22 +325,22 @@ Scan chains
      - 2
      - ``sin1_data[2]``
      - ``sout1_data[2]``
-     - 1
+     - 2
    * - 5
      - 2
      - ``sin0_data[2]``
      - ``sout0_data[2]``
-     - 1
+     - 2
    * - 6
      - 3
      - ``sin1_data[3]``
      - ``sout1_data[3]``
-     - 2
+     - 3
    * - 7
      - 3
      - ``sin0_data[3]``
      - ``sout0_data[3]``
-     - 2
+     - 3
 
 - Each scan input and output passes a group 0 port register placed on the core edge in front of its pad. In test
   mode the output mux puts the scan output register on the pad.
@@ -348,11 +348,9 @@ Scan chains
   A full load therefore takes 1,561 shift cycles, or about 31 us at 50 MHz.
 - A chain of group g starts at its input register and steps up one group per flop to group g. At its end it steps
   down one group per flop to the output register in group 0. No hop spans more than one step.
-- Each step up into group 1 or group 3 goes through a lockup latch (``sg13g2_dllrq_1``) that is open while the
-  launching group's clock is low. The latch holds the old bit through the high phase, so the later group's edge,
-  one step after, still takes it. The step from group 1 into group 2 needs no latch, because group 2's edge comes
-  on the falling pad edge and the bit stays a whole period. A step down needs no latch, because the capturing
-  group's edge comes first. The latches add no shift cycle.
+- Each step up goes through a lockup latch (``sg13g2_dllrq_1``) that is open while the launching group's clock is
+  low. The latch holds the old bit through the high phase, so the later group's edge, one step after (from group 1
+  into group 2, on the falling pad edge), still takes it. A step down needs no latch, because the capturing group's edge comes first. The latches add no shift cycle.
 - The flow writes the chain list (build/piombino/chains/scan_chains.txt). It lists the cells of each chain in
   order, from the input register to the output register, with the group and domain of each cell. A chain takes as
   many shift cycles as it has cells.
@@ -362,8 +360,8 @@ Shift and capture sequence
 
 ``scan_en``, ``test_mode`` and ``rst_n`` change only while ``core_clk`` is held low. The last falling edge must come
 at least two periods (40 ns) before the change and the next rising edge at least 40 ns after it. The stagger muxes
-switch between two phases of one clock, and group 3 falls up to 18.0 ns after group 0, so a change at any other
-time can cut a clock pulse.
+switch between two phases of one clock, and the group clocks follow the pad by up to 18.0 ns, so a change at any
+other time can cut a clock pulse.
 
 1. With ``core_clk``, ``phy_sysclk`` and ``spi_sck`` low, set ``test_mode`` to 1.
 2. After 40 ns set ``scan_en`` to 1, and after another 40 ns start the shift clock.

@@ -133,12 +133,12 @@ and every flop runs from the ``core_clk`` pad at 20 ns (50 MHz), so the SDC of t
 
 Each domain D (core, sys, spi) has four clock roots ``u_clk.root_D_g``, one for each stagger group g from 0 to 3.
 A root is a clock mux that selects the test clock of group g in test mode and the pad of D otherwise. It replaces
-the root buffer, so the stagger adds no delay element to functional insertion. While ``scan_en`` is 1 groups 0 and 1
-shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge: group 0 takes the pad
-behind a lead of two delay cells, group 1 that clock behind one delay chain, group 2 the inverted pad behind a
-latch-based clock gate (``sg13g2_lgcp_1``, enabled by ``scan_en``), and group 3 that clock behind a second chain.
-Each group's test clock leaves a stagger mux, which passes the undelayed pad when ``scan_en`` is 0. Otherwise every group takes the undelayed pad,
-so capture is unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
+the root buffer, so the stagger adds no delay element to functional insertion. While ``scan_en`` is 1, groups 0
+and 1 shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge. Group 0 takes the
+pad behind a lead of two delay cells and group 1 that clock behind a delay chain. Group 2 takes the inverted pad
+through a gate (a latch that ``scan_en`` clears and an AND gate), and group 3 that clock behind a second chain.
+Each group's test clock leaves a stagger mux, which passes the undelayed pad while ``scan_en`` is 0, so capture is
+unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
 by location after global placement, four regions of about equal flop count, and a flow script moves their clock
 pins to the group's root net. The tree builder then balances all four groups of a domain together.
 
@@ -153,23 +153,26 @@ The stagger step is sized at both corners:
 - A chain is nine ``sg13g2_dlygate4sd3_1`` cells with the stagger mux, 2.35 to 2.50 ns at fast and 5.64 to
   5.88 ns at slow once routed (r14), 2.4 times slower at slow. Buffer strings and buffered wire have about the same
   ratio (2.15 to 2.35 in the kit's tables), so no other delay element helps.
-- Up to r15 the groups followed each other by three chains in series. With a chain of d at fast, a fast spread s
-  and a slow spread S, the steps then needed d - s >= 2.0 ns and the span 3 x 2.4 x d + S <= 18.0 ns, so 7.2 s + S
-  could not exceed 3.6 ns. The routed spreads reached 0.51 ns at fast and 1.05 ns at slow (r14), and four reworks of
-  the tree did not bring them into that budget.
-- With groups 2 and 3 on the falling edge, the half period of 10 ns lies between groups 0 and 2 at every corner,
-  and only one chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need
-  d - s >= 2.0 ns at fast. The falling edge takes about 1.1 ns at slow through the inverter and the clock gate,
-  and the lead of groups 0 and 1 takes about as long, so the step into group 2 is the half period less a chain and
-  the spread, about 10 - 5.9 - 1.0 = 3.1 ns at slow, and the span is the half period, one chain and the spread,
-  about 10 + 5.9 + 1.0 = 16.9 ns at slow. A chain of 2.4 to 2.7 ns at fast meets all of them with spreads up to
-  0.5 ns at fast and 1.1 ns at slow. The tree builder adds buffer stages in front of
-  the group 1 and group 3 muxes until each step reaches 2.2 ns at fast, measured without the OCV derate, and
-  ``stagger_step`` judges every step and the span on the final parasitics at every corner. The rule applies to the
-  rising edges at the flops' clock pins, which in groups 2 and 3 come from the pad's falling edge.
+- Up to r15 each group followed the one before by a chain, three chains in series. With a chain of d at fast, a
+  fast spread s and a slow spread S, the steps needed d - s >= 2.0 ns and the span 3 x 2.4 x d + S <= 18.0 ns, so
+  7.2 s + S could not exceed 3.6 ns. The routed spreads reached 0.51 ns at fast and 1.05 ns at slow (r14), and four
+  reworks of the tree did not bring them into that budget.
+- With groups 2 and 3 on the falling edge, the half period lies between groups 0 and 2 at every corner, and one
+  chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need d - s >= 2.0 ns
+  at fast. The falling edge takes about 1 ns longer at slow through the inverter and the gate, and the lead of
+  groups 0 and 1 makes up about as much. The step into group 2 is then the half period less a chain and the
+  spreads, and the span the half period plus a chain and the spreads. On the tree's placement estimate these are
+  3.45 ns and 16.12 ns at slow, with steps of 2.24 and 2.23 ns into groups 1 and 3 at fast.
+- The tree builder adds buffer stages in front of the group 1 and group 3 muxes until each of those steps reaches
+  2.2 ns at fast, measured without the OCV derate, and ``stagger_step`` judges every step and the span on the
+  final parasitics at every corner. The rule applies to the rising edges at the flops' clock pins, which in groups
+  2 and 3 come from the pad's falling edge.
 - The step into group 2 and the span follow the pad's high phase. The shift SDC gives the pad 10 ns high and 10 ns
-  low, and the tester must drive that waveform: each nanosecond of high phase moves the span at slow by a
-  nanosecond, so with the margins above the high phase may lie between about 9.3 and 10.7 ns.
+  low, and the tester must drive that waveform. A longer high phase lengthens the span by as much, and a shorter
+  one shortens the step into group 2, so the margins of both at slow bound the high phase.
+- Each pad edge moves two trees: the rising edge of groups 0 and 1 comes with the falling edge of groups 2 and 3,
+  and the other way round. Flops switch only on rising clock edges, so their current is still spread over four
+  edges.
 
 The test clock has a trunk of its own from the ``core_clk`` pad to each of the twelve roots, every one with the
 stage count of the longest, and the scan port registers of a group branch from its hub, so that they share the
@@ -194,14 +197,16 @@ and Metal5, about 0.8 ohm/um. At the kit's value every branch on a trunk (SRAMs,
 routed than the tree had balanced it, by about 0.45 ns for the SRAMs.
 
 ``scan_en`` may change only while ``core_clk`` is held low for at least two 20 ns periods before and after the
-change. The stagger mux switches between two phases of one clock, and group 3 falls up to 18.0 ns after group 0,
-so a change at any other time can cut a clock pulse. The groups 2 and 3 clock is the inverted pad, high while the
-pad is held low, so it passes a latch-based clock gate whose latch is closed then: when ``scan_en`` rises the gate's
-output stays low and the group 2 and 3 muxes switch between two low inputs, without an edge. The latch opens on the
-first rising pad edge of the shift, and the first edge of groups 2 and 3 follows on the falling one, so every group
-shifts once a period from the first pulse on. When ``scan_en`` falls their clock falls, which clocks no flop. At
-power-up the latch may hold 1 until the first pad pulse; then the first rise of ``scan_en`` gives groups 2 and 3 one
-edge before the first shift, which moves only the power-up contents, since the load that follows fills every chain.
+change. The stagger mux switches between two phases of one clock, and the group clocks follow the pad by up to
+18.0 ns, so a change at any other time can cut a clock pulse.
+
+The clock of groups 2 and 3 is the inverted pad, which is high while the pad is held low. It therefore passes a
+latch (``sg13g2_dllrq_1``) that ``scan_en`` clears and that is open only while the pad is high, and an AND gate.
+When ``scan_en`` rises the latch stays cleared until the first rising pad edge, so the group 2 and 3 muxes switch
+between two low inputs without an edge, and groups 2 and 3 take their first edge from the first falling pad edge.
+When ``scan_en`` falls their clock falls, which clocks no flop. A kit clock gate in its place would keep its enable
+through a ``scan_en`` low without a pad pulse (a capture with no clock, or a return to shift), and the next rise of
+``scan_en`` would give groups 2 and 3 an extra edge.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. A gate and
 all of its flops belong to one group. In ``shift`` the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low.
@@ -216,19 +221,17 @@ registers of the test modes share one clock arrival. A chain of group g starts f
 up one group per flop. It ends by stepping down one group per flop, placed beside its last flop, so no hop spans
 more than one stagger step. No chain ends on the first stage of a synchronizer. Chains are within 5% of equal length.
 
-Each hop that steps up into group 1 or group 3 passes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied
-high) on the launching flop's own clock net, open while that clock is low. The capturing flop is clocked one step
-after the launching one, so without the latch the hop would need 2 to 6 ns of hold delay cells. The kit's scan flop
-checks ``SCD`` in every mode, so those cells cost functional setup, while the latch holds the bit for half a period
-and needs none. The hop from group 1 into group 2 has no latch: group 2's edge comes half a period after group 0's,
-a chain and its spread after group 1's, and the bit stays for a whole period after it. A latch there, closed while
-group 1's clock is high, would hold the bit past group 2's edge and add a bit to the chain. The eight chains have
-eight latches (one in each chain of groups 1 and 2, two in each chain of group 3).
+Each hop that steps up one group passes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) on the
+launching flop's own clock net, open while that clock is low. The capturing flop is clocked after the launching
+one in the same period, so without the latch the hop would need up to 6 ns of hold delay cells, or, from group 1
+into group 2, would take the bit that group 1 has just taken. The kit's scan flop checks ``SCD`` in every mode, so
+delay cells would cost functional setup, while the latch holds the bit for half a period and needs none. The eight
+chains have 12 latches (g in each chain of group g).
 
 In ``shift`` the SDC removes the checks on the functional D pins of scan flops and on the GATE pins of clock gates,
-because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from one
-group into a later one would fail hold by one to three steps, and repairing them would cost more than the 8% of
-cell area allowed for hold buffers.
+because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from
+group 0 into group 1 or from group 2 into group 3 would fail hold by a chain, and repairing them would cost more
+than the 8% of cell area allowed for hold buffers.
 
 The tester drives only the eight scan inputs and strobes only the eight scan outputs while ``scan_en`` is high, so
 the ``shift`` SDC makes the paths from every other input and to every other output false, and every port keeps its
@@ -457,7 +460,7 @@ requirement.
 
 Stagger. At least 2 ns between consecutive groups at every flop and every corner, group 3 to the next cycle's
 group 0 included, so the span over the four groups is at most 18.0 ns. Groups 2 and 3 follow the pad's falling
-edge; the chain between groups 0 and 1 and between groups 2 and 3 is about 2.5 ns at fast and 6 ns at slow.
+edge, and the chain between groups 0 and 1 and between groups 2 and 3 is about 2.5 ns at fast and 6 ns at slow.
 
 Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
 

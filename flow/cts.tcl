@@ -862,6 +862,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $report_dir/cts_
 delete_clock [get_clocks {sys_clk spi_clk}]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_clk.u_fall_latch/Q]
 create_clock -name core_clk -period 20.0 [get_ports core_clk]
 set_propagated_clock [all_clocks]
 unset_timing_derate

@@ -72,6 +72,7 @@ module scan_shift_tb;
 
   localparam real HALF_NS = 10.0;      // 50 MHz shift clock
   localparam real SETTLE_NS = 1.0;     // pads and cells are read this long after the falling edge
+  localparam int PAUSE_CYCLE = 200;
   localparam int CYCLES = 2 * CHAIN_MAX + 16;
 
   // SHIFT STATE
@@ -138,6 +139,13 @@ module scan_shift_tb;
       assert (scan_en === 1'b1)
         else fail("scan_en is low at a shift clock edge");
 
+  // FALLING-EDGE GATE
+  // The shift SDC holds the gate's latch at 1 by case analysis.
+  always @(negedge core_clk)
+    if (shifting)
+      assert (dut.\u_clk.u_fall_latch .Q === 1'b1)
+        else fail("the falling-edge gate of groups 2 and 3 is closed at a falling shift edge");
+
   // MAIN
   int seed = 1;
   int random_state;
@@ -182,6 +190,17 @@ module scan_shift_tb;
     // output register, the last cell of the chain, after as many edges as the chain has cells. The run
     // ends in shift at the end of the dump window, so scan_en changes once.
     for (cycle = 0; cycle < CYCLES; cycle++) begin
+      // One scan_en low without a pad pulse, as a capture with no clock gives, must not move any group.
+      if (cycle == PAUSE_CYCLE) begin
+        shifting = 0;
+        #(4 * HALF_NS);
+        scan_en = 1'b0;
+        #(4 * HALF_NS);
+        scan_en = 1'b1;
+        #(4 * HALF_NS);
+        check_enable("after a scan_en low without a pulse");
+        shifting = 1;
+      end
       for (int group = 0; group < 4; group++) begin
         scan_in1[group] = pattern[2 * group][cycle];
         scan_in0[group] = pattern[2 * group + 1][cycle];
