@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by revi
 worked concrete cases through it. A second reading of the plan added six cases (S1 to S6), and a reading of the
 sections changed for the test clock, the lockup latches, the 2930 um floorplan and the test budgets added L1 to L6.
 A reading of the sections changed for the clock tree's far runs, the clock wire estimate and the SRAM clock lead
-added L7 to L11. Every finding below was shown with a failing case, and the plan was fixed for each unless its row
+added L7 to L11, and a reading of the stagger on both pad edges added L13 to L18 (L12 is the case that led to it). Every finding below was shown with a failing case, and the plan was fixed for each unless its row
 says otherwise. The last column names the test or run that covers the finding, and says where that test does not
 exist yet.
 
@@ -248,3 +248,56 @@ exist yet.
        (0.023 ns) and 0.2 ns of clock path derate the read path keeps 0.95 ns.
      - The budget in the plan is corrected. The read path needs no useful skew to meet setup.
      - sign-off ``slack`` setup in func at slow
+   * - L12
+     - high
+     - With the groups three delay chains apart in series, the chain is 2.4 times slower at slow than at fast, and
+       the routed spreads inside a group (0.51 ns at fast, 1.05 ns at slow in r14) leave no chain length that gives
+       2.0 ns steps at fast and an 18.0 ns span at slow. r14: smallest step 1.924 ns at fast, span 18.234 ns at slow.
+     - Groups 2 and 3 shift on the falling pad edge, so the half period, which does not change with the corner,
+       lies between groups 0 and 2, and one chain lies between groups 0 and 1 and between groups 2 and 3.
+     - ``stagger_step`` at every corner; the stagger trial at global route (runs/stagger_edges_trial.rst)
+   * - L13
+     - high
+     - Without a lockup latch on the step from group 1 into group 2, the group 2 flop takes the bit that the group 1
+       flop took earlier in the same period, so both always hold the same bit and chains 4 to 7 are one bit short.
+       A model chain in zero-delay simulation gave 15 errors. The timer sees a half-period path with slack and
+       misses it.
+     - Every step up keeps its latch, 12 in all. The latch on group 1's clock stays closed until group 1 falls, a
+       chain after group 2 rises.
+     - scan shift simulation (cell values and pad bits of every chain); ``chains`` counts g latches in a chain of
+       group g
+   * - L14
+     - medium
+     - A kit clock gate (``sg13g2_lgcp_1``) on the inverted pad keeps its enable while the pad is held low, so after a
+       ``scan_en`` low with no pad pulse (a capture with no clock, a return to shift) the next rise of ``scan_en``
+       switches the group 2 and 3 muxes from a low input to a high one and gives those groups an extra edge.
+     - The inverted pad is gated by a latch that ``scan_en`` clears and an AND gate.
+     - scan shift simulation, which lowers ``scan_en`` once in the middle of the shift without a pad pulse
+   * - L15
+     - medium
+     - The timer carries the gate latch's own launch through the AND gate, so group 2 and 3 clock pins show an early
+       arrival from the rising pad edge beside the real one from the falling edge (the tree stopped at
+       ``u_aq.u_rxreq.u_macro/A_BIST_CLK``), and the stagger figures would be wrong.
+     - Every mode holds the latch output by case analysis (1 in ``shift``, 0 with ``scan_en`` low). The tree
+       builder stops on a clock pin with rising arrivals from both pad edges.
+     - the scan shift simulation asserts the latch at 1 at every falling shift edge
+   * - L16
+     - medium
+     - The step into group 2 and the span follow the pad's high phase, which the SDC and ``stagger_step`` take at
+       exactly 10 ns. A tester waveform with a longer high phase lengthens the span by as much.
+     - The integration notes ask for a 10 ns high phase and give the margins of the final layout at slow, which
+       bound it.
+     - not covered: ``stagger_step`` judges the nominal waveform only
+   * - L17
+     - low
+     - Each pad edge now moves two trees: the rising edge of groups 0 and 1 comes with the falling edge of groups 2
+       and 3.
+     - Stated in the plan. Flops switch on rising edges only, so their current is still spread over four edges.
+     - shift IR drop
+   * - L18
+     - low
+     - The scan shift simulation drives the scan inputs after the falling edge and reads the outputs 1 ns after it,
+       outside the tester window of the integration notes. Its cells have no delay but 0.1 ns at flop and latch
+       outputs, so the result is the same.
+     - Not changed.
+     - not covered
