@@ -135,7 +135,7 @@ Each domain D (core, sys, spi) has four clock roots ``u_clk.root_D_g``, one for 
 A root is a clock mux that selects the test clock of group g in test mode and the pad of D otherwise. It replaces
 the root buffer, so the stagger adds no delay element to functional insertion. While ``scan_en`` is 1, groups 0
 and 1 shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge. Group 0 takes the
-pad behind a lead of two delay cells and group 1 that clock behind a delay chain. Group 2 takes the inverted pad
+pad behind a lead of one delay cell and group 1 that clock behind a delay chain. Group 2 takes the inverted pad
 through a gate (a latch that ``scan_en`` clears and an AND gate), and group 3 that clock behind a second chain.
 Each group's test clock leaves a stagger mux, which passes the undelayed pad while ``scan_en`` is 0, so capture is
 unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
@@ -159,12 +159,13 @@ The stagger step is sized at both corners:
   reworks of the tree did not bring them into that budget.
 - With groups 2 and 3 on the falling edge, the half period lies between groups 0 and 2 at every corner, and one
   chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need d - s >= 2.0 ns
-  at fast. The falling edge takes about 1 ns longer at slow through the inverter and the gate, and the lead of
-  groups 0 and 1 makes up about as much. The step into group 2 is then the half period less a chain and the
-  spreads, and the span the half period plus a chain and the spreads. On the tree's placement estimate these are
-  3.45 ns and 16.12 ns at slow, with steps of 2.24 and 2.23 ns into groups 1 and 3 at fast.
+  at fast. The falling edge takes about 0.9 ns longer at slow through the inverter and the gate, and the lead of
+  groups 0 and 1 makes up about 0.6 ns of it. A longer lead would leave the scan output registers, which are in
+  group 0, short of their 8 ns output budget in ``shift`` (two cells gave -0.52 ns at placement). The step into
+  group 2 is then the half period less a chain and the spreads, and the span the half period plus a chain and
+  the spreads.
 - The tree builder adds buffer stages in front of the group 1 and group 3 muxes until each of those steps reaches
-  2.2 ns at fast, measured without the OCV derate, and ``stagger_step`` judges every step and the span on the
+  2.3 ns at fast, since routing took about 0.2 ns from the steps of r14, measured without the OCV derate, and ``stagger_step`` judges every step and the span on the
   final parasitics at every corner. The rule applies to the rising edges at the flops' clock pins, which in groups
   2 and 3 come from the pad's falling edge.
 - The step into group 2 and the span follow the pad's high phase. The shift SDC gives the pad 10 ns high and 10 ns

@@ -879,7 +879,7 @@ set flops_only 0
 # holds one delay chain and the edge delay of each half; every 0.1 ns of step at fast costs about
 # 0.24 ns of the span at slow, which must stay within 18 ns. The step into group 2 is the half period
 # less a chain and takes no stages.
-set stagger_step 2.20                   ;# 2.0 ns and a margin for routed wires
+set stagger_step 2.30                   ;# 2.0 ns and a margin for routed wires
 proc group_sinks {group} {
   set pins {}
   foreach domain $::domains {

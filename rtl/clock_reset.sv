@@ -37,7 +37,7 @@ module clock_reset (
   output logic link_abort
 );
 
-  localparam int LEAD_STAGES = 2;        // about the falling edge's inverter and clock gate
+  localparam int LEAD_STAGES = 1;        // half the falling edge's inverter and gate at slow
   localparam int STEP_STAGES = 9;        // about 2.3 ns fast, 5.1 ns slow
 
   logic delayed_0;
@@ -71,8 +71,9 @@ module clock_reset (
   // half a shift period later at every corner. Groups 1 and 3 follow groups 0 and 2 by one delay
   // chain each. The chain is about 2.4 times slower at slow than at fast, so steps of three chains
   // could not give 2.0 ns at fast and keep the span within 18.0 ns at slow; one chain inside each
-  // half period can. Groups 0 and 1 wait behind a short chain for about as long as the falling edge
-  // takes through its inverter and clock gate, which would otherwise lengthen the span at slow.
+  // half period can. Groups 0 and 1 wait behind one delay cell, which takes about half of the falling
+  // edge's inverter and gate back from the span at slow. A longer lead would leave the scan output
+  // registers, which are in group 0, short of their 8 ns output budget.
   delay_chain #(
     .STAGES(LEAD_STAGES)
   ) u_step_0 (
