@@ -271,11 +271,11 @@ exist yet.
      - A kit clock gate (``sg13g2_lgcp_1``) on the inverted pad keeps its enable while the pad is held low, so after a
        ``scan_en`` low with no pad pulse (a capture with no clock, a return to shift) the next rise of ``scan_en``
        switches the group 2 and 3 muxes from a low input to a high one and gives those groups an extra edge.
-     - The inverted pad is gated by a latch that ``scan_en`` clears and an AND gate.
+     - The inverted pad is gated by a latch that ``scan_en`` clears, in a NOR gate with one inverting input.
      - scan shift simulation, which lowers ``scan_en`` once in the middle of the shift without a pad pulse
    * - L15
      - medium
-     - The timer carries the gate latch's own launch through the AND gate, so group 2 and 3 clock pins show an early
+     - The timer carries the gate latch's own launch through the gate, so group 2 and 3 clock pins show an early
        arrival from the rising pad edge beside the real one from the falling edge (the tree stopped at
        ``u_aq.u_rxreq.u_macro/A_BIST_CLK``), and the stagger figures would be wrong.
      - Every mode holds the latch output by case analysis (1 in ``shift``, 0 with ``scan_en`` low). The tree

@@ -136,7 +136,7 @@ A root is a clock mux that selects the test clock of group g in test mode and th
 the root buffer, so the stagger adds no delay element to functional insertion. While ``scan_en`` is 1, groups 0
 and 1 shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge. Group 0 takes the
 pad behind a lead of one delay cell and group 1 that clock behind a delay chain. Group 2 takes the inverted pad
-through a gate (a latch that ``scan_en`` clears and an AND gate), and group 3 that clock behind a second chain.
+through a gate (a latch that ``scan_en`` clears and a NOR gate), and group 3 that clock behind a second chain.
 Each group's test clock leaves a stagger mux, which passes the undelayed pad while ``scan_en`` is 0, so capture is
 unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
 by location after global placement, four regions of about equal flop count, and a flow script moves their clock
@@ -159,8 +159,8 @@ The stagger step is sized at both corners:
   reworks of the tree did not bring them into that budget.
 - With groups 2 and 3 on the falling edge, the half period lies between groups 0 and 2 at every corner, and one
   chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need d - s >= 2.0 ns
-  at fast. The falling edge takes about 0.9 ns longer at slow through the inverter and the gate, and the lead of
-  groups 0 and 1 makes up about 0.6 ns of it. A longer lead would leave the scan output registers, which are in
+  at fast. The falling edge takes longer at slow through the gate, and the lead of groups 0 and 1 makes up about
+  0.6 ns of it. A longer lead would leave the scan output registers, which are in
   group 0, short of their 8 ns output budget in ``shift`` (two cells gave -0.52 ns at placement). The step into
   group 2 is then the half period less a chain and the spreads, and the span the half period plus a chain and
   the spreads.
@@ -201,9 +201,10 @@ routed than the tree had balanced it, by about 0.45 ns for the SRAMs.
 change. The stagger mux switches between two phases of one clock, and the group clocks follow the pad by up to
 18.0 ns, so a change at any other time can cut a clock pulse.
 
-The clock of groups 2 and 3 is the inverted pad, which is high while the pad is held low. It therefore passes a
-latch (``sg13g2_dllrq_1``) that ``scan_en`` clears and that is open only while the pad is high, and an AND gate.
-When ``scan_en`` rises the latch stays cleared until the first rising pad edge, so the group 2 and 3 muxes switch
+The clock of groups 2 and 3 is the inverted pad, which is high while the pad is held low. It is therefore made in
+a NOR gate with one inverting input (``sg13g2_nor2b_1``) from the pad and the output of a latch
+(``sg13g2_dlhrq_1``) that ``scan_en`` clears and that is open only while the pad is high, so the edge passes one
+stage. When ``scan_en`` rises the latch stays cleared until the first rising pad edge, so the group 2 and 3 muxes switch
 between two low inputs without an edge, and groups 2 and 3 take their first edge from the first falling pad edge.
 When ``scan_en`` falls their clock falls, which clocks no flop. A kit clock gate in its place would keep its enable
 through a ``scan_en`` low without a pad pulse (a capture with no clock, or a return to shift), and the next rise of

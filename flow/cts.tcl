@@ -183,7 +183,7 @@ proc build_trunk {net_name from to prefix {from_buffer 0} {count 0}} {
 # PAD DRIVERS
 # A clock pad cell gives 0.7 ns of slew into 0.3 pF, so each pad drives one buf_16 beside the roots
 # of its domain. The test clock loads behind the core pad (the stagger chains, the falling-edge
-# inverter and the stagger muxes) get a trunk to the stagger muxes.
+# gate and the stagger muxes) get a trunk to the stagger muxes.
 set stagger_point [location_um [$block findInst u_clk.u_stagger_1.u_cell]]
 foreach domain $domains {
   set pad [$block findInst [dict get $domain_pads $domain]]

@@ -25,7 +25,7 @@ delete {t:$check} {t:$print}
 # Pads, clock muxes, delay chains, clock gates and the falling-edge gate are instantiated on purpose
 # and must survive every optimisation, including those whose outputs are unused in RTL (group 1 to 3
 # clock roots).
-setattr -set keep 1 t:sg13g2_IOPad* t:sg13g2_mux2_1 t:sg13g2_dlygate4sd3_1 t:sg13g2_slgcp_1 t:sg13g2_inv_1 t:sg13g2_dllrq_1 t:sg13g2_and2_1 t:RM_IHPSG13_*
+setattr -set keep 1 t:sg13g2_IOPad* t:sg13g2_mux2_1 t:sg13g2_dlygate4sd3_1 t:sg13g2_slgcp_1 t:sg13g2_dlhrq_1 t:sg13g2_nor2b_1 t:RM_IHPSG13_*
 
 # GENERIC SYNTHESIS
 synth -top $top -flatten

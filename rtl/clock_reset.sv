@@ -37,12 +37,11 @@ module clock_reset (
   output logic link_abort
 );
 
-  localparam int LEAD_STAGES = 1;        // half the falling edge's inverter and gate at slow
+  localparam int LEAD_STAGES = 1;        // about the falling edge's gate at slow
   localparam int STEP_STAGES = 9;        // about 2.3 ns fast, 5.1 ns slow
 
   logic delayed_0;
   logic delayed_1;
-  logic core_clk_pad_n;
   logic falling_open;
   logic falling;
   logic delayed_3;
@@ -71,9 +70,9 @@ module clock_reset (
   // half a shift period later at every corner. Groups 1 and 3 follow groups 0 and 2 by one delay
   // chain each. The chain is about 2.4 times slower at slow than at fast, so steps of three chains
   // could not give 2.0 ns at fast and keep the span within 18.0 ns at slow; one chain inside each
-  // half period can. Groups 0 and 1 wait behind one delay cell, which takes about half of the falling
-  // edge's inverter and gate back from the span at slow. A longer lead would leave the scan output
-  // registers, which are in group 0, short of their 8 ns output budget.
+  // half period can. Groups 0 and 1 wait behind one delay cell, which takes the falling edge's gate
+  // back from the span at slow. A longer lead would leave the scan output registers, which are in
+  // group 0, short of their 8 ns output budget.
   delay_chain #(
     .STAGES(LEAD_STAGES)
   ) u_step_0 (
@@ -93,23 +92,19 @@ module clock_reset (
   // stays low, and the group 2 and 3 muxes switch between two low inputs without an edge. The first
   // rising pad edge of the shift opens the gate, and groups 2 and 3 take their first edge from the
   // falling one. A kit clock gate would keep its enable through a scan_en low with no pad pulse and
-  // give groups 2 and 3 an extra edge at the next rise.
-  (* keep *) sg13g2_inv_1 u_fall_inv (
-    .A(core_clk_pad),
-    .Y(core_clk_pad_n)
-  );
-
-  (* keep *) sg13g2_dllrq_1 u_fall_latch (
+  // give groups 2 and 3 an extra edge at the next rise. The gate inverts the pad itself, so the edge
+  // passes one stage.
+  (* keep *) sg13g2_dlhrq_1 u_fall_latch (
     .D      (scan_en),
-    .GATE_N (core_clk_pad_n),
+    .GATE   (core_clk_pad),
     .RESET_B(scan_en),
     .Q      (falling_open)
   );
 
-  (* keep *) sg13g2_and2_1 u_fall_gate (
-    .A(core_clk_pad_n),
-    .B(falling_open),
-    .X(falling)
+  (* keep *) sg13g2_nor2b_1 u_fall_gate (
+    .A  (core_clk_pad),
+    .B_N(falling_open),
+    .Y  (falling)
   );
 
   delay_chain #(
