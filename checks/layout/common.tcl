@@ -90,6 +90,11 @@ proc clock_pins {block} {
     if {![is_register [$inst getMaster]]} {
       continue
     }
+    # The latch of the falling-edge gate makes the group 2 and 3 test clock from the pad, before the
+    # group roots.
+    if {[$inst getName] eq "u_clk.u_fall_latch"} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in $::clock_pin_names} {
         lappend pins $iterm
