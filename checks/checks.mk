@@ -7,10 +7,10 @@ SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SHIFT_VCD ?= $(CHECKS_BUILD)/shift_activity.vcd
 
 .PHONY: checks check-cases check-scan_shift_sim check-bist_sim check-xprop_sim
-.PHONY: case-scan_shift_sim case-bist_sim case-xprop_sim
+.PHONY: case-scan_shift_sim case-scan_shift_gate case-bist_sim case-xprop_sim
 
 checks: check-scan_shift_sim check-bist_sim check-xprop_sim
-check-cases: case-scan_shift_sim case-bist_sim case-xprop_sim
+check-cases: case-scan_shift_sim case-scan_shift_gate case-bist_sim case-xprop_sim
 
 # The kit's cell models have no delay, so in Icarus a flop deeper in the clock tree takes the new Q
 # of a flop nearer the root in the same time step. A copy with 0.1 ns on every flop and latch output
@@ -46,7 +46,8 @@ check-xprop_sim: $(SIM_BUILD)/sg13g2_stdcell.v
 # Each case is a copy of the final netlist edited by the sed script in its tests/cases folder. The
 # copy must differ from the netlist, so that a script that matches nothing cannot pass as a fault,
 # and the case passes only on the FAIL line of the check's own report.
-# scan_shift_sim: the scan input of the scan output register of chain 5 is tied low.
+# scan_shift_sim: the scan input of the scan output register of chain 5 is tied low, and in a second
+# case the latch of the falling-edge gate is never cleared, as a kit clock gate would behave.
 # bist_sim: bit 0 of the BIST write data of memory 5 (u_irx.u_bank1) is tied low.
 # xprop_sim: the output enable of the spi_miso pad is left open.
 CASES_BUILD := $(CHECKS_BUILD)/cases
@@ -60,6 +61,16 @@ case-scan_shift_sim: $(SIM_BUILD)/sg13g2_stdcell.v
 	  --chains $(CHAIN_LIST) --models $(SIM_MODELS) --work $(CASES_BUILD)/scan_shift_sim \
 	  --report $(CASES_BUILD)/scan_shift_sim.txt
 	tail -n 1 $(CASES_BUILD)/scan_shift_sim.txt | grep '^FAIL scan_shift_sim '
+
+case-scan_shift_gate: $(SIM_BUILD)/sg13g2_stdcell.v
+	@mkdir -p $(CASES_BUILD)/scan_shift_gate
+	sed -f tests/cases/scan_shift_sim/sticky_gate.sed $(FINAL_NETLIST) > $(CASES_BUILD)/scan_shift_gate/piombino.v
+	! cmp -s $(FINAL_NETLIST) $(CASES_BUILD)/scan_shift_gate/piombino.v
+	rm -f $(CASES_BUILD)/scan_shift_gate.txt
+	-python3 checks/scan_shift/scan_shift_sim.py --netlist $(CASES_BUILD)/scan_shift_gate/piombino.v \
+	  --chains $(CHAIN_LIST) --models $(SIM_MODELS) --work $(CASES_BUILD)/scan_shift_gate \
+	  --report $(CASES_BUILD)/scan_shift_gate.txt
+	tail -n 1 $(CASES_BUILD)/scan_shift_gate.txt | grep '^FAIL scan_shift_sim '
 
 case-bist_sim: $(SIM_BUILD)/sg13g2_stdcell.v
 	@mkdir -p $(CASES_BUILD)/bist_sim
