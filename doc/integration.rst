@@ -276,13 +276,16 @@ Clock structure
 Each domain (core, sys, spi) has four clock roots, one for each stagger group g from 0 to 3. A root is a clock
 mux that passes the domain's pad in func and the test clock of group g in test mode. The test clock leaves the
 ``core_clk`` pad on a trunk separate from the functional core clock and reaches the test input of all twelve
-roots with matched delay, which keeps the three domains of a group together. While ``scan_en`` is 1 the test
-clock of group g is the pad delayed by g steps of a delay chain. While it is 0 all four groups take the undelayed
-pad, and capture is not staggered.
+roots with matched delay, which keeps the three domains of a group together. While ``scan_en`` is 1, groups 0
+and 1 shift on the rising edge of the pad and groups 2 and 3 on its falling edge, and groups 1 and 3 follow
+groups 0 and 2 by one delay chain. While it is 0 all four groups take the undelayed pad, and capture is not
+staggered.
 
-The stagger step is at least 2.0 ns between consecutive groups at each flop and corner. It is about 2.3 ns at the
-fast corner and 5.5 ns at the slow corner. Shift repeats every 20 ns, so the next cycle's group 0 must also come
-2.0 ns after group 3, and the four groups span at most 18.0 ns at every corner.
+The stagger step is at least 2.0 ns between consecutive groups at each flop and corner. The chain is about 2.5 ns
+at the fast corner and 6 ns at the slow corner. Shift repeats every 20 ns, so the next cycle's group 0 must also
+come 2.0 ns after group 3, and the four groups span at most 18.0 ns at every corner. The step into group 2 and the
+span follow the high phase of the shift clock, so the tester must drive ``core_clk`` 10 ns high and 10 ns low, as
+the shift SDC does.
 
 In shift the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low, and the test enable on ``scan_en`` holds all
 clock gates open. In capture the clock gates follow their functional enables.
@@ -346,8 +349,8 @@ Scan chains
 - A chain of group g starts at its input register and steps up one group per flop to group g. At its end it steps
   down one group per flop to the output register in group 0. No hop spans more than one step.
 - Each step up goes through a lockup latch (``sg13g2_dllrq_1``) that is open while the launching group's clock is
-  low. The latch holds the old bit through the high phase, so the later group's edge, one step after, still takes
-  it. A step down needs no latch, because the capturing group's edge comes first. The latches add no shift cycle.
+  low. The latch holds the old bit through the high phase, so the later group's edge, one step after (from group 1
+  into group 2, on the falling pad edge), still takes it. A step down needs no latch, because the capturing group's edge comes first. The latches add no shift cycle.
 - The flow writes the chain list (build/piombino/chains/scan_chains.txt). It lists the cells of each chain in
   order, from the input register to the output register, with the group and domain of each cell. A chain takes as
   many shift cycles as it has cells.
@@ -357,8 +360,8 @@ Shift and capture sequence
 
 ``scan_en``, ``test_mode`` and ``rst_n`` change only while ``core_clk`` is held low. The last falling edge must come
 at least two periods (40 ns) before the change and the next rising edge at least 40 ns after it. The stagger muxes
-switch between two phases of one clock, and group 3 falls up to 18.0 ns after group 0, so a change at any other
-time can cut a clock pulse.
+switch between two phases of one clock, and the group clocks follow the pad by up to 18.0 ns, so a change at any
+other time can cut a clock pulse.
 
 1. With ``core_clk``, ``phy_sysclk`` and ``spi_sck`` low, set ``test_mode`` to 1.
 2. After 40 ns set ``scan_en`` to 1, and after another 40 ns start the shift clock.
@@ -378,7 +381,8 @@ edges as the chain has cells, counting that edge.
      - value
      - SDC
    * - clock
-     - 20 ns period, 50% duty cycle
+     - 20 ns period, 10 ns high; in shift the high phase must lie between 8.5 and 10.3 ns, the stagger's margins
+       at global route (runs/stagger_edges_trial.rst)
      - ``core_clk`` at 20 ns
    * - inputs
      - may change only between 0 ns and 8 ns after a rising edge

@@ -133,9 +133,12 @@ and every flop runs from the ``core_clk`` pad at 20 ns (50 MHz), so the SDC of t
 
 Each domain D (core, sys, spi) has four clock roots ``u_clk.root_D_g``, one for each stagger group g from 0 to 3.
 A root is a clock mux that selects the test clock of group g in test mode and the pad of D otherwise. It replaces
-the root buffer, so the stagger adds no delay element to functional insertion. The test clock of group g is the
-``core_clk`` pad delayed by g steps of a delay chain while ``scan_en`` is 1, and the undelayed pad otherwise, so
-capture is unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
+the root buffer, so the stagger adds no delay element to functional insertion. While ``scan_en`` is 1, groups 0
+and 1 shift on the rising edge of the ``core_clk`` pad and groups 2 and 3 on its falling edge. Group 0 takes the
+pad behind a lead of one delay cell and group 1 that clock behind a delay chain. Group 2 takes the inverted pad
+through a gate (a latch that ``scan_en`` clears and a NOR gate), and group 3 that clock behind a second chain.
+Each group's test clock leaves a stagger mux, which passes the undelayed pad while ``scan_en`` is 0, so capture is
+unstaggered. The roots of a domain sit beside that domain's pad. Flops and SRAMs are assigned to groups
 by location after global placement, four regions of about equal flop count, and a flow script moves their clock
 pins to the group's root net. The tree builder then balances all four groups of a domain together.
 
@@ -147,16 +150,31 @@ The stagger step is sized at both corners:
   them. The span from the earliest group 0 edge to the latest group 3 edge is therefore at most 18.0 ns at every
   corner. Without it group 3 and the next group 0 switch together, and the peak current that the stagger spreads
   adds up again.
-- A step is nine ``sg13g2_dlygate4sd3_1`` cells, 2.34 ns at fast and 5.55 ns at slow once routed. Buffer strings
-  and buffered wire have about the same ratio of slow to fast delay (2.25 to 2.4), so no other element widens the
-  window. With a spread of about 0.37 ns at fast and 0.75 ns at slow, the step measured from root to root at fast
-  must be at least 2.37 ns and at most (18.0 - 0.75) / (3 x 2.37) = 2.43 ns, a window of tens of picoseconds. The
-  tree builder trims the lower end at fast, measured without the OCV derate, and ``stagger_step`` judges both ends
-  on the final parasitics at every corner. The rule applies to rising edges, which clock the flops; falling edges
-  lag by about 0.03 ns more per delay cell at slow, so the falling span is about 0.9 ns longer.
-- The window exists only while the spreads stay small. With a root-to-root step d at fast, a fast spread s and a
-  slow spread S, the step needs d - s >= 2.0 ns and the span 3 x 2.37 x d + S <= 18.0 ns, so 7.11 s + S may not
-  exceed 3.78 ns, for example 0.41 ns at fast with 0.87 ns at slow in every group.
+- A chain is nine ``sg13g2_dlygate4sd3_1`` cells with the stagger mux, 2.35 to 2.50 ns at fast and 5.64 to
+  5.88 ns at slow once routed (r14), 2.4 times slower at slow. Buffer strings and buffered wire have about the same
+  ratio (2.15 to 2.35 in the kit's tables), so no other delay element helps.
+- Up to r15 each group followed the one before by a chain, three chains in series. With a chain of d at fast, a
+  fast spread s and a slow spread S, the steps needed d - s >= 2.0 ns and the span 3 x 2.4 x d + S <= 18.0 ns, so
+  7.2 s + S could not exceed 3.6 ns. The routed spreads reached 0.51 ns at fast and 1.05 ns at slow (r14), and four
+  reworks of the tree did not bring them into that budget.
+- With groups 2 and 3 on the falling edge, the half period lies between groups 0 and 2 at every corner, and one
+  chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need d - s >= 2.0 ns
+  at fast. The falling edge takes longer at slow through the gate, and the lead of groups 0 and 1 makes up about
+  0.6 ns of it. A longer lead would leave the scan output registers, which are in
+  group 0, short of their 8 ns output budget in ``shift`` (two cells gave -0.52 ns at placement). The step into
+  group 2 is then the half period less a chain and the spreads, and the span the half period plus a chain and
+  the spreads.
+- The tree builder adds buffer stages in front of the group 1 and group 3 muxes until each of those steps reaches
+  2.3 ns at fast, since routing took about 0.2 ns from the steps of r14, measured without the OCV derate, and ``stagger_step`` judges every step and the span on the
+  final parasitics at every corner. The rule applies to the rising edges at the flops' clock pins, which in groups
+  2 and 3 come from the pad's falling edge.
+- The step into group 2 and the span follow the pad's high phase. The shift SDC gives the pad 10 ns high and 10 ns
+  low, and the tester must drive that waveform. A longer high phase lengthens the span by as much, and a shorter
+  one shortens the step into group 2, so the margins of both at slow bound the high phase: 8.5 to 10.3 ns on the
+  global-route figures of the stagger trial (runs/stagger_edges_trial.rst), to be renewed from the final layout.
+- Each pad edge moves two trees: the rising edge of groups 0 and 1 comes with the falling edge of groups 2 and 3,
+  and the other way round. Flops switch only on rising clock edges, so their current is still spread over four
+  edges.
 
 The test clock has a trunk of its own from the ``core_clk`` pad to each of the twelve roots, every one with the
 stage count of the longest, and the scan port registers of a group branch from its hub, so that they share the
@@ -181,8 +199,17 @@ and Metal5, about 0.8 ohm/um. At the kit's value every branch on a trunk (SRAMs,
 routed than the tree had balanced it, by about 0.45 ns for the SRAMs.
 
 ``scan_en`` may change only while ``core_clk`` is held low for at least two 20 ns periods before and after the
-change. The stagger mux switches between two phases of one clock, and group 3 falls up to 18.0 ns after group 0,
-so a change at any other time can cut a clock pulse.
+change. The stagger mux switches between two phases of one clock, and the group clocks follow the pad by up to
+18.0 ns, so a change at any other time can cut a clock pulse.
+
+The clock of groups 2 and 3 is the inverted pad, which is high while the pad is held low. It is therefore made in
+a NOR gate with one inverting input (``sg13g2_nor2b_1``) from the pad and the output of a latch
+(``sg13g2_dlhrq_1``) that ``scan_en`` clears and that is open only while the pad is high, so the edge passes one
+stage. When ``scan_en`` rises the latch stays cleared until the first rising pad edge, so the group 2 and 3 muxes switch
+between two low inputs without an edge, and groups 2 and 3 take their first edge from the first falling pad edge.
+When ``scan_en`` falls their clock falls, which clocks no flop. A kit clock gate in its place would keep its enable
+through a ``scan_en`` low without a pad pulse (a capture with no clock, or a return to shift), and the next rise of
+``scan_en`` would give groups 2 and 3 an extra edge.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. A gate and
 all of its flops belong to one group. In ``shift`` the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low.
@@ -198,15 +225,16 @@ up one group per flop. It ends by stepping down one group per flop, placed besid
 more than one stagger step. No chain ends on the first stage of a synchronizer. Chains are within 5% of equal length.
 
 Each hop that steps up one group passes through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) on the
-launching flop's own clock net, open while that clock is low. The capturing flop is clocked one step after the
-launching one, so without the latch the hop would need 2 to 8 ns of hold delay cells. The kit's scan flop checks
-``SCD`` in every mode, so those cells cost functional setup, while the latch holds the bit for half a period and
-needs none. The eight chains have 12 latches (g in each chain of group g).
+launching flop's own clock net, open while that clock is low. The capturing flop is clocked after the launching
+one in the same period, so without the latch the hop would need up to 6 ns of hold delay cells, or, from group 1
+into group 2, would take the bit that group 1 has just taken. The kit's scan flop checks ``SCD`` in every mode, so
+delay cells would cost functional setup, while the latch holds the bit for half a period and needs none. The eight
+chains have 12 latches (g in each chain of group g).
 
 In ``shift`` the SDC removes the checks on the functional D pins of scan flops and on the GATE pins of clock gates,
-because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from one
-group into a later one would fail hold by one to three steps, and repairing them would cost more than the 8% of
-cell area allowed for hold buffers.
+because ``scan_en`` = 1 selects the scan input and opens every gate. Without that, every functional path from
+group 0 into group 1 or from group 2 into group 3 would fail hold by a chain, and repairing them would cost more
+than the 8% of cell area allowed for hold buffers.
 
 The tester drives only the eight scan inputs and strobes only the eight scan outputs while ``scan_en`` is high, so
 the ``shift`` SDC makes the paths from every other input and to every other output false, and every port keeps its
@@ -434,8 +462,8 @@ requirement.
      - the test protocol changes them only while ``core_clk`` is held low
 
 Stagger. At least 2 ns between consecutive groups at every flop and every corner, group 3 to the next cycle's
-group 0 included, so the span over the four groups is at most 18.0 ns. The step is about 2.34 ns at fast and
-5.55 ns at slow.
+group 0 included, so the span over the four groups is at most 18.0 ns. Groups 2 and 3 follow the pad's falling
+edge, and the chain between groups 0 and 1 and between groups 2 and 3 is about 2.5 ns at fast and 6 ns at slow.
 
 Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
 

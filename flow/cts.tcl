@@ -182,8 +182,8 @@ proc build_trunk {net_name from to prefix {from_buffer 0} {count 0}} {
 
 # PAD DRIVERS
 # A clock pad cell gives 0.7 ns of slew into 0.3 pF, so each pad drives one buf_16 beside the roots
-# of its domain. The test clock loads behind the core pad (the stagger chains, the stagger muxes and
-# the group 0 test inputs of all three domains) get a trunk to the stagger muxes.
+# of its domain. The test clock loads behind the core pad (the stagger chains, the falling-edge
+# gate and the stagger muxes) get a trunk to the stagger muxes.
 set stagger_point [location_um [$block findInst u_clk.u_stagger_1.u_cell]]
 foreach domain $domains {
   set pad [$block findInst [dict get $domain_pads $domain]]
@@ -208,13 +208,9 @@ foreach domain $domains {
   }
 }
 
-# GROUP 0 TEST CLOCK
-# Group 0 takes the core pad without a stagger mux, so its three test inputs get their own buffer
-# at the stagger muxes, like the mux outputs of groups 1 to 3.
+# TEST CLOCK SOURCES
 set test_sources [dict create]
-set group0_pins [lmap domain $domains {string cat u_clk.u_root_${domain}_0.u_cell/A1}]
-dict set test_sources 0 [split_net $group0_pins $trunk_cell $stagger_point clock_stagger_0]
-for {set group 1} {$group < 4} {incr group} {
+for {set group 0} {$group < 4} {incr group} {
   dict set test_sources $group [[output_net [$block findInst u_clk.u_stagger_$group.u_cell]] getName]
 }
 
@@ -754,14 +750,21 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ARRIVALS BY SCENE
-# Returns the early and late arrival of a clock pin's rising edge at one corner.
+# Returns the early and late arrival of a clock pin's rising edge at one corner. In shift the rising
+# edge of a group 2 or 3 pin comes from the falling edge of the pad, so either pad edge is taken; a pin
+# with rising edges from both would be clocked twice a period and stops the stage.
 proc pin_arrival {pin scene} {
   sta::redirect_string_begin
   report_arrival -scene $scene [sta::find_pin $pin]
   set text [sta::redirect_string_end]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  set found [regexp -all -inline {[\^v]\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text]
+  if {[llength $found] == 0} {
     error "no rising clock arrival at $pin"
   }
+  if {[llength $found] > 3} {
+    error "rising clock arrivals from both pad edges at $pin"
+  }
+  lassign $found -> early late
   return [list $early $late]
 }
 
@@ -859,6 +862,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $report_dir/cts_
 delete_clock [get_clocks {sys_clk spi_clk}]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_clk.u_fall_latch/Q]
 create_clock -name core_clk -period 20.0 [get_ports core_clk]
 set_propagated_clock [all_clocks]
 unset_timing_derate
@@ -871,9 +875,11 @@ set flops_only 0
 # pins count, although the SRAMs are disabled in shift, because their lead over the flops is the
 # earliest edge of most groups. Arrivals are taken without the OCV derate, as the stagger check
 # takes them.
-# The margin is kept small, because every 0.1 ns of step at fast costs about 0.7 ns of the span at
-# slow, which must stay within 18 ns. Three steps scale by about 2.3 between the corners.
-set stagger_step 2.08                   ;# 2.0 ns and a margin for routed wires
+# Groups 2 and 3 follow the falling edge, half a period after groups 0 and 1, so the span at slow
+# holds one delay chain and the edge delay of each half; every 0.1 ns of step at fast costs about
+# 0.24 ns of the span at slow, which must stay within 18 ns. The step into group 2 is the half period
+# less a chain and takes no stages.
+set stagger_step 2.30                   ;# 2.0 ns and a margin for routed wires
 proc group_sinks {group} {
   set pins {}
   foreach domain $::domains {

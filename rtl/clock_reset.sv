@@ -37,10 +37,13 @@ module clock_reset (
   output logic link_abort
 );
 
+  localparam int LEAD_STAGES = 1;        // about the falling edge's gate at slow
   localparam int STEP_STAGES = 9;        // about 2.3 ns fast, 5.1 ns slow
 
+  logic delayed_0;
   logic delayed_1;
-  logic delayed_2;
+  logic falling_open;
+  logic falling;
   logic delayed_3;
   logic stagger_0;
   logic stagger_1;
@@ -63,30 +66,61 @@ module clock_reset (
   logic held_core;
 
   // STAGGER STEPS
+  // Groups 0 and 1 shift on the rising edge of the core pad and groups 2 and 3 on its falling edge,
+  // half a shift period later at every corner. Groups 1 and 3 follow groups 0 and 2 by one delay
+  // chain each. The chain is about 2.4 times slower at slow than at fast, so steps of three chains
+  // could not give 2.0 ns at fast and keep the span within 18.0 ns at slow; one chain inside each
+  // half period can. Groups 0 and 1 wait behind one delay cell, which takes the falling edge's gate
+  // back from the span at slow. A longer lead would leave the scan output registers, which are in
+  // group 0, short of their 8 ns output budget.
   delay_chain #(
-    .STAGES(STEP_STAGES)
-  ) u_step_1 (
+    .STAGES(LEAD_STAGES)
+  ) u_step_0 (
     .in (core_clk_pad),
-    .out(delayed_1)
+    .out(delayed_0)
   );
 
   delay_chain #(
     .STAGES(STEP_STAGES)
-  ) u_step_2 (
-    .in (delayed_1),
-    .out(delayed_2)
+  ) u_step_1 (
+    .in (delayed_0),
+    .out(delayed_1)
+  );
+
+  // The inverted pad is high while the pad is held low for a scan_en change, so it is gated by a latch
+  // that scan_en clears and that opens only while the pad is high. When scan_en rises the gate's output
+  // stays low, and the group 2 and 3 muxes switch between two low inputs without an edge. The first
+  // rising pad edge of the shift opens the gate, and groups 2 and 3 take their first edge from the
+  // falling one. A kit clock gate would keep its enable through a scan_en low with no pad pulse and
+  // give groups 2 and 3 an extra edge at the next rise. The gate inverts the pad itself, so the edge
+  // passes one stage.
+  (* keep *) sg13g2_dlhrq_1 u_fall_latch (
+    .D      (scan_en),
+    .GATE   (core_clk_pad),
+    .RESET_B(scan_en),
+    .Q      (falling_open)
+  );
+
+  (* keep *) sg13g2_nor2b_1 u_fall_gate (
+    .A  (core_clk_pad),
+    .B_N(falling_open),
+    .Y  (falling)
   );
 
   delay_chain #(
     .STAGES(STEP_STAGES)
   ) u_step_3 (
-    .in (delayed_2),
+    .in (falling),
     .out(delayed_3)
   );
 
   // TEST CLOCKS
-  // Group 0 takes the core pad without a mux, so the step from group 0 to group 1 is one mux longer.
-  assign stagger_0 = core_clk_pad;
+  (* keep *) clock_mux u_stagger_0 (
+    .clk0   (core_clk_pad),
+    .clk1   (delayed_0),
+    .select (scan_en),
+    .clk_out(stagger_0)
+  );
 
   (* keep *) clock_mux u_stagger_1 (
     .clk0   (core_clk_pad),
@@ -97,7 +131,7 @@ module clock_reset (
 
   (* keep *) clock_mux u_stagger_2 (
     .clk0   (core_clk_pad),
-    .clk1   (delayed_2),
+    .clk1   (falling),
     .select (scan_en),
     .clk_out(stagger_2)
   );
