@@ -187,3 +187,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.333 cells
      - r15_closing.rst
+   * - stagger trial D
+     - 178900a, synthesis to global route beside r15
+     - global route
+     - +0.100 (global route, after repair)
+     - 0
+     - -0.008 at fast (global route, before the ECO)
+     - 0
+     - not run
+     - 2.13 design area
+     - stagger_edges_trial.rst
