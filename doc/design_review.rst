@@ -255,7 +255,8 @@ exist yet.
        2.0 ns steps at fast and an 18.0 ns span at slow. r14: smallest step 1.924 ns at fast, span 18.234 ns at slow.
      - Groups 2 and 3 shift on the falling pad edge, so the half period, which does not change with the corner,
        lies between groups 0 and 2, and one chain lies between groups 0 and 1 and between groups 2 and 3.
-     - ``stagger_step`` at every corner; the stagger trial at global route (runs/stagger_edges_trial.rst)
+     - ``stagger_step`` at every corner; the stagger trial at global route (runs/stagger_edges_trial.rst) and run
+       r16 on extracted parasitics (runs/r16_stagger_routed.rst)
    * - L13
      - high
      - Without a lockup latch on the step from group 1 into group 2, the group 2 flop takes the bit that the group 1

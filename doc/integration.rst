@@ -381,8 +381,8 @@ edges as the chain has cells, counting that edge.
      - value
      - SDC
    * - clock
-     - 20 ns period, 10 ns high; in shift the high phase must lie between 8.5 and 10.3 ns, the stagger's margins
-       at global route (runs/stagger_edges_trial.rst)
+     - 20 ns period, 10 ns high; in shift the high phase must lie between 8.5 and 10.2 ns, the stagger's margins
+       in run r16 (runs/r16_stagger_routed.rst)
      - ``core_clk`` at 20 ns
    * - inputs
      - may change only between 0 ns and 8 ns after a rising edge

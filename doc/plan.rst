@@ -170,8 +170,8 @@ The stagger step is sized at both corners:
   2 and 3 come from the pad's falling edge.
 - The step into group 2 and the span follow the pad's high phase. The shift SDC gives the pad 10 ns high and 10 ns
   low, and the tester must drive that waveform. A longer high phase lengthens the span by as much, and a shorter
-  one shortens the step into group 2, so the margins of both at slow bound the high phase: 8.5 to 10.3 ns on the
-  global-route figures of the stagger trial (runs/stagger_edges_trial.rst), to be renewed from the final layout.
+  one shortens the step into group 2, so the margins of both at slow bound the high phase: 8.5 to 10.2 ns on the
+  routed layout of run r16 (runs/r16_stagger_routed.rst).
 - Each pad edge moves two trees: the rising edge of groups 0 and 1 comes with the falling edge of groups 2 and 3,
   and the other way round. Flops switch only on rising clock edges, so their current is still spread over four
   edges.

@@ -197,3 +197,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - 2.13 design area
      - stagger_edges_trial.rst
+   * - r16
+     - 57f0b86, ``make final`` from a clean clone, no GDS or full sign-off
+     - final database, own layout checks, ``signoff run --only slack``
+     - +0.074 (sign-off slack)
+     - 0
+     - met in every mode and corner (+0.066)
+     - 0
+     - not run
+     - not read
+     - r16_stagger_routed.rst

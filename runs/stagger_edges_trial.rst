@@ -106,7 +106,7 @@ would behave, fails at the bench's ``scan_en`` low without a pulse::
 Open
 ----
 
-- No trial was routed in detail or taken through the ECO, so the stagger, the shift output budget of the scan
-  output registers, shift hold and the capture figures are not known on extracted parasitics.
+- No trial was routed in detail or taken through the ECO. Run r16 did that for trial D's design
+  (runs/r16_stagger_routed.rst).
 - ``stagger_step`` judges the nominal 10 ns high phase only.
 - The command's checks were not run on any trial (structure with the new latch, crossings, equivalence).

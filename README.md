@@ -24,11 +24,14 @@ with an error.
 
 After r15 the stagger was redesigned (commit 228661c and the commits before it): groups 0 and 1 shift on the rising
 edge of the core pad and groups 2 and 3 on its falling edge, so the half period lies between groups 0 and 2 at every
-corner and one delay chain between groups 0 and 1 and between groups 2 and 3. In a trial from synthesis to global
-route it meets both limits (smallest step 2.236 ns at fast, span 17.666 ns at slow), and the scan shift simulation
-of that trial's netlist passes (runs/stagger_edges_trial.rst). It has not been routed in detail or through `make
-signoff`, so the rows below are r15's, whose clock trees are the old design. The other commits after ee89f94 change
-only the records, the pending list, runs/signoff.csv and this file.
+corner and one delay chain between groups 0 and 1 and between groups 2 and 3. Trials to global route chose the gate
+and the lead (runs/stagger_edges_trial.rst). Run r16, a `make final` from a clean clone at 57f0b86, routed it through
+the ECO stages: on its extracted parasitics `stagger_step` passes (smallest step 2.209 ns at fast, span 17.712 ns at
+slow), and so do insertion (2.973 ns), the other layout checks, the scan shift simulation of the final netlist and
+`signoff run --only slack` (func setup +0.074 ns, hold +0.066 ns, shift setup +0.587 ns), see
+runs/r16_stagger_routed.rst. r16 made no GDS and no full `signoff run`, so the table below is r15's but for the
+stagger row. The commits after 57f0b86 change only the records, the pending list, the plan's and the integration
+notes' high-phase window and this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,7 +45,7 @@ only the records, the pending list, runs/signoff.csv and this file.
 | slew | Liberty limits | met | r15 |
 | capacitance | Liberty limits | 11 pins over in each mode and corner, the pads at their 10 pF tables (open row, the kit's limit) | r15 |
 | insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.480 ns, core_clk (own check) | r15 |
-| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.924 ns at fast, span 18.234 ns at slow (own check); 2.236 ns and 17.666 ns for the stagger on both pad edges at global route | r15; stagger trial |
+| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.924 ns at fast, span 18.234 ns at slow (own check, three chains in series); 2.209 ns and 17.712 ns with the stagger on both pad edges (own check, extracted) | r15; r16 |
 | chains | within 5%, port registers within 200 um of their pads | 2.90% (own check; 155 um at most in r11) | r15 |
 | hold buffers | under 8% of cell area | 2.74% (own check) | r15 |
 | static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.43 mV on VSS, 2.10 mV on VDD (0.20%) | r15 |
@@ -60,8 +63,8 @@ only the records, the pending list, runs/signoff.csv and this file.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r15 |
 
 Rows marked r15 come from report.json of r15's `signoff run` at commit ee89f94 and its own checks
-(runs/r15_closing.rst, excerpts in runs/r15_reports.txt). The stagger trial is runs/stagger_edges_trial.rst, at
-global route on the redesigned stagger. runs/signoff.csv holds r15's layout figures, renewed by `signoff run
+(runs/r15_closing.rst, excerpts in runs/r15_reports.txt). The r16 figure is from its own check on the final
+database and SPEF of r16 at commit 57f0b86 (runs/r16_stagger_routed.rst). runs/signoff.csv holds r15's layout figures, renewed by `signoff run
 --record` with `--only` the layout's checks on r15's layout; its bench, size and synthesis figures are r12's,
 whose RTL and bench are r15's.
 
@@ -90,16 +93,15 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- The stagger, own check (1.924 ns step at fast, 18.234 ns span at slow in r15 and r14). With the groups three
-  delay chains apart in series, the chain 2.4 times slower at slow than at fast and r14's spreads inside a group,
-  no chain length meets both limits (doc/design_review.rst L7, L8 and L12); four reworks of the tree missed them.
-  The stagger on both pad edges after r15 meets both at global route (2.236 ns at fast and 17.666 ns at slow, with
-  margins of 0.236 ns and 0.334 ns), but it has not been routed in detail, through the ECO or through `make
-  signoff`, and global routing already took up to 0.26 ns from the steps at fast against the tree's estimate. Its
-  scan output registers, which are in group 0 behind a one-cell lead, read -0.15 ns against their 8 ns shift budget
-  at the repair stage of that trial (r14: +0.60 ns there, +0.983 ns after the ECO), which only a routed run judges.
+- The stagger in a closing run. r15, the last `make signoff`, misses it (1.924 ns step at fast, 18.234 ns span at
+  slow) with the groups three delay chains apart in series, which no chain length can fix with these spreads
+  (doc/design_review.rst L7, L8 and L12). The stagger on both pad edges passes in r16 (2.209 ns and 17.712 ns, with
+  margins of 0.209 ns at fast and 0.288 ns at slow), but r16 made no GDS and no full `signoff run`: electrical,
+  antennas, DRC, LVS, IR drop, gate-level simulation, equivalence, crossings, structure (with the new latch under
+  [[allow]]), power, the BIST, xprop and phy_scan simulations and the shift IR drop are not yet judged on that
+  layout. Func setup kept +0.074 ns there (r15: +0.242 ns).
 - The stagger's high phase: the step into group 2 and the span follow the high phase of the shift clock, so the
-  tester must drive `core_clk` 10 ns high; on the trial's margins the high phase may lie between 8.5 and 10.3 ns.
+  tester must drive `core_clk` 10 ns high; on r16's margins the high phase may lie between 8.5 and 10.2 ns.
   `stagger_step` judges the nominal waveform only (L16).
 - The bidirectional and tristate pads at 10.29 and 10.25 pF against their delay tables' 10 pF: the requirements'
   10 pF board load plus the pad pin's own capacitance. The layout adds none, and every InOut and TriOut pad of the
@@ -107,8 +109,8 @@ netlist meets, so it is not a miss.
 - The command's `top_layer` item counts the 65 port nets on the TopMetal2 bond pads, while the requirements put
   the pad connections on TopMetal2. Its pending row starts with 'tool:', and the own check `routing_layer` (no
   signal or clock wire above Metal5 outside the bond pads and pad cells) stands in.
-- Insertion passes with 20 ps to spare (3.480 ns, r15): the latest register sits behind a copied leaf buffer whose
-  new input wire the ECO's estimate leaves out.
+- Insertion passes with 20 ps to spare in r15 (3.480 ns): the latest register sits behind a copied leaf buffer whose
+  new input wire the ECO's estimate leaves out. r16 reads 2.973 ns.
 - The kit's extra DRC rules are left out of sign-off, as a release of this size leaves them out, because they did
   not finish in two hours in run r06.
 - Surviving mutants 0, 2 and 108 (the bars allow them): a never-reset read-bank register in `irx_release` and an
