@@ -5,17 +5,34 @@ BUILD ?= build
 CONFIG := signoff/piombino.toml
 JOBS ?= 8
 
-.PHONY: all lint test bench mutants coverage model model-counterexamples early picture check-floorplan signoff clean
+.PHONY: all lint lint-case test bench mutants coverage model model-counterexamples early picture check-floorplan signoff clean
 
 all: place
 
 # RTL
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
+# Verilator on the RTL, with the kit's cell, pad and SRAM models as libraries; the waivers and
+# their reasons are in checks/lint/waivers.vlt. lint-case runs it on a bad input that must fail.
+LINT = verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+  --timescale 1ns/1ps -Wno-TIMESCALEMOD -Wno-SPECIFYIGN checks/lint/waivers.vlt \
+  $(addprefix -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+    sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_io/verilog/sg13g2_io.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+  --top-module piombino
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  -y $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
-	  --top-module piombino $(RTL_FILES)
+	$(LINT) $(RTL_FILES)
+
+lint-case:
+	@mkdir -p $(BUILD)/cases/lint/rtl
+	sed -f tests/cases/lint/sync_bypass.sed rtl/sync_2ff.sv > $(BUILD)/cases/lint/rtl/sync_2ff.sv
+	! cmp -s rtl/sync_2ff.sv $(BUILD)/cases/lint/rtl/sync_2ff.sv
+	! $(LINT) $(patsubst rtl/sync_2ff.sv,$(BUILD)/cases/lint/rtl/sync_2ff.sv,$(RTL_FILES)) \
+	  > $(BUILD)/cases/lint/lint.txt 2>&1
+	grep -q "UNUSEDSIGNAL: .*sync_2ff.sv.*stage1_q" $(BUILD)/cases/lint/lint.txt
 
 # SIGN-OFF GROUPS USED WHILE WORKING
 test:

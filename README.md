@@ -119,8 +119,10 @@ netlist meets, so it is not a miss.
 - The scan shift simulation runs with zero delay only. With the final layout's delays as SDF, Icarus did not finish
   the annotation in a usable time (runs/shift_sdf_trial.rst), so the stagger and the lockup latches are judged by
   timing alone. It drives the scan inputs and reads the outputs outside the tester's window (L18).
-- `make lint` (Verilator on the RTL alone) stops on the kit cells that the RTL instantiates, since it is given no
-  cell models; it is not part of CI.
+- `make lint` (Verilator with the kit's cell, pad and SRAM models as libraries) passes with the waivers in
+  checks/lint/waivers.vlt, each with its reason (the pads' supply pins left to the layout, the unused clock roots
+  1 to 3 that the flow fills, the cycle time fields that a block does not read, the reset in the FIFO's assertions);
+  `make lint-case` sees it fail on a bypassed synchronizer. Neither is part of CI.
 
 ## Using the repository
 
