@@ -9,18 +9,18 @@ piombino,bench_r3_write_s400_cycles,3
 piombino,bench_r4_spacing_error_ns,224
 piombino,bench_workload_end_ns,879433
 piombino,bench_workload_start_ns,628966
-piombino,cell_area_um2,1.33277e+06
+piombino,cell_area_um2,1.32249e+06
 piombino,core_area_um2,4.17667e+06
 piombino,die_area_um2,8.5849e+06
 piombino,die_aspect,0
-piombino,excepted_endpoints,15093
-piombino,exceptions,25
-piombino,hold_slack_ns,0.048018
+piombino,excepted_endpoints,15077
+piombino,exceptions,28
+piombino,hold_slack_ns,0.066052
 piombino,max_delays_ns,8.68
 piombino,multicycles,3
 piombino,period_ns,8.68
-piombino,power_mw,50.9459
-piombino,setup_slack_ns,0.241812
+piombino,power_mw,50.6321
+piombino,setup_slack_ns,0.07421
 piombino,synth_cells,49873
 piombino,timed_endpoints,71688
-piombino,wire_length_um,5.28685e+06
+piombino,wire_length_um,5.20713e+06
