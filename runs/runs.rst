@@ -207,3 +207,23 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - not read
      - r16_stagger_routed.rst
+   * - r17
+     - e4ff0d6, ``make signoff`` from a clean clone, stopped in detailed route
+     - detailed route (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not read
+     - r18_closing.rst (its record file would have failed the record item)
+   * - r18
+     - 3c7c580, one ``make signoff`` from a clean clone
+     - GDS, sign-off and own checks
+     - +0.074 (sign-off)
+     - 0
+     - met in every mode and corner (+0.066)
+     - 0
+     - clean, extra rules not run
+     - 1.322 cells
+     - r18_closing.rst

@@ -21,6 +21,6 @@ piombino,multicycles,3
 piombino,period_ns,8.68
 piombino,power_mw,50.6321
 piombino,setup_slack_ns,0.07421
-piombino,synth_cells,49873
+piombino,synth_cells,50035
 piombino,timed_endpoints,71688
 piombino,wire_length_um,5.20713e+06

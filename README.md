@@ -8,71 +8,68 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run r15 (commit ee89f94), drawn by `make picture` (flow/picture.py): transmit
+The picture is the routed layout of run r18 (commit 3c7c580), drawn by `make picture` (flow/picture.py): transmit
 banks in the north corners, receive banks in the south corners, the four queue SRAMs in the east middle, the core
 supply straps faint, and the pad ring with the PHY pads on the north side.
 
 ## Status
 
-The chip is not signed off. Release 1.0 is commit 13d6074 (run r11), and the latest layout is run r15 at commit
-ee89f94: one `make signoff` from a clean clone with an empty build folder, at one commit, without a stop
-(runs/r15_closing.rst). Its verdict was SIGNOFF OPEN: 28 checks passed (r14: 26), and only two items stayed open
-under their rows, the bidirectional and tristate pads at their 10 pF delay tables (the kit's limit) and `top_layer`
-(a tool row). Setup and hold are met in every mode and corner (func setup +0.242 ns, hold +0.048 ns at fast). The
-own check of the shift stagger still fails (1.924 ns step at fast, 18.234 ns span at slow), so `make signoff` exits
-with an error.
+The chip is not signed off, and the only items open are the two that the design keeps. Release 1.0 is commit
+13d6074 (run r11). The latest layout is run r18 at commit 3c7c580: one `make signoff` from a clean clone with an
+empty build folder, at one commit, without a stop (runs/r18_closing.rst). Its verdict was SIGNOFF OPEN: 28 checks
+passed, and only two items stayed open under their rows, the bidirectional and tristate pads at their 10 pF delay
+tables (the kit's limit) and `top_layer` (a tool row). Setup and hold are met in every mode and corner (func setup
++0.074 ns, hold +0.066 ns at fast), and every own check passes, the shift stagger included (2.209 ns step at fast,
+17.712 ns span at slow), so `make signoff` exited with status 0.
 
-After r15 the stagger was redesigned (commit 228661c and the commits before it): groups 0 and 1 shift on the rising
-edge of the core pad and groups 2 and 3 on its falling edge, so the half period lies between groups 0 and 2 at every
-corner and one delay chain between groups 0 and 1 and between groups 2 and 3. Trials to global route chose the gate
-and the lead (runs/stagger_edges_trial.rst). Run r16, a `make final` from a clean clone at 57f0b86, routed it through
-the ECO stages: on its extracted parasitics `stagger_step` passes (smallest step 2.209 ns at fast, span 17.712 ns at
-slow), and so do insertion (2.973 ns), the other layout checks, the scan shift simulation of the final netlist and
-`signoff run --only slack` (func setup +0.074 ns, hold +0.066 ns, shift setup +0.587 ns), see
-runs/r16_stagger_routed.rst. r16 made no GDS and no full `signoff run`, so the table below is r15's but for the
-stagger row. The commits after 57f0b86 change only the records, the pending list, the plan's and the integration
-notes' high-phase window and this file.
+Since r15 the stagger shifts groups 0 and 1 on the rising edge of the core pad and groups 2 and 3 on its falling
+edge, so the half period lies between groups 0 and 2 at every corner and one delay chain between groups 0 and 1 and
+between groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst). Its layout repeats that of run r16
+(57f0b86, runs/r16_stagger_routed.rst) exactly. The commits after 3c7c580 change only the records, the pending
+list's figures, runs/signoff.csv's synthesized cell count and this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | met, +0.242 ns (SRAM read into `irx_bist_rdata[62]_reg`) | r15 |
-| hold in func, shift and capture, slow and fast | met | met, +0.048 ns at fast in func and capture, +0.058 ns in shift | r15 |
-| capture outputs (8 ns test budget) | met | met, worst +0.578 ns at slow | r15 |
-| setup in shift, scan data ports at 8 ns | met | met, worst +0.989 ns at slow | r15 |
-| port skew, registers on port paths | 0.6 ns of the mean | met in every mode (0.308 ns at most), with the scan port registers listed as clocked apart in shift | r15 |
-| clock-pin slew at typical | 150 ps | met | r15 |
-| fanout | 8 | met (antenna diodes aside, as the command counts) | r15 |
-| slew | Liberty limits | met | r15 |
-| capacitance | Liberty limits | 11 pins over in each mode and corner, the pads at their 10 pF tables (open row, the kit's limit) | r15 |
-| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 3.480 ns, core_clk (own check) | r15 |
-| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 1.924 ns at fast, span 18.234 ns at slow (own check, three chains in series); 2.209 ns and 17.712 ns with the stagger on both pad edges (own check, extracted) | r15; r16 |
-| chains | within 5%, port registers within 200 um of their pads | 2.90% (own check; 155 um at most in r11) | r15 |
-| hold buffers | under 8% of cell area | 2.74% (own check) | r15 |
-| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.43 mV on VSS, 2.10 mV on VDD (0.20%) | r15 |
-| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,796 bits) and 12 SRAMs (March C-) | r15 |
-| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 9.61 mV (own check) | r15 |
-| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r15 |
-| DRC, LVS | clean | clean (extra rules left out), LVS clean | r15 |
-| antennas | clean | clean | r15 |
-| routing top layer | Metal5 for signals | 65 port nets on the TopMetal2 bond pads (open tool row); no signal wire above Metal5 outside the pads (own check) | r15 |
-| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.9% final (own check) | r15 |
-| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r15 |
-| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r15, +test=workload |
-| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r15, +test=phy_timing |
-| coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r15 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r15 |
+| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | met, +0.074 ns (`aq_addr[4]_reg` to `ctx_rdata[20]_reg`) | r18 |
+| hold in func, shift and capture, slow and fast | met | met, +0.066 ns at fast in capture, +0.071 ns in func, +0.089 ns in shift | r18 |
+| capture outputs (8 ns test budget) | met | met, worst +0.964 ns at slow | r18 |
+| setup in shift, scan data ports at 8 ns | met | met, worst +0.587 ns at slow (`sout0_data[0]`) | r18 |
+| port skew, registers on port paths | 0.6 ns of the mean | met in every mode (0.244 ns at most; spi_clk 0.419 ns of its 1.5 ns), with the scan port registers listed as clocked apart in shift | r18 |
+| clock-pin slew at typical | 150 ps | met, 112 ps | r18 |
+| fanout | 8 | met (antenna diodes aside, as the command counts) | r18 |
+| slew | Liberty limits | met | r18 |
+| capacitance | Liberty limits | 11 pins over in each mode and corner, the pads at their 10 pF tables (open row, the kit's limit) | r18 |
+| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 2.973 ns core_clk, 2.787 ns sys_clk (own check) | r18 |
+| shift stagger step at every corner, and span | at least 2.0 ns, span at most 18.0 ns | 2.209 ns at fast, span 17.712 ns at slow (own check, extracted, nominal 10 ns high phase) | r18 |
+| chains | within 5%, port registers within 200 um of their pads | 2.10% (own check; 155 um at most in r11) | r18 |
+| hold buffers | under 8% of cell area | 2.16% (own check) | r18 |
+| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.24 mV on VSS, 1.91 mV on VDD (0.19%) | r18 |
+| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,764 bits) and 12 SRAMs (March C-) | r18 |
+| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 9.78 mV (own check) | r18 |
+| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r18 |
+| DRC, LVS | clean | clean (extra rules left out), LVS clean | r18 |
+| antennas | clean | clean | r18 |
+| routing top layer | Metal5 for signals | 65 port nets on the TopMetal2 bond pads (open tool row); no signal wire above Metal5 outside the pads (own check) | r18 |
+| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.7% final (own check) | r18 |
+| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r18 |
+| power, workload at typical | no limit (reported) | 50.63 mW (clock 17.74 mW, pads 19.82 mW) | r18 |
+| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r18, +test=workload |
+| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r18, +test=phy_timing |
+| coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r18 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r18 |
 
-Rows marked r15 come from report.json of r15's `signoff run` at commit ee89f94 and its own checks
-(runs/r15_closing.rst, excerpts in runs/r15_reports.txt). The r16 figure is from its own check on the final
-database and SPEF of r16 at commit 57f0b86 (runs/r16_stagger_routed.rst). runs/signoff.csv holds r15's layout figures, renewed by `signoff run
---record` with `--only` the layout's checks on r15's layout; its bench, size and synthesis figures are r12's,
-whose RTL and bench are r15's.
+Every row comes from report.json of r18's `signoff run` at commit 3c7c580 and its own checks (runs/r18_closing.rst,
+worst-path excerpts in runs/r18_reports.txt). runs/signoff.csv holds r18's figures: its layout figures were
+written by `signoff run --record` with `--only` the layout's checks on r16's layout, which r18 repeats exactly and
+whose record item passed against them, and its synthesized cell count by `signoff run --only size --record` on
+r18; its bench figures are those that r18's bench run measured.
 
 ### Size
 
 The requirements plan about 31,000 cells. The full-load workload runs 16 channels, so NUM_CHANNELS is 16, and at
-that size synthesis gives 49,873 cells, of which the command counts 45,009 as logic cells (r11; runs/cell_count.rst
-has the counts at 8, 16 and 32 channels). We take about 45,000 logic cells at NUM_CHANNELS = 16 as the planned
+that size synthesis gives 50,035 cells, of which the command counts 45,155 as logic cells (r18; r11 had 49,873 and
+45,009 before the stagger's clock cells changed, and runs/cell_count.rst has r11's counts at 8, 16 and 32 channels).
+We take about 45,000 logic cells at NUM_CHANNELS = 16 as the planned
 size. The specification's `cells` limit of 62,000 is a ceiling of twice the first estimate, which the synthesized
 netlist meets, so it is not a miss.
 
@@ -85,32 +82,31 @@ netlist meets, so it is not a miss.
   mutants and coverage in CI.
 - The flow from synthesis to GDS and hand-off views, with the ECO stages on extracted parasitics, the hand-off
   timing reports (`make reports`) and the project's own checks, each seen to fail on its bad input.
-- In run r15: every item of the command but the two open rows below, among them setup and hold in every mode and
+- In run r18: every item of the command but the two open rows below, among them setup and hold in every mode and
   corner, the capture outputs, shift setup, port skew, clock-pin slew, slew, fanout, antennas, DRC, LVS, IR drop,
-  gate-level simulation of the bench on the final netlist, equivalence, crossings, power and the record; the own
-  checks but the stagger, among them insertion, chains, hold buffers, utilization, scan shift, BIST, xprop and shift
-  IR drop; the frozen 2930 um outline and the straps from all eight core supply pads.
+  gate-level simulation of the bench on the final netlist, equivalence, crossings, structure with the stagger's
+  gate latch, power and the record; every own check, among them the stagger's step and span, insertion, chains,
+  hold buffers, utilization, scan shift, BIST, xprop and shift IR drop; the frozen 2930 um outline and the straps
+  from all eight core supply pads.
+- `make lint` (Verilator with the kit's cell, pad and SRAM models as libraries) passes with the waivers in
+  checks/lint/waivers.vlt, each with its reason (the pads' supply pins left to the layout, the unused clock roots
+  1 to 3 that the flow fills, the cycle time fields that a block does not read, the reset in the FIFO's assertions);
+  `make lint-case` sees it fail on a bypassed synchronizer. Neither is part of CI.
 
 ### Open
 
-- The stagger in a closing run. r15, the last `make signoff`, misses it (1.924 ns step at fast, 18.234 ns span at
-  slow) with the groups three delay chains apart in series, which no chain length can fix with these spreads
-  (doc/design_review.rst L7, L8 and L12). The stagger on both pad edges passes in r16 (2.209 ns and 17.712 ns, with
-  margins of 0.209 ns at fast and 0.288 ns at slow), but r16 made no GDS and no full `signoff run`: electrical,
-  antennas, DRC, LVS, IR drop, gate-level simulation, equivalence, crossings, structure (with the new latch under
-  [[allow]]), power, the BIST, xprop and phy_scan simulations and the shift IR drop are not yet judged on that
-  layout. Func setup kept +0.074 ns there (r15: +0.242 ns).
 - The stagger's high phase: the step into group 2 and the span follow the high phase of the shift clock, so the
-  tester must drive `core_clk` 10 ns high; on r16's margins the high phase may lie between 8.5 and 10.2 ns.
-  `stagger_step` judges the nominal waveform only (L16).
+  tester must drive `core_clk` 10 ns high; on r18's margins (0.209 ns on the step at fast, 0.288 ns on the span at
+  slow) the high phase may lie between 8.5 and 10.2 ns. `stagger_step` judges the nominal waveform only (L16).
+- Small margins that hold in r18 but leave little room for a change: func setup +0.074 ns (r15: +0.242 ns) on the
+  context read path from `aq_addr[4]_reg`, hold +0.066 ns at fast in capture, and the scan output ports' 0.587 ns
+  of their 8 ns shift budget behind the one-cell lead of groups 0 and 1.
 - The bidirectional and tristate pads at 10.29 and 10.25 pF against their delay tables' 10 pF: the requirements'
   10 pF board load plus the pad pin's own capacitance. The layout adds none, and every InOut and TriOut pad of the
   kit ends its tables at 10 pF, so this is the kit's limit (open row).
 - The command's `top_layer` item counts the 65 port nets on the TopMetal2 bond pads, while the requirements put
   the pad connections on TopMetal2. Its pending row starts with 'tool:', and the own check `routing_layer` (no
   signal or clock wire above Metal5 outside the bond pads and pad cells) stands in.
-- Insertion passes with 20 ps to spare in r15 (3.480 ns): the latest register sits behind a copied leaf buffer whose
-  new input wire the ECO's estimate leaves out. r16 reads 2.973 ns.
 - The kit's extra DRC rules are left out of sign-off, as a release of this size leaves them out, because they did
   not finish in two hours in run r06.
 - Surviving mutants 0, 2 and 108 (the bars allow them): a never-reset read-bank register in `irx_release` and an
@@ -119,10 +115,6 @@ netlist meets, so it is not a miss.
 - The scan shift simulation runs with zero delay only. With the final layout's delays as SDF, Icarus did not finish
   the annotation in a usable time (runs/shift_sdf_trial.rst), so the stagger and the lockup latches are judged by
   timing alone. It drives the scan inputs and reads the outputs outside the tester's window (L18).
-- `make lint` (Verilator with the kit's cell, pad and SRAM models as libraries) passes with the waivers in
-  checks/lint/waivers.vlt, each with its reason (the pads' supply pins left to the layout, the unused clock roots
-  1 to 3 that the flow fills, the cycle time fields that a block does not read, the reset in the FIFO's assertions);
-  `make lint-case` sees it fail on a bypassed synchronizer. Neither is part of CI.
 
 ## Using the repository
 
@@ -139,7 +131,7 @@ PDK in `$PDK_ROOT`.
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make final` | stagger groups, chains, clock trees, repair by mode, global and detailed route, the ECO on extracted parasitics, and the last ECO on the extracted ECO route |
 | `make gds`, `make handoff` | the GDS with seal ring and fill, and the LEF, Liberty, SPEF, SDC and netlists |
-| `make signoff` | everything above from a clean build, then `signoff run` beside `make checks`, `make reports` and `make pad-plan`, with the command's output printed last (3 hours 16 minutes at 12 threads in r15) |
+| `make signoff` | everything above from a clean build, then `signoff run` beside `make checks`, `make reports` and `make pad-plan`, with the command's output printed last (3 hours 33 minutes at 12 threads in r18) |
 | `make reports` | worst paths, port budgets, insertion and skew per mode and corner, each in a session of its own, under build/piombino/reports |
 | `make pad-plan` | doc/pad_plan.rst, the table of all 79 pads and the pin order, generated from the final database |
 | `make checks`, `make check-cases` | the project's own checks on the final layout, and each one on its bad input |
