@@ -390,6 +390,10 @@ edges as the chain has cells, counting that edge.
    * - ``spi_mosi``, ``spi_cs_n`` in capture
      - may change only between 0 ns and 8 ns after a falling edge
      - input delay 8 ns max, 0 ns min, from the falling edge
+   * - ``spi_miso`` in capture
+     - strobed no earlier than one period after the edge from which ``spi_cs_n`` changed, because the MISO driver
+       is enabled straight from chip select
+     - multicycle of two periods from ``spi_cs_n``
    * - outputs
      - valid from 12 ns after a rising edge until the next rising edge
      - output delay 8 ns max, 0 ns min
@@ -460,6 +464,12 @@ Hand-off views
 ``make handoff`` builds the views from the final database (build/piombino/final/piombino.odb), which is the
 routed layout after the ECO on extracted parasitics. The views are written next to it in build/piombino/final/.
 A view whose OpenROAD log reports a constraint that matches nothing is deleted and the build fails.
+
+Release 1.1 is commit cb8e3da, whose flow inputs are those of 3c7c580. Its hand-off views were built by run r18 at
+3c7c580 and again, equal to the last digit in every sign-off figure, by run r19 from a clean checkout of cb8e3da
+(runs/r18_closing.rst). To rebuild them from the release commit, check it out with an empty build folder and run
+``make signoff FLOW_THREADS=12``, which builds the views and signs them off, or ``make final FLOW_THREADS=12`` and
+then ``make handoff``. The flow repeats exactly at a fixed thread count, and the release was built at 12.
 
 .. list-table::
    :header-rows: 1

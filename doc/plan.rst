@@ -475,6 +475,42 @@ Throughput. At S400 the bus moves one quadlet every four SYSCLK cycles (81.4 ns)
 isochronous and shared by both directions, about 1,230 quadlets a cycle. The core moves one quadlet per core cycle
 (8.68 ns) into and out of the banks, so it never limits the ports.
 
+Timing exceptions
+-----------------
+
+Every exception in constraints/ carries its reason beside it. Six of them are multicycle or false paths that
+start and end in one clock, so the timer cannot show that they are safe, and the command's ``exceptions`` item
+lists them for a proof of our own. The table gives what covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+     - covered by
+   * - constraints/shift.sdc line 47: false path to the D pin of every scan flop in ``shift``
+     - with ``scan_en`` high every scan flop selects its scan input
+     - ``scan_shift_sim``: its bench checks that every scan flop sees SCE high before the first shift edge and
+       after the last, and fails on any change of an SCE pin between them, and the chains unload exactly while
+       every held input is X. This is covered at zero delay
+   * - constraints/shift.sdc line 51: false path to the GATE pin of every clock gate in ``shift``
+     - with ``scan_en`` high the gate's test enable holds it open
+     - only in part. ``scan_shift_sim`` drives the held inputs to X, which reach many GATE pins, and a gate that
+       followed its GATE pin would pass X or drop pulses and fail the compare. The bench has no assertion on
+       the gates' test enable pins, so a gate whose GATE pin is fed from known chain state is not proved open
+   * - constraints/spi_port.sdc lines 14 and 16: setup over two SCK periods from ``spi_cs_n`` to ``spi_miso``
+       in ``func``, hold on the launching edge
+     - the MISO driver is enabled straight from chip select, and the host first samples MISO in the turnaround
+       byte, at least sixteen SCK periods after chip select falls
+     - the bench's SPI host (tb/spi_host.sv) asserts at every MISO sample that at least two rising SCK edges have
+       passed since ``spi_cs_n`` fell and that MISO is driven with 0 or 1, and that MISO is undriven while
+       ``spi_cs_n`` is high. The bench runs on the RTL and, in the command's ``gatesim`` item, on the final
+       netlist
+   * - constraints/test_ports.sdc lines 21 and 23: the same two exceptions in ``capture``, on ``core_clk``
+     - the tester strobes MISO no earlier than one period after it changes chip select
+     - not covered. No bench runs ``capture`` with chip select, so the exception rests on the test program's
+       rule in the tester timing table of the integration notes (Shift and capture sequence)
+
 Layout checks
 -------------
 

@@ -159,6 +159,28 @@ runs/signoff.csv (no line changed). Its own verdict was SIGNOFF FAIL on goals, w
 figures to read, as in r14 and r15. After the run, ``signoff run --only size --record`` renewed the synthesized
 cell count (50,035 for r15's 49,873, which the record item had passed within its 2%).
 
+Repeat run r19
+--------------
+
+Run r19 was ``make signoff FLOW_THREADS=12 JOBS=8`` from a clean checkout of cb8e3da with an empty build folder,
+on a second machine. It took 3 hours 39 minutes and exited with status
+0. Its verdict::
+
+    SIGNOFF OPEN piombino (not signed off): 27 passed; open: routing, electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure equals r18's to the last digit: func setup +0.07421 ns at slow, hold +0.066052 ns (capture at fast),
+shift setup +0.587344 ns, capture setup +0.963953 ns, IR drop 2.241 mV, power 50.632 mW, wire length 5,207,129 um,
+50,035 synthesized cells (45,155 logic cells) and the record item 27 of 27. The own checks gave the same figures
+(insertion 2.973 ns, stagger 2.209 ns with a span of 17.712 ns, chains 2.10%, hold buffers 2.16%, utilization
+48.00%, shift IR drop 9.78 mV, scan shift 0 mismatches in 12,764 bits), and the pad plan that it wrote equals
+doc/pad_plan.rst.
+
+One item differed. ``lock`` was not applicable in r19, because that checkout had no lock beside it, so 27 items
+passed against r18's 28. The ``exceptions`` item noted in both runs six multicycle or false paths inside one clock
+that need a proof of our own. doc/plan.rst (Timing exceptions) lists them with what covers each, and two are not
+fully covered.
+
 Weak points that stay
 ---------------------
 
@@ -167,3 +189,6 @@ Weak points that stay
   and 1.
 - The stagger margins are 0.209 and 0.288 ns, and the check judges the nominal high phase only.
 - Hold keeps +0.066 ns at fast in capture, on the extracted parasitics.
+- Two exceptions inside one clock are not fully covered by a proof or assertion: the false path to the clock
+  gates' GATE pins in ``shift``, and the MISO multicycle from ``spi_cs_n`` in ``capture`` (doc/plan.rst, Timing
+  exceptions).

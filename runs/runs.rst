@@ -227,3 +227,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.322 cells
      - r18_closing.rst
+   * - r19
+     - cb8e3da (release 1.1), one ``make signoff`` from a clean checkout on a second machine, repeat of r18
+     - GDS, sign-off and own checks
+     - +0.074 (sign-off)
+     - 0
+     - met in every mode and corner (+0.066)
+     - 0
+     - clean, extra rules not run
+     - 1.322 cells
+     - r18_closing.rst (Repeat run r19)

@@ -14,19 +14,27 @@ supply straps faint, and the pad ring with the PHY pads on the north side.
 
 ## Status
 
-The chip is not signed off, and the only items open are the two that the design keeps. Release 1.0 is commit
-13d6074 (run r11). The latest layout is run r18 at commit 3c7c580: one `make signoff` from a clean clone with an
-empty build folder, at one commit, without a stop (runs/r18_closing.rst). Its verdict was SIGNOFF OPEN: 28 checks
-passed, and only two items stayed open under their rows, the bidirectional and tristate pads at their 10 pF delay
-tables (the kit's limit) and `top_layer` (a tool row). Setup and hold are met in every mode and corner (func setup
-+0.074 ns, hold +0.066 ns at fast), and every own check passes, the shift stagger included (2.209 ns step at fast,
-17.712 ns span at slow), so `make signoff` exited with status 0.
+The chip is not signed off. Release 1.1 is commit cb8e3da, whose flow inputs are those of commit 3c7c580. Run r18
+built it with one `make signoff` from a clean clone at 3c7c580, and run r19 built it again from a clean checkout of
+cb8e3da on a second machine, with every figure equal to r18's (runs/r18_closing.rst). The commits after cb8e3da
+change only records and documents. The previous release, 1.0, is commit 13d6074 (run r11, SIGNOFF FAIL).
+
+The command's verdict on release 1.1 is SIGNOFF OPEN: 28 items passed in r18 (27 in r19, whose checkout had no
+lock beside it), and two stayed open under their pending rows. These two are the only open items of the command:
+
+- The bidirectional and tristate pads drive the 10 pF board load plus their own pin capacitance, 10.29 pF at slow,
+  while every such pad of the kit ends its delay tables at 10 pF. Nothing in the layout can change that.
+- The command's `top_layer` item counts the 65 port nets whose bond pads are on TopMetal2, where the requirements
+  put the pad connections. That row is a tool row, and the own check `routing_layer` stands in.
+
+Setup and hold are met in every mode and corner (func setup +0.074 ns, hold +0.066 ns at fast), and every own
+check passes, the shift stagger included (2.209 ns step at fast, 17.712 ns span at slow), so `make signoff` exits
+with status 0.
 
 Since r15 the stagger shifts groups 0 and 1 on the rising edge of the core pad and groups 2 and 3 on its falling
 edge, so the half period lies between groups 0 and 2 at every corner and one delay chain between groups 0 and 1 and
 between groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst). Its layout repeats that of run r16
-(57f0b86, runs/r16_stagger_routed.rst) exactly. The commits after 3c7c580 change only the records, the pending
-list's figures, runs/signoff.csv's synthesized cell count and this file.
+(57f0b86, runs/r16_stagger_routed.rst) exactly.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,7 +67,7 @@ list's figures, runs/signoff.csv's synthesized cell count and this file.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r18 |
 
 Every row comes from report.json of r18's `signoff run` at commit 3c7c580 and its own checks (runs/r18_closing.rst,
-worst-path excerpts in runs/r18_reports.txt). runs/signoff.csv holds r18's figures: its layout figures were
+worst-path excerpts in runs/r18_reports.txt), which r19 repeated to the last digit. runs/signoff.csv holds r18's figures: its layout figures were
 written by `signoff run --record` with `--only` the layout's checks on r16's layout, which r18 repeats exactly and
 whose record item passed against them, and its synthesized cell count by `signoff run --only size --record` on
 r18; its bench figures are those that r18's bench run measured.
@@ -112,6 +120,11 @@ netlist meets, so it is not a miss.
 - Surviving mutants 0, 2 and 108 (the bars allow them): a never-reset read-bank register in `irx_release` and an
   SRAM wrapper's read flag, which the pins cannot show, and a host push condition in `u_aq` that needs two pushes
   in consecutive core cycles, which SPI cannot produce.
+- Two of the six exceptions inside one clock that the command's `exceptions` item leaves to the project are not
+  fully covered (doc/plan.rst, Timing exceptions): the false path to the clock gates' GATE pins in shift, which
+  the scan shift simulation covers only in part, and the MISO multicycle from `spi_cs_n` in capture, which rests on
+  the test program's rule. The other four are covered by the scan shift bench's SCE assertions and the SPI host's
+  MISO assertions.
 - The scan shift simulation runs with zero delay only. With the final layout's delays as SDF, Icarus did not finish
   the annotation in a usable time (runs/shift_sdf_trial.rst), so the stagger and the lockup latches are judged by
   timing alone. It drives the scan inputs and reads the outputs outside the tester's window (L18).
