@@ -7,10 +7,10 @@ SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SHIFT_VCD ?= $(CHECKS_BUILD)/shift_activity.vcd
 
 .PHONY: checks check-cases check-scan_shift_sim check-bist_sim check-xprop_sim
-.PHONY: case-scan_shift_sim case-scan_shift_gate case-bist_sim case-xprop_sim
+.PHONY: case-scan_shift_sim case-scan_shift_gate case-scan_shift_enable case-bist_sim case-xprop_sim
 
 checks: check-scan_shift_sim check-bist_sim check-xprop_sim
-check-cases: case-scan_shift_sim case-scan_shift_gate case-bist_sim case-xprop_sim
+check-cases: case-scan_shift_sim case-scan_shift_gate case-scan_shift_enable case-bist_sim case-xprop_sim
 
 # The kit's cell models have no delay, so in Icarus a flop deeper in the clock tree takes the new Q
 # of a flop nearer the root in the same time step. A copy with 0.1 ns on every flop and latch output
@@ -47,7 +47,8 @@ check-xprop_sim: $(SIM_BUILD)/sg13g2_stdcell.v
 # copy must differ from the netlist, so that a script that matches nothing cannot pass as a fault,
 # and the case passes only on the FAIL line of the check's own report.
 # scan_shift_sim: the scan input of the scan output register of chain 5 is tied low, and in a second
-# case the latch of the falling-edge gate is never cleared, as a kit clock gate would behave.
+# case the latch of the falling-edge gate is never cleared, as a kit clock gate would behave. In a
+# third the test enable of one clock gate is tied low.
 # bist_sim: bit 0 of the BIST write data of memory 5 (u_irx.u_bank1) is tied low.
 # xprop_sim: the output enable of the spi_miso pad is left open.
 CASES_BUILD := $(CHECKS_BUILD)/cases
@@ -71,6 +72,17 @@ case-scan_shift_gate: $(SIM_BUILD)/sg13g2_stdcell.v
 	  --chains $(CHAIN_LIST) --models $(SIM_MODELS) --work $(CASES_BUILD)/scan_shift_gate \
 	  --report $(CASES_BUILD)/scan_shift_gate.txt
 	tail -n 1 $(CASES_BUILD)/scan_shift_gate.txt | grep '^FAIL scan_shift_sim '
+
+case-scan_shift_enable: $(SIM_BUILD)/sg13g2_stdcell.v
+	@mkdir -p $(CASES_BUILD)/scan_shift_enable
+	sed -f tests/cases/scan_shift_sim/gate_enable_low.sed $(FINAL_NETLIST) > $(CASES_BUILD)/scan_shift_enable/piombino.v
+	! cmp -s $(FINAL_NETLIST) $(CASES_BUILD)/scan_shift_enable/piombino.v
+	rm -f $(CASES_BUILD)/scan_shift_enable.txt
+	-python3 checks/scan_shift/scan_shift_sim.py --netlist $(CASES_BUILD)/scan_shift_enable/piombino.v \
+	  --chains $(CHAIN_LIST) --models $(SIM_MODELS) --work $(CASES_BUILD)/scan_shift_enable \
+	  --report $(CASES_BUILD)/scan_shift_enable.txt
+	grep -q 'clock gates see SCE low before the first shift edge' $(CASES_BUILD)/scan_shift_enable.txt
+	tail -n 1 $(CASES_BUILD)/scan_shift_enable.txt | grep '^FAIL scan_shift_sim '
 
 case-bist_sim: $(SIM_BUILD)/sg13g2_stdcell.v
 	@mkdir -p $(CASES_BUILD)/bist_sim
@@ -133,6 +145,7 @@ FINAL_SPEF_fast ?= $(BUILD)/piombino/final/piombino_fast.spef
 INSERTION_LIMIT_NS ?= 3.5
 STAGGER_STEP_NS ?= 2.0
 STAGGER_SPAN_NS ?= 18.0
+SHIFT_WINDOW := $(SHIFT_HIGH_NS) $(SHIFT_HIGH_SHORT_NS) $(SHIFT_HIGH_LONG_NS)
 CLOCK_CORNERS := slow typ fast
 LAYOUT_CHECKS := insertion_delay stagger_step chain_length hold_buffer_area utilization tm2_spacing routing_layer
 LAYOUT_CASES := $(CHECKS_BUILD)/cases
@@ -147,26 +160,31 @@ check-cases: $(LAYOUT_CHECKS:%=case-%)
 verdict = tail -n 1 $(3) | grep -Eq '^$(1) $(2) [-0-9.]' || { echo "$(2): expected $(1), see $(3)"; exit 1; }
 
 # CLOCK ARRIVAL TABLES
-# $(1) mode, $(2) corner, $(3) the check that judges the table. Its old report goes first, so that a
-# table that cannot be made leaves no verdict behind.
+# $(1) mode, $(2) corner, $(3) the check that judges the table, $(4) the table's suffix and $(5) its
+# high phase, for the ends of the shift clock's window. The nominal tables take the SDC's own
+# waveform. The check's old report goes first, so that a table that cannot be made leaves no verdict
+# behind.
 define clock_arrivals
-$(CHECKS_BUILD)/arrivals/$(1)_$(2).txt: FORCE
+$(CHECKS_BUILD)/arrivals/$(1)_$(2)$(4).txt: FORCE
 	@mkdir -p $$(@D)
 	rm -f $(CHECKS_BUILD)/$(3).txt
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF_$(2)) CHECK_OUT=$$@ \
-	  $(OPENROAD) -log $$(@:.txt=.log) checks/layout/clock_arrivals.tcl > /dev/null
+	  $(if $(5),CHECK_HIGH_NS=$(5)) $(OPENROAD) -log $$(@:.txt=.log) checks/layout/clock_arrivals.tcl > /dev/null
 endef
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_arrivals,func,$(corner),insertion_delay)))
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_arrivals,shift,$(corner),stagger_step)))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_arrivals,shift,$(corner),stagger_step,_short,$(SHIFT_HIGH_SHORT_NS))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_arrivals,shift,$(corner),stagger_step,_long,$(SHIFT_HIGH_LONG_NS))))
+SHIFT_TABLES := $(foreach phase,_short _long,$(CLOCK_CORNERS:%=shift_%$(phase).txt)) $(CLOCK_CORNERS:%=shift_%.txt)
 
 # INSERTION DELAY AND STAGGER
 check-insertion_delay: $(CLOCK_CORNERS:%=$(CHECKS_BUILD)/arrivals/func_%.txt)
 	tclsh checks/layout/insertion_delay.tcl $(CHECKS_BUILD)/arrivals $(INSERTION_LIMIT_NS) > $(CHECKS_BUILD)/insertion_delay.txt
 	@$(call verdict,PASS,insertion_delay,$(CHECKS_BUILD)/insertion_delay.txt)
 
-check-stagger_step: $(CLOCK_CORNERS:%=$(CHECKS_BUILD)/arrivals/shift_%.txt)
+check-stagger_step: $(SHIFT_TABLES:%=$(CHECKS_BUILD)/arrivals/%)
 	tclsh checks/layout/stagger_step.tcl $(CHECKS_BUILD)/arrivals $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
-	  > $(CHECKS_BUILD)/stagger_step.txt
+	  $(SHIFT_WINDOW) > $(CHECKS_BUILD)/stagger_step.txt
 	@$(call verdict,PASS,stagger_step,$(CHECKS_BUILD)/stagger_step.txt)
 
 # CLOCK TRIALS AT GLOBAL ROUTE
@@ -177,17 +195,20 @@ GROUTE_ARRIVALS := $(CHECKS_BUILD)/groute_arrivals
 .PHONY: groute-clocks
 
 define groute_arrivals
-$(GROUTE_ARRIVALS)/$(1)_$(2).txt: $(GROUTE_ODB) checks/layout/clock_arrivals.tcl
+$(GROUTE_ARRIVALS)/$(1)_$(2)$(3).txt: $(GROUTE_ODB) checks/layout/clock_arrivals.tcl
 	@mkdir -p $$(@D)
 	CHECK_GROUTE=1 CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_ODB=$(GROUTE_ODB) CHECK_OUT=$$@ \
-	  $(OPENROAD) -log $$(@:.txt=.log) checks/layout/clock_arrivals.tcl > /dev/null
+	  $(if $(4),CHECK_HIGH_NS=$(4)) $(OPENROAD) -log $$(@:.txt=.log) checks/layout/clock_arrivals.tcl > /dev/null
 endef
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call groute_arrivals,func,$(corner))))
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call groute_arrivals,shift,$(corner))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call groute_arrivals,shift,$(corner),_short,$(SHIFT_HIGH_SHORT_NS))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call groute_arrivals,shift,$(corner),_long,$(SHIFT_HIGH_LONG_NS))))
 
-groute-clocks: $(CLOCK_CORNERS:%=$(GROUTE_ARRIVALS)/func_%.txt) $(CLOCK_CORNERS:%=$(GROUTE_ARRIVALS)/shift_%.txt)
+groute-clocks: $(CLOCK_CORNERS:%=$(GROUTE_ARRIVALS)/func_%.txt) $(SHIFT_TABLES:%=$(GROUTE_ARRIVALS)/%)
 	tclsh checks/layout/insertion_delay.tcl $(GROUTE_ARRIVALS) $(INSERTION_LIMIT_NS) > $(GROUTE_ARRIVALS)/insertion_delay.txt
-	tclsh checks/layout/stagger_step.tcl $(GROUTE_ARRIVALS) $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) > $(GROUTE_ARRIVALS)/stagger_step.txt
+	tclsh checks/layout/stagger_step.tcl $(GROUTE_ARRIVALS) $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) $(SHIFT_WINDOW) \
+	  > $(GROUTE_ARRIVALS)/stagger_step.txt
 	cat $(GROUTE_ARRIVALS)/insertion_delay.txt $(GROUTE_ARRIVALS)/stagger_step.txt
 
 case-insertion_delay:
@@ -196,18 +217,36 @@ case-insertion_delay:
 	  > $(LAYOUT_CASES)/insertion_delay.txt
 	@$(call verdict,FAIL,insertion_delay,$(LAYOUT_CASES)/insertion_delay.txt)
 
-# The step case has one step under its limit, and the span case only a span over its limit.
+# The step case has one step under its limit, and the span case only a span over its limit, both
+# judged at the nominal high phase alone, so their tables stand for the window's ends too. The window
+# case is r18's layout timed over a window that reaches 0.1 ns past the span's limit at slow, so that
+# only its long end fails.
+define nominal_case
+	rm -rf $(LAYOUT_CASES)/$(1) && mkdir -p $(LAYOUT_CASES)/$(1)
+	for corner in $(CLOCK_CORNERS); do \
+	  for table in shift_$$corner shift_$${corner}_short shift_$${corner}_long; do \
+	    cp tests/cases/stagger_step/$(1)/shift_$$corner.txt $(LAYOUT_CASES)/$(1)/$$table.txt || exit 1; \
+	  done; \
+	done
+endef
+
 case-stagger_step:
-	@mkdir -p $(LAYOUT_CASES)
-	tclsh checks/layout/stagger_step.tcl tests/cases/stagger_step/step $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
-	  > $(LAYOUT_CASES)/stagger_step.txt
+	$(call nominal_case,step)
+	tclsh checks/layout/stagger_step.tcl $(LAYOUT_CASES)/step $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
+	  $(SHIFT_HIGH_NS) $(SHIFT_HIGH_NS) $(SHIFT_HIGH_NS) > $(LAYOUT_CASES)/stagger_step.txt
 	@$(call verdict,FAIL,stagger_step,$(LAYOUT_CASES)/stagger_step.txt)
-	grep -q ' ends at fast, under ' $(LAYOUT_CASES)/stagger_step.txt
-	tclsh checks/layout/stagger_step.tcl tests/cases/stagger_step/span $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
-	  > $(LAYOUT_CASES)/stagger_span.txt
+	grep -q ' ends at fast, nominal high phase .* under ' $(LAYOUT_CASES)/stagger_step.txt
+	$(call nominal_case,span)
+	tclsh checks/layout/stagger_step.tcl $(LAYOUT_CASES)/span $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
+	  $(SHIFT_HIGH_NS) $(SHIFT_HIGH_NS) $(SHIFT_HIGH_NS) > $(LAYOUT_CASES)/stagger_span.txt
 	@$(call verdict,FAIL,stagger_step,$(LAYOUT_CASES)/stagger_span.txt)
-	grep -q '^span from group 0 to group 3 at slow is .* over ' $(LAYOUT_CASES)/stagger_span.txt
+	grep -q '^span from group 0 to group 3 at slow, nominal .* over ' $(LAYOUT_CASES)/stagger_span.txt
 	! grep -q ' under ' $(LAYOUT_CASES)/stagger_span.txt
+	tclsh checks/layout/stagger_step.tcl tests/cases/stagger_step/window $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
+	  $(SHIFT_HIGH_NS) $(SHIFT_HIGH_SHORT_NS) 10.39 > $(LAYOUT_CASES)/stagger_window.txt
+	@$(call verdict,FAIL,stagger_step,$(LAYOUT_CASES)/stagger_window.txt)
+	grep -q '^span from group 0 to group 3 at slow, long high phase 10.390 ns, is .* over ' $(LAYOUT_CASES)/stagger_window.txt
+	test `grep -c ' over \| under \| not ' $(LAYOUT_CASES)/stagger_window.txt` -eq 1
 
 # DATABASE CHECKS
 # $(1) key, $(2) verdict, $(3) report, then the script's inputs. The old report goes first, except

@@ -116,6 +116,25 @@ exist yet.
        that 2.0 ns lie between group 3 and the next group 0 as between any two groups. The step is trimmed to a
        window of about 2.37 to 2.49 ns at fast, and the test clock has its own matched trunks to the twelve roots.
      - ``stagger_step`` at slow, typical and fast, with the bad input tests/cases/stagger_step/span
+   * - R14
+     - medium
+     - Groups 2 and 3 shift on the falling pad edge, so their edges move one for one with the tester's high phase.
+       On r18's layout at slow (group 1 latest 11.341 ns, group 2 earliest 14.927 ns, span 17.712 ns at a 10 ns high
+       phase) the stagger holds for a high phase of 8.41 to 10.29 ns only. A tester that drives 10.3 ns high (51.5%
+       duty) puts group 3 within 2.0 ns of the next group 0, while the check judged 10 ns alone.
+     - The nominal high phase is 9.35 ns, the centre of that window, with a tolerance of 0.5 ns (8.85 to 9.85 ns)
+       given to the test program. The test SDC, the scan shift simulation and the clock trials use it.
+     - ``stagger_step`` at 8.85, 9.35 and 9.85 ns at slow, typical and fast, with the bad input
+       tests/cases/stagger_step/window (r18's tables over a window that reaches 10.39 ns); the shift timing
+       reports at both ends of the window
+   * - R15
+     - medium
+     - The scan shift simulation runs at zero delay, so the four group clocks, the falling-edge gate latch and the 12
+       lockup latches are never simulated with the layout's edges, and the bench drives and strobes outside the
+       tester's window. A wrong case analysis on the gate latch or a hop that races would pass it.
+     - A scan shift simulation of the final netlist with the layout's delays as SDF at slow and fast, at the
+       tester's drive and strobe times, which fails on every annotation error.
+     - ``scan_shift_sdf`` (to be added)
    * - S1
      - high
      - One transmit FIFO for both kinds of packet. With eight channels transmitting, the next round's first quadlets
@@ -287,8 +306,8 @@ exist yet.
      - The step into group 2 and the span follow the pad's high phase, which the SDC and ``stagger_step`` take at
        exactly 10 ns. A tester waveform with a longer high phase lengthens the span by as much.
      - The integration notes ask for a 10 ns high phase and give the margins of the final layout at slow, which
-       bound it.
-     - not covered: ``stagger_step`` judges the nominal waveform only
+       bound it. Superseded by R14: the nominal high phase is 9.35 ns with a 0.5 ns tolerance.
+     - ``stagger_step`` at both ends of the high-phase window (R14)
    * - L17
      - low
      - Each pad edge now moves two trees: the rising edge of groups 0 and 1 comes with the falling edge of groups 2

@@ -189,7 +189,7 @@ Clocks
      - while ``test_mode`` is 1
 
 - The three functional clocks are asynchronous to each other and may have any phase relation.
-- Timing assumes a 50% duty cycle on all clocks. It allows 3% of each period for setup uncertainty and 50 ps for
+- Timing assumes a 50% duty cycle on the three functional clocks, and the test clock is 9.35 ns high (Test). It allows 3% of each period for setup uncertainty and 50 ps for
   hold, and the jitter of the clock sources must fit within that.
 - Inside the chip the insertion delay from ``core_clk`` and ``phy_sysclk`` to each flop and SRAM is at most
   3.5 ns at the slow corner. The SYSCLK budgets above already allow for it.
@@ -284,8 +284,9 @@ staggered.
 The stagger step is at least 2.0 ns between consecutive groups at each flop and corner. The chain is about 2.5 ns
 at the fast corner and 6 ns at the slow corner. Shift repeats every 20 ns, so the next cycle's group 0 must also
 come 2.0 ns after group 3, and the four groups span at most 18.0 ns at every corner. The step into group 2 and the
-span follow the high phase of the shift clock, so the tester must drive ``core_clk`` 10 ns high and 10 ns low, as
-the shift SDC does.
+span follow the high phase of the shift clock one for one, so the tester must drive ``core_clk`` 9.35 ns high in
+each 20 ns period, within 0.5 ns (8.85 to 9.85 ns, measured at the pad's input threshold), as the test SDC does. The layout checks judge the stagger at
+both ends of that window, and the shift timing reports are written at both ends as well.
 
 In shift the SRAM wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low, and the test enable on ``scan_en`` holds all
 clock gates open. In capture the clock gates follow their functional enables.
@@ -381,9 +382,8 @@ edges as the chain has cells, counting that edge.
      - value
      - SDC
    * - clock
-     - 20 ns period, 10 ns high; in shift the high phase must lie between 8.5 and 10.2 ns, the stagger's margins
-       in run r16 (runs/r16_stagger_routed.rst)
-     - ``core_clk`` at 20 ns
+     - 20 ns period, 9.35 ns high, with the high phase held between 8.85 and 9.85 ns in shift and capture
+     - ``core_clk`` at 20 ns, 9.35 ns high
    * - inputs
      - may change only between 0 ns and 8 ns after a rising edge
      - input delay 8 ns max, 0 ns min

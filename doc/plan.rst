@@ -157,21 +157,39 @@ The stagger step is sized at both corners:
   fast spread s and a slow spread S, the steps needed d - s >= 2.0 ns and the span 3 x 2.4 x d + S <= 18.0 ns, so
   7.2 s + S could not exceed 3.6 ns. The routed spreads reached 0.51 ns at fast and 1.05 ns at slow (r14), and four
   reworks of the tree did not bring them into that budget.
-- With groups 2 and 3 on the falling edge, the half period lies between groups 0 and 2 at every corner, and one
+- With groups 2 and 3 on the falling edge, the pad's high phase lies between groups 0 and 2 at every corner, and one
   chain lies between groups 0 and 1 and between groups 2 and 3. The steps into groups 1 and 3 need d - s >= 2.0 ns
   at fast. The falling edge takes longer at slow through the gate, and the lead of groups 0 and 1 makes up about
   0.6 ns of it. A longer lead would leave the scan output registers, which are in
   group 0, short of their 8 ns output budget in ``shift`` (two cells gave -0.52 ns at placement). The step into
-  group 2 is then the half period less a chain and the spreads, and the span the half period plus a chain and
+  group 2 is then the high phase less a chain and the spreads, and the span the high phase plus a chain and
   the spreads.
 - The tree builder adds buffer stages in front of the group 1 and group 3 muxes until each of those steps reaches
   2.3 ns at fast, since routing took about 0.2 ns from the steps of r14, measured without the OCV derate, and ``stagger_step`` judges every step and the span on the
   final parasitics at every corner. The rule applies to the rising edges at the flops' clock pins, which in groups
   2 and 3 come from the pad's falling edge.
-- The step into group 2 and the span follow the pad's high phase. The shift SDC gives the pad 10 ns high and 10 ns
-  low, and the tester must drive that waveform. A longer high phase lengthens the span by as much, and a shorter
-  one shortens the step into group 2, so the margins of both at slow bound the high phase: 8.5 to 10.2 ns on the
-  routed layout of run r16 (runs/r16_stagger_routed.rst).
+- The step into group 2 and the span follow the pad's high phase one for one at every corner, because groups 2
+  and 3 are timed from the falling edge. A longer high phase lengthens the span, and a shorter one shortens the
+  step into group 2. On the routed layout of run r18 at slow, the step into group 2 is 3.586 ns and the span
+  17.712 ns at a 10 ns high phase, so the 2.0 ns step holds down to 8.41 ns and the 18.0 ns span up to 10.29 ns.
+  Typical (6.06 to 13.13 ns) and fast (4.82 to 14.72 ns) allow more, so slow bounds the window at both ends.
+- The shift clock's nominal high phase is therefore 9.35 ns, the centre of that window, and the shift and
+  capture SDC give the pad 9.35 ns high in a 20 ns period. The test program must hold the high phase within
+  0.5 ns of it, from 8.85 to 9.85 ns (44.25% to 49.25% duty), measured at the pad's input threshold. The
+  period stays 20 ns, so this places the falling edge, and the low phase must last at least 10.15 ns. We give
+  the test program 0.5 ns for its own edge placement and the clock's duty error, and keep the rest of the window,
+  0.44 ns on the step and on the span at slow on r18's table, for the change of the clock tree from one layout
+  to the next. The high phase does not move the steps into groups 1 and 3, whose smallest margin (0.209 ns at
+  fast in r18) stays as it is.
+- ``stagger_step`` judges every step and the span at the nominal high phase and at both ends of the window, at
+  slow, typical and fast, on the final parasitics, and fails a layout on which any step or the span misses its
+  limit at either end. ``make reports`` writes the shift timing at both ends of the window as well.
+- Inside the window no other path limits the high phase. On r18's layout with the SDC's derate, the lockup
+  latch hops from group 0 into group 1 keep 3.65 ns of hold slack at 8.85 ns, which would allow a high phase
+  down to about 5.2 ns, and those from group 2 into group 3 keep 2.70 ns at 9.85 ns, which would allow up to
+  about 12.5 ns. The hops from group 1 into group 2 keep 2.46 ns at fast at every high phase, the hops down from
+  group 2 into group 1 are held by the step into group 2, and the scan ports and the SPI inputs of ``capture``
+  keep their slack over the whole window.
 - Each pad edge moves two trees: the rising edge of groups 0 and 1 comes with the falling edge of groups 2 and 3,
   and the other way round. Flops switch only on rising clock edges, so their current is still spread over four
   edges.
@@ -228,7 +246,7 @@ Each hop that steps up one group passes through a lockup latch (``sg13g2_dllrq_1
 launching flop's own clock net, open while that clock is low. The capturing flop is clocked after the launching
 one in the same period, so without the latch the hop would need up to 6 ns of hold delay cells, or, from group 1
 into group 2, would take the bit that group 1 has just taken. The kit's scan flop checks ``SCD`` in every mode, so
-delay cells would cost functional setup, while the latch holds the bit for half a period and needs none. The eight
+delay cells would cost functional setup, while the latch holds the bit for a phase of the clock and needs none. The eight
 chains have 12 latches (g in each chain of group g).
 
 In ``shift`` the SDC removes the checks on the functional D pins of scan flops and on the GATE pins of clock gates,
@@ -464,6 +482,7 @@ requirement.
 Stagger. At least 2 ns between consecutive groups at every flop and every corner, group 3 to the next cycle's
 group 0 included, so the span over the four groups is at most 18.0 ns. Groups 2 and 3 follow the pad's falling
 edge, and the chain between groups 0 and 1 and between groups 2 and 3 is about 2.5 ns at fast and 6 ns at slow.
+Both limits hold over the shift clock's high-phase window of 8.85 to 9.85 ns, with 9.35 ns nominal.
 
 Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
 
@@ -530,7 +549,7 @@ bad input kept in tests/cases/KEY, where it must fail.
    * - ``stagger_step``
      - in ``shift``, the earliest clock pin of group g+1 at least 2.0 ns after the latest of group g, over all three
        domains, at slow, typical and fast, and the span from the earliest group 0 edge to the latest group 3 edge at
-       most 18.0 ns at each of them
+       most 18.0 ns at each of them, at the high phases of 8.85, 9.35 and 9.85 ns
    * - ``chain_length``
      - eight chains within 5% of equal length, every scan flop in one chain, the chain order equal to the SI and Q
        connections, one group step per hop, no chain ending on a synchronizer's first stage, and every scan port
@@ -546,7 +565,7 @@ bad input kept in tests/cases/KEY, where it must fail.
        pad or pad cell. It stands in for the command's ``top_layer`` item, which counts the 65 port nets whose bond
        pads lie on TopMetal2
    * - ``scan_shift_sim``
-     - a pattern through all eight chains of the final netlist at 20 ns, following the ``scan_en`` protocol, with
+     - a pattern through all eight chains of the final netlist at 20 ns with 9.35 ns high, following the ``scan_en`` protocol, with
        ``scan_en`` asserted through every shift and only the scan outputs compared
    * - ``bist_sim``
      - the march BIST over all 12 SRAMs on the final netlist, started and read over SPI, passing

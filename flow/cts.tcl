@@ -857,13 +857,13 @@ report_design_area
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/cts_setup.txt
 
 # SHIFT CLOCK
-# The shift clock is set up on the finished tree: one 20 ns clock on the core pad and both test
-# controls high.
+# The shift clock is set up on the finished tree: one 20 ns clock on the core pad with the test SDC's
+# nominal 9.35 ns high phase, and both test controls high.
 delete_clock [get_clocks {sys_clk spi_clk}]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_pins u_clk.u_fall_latch/Q]
-create_clock -name core_clk -period 20.0 [get_ports core_clk]
+create_clock -name core_clk -period 20.0 -waveform {0.0 9.35} [get_ports core_clk]
 set_propagated_clock [all_clocks]
 unset_timing_derate
 set flops_only 0
@@ -875,9 +875,9 @@ set flops_only 0
 # pins count, although the SRAMs are disabled in shift, because their lead over the flops is the
 # earliest edge of most groups. Arrivals are taken without the OCV derate, as the stagger check
 # takes them.
-# Groups 2 and 3 follow the falling edge, half a period after groups 0 and 1, so the span at slow
-# holds one delay chain and the edge delay of each half; every 0.1 ns of step at fast costs about
-# 0.24 ns of the span at slow, which must stay within 18 ns. The step into group 2 is the half period
+# Groups 2 and 3 follow the falling edge, one high phase after groups 0 and 1, so the span at slow
+# holds one delay chain and the edge delay of each phase; every 0.1 ns of step at fast costs about
+# 0.24 ns of the span at slow, which must stay within 18 ns. The step into group 2 is the high phase
 # less a chain and takes no stages.
 set stagger_step 2.30                   ;# 2.0 ns and a margin for routed wires
 proc group_sinks {group} {

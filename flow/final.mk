@@ -74,9 +74,11 @@ REPORT_SPEF_fast ?= $(FINAL_DIR)/piombino_fast.spef
 REPORT_CORNERS := slow fast
 REPORT_DIR := $(FLOW_BUILD)/reports
 REPORT_TARGETS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(REPORT_CORNERS),report-$(mode)-$(corner)))
+# Shift is also timed at both ends of the shift clock's high-phase window.
+REPORT_WINDOW_TARGETS := $(foreach end,short long,$(foreach corner,$(REPORT_CORNERS),report-shift_$(end)-$(corner)))
 
-.PHONY: $(REPORT_TARGETS)
-reports: $(REPORT_TARGETS)
+.PHONY: $(REPORT_TARGETS) $(REPORT_WINDOW_TARGETS)
+reports: $(REPORT_TARGETS) $(REPORT_WINDOW_TARGETS)
 
 define timing_report
 report-$(1)-$(2):
@@ -87,3 +89,16 @@ report-$(1)-$(2):
 	@if grep -E '^\[ERROR' $(REPORT_DIR)/timing_$(1)_$(2).log; then exit 1; fi
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+# $(1) window end, $(2) corner, $(3) high phase
+define window_report
+report-shift_$(1)-$(2):
+	@mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/timing_shift_$(1)_$(2).txt
+	REPORT_MODE=shift REPORT_CORNER=$(2) REPORT_HIGH_NS=$(3) REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF_$(2)) \
+	  REPORT_OUT=$(REPORT_DIR)/timing_shift_$(1)_$(2).txt $(OPENROAD) -log $(REPORT_DIR)/timing_shift_$(1)_$(2).log \
+	  flow/reports.tcl > /dev/null
+	@if grep -E '^\[ERROR' $(REPORT_DIR)/timing_shift_$(1)_$(2).log; then exit 1; fi
+endef
+$(foreach corner,$(REPORT_CORNERS),$(eval $(call window_report,short,$(corner),$(SHIFT_HIGH_SHORT_NS))))
+$(foreach corner,$(REPORT_CORNERS),$(eval $(call window_report,long,$(corner),$(SHIFT_HIGH_LONG_NS))))

@@ -3,6 +3,11 @@ FLOW_BUILD ?= $(BUILD)/piombino
 FLOW_THREADS ?= 4
 FLOW_COMMON := flow/setup.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
+# The shift clock's nominal high phase and the ends of its window, which the checks and the reports
+# judge. The nominal one is the test SDC's own.
+SHIFT_HIGH_NS := 9.35
+SHIFT_HIGH_SHORT_NS := 8.85
+SHIFT_HIGH_LONG_NS := 9.85
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 export FLOW_BUILD FLOW_THREADS RTL_FILES
 

@@ -10,6 +10,9 @@ foreach lib [corner_libs $corner] {
 }
 set block [read_design $::env(REPORT_ODB)]
 set ::clock_tree_built 1
+if {[info exists ::env(REPORT_HIGH_NS)]} {
+  set ::test_clock_high_ns $::env(REPORT_HIGH_NS)
+}
 read_sdc constraints/$mode.sdc
 if {![file exists $spef]} {
   error "$spef not found"
@@ -17,7 +20,11 @@ if {![file exists $spef]} {
 read_spef $spef
 
 set report [open $out.new w]
-puts $report "mode $mode, corner $corner, parasitics [file tail $spef], with the SDC's derate"
+# The timer gives the waveform in seconds.
+set waveform [[lindex [get_clocks core_clk] 0] waveform]
+puts $report [format "mode %s, corner %s, core_clk high %.3f ns of %.3f ns, parasitics %s, with the SDC's derate" \
+  $mode $corner [expr {([lindex $waveform 1] - [lindex $waveform 0]) * 1e9}] \
+  [expr {[get_property [get_clocks core_clk] period]}] [file tail $spef]]
 puts $report ""
 close $report
 

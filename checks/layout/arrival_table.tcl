@@ -5,7 +5,9 @@ proc read_arrivals {path} {
   set file [open $path]
   set rows {}
   set parasitics ""
+  set high_ns -
   foreach line [split [read $file] "\n"] {
+    regexp {high phase ([0-9.]+) ns} $line -> high_ns
     if {[regexp {parasitics (.*)$} $line -> parasitics]} {
       continue
     }
@@ -15,5 +17,5 @@ proc read_arrivals {path} {
     lappend rows $line
   }
   close $file
-  return [list $parasitics $rows]
+  return [list $parasitics $rows $high_ns]
 }

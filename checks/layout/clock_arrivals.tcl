@@ -7,7 +7,13 @@ foreach lib [corner_libs $corner] {
 }
 set block [read_design $::env(CHECK_ODB)]
 set ::clock_tree_built 1
+if {[info exists ::env(CHECK_HIGH_NS)]} {
+  set ::test_clock_high_ns $::env(CHECK_HIGH_NS)
+}
 read_sdc constraints/$mode.sdc
+# The timer gives the waveform in seconds.
+set waveform [[lindex [get_clocks core_clk] 0] waveform]
+set high_ns [expr {([lindex $waveform 1] - [lindex $waveform 0]) * 1e9}]
 
 # Arrivals are compared without the 5% on-chip variation derate, which belongs to the timing checks
 # that signoff runs on the same layout.
@@ -96,7 +102,7 @@ proc arrival_row {domain group sinks} {
 
 set roots [clock_roots $block]
 set table [open $::env(CHECK_OUT).tmp w]
-puts $table "# mode $mode, corner $corner, parasitics $parasitics"
+puts $table [format "# mode %s, corner %s, high phase %.3f ns, parasitics %s" $mode $corner $high_ns $parasitics]
 puts $table "# domain group sinks unclocked min max earliest latest"
 set found [dict create]
 foreach domain {core sys spi} {

@@ -45,9 +45,14 @@ def cell(name):
     return f"dut.\\{name} "
 
 
+def read_gates(path):
+    text = open(path).read()
+    return re.findall(r"^\s*sg13g2_slgcp_1\s+(\S+)\s*\(", text, re.M)
+
+
 # CHAIN INCLUDE
 # Flat netlists keep the escaped register names, so every cell is reached as an escaped identifier.
-def write_include(path, chains):
+def write_include(path, chains, gates):
     offsets = []
     total = 0
     for chain in range(8):
@@ -77,6 +82,16 @@ def write_include(path, chains):
             for position, name in enumerate(chains[chain]):
                 out.write(f"always @({cell(name)}.SCE) enable_changed({chain}, {position});\n")
 
+        # Clock gates must be held open by their test enable through the shift, since the shift SDC
+        # drops the checks on their GATE pins.
+        out.write(f"\nlocalparam int GATE_TOTAL = {len(gates)};\n\n")
+        out.write("task automatic count_gate_enable_low(output int count);\n  count = 0;\n")
+        for name in gates:
+            out.write(f"  if ({cell(name)}.SCE !== 1'b1) count++;\n")
+        out.write("endtask\n\n")
+        for index, name in enumerate(gates):
+            out.write(f"always @({cell(name)}.SCE) gate_enable_changed({index});\n")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -98,8 +113,12 @@ def main():
     except ValueError as error:
         report(args.report, [f"chain list {args.chains}: {error}"], "FAIL", "chain list unreadable")
 
+    gates = read_gates(args.netlist)
+    if not gates:
+        report(args.report, [f"no clock gate (sg13g2_slgcp_1) found in {args.netlist}"], "FAIL", "netlist unreadable")
+
     os.makedirs(args.work, exist_ok=True)
-    write_include(os.path.join(args.work, "scan_chains.svh"), chains)
+    write_include(os.path.join(args.work, "scan_chains.svh"), chains, gates)
     bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
     image = os.path.join(args.work, "scan_shift.vvp")
     compile_log = os.path.join(args.work, "compile.log")
@@ -140,6 +159,7 @@ def main():
     summary.append(f"simulator: {subprocess.run(['iverilog', '-V'], capture_output=True, text=True).stdout.splitlines()[0]}")
     summary.append(f"netlist: {os.path.abspath(args.netlist)}")
     summary.append(f"chain list: {os.path.abspath(args.chains)}")
+    summary.append(f"clock gates whose test enable is checked: {len(gates)}")
     summary.append(f"compile {compiled - started:.0f} s, run {finished - compiled:.0f} s")
     cycles = next((line.split()[2] for line in lines if line.startswith("FIGURE shift_cycles")), "?")
     passed = result.returncode == 0 and "SIM PASS" in lines and not any(line.startswith("SIM FAIL") for line in lines)

@@ -70,7 +70,8 @@ module scan_shift_tb;
   // CHAINS FROM THE CHAIN LIST
   `include "scan_chains.svh"
 
-  localparam real HALF_NS = 10.0;      // 50 MHz shift clock
+  localparam real PERIOD_NS = 20.0;    // 50 MHz shift clock
+  localparam real HIGH_NS = 9.35;      // the test program's nominal high phase
   localparam real SETTLE_NS = 1.0;     // pads and cells are read this long after the falling edge
   localparam int PAUSE_CYCLE = 200;
   localparam int CYCLES = 2 * CHAIN_MAX + 16;
@@ -118,7 +119,8 @@ module scan_shift_tb;
     end
 
   // SCAN ENABLE
-  // Every scan flop must see SCE high through the whole shift, or its chain takes functional data.
+  // Every scan flop must see SCE high through the whole shift, or its chain takes functional data, and
+  // every clock gate, or its flops follow the functional enable.
   // The pins are read before the first edge and after the last, and every change between them is
   // caught by the monitors that the chain include adds.
   bit shifting = 0;
@@ -128,10 +130,19 @@ module scan_shift_tb;
       fail($sformatf("chain %0d: SCE of cell %0d changes during the shift", chain, position));
   endtask
 
+  task automatic gate_enable_changed(input int gate);
+    if (shifting)
+      fail($sformatf("clock gate %0d: SCE changes during the shift", gate));
+  endtask
+
   task automatic check_enable(input string moment);
+    int gates_low;
     count_enable_low(enable_low);
     if (enable_low != 0)
       fail($sformatf("%0d scan flops see SCE low %0s", enable_low, moment));
+    count_gate_enable_low(gates_low);
+    if (gates_low != 0)
+      fail($sformatf("%0d of %0d clock gates see SCE low %0s", gates_low, GATE_TOTAL, moment));
   endtask
 
   always @(posedge core_clk)
@@ -173,15 +184,15 @@ module scan_shift_tb;
         pattern[chain][index] = $random(random_state);
     end
     $display("scan shift: %0d chains, %0d cells, longest %0d, %0d shift cycles of %0.0f ns, seed %0d", 8, CHAIN_TOTAL,
-             CHAIN_MAX, CYCLES, 2 * HALF_NS, seed);
+             CHAIN_MAX, CYCLES, PERIOD_NS, seed);
 
     // ENTER SHIFT
     // core_clk stays low for two shift periods before and after each change of test_mode and scan_en.
-    #(4 * HALF_NS);
+    #(2 * PERIOD_NS);
     test_mode = 1'b1;
-    #(4 * HALF_NS);
+    #(2 * PERIOD_NS);
     scan_en = 1'b1;
-    #(4 * HALF_NS);
+    #(2 * PERIOD_NS);
     check_enable("before the first shift edge");
     shifting = 1;
 
@@ -193,11 +204,11 @@ module scan_shift_tb;
       // One scan_en low without a pad pulse, as a capture with no clock gives, must not move any group.
       if (cycle == PAUSE_CYCLE) begin
         shifting = 0;
-        #(4 * HALF_NS);
+        #(2 * PERIOD_NS);
         scan_en = 1'b0;
-        #(4 * HALF_NS);
+        #(2 * PERIOD_NS);
         scan_en = 1'b1;
-        #(4 * HALF_NS);
+        #(2 * PERIOD_NS);
         check_enable("after a scan_en low without a pulse");
         shifting = 1;
       end
@@ -211,9 +222,9 @@ module scan_shift_tb;
         $dumpvars(2, dut);
         read_chain_state(previous_state);
       end
-      #(cycle ? HALF_NS - SETTLE_NS : HALF_NS);
+      #(cycle ? PERIOD_NS - HIGH_NS - SETTLE_NS : PERIOD_NS - HIGH_NS);
       core_clk = 1'b1;
-      #(HALF_NS);
+      #(HIGH_NS);
       core_clk = 1'b0;
       // Groups 2 and 3 shift on the falling edge, so pads and cells are read once it has passed.
       #(SETTLE_NS);
@@ -270,7 +281,7 @@ module scan_shift_tb;
     $display("other outputs changed in %0d of %0d shift cycles (not strobed)", other_changes, CYCLES);
     if (dump)
       $display("FIGURE shift_window %0.0f ns to %0.0f ns, %0d cycles of %0.0f ns, toggle %0.1f%%", window_start,
-               $realtime, window, 2 * HALF_NS, 100.0 * toggle_sum / (1.0 * window * CHAIN_TOTAL));
+               $realtime, window, PERIOD_NS, 100.0 * toggle_sum / (1.0 * window * CHAIN_TOTAL));
     $display("FIGURE shift_cycles %0d", CYCLES);
     if (errors == 0)
       $display("SIM PASS");
