@@ -219,8 +219,9 @@ case-insertion_delay:
 
 # The step case has one step under its limit, and the span case only a span over its limit, both
 # judged at the nominal high phase alone, so their tables stand for the window's ends too. The window
-# case is r18's layout timed over a window that reaches 0.1 ns past the span's limit at slow, so that
-# only its long end fails.
+# case is r18's layout timed over a window from 8.30 to 10.39 ns, about 0.1 ns past the layout's limit
+# at each end at slow, so that exactly the step into group 2 at the short end and the span at the long
+# end fail.
 define nominal_case
 	rm -rf $(LAYOUT_CASES)/$(1) && mkdir -p $(LAYOUT_CASES)/$(1)
 	for corner in $(CLOCK_CORNERS); do \
@@ -243,10 +244,11 @@ case-stagger_step:
 	grep -q '^span from group 0 to group 3 at slow, nominal .* over ' $(LAYOUT_CASES)/stagger_span.txt
 	! grep -q ' under ' $(LAYOUT_CASES)/stagger_span.txt
 	tclsh checks/layout/stagger_step.tcl tests/cases/stagger_step/window $(STAGGER_STEP_NS) $(STAGGER_SPAN_NS) \
-	  $(SHIFT_HIGH_NS) $(SHIFT_HIGH_SHORT_NS) 10.39 > $(LAYOUT_CASES)/stagger_window.txt
+	  $(SHIFT_HIGH_NS) 8.30 10.39 > $(LAYOUT_CASES)/stagger_window.txt
 	@$(call verdict,FAIL,stagger_step,$(LAYOUT_CASES)/stagger_window.txt)
+	grep -q '^group 2 starts .* ends at slow, short high phase 8.300 ns, under ' $(LAYOUT_CASES)/stagger_window.txt
 	grep -q '^span from group 0 to group 3 at slow, long high phase 10.390 ns, is .* over ' $(LAYOUT_CASES)/stagger_window.txt
-	test `grep -c ' over \| under \| not ' $(LAYOUT_CASES)/stagger_window.txt` -eq 1
+	test `grep -c ' over \| under \| not ' $(LAYOUT_CASES)/stagger_window.txt` -eq 2
 
 # DATABASE CHECKS
 # $(1) key, $(2) verdict, $(3) report, then the script's inputs. The old report goes first, except

@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by revi
 worked concrete cases through it. A second reading of the plan added six cases (S1 to S6), and a reading of the
 sections changed for the test clock, the lockup latches, the 2930 um floorplan and the test budgets added L1 to L6.
 A reading of the sections changed for the clock tree's far runs, the clock wire estimate and the SRAM clock lead
-added L7 to L11, and a reading of the stagger on both pad edges added L13 to L18 (L12 is the case that led to it). Every finding below was shown with a failing case, and the plan was fixed for each unless its row
+added L7 to L11, and a reading of the stagger on both pad edges added L13 to L18 (L12 is the case that led to it).
+A reading of the sections changed for the shift clock's high-phase window (R14) added L19 to L25, with the
+timer's figures on r18's layout at both ends of the window. Every finding below was shown with a failing case, and the plan was fixed for each unless its row
 says otherwise. The last column names the test or run that covers the finding, and says where that test does not
 exist yet.
 
@@ -321,3 +323,55 @@ exist yet.
        outputs, so the result is the same.
      - Not changed.
      - not covered
+   * - L19
+     - high
+     - The integration notes still asked for a 10 ns high phase and a 50% duty cycle, with the old 8.5 to 10.2 ns
+       window. A test program written from them runs outside the new 9.85 ns limit, and a 0.3 ns late edge gives
+       R14's failing case.
+     - The notes give 9.35 ns, the window and the low phase's own limit in the tester table and in Clock structure,
+       and the functional clocks alone keep the 50% duty cycle.
+     - not a check: the integration notes' tester timing table
+   * - L20
+     - medium
+     - The span ends on the next rising edge, so it follows the low phase, not the high phase. A tester with a
+       9.85 ns high phase in a 19.9 ns cycle leaves a 10.05 ns low phase, which the window did not exclude.
+     - The period stays 20 ns and the low phase must last at least 10.15 ns, stated beside the high phase.
+     - ``stagger_step`` at 9.85 ns, the shortest low phase in a 20 ns period
+   * - L21
+     - medium
+     - The plan described the window checks, the window reports and the bench's 9.35 ns high phase before any of
+       them existed, and the flow's repair stages read the changed SDC, so the released figures at 10 ns no
+       longer describe what the repository builds.
+     - The checks, the reports and the bench are part of the same change, and a new closing run judges the layout
+       at 9.35 ns.
+     - the closing run of release 1.2
+   * - L22
+     - low
+     - The plan said that the lockup latches do not depend on the high phase. The latches from group 0 into 1 open
+       on group 0's falling edge and those from group 2 into 3 on the pad's rising edge, so both move with it
+       (3.65 ns of hold left at 8.85 ns and 2.70 ns at 9.85 ns at slow). The figure given for the hop into group 2
+       took rising arrivals for group 1's fall (2.15 ns against the timer's 2.46 ns).
+     - The plan gives the timer's figures and the bounds that they set (about 5.2 and 12.5 ns).
+     - ``make reports``, shift timing at both ends of the window
+   * - L23
+     - low
+     - The tolerance's reason (the tester's edge placement) had no figure behind it, and the 0.44 ns kept at each
+       end read as the layout's whole margin, while the steps into groups 1 and 3 keep 0.209 ns at fast.
+     - The tolerance is stated as the test program's share of the window, and the plan names the margin that the
+       high phase does not move.
+     - not a check
+   * - L24
+     - low
+     - The false path to the clock gates' GATE pins in ``shift`` rested on the chain compare. A gate whose test
+       enable is low while its GATE pin stays 1 through the shift passes it.
+     - The scan shift bench checks the test enable of every clock gate before the first edge and after the last,
+       and fails on any change between them.
+     - ``scan_shift_sim``, with the bad input tests/cases/scan_shift_sim/gate_enable_low.sed
+   * - L25
+     - low
+     - The tree builder set up its own 50% shift clock, the plan and the builder's comments spoke of a half period,
+       and the table of exceptions said that the SPI host checks MISO undriven while ``spi_cs_n`` is high, where it
+       checks once per frame, 45 ns after it rises.
+     - The builder takes the 9.35 ns waveform, and the texts are corrected. The RTL comment that speaks of a half
+       period stays, because the RTL is frozen.
+     - not a check

@@ -382,7 +382,8 @@ edges as the chain has cells, counting that edge.
      - value
      - SDC
    * - clock
-     - 20 ns period, 9.35 ns high, with the high phase held between 8.85 and 9.85 ns in shift and capture
+     - 20 ns period, 9.35 ns high, with every high phase between 8.85 and 9.85 ns and every low phase at least
+       10.15 ns in shift and capture, at the pad's input threshold
      - ``core_clk`` at 20 ns, 9.35 ns high
    * - inputs
      - may change only between 0 ns and 8 ns after a rising edge

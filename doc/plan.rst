@@ -482,7 +482,6 @@ requirement.
 Stagger. At least 2 ns between consecutive groups at every flop and every corner, group 3 to the next cycle's
 group 0 included, so the span over the four groups is at most 18.0 ns. Groups 2 and 3 follow the pad's falling
 edge, and the chain between groups 0 and 1 and between groups 2 and 3 is about 2.5 ns at fast and 6 ns at slow.
-Both limits hold over the shift clock's high-phase window of 8.85 to 9.85 ns, with 9.35 ns nominal.
 
 Hold. Closed at slow and fast in every mode, with hold buffers under 8% of cell area.
 
@@ -499,7 +498,8 @@ Timing exceptions
 
 Every exception in constraints/ carries its reason beside it. Six of them are multicycle or false paths that
 start and end in one clock, so the timer cannot show that they are safe, and the command's ``exceptions`` item
-lists them for a proof of our own. The table gives what covers each.
+lists them for a proof of our own. The table gives what covers each, with the line numbers of release 1.1, and
+none of them depends on the shift clock's high phase.
 
 .. list-table::
    :header-rows: 1
@@ -514,17 +514,17 @@ lists them for a proof of our own. The table gives what covers each.
        every held input is X. This is covered at zero delay
    * - constraints/shift.sdc line 51: false path to the GATE pin of every clock gate in ``shift``
      - with ``scan_en`` high the gate's test enable holds it open
-     - only in part. ``scan_shift_sim`` drives the held inputs to X, which reach many GATE pins, and a gate that
-       followed its GATE pin would pass X or drop pulses and fail the compare. The bench has no assertion on
-       the gates' test enable pins, so a gate whose GATE pin is fed from known chain state is not proved open
+     - ``scan_shift_sim``: its bench checks that the test enable (SCE) of every clock gate in the netlist is high
+       before the first shift edge and after the last, and fails on any change between them, and the case
+       tests/cases/scan_shift_sim/gate_enable_low.sed ties one low. This is covered at zero delay
    * - constraints/spi_port.sdc lines 14 and 16: setup over two SCK periods from ``spi_cs_n`` to ``spi_miso``
        in ``func``, hold on the launching edge
      - the MISO driver is enabled straight from chip select, and the host first samples MISO in the turnaround
        byte, at least sixteen SCK periods after chip select falls
      - the bench's SPI host (tb/spi_host.sv) asserts at every MISO sample that at least two rising SCK edges have
-       passed since ``spi_cs_n`` fell and that MISO is driven with 0 or 1, and that MISO is undriven while
-       ``spi_cs_n`` is high. The bench runs on the RTL and, in the command's ``gatesim`` item, on the final
-       netlist
+       passed since ``spi_cs_n`` fell and that MISO is driven with 0 or 1, and in each frame, 45 ns after
+       ``spi_cs_n`` rises, that MISO is undriven. The bench runs on the RTL and, in the command's ``gatesim``
+       item, on the final netlist
    * - constraints/test_ports.sdc lines 21 and 23: the same two exceptions in ``capture``, on ``core_clk``
      - the tester strobes MISO no earlier than one period after it changes chip select
      - not covered. No bench runs ``capture`` with chip select, so the exception rests on the test program's
