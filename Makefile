@@ -4,6 +4,8 @@ SHELL := /bin/bash
 BUILD ?= build
 CONFIG := signoff/piombino.toml
 JOBS ?= 8
+# The own checks run beside signoff run, the two scan shift simulations with delays among them.
+CHECK_JOBS ?= 4
 
 .PHONY: all lint lint-case test bench mutants coverage model model-counterexamples early picture check-floorplan signoff clean
 
@@ -71,7 +73,7 @@ signoff: gds handoff
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) > $(BUILD)/signoff/run.log 2>&1 & run=$$!; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) checks || status=1; \
 	$(MAKE) -k reports pad-plan || status=1; \
 	wait $$run || status=1; \
 	cat $(BUILD)/signoff/run.log; \

@@ -324,3 +324,4 @@ case-pad_plan:
 include checks/phy_scan/phy_scan.mk
 checks: check-phy_scan_sim
 check-cases: case-phy_scan_sim
+include checks/scan_shift_sdf.mk

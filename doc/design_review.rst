@@ -136,7 +136,9 @@ exist yet.
        tester's window. A wrong case analysis on the gate latch or a hop that races would pass it.
      - A scan shift simulation of the final netlist with the layout's delays as SDF at slow and fast, at the
        tester's drive and strobe times, which fails on every annotation error.
-     - ``scan_shift_sdf`` (to be added)
+     - ``scan_shift_sdf`` at slow and fast through the high-phase window, with the bad input
+       tests/cases/scan_shift_sdf/late_lockup_gate.sed (one lockup latch's clock 3 ns late at slow); it judges only
+       the bits that arrive, because Icarus evaluates no timing checks
    * - S1
      - high
      - One transmit FIFO for both kinds of packet. With eight channels transmitting, the next round's first quadlets
@@ -321,8 +323,9 @@ exist yet.
      - The scan shift simulation drives the scan inputs after the falling edge and reads the outputs 1 ns after it,
        outside the tester window of the integration notes. Its cells have no delay but 0.1 ns at flop and latch
        outputs, so the result is the same.
-     - Not changed.
-     - not covered
+     - The zero-delay simulation is not changed. The simulation with the layout's delays drives and strobes at the
+       tester's times (R15).
+     - ``scan_shift_sdf``
    * - L19
      - high
      - The integration notes still asked for a 10 ns high phase and a 50% duty cycle, with the old 8.5 to 10.2 ns

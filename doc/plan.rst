@@ -567,6 +567,12 @@ bad input kept in tests/cases/KEY, where it must fail.
    * - ``scan_shift_sim``
      - a pattern through all eight chains of the final netlist at 20 ns with 9.35 ns high, following the ``scan_en`` protocol, with
        ``scan_en`` asserted through every shift and only the scan outputs compared
+   * - ``scan_shift_sdf``
+     - the scan shift of all eight chains on the final netlist with the final layout's delays as SDF, at slow and at
+       fast, through three passes at high phases of 9.35, 8.85 and 9.85 ns, with the scan inputs driven 8 ns after
+       each rising edge and unknown before it, and the outputs strobed from 12 ns to the next rising edge. Every cell
+       and every strobed bit must match, and every SDF entry must be annotated. Icarus evaluates no timing checks,
+       so only the bits that arrive are judged (runs/scan_shift_sdf.rst)
    * - ``bist_sim``
      - the march BIST over all 12 SRAMs on the final netlist, started and read over SPI, passing
    * - ``phy_scan_sim``

@@ -8,6 +8,10 @@ the corner's Liberty and its SPEF (``write_sdf -divider / -digits 4``), and anno
 and the 12 lockup latches with their own delays at slow and at fast. The check is not added,
 because the annotation of the full SDF does not finish in a usable time.
 
+The check was added later as ``scan_shift_sdf`` on r18's layout, with the wire delays written into
+the netlist copy and every rewrite below in place. Its record (runs/scan_shift_sdf.rst) closes the
+items that this trial leaves open.
+
 What Icarus accepts
 -------------------
 
