@@ -466,11 +466,12 @@ Hand-off views
 routed layout after the ECO on extracted parasitics. The views are written next to it in build/piombino/final/.
 A view whose OpenROAD log reports a constraint that matches nothing is deleted and the build fails.
 
-Release 1.1 is commit cb8e3da, whose flow inputs are those of 3c7c580. Its hand-off views were built by run r18 at
-3c7c580 and again, equal to the last digit in every sign-off figure, by run r19 from a clean checkout of cb8e3da
-(runs/r18_closing.rst). To rebuild them from the release commit, check it out with an empty build folder and run
-``make signoff FLOW_THREADS=12``, which builds the views and signs them off, or ``make final FLOW_THREADS=12`` and
-then ``make handoff``. The flow repeats exactly at a fixed thread count, and the release was built at 12.
+Release 1.2 is commit d92dd2d. Its hand-off views were built by run r21 (runs/r21_release.rst), one ``make signoff``
+from a clean clone at that commit, and its SDC views give the test clock 9.35 ns high in its 20 ns period. To
+rebuild them, check out the release commit with an empty build folder and run ``make signoff FLOW_THREADS=12``,
+which builds the views and signs them off, or ``make final FLOW_THREADS=12`` and then ``make handoff``. The flow
+repeats exactly at a fixed thread count, and the release was built at 12. The layout and netlist equal those of
+release 1.1 (commit cb8e3da, runs r18 and r19), whose SDC views still give the test clock a 10 ns high phase.
 
 .. list-table::
    :header-rows: 1

@@ -237,3 +237,23 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.322 cells
      - r18_closing.rst (Repeat run r19)
+   * - r20
+     - 1d4fc34, ``make signoff`` from a clean clone, stopped in the ECO route
+     - ECO route (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not read
+     - r21_release.rst (its databases through the ECO sessions equal r18's)
+   * - r21
+     - d92dd2d (release 1.2), one ``make signoff`` from a clean clone, shift clock 9.35 ns high
+     - GDS, sign-off and own checks
+     - +0.074 (sign-off)
+     - 0
+     - met in every mode and corner (+0.066)
+     - 0
+     - clean, extra rules not run
+     - 1.322 cells
+     - r21_release.rst
