@@ -7,7 +7,7 @@ JOBS ?= 8
 # The own checks run beside signoff run, the two scan shift simulations with delays among them.
 CHECK_JOBS ?= 4
 
-.PHONY: all lint lint-case test bench mutants coverage model model-counterexamples early picture check-floorplan signoff clean
+.PHONY: all lint lint-case test bench mutants coverage model model-counterexamples early picture check-floorplan signoff signoff-base clean
 
 all: place
 
@@ -58,6 +58,7 @@ early: $(BUILD)/piombino/place/piombino.odb
 
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # LAYOUT PICTURE
 picture: $(BUILD)/piombino/final/piombino.def
@@ -69,7 +70,11 @@ picture: $(BUILD)/piombino/final/piombino.def
 # to folders of their own. The command's output is kept in a file and printed when it ends, so that
 # its verdict is the target's last lines. Each part runs whatever the others give, and a failure of
 # any fails the target.
-signoff: gds handoff
+# make signoff builds release 1.3: release 1.2's layout, the ECO on it, and the ECO's sign-off
+# (eco/eco.mk). signoff-base signs off the layout before the ECO, as release 1.2 did.
+signoff: eco-signoff
+
+signoff-base: gds handoff
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) > $(BUILD)/signoff/run.log 2>&1 & run=$$!; \

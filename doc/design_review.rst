@@ -7,7 +7,8 @@ sections changed for the test clock, the lockup latches, the 2930 um floorplan a
 A reading of the sections changed for the clock tree's far runs, the clock wire estimate and the SRAM clock lead
 added L7 to L11, and a reading of the stagger on both pad edges added L13 to L18 (L12 is the case that led to it).
 A reading of the sections changed for the shift clock's high-phase window (R14) added L19 to L25, with the
-timer's figures on r18's layout at both ends of the window. Every finding below was shown with a failing case, and the plan was fixed for each unless its row
+timer's figures on r18's layout at both ends of the window. A reading of the release 1.3 ECO plan (doc/eco.rst), with
+a trial of its scripts on release 1.2's layout, added E1 to E11. Every finding below was shown with a failing case, and the plan was fixed for each unless its row
 says otherwise. The last column names the test or run that covers the finding, and says where that test does not
 exist yet.
 
@@ -377,4 +378,75 @@ exist yet.
        checks once per frame, 45 ns after it rises.
      - The builder takes the 9.35 ns waveform, and the texts are corrected. The RTL comment that speaks of a half
        period stays, because the RTL is frozen.
+     - not a check
+   * - E1
+     - high
+     - Each new cell's output net took the cell's own name (``u_itx.u_builder.eco_count_high_zero``), so every
+       netlist written from the ECO database declared one name twice. Yosys stopped the frozen check on it, and
+       gate simulation, equivalence and the own Icarus checks would all have failed.
+     - The new nets are named ``nodata_*``, and the script stops if a new net's name is already in use.
+     - ``signoff run`` of the ECO configuration (equiv, gatesim, frozen) and ``make eco-checks``
+   * - E2
+     - high
+     - The first route (incremental global route, then the detailed router) rerouted the whole die: 675,124 guides
+       and 3,264 violations in the first iteration. With every other net held, cells placed under other nets'
+       Metal2 left 25 violations, and with a Metal2 screen two spacing violations stayed at the D pins of
+       ``cip1_word[27]`` and ``cip1_word[29]``, which only releasing two scan enable nets would clear.
+     - Every other net is held as fixed shapes in a route session of its own. A cell is only placed where no
+       Metal2 or Via1 of another net lies within 0.3 um of its pins. Nets that only gain a sink keep their wires
+       and get a branch from their driver. The route must end clean, and releasing any held net shows in the
+       ``nets_rerouted`` goal.
+     - ECO route with 0 violations and no released net; goals ``nets_rerouted`` and ``cells_moved``; DRC and LVS
+       of the ECO configuration
+   * - E3
+     - high
+     - The bench patch did not exist, and the patched RTL failed nine runs of the existing bench with "CIP1
+       90ffffff does not match the context", since every default context is AM824 and empty packets are common.
+     - The scoreboard expects the NO-DATA FDF from a model function, and one existing run holds the three cases.
+     - bench of the ECO configuration in CI, and its run on release 1.2's RTL, which fails
+   * - E4
+     - high
+     - The frozen table listed the 41 replaced fillers under ``except``, and the check failed on "41 frozen.except
+       names that match no change", because it does not count filler cells.
+     - The exception is removed and the ``cells_removed`` goal is 0.
+     - ``frozen`` in the ECO configuration
+   * - E5
+     - medium
+     - The pending rows were keyed to ``piombino`` only, so the ECO configuration read the known top_layer and pad
+       capacitance rows as failures.
+     - Rows for ``piombino_eco`` with the same reasons.
+     - ``signoff run`` of the ECO configuration, verdict SIGNOFF OPEN
+   * - E6
+     - medium
+     - ``record`` failed with no row for ``piombino_eco`` in runs/signoff.csv.
+     - A recording run of the ECO configuration, with its rows committed.
+     - ``record`` in the ECO configuration
+   * - E7
+     - medium
+     - The report of paths through the new cells stopped in shift, where ``scan_en`` selects every scan input and
+       no timed path passes the new cells, so ``make signoff`` would have exited 1.
+     - In shift it reports that no timed path exists, and it still fails in func and capture.
+     - ``make eco-reports``
+   * - E8
+     - medium
+     - DBS 0 was not specified. With FMT 0x10, DBS 0 and three complete blocks, the packet goes out with
+       data_length 8, the context's FDF and a DBC step of 3, a CIP-only packet that is not marked NO-DATA.
+     - The interface states that DBS must be 1 to 255 and what DBS 0 does.
+     - not a check: no bench case runs DBS 0 (the bench divides by DBS)
+   * - E9
+     - low
+     - ``make signoff`` still built release 1.2 alone, while the requirements have it build every level with its
+       ECOs.
+     - ``make signoff`` now runs the ECO's sign-off, and ``make signoff-base`` the layout before it.
+     - the release 1.3 run
+   * - E10
+     - low
+     - The goal of 36 rerouted nets counted new nets, which the check does not count (22), and the long net was
+       given as 400 um where it spans about 630 um.
+     - The goal is 22 and the distance is corrected.
+     - goal ``nets_rerouted``
+   * - E11
+     - low
+     - The plan promised a repair confined to the touched nets, which no script held.
+     - The plan states that no repair is run and why, and that one would be a further scripted stage.
      - not a check

@@ -304,6 +304,16 @@ block i of the packet with (DBC + i) mod SYT_INTERVAL = 0, plus TRANSFER_DELAY, 
 packet has no such block. Each packet is requested and sent at its context's SPEED, and the reserved code 11 is
 sent as S100.
 
+CIP1 carries the context's FMT and FDF. From release 1.3, a packet with no data block from a context whose FMT is
+0x10 (AM824) carries FDF 0xFF instead, the NO-DATA code of IEC 61883-6 (Audio and Music Data Transmission
+Protocol). A packet has no data block when no block is complete at the round and when MAX_BLOCKS is 0. Every other
+packet, an AM824 packet with blocks or any packet of another FMT, carries the context's FDF. Releases up to 1.2
+send the context's FDF in every packet.
+
+DBS must be 1 to 255. IEC 61883-1 reads DBS 0 as 256 quadlets, which the engine does not implement: a context with
+DBS 0 counts its complete blocks but sends no data quadlets, and its packets carry the context's FDF whenever the
+block count is not 0.
+
 Every packet belongs to the cycle of its round. The link sends a round's packets after the cycle start of that
 cycle, one IsoReq each, and none after the round's last until the next cycle start. A packet still queued when the
 link's timer reaches the next cycle is dropped with its blocks, so a context never sends two packets after one cycle

@@ -103,7 +103,7 @@ those of the nominal waveform, so nothing was repaired for it.
 Scan shift with the layout's delays
 -----------------------------------
 
-PASS at slow and fast, 0 mismatches in 25,492 bits at the pads and 0 wrong in 591,168 cell values at each, annotation 82 and 80 s, simulation 2,444 and 2,471 sTEXT
+PASS at slow and fast, 0 mismatches in 25,492 bits at the pads and 0 wrong in 591,168 cell values at each, annotation 82 and 80 s, simulation 2,444 and 2,471 s
 
 Icarus evaluates no timing checks, so the check judges only the bits that arrive: a setup or hold violation that
 still lets the right value through is not seen, and COND-specific delays, glitches shorter than a path's delay and
