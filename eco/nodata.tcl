@@ -299,12 +299,10 @@ add_cell $builder.eco_has_blocks sg13g2_nand2_1 [list \
   [list $builder.eco_count_low_zero $builder.eco_count_high_zero]
 
 # FDF BITS
-set rerouted_nets {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set fdf_reg "$builder.packet_fdf\[$bit\]_reg"
   set header_reg "$builder.cip1_word\[[expr {16 + $bit}]\]_reg"
   [[find_inst $header_reg] findITerm D] disconnect
-  lappend rerouted_nets [[register_net "packet_fdf\[$bit\]_reg"] getName]
   add_cell $builder.eco_fdf_$bit sg13g2_or2_1 [list \
     A [register_net "packet_fdf\[$bit\]_reg"] B $builder.nodata X $builder.nodata_fdf_$bit] \
     [list $fdf_reg $header_reg]
@@ -359,19 +357,30 @@ close $report
 puts "ECO: [llength $added_cells] cells and [llength $added_nets] nets added, [llength $removed_fillers] filler cells removed"
 
 # TOUCHED NETS
-# New nets, and the packet_fdf nets, which lose their CIP1 sink, lose any wires and are routed anew.
-# The other nets of the new cells' pins only gain a sink: they keep their wires, and the route adds
-# a branch from their driver to the new pins, so that their existing pins keep the access that the
-# router gave them together with their neighbours.
-set routed [concat $added_nets $rerouted_nets]
+# New nets, the packet_fdf nets, which lose their CIP1 sink, and the block_count nets lose any wires
+# and are routed anew. The packet_fmt nets only gain a sink, and also load the D pins of the CIP1
+# header registers, which sit beside the registers' scan enable vias: routed anew, two of them found
+# no legal access there (release 1.2's layout, spacing to the held scan enable nets). They keep their
+# wires, and the route adds a branch from their driver to the new pin.
 set branches [dict create]
+set routed $added_nets
 foreach name $added_cells {
   foreach iterm [[find_inst $name] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $routed || [$iterm isOutputSignal]} {
       continue
     }
-    dict lappend branches [$net getName] "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    set header_sink 0
+    foreach sink [$net getITerms] {
+      if {[string match "$builder.cip1_word*_reg" [[$sink getInst] getName]] && [[$sink getMTerm] getName] eq "D"} {
+        set header_sink 1
+      }
+    }
+    if {$header_sink} {
+      dict lappend branches [$net getName] "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    } else {
+      lappend routed [$net getName]
+    }
   }
 }
 foreach name $routed {

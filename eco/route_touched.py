@@ -21,8 +21,10 @@ released = set(open(released_file).read().split()) if os.path.exists(released_fi
 
 # BRANCHES
 # A net that only gains a sink keeps its wires. Its driver and new pins move to a branch net, which
-# is routed, while the net itself is held without its shapes on the driver pin, where the branch
-# must land. The splice puts the branch's wires back into the net.
+# is routed while the net itself is held, so that the branch reaches the driver pin at an access of
+# its own and nowhere runs over the net's wires. A trial that freed the net's shapes on the driver
+# pin let the branch run along them, and the database then lost pins of the net from its wire tree.
+# The splice puts the branch's wires back into the net.
 branches = {}
 for line in open(f"{report_dir}/eco_branches.txt"):
     words = line.split()
@@ -42,17 +44,10 @@ def find_iterm(inst_name, pin):
     return inst.findITerm(pin)
 
 
-def overlaps(box, rect):
-    return box.xMin() < rect.xMax() and box.xMax() > rect.xMin() and box.yMin() < rect.yMax() and box.yMax() > rect.yMin()
-
-
-driver_boxes = {}
 branch_nets = set()
 for name, (driver, pins) in branches.items():
     net = block.findNet(name)
     branch = odb.dbNet_create(block, f"{name}_branch")
-    driver_iterm = find_iterm(*driver)
-    driver_boxes[name] = driver_iterm.getBBox()
     for inst_name, pin in [driver] + pins:
         iterm = find_iterm(inst_name, pin)
         if iterm.getNet().getName() != name:
@@ -78,8 +73,6 @@ for net in list(block.getNets()):
         while paths.getNextPath(path):
             while paths.getNextShape(shape):
                 box = shape.shape
-                if net.getName() in driver_boxes and overlaps(box, driver_boxes[net.getName()]):
-                    continue
                 if box.isVia():
                     via = box.getTechVia() or box.getVia()
                     odb.dbSBox_create(special, via, shape.point.x(), shape.point.y(), "NONE")
