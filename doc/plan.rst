@@ -306,6 +306,11 @@ the tree's estimate. The lead was 0.40 ns up to r09, but the SRAM pins are the e
 and with that lead, and routed SRAM branches about 0.45 ns earlier still than the tree's estimate (r09), no stagger
 step was left between the limits of shift (Clocks and modes).
 
+CIP header. ``u_itx.u_builder`` loads the two CIP quadlets in its header state from the context fields that it
+latched for the packet and from the packet's block count. Releases up to 1.2 send the context's FDF in every packet.
+Release 1.3 sends FDF 0xFF in a packet with no data block from a context whose FMT is 0x10, the NO-DATA packet of
+IEC 61883-6 (Audio and Music Data Transmission Protocol), as an ECO on release 1.2's routed layout (doc/eco.rst).
+
 Cycle start to link request. ``u_link_tx`` keeps an isochronous request armed while the isochronous transmit FIFO
 holds the head of a packet for the current round. ``u_phy`` counts the bytes of every received packet, runs the
 header CRC on the byte stream, and when the 20th byte arrives with tcode 8, destination 0xFFFF and a matching CRC, it

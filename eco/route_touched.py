@@ -1,6 +1,7 @@
 """Routes the ECO's touched nets with every other net held as it is."""
 
 import os
+import re
 
 import odb
 import openroad
@@ -14,6 +15,30 @@ design.evalTclString("source flow/setup.tcl")
 design.evalTclString("read_kit_lefs")
 design.evalTclString(f"read_def {build_dir}/eco_cells/{top}.def")
 block = openroad.get_db_block()
+
+# PATCHES
+# The wire path iterator leaves out the router's RECT patches, so they are read from the DEF, as
+# boxes by net and layer. A trial without them routed new wires within the spacing of 11 patches.
+patch_pattern = re.compile(r"(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+patches = {}
+in_nets = False
+net_name = None
+for line in open(f"{build_dir}/eco_cells/{top}.def"):
+    words = line.split()
+    if words[:1] == ["NETS"]:
+        in_nets = True
+        continue
+    if words[:2] == ["END", "NETS"]:
+        break
+    if not in_nets:
+        continue
+    if words[:1] == ["-"]:
+        net_name = words[1]
+    match = patch_pattern.search(line)
+    if match:
+        layer, x, y, x1, y1, x2, y2 = match.groups()
+        x, y = int(x), int(y)
+        patches.setdefault(net_name, []).append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
 report_dir = f"{build_dir}/reports"
 touched = set(open(f"{report_dir}/eco_nets.txt").read().split())
 released_file = f"{report_dir}/eco_released_nets.txt"
@@ -21,10 +46,11 @@ released = set(open(released_file).read().split()) if os.path.exists(released_fi
 
 # BRANCHES
 # A net that only gains a sink keeps its wires. Its driver and new pins move to a branch net, which
-# is routed while the net itself is held, so that the branch reaches the driver pin at an access of
-# its own and nowhere runs over the net's wires. A trial that freed the net's shapes on the driver
-# pin let the branch run along them, and the database then lost pins of the net from its wire tree.
-# The splice puts the branch's wires back into the net.
+# is routed while the net itself is held without its via on the driver pin, so that the branch
+# lands on that via and leaves it on its own wires. The splice puts the branch's wires back into the
+# net, where the repeated via is dropped. Trials that freed all of the net's shapes on the driver pin,
+# or none, let the branch run along the net's wires or beside its via, which broke the wire tree in
+# the database or the same-net spacing.
 branches = {}
 for line in open(f"{report_dir}/eco_branches.txt"):
     words = line.split()
@@ -44,10 +70,18 @@ def find_iterm(inst_name, pin):
     return inst.findITerm(pin)
 
 
+def overlaps(box, rect):
+    return box.xMin() < rect.xMax() and box.xMax() > rect.xMin() and box.yMin() < rect.yMax() and box.yMax() > rect.yMin()
+
+
+db_tech = openroad.get_db().getTech()
+metal1 = db_tech.findLayer("Metal1")
+driver_boxes = {}
 branch_nets = set()
 for name, (driver, pins) in branches.items():
     net = block.findNet(name)
     branch = odb.dbNet_create(block, f"{name}_branch")
+    driver_boxes[name] = find_iterm(*driver).getBBox()
     for inst_name, pin in [driver] + pins:
         iterm = find_iterm(inst_name, pin)
         if iterm.getNet().getName() != name:
@@ -75,10 +109,16 @@ for net in list(block.getNets()):
                 box = shape.shape
                 if box.isVia():
                     via = box.getTechVia() or box.getVia()
+                    if (net.getName() in driver_boxes and via.getBottomLayer() == metal1
+                            and overlaps(box, driver_boxes[net.getName()])):
+                        continue
                     odb.dbSBox_create(special, via, shape.point.x(), shape.point.y(), "NONE")
                 else:
                     odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
                 shapes += 1
+        for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+            odb.dbSBox_create(special, db_tech.findLayer(layer), x1, y1, x2, y2, "NONE")
+            shapes += 1
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
