@@ -441,9 +441,10 @@ exist yet.
      - the release 1.3 run
    * - E10
      - low
-     - The goal of 36 rerouted nets counted new nets, which the check does not count (22), and the long net was
-       given as 400 um where it spans about 630 um.
-     - The goal is 22 and the distance is corrected.
+     - The goal of 36 rerouted nets was read as counting new nets, which a trial of the check on a copy did not
+       count (22), and the long net was given as 400 um where it spans about 630 um.
+     - The distance is corrected. On the ECO layout itself the check counts the new nets too (36), which the
+       goal of 36 keeps.
      - goal ``nets_rerouted``
    * - E11
      - low

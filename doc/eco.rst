@@ -94,17 +94,17 @@ script first checks that each ``cip1_word[16 + i]_reg/D`` is on ``packet_fdf[i]_
 
 Two kinds of existing nets change:
 
-- the eight ``packet_fdf`` outputs lose their CIP1 sink and gain an OR input, so their wires are removed and they
-  are routed anew, with the 14 new nets;
-- six ``packet_fmt`` and eight ``block_count`` outputs only gain a sink. They keep their wires, and the route adds
-  a branch from the net's driver pin to the new pin. A trial that routed these nets anew left two spacing
-  violations at the D pins of ``cip1_word[27]`` and ``cip1_word[29]``, whose scan enable nets hold the only access
-  that fits beside them.
+- the eight ``packet_fdf`` outputs, which lose their CIP1 sink and gain an OR input, and the eight
+  ``block_count`` outputs, which gain a sink, lose their wires and are routed anew with the 14 new nets;
+- the six ``packet_fmt`` outputs only gain a sink, and also load the D pins of the CIP1 header registers. They
+  keep their wires, and the route adds a branch from the net's driver pin to the new pin. A trial that routed them
+  anew left two spacing violations at the D pins of ``cip1_word[27]`` and ``cip1_word[29]``, beside the vias of
+  their scan enable nets.
 
 The router takes every net that is not special and may rip any of them up, so the route runs in a session of its
-own, read from the edited DEF, in which every other net is special, with its wires as fixed shapes. A branch is a
-net of its own there, holding the driver and the new pins, while its net stays fixed without its shapes on the
-driver pin. The route must end with no violation: a violation against a fixed net would need that net released
+own, read from the edited DEF, in which every other net is special, with its wires and the router's RECT patches
+as fixed shapes. A branch is a net of its own there, holding the driver and the new pins, while its net stays
+fixed without its via on the driver pin, so that the branch lands on that via. The route must end with no violation: a violation against a fixed net would need that net released
 and routed again, which the goals below then show. The routed nets, and the branches as further paths of their
 nets, are spliced into the edited DEF, from which the final database is read. Then come the antenna check,
 extraction, timing in every mode and corner, GDS with seal ring and fill, and the hand-off views, as for release
@@ -171,8 +171,8 @@ targets are goals in the same configuration, derived from the tables above:
      - 0
      - no cell changes size
    * - nets_rerouted
-     - at most 22
-     - 8 nets routed anew and 14 with a branch; the check counts existing nets only
+     - at most 36
+     - the 14 new nets, 16 existing nets routed anew and 6 with a branch
 
 Verification
 ------------

@@ -18,8 +18,10 @@ block = openroad.get_db_block()
 
 # PATCHES
 # The wire path iterator leaves out the router's RECT patches, so they are read from the DEF, as
-# boxes by net and layer. A trial without them routed new wires within the spacing of 11 patches.
-patch_pattern = re.compile(r"(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+# boxes by net and layer, those of clock nets' tapers too. A trial without them routed new wires
+# within the spacing of 11 patches.
+patch_pattern = re.compile(r"(?:\+ ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+)* "
+                           r"\( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 patches = {}
 in_nets = False
 net_name = None

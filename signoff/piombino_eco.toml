@@ -19,8 +19,8 @@ start = "build/piombino/final/piombino.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # ECO TARGETS
-# 15 new cells on filler sites, no cell moved or resized, and 22 existing nets with new wires
-# (eight packet_fdf nets routed anew, 14 nets with a branch to a new pin).
+# 15 new cells on filler sites, no cell moved or resized, and 36 nets with new wires: the 14 new
+# nets and 22 existing ones (16 routed anew, six packet_fmt nets with a branch to a new pin).
 [[goal]]
 figure = "cells_added"
 max = 15
@@ -39,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 36
 
 # FAULTS OF THE NEW CONDITION
 # Each edits the RTL patch, and the bench must fail on the copy that make builds from it.
