@@ -61,7 +61,7 @@ include checks/checks.mk
 include eco/eco.mk
 
 # LAYOUT PICTURE
-picture: $(BUILD)/piombino/final/piombino.def
+picture: $(ECO_FINAL)/piombino.def
 	klayout -zz -r flow/picture.py -rd def_file=$< -rd out_file=runs/layout.png -rd size=900
 
 # SIGN-OFF

@@ -180,7 +180,11 @@ Verification
 - The bench's transmit scoreboard expects the new FDF in every packet, and one of its existing runs holds three
   cases: an AM824 context with no complete block, an AM824 context with blocks, and a context of another FMT with
   no complete block, each checked on CIP1's FDF and SYT at the PHY. The run fails on release 1.2's RTL.
-- Coverage and mutants run on the patched RTL in the ECO's configuration.
+- Coverage and mutants run on the patched RTL in the ECO's configuration. The draw of mutants holds none in the new
+  condition, so three faults of it are planted as ``[[fault]]`` entries that edit the RTL patch (FMT read on bit 4
+  alone, the block count read on its low four bits, and the NO-DATA FDF in every empty packet), and the bench must
+  fail on each. While the cases were written, 25 hand-made mutants of the condition were each caught by
+  ``test=contexts`` alone; they are not part of the repository.
 - ``make signoff`` (``eco-signoff``) runs the ECO configuration's ``signoff run`` (bench on RTL and gates, equivalence with the
   patched synthesis, frozen, timing in every mode and corner, layout, DRC and LVS) beside every own check of
   release 1.2 on the ECO's netlist, database and parasitics, and the worst paths through the new cells in each

@@ -257,3 +257,14 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean, extra rules not run
      - 1.322 cells
      - r21_release.rst
+   * - r22
+     - e1caa2d (release 1.3), the NO-DATA FDF ECO on release 1.2's layout; base at 5c3178f, ECO layout at 8fd1061
+       and sign-off at e1caa2d in one clone
+     - ECO layout, GDS, sign-off and own checks
+     - +0.056 (sign-off)
+     - 0
+     - met in every mode and corner (+0.066)
+     - 0
+     - clean; extra rules on a trial GDS not finished in 4 h, 16 slot markers
+     - 1.323 cells
+     - r22_release.rst
