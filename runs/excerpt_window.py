@@ -3,7 +3,8 @@ import sys
 
 reports, run, commit = sys.argv[1:4]
 print(f"Run {run} (commit {commit}): worst shift setup and hold at the nominal high phase of the shift clock and at")
-print("both ends of its window, taken from the endpoint tables of make reports (build/piombino/reports), slack in")
+folder = "/".join(reports.rstrip("/").split("/")[-3:])
+print(f"both ends of its window, taken from the endpoint tables of make reports (...{folder}), slack in")
 print("ns. Written by runs/excerpt_window.py.")
 print(f"\n{'corner':7} {'high (ns)':>9}  {'setup':>7}  {'setup endpoint':40} {'hold':>7}  hold endpoint")
 for corner in ("slow", "fast"):

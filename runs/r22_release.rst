@@ -141,6 +141,9 @@ Before and after
      - 5.207
      - 5.209
 
+Shift timing at both ends of the high-phase window (runs/r22_window.txt) equals r21's: worst setup +0.587 ns at
+slow (``sout0_data[0]``) and hold +0.089 ns at fast at 8.85, 9.35 and 9.85 ns.
+
 Func setup lost 0.018 ns on the same context read path (``aq_addr[4]_reg`` to ``ctx_rdata[20]_reg``), which passes
 no new cell: two of its nets gained coupling to the rerouted nets (``_53655_``'s load from 216.27 to 218.77 fF and
 ``_53584_``'s from 184.38 to 184.76 fF), and the path arrives 0.018 ns later. The core clock's insertion moved by

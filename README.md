@@ -83,7 +83,7 @@ groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst).
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r22, patched RTL |
 
 Rows marked r22 come from report.json of r22's `signoff run` of the ECO configuration at commit e1caa2d and its own
-checks on the ECO layout (runs/r22_release.rst, worst-path excerpts in runs/r22_reports.txt). Rows marked r21 were
+checks on the ECO layout (runs/r22_release.rst, worst-path excerpts in runs/r22_reports.txt, shift over the window in runs/r22_window.txt). Rows marked r21 were
 not re-read in r22 (port skew and the stagger rows); they come from r21's run at commit d92dd2d (runs/r21_release.rst,
 runs/r21_window.txt), whose layout is the ECO's base, and the stagger check on the ECO layout in r22 gave the same
 2.209 ns and 17.562 ns. runs/signoff.csv holds the figures that the record item compares: those of the base
