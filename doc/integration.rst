@@ -473,9 +473,10 @@ which builds the views and signs them off, or ``make final FLOW_THREADS=12`` and
 repeats exactly at a fixed thread count, and the release was built at 12. The layout and netlist equal those of
 release 1.1 (commit cb8e3da, runs r18 and r19), whose SDC views still give the test clock a 10 ns high phase.
 
-Release 1.3 is commit e1caa2d, built by run r22 (runs/r22_release.rst). Its views are those of the ECO layout, in
-build/eco/final/, with the same file names. ``make signoff FLOW_THREADS=12`` at that commit builds release 1.2's
-layout, the ECO and the views, and signs them off; ``make eco-handoff FLOW_THREADS=12`` builds the views alone.
+Release 1.3 is commit e9b89ea, built by run r23 from a clean clone (runs/r23_release.rst), whose views equal those
+of run r22 at e1caa2d (runs/r22_release.rst). Its views are those of the ECO layout, in build/eco/final/, with the
+same file names. ``make signoff FLOW_THREADS=12`` at that commit builds release 1.2's layout, the ECO and the views,
+and runs their sign-off; ``make eco-handoff FLOW_THREADS=12`` builds the views alone.
 Against release 1.2 the netlist has 15 more cells in ``u_itx.u_builder`` (``eco_*``) and 14 more nets
 (``nodata*``). The pins, ports, outline and clock tree are the same, and the LEF has the same lines, with the four
 supply pins in another order. A transmit packet with no data block

@@ -268,3 +268,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean; extra rules on a trial GDS not finished in 4 h, 16 slot markers
      - 1.323 cells
      - r22_release.rst
+   * - r23
+     - e9b89ea (release 1.3), one ``make signoff`` from a clean clone; its flow inputs are e1caa2d's
+     - base, ECO layout, GDS, sign-off and own checks
+     - +0.056 (sign-off)
+     - 0
+     - met in every mode and corner (+0.066)
+     - 0
+     - clean; extra rules on release 1.3's GDS not finished in 4 h, 16 slot markers
+     - 1.323 cells
+     - r23_release.rst (every database equal to r22's)

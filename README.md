@@ -8,25 +8,27 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run r22 (commit e1caa2d, release 1.3), drawn by `make picture` (flow/picture.py),
+The picture is the routed layout of run r23 (commit e9b89ea, release 1.3), drawn by `make picture` (flow/picture.py),
 in which the ECO's 15 cells near the die's centre are too small to show: transmit
 banks in the north corners, receive banks in the south corners, the four queue SRAMs in the east middle, the core
 supply straps faint, and the pad ring with the PHY pads on the north side.
 
 ## Status
 
-The chip is not signed off. Release 1.3 is commit e1caa2d, built by run r22 (runs/r22_release.rst). It makes one
+The chip is not signed off. Release 1.3 is commit e9b89ea, built by run r23 (runs/r23_release.rst), one `make
+signoff FLOW_THREADS=12 JOBS=8` from a clean clone with an empty build folder in 3 hours 29 minutes. It makes one
 late functional change as an ECO on release 1.2's routed layout: a transmit packet with no data block from an
 AM824 context (FMT 0x10) now carries FDF 0xFF, the NO-DATA code of IEC 61883-6 (Audio and Music Data Transmission
 Protocol), where releases up to 1.2 send the context's FDF (doc/eco.rst, doc/interface.rst). The RTL, model and
 bench change is a patch in eco/ that make applies to a copy, and the layout change is a scripted stage on release
 1.2's final database: 15 new cells in filler sites, no cell moved, 36 nets routed, every other wire kept. `make
 signoff` builds release 1.2's layout, applies the ECO and runs the ECO configuration's sign-off
-(signoff/piombino_eco.toml) beside every own check on the ECO layout. In r22 the base was built by `make gds
-handoff` at 5c3178f, whose flow inputs are release 1.2's, and the same clone then ran `make eco-handoff
-eco-synth` at 8fd1061 and `make signoff` at e1caa2d, which differ from each other only in runs/signoff.csv, so r22
-is three make runs in one clone and not one make from an empty folder. The base databases equal r21's (DEF and
-netlists byte for byte, SPEF apart from its date, GDS apart from time stamps).
+(signoff/piombino_eco.toml) beside every own check on the ECO layout. The base's final DEF and synthesized netlist
+in r23 equal release 1.2's (r21's) byte for byte; `make signoff` does not make the base's GDS and views, which r22
+made and found equal to r21's. Every ECO database of r23 equals r22's, the run in which the ECO was developed and
+whose sign-off ran first at e1caa2d (three make runs in one clone, runs/r22_release.rst); e9b89ea differs from e1caa2d only
+in docs and run records, and 130 of the sign-off's 131 figures are the same in both runs (the bench's run time is
+the other).
 
 The command's verdict on release 1.3 is SIGNOFF OPEN: 30 items passed, among them `frozen` (ports, clock tree,
 placement, pins, pin order and outline kept), `equiv` against the synthesis of the patched RTL, the ECO's goals
@@ -51,45 +53,46 @@ groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| NO-DATA FDF (release 1.3) | FDF 0xFF in empty AM824 packets, the context's FDF otherwise | bench: three cases in `test=contexts` pass on the patched RTL and fail on release 1.2's; three planted faults of the condition caught | r22 |
-| ECO change | filler sites only, no cell moved, only touched nets routed | 15 cells (137.9 um2), 0 moved, 36 nets rerouted, `frozen` and goals pass, paths through the new cells +4.156 ns setup at slow, +0.255 ns hold at fast | r22 |
-| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | met, +0.056 ns (`aq_addr[4]_reg` to `ctx_rdata[20]_reg`, 0.018 ns less than r21 by coupling to the ECO's nets) | r22 |
-| hold in func, shift and capture, slow and fast | met | met, +0.066 ns at fast in capture, +0.071 ns in func, +0.089 ns in shift | r22 |
-| capture outputs (8 ns test budget) | met | met, worst +0.964 ns at slow | r22 |
-| setup in shift, scan data ports at 8 ns | met | met, worst +0.587 ns at slow (`sout0_data[0]`), the same at both ends of the high-phase window | r22 |
+| NO-DATA FDF (release 1.3) | FDF 0xFF in empty AM824 packets, the context's FDF otherwise | bench: three cases in `test=contexts` pass on the patched RTL and fail on release 1.2's; three planted faults of the condition caught | r23; release 1.2's RTL in r22 |
+| ECO change | filler sites only, no cell moved, only touched nets routed | 15 cells (137.9 um2), 0 moved, 36 nets rerouted, `frozen` and goals pass, paths through the new cells +4.156 ns setup at slow, +0.255 ns hold at fast | r23 |
+| core clock setup at slow with 5% OCV, extracted | 8.680 ns met | met, +0.056 ns (`aq_addr[4]_reg` to `ctx_rdata[20]_reg`, 0.018 ns less than r21 by coupling to the ECO's nets) | r23 |
+| hold in func, shift and capture, slow and fast | met | met, +0.066 ns at fast in capture, +0.071 ns in func, +0.089 ns in shift | r23 |
+| capture outputs (8 ns test budget) | met | met, worst +0.964 ns at slow | r23 |
+| setup in shift, scan data ports at 8 ns | met | met, worst +0.587 ns at slow (`sout0_data[0]`), the same at both ends of the high-phase window | r23 |
 | port skew, registers on port paths | 0.6 ns of the mean | met in every mode (0.244 ns at most; spi_clk 0.419 ns of its 1.5 ns), with the scan port registers listed as clocked apart in shift | r21 |
-| clock-pin slew at typical | 150 ps | met, 112 ps | r22 |
-| fanout | 8 | met (antenna diodes aside, as the command counts) | r22 |
-| slew | Liberty limits | met | r22 |
-| capacitance | Liberty limits | 11 pins over in each mode and corner, the pads at their 10 pF tables (open row, the kit's limit) | r22 |
-| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 2.982 ns core_clk, 2.787 ns sys_clk (own check) | r22 |
+| clock-pin slew at typical | 150 ps | met, 112 ps | r23 |
+| fanout | 8 | met (antenna diodes aside, as the command counts) | r23 |
+| slew | Liberty limits | met | r23 |
+| capacitance | Liberty limits | 11 pins over in each mode and corner, the pads at their 10 pF tables (open row, the kit's limit) | r23 |
+| insertion, core and SYSCLK, func at slow | at most 3.5 ns | 2.982 ns core_clk, 2.787 ns sys_clk (own check) | r23 |
 | shift stagger step at every corner, and span, over the high-phase window 8.85 to 9.85 ns | at least 2.0 ns, span at most 18.0 ns | 2.209 ns at fast, step into group 2 2.436 ns at slow at 8.85 ns, span 17.562 ns at slow at 9.85 ns (own check, extracted) | r21 |
-| chains | within 5%, port registers within 200 um of their pads | 2.10% (own check; 155 um at most in r11) | r22 |
-| hold buffers | under 8% of cell area | 2.16% (own check) | r22 |
-| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.24 mV on VSS, 1.91 mV on VDD (0.19%) | r22 |
-| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,764 bits) and 12 SRAMs (March C-) | r22 |
-| scan shift with the layout's delays (SDF), slow and fast, at 8.85, 9.35 and 9.85 ns | pass | pass, 0 mismatches in 25,492 bits at the pads and 0 wrong in 591,168 cell values at each corner (own check; timing checks not evaluated) | r22 |
-| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 9.78 mV (own check) | r22 |
-| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r22 |
-| DRC, LVS | clean | clean with the main and density rules, LVS clean; the extra rules did not finish in 4 hours on a trial ECO GDS and found 16 slot markers on TopMetal1 and TopMetal2 in the parts that finished | r22 |
-| antennas | clean | clean | r22 |
-| routing top layer | Metal5 for signals | 65 port nets on the TopMetal2 bond pads (open tool row); no signal wire above Metal5 outside the pads (own check) | r22 |
-| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.7% final (own check) | r22 |
-| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r22 |
-| power, workload at typical | no limit (reported) | 50.63 mW (clock 17.74 mW, pads 19.82 mW) | r22 |
-| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r22, +test=workload |
-| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r22, +test=phy_timing |
-| coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r22, patched RTL |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r22, patched RTL |
+| chains | within 5%, port registers within 200 um of their pads | 2.10% (own check; 155 um at most in r11) | r23 |
+| hold buffers | under 8% of cell area | 2.16% (own check) | r23 |
+| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.24 mV on VSS, 1.91 mV on VDD (0.19%) | r23 |
+| scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,764 bits) and 12 SRAMs (March C-) | r23 |
+| scan shift with the layout's delays (SDF), slow and fast, at 8.85, 9.35 and 9.85 ns | pass | pass, 0 mismatches in 25,492 bits at the pads and 0 wrong in 591,168 cell values at each corner (own check; timing checks not evaluated) | r23 |
+| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 9.78 mV (own check) | r23 |
+| gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r23 |
+| DRC, LVS | clean | clean with the main and density rules, LVS clean; the extra rules did not finish in 4 hours on release 1.3's GDS (one part of 179 rules still running) and found 16 slot markers on TopMetal1 and TopMetal2 in the parts that finished | r23 |
+| antennas | clean | clean | r23 |
+| routing top layer | Metal5 for signals | 65 port nets on the TopMetal2 bond pads (open tool row); no signal wire above Metal5 outside the pads (own check) | r23 |
+| utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.7% final (own check) | r23 |
+| die | 8,580,000 to 8,590,000 um2, square | 2930 um square, 8,584,900 um2 | r23 |
+| power, workload at typical | no limit (reported) | 50.63 mW (clock 17.74 mW, pads 19.82 mW) | r23 |
+| isochronous share in the workload (bench_iso_share_pct) | at least 79% | 83.2% | r23, +test=workload |
+| cycle start to IsoReq on the pads | at most 5 SYSCLK cycles | 3 cycles at S100 and S400 | r23, +test=phy_timing |
+| coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r23, patched RTL |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r23, patched RTL |
 
-Rows marked r22 come from report.json of r22's `signoff run` of the ECO configuration at commit e1caa2d and its own
-checks on the ECO layout (runs/r22_release.rst, worst-path excerpts in runs/r22_reports.txt, shift over the window in runs/r22_window.txt). Rows marked r21 were
-not re-read in r22 (port skew and the stagger rows); they come from r21's run at commit d92dd2d (runs/r21_release.rst,
-runs/r21_window.txt), whose layout is the ECO's base, and the stagger check on the ECO layout in r22 gave the same
-2.209 ns and 17.562 ns. runs/signoff.csv holds the figures that the record item compares: those of the base
+Rows marked r23 come from report.json of r23's `signoff run` of the ECO configuration at commit e9b89ea and its own
+checks on the ECO layout (runs/r23_release.rst, worst-path excerpts in runs/r23_reports.txt, shift over the window
+in runs/r23_window.txt), which equal r22's (runs/r22_release.rst). Rows marked r21 were not re-read in r22 or r23
+(port skew and the stagger rows); they come from r21's run at commit d92dd2d (runs/r21_release.rst,
+runs/r21_window.txt), whose layout is the ECO's base, and the stagger check on the ECO layout in r22 and r23 gave
+the same 2.209 ns and 17.562 ns. runs/signoff.csv holds the figures that the record item compares: those of the base
 configuration were written by `signoff run --record` on r16's layout, which r18 and r21 repeat exactly, and those of
 the ECO configuration by a recording run on the ECO layout of a trial on r21's database, whose route and final DEF
-equal r22's.
+equal r22's and r23's.
 
 ### Size
 
@@ -102,7 +105,7 @@ netlist meets, so it is not a miss.
 
 ### Closed
 
-- Release 1.3's ECO (doc/eco.rst), signed off in r22 as far as the command's two open rows allow: the RTL, model and bench patches, the scripted ECO on release 1.2's final
+- Release 1.3's ECO (doc/eco.rst), judged in r23 (and first in r22) by its own sign-off configuration, open only in the command's two kept rows: the RTL, model and bench patches, the scripted ECO on release 1.2's final
   database and its own sign-off configuration with a frozen table and goals, the plan's review (E1 to E11 in
   doc/design_review.rst), three directed bench cases in `test=contexts` that fail on release 1.2's RTL, three
   planted faults of the new condition that the bench catches, and the ECO configuration's lock and bench in CI.
@@ -113,7 +116,7 @@ netlist meets, so it is not a miss.
   mutants and coverage in CI.
 - The flow from synthesis to GDS and hand-off views, with the ECO stages on extracted parasitics, the hand-off
   timing reports (`make reports`) and the project's own checks, each seen to fail on its bad input.
-- In run r22 (and in r21 before the ECO): every item of the command but the two open rows below, among them setup and hold in every mode and
+- In run r23 (as in r22, and in r21 before the ECO): every item of the command but the two open rows below, among them setup and hold in every mode and
   corner, the capture outputs, shift setup, port skew, clock-pin slew, slew, fanout, antennas, DRC, LVS, IR drop,
   gate-level simulation of the bench on the final netlist, equivalence, crossings, structure with the stagger's
   gate latch, power and the record; every own check, among them the stagger's step and span, insertion, chains,
@@ -136,16 +139,17 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- The kit's extra DRC rules ran once, on a trial ECO GDS whose ECO wires differ from release 1.3's, and did not
-  finish in their four-hour box: 179 rules of one part were still running. The parts that finished found 16 slot
-  markers on TopMetal1 and TopMetal2 (Slt.c.TM1 8, Slt.c.TM2 8), where the ECO changes nothing, and none for the
-  latch-up rules (runs/r22_release.rst). They stay out of the sign-off configurations, as a release of this size
-  leaves them out.
+- The kit's extra DRC rules ran twice, on a trial ECO GDS in r22 and on release 1.3's GDS beside r23, and did not
+  finish in their four-hour box either time: one part of 179 rules (fill, contacts, seal ring, pads, devices) was
+  still running after 3 hours 51 and 3 hours 53 minutes. The parts that finished found 16 slot markers on TopMetal1
+  and TopMetal2 (Slt.c.TM1 8, Slt.c.TM2 8), where the ECO changes nothing, and none for the latch-up rules
+  (runs/r23_release.rst, runs/r22_release.rst). They stay out of the sign-off configurations, as a release of this
+  size leaves them out, and are listed as not run to the end.
 - The bench cases leave untested a block only partly transferred at the round, a change of FMT or FDF while an
   empty AM824 packet is built, FMT codes two or more bits from 0x10 in an empty packet (7 of 64 codes are sent
   empty), packets of over 128 blocks and the receive of a NO-DATA packet. DBS 0 is outside the supported range and
   runs in no case.
-- Small margins that hold in r22 but leave little room for a change: func setup +0.056 ns (r21: +0.074 ns, r15:
+- Small margins that hold in r23 but leave little room for a change: func setup +0.056 ns (r21: +0.074 ns, r15:
   +0.242 ns) on the context read path from `aq_addr[4]_reg`, hold +0.066 ns at fast in capture, and the scan output ports' 0.587 ns
   of their 8 ns shift budget behind the one-cell lead of groups 0 and 1.
 - The bidirectional and tristate pads at 10.29 and 10.25 pF against their delay tables' 10 pF: the requirements'
