@@ -59,6 +59,7 @@ early: $(BUILD)/piombino/place/piombino.odb
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/straps.mk
 
 # LAYOUT PICTURE
 picture: $(ECO_FINAL)/piombino.def
@@ -70,9 +71,10 @@ picture: $(ECO_FINAL)/piombino.def
 # to folders of their own. The command's output is kept in a file and printed when it ends, so that
 # its verdict is the target's last lines. Each part runs whatever the others give, and a failure of
 # any fails the target.
-# make signoff builds release 1.3: release 1.2's layout, the ECO on it, and the ECO's sign-off
-# (eco/eco.mk). signoff-base signs off the layout before the ECO, as release 1.2 did.
-signoff: eco-signoff
+# make signoff builds release 1.4: release 1.2's layout, release 1.3's ECO on it (eco/eco.mk), the
+# strap ECO on that (eco/straps.mk) and its sign-off. eco-signoff signs off release 1.3, and
+# signoff-base the layout before both ECOs, as release 1.2 did.
+signoff: straps-signoff
 
 signoff-base: gds handoff
 	@mkdir -p $(BUILD)/signoff

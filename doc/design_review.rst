@@ -8,7 +8,9 @@ A reading of the sections changed for the clock tree's far runs, the clock wire 
 added L7 to L11, and a reading of the stagger on both pad edges added L13 to L18 (L12 is the case that led to it).
 A reading of the sections changed for the shift clock's high-phase window (R14) added L19 to L25, with the
 timer's figures on r18's layout at both ends of the window. A reading of the release 1.3 ECO plan (doc/eco.rst), with
-a trial of its scripts on release 1.2's layout, added E1 to E11. Every finding below was shown with a failing case, and the plan was fixed for each unless its row
+a trial of its scripts on release 1.2's layout, added E1 to E11. A reading of the release 1.4 strap plan
+(doc/straps.rst), with the stage's database from a trial on release 1.3's layout and a geometry probe of the slit
+rule, added P1 to P8. Every finding below was shown with a failing case, and the plan was fixed for each unless its row
 says otherwise. The last column names the test or run that covers the finding, and says where that test does not
 exist yet.
 
@@ -450,4 +452,63 @@ exist yet.
      - low
      - The plan promised a repair confined to the touched nets, which no script held.
      - The plan states that no repair is run and why, and that one would be a further scripted stage.
+     - not a check
+   * - P1
+     - high
+     - ``make signoff`` still signed off release 1.3 (``signoff: eco-signoff``), so the release make never reached
+       the strap ECO, while the plan said it did.
+     - ``make signoff`` is ``straps-signoff``, which builds both ECOs and runs the 1.4 configuration.
+     - the release 1.4 run
+   * - P2
+     - medium
+     - The procedure judged only the finger width and the gap, never the solid ends. With a bridge of 10.5 um the
+       stage wrote a database in which a 30 um square fits at nine places (TopMetal1 377.5 to 408 by 1308 to
+       1348 um, TopMetal2 1252 to 1292 by 2523.24 to 2553.74 um), and a new base with a ring over about 28 um wide
+       would hit it with the default bridge.
+     - The procedure stops when the pin depth or the ring leg width plus the bridge reaches 30 um.
+     - ``make case-pad_straps`` (tests/cases/pad_straps/long_bridge.tcl)
+   * - P3
+     - low
+     - A gap of 2.8 to 5 um passed the procedure, although 17 um fingers beside each other over 60 to 90 um then
+       break TM2.bR, and a piece left by the gap got no width check (the east VSS strap keeps a TopMetal2 piece of
+       2.74 um, and another obstacle edge could leave one under the 2.0 um minimum).
+     - The gap must be 5 to 20 um, and a piece under its layer's minimum width stops the stage.
+     - ``make case-pad_straps`` (tests/cases/pad_straps/narrow_gap.tcl and thin_piece.tcl)
+   * - P4
+     - low
+     - The plan gave the narrowest crossing pieces as 8 um and more, and said each finger carries the rail alone,
+       where the east VSS strap crosses the VDD ring in 2.74 and 17 um on TopMetal2 (the 2.74 um piece carries
+       44 mA alone) and the north one in 9 and 18 um on TopMetal1. The rail current was taken from release 1.2's
+       97 mW, where release 1.3's shift run reads 98.8 mW (103 mA at 1.25 times).
+     - The plan lists every crossing with the current its two pieces carry together (316 to 405 mA), and the
+       procedure takes 103 mA.
+     - own check ``current_density`` on the 1.4 layout
+   * - P5
+     - low
+     - The plan said the grid's plan names TopMetal density windows, which it does not. The kit's TopMetal
+       density rules are global only.
+     - The plan gives the global density before and after fill, which the strap can only lower.
+     - ``drc`` of the 1.4 configuration (density rules)
+   * - P6
+     - low
+     - The plan said both ends of every gap are solid and that no TopVia1 lies under a strap. Several fingers are
+       open at one end (every VDD strap's TopMetal1 at the pad, the west and east VSS straps' TopMetal1 and the
+       south VSS strap's TopMetal2 at the VDD ring), and 138 of the VDD ring's TopVia1 cuts lie under the west VDD
+       strap's ring end, 2.55 um or more from the gap.
+     - The plan describes the open ends and the ring's cuts. The procedure checks every TopVia1 and TopVia2 cut of
+       the strap's net against the gap.
+     - ``make case-pad_straps`` (tests/cases/pad_straps/via_enclosure.tcl)
+   * - P7
+     - low
+     - Nothing in the configuration held the change to the straps: the frozen layers leave TopMetal1, TopMetal2 and
+       TopVia2 out, and the two rerouted nets that the goal allows are the supply nets, so a change to the ring
+       or the grid straps would pass.
+     - The own check ``strap_scope`` compares every TopMetal1, TopMetal2, TopVia1 and TopVia2 shape of the
+       special nets outside the eight straps with release 1.3's.
+     - ``strap_scope``, with the bad input tests/cases/strap_scope/ring_cut.tcl
+   * - P8
+     - low
+     - The stage read ``STRAPS_CASE`` from the environment, so an exported value would change a release build, and
+       the start database could be set apart from the configuration's frozen start.
+     - The release recipe clears ``STRAPS_CASE``, and the start is fixed in eco/straps.mk as in the configuration.
      - not a check
