@@ -83,6 +83,8 @@ signoff-base: gds handoff
 	$(MAKE) -k -j $(CHECK_JOBS) checks || status=1; \
 	$(MAKE) -k reports pad-plan || status=1; \
 	wait $$run || status=1; \
+	$(MAKE) -k -o check-shift_ir_drop check-current_density case-current_density \
+	  FUNC_CURRENT_DIR=$(BUILD)/signoff/piombino/ir || status=1; \
 	cat $(BUILD)/signoff/run.log; \
 	exit $$status
 

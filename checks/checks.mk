@@ -325,3 +325,4 @@ include checks/phy_scan/phy_scan.mk
 checks: check-phy_scan_sim
 check-cases: case-phy_scan_sim
 include checks/scan_shift_sdf.mk
+include checks/ir/current_density.mk

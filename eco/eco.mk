@@ -152,6 +152,8 @@ eco-signoff: eco-handoff $(ECO_BUILD)/synth/piombino.v $(ECO_SRC)/design.json
 	$(MAKE) -k -j $(CHECK_JOBS) checks $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) -k eco-reports pad-plan PAD_PLAN_ODB=$(ECO_FINAL)/piombino.odb || status=1; \
 	wait $$run || status=1; \
+	$(MAKE) -k -o check-shift_ir_drop check-current_density case-current_density $(ECO_CHECK_VARS) \
+	  FUNC_CURRENT_DIR=$(BUILD)/signoff/piombino_eco/ir || status=1; \
 	cat $(BUILD)/signoff/eco_run.log; \
 	exit $$status
 

@@ -116,7 +116,8 @@ straps-reports: straps-handoff
 
 # SIGN-OFF OF RELEASE 1.4
 # The command on the 1.4 configuration beside the own checks and the reports. The current density
-# check reads the command's functional currents, so it runs once the command has ended.
+# check reads the command's functional currents, so it runs with its bad input once the command has
+# ended, and the shift IR check that wrote the shift currents is not made again.
 straps-signoff: straps-handoff $(ECO_BUILD)/synth/piombino.v $(ECO_SRC)/design.json
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -124,7 +125,8 @@ straps-signoff: straps-handoff $(ECO_BUILD)/synth/piombino.v $(ECO_SRC)/design.j
 	$(MAKE) -k -j $(CHECK_JOBS) checks check-strap_scope $(STRAPS_CHECK_VARS) || status=1; \
 	$(MAKE) -k straps-reports pad-plan PAD_PLAN_ODB=$(STRAPS_FINAL)/piombino.odb || status=1; \
 	wait $$run || status=1; \
-	$(MAKE) -k check-current_density $(STRAPS_CHECK_VARS) CURRENT_DENSITY_IR=$(BUILD)/signoff/piombino_straps/ir || status=1; \
+	$(MAKE) -k -o check-shift_ir_drop check-current_density case-current_density $(STRAPS_CHECK_VARS) \
+	  FUNC_CURRENT_DIR=$(BUILD)/signoff/piombino_straps/ir || status=1; \
 	cat $(BUILD)/signoff/straps_run.log; \
 	exit $$status
 

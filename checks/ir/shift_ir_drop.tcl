@@ -128,13 +128,15 @@ dict for {net_name pad} $rail_pads {
 
 # STATIC DROP
 # Every instance draws its shift power times power_factor. The solve is linear in the load currents, so
-# the drop at the shift power itself is the drop found divided by that factor.
+# the drop at the shift power itself is the drop found divided by that factor. The current of every
+# grid segment goes to NET.current.csv for the current density check.
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set results {}
 dict for {net_name rail} {VDD 1 VSS 0} {
   set voltage_file $work_dir/$net_name.voltage.csv
-  analyze_power_grid -net $net_name -voltage_file $voltage_file
+  file delete $work_dir/$net_name.current.csv
+  analyze_power_grid -net $net_name -voltage_file $voltage_file -enable_em -em_outfile $work_dir/$net_name.current.csv
   set rail_volts [expr {$rail * $supply_volts}]
   set worst 0.0
   set worst_at "none"

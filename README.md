@@ -109,8 +109,8 @@ netlist meets, so it is not a miss.
   database and its own sign-off configuration with a frozen table and goals, the plan's review (E1 to E11 in
   doc/design_review.rst), three directed bench cases in `test=contexts` that fail on release 1.2's RTL, three
   planted faults of the new condition that the bench catches, and the ECO configuration's lock and bench in CI.
-- Specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, R1 to R13, S1 to S6,
-  L1 to L18), the integration guide (doc/integration.rst), the generated pad plan (doc/pad_plan.rst) and the
+- Specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, R1 to R15, S1 to S6,
+  L1 to L25, E1 to E11, P1 to P8), the integration guide (doc/integration.rst), the generated pad plan (doc/pad_plan.rst) and the
   Murphi models.
 - The whole RTL at NUM_CHANNELS = 16, frozen but for the stagger's clock cells, and the self-checking bench with
   mutants and coverage in CI.
@@ -183,31 +183,36 @@ PDK in `$PDK_ROOT`.
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make final` | stagger groups, chains, clock trees, repair by mode, global and detailed route, the ECO on extracted parasitics, and the last ECO on the extracted ECO route |
 | `make gds`, `make handoff` | the GDS with seal ring and fill, and the LEF, Liberty, SPEF, SDC and netlists |
-| `make signoff` | release 1.3: everything above from a clean build, the ECO on the final database (`make eco-handoff`), then the ECO configuration's `signoff run` beside `make checks` on the ECO layout, `make eco-reports` and `make pad-plan`, with the command's output printed last |
-| `make signoff-base` | the same sign-off on the layout before the ECO, with the base configuration, as release 1.2 ran it |
+| `make signoff` | release 1.4: everything above from a clean build, release 1.3's ECO on the final database, the strap ECO on that (`make straps-handoff`), then the 1.4 configuration's `signoff run` beside `make checks` and `strap_scope` on the 1.4 layout, `make straps-reports` and `make pad-plan`, then the current density check on the command's currents, with the command's output printed last |
+| `make eco-signoff` | release 1.3's sign-off: its configuration's `signoff run` beside the own checks on the 1.3 layout, `make eco-reports` and `make pad-plan`, then the current density check |
+| `make signoff-base` | the same sign-off on the layout before both ECOs, with the base configuration, as release 1.2 ran it |
 | `make eco-src`, `make eco-bench` | the patched copy of the RTL, model and bench under build/eco/src, and the lock and bench of the ECO configuration on it |
 | `make eco-layout`, `make eco-gds`, `make eco-handoff` | the ECO's final database, its GDS, and its hand-off views under build/eco/final |
 | `make eco-checks`, `make eco-reports` | the own checks on the ECO layout, and the timing reports with the worst paths through the new cells |
-| `make eco-drc-extra` | the kit's extra DRC rules on the ECO's GDS, with a time box of four hours |
+| `make eco-drc-extra` | the kit's extra DRC rules on release 1.3's GDS, with a time box of four hours |
+| `make straps-layout`, `make straps-gds`, `make straps-handoff` | release 1.4's final database, its GDS and its hand-off views under build/straps/final |
+| `make straps-checks`, `make straps-reports` | the own checks (with `strap_scope`) and the timing reports on the 1.4 layout |
+| `make straps-drc-extra` | the kit's extra DRC rules on release 1.4's GDS, with a time box of 5.5 hours |
+| `make case-pad_straps` | the strap stage on its four bad inputs, each of which must stop it |
 | `make reports` | worst paths, port budgets, insertion and skew per mode and corner, and shift at both ends of the high-phase window, each in a session of its own, under build/piombino/reports |
 | `make pad-plan` | doc/pad_plan.rst, the table of all 79 pads and the pin order, generated from the final database |
 | `make checks`, `make check-cases` | the project's own checks on the final layout, and each one on its bad input |
 | `make groute-clocks` | the clock arrival tables, insertion and stagger on global-route parasitics, for trials of the clock tree |
 | `make picture` | the routed layout as runs/layout.png |
 
-`.ci/run` runs `make test`, `make coverage`, `make eco-bench`, the flow through placement, `make early` and
-`make check-floorplan` from a clean build folder.
+`.ci/run` runs `make test`, `make coverage`, `make eco-bench`, `signoff validate` on the two release 1.4
+configurations, the flow through placement, `make early` and `make check-floorplan` from a clean build folder.
 
 | folder | contents |
 |---|---|
 | rtl/ | one module per file; `piombino` is the top |
 | tb/ | the top-level bench |
 | model/ | the reference model package and the Murphi models |
-| eco/ | release 1.3's RTL and bench patches, the ECO scripts and eco/eco.mk |
+| eco/ | release 1.3's RTL and bench patches and ECO scripts (eco/eco.mk), and release 1.4's strap stage (eco/straps.tcl, eco/straps.mk) |
 | constraints/ | SDC by mode, clock and interface |
 | flow/ | the flow scripts, flow/flow.mk and flow/final.mk |
 | checks/ | the project's own layout checks and gate-level simulations, with checks/checks.mk |
 | tests/cases/ | the bad inputs on which each own check must fail |
-| signoff/ | the sign-off configurations (base, ECO, ECO with the extra DRC rules, and their common part), the specification's limits and the pending list |
-| doc/ | plan, interface, review table and protocol models |
+| signoff/ | the sign-off configurations (base, release 1.3, release 1.4, each release with the extra DRC rules, and their common part), the specification's limits and the pending list |
+| doc/ | plan, interface, the two ECO plans (doc/eco.rst, doc/straps.rst), review table and protocol models |
 | runs/ | the table of runs and a record of each run that decided something |
