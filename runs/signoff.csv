@@ -62,6 +62,7 @@ piombino_straps,bench_workload_start_ns,628966
 piombino_straps,cell_area_um2,1.32263e+06
 piombino_straps,core_area_um2,4.17667e+06
 piombino_straps,die_area_um2,8.5849e+06
+piombino_straps,die_aspect,0
 piombino_straps,excepted_endpoints,15077
 piombino_straps,exceptions,28
 piombino_straps,hold_slack_ns,0.066047

@@ -6,6 +6,7 @@ import odb
 
 NETS = ("VDD", "VSS")
 BIN = 2000  # index bin, 2 um in database units
+VIA_REACH = 5000  # 5 um in database units
 CSV_HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
 
 
@@ -241,9 +242,16 @@ def judge(mode, net_name, csv_file, grid, groups, worst, problems):
                     limits[layer] = None
                 key = tuple(sorted(((layer0, x0, y0), (layer1, x1, y1))))
                 # The solver may tie a cut to the nearest node outside its via, such as the next node
-                # of a rail or strap, so the via need only touch the row's bounding box.
+                # of a rail or strap, so the via need only touch the row's bounding box. Where a strap
+                # finger meets its bridge, the nearest nodes can lie up to a node pitch beyond the
+                # array, so the box is then grown by VIA_REACH.
                 found = [vias[layer].labels[index] for index in vias[layer].near(x0, y0, x1, y1)
                          if overlaps(vias[layer].rects[index], x0, y0, x1, y1)]
+                if not found:
+                    low_x, high_x = min(x0, x1) - VIA_REACH, max(x0, x1) + VIA_REACH
+                    low_y, high_y = min(y0, y1) - VIA_REACH, max(y0, y1) + VIA_REACH
+                    found = [vias[layer].labels[index] for index in vias[layer].near(low_x, low_y, high_x, high_y)
+                             if overlaps(vias[layer].rects[index], low_x, low_y, high_x, high_y)]
                 if key not in groups or not found or groups[key] > sum(via[3] for via in found):
                     unmatched.append(line.strip())
                     continue
