@@ -463,6 +463,18 @@ package piombino_model;
     return entry;
   endfunction
 
+  // TRANSMIT FDF
+  localparam logic [5:0] FMT_AM824 = 6'h10;
+  localparam logic [7:0] FDF_NO_DATA = 8'hFF;
+
+  // An AM824 packet without a data block is a NO-DATA packet (IEC 61883-6, Audio and Music Data
+  // Transmission Protocol) with FDF 0xFF. Every other packet carries the context's FDF.
+  function automatic logic [7:0] transmit_fdf(logic [5:0] fmt, logic [7:0] fdf, int unsigned blocks);
+    if (fmt == FMT_AM824 && blocks == 0)
+      return FDF_NO_DATA;
+    return fdf;
+  endfunction
+
   // TRANSMIT SYT
 
   // SYT of a transmitted packet: the first block i with (dbc + i) a multiple
@@ -484,6 +496,7 @@ package piombino_model;
                                                       logic [15:0] transfer_delay);
     cip_t cip;
     cip = settings;
+    cip.fdf = transmit_fdf(settings.fmt, settings.fdf, arrival.size());
     cip.syt = transmit_syt(settings.dbc, arrival, syt_interval_log2, transfer_delay);
     return cip_payload(cip, blocks);
   endfunction

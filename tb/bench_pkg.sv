@@ -249,6 +249,10 @@ package piombino_bench;
     return int'(piombino_model::syt_to_ticks(syt));
   endfunction
 
+  function automatic int transmit_fdf(context_t c, int blocks);
+    return int'(piombino_model::transmit_fdf(6'(c.fmt), 8'(c.fdf), blocks));
+  endfunction
+
   // BUS PACKET
   class bus_packet;
     octet_t bytes[$];

@@ -305,12 +305,14 @@ module piombino_tb;
     quadlet_t q0;
     quadlet_t cip0;
     quadlet_t cip1;
+    int blocks;
     q0 = packet.quadlet(0);
     cip0 = packet.quadlet(2);
     cip1 = packet.quadlet(3);
+    blocks = c.dbs > 0 ? ((int'(q0[31:16]) + 3) / 4 - 2) / c.dbs : 0;
     return int'(q0[3:0]) == c.sy && packet.speed == c.speed && int'(cip0[29:24]) == c.sid
            && int'(cip0[15:14]) == c.fn && int'(cip0[13:11]) == c.qpc && cip0[10] == c.sph
-           && int'(cip1[29:24]) == c.fmt && int'(cip1[23:16]) == c.fdf;
+           && int'(cip1[29:24]) == c.fmt && int'(cip1[23:16]) == transmit_fdf(c, blocks);
   endfunction
 
   // TRANSMIT SCOREBOARD
@@ -333,6 +335,18 @@ module piombino_tb;
   realtime tx_next_due[32];
   int tx_block_limit[32];
   realtime tx_last_start[32];
+
+  // PACKET RECORDS
+  typedef struct {
+    realtime start_time;
+    int dbc;
+    int blocks;
+    quadlet_t cip1;
+    int anchor;                        // sequence number of the SYT block, else -1
+    int syt_offset;                    // SYT against arrival plus TRANSFER_DELAY, in ticks
+  } tx_record_t;
+  tx_record_t tx_records[32][$];
+  bit tx_recording[32];
 
   function automatic bit block_sent(int ctx, int seq);
     longint key;
@@ -437,13 +451,16 @@ module piombino_tb;
     if (cip0[31:30] != 2'b00 || int'(cip0[29:24]) != c.sid || int'(cip0[23:16]) != c.dbs
         || int'(cip0[15:14]) != c.fn || int'(cip0[13:11]) != c.qpc || cip0[10] != c.sph || cip0[9:8] != 2'b00)
       fail($sformatf("context %0d: CIP0 %08h does not match the context", n, cip0));
-    if (cip1[31:30] != 2'b10 || int'(cip1[29:24]) != c.fmt || int'(cip1[23:16]) != c.fdf)
+    if (cip1[31:30] != 2'b10 || int'(cip1[29:24]) != c.fmt)
       fail($sformatf("context %0d: CIP1 %08h does not match the context", n, cip1));
     if ((words - 2) % c.dbs != 0) begin
       fail($sformatf("context %0d: %0d data quadlets is not whole blocks of %0d", n, words - 2, c.dbs));
       return;
     end
     blocks = (words - 2) / c.dbs;
+    if (int'(cip1[23:16]) != transmit_fdf(c, blocks))
+      fail($sformatf("context %0d: CIP1 %08h with %0d blocks, expected FDF %02h", n, cip1, blocks,
+                     transmit_fdf(c, blocks)));
     if (blocks > c.max_blocks)
       fail($sformatf("context %0d: %0d blocks above MAX_BLOCKS %0d", n, blocks, c.max_blocks));
     dbc = int'(cip0[7:0]);
@@ -519,6 +536,17 @@ module piombino_tb;
         fail($sformatf("context %0d: SYT %04h is %0d ticks off, reference %0d", n, cip1[15:0], difference,
                        syt_reference));
       end
+    end
+
+    if (tx_recording[n]) begin
+      tx_record_t record;
+      record.start_time = packet.start_time;
+      record.dbc = dbc;
+      record.blocks = blocks;
+      record.cip1 = cip1;
+      record.anchor = anchor;
+      record.syt_offset = difference;
+      tx_records[n].push_back(record);
     end
   endtask
 
@@ -986,6 +1014,8 @@ module piombino_tb;
       reconfigure_open[n] = 0;
       dbc_written[n] = -1;
       disable_grace[n] = 0;
+      tx_recording[n] = 0;
+      tx_records[n].delete();
     end
     syt_reference_valid = 0;
     phy.iso_queue = {};

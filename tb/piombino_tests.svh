@@ -1279,13 +1279,194 @@
     dbc_written[n] = -1;
   endtask
 
+  // NO-DATA PACKETS
+  // Contexts 4 and 5 are AM824 without a block to send (case a, context 5 through MAX_BLOCKS 0), context 6 is
+  // AM824 with 1 to 128 blocks (case b), and contexts 7 to 12 carry the six FMT codes one bit away from 0x10
+  // (case c). Every power-of-two block count and these codes catch a NO-DATA decision that ignores one bit.
+  localparam int NO_DATA_FIRST = 4;
+  localparam int NO_DATA_LAST = 12;
+  localparam int NO_DATA_MINIMUM = 4;
+
+  task automatic push_tx_blocks(int n, int count);
+    tx_block_interval_ns[n] = 200.0;
+    tx_next_due[n] = $realtime;
+    tx_block_limit[n] = count;
+  endtask
+
+  task automatic wait_tx_packet(int n, string what);
+    int packets_before;
+    realtime begin_time;
+    packets_before = tx_packets[n];
+    begin_time = $realtime;
+    while (tx_packets[n] == packets_before && $realtime - begin_time < 2.0 * CYCLE_NS)
+      wait_cycles(16);
+    if (tx_packets[n] == packets_before)
+      fail($sformatf("%s: context %0d sent no packet in two cycles", what, n));
+  endtask
+
+  task automatic no_data_packets();
+    int fmt_codes[6] = '{6'h00, 6'h11, 6'h12, 6'h14, 6'h18, 6'h30};
+    int fdf_codes[6] = '{8'h5A, 8'h96, 8'h69, 8'h0F, 8'hF0, 8'h33};
+    context_t c;
+    tx_record_t record;
+    logic [31:0] status;
+    bit sizes_seen[int];
+    int no_data[32];
+    int after_data;
+    int anchored;
+    int unanchored;
+    int next_dbc;
+    int fdf;
+    int syt;
+    string where;
+
+    // SETUP
+    for (int n = NO_DATA_FIRST; n <= NO_DATA_LAST; n++) begin
+      c = tx_context(n);
+      c.bank = 2;
+      c.enable = 1'b1;
+      case (n)
+        4: begin
+          c.fdf = 8'h3C;
+          c.base = 0;
+          c.size = 144;
+        end
+        5: begin
+          c.fdf = 8'hC3;
+          c.base = 160;
+          c.size = 90;
+          c.max_blocks = 0;
+        end
+        6: begin
+          c.fdf = 8'hA5;
+          c.bank = 3;
+          c.base = 0;
+          c.size = 400;
+          c.dbs = 1;
+          c.dbc = 3;
+          c.syt_log2 = 2;
+          c.max_blocks = 200;
+        end
+        default: begin
+          c.fmt = fmt_codes[n - 7];
+          c.fdf = fdf_codes[n - 7];
+          c.base = 256 + 40 * (n - 7);
+          c.size = 36;
+        end
+      endcase
+      configure_context(n, c);
+      tx_recording[n] = 1;
+    end
+
+    // TRAFFIC
+    for (int step = 0; step < 8; step++) begin
+      wait_tx_packet(6, "no-data case b");
+      push_tx_blocks(6, 1 << step);
+      if (step == 0) begin
+        push_tx_blocks(4, 3);
+        push_tx_blocks(5, 2);
+      end
+      if (step == 4)
+        push_tx_blocks(4, 2);
+    end
+    wait_tx_packet(6, "no-data case b");
+    wait_tx_packet(6, "no-data case b");
+    read_context_status(5, status);
+    if (status[31:24] != 2)
+      fail($sformatf("no-data case a: context 5 holds %0d blocks with MAX_BLOCKS 0, expected 2", status[31:24]));
+    for (int n = NO_DATA_FIRST; n <= NO_DATA_LAST; n++) begin
+      tx_recording[n] = 0;
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+
+    // CASE CHECKS
+    after_data = 0;
+    anchored = 0;
+    unanchored = 0;
+    for (int n = NO_DATA_FIRST; n <= NO_DATA_LAST; n++) begin
+      no_data[n] = 0;
+      next_dbc = contexts[n].dbc;
+      foreach (tx_records[n][index]) begin
+        record = tx_records[n][index];
+        fdf = int'(record.cip1[23:16]);
+        syt = int'(record.cip1[15:0]);
+        where = $sformatf("no-data: context %0d packet %0d (FMT %02h, %0d blocks, CIP1 %08h)", n, index,
+                          contexts[n].fmt, record.blocks, record.cip1);
+        if (record.dbc != next_dbc)
+          fail($sformatf("%s: DBC %0d, expected %0d from the packet before", where, record.dbc, next_dbc));
+        next_dbc = (record.dbc + record.blocks) % 256;
+
+        // case c
+        if (n >= 7) begin
+          if (record.blocks != 0 || fdf != contexts[n].fdf || syt != 16'hFFFF)
+            fail($sformatf("%s: expected no block, FDF %02h and SYT FFFF", where, contexts[n].fdf));
+          else
+            no_data[n]++;
+          continue;
+        end
+
+        // case a
+        if (record.blocks == 0) begin
+          if (fdf != 8'hFF || syt != 16'hFFFF)
+            fail($sformatf("%s: expected FDF FF and SYT FFFF", where));
+          else if (index > 0 && (n != 5 || block_done_before(5, 1, record.start_time)))
+            no_data[n]++;
+          if (n == 4 && index > 0 && tx_records[n][index - 1].blocks > 0)
+            after_data++;
+          continue;
+        end
+        if (n == 5)
+          fail($sformatf("%s: blocks sent with MAX_BLOCKS 0", where));
+        else if (fdf != contexts[n].fdf)
+          fail($sformatf("%s: expected FDF %02h", where, contexts[n].fdf));
+
+        // case b
+        if (n == 6) begin
+          sizes_seen[record.blocks] = 1;
+          if (record.anchor < 0) begin
+            unanchored++;
+            if (syt != 16'hFFFF)
+              fail($sformatf("%s: DBC %0d has no SYT block, expected SYT FFFF", where, record.dbc));
+          end else begin
+            anchored++;
+            if (syt == 16'hFFFF || !syt_reference_valid || record.syt_offset < syt_reference - 3
+                || record.syt_offset > syt_reference + 3)
+              fail($sformatf("%s: SYT %0d ticks from arrival plus TRANSFER_DELAY", where, record.syt_offset));
+          end
+        end
+      end
+    end
+
+    // CASES SEEN
+    for (int n = NO_DATA_FIRST; n <= NO_DATA_LAST; n++)
+      if (n != 6 && no_data[n] < NO_DATA_MINIMUM)
+        fail($sformatf("no-data case %s: context %0d sent %0d checked packets, expected at least %0d",
+                       n >= 7 ? "c" : "a", n, no_data[n], NO_DATA_MINIMUM));
+    if (after_data == 0)
+      fail("no-data case a: context 4 sent no packet without a block right after one with blocks");
+    for (int step = 0; step < 8; step++)
+      if (!sizes_seen.exists(1 << step))
+        fail($sformatf("no-data case b: no packet of %0d blocks", 1 << step));
+    if (anchored == 0 || unanchored == 0)
+      fail($sformatf("no-data case b: %0d packets with an SYT block and %0d without", anchored, unanchored));
+    note($sformatf("contexts: %0d and %0d NO-DATA packets, %0d packets of 1 to 128 blocks, %0d to %0d per other FMT",
+                   no_data[4], no_data[5], anchored + unanchored, no_data[7], no_data[12]));
+
+    wait_cycle_starts(2);
+    for (int n = NO_DATA_FIRST; n <= NO_DATA_LAST; n++)
+      disable_grace[n] = 0;
+    stop_streams();
+  endtask
+
   task automatic test_contexts();
     context_t c;
     realtime boundary;
     int previous[32];
     logic [31:0] status;
     int first_new;
-    watchdog_ns = 7000000.0;
+    watchdog_ns = 9000000.0;
+    note("contexts: FDF 0xFF in AM824 packets without a block, the context's FDF in every other packet");
     note("contexts: DBC written around the start of a round, the host value is never lost (host write wins)");
     note("contexts: control, CIP0 and CIP1 rewritten while enabled, each taking effect at the next packet");
     note("contexts: a context disabled during its packet ends that packet and stops, the others keep every cycle");
@@ -1293,6 +1474,7 @@
     chip_reset(200.0);
     wait_cycles(4);
     link_up(0);
+    no_data_packets();
     for (int n = 0; n < 4; n++) begin
       c = tx_context(n);
       c.enable = 1'b1;
