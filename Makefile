@@ -7,7 +7,7 @@ JOBS ?= 8
 # The own checks run beside signoff run, the two scan shift simulations with delays among them.
 CHECK_JOBS ?= 4
 
-.PHONY: all lint lint-case test bench mutants coverage model model-counterexamples early picture check-floorplan signoff signoff-base clean
+.PHONY: all lint lint-case test bench mutants coverage model model-counterexamples early picture check-floorplan signoff drc-extra clean
 
 all: place
 
@@ -58,25 +58,20 @@ early: $(BUILD)/piombino/place/piombino.odb
 
 include flow/flow.mk
 include checks/checks.mk
-include eco/eco.mk
-include eco/straps.mk
 
 # LAYOUT PICTURE
-picture: $(ECO_FINAL)/piombino.def
+picture: $(FLOW_BUILD)/final/piombino.def
 	klayout -zz -r flow/picture.py -rd def_file=$< -rd out_file=runs/layout.png -rd size=900
 
 # SIGN-OFF
 # The flow runs to the GDS and the hand-off views, then the command beside the project's own
 # checks, the hand-off timing reports and the pad plan, which read the same final views and write
-# to folders of their own. The command's output is kept in a file and printed when it ends, so that
-# its verdict is the target's last lines. Each part runs whatever the others give, and a failure of
-# any fails the target.
-# make signoff builds release 1.4: release 1.2's layout, release 1.3's ECO on it (eco/eco.mk), the
-# strap ECO on that (eco/straps.mk) and its sign-off. eco-signoff signs off release 1.3, and
-# signoff-base the layout before both ECOs, as release 1.2 did.
-signoff: straps-signoff
-
-signoff-base: gds handoff
+# to folders of their own. The current density check reads the command's functional currents, so
+# it runs with its bad input once the command has ended, and the shift IR check that wrote the
+# shift currents is not made again. The command's output is kept in a file and printed when it
+# ends, so that its verdict is the target's last lines. Each part runs whatever the others give,
+# and a failure of any fails the target.
+signoff: gds handoff
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) > $(BUILD)/signoff/run.log 2>&1 & run=$$!; \
@@ -87,6 +82,13 @@ signoff-base: gds handoff
 	  FUNC_CURRENT_DIR=$(BUILD)/signoff/piombino/ir || status=1; \
 	cat $(BUILD)/signoff/run.log; \
 	exit $$status
+
+# The kit's extra DRC rules on the final GDS, in a run of their own with a time box.
+DRC_EXTRA_HOURS ?= 5.5
+drc-extra: gds
+	@mkdir -p $(BUILD)/signoff
+	timeout $(DRC_EXTRA_HOURS)h signoff run signoff/piombino_drc.toml -j $(JOBS) --only drc --out $(BUILD)/signoff/drc_extra \
+	  > $(BUILD)/signoff/drc_extra.log 2>&1; status=$$?; tail -n 20 $(BUILD)/signoff/drc_extra.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/piombino $(BUILD)/signoff

@@ -48,6 +48,31 @@ $(eval $(call openroad_stage,macros,$(FLOW_BUILD)/pads/piombino.odb))
 $(eval $(call openroad_stage,scan,$(FLOW_BUILD)/macros/piombino.odb))
 $(eval $(call openroad_stage,pdn,$(FLOW_BUILD)/scan/piombino.odb))
 $(eval $(call openroad_stage,place,$(FLOW_BUILD)/pdn/piombino.odb))
+
+# BAD INPUTS OF THE PAD STRAPS
+# Each case overrides one strap setting of the grid stage, which must stop with its own error and
+# write no database: TopVia2 cuts at 0.5 um from the finger gap, bridges that leave a solid end at
+# the ring legs wider than 30 um, a gap under TM2.bR's 5 um, and a gap that leaves a piece under
+# its layer's width.
+PAD_STRAPS_CASES := via_enclosure long_bridge narrow_gap thin_piece
+.PHONY: case-pad_straps $(PAD_STRAPS_CASES:%=case-pad_straps-%)
+check-cases: case-pad_straps
+case-pad_straps: $(PAD_STRAPS_CASES:%=case-pad_straps-%)
+
+define pad_straps_case
+case-pad_straps-$(1): $$(FLOW_BUILD)/scan/piombino.odb
+	@rm -rf $$(FLOW_BUILD)/cases/pad_straps_$(1)
+	@mkdir -p $$(FLOW_BUILD)/cases/pad_straps_$(1)/scan
+	cp $$< $$(FLOW_BUILD)/cases/pad_straps_$(1)/scan/
+	! STRAPS_CASE=tests/cases/pad_straps/$(1).tcl FLOW_BUILD=$$(FLOW_BUILD)/cases/pad_straps_$(1) \
+	  $$(OPENROAD) -log $$(FLOW_BUILD)/cases/pad_straps_$(1)/pdn.log flow/pdn.tcl > $$(FLOW_BUILD)/cases/pad_straps_$(1)/pdn.txt 2>&1
+	grep -q '$(2)' $$(FLOW_BUILD)/cases/pad_straps_$(1)/pdn.txt
+	test ! -e $$(FLOW_BUILD)/cases/pad_straps_$(1)/pdn/piombino.odb
+endef
+$(eval $(call pad_straps_case,via_enclosure,TopVia2 cut of V[DS][DS] at .* is within 1.0 um of a finger gap))
+$(eval $(call pad_straps_case,long_bridge,the solid ring end of .* strap on TopMetal[12] is 30.5 um deep))
+$(eval $(call pad_straps_case,narrow_gap,fingers of 18.5 um with a gap of 3.0 um break the slit rules))
+$(eval $(call pad_straps_case,thin_piece,a TopMetal2 piece of the u_pads.u_pad_vss_east.u_cell strap at .* is under the layer))
 $(eval $(call openroad_stage,groups,$(FLOW_BUILD)/place/piombino.odb))
 $(eval $(call openroad_stage,chains,$(FLOW_BUILD)/groups/piombino.odb))
 $(eval $(call openroad_stage,cts,$(FLOW_BUILD)/chains/piombino.odb))

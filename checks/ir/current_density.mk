@@ -2,7 +2,7 @@
 # Every VDD and VSS segment and via of the final database against the kit's DC limit for its layer,
 # with the currents of the sign-off run (func) and of the shift IR check (shift). The func currents
 # exist only once signoff run has ended.
-FUNC_CURRENT_DIR ?= $(BUILD)/signoff/piombino_eco/ir
+FUNC_CURRENT_DIR ?= $(BUILD)/signoff/piombino/ir
 SHIFT_CURRENT_DIR ?= $(CHECKS_BUILD)/shift_ir_drop
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 GRID_SPICE := $(CHECKS_BUILD)/current_density
