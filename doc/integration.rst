@@ -455,7 +455,8 @@ with ``core_clk`` at 115.2 MHz and is started and read over SPI. A run takes ten
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 
 - CONTROL.BIST_START reads 1 while a run is busy, and a start written during a run is ignored.
-- BIST_RESULT bit 31 clears when a run starts, and the failure bits are held until the next start.
+- BIST_RESULT bit 31 clears when a run starts. Each failure bit is set as its memory fails, before bit 31, and
+  held until the next start. BIST_INJECT is taken when a run starts.
 - The BIST owns the memories until it is done, and traffic during a run is lost. We run it with LINK_ENABLE at 0
   and all contexts disabled.
 

@@ -129,7 +129,8 @@ A receive starts with one or more cycles of ``phy_d`` = 0xFF (data-on), followed
 ``phy_d[7:6]`` at S100, 4 bits on ``phy_d[7:4]`` at S200 and 8 bits at S400. ``phy_ctl`` returning to 00 ends the
 packet on a byte boundary. An acknowledge is a receive of one byte, ``{ack_code[3:0], ~ack_code[3:0]}``.
 
-After a grant, the link drives ``phy_ctl`` and ``phy_d`` from the next cycle. It may drive 01 (hold) with ``phy_d`` = 0,
+After the grant and the PHY's idle cycle, the link drives ``phy_ctl`` and ``phy_d``, from the second cycle after the
+grant. It may drive 01 (hold) with ``phy_d`` = 0,
 then drives 10 (transmit) with the data at the granted speed, placed as in a receive but without data-on or speed
 code, then 00 (idle) for one cycle with ``phy_d`` = 0, and then releases both.
 
@@ -154,13 +155,17 @@ Link requests on ``phy_lreq`` are sent one bit a SYSCLK cycle, first bit first. 
 
 Request rules:
 
-- An acknowledge is sent after an ImmReq, which the PHY grants at the end of the packet being received.
+- An acknowledge is sent after an ImmReq, which the PHY grants at the end of the packet being received. The link
+  starts the ImmReq 5 SYSCLK cycles after the last byte of a packet that needs an acknowledge, and the acknowledge
+  about 13 cycles (0.27 us) after that byte, at the packet's speed.
 - Asynchronous packets are sent after a FairReq, at most one per fairness interval. An arbitration reset gap in
-  the status opens the next interval.
+  the status opens the next interval. Asynchronous packets and their FairReq are sent at S100.
 - As cycle master, the link sends the cycle start after a PriReq at S100.
 - Isochronous packets are sent after an IsoReq each.
 - No register read or write, FairReq or PriReq starts from the first byte of a received packet until the packet is
-  known not to be a cycle start, which is at its first quadlet (tcode not 8) or at its end.
+  known not to be a cycle start: at the first header byte that differs from a cycle start's (destination 0xFFFF,
+  tcode 8), at a header CRC byte that does not match, or at its end. No IsoReq follows a packet with a wrong
+  header CRC.
 - When a good cycle start ends and an isochronous packet is ready, the IsoReq start bit is on ``phy_lreq`` at most
   five SYSCLK cycles after the last byte of the cycle start was on ``phy_d`` (at S100, its last bit pair). A packet
   that has tcode 8 but a wrong header CRC starts no IsoReq.
@@ -270,13 +275,20 @@ Acknowledge decision, for a packet addressed to this node (broadcast packets get
 Acknowledge codes are 0001 complete, 0010 pending, 0100 busy_X, 0101 busy_A, 0110 busy_B, 1101 data_error and 1110
 type_error.
 
+- A packet for this node with a tcode outside the table gets no acknowledge and is not queued.
+- A packet that the PHY cuts short after a good header gets data_error and is dropped.
+- PHY packets (self-ID, link-on, PHY configuration) are ignored and not counted.
+- A block packet with data_length 0 is sent as header and header CRC only, without a data CRC. Both forms, with
+  and without a data CRC after a zero data_length, are received.
+
 Cycle timer
 -----------
 
 The cycle timer holds a 12-bit offset that counts 0 to 3071 at 24.576 MHz (every other SYSCLK edge), a 13-bit
 count from 0 to 7999 and 7-bit seconds. A new cycle begins when the offset wraps. As cycle master
 (CONTROL.CYCLE_MASTER = 1) the link sends a cycle start at each cycle begin with the timer value taken at that
-moment. Otherwise the timer is loaded from every good received cycle start in one SYSCLK cycle.
+moment. Otherwise the timer is loaded from every good received cycle start in one SYSCLK cycle, while CYCLE_TIMER_ENABLE
+is 1.
 
 Times inside the chip are ticks: tick = count[3:0] x 3072 + offset, modulo 49152 (16 cycles, 2 ms). The SYT
 format is {count[3:0], offset[11:0]}.
@@ -288,7 +300,9 @@ A byte is transferred on an input port at a SYSCLK edge with ``valid`` and ``rea
 ``start`` = 1, which carries the transmit context number (0 to 31), followed by DBS x 4 data bytes with ``start`` = 0.
 The port stamps the tag byte with the cycle timer's tick. ``ready`` is low while the port's FIFO has room for fewer
 than three words, and while the isochronous engines are held in reset. A ``start`` inside a block ends the partial
-block, which is dropped, and begins a new one. A block for a context that is disabled or receives is dropped.
+block, which is dropped, and begins a new one. Bytes with ``start`` = 0 after a whole block are ignored. A block for
+a context that is disabled or receives is dropped. A block for a transmit context whose region is full is dropped
+and counted as an overrun, with ``ready`` high.
 
 An output port sends a block as the tag byte (``start`` = 1, the receive context number) and then its DBS x 4 data
 bytes, one byte a cycle with ``valid`` = 1. Output ports have no ready: the host accepts every byte.
@@ -297,18 +311,17 @@ Isochronous transmit
 --------------------
 
 The engine works in rounds. A round begins when the core's copy of the cycle timer shows a new cycle number and
-builds one packet for every enabled transmit context, in context order, from the blocks complete at that moment, up
-to MAX_BLOCKS. A context with no complete block sends a packet with the CIP header alone (data_length 8). The
+builds one packet for every enabled transmit context, in context order, from the blocks complete when it builds the
+context's packet, up to MAX_BLOCKS. A context with no complete block sends a packet with the CIP header alone (data_length 8). The
 packet's DBC is the context's DBC, which then advances by the number of blocks sent. SYT is the tick of the first
 block i of the packet with (DBC + i) mod SYT_INTERVAL = 0, plus TRANSFER_DELAY, in SYT format, or 0xFFFF if the
 packet has no such block. Each packet is requested and sent at its context's SPEED, and the reserved code 11 is
 sent as S100.
 
-CIP1 carries the context's FMT and FDF. From release 1.3, a packet with no data block from a context whose FMT is
-0x10 (AM824) carries FDF 0xFF instead, the NO-DATA code of IEC 61883-6 (Audio and Music Data Transmission
-Protocol). A packet has no data block when no block is complete at the round and when MAX_BLOCKS is 0. Every other
-packet, an AM824 packet with blocks or any packet of another FMT, carries the context's FDF. Releases up to 1.2
-send the context's FDF in every packet.
+CIP1 carries the context's FMT and FDF. A packet with no data block from a context whose FMT is 0x10 (AM824)
+carries FDF 0xFF instead, the NO-DATA code of IEC 61883-6 (Audio and Music Data Transmission
+Protocol). A packet has no data block when no block is complete as its packet is built and when MAX_BLOCKS is 0. Every
+other packet, an AM824 packet with blocks or any packet of another FMT, carries the context's FDF.
 
 DBS must be 1 to 255. IEC 61883-1 reads DBS 0 as 256 quadlets, which the engine does not implement: a context with
 DBS 0 counts its complete blocks but sends no data quadlets, and its packets carry the context's FDF whenever the
@@ -327,15 +340,21 @@ start.
 Isochronous receive
 -------------------
 
-An isochronous packet is taken by the enabled receive context whose CHANNEL matches. The CIP header is checked
-(CIP0[31:30] = 00, CIP1[31:30] = 10, DBS and FMT equal to the context's); a packet that fails is dropped and counted
-in CTX_STATUS. A DBC that does not continue the previous packet is counted and the packet accepted. A block that
-does not fit in the region is dropped and counted.
+An isochronous packet is taken by the enabled receive context whose CHANNEL matches. With two enabled receive
+contexts on one channel, the lower-numbered one takes it. The packet's tag must be 01, and the CIP header is
+checked (CIP0[31:30] = 00, CIP1[31:30] = 10, DBS and FMT equal to the context's). A packet that fails is dropped and
+counted as a CIP error in CTX_STATUS. A DBC that does not continue the previous packet is counted and the packet
+accepted. The first packet after the context is enabled is compared with CTX_CIP0 DBC. A packet whose data_length
+is not 8 + 4 x DBS x n gives its whole blocks, and the rest is ignored. A block that does not fit in the region
+is dropped and counted.
 
 Each block gets a presentation time. The block whose DBC is a multiple of SYT_INTERVAL takes the packet's SYT as
 ticks and becomes the anchor. Every other block takes the anchor's time plus BLOCK_PERIOD times the DBC difference.
-A packet with SYT 0xFFFF extends the last anchor in the same way. A block is sent to the context's output port once
-the current tick minus its time, modulo 49152, is below 24576.
+A packet with SYT 0xFFFF extends the last anchor in the same way. Blocks that arrive before the context's first
+anchor are sent at once, and then one BLOCK_PERIOD apart. A block is due once the current tick minus its time,
+modulo 49152, is below 24576, and is then sent to the context's output port. The two output ports are served one
+block at a time, so a due block can wait while a whole block for the other port is written, at most 1 + 4 x DBS
+SYSCLK cycles of that block's context (about 21 us at DBS 255).
 
 SPI frame
 ---------
@@ -361,7 +380,8 @@ SPI is mode 0, most significant bit first. ``spi_cs_n`` low frames one command.
      - further words to addr + 1, addr + 2
      - data words of addr, addr + 1
 
-The address is a word address. FIFO-port registers (ASYNC_*_DATA) keep their address through a burst. MISO is
+The address is a word address. FIFO-port registers (ASYNC_*_DATA) keep their address through a burst, and a read
+burst that reaches a FIFO-port address keeps that address from then on. MISO is
 launched on the rising SCK edge and the host samples it on the next rising edge. The turnaround byte gives the core
 time to fetch the first word, and every further word is fetched while the previous one shifts out. ``spi_cs_n`` high
 resets only the bit counter and the shift register, so a completed word is never lost when the frame ends early.
@@ -369,7 +389,8 @@ resets only the bit counter and the shift register, so a completed word is never
 Registers
 ---------
 
-All registers are 32 bits. Bits not listed read 0.
+All registers are 32 bits. Bits not listed read 0, and write-only and unlisted addresses read 0. Every field
+without a stated reset value resets to 0.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +481,21 @@ All registers are 32 bits. Bits not listed read 0.
 Each received asynchronous packet is read from its queue as a length quadlet (31:16 quadlets that follow, 3:0
 tcode) and then the packet's quadlets without CRCs.
 
+- CONTROL.LINK_ENABLE at 0 stops the asynchronous side: no asynchronous packet is taken or acknowledged and no
+  request is sent. Isochronous packets are still received and their blocks sent out.
+- CONTROL.BIST_INJECT is taken when a run starts.
+- STATUS.HEADER_CRC_ERROR and the header CRC count of ERROR_COUNT count every received packet with a wrong header
+  CRC, cycle starts and isochronous packets included. STATUS.DATA_CRC_ERROR and the data CRC count count wrong
+  data CRCs of packets for this node, broadcast packets and isochronous packets.
+- STATUS.CYCLE_LOST is set when a cycle begins and no good cycle start was received in the cycle before. It is armed
+  by the first good cycle start after LINK_ENABLE is set, and never set while CYCLE_MASTER is 1.
+- CYCLE_TIME is a snapshot that the core refreshes through a handshake with the SYSCLK domain. It is at most 120 ns
+  (three offset counts) older than the moment its word is fetched, which for a read frame is during the
+  turnaround byte.
+- ASYNC_TX_STATUS.busy is 1 while a packet is being sent or awaits its outcome. Retries are the resends of the
+  packet of the last outcome, and the last acknowledge reads 0 after a missing acknowledge.
+
+
 .. list-table:: Context registers
    :header-rows: 1
 
@@ -487,13 +523,16 @@ tcode) and then the packet's quadlets without CRCs.
    * - 4
      - CTX_TIMING
      - RW
-     - 15:0 TRANSFER_DELAY (ticks), 31:16 BLOCK_PERIOD (ticks, 512 at 48 kHz)
+     - 15:0 TRANSFER_DELAY (ticks, 0 to 65535), 31:16 BLOCK_PERIOD (ticks, 512 at 48 kHz)
    * - 5
      - CTX_STATUS
      - RO, write clears
      - 7:0 overrun blocks, 15:8 CIP errors, 23:16 DBC discontinuities, 31:24 blocks buffered
 
 A region holds one timestamp quadlet and DBS data quadlets for each block, so SIZE must be a multiple of DBS + 1.
+SYT_INTERVAL codes 0 to 8 are allowed. Codes 9 to 15 cannot work with an 8-bit DBC and are forbidden. The CTX_STATUS
+counts saturate at 255, blocks buffered included, and a write to CTX_STATUS clears the three error counts
+whatever its data. The counts and DBC are kept across an isochronous reset.
 
 Requests that meet
 ------------------
@@ -530,11 +569,14 @@ Requests that meet
      - a round not sent in full when the link's timer reaches the next cycle
      - the rest of the round is dropped, and the next round waits for its own cycle start
    * - LREQ
-     - a register or fair request and a cycle start in reception
+     - a register, fair or priority request and a cycle start in reception
      - the request waits until the packet is known not to be a cycle start; the IsoReq after a cycle start goes first
    * - STATUS bit
      - hardware set and host clear in the same cycle
      - the bit stays set
+   * - CTX_STATUS count
+     - host write and a count of the same context in the same cycle
+     - the write wins, and that count is lost
    * - BIST and traffic
      - BIST_START while packets flow
      - the order is free; BIST owns the memories until done, and traffic during BIST is lost

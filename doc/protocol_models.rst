@@ -112,15 +112,17 @@ Arbitration and the link:
   packet.
 - D3. A bus reset clears the held request and the LREQ transfer in flight. The link ends an acknowledge wait as
   missing, sends no acknowledge owed from before the reset, closes the isochronous round (the link drops a
-  packet whose cycle has passed) and opens the fairness interval. The asynchronous head packet stays queued.
+  packet whose cycle has passed) and opens the fairness interval. The asynchronous head packet stays queued. A good
+  packet for this node whose acknowledge the bus reset cuts off stays in its receive queue.
 - D4. The outcome flops and a packet-open flag are reset by ``rst_sys_n`` only. Leaving a link reset with the flag
   set, ``u_link_tx`` discards the rest of that packet from the FIFO and reports missing.
 - D5. An acknowledge is taken only while the link waits for one, and only as the first receive after its own
   packet. Acknowledges seen at any other time belong to other subactions and are ignored.
 - D6. ``u_aq`` has one packet outstanding across both queues, because the outcome carries no packet number. A
   busy packet keeps its place and is sent again before any other packet, a response included.
-- D7. No FairReq, PriReq, RdReg or WrReg starts inside a received packet until it is known not to be a cycle start.
-  For a cycle start that is its end, not its first quadlet.
+- D7. No FairReq, PriReq, RdReg or WrReg starts inside a received packet until it is known not to be a cycle start:
+  at the first header byte that differs from a cycle start's (destination 0xFFFF, tcode 8), at a header CRC byte
+  that does not match, or at its end. For a cycle start that is its end.
 
 Also decided: the PHY takes an undriven ``phy_ctl`` after a grant as the link's release. A link reset closes the
 fairness interval until the next arbitration reset gap, and after it the link sends no isochronous packet until
