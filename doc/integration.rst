@@ -209,15 +209,17 @@ Resets
    * - ``rst_n``
      - pad, low
      - 100 ns
-     - all flops of the core and sys domains, the FIFO pointers, the SPI word and its toggle
+     - all flops of the core and sys domains, the FIFO pointers, the SPI word and its toggle, and it ends the SPI
+       frame under way
    * - link reset
      - write 1 to CONTROL.LINK_RESET, which reads 1 until the sequence ends
      - self-timed, 8 SYSCLK cycles of reset
-     - ``u_phy``, ``u_link_rx`` and ``u_link_tx``
+     - ``u_phy``, ``u_link_rx`` and ``u_link_tx``. A PHY register access under way ends and is not sent again
    * - isochronous reset
      - write 1 to CONTROL.ISO_RESET, which reads 1 until the sequence ends
-     - self-timed, 16 core cycles of reset
-     - ``u_itx`` and ``u_irx``. The contexts keep their configuration
+     - after both input ports stop and both output ports finish the block they have begun, 16 core cycles of reset
+     - ``u_itx`` and ``u_irx``. The contexts keep their configuration. A BIST run holds the engines and resets them
+       when it ends
    * - ``spi_cs_n`` high
      - pad, high between frames
      - 50 ns (one SCK period)
@@ -226,7 +228,8 @@ Resets
 - The assertion of ``rst_n`` clears the flops without a clock. On release the core domain leaves reset on the
   second ``core_clk`` edge and the sys domain on the second SYSCLK edge, and both clocks must run by then.
   Because ``phy_lps`` is 1 while ``rst_n`` is low, the PHY keeps SYSCLK running through the reset.
-- An SPI write made while ``rst_n`` is low is ignored. A frame may start as soon as ``rst_n`` rises, because its
+- An SPI write made while ``rst_n`` is low is ignored, and so is every later word of a frame during which
+  ``rst_n`` was low, until ``spi_cs_n`` rises. A frame may start as soon as ``rst_n`` rises, because its
   first word completes 16 SCK periods later, after both domains have left reset.
 - While the logic behind a port is in reset, the port accepts no transfer. ``sin0_ready`` and ``sin1_ready`` are
   low, ``sout0_valid`` and ``sout1_valid`` are low and ``phy_lreq`` stays idle.
@@ -457,7 +460,8 @@ with ``core_clk`` at 115.2 MHz and is started and read over SPI. A run takes ten
 - CONTROL.BIST_START reads 1 while a run is busy, and a start written during a run is ignored.
 - BIST_RESULT bit 31 clears when a run starts. Each failure bit is set as its memory fails, before bit 31, and
   held until the next start. BIST_INJECT is taken when a run starts.
-- The BIST owns the memories until it is done, and traffic during a run is lost. We run it with LINK_ENABLE at 0
+- The BIST owns the memories until it is done, and traffic during a run is lost. The isochronous engines are held
+  during the run and reset after it, and every queue and region is empty after it. We run it with LINK_ENABLE at 0
   and all contexts disabled.
 
 Hand-off views

@@ -121,8 +121,8 @@ The PHY drives ``phy_ctl`` and ``phy_d`` except between a grant and the link's r
      - grant, exactly one cycle
 
 The 16-bit status word holds, from bit 15 down, arbitration reset gap, subaction gap, bus reset, PHY interrupt, a
-4-bit register address and 8 bits of register data. A status that follows a register read request carries that
-register.
+4-bit register address and 8 bits of register data. The first status that begins after the stop bit of a register
+read request carries that register. A status that begins earlier, or with the stop bit, is not the reply.
 
 A receive starts with one or more cycles of ``phy_d`` = 0xFF (data-on), followed by one cycle with the speed code on
 ``phy_d[7:4]`` (0000 S100, 0100 S200, 0101 S400). Data follows most significant bit first, 2 bits a cycle on
@@ -301,11 +301,14 @@ A byte is transferred on an input port at a SYSCLK edge with ``valid`` and ``rea
 The port stamps the tag byte with the cycle timer's tick. ``ready`` is low while the port's FIFO has room for fewer
 than three words, and while the isochronous engines are held in reset. A ``start`` inside a block ends the partial
 block, which is dropped, and begins a new one. Bytes with ``start`` = 0 after a whole block are ignored. A block for
-a context that is disabled or receives is dropped. A block for a transmit context whose region is full is dropped
+a context that is disabled or receives is dropped, and so is a block on the input port other than the one that its
+context's PORT names, which is also counted as an overrun. A block for a transmit context whose region is full is dropped
 and counted as an overrun, with ``ready`` high.
 
 An output port sends a block as the tag byte (``start`` = 1, the receive context number) and then its DBS x 4 data
-bytes, one byte a cycle with ``valid`` = 1. Output ports have no ready: the host accepts every byte.
+bytes, one byte a cycle with ``valid`` = 1. Output ports have no ready: the host accepts every byte. An output
+port shows whole blocks only. At an isochronous reset a block that has begun on the port is finished, blocks not
+begun are dropped, and no block begins while CONTROL.ISO_RESET reads 1.
 
 Isochronous transmit
 --------------------
@@ -385,6 +388,7 @@ burst that reaches a FIFO-port address keeps that address from then on. MISO is
 launched on the rising SCK edge and the host samples it on the next rising edge. The turnaround byte gives the core
 time to fetch the first word, and every further word is fetched while the previous one shifts out. ``spi_cs_n`` high
 resets only the bit counter and the shift register, so a completed word is never lost when the frame ends early.
+``rst_n`` low during a frame ends it, and the rest of that frame is ignored until ``spi_cs_n`` rises.
 
 Registers
 ---------
@@ -406,7 +410,7 @@ without a stated reset value resets to 0.
    * - 0x001
      - CONTROL
      - RW
-     - 0 LINK_ENABLE, 1 CYCLE_MASTER, 2 LINK_RESET (reads 1 until done), 3 ISO_RESET (reads 1 until done),
+     - 0 LINK_ENABLE, 1 CYCLE_MASTER, 2 LINK_RESET (reads 1 until done), 3 ISO_RESET (reads 1 until done, and from a BIST start until the engines' reset after the run),
        4 LPS (reset 1), 5 CYCLE_TIMER_ENABLE (reset 1), 8 BIST_START (reads 1 while running), 9 BIST_INJECT
    * - 0x002
      - STATUS
@@ -506,7 +510,8 @@ tcode) and then the packet's quadlets without CRCs.
    * - 0
      - CTX_CONTROL
      - RW
-     - 0 ENABLE, 1 DIRECTION (0 transmit, 1 receive), 2 PORT, 13:8 CHANNEL, 17:16 SPEED (00 S100, 01 S200, 10 S400),
+     - 0 ENABLE, 1 DIRECTION (0 transmit, 1 receive), 2 PORT (input port of a transmit context, output port of a
+       receive context), 13:8 CHANNEL, 17:16 SPEED (00 S100, 01 S200, 10 S400),
        23:20 SY, 31:24 MAX_BLOCKS
    * - 1
      - CTX_REGION
@@ -579,4 +584,5 @@ Requests that meet
      - the write wins, and that count is lost
    * - BIST and traffic
      - BIST_START while packets flow
-     - the order is free; BIST owns the memories until done, and traffic during BIST is lost
+     - the order is free; BIST owns the memories until done, and traffic during BIST is lost. Every queue and
+       region is empty after the run, and the isochronous engines are held during it and reset after it

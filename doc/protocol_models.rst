@@ -110,7 +110,9 @@ Arbitration and the link:
 - D2. The PHY holds one bus request and a new one replaces it. ``u_link_tx`` forgets its FairReq when it sends an
   ImmReq or IsoReq, on any grant, on a bus reset and on a link reset, and requests again while it still has a
   packet.
-- D3. A bus reset clears the held request and the LREQ transfer in flight. The link ends an acknowledge wait as
+- D3. A bus reset clears the held request and the LREQ transfer in flight. The link stops the transfer at the
+  status's bus reset bit, starts no request until the status has ended, and sends a cut register access again
+  whole. A register write whose stop bit overlaps the status counts as cut. The link ends an acknowledge wait as
   missing, sends no acknowledge owed from before the reset, closes the isochronous round (the link drops a
   packet whose cycle has passed) and opens the fairness interval. The asynchronous head packet stays queued. A good
   packet for this node whose acknowledge the bus reset cuts off stays in its receive queue.

@@ -278,3 +278,14 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean; extra rules on release 1.3's GDS not finished in 4 h, 16 slot markers
      - 1.323 cells
      - r23_release.rst (every database equal to r22's)
+   * - r24
+     - eb75681 (release 1.4), one ``make signoff`` from a clean clone; the strap stage on release 1.3's layout
+     - base, release 1.3's ECO, strap stage, GDS, sign-off and own checks (the end of the current density check
+       not seen)
+     - +0.056 (sign-off)
+     - 0
+     - met in every mode and corner (+0.066)
+     - 0
+     - clean; the extra rules on the strap stage's trial GDS (same DEF) finished with 0 markers in 4 h 21 min
+     - 1.323 cells
+     - r24_release.rst (build folder lost before the record was written)
