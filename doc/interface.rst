@@ -286,8 +286,8 @@ Cycle timer
 
 The cycle timer holds a 12-bit offset that counts 0 to 3071 at 24.576 MHz (every other SYSCLK edge), a 13-bit
 count from 0 to 7999 and 7-bit seconds. A new cycle begins when the offset wraps. As cycle master
-(CONTROL.CYCLE_MASTER = 1) the link sends a cycle start at each cycle begin with the timer value taken at that
-moment. Otherwise the timer is loaded from every good received cycle start in one SYSCLK cycle, while CYCLE_TIMER_ENABLE
+(CONTROL.CYCLE_MASTER = 1) the link requests the bus at each cycle begin and sends a cycle start that carries the
+timer value as it stands when the packet goes out. Otherwise the timer is loaded from every good received cycle start in one SYSCLK cycle, while CYCLE_TIMER_ENABLE
 is 1.
 
 Times inside the chip are ticks: tick = count[3:0] x 3072 + offset, modulo 49152 (16 cycles, 2 ms). The SYT
@@ -424,7 +424,7 @@ without a stated reset value resets to 0.
    * - 0x004
      - NODE_ID
      - RW
-     - 15:0 node ID (reset 0xFFC0)
+     - 15:0 node ID (reset 0xFFC0), taken whole by the SYSCLK side a few cycles after the write
    * - 0x005
      - CYCLE_TIME
      - RO
@@ -444,7 +444,7 @@ without a stated reset value resets to 0.
    * - 0x009
      - ASYNC_TX_REQ_COMMIT
      - WO
-     - 18:16 header quadlets, 8:0 data quadlets; queues the request
+     - 18:16 header quadlets, 8:0 data quadlets; queues the request (see below)
    * - 0x00A
      - ASYNC_TX_RSP_DATA
      - WO
@@ -456,7 +456,8 @@ without a stated reset value resets to 0.
    * - 0x00C
      - ASYNC_TX_STATUS
      - RO
-     - 3:0 last acknowledge, 5:4 retries, 8 busy, 9 missing acknowledge, 15:12 packets queued
+     - 3:0 last acknowledge, 5:4 retries, 8 busy, 9 missing acknowledge, 15:12 packets queued in both queues
+       (saturating at 15)
    * - 0x010
      - ASYNC_RX_REQ_DATA
      - RO, pops
@@ -496,6 +497,11 @@ tcode) and then the packet's quadlets without CRCs.
 - CYCLE_TIME is a snapshot that the core refreshes through a handshake with the SYSCLK domain. It is at most 120 ns
   (three offset counts) older than the moment its word is fetched, which for a read frame is during the
   turnaround byte.
+- A transmit queue holds 256 quadlets, and each packet takes its header and data quadlets and one more for its
+  lengths, so the largest packet is 255 quadlets (a block write request of 251 data quadlets). A queue keeps every
+  packet that fits, in order. A quadlet pushed into a full queue is dropped. A commit whose header quadlets are 0,
+  or whose header and data quadlets differ from the quadlets pushed since the last commit, drops those quadlets and
+  sets STATUS.TX_ERROR.
 - ASYNC_TX_STATUS.busy is 1 while a packet is being sent or awaits its outcome. Retries are the resends of the
   packet of the last outcome, and the last acknowledge reads 0 after a missing acknowledge.
 

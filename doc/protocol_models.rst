@@ -43,7 +43,8 @@ the host can write into space that a free has just released. The host writes thr
 quadlets and commits each one. The model contains these tables:
 
 - the queue SRAM, written by the host and read by the push engine on one port, with the host write first,
-- the descriptor FIFO of committed packet lengths, the packets-queued count and the read and write pointers,
+- the committed packet lengths (a FIFO in the model, a lengths quadlet ahead of each packet in the RTL's queue
+  SRAM), the packets-queued count and the read and write pointers,
 - the read pipeline (request, ``rdata_q``, CRC and FIFO write register), so up to three words are in flight,
 - the transmit FIFO with the write side's room taken from a pop count that lags by one core edge,
 - the outcome toggle and its ``sync_2ff``, the edge detect flop and the held acknowledge field.
@@ -135,7 +136,7 @@ acknowledge or an IsoReq is wanted.
 Queue pipeline:
 
 - P1. The packets-queued count takes a commit and a free in one statement (count + commit - free).
-- P2. The free (read pointer, descriptor, count) is written in the same cycle as the outcome clears the
+- P2. The free (read pointer, count) is written in the same cycle as the outcome clears the
   outstanding flag.
 - P3. The acknowledge fields are not synchronized. ``u_aq`` samples them in the cycle its synchronized toggle edge
   is seen. They were set with the toggle and stay stable until the next packet is pushed, so the crossing's
