@@ -110,7 +110,7 @@ module register_file (
   // TOGGLE REFERENCES
   // For three cycles after reset the references follow the synchronized toggles, because the SPI
   // word flops and the link flops need not leave reset in the same state as the core.
-  // The link references also follow during a link reset, which clears the toggles on the sys side.
+  // The link references also follow during a link reset, which clears or moves the toggles on the sys side.
   logic [1:0] start_count;
   logic       armed;
   logic [1:0] spi_ref;
@@ -339,18 +339,17 @@ module register_file (
   end
 
   // PHY REGISTER ACCESS
-  logic       phy_busy_read;
-  logic       phy_busy_write;
+  // A link reset ends the access in flight, and u_phy drops it as well.
+  logic       phy_busy;
   logic [7:0] phy_last_read;
   logic       phy_start;
 
   // Bit 31 (read) takes precedence when the host sets both request bits.
-  assign phy_start = write_phy_access & (host_word[31] | host_word[30]) & ~phy_busy_read & ~phy_busy_write & ~link_reset_busy;
+  assign phy_start = write_phy_access & (host_word[31] | host_word[30]) & ~phy_busy & ~link_reset_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phy_busy_read <= 1'b0;
-      phy_busy_write <= 1'b0;
+      phy_busy <= 1'b0;
       phy_last_read <= '0;
       phy_req_toggle <= 1'b0;
       phy_req_write <= 1'b0;
@@ -358,21 +357,18 @@ module register_file (
       phy_req_data <= '0;
     end else begin
       if (phy_start) begin
-        phy_busy_read <= host_word[31];
-        phy_busy_write <= ~host_word[31];
+        phy_busy <= 1'b1;
         phy_req_write <= ~host_word[31];
         phy_req_addr <= host_word[27:24];
         phy_req_data <= host_word[7:0];
         phy_req_toggle <= ~phy_req_toggle;
       end else if (link_event[4]) begin
-        phy_busy_read <= 1'b0;
-        phy_busy_write <= 1'b0;
-        if (phy_busy_read) begin
+        phy_busy <= 1'b0;
+        if (phy_busy && !phy_req_write) begin
           phy_last_read <= phy_rd_data;
         end
       end else if (link_reset_busy) begin
-        phy_busy_read <= 1'b0;
-        phy_busy_write <= 1'b0;
+        phy_busy <= 1'b0;
       end
     end
   end
@@ -454,7 +450,7 @@ module register_file (
       ADDR_IRQ_MASK: local_value = {20'd0, irq_mask};
       ADDR_NODE_ID: local_value = {16'd0, node_id};
       ADDR_CYCLE_TIME: local_value = cycle_time;
-      ADDR_PHY_ACCESS: local_value = {phy_busy_read, phy_busy_write, 2'd0, phy_req_addr, phy_last_read, 8'd0, phy_req_data};
+      ADDR_PHY_ACCESS: local_value = {phy_busy, 7'd0, phy_last_read, 16'd0};
       ADDR_BIST_RESULT: local_value = {bist_result_done, 19'd0, bist_fail_mask};
       ADDR_ERROR_COUNT: local_value = {data_crc_errors, header_crc_errors};
       default: local_value = '0;
