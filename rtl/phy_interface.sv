@@ -5,6 +5,7 @@ module phy_interface
   input  logic        clk,
   input  logic        rst_n,              // sys reset, crossing flops
   input  logic        rst_link_n,         // link soft reset, protocol state
+  input  logic        link_block,         // link reset sequence running
 
   // PADS
   input  logic [1:0]  phy_ctl_in,
@@ -113,11 +114,33 @@ module phy_interface
   // STATUS RECEIVER
   logic [13:0] status_shift_q;
   logic [2:0]  status_count_q;
+  logic        status_start;
   logic        status_done;
   logic [15:0] status_word;
 
-  assign status_done = (ctl == CTL_STATUS) && (status_count_q == 3'd7);
-  assign status_word = {status_shift_q[13:0], d_in_q[7:6]};
+  assign status_start = (ctl == CTL_STATUS) && (status_count_q == 3'd0);
+  assign status_done  = (ctl == CTL_STATUS) && (status_count_q == 3'd7);
+  assign status_word  = {status_shift_q[13:0], d_in_q[7:6]};
+
+  // BUS RESET CUT
+  // The bus reset bit is in the second bit pair of the status. The LREQ
+  // transfer in flight is stopped there, and no request starts until the
+  // status has ended and u_link_tx has taken it, because the PHY discards the
+  // transfer and would read any bit after the status as a start bit.
+  logic reset_cut;
+  logic reset_hold_q;
+  logic lreq_stop;
+
+  assign reset_cut = (ctl == CTL_STATUS) && (status_count_q == 3'd1) && d_in_q[7];
+  assign lreq_stop = reset_cut || reset_hold_q;
+
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      reset_hold_q <= 1'b0;
+    end else begin
+      reset_hold_q <= reset_cut || (reset_hold_q && (ctl == CTL_STATUS));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
@@ -315,14 +338,13 @@ module phy_interface
   assign access_pending = (access_req != phy_done_toggle);
 
   // LREQ SERIALIZER
-  // A bus reset status stops a transfer in flight, because the PHY discards it
-  // and would read the remaining bits as a new request.
   // lreq_q is the pad output register and the first stage of the shifter. The
   // count covers one idle cycle after the stop bit before the next start bit.
   logic        lreq_q;
   logic [15:0] lreq_rest_q;
   logic [4:0]  lreq_count_q;
   logic        lreq_free;
+  logic        lreq_ready;
   logic        fast_pending_q;
   logic        load_fast;
   logic        load_bus;
@@ -330,10 +352,11 @@ module phy_interface
   logic        bus_req_allowed;
 
   assign lreq_free       = (lreq_count_q == '0);
+  assign lreq_ready      = lreq_free && !lreq_stop;
   assign bus_req_allowed = link_enable && bus_req && (!request_hold || bus_req_type == REQ_IMM || bus_req_type == REQ_ISO);
-  assign load_fast       = lreq_free && link_enable && (fast_pending_q || (cycle_start_found && iso_armed));
-  assign load_bus        = lreq_free && !load_fast && bus_req_allowed;
-  assign load_access     = lreq_free && !load_fast && !load_bus && access_pending && !access_sent_q && !request_hold;
+  assign load_fast       = lreq_ready && link_enable && (fast_pending_q || (cycle_start_found && iso_armed));
+  assign load_bus        = lreq_ready && !load_fast && bus_req_allowed;
+  assign load_access     = lreq_ready && !load_fast && !load_bus && access_pending && !access_sent_q && !request_hold;
   assign bus_req_ack     = load_bus;
 
   function automatic logic [2:0] lreq_speed(input logic [1:0] speed);
@@ -371,7 +394,7 @@ module phy_interface
         lreq_q       <= 1'b1;
         lreq_rest_q  <= {3'b100, phy_req_addr, 1'b0, 8'd0};
         lreq_count_q <= 5'd9;
-      end else if (status_done && status_word[13]) begin
+      end else if (lreq_stop) begin
         lreq_q       <= 1'b0;
         lreq_count_q <= '0;
       end else if (!lreq_free) begin
@@ -385,19 +408,39 @@ module phy_interface
   assign phy_lreq_out = lreq_q;
 
   // REGISTER ACCESS COMPLETION
-  // A write is done when its stop bit has left, a read when the status that
-  // carries its address arrives. The done toggle is on the sys reset, so an
-  // access cut by a link reset or a bus reset is sent again afterwards.
-  assign access_done      = access_sent_q && phy_req_write && lreq_free;
-  assign access_read_done = access_sent_q && !phy_req_write && status_done && !status_word[12] && (status_word[11:8] == phy_req_addr);
+  // A write is done when its stop bit has left with no status under way, and
+  // a read when a status that began after its stop bit carries its address.
+  // A status that begins with the stop bit on LREQ or earlier is never the
+  // reply. A bus reset status cuts the access, which is sent again whole after
+  // the status. A link reset ends the access on both sides: the core drops its
+  // busy flag, and the done toggle follows the request toggle here.
+  logic reply_open_q;                     // stop bit of the access has left
+  logic status_reply_q;                   // status under way began after it
+
+  assign access_done      = access_sent_q && phy_req_write && lreq_free && (ctl != CTL_STATUS);
+  assign access_read_done = access_sent_q && !phy_req_write && status_done && status_reply_q && !status_word[12] && (status_word[11:8] == phy_req_addr);
 
   always_ff @(posedge clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      access_sent_q <= 1'b0;
-    end else if (load_access) begin
-      access_sent_q <= 1'b1;
-    end else if (access_done || access_read_done || (status_done && status_word[13])) begin
-      access_sent_q <= 1'b0;
+      access_sent_q  <= 1'b0;
+      reply_open_q   <= 1'b0;
+      status_reply_q <= 1'b0;
+    end else begin
+      if (load_access) begin
+        access_sent_q <= 1'b1;
+      end else if (access_done || access_read_done || reset_cut) begin
+        access_sent_q <= 1'b0;
+      end
+
+      if (load_access) begin
+        reply_open_q <= 1'b0;
+      end else if (access_sent_q && lreq_free) begin
+        reply_open_q <= 1'b1;
+      end
+
+      if (status_start) begin
+        status_reply_q <= access_sent_q && reply_open_q;
+      end
     end
   end
 
@@ -410,6 +453,8 @@ module phy_interface
       phy_rd_data     <= status_word[7:0];
     end else if (access_done) begin
       phy_done_toggle <= ~phy_done_toggle;
+    end else if (link_block) begin
+      phy_done_toggle <= access_req;
     end
   end
 

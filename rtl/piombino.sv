@@ -403,6 +403,7 @@ module piombino #(
     .clk                 (clk_sys),
     .rst_n               (rst_sys_n),
     .rst_link_n          (rst_link_n),
+    .link_block          (link_block),
     .phy_ctl_in          (phy_ctl_in),
     .phy_ctl_out         (phy_ctl_out),
     .phy_ctl_oe          (phy_ctl_oe),
