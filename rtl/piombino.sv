@@ -834,10 +834,12 @@ module piombino #(
   );
 
   // SPI AND REGISTERS
-  // The SPI word and toggle flops take the core reset, because SCK is not running when it is released.
+  // The SPI word and toggle flops take the core reset. SCK runs while it is released only in a
+  // frame that rst_n has cut, in which no word completes, so their D inputs hold the reset value.
   spi_slave u_spi (
     .clk             (clk_spi),
     .rst_n           (rst_core_n),
+    .rst_frame_n     (rst_n_in),
     .rst_spi_n       (rst_spi_n),
     .spi_cs_n        (spi_cs_n_in),
     .spi_mosi        (spi_mosi_in),

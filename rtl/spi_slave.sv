@@ -2,6 +2,7 @@
 module spi_slave (
   input  logic        clk,                // spi_sck
   input  logic        rst_n,              // chip reset, word and toggle flops only
+  input  logic        rst_frame_n,        // chip reset pad, ends the frame
   input  logic        rst_spi_n,          // frame reset, bit counter and shift registers
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -22,6 +23,8 @@ module spi_slave (
   logic [31:0] shift_out;
 
   logic word_end;
+  logic frame_start;
+  logic frame_live;
   logic header_end;
   logic write_end;
   logic load_point;
@@ -29,9 +32,23 @@ module spi_slave (
   // The counter wraps every 32 bits. The header ends on bit 16, write words on bits 48, 80 and
   // so on (count 15), and read words are loaded on bits 24, 56 and so on (count 23).
   assign word_end = (bit_count == 5'd15);
+  assign frame_start = (bit_count == 5'd0) & ~header_done;
   assign header_end = word_end & ~header_done;
-  assign write_end = word_end & header_done & ~frame_read;
-  assign load_point = (bit_count == 5'd23) & header_done & frame_read;
+  assign write_end = word_end & header_done & ~frame_read & frame_live;
+  assign load_point = (bit_count == 5'd23) & header_done & frame_read & frame_live;
+
+  // FRAME CUT
+  // rst_n clears frame_live and the first SCK edge of a frame sets it, so that a chip reset in
+  // the middle of a frame ends the frame and its remaining words are ignored. frame_live takes
+  // the pad reset without a synchronizer, because SCK may run while rst_n rises. Its D input then
+  // equals the reset value, and the next frame starts after rst_n has risen.
+  always_ff @(posedge clk or negedge rst_frame_n) begin
+    if (!rst_frame_n) begin
+      frame_live <= 1'b0;
+    end else if (frame_start) begin
+      frame_live <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_spi_n) begin
     if (!rst_spi_n) begin
@@ -75,7 +92,7 @@ module spi_slave (
       spi_word_toggle <= 1'b0;
       spi_load_toggle <= 1'b0;
     end else begin
-      if (header_end) begin
+      if (header_end && frame_live) begin
         spi_word <= {16'd0, shift_in[14:0], spi_mosi};
         spi_word_command <= 1'b1;
         spi_word_toggle <= ~spi_word_toggle;

@@ -113,4 +113,11 @@ reason = "transmit outcome, held from the outcome toggle until the next packet, 
 scheme = "other"
 from = ["u_clk.u_core_reset.synced_n_reg"]
 to = ["spi_load_toggle_reg", "spi_word[*]_reg", "spi_word_command_reg", "spi_word_toggle_reg"]
-reason = "the SPI word flops take the core reset, and SCK is stopped while it is released because the host starts no frame before the chip leaves reset"
+reason = "the SPI word flops take the core reset, and SCK may run while it is released, in a frame that starts as rst_n rises or in one that rst_n has cut; no word completes before the sixteenth SCK edge of a frame, nor at all in a cut frame (frame_live 0), so every D input equals its reset value at the release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.frame_live_reg"]
+modes = ["func"]
+reason = "rst_n clears frame_live asynchronously to end the SPI frame under way; on release its D input is 0 (equal to the reset value) for the rest of that frame, and the next frame's first SCK edge, which sets it, comes after rst_n has risen"
