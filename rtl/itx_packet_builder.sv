@@ -176,51 +176,54 @@ module itx_packet_builder
   end
 
   // PACKET SETUP
-  logic [7:0]         block_count;
-  logic [7:0]         syt_mask;
-  logic [7:0]         syt_block;
-  logic signed [10:0] stride_minus_size;
-  logic [8:0]         stride;
+  logic [7:0] block_count;
+  logic [7:0] syt_mask;
+  logic [7:0] syt_block;
+  logic [8:0] stride;
 
   always_ff @(posedge clk) begin
     if (state == BUILD_SETUP) begin
       block_count <= (packet_blocks < packet_max_blocks) ? packet_blocks : packet_max_blocks;
       syt_mask <= (packet_syt_log2 >= 4'd8) ? 8'hFF : 8'((9'd1 << packet_syt_log2) - 9'd1);
       stride <= {1'b0, packet_dbs} + 9'd1;
-      stride_minus_size <= $signed({3'b000, packet_dbs}) + 11'sd1 - $signed({1'b0, packet_size});
     end
   end
 
   assign syt_block = (8'd0 - packet_dbc) & syt_mask;
 
-  // BLOCK WALK
-  logic [7:0]         walk_index;
-  logic [8:0]         walk_offset;
-  logic [8:0]         walk_sum;
-  logic signed [11:0] walk_wrapped;
-  logic [9:0]         payload_quadlets;
-  logic               syt_found;
-  logic [8:0]         syt_offset;
-  logic               walk_done;
+  // PAYLOAD AND SYT BLOCK
+  // Shift and add over the eight bits of the block counts, most significant bit first, so the header
+  // waits eight cycles whatever the number of blocks. The blocks of a region fit in its size, so the
+  // offset of the SYT block wraps at most once.
+  logic [3:0]  walk_step;
+  logic [2:0]  walk_bit;
+  logic        walk_done;
+  logic [9:0]  payload_quadlets;
+  logic [9:0]  syt_distance;
+  logic        syt_found;
+  logic [10:0] syt_sum;
+  logic [11:0] syt_wrapped;
+  logic [8:0]  syt_offset;
 
-  assign walk_sum = walk_offset + stride;
-  assign walk_wrapped = $signed({3'b000, walk_offset}) + 12'(stride_minus_size);
-  assign walk_done = (walk_index == block_count);
+  assign walk_bit = 3'd7 - walk_step[2:0];
+  assign walk_done = walk_step[3];
+  assign syt_sum = {2'b00, packet_offset} + {1'b0, syt_distance};
+  assign syt_wrapped = {1'b0, syt_sum} - {2'b00, packet_size};
 
   always_ff @(posedge clk) begin
     if (state == BUILD_SETUP) begin
-      walk_index <= '0;
-      walk_offset <= packet_offset;
+      walk_step <= '0;
       payload_quadlets <= '0;
-      syt_found <= 1'b0;
-    end else if ((state == BUILD_WALK) && !walk_done) begin
-      if (walk_index == syt_block) begin
-        syt_found <= 1'b1;
-        syt_offset <= walk_offset;
+      syt_distance <= '0;
+    end else if (state == BUILD_WALK) begin
+      syt_found <= (syt_block < block_count);
+      if (walk_done) begin
+        syt_offset <= syt_wrapped[11] ? syt_sum[8:0] : syt_wrapped[8:0];
+      end else begin
+        walk_step <= walk_step + 4'd1;
+        payload_quadlets <= {payload_quadlets[8:0], 1'b0} + (block_count[walk_bit] ? {2'b00, packet_dbs} : 10'd0);
+        syt_distance <= {syt_distance[8:0], 1'b0} + (syt_block[walk_bit] ? {1'b0, stride} : 10'd0);
       end
-      walk_index <= walk_index + 8'd1;
-      walk_offset <= (walk_wrapped >= 12'sd0) ? walk_wrapped[8:0] : walk_sum;
-      payload_quadlets <= payload_quadlets + {2'b00, packet_dbs};
     end
   end
 
@@ -230,12 +233,23 @@ module itx_packet_builder
   logic [15:0] syt_value;
   logic        stamp_arrived;
   logic [31:0] stage4_word;
+  logic [1:0]  stamp_upper_reduced;
+
+  // The sum can reach 114686, more than twice the tick range. Because 49152 is 3 << 14, the sum
+  // modulo 49152 keeps its low 14 bits and takes its top three bits modulo 3.
+  always_comb begin
+    case (stamp_sum[16:14])
+      3'd1, 3'd4, 3'd7: stamp_upper_reduced = 2'd1;
+      3'd2, 3'd5:       stamp_upper_reduced = 2'd2;
+      default:          stamp_upper_reduced = 2'd0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (stamp_arrived)
       stamp_sum <= {1'b0, stage4_word[15:0]} + {1'b0, packet_transfer_delay};
     if (state == BUILD_SYT_REDUCE)
-      stamp_ticks <= (stamp_sum >= 17'(TICKS_MODULO)) ? 16'(stamp_sum - 17'(TICKS_MODULO)) : stamp_sum[15:0];
+      stamp_ticks <= {stamp_upper_reduced, stamp_sum[13:0]};
     if (state == BUILD_SETUP)
       syt_value <= 16'hFFFF;
     else if (state == BUILD_SYT_CONVERT)
