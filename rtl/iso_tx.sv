@@ -28,6 +28,7 @@ module iso_tx #(
   // CONTEXT FIELDS
   input  logic [NUM_CHANNELS-1:0]       ctx_enable,
   input  logic [NUM_CHANNELS-1:0]       ctx_direction,
+  input  logic [NUM_CHANNELS-1:0]       ctx_port,
   input  logic [NUM_CHANNELS-1:0][5:0]  ctx_channel,
   input  logic [NUM_CHANNELS-1:0][1:0]  ctx_speed,
   input  logic [NUM_CHANNELS-1:0][3:0]  ctx_sy,
@@ -131,6 +132,7 @@ module iso_tx #(
     .sin1_rd_empty       (sin1_rd_empty),
     .ctx_enable          (ctx_enable),
     .ctx_direction       (ctx_direction),
+    .ctx_port            (ctx_port),
     .ctx_bank            (ctx_bank),
     .ctx_base            (ctx_base),
     .ctx_size            (ctx_size),

@@ -18,6 +18,7 @@ module itx_bank_writer #(
   // CONTEXT FIELDS
   input  logic [NUM_CHANNELS-1:0]       ctx_enable,
   input  logic [NUM_CHANNELS-1:0]       ctx_direction,
+  input  logic [NUM_CHANNELS-1:0]       ctx_port,
   input  logic [NUM_CHANNELS-1:0][1:0]  ctx_bank,
   input  logic [NUM_CHANNELS-1:0][8:0]  ctx_base,
   input  logic [NUM_CHANNELS-1:0][9:0]  ctx_size,
@@ -110,6 +111,7 @@ module itx_bank_writer #(
   logic [15:0]           tag_ticks;
   logic                  tag_port;
   logic                  lookup_usable;
+  logic                  lookup_port_match;
   logic                  lookup_other_busy;
   logic [1:0]            lookup_bank;
   logic [8:0]            lookup_base;
@@ -216,8 +218,11 @@ module itx_bank_writer #(
           state <= WRITER_DECIDE;
         end
 
+        // A context takes blocks only from the input port its PORT bit names. The other port can still
+        // be writing the same context only after a PORT change, and the new tag is then dropped, so
+        // that two blocks never share a write offset.
         WRITER_DECIDE: begin
-          if (lookup_usable && !lookup_other_busy && !blocks_full && block_fits) begin
+          if (lookup_usable && lookup_port_match && !lookup_other_busy && !blocks_full && block_fits) begin
             port_active[tag_port] <= 1'b1;
             port_index[tag_port] <= tag_index;
             port_bank[tag_port] <= lookup_bank;
@@ -271,6 +276,7 @@ module itx_bank_writer #(
 
   // REGION SNAPSHOT
   logic       select_usable;
+  logic       select_port_match;
   logic [1:0] select_bank;
   logic [8:0] select_base;
   logic [9:0] select_size;
@@ -281,6 +287,7 @@ module itx_bank_writer #(
 
   always_comb begin
     select_usable = 1'b0;
+    select_port_match = 1'b0;
     select_bank = '0;
     select_base = '0;
     select_size = '0;
@@ -290,6 +297,7 @@ module itx_bank_writer #(
     select_blocks = '0;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
       select_usable |= tag_select[n] & ctx_enable[n] & ~ctx_direction[n];
+      select_port_match |= tag_select[n] & (ctx_port[n] == tag_port);
       select_bank |= {2{tag_select[n]}} & ctx_bank[n];
       select_base |= {9{tag_select[n]}} & ctx_base[n];
       select_size |= {10{tag_select[n]}} & ctx_size[n];
@@ -303,6 +311,7 @@ module itx_bank_writer #(
   always_ff @(posedge clk) begin
     if (state == WRITER_LOOKUP) begin
       lookup_usable <= select_usable;
+      lookup_port_match <= select_port_match;
       lookup_other_busy <= port_active[!tag_port] && (port_index[!tag_port] == tag_index);
       lookup_bank <= select_bank;
       lookup_base <= select_base;

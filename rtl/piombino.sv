@@ -731,6 +731,7 @@ module piombino #(
     .cycle_time_core_valid(cycle_time_core_valid),
     .ctx_enable           (ctx_enable),
     .ctx_direction        (ctx_direction),
+    .ctx_port             (ctx_port),
     .ctx_channel          (ctx_channel),
     .ctx_speed            (ctx_speed),
     .ctx_sy               (ctx_sy),
