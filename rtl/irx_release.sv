@@ -9,6 +9,7 @@ module irx_release
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic [15:0]                   now_ticks,
+  input  logic                          hold,              // isochronous reset under way
 
   // CONTEXTS
   input  logic [NUM_CHANNELS-1:0]       ctx_has_block,
@@ -67,6 +68,7 @@ module irx_release
   logic [3:0]                       in_flight_q;
   logic [15:0]                      block_ticks_q;
   logic [15:0]                      elapsed_q;
+  logic                             hold_q;
 
   logic                             read_req_q;
   logic [1:0]                       read_bank_q;
@@ -100,7 +102,9 @@ module irx_release
   // OUTPUT CREDIT
   // A word counts against the FIFO room from its read until two cycles after its write,
   // to cover the write side room count updating late.
-  assign send_tag   = (state_q == RELEASE_DECIDE) && reached && (port_room > {1'b0, in_flight_q});
+  // No block begins during an isochronous reset. A block already begun is read to its end, because
+  // the output port may have sent its tag and must finish it before the engines are reset.
+  assign send_tag   = (state_q == RELEASE_DECIDE) && reached && !hold_q && (port_room > {1'b0, in_flight_q});
   assign issue_read = (state_q == RELEASE_SEND) && (issued_q != dbs_q) && (port_room > {1'b0, in_flight_q} + 5'd1);
   assign wrote_word = sout0_wr_q | sout1_wr_q;
 
@@ -108,7 +112,9 @@ module irx_release
     if (!rst_n) begin
       in_flight_q <= '0;
       written_q   <= '0;
+      hold_q      <= 1'b1;
     end else begin
+      hold_q      <= hold;
       written_q   <= {written_q[0], wrote_word};
       in_flight_q <= in_flight_q + {3'b0, issue_read | send_tag} - {3'b0, written_q[1]};
     end
@@ -270,7 +276,7 @@ module irx_release
       sout0_wr_q <= (send_tag | (rdata_valid_q & rdata_is_data_q)) & ~port_q;
       sout1_wr_q <= (send_tag | (rdata_valid_q & rdata_is_data_q)) & port_q;
       if (send_tag) begin
-        sout_data_q <= {1'b1, 5'(index_q), 11'b0, block_ticks_q};
+        sout_data_q <= {1'b1, 5'(index_q), dbs_q, 3'b0, block_ticks_q};
       end else begin
         sout_data_q <= {1'b0, rdata_q};
       end

@@ -8,6 +8,7 @@ module iso_rx
   input  logic                          clk,
   input  logic                          rst_n,             // rst_iso_n
   input  logic                          iso_block,
+  input  logic                          iso_reset_busy,
   input  logic                          scan_en,
 
   // PACKETS FROM THE ROUTER
@@ -589,6 +590,7 @@ module iso_rx
     .clk           (clk),
     .rst_n         (rst_n),
     .now_ticks     (now_ticks_q),
+    .hold          (iso_reset_busy),
     .ctx_has_block (ctx_has_block),
     .ctx_clear     (ctx_clear),
     .ctx_port      (ctx_port),

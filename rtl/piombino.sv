@@ -92,6 +92,10 @@ module piombino #(
   logic        sin_hold;
   logic        sin0_held;
   logic        sin1_held;
+  logic        sout0_held;
+  logic        sout1_held;
+  logic        stream0_held;
+  logic        stream1_held;
   logic        link_reset_req;
   logic        link_reset_busy;
   logic        link_block;
@@ -390,8 +394,8 @@ module piombino #(
     .iso_block      (iso_block),
     .iso_abort      (iso_abort),
     .sin_hold       (sin_hold),
-    .sin0_held      (sin0_held),
-    .sin1_held      (sin1_held),
+    .sin0_held      (stream0_held),
+    .sin1_held      (stream1_held),
     .link_reset_req (link_reset_req),
     .link_reset_busy(link_reset_busy),
     .link_block     (link_block),
@@ -633,6 +637,8 @@ module piombino #(
     .port_data   (sout0_data_out),
     .port_valid  (sout0_valid_out),
     .port_start  (sout0_start_out),
+    .sout_hold   (sin_hold),
+    .sout_held   (sout0_held),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .iso_block   (iso_block),
@@ -647,6 +653,8 @@ module piombino #(
     .port_data   (sout1_data_out),
     .port_valid  (sout1_valid_out),
     .port_start  (sout1_start_out),
+    .sout_hold   (sin_hold),
+    .sout_held   (sout1_held),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .iso_block   (iso_block),
@@ -654,6 +662,11 @@ module piombino #(
     .core_wr_data(sout1_wr_data),
     .core_wr_room(sout1_wr_room)
   );
+
+  // An isochronous reset waits for both input ports to stop and for both output ports to finish
+  // the block they have begun.
+  assign stream0_held = sin0_held & sout0_held;
+  assign stream1_held = sin1_held & sout1_held;
 
   // CHANNEL CONTEXTS
   context_store #(
@@ -789,6 +802,7 @@ module piombino #(
     .clk                  (clk_core),
     .rst_n                (rst_iso_n),
     .iso_block            (iso_block),
+    .iso_reset_busy       (iso_reset_busy),
     .scan_en              (scan_en_in),
     .rxiso_valid          (rxiso_valid),
     .rxiso_ready          (rxiso_ready),

@@ -8,12 +8,16 @@ module stream_out (
   output logic        port_valid,
   output logic        port_start,
 
+  // ISO RESET HOLD
+  input  logic        sout_hold,
+  output logic        sout_held,
+
   // CORE SIDE
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        iso_block,
   input  logic        core_wr_en,
-  input  logic [32:0] core_wr_data,
+  input  logic [32:0] core_wr_data,         // tag {1, context, DBS, 3'b0, ticks}
   output logic [4:0]  core_wr_room
 );
 
@@ -21,11 +25,18 @@ module stream_out (
   logic [32:0] rd_data;
   logic        rd_empty;
   logic        unused_full;
+  logic        head_tag;
+  logic        head_data;
   logic        word_idle;
+  logic        block_open;
   logic        send_tag;
+  logic        send_word;
   logic        take_tag;
   logic        tag_held_q;
   logic [4:0]  tag_context_q;
+  logic [7:0]  tag_words_q;
+  logic [7:0]  words_left_q;
+  logic        held_q;
   logic [1:0]  bytes_left_q;
   logic [23:0] shift_q;
   logic [7:0]  data_q;
@@ -50,26 +61,53 @@ module stream_out (
     .rempty (rd_empty)
   );
 
-  // TAG HOLD
+  // BLOCK FRAMING
   // The tag word is held back until the first data word has crossed, because the block must leave
-  // back to back and the crossing of that word would otherwise open a gap after the tag byte. A tag
-  // that meets another tag (a block cut by an isochronous reset) is replaced and never sent.
-  assign word_idle = (bytes_left_q == 2'd0);
-  assign send_tag  = word_idle & tag_held_q & ~rd_empty & ~rd_data[32];
-  assign rd_en     = word_idle & ~rd_empty & ~send_tag;
-  assign take_tag  = rd_en & rd_data[32];
+  // back to back and the crossing of that word would otherwise open a gap after the tag byte. A block
+  // whose tag has left is sent to its last word, also under the hold, and the port then reports itself
+  // held. Under the hold no tag is sent, and a held tag and every word outside an open block are
+  // discarded, so that only whole blocks leave the port.
+  assign head_tag   = ~rd_empty & rd_data[32];
+  assign head_data  = ~rd_empty & ~rd_data[32];
+  assign word_idle  = (bytes_left_q == 2'd0);
+  assign block_open = (words_left_q != 8'd0);
+  assign send_tag   = word_idle & tag_held_q & ~sout_hold & ~block_open & head_data;
+  assign rd_en      = word_idle & ~rd_empty & ~send_tag;
+  assign take_tag   = rd_en & head_tag & ~sout_hold;
+  assign send_word  = rd_en & head_data & block_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_held_q <= 1'b0;
       tag_context_q <= '0;
-    end else if (take_tag) begin
-      tag_held_q <= 1'b1;
-      tag_context_q <= rd_data[31:27];
-    end else if (send_tag) begin
-      tag_held_q <= 1'b0;
+      tag_words_q <= '0;
+      words_left_q <= '0;
+    end else begin
+      if (take_tag) begin
+        tag_held_q <= 1'b1;
+        tag_context_q <= rd_data[31:27];
+        tag_words_q <= rd_data[26:19];
+      end else if (send_tag || sout_hold) begin
+        tag_held_q <= 1'b0;
+      end
+
+      if (take_tag)
+        words_left_q <= '0;
+      else if (send_tag)
+        words_left_q <= tag_words_q;
+      else if (send_word)
+        words_left_q <= words_left_q - 8'd1;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      held_q <= 1'b0;
+    else
+      held_q <= sout_hold & ~block_open & word_idle;
+  end
+
+  assign sout_held = held_q;
 
   // BYTE SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,7 +117,7 @@ module stream_out (
     end else if (!word_idle) begin
       bytes_left_q <= bytes_left_q - 2'd1;
       shift_q <= {shift_q[15:0], 8'd0};
-    end else if (rd_en & ~rd_data[32]) begin
+    end else if (send_word) begin
       bytes_left_q <= 2'd3;
       shift_q <= rd_data[23:0];
     end
@@ -99,7 +137,7 @@ module stream_out (
       data_q <= {3'd0, tag_context_q};
       valid_q <= 1'b1;
       start_q <= 1'b1;
-    end else if (rd_en & ~rd_data[32]) begin
+    end else if (send_word) begin
       data_q <= rd_data[31:24];
       valid_q <= 1'b1;
       start_q <= 1'b0;
