@@ -23,6 +23,7 @@ module clock_reset (
 
   // ISO RESET SEQUENCE
   input  logic iso_reset_req,
+  input  logic iso_reset_hold,
   output logic iso_reset_busy,
   output logic iso_block,
   output logic iso_abort,
@@ -272,6 +273,7 @@ module clock_reset (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .start      (iso_reset_req),
+    .hold_reset (iso_reset_hold),
     .held       (held_core),
     .busy       (iso_reset_busy),
     .iso_hold   (iso_hold),

@@ -3,6 +3,7 @@ module iso_reset_seq (
   input  logic clk,
   input  logic rst_n,
   input  logic start,
+  input  logic hold_reset,               // a BIST run, which overwrites the engines' memories
   input  logic held,                     // both stream inputs stopped, synchronized
   output logic busy,
   output logic iso_hold,
@@ -40,7 +41,7 @@ module iso_reset_seq (
       case (state_q)
         IDLE: begin
           reset_n_q <= 1'b1;
-          if (start) begin
+          if (start || hold_reset) begin
             hold_q <= 1'b1;
             state_q <= WAIT_HELD;
           end
@@ -64,9 +65,12 @@ module iso_reset_seq (
           end
         end
 
+        // The engines stay in reset to the end of a BIST run, so that no region count or pointer
+        // describes data the run has overwritten.
         RESET: begin
-          count_q <= count_q - 4'd1;
-          if (count_q == 4'd0) begin
+          if (count_q != 4'd0) begin
+            count_q <= count_q - 4'd1;
+          end else if (!hold_reset) begin
             reset_n_q <= 1'b1;
             count_q <= 4'd1;
             state_q <= RELEASE;

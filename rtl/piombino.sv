@@ -390,6 +390,7 @@ module piombino #(
     .rst_iso_n      (rst_iso_n),
     .rst_link_n     (rst_link_n),
     .iso_reset_req  (iso_reset_req),
+    .iso_reset_hold (bist_busy),
     .iso_reset_busy (iso_reset_busy),
     .iso_block      (iso_block),
     .iso_abort      (iso_abort),
