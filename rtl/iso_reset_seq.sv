@@ -56,21 +56,22 @@ module iso_reset_seq (
           end
         end
 
+        // The engines stay blocked to the end of a BIST run and are reset after it, so that no region
+        // count or pointer describes data the run has overwritten. The reset must wait, because the
+        // bank wrappers' read registers take it too.
         BLOCK: begin
-          count_q <= count_q - 4'd1;
-          if (count_q == 4'd0) begin
+          if (count_q != 4'd0) begin
+            count_q <= count_q - 4'd1;
+          end else if (!hold_reset) begin
             reset_n_q <= 1'b0;
             count_q <= 4'd15;
             state_q <= RESET;
           end
         end
 
-        // The engines stay in reset to the end of a BIST run, so that no region count or pointer
-        // describes data the run has overwritten.
         RESET: begin
-          if (count_q != 4'd0) begin
-            count_q <= count_q - 4'd1;
-          end else if (!hold_reset) begin
+          count_q <= count_q - 4'd1;
+          if (count_q == 4'd0) begin
             reset_n_q <= 1'b1;
             count_q <= 4'd1;
             state_q <= RELEASE;
