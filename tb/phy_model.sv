@@ -28,6 +28,7 @@ module phy_model
   bit reset_window = 0;                // truncated transfers are expected
   bit verbose = 0;
   bit scan_mode = 0;                   // the chip is in test mode, so its PHY pads carry no protocol
+  bit fair_hold = 0;                   // FairReq held but not granted
   int ack_script[$];
 
   int errors = 0;
@@ -57,6 +58,7 @@ module phy_model
   int register_reads = 0;
   event cycle_start_done;
   event packet_done;
+  event link_data_start;               // first data cycle after a grant
   longint cycle_starts_sent = 0;
   longint cycle_starts_received = 0;
   realtime last_cycle_start_end;
@@ -333,6 +335,7 @@ module phy_model
         if (ctl === 2'b10) begin
           receiving = 1;
           packet.first_cycle = cycle;
+          ->link_data_start;
         end else if (ctl === 2'b01) begin
           held++;
           if (held > HOLD_LIMIT) begin
@@ -623,7 +626,7 @@ module phy_model
           pending_pri = 0;
           grant(REQ_PRI, pri_speed, packet);
           handle_from_link(packet);
-        end else if (pending_fair) begin
+        end else if (pending_fair && !fair_hold) begin
           pending_fair = 0;
           grant(REQ_FAIR, fair_speed, packet);
           handle_from_link(packet);

@@ -455,6 +455,8 @@
     wait_cycle_starts(1);
   endtask
 
+  `include "tests_queues.svh"
+
   // ASYNCHRONOUS QUEUES
   task automatic test_async();
     quadlet_t header[$];
@@ -639,6 +641,9 @@
           fail($sformatf("retried block write %0d acknowledged %0d", index, packet.ack_received));
         check_received(0, header, data, $sformatf("retried block write %0d", index));
       end
+    receive_queue_room();
+    transmit_queue_depth();
+    link_reset_in_async_packet();
   endtask
 
   // PHY TIMING (R3)
@@ -1029,6 +1034,7 @@
     note("bist: a run started in traffic passes, and traffic resumes after an iso reset");
     chip_reset(200.0);
     wait_cycles(4);
+    queue_before_bist();
     clear_status();
     run_bist(0, result);
     if (result !== 32'h8000_0000)
@@ -1037,6 +1043,7 @@
     if (!value[STATUS_BIST_DONE] || value[STATUS_BIST_FAIL])
       fail($sformatf("STATUS %08h after a clean BIST", value));
     expect_reg(REG_CONTROL, CONTROL_RESET_VALUE, 32'h0000_0133, "CONTROL after BIST");
+    queues_after_bist();
     clear_status();
     run_bist(1, result);
     if (result !== 32'h8000_0020)
@@ -1890,6 +1897,7 @@
     expect_reg(REG_IRQ_MASK, 32'h0000_0003, '1, "IRQ_MASK after CS cut one bit short");
     spi.cs_high_ns = 50.0;
     reg_write(REG_IRQ_MASK, 32'h0);
+    reset_in_spi_burst();
 
     // iso reset swept against the stream input crossings
     start_small_traffic();

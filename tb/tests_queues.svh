@@ -1,0 +1,317 @@
+  // QUEUE HELPERS
+  function automatic void read_request(logic [15:0] destination, int label, output quadlet_t header[$]);
+    header = '{{destination, 6'(label), 2'b01, 4'h4, 4'h0}, {BENCH_NODE_ID, 16'hFFFF},
+               32'hF000_0400 + 32'(label << 4)};
+  endfunction
+
+  function automatic void write_response(int label, output quadlet_t header[$]);
+    header = '{{CHIP_NODE_ID, 6'(label), 2'b01, 4'h2, 4'h0}, {BENCH_NODE_ID, 16'h0000}, 32'h0};
+  endfunction
+
+  // Length quadlet, then header and data, with the length quadlet's unlisted bits left unchecked.
+  function automatic void expect_queued(quadlet_t header[$], quadlet_t data[$], inout quadlet_t words[$],
+                                        inout quadlet_t masks[$]);
+    words.push_back({16'(header.size() + data.size()), 12'h000, header[0][7:4]});
+    masks.push_back(32'hFFFF_000F);
+    foreach (header[index]) begin
+      words.push_back(header[index]);
+      masks.push_back('1);
+    end
+    foreach (data[index]) begin
+      words.push_back(data[index]);
+      masks.push_back('1);
+    end
+  endfunction
+
+  task automatic expect_queue_status(bit response, int packets, int quadlets, string what);
+    logic [31:0] value;
+    reg_read(response ? REG_RX_RSP_STATUS : REG_RX_REQ_STATUS, value);
+    if (value !== {7'b0, 9'(quadlets), 8'b0, 8'(packets)})
+      fail($sformatf("%s: receive queue status %08h, expected %0d packets in %0d quadlets", what, value, packets,
+                     quadlets));
+  endtask
+
+  // The whole queue is read in one burst, as many quadlets as the status gives, so that it ends empty.
+  task automatic drain_and_check(bit response, quadlet_t words[$], quadlet_t masks[$], string what);
+    logic [31:0] value;
+    quadlet_t read[$];
+    int used;
+    reg_read(response ? REG_RX_RSP_STATUS : REG_RX_REQ_STATUS, value);
+    used = int'(value[24:16]);
+    if (used != words.size())
+      fail($sformatf("%s: %0d quadlets queued, expected %0d", what, used, words.size()));
+    if (used > 0)
+      spi.read(response ? REG_RX_RSP_DATA : REG_RX_REQ_DATA, used, read);
+    foreach (words[index])
+      if (index < used && ((read[index] ^ words[index]) & masks[index]) != 0) begin
+        fail($sformatf("%s: queue quadlet %0d is %08h, expected %08h", what, index, read[index], words[index]));
+        break;
+      end
+    expect_queue_empty(response, {what, ", after the read"});
+  endtask
+
+  task automatic send_packets(bus_packet packets[$]);
+    foreach (packets[index])
+      phy.async_queue.push_back(packets[index]);
+    wait_done(packets[packets.size() - 1]);
+  endtask
+
+  // RECEIVE QUEUE ROOM
+  // Each packet for this node is taken only when the queue has room for its length quadlet, header and data.
+  task automatic receive_queue_room();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    quadlet_t words[$];
+    quadlet_t masks[$];
+    bus_packet packet;
+    bus_packet packets[$];
+    note("async: receive queue room from the packet's own size, 257 quadlets into an empty queue, exact fill");
+
+    // 257 quadlets into an empty queue
+    write_request(CHIP_NODE_ID, 30, 252, 30, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_BUSY_X)
+      fail($sformatf("RX room: block write of 257 queue quadlets into an empty queue acknowledged %0d, expected busy_X",
+                     packet.ack_received));
+    expect_queue_status(0, 0, 0, "RX room: request queue after the 257-quadlet block write");
+
+    // 155 quadlets with 116 used
+    words = {};
+    masks = {};
+    packets = {};
+    for (int index = 0; index < 29; index++) begin
+      read_request(CHIP_NODE_ID, index, header);
+      packets.push_back(build_async(header, {}, FAULT_NONE));
+      expect_queued(header, {}, words, masks);
+    end
+    send_packets(packets);
+    foreach (packets[index])
+      if (packets[index].ack_received != ACK_PENDING)
+        fail($sformatf("RX room: quadlet read request %0d acknowledged %0d", index, packets[index].ack_received));
+    expect_queue_status(0, 29, 116, "RX room: 29 quadlet read requests");
+    write_request(CHIP_NODE_ID, 31, 150, 31, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_BUSY_X)
+      fail($sformatf("RX room: block write of 155 queue quadlets with 116 of 256 used acknowledged %0d, expected busy_X",
+                     packet.ack_received));
+
+    // broadcast quadlet write with 120 used
+    read_request(CHIP_NODE_ID, 29, header);
+    packet = build_async(header, {}, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_PENDING)
+      fail($sformatf("RX room: quadlet read request 29 acknowledged %0d", packet.ack_received));
+    expect_queued(header, {}, words, masks);
+    write_request(BROADCAST_ID, 32, 0, 32, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    expect_queued(header, data, words, masks);
+    expect_queue_status(0, 31, 125, "RX room: broadcast quadlet write with 120 of 256 quadlets used");
+
+    // exact fill to 256, then one more
+    write_request(CHIP_NODE_ID, 33, 126, 33, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_PENDING)
+      fail($sformatf("RX room: block write of 131 queue quadlets with 125 of 256 used acknowledged %0d, expected pending",
+                     packet.ack_received));
+    else
+      expect_queued(header, data, words, masks);
+    read_request(CHIP_NODE_ID, 34, header);
+    packet = build_async(header, {}, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_BUSY_X)
+      fail($sformatf("RX room: quadlet read request into a full queue acknowledged %0d, expected busy_X",
+                     packet.ack_received));
+    drain_and_check(0, words, masks, "RX room: request queue");
+
+    // 5 quadlets with 120 used in the response queue
+    words = {};
+    masks = {};
+    packets = {};
+    for (int index = 0; index < 30; index++) begin
+      write_response(index, header);
+      packets.push_back(build_async(header, {}, FAULT_NONE));
+      expect_queued(header, {}, words, masks);
+    end
+    send_packets(packets);
+    foreach (packets[index])
+      if (packets[index].ack_received != ACK_COMPLETE)
+        fail($sformatf("RX room: write response %0d acknowledged %0d", index, packets[index].ack_received));
+    expect_queue_status(1, 30, 120, "RX room: 30 write responses");
+    header = '{{CHIP_NODE_ID, 6'd30, 2'b01, 4'h6, 4'h0}, {BENCH_NODE_ID, 16'h0000}, 32'h0, 32'h5EED_0030};
+    packet = build_async(header, {}, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_COMPLETE)
+      fail($sformatf("RX room: quadlet read response of 5 queue quadlets with 120 of 256 used acknowledged %0d, expected complete",
+                     packet.ack_received));
+    else
+      expect_queued(header, {}, words, masks);
+    drain_and_check(1, words, masks, "RX room: response queue");
+  endtask
+
+  // TRANSMIT QUEUE DEPTH
+  // Five requests of 12 quadlets are committed while the fair grant is withheld.
+  task automatic transmit_queue_depth();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    logic [31:0] value;
+    note("async: five requests committed behind a withheld fair grant are all kept and sent in order");
+    phy.fair_hold = 1;
+    for (int index = 0; index < 5; index++) begin
+      write_request(16'hFFC5, 40 + index, 8, 40 + index, header, data);
+      host_send(0, header, data, 1);
+    end
+    reg_read(REG_TX_STATUS, value);
+    if (value[15:12] != 5)
+      fail($sformatf("TX queue: %0d packets queued after five commits of 12 quadlets, expected 5 (ASYNC_TX_STATUS %08h)",
+                     value[15:12], value));
+    phy.fair_hold = 0;
+    for (int index = 0; index < 5; index++) begin
+      write_request(16'hFFC5, 40 + index, 8, 40 + index, header, data);
+      expect_async(header, data, 40000.0, packet, $sformatf("TX queue: committed packet %0d of 5", index));
+    end
+    wait_cycles(200);
+    reg_read(REG_TX_STATUS, value);
+    if (value[15:12] != 0 || value[8])
+      fail($sformatf("TX queue: ASYNC_TX_STATUS %08h after the five packets went out", value));
+  endtask
+
+  // LINK RESET IN A TRANSMITTED PACKET
+  // A 150-quadlet block read response lasts about 50 us at S100, and the link reset lands about 70 bytes in.
+  task automatic link_reset_in_async_packet();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    logic [31:0] value;
+    note("async: link reset while a 150-quadlet response is on the bus, then a later request");
+    header = '{{16'hFFC5, 6'd50, 2'b01, 4'h7, 4'h0}, {CHIP_NODE_ID, 16'h0000}, 32'h0, {16'd600, 16'h0000}};
+    data = {};
+    for (int index = 0; index < 150; index++)
+      data.push_back(block_quadlet(6, 50, 0, index + 1));
+    clear_status();
+    phy.ack_script = '{ACK_NONE};
+    open_loss_window();
+    fork
+      host_send(1, header, data, 1);
+      begin
+        @(phy.link_data_start);
+        wait_cycles(4 * 40);
+        reg_write(REG_CONTROL, control | CONTROL_LINK_RESET);
+      end
+    join
+    wait_control_clear(CONTROL_LINK_RESET, 20000.0, "link reset in an asynchronous packet");
+    wait_cycles(1000);
+    phy.ack_script = {};
+    async_from_link = {};
+    close_loss_window();
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_TX_ERROR])
+      fail($sformatf("TX outcome: no TX_ERROR after a link reset cut the packet in flight (STATUS %08h)", value));
+    reg_read(REG_TX_STATUS, value);
+    if (!value[9] || value[8] || value[15:12] != 0)
+      fail($sformatf("TX outcome: ASYNC_TX_STATUS %08h after a link reset cut the packet in flight, expected missing and the packet freed",
+                     value));
+
+    write_request(16'hFFC5, 51, 0, 51, header, data);
+    host_send(0, header, data, 1);
+    expect_async(header, data, 60000.0, packet, "TX outcome: request committed after the link reset");
+  endtask
+
+  // RECEIVE QUEUES AFTER BIST
+  // Three responses of 8 quadlets are left in the queue across a BIST run, which overwrites them.
+  task automatic queue_before_bist();
+    quadlet_t header[$];
+    bus_packet packets[$];
+    note("bist: receive queues read empty after a run that overwrote queued packets, and traffic follows");
+    link_up(0);
+    for (int index = 0; index < 3; index++) begin
+      header = '{{CHIP_NODE_ID, 6'(60 + index), 2'b01, 4'h7, 4'h0}, {BENCH_NODE_ID, 16'h0000}, 32'h0,
+                 {16'd12, 16'h0000}};
+      packets.push_back(build_async(header, '{32'h0B15_0000 + 32'(index), 32'h0B15_0100, 32'h0B15_0200},
+                                    FAULT_NONE));
+    end
+    send_packets(packets);
+    expect_queue_status(1, 3, 24, "BIST queues: three block read responses before BIST");
+    set_control(CONTROL_RESET_VALUE);
+  endtask
+
+  task automatic queues_after_bist();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    quadlet_t words[$];
+    quadlet_t masks[$];
+    bus_packet packet;
+    expect_queue_status(1, 0, 0, "BIST queues: response queue after BIST");
+    expect_queue_status(0, 0, 0, "BIST queues: request queue after BIST");
+
+    // The host reads the 24 quadlets it had seen queued, which BIST has overwritten.
+    spi.read(REG_RX_RSP_DATA, 24, words);
+    expect_queue_status(1, 0, 0, "BIST queues: response queue after reading the overwritten quadlets");
+
+    link_up(0);
+    words = {};
+    masks = {};
+    header = '{{CHIP_NODE_ID, 6'd63, 2'b01, 4'h6, 4'h0}, {BENCH_NODE_ID, 16'h0000}, 32'h0, 32'h0B15_0300};
+    packet = build_async(header, {}, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_COMPLETE)
+      fail($sformatf("BIST queues: response after BIST acknowledged %0d", packet.ack_received));
+    expect_queued(header, {}, words, masks);
+    expect_queue_status(1, 1, 5, "BIST queues: one response after BIST");
+    drain_and_check(1, words, masks, "BIST queues: response queue after BIST");
+    words = {};
+    masks = {};
+    write_request(CHIP_NODE_ID, 62, 8, 62, header, data);
+    packet = build_async(header, data, FAULT_NONE);
+    send_async_packet(packet);
+    if (packet.ack_received != ACK_PENDING)
+      fail($sformatf("BIST queues: request after BIST acknowledged %0d", packet.ack_received));
+    expect_queued(header, data, words, masks);
+    drain_and_check(0, words, masks, "BIST queues: request queue after BIST");
+    set_control(CONTROL_RESET_VALUE);
+  endtask
+
+  // RST_N IN AN SPI BURST
+  // A four-word burst from IRQ_MASK has rst_n low for 100 ns in its second word. No word of the frame
+  // may land after the reset, so CONTROL keeps its reset value and the chip keeps LPS.
+  task automatic reset_in_spi_burst();
+    logic [31:0] words[$];
+    logic [31:0] value;
+    note("resets: rst_n in the second word of a four-word SPI burst, then a normal frame");
+    words = '{32'h0000_0000, 32'h0000_FFC3, 32'h0000_0023, 32'h0000_0FFF};
+    phy.reset_window = 1;
+    fork
+      spi.write(REG_IRQ_MASK, words);
+      begin
+        #((16 + 32 + 12) * 2 * SPI_HALF_NS);
+        rst_n = 1'b0;
+        bench_flush();
+        phy.pending_iso = 0;
+        phy.pending_fair = 0;
+        phy.pending_pri = 0;
+        phy.pending_imm = 0;
+        #(100.0);
+        rst_n = 1'b1;
+      end
+    join
+    reg_read(REG_CONTROL, value);
+    if ((value & 32'h0000_033F) !== CONTROL_RESET_VALUE)
+      fail($sformatf("SPI frame after rst_n: CONTROL reads %08h, expected its reset value %08h", value,
+                     CONTROL_RESET_VALUE));
+    expect_reg(REG_NODE_ID, 32'h0000_FFC0, '1, "SPI frame after rst_n: NODE_ID");
+    expect_reg(REG_IRQ_MASK, 32'h0, '1, "SPI frame after rst_n: IRQ_MASK");
+
+    // next frame
+    set_control(CONTROL_RESET_VALUE);
+    reg_write(REG_IRQ_MASK, 32'h0000_0A05);
+    expect_reg(REG_IRQ_MASK, 32'h0000_0A05, '1, "SPI frame after rst_n: next frame to IRQ_MASK");
+    reg_write(REG_IRQ_MASK, 32'h0);
+    clear_status();
+    link_up(0);
+    wait_cycles(50);
+    phy.reset_window = 0;
+  endtask
