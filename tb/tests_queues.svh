@@ -63,9 +63,11 @@
     quadlet_t data[$];
     quadlet_t words[$];
     quadlet_t masks[$];
+    quadlet_t none[$];
     bus_packet packet;
     bus_packet packets[$];
     note("async: receive queue room from the packet's own size, 257 quadlets into an empty queue, exact fill");
+    watchdog_ns = 4000000.0;
 
     // 257 quadlets into an empty queue
     write_request(CHIP_NODE_ID, 30, 252, 30, header, data);
@@ -82,8 +84,8 @@
     packets = {};
     for (int index = 0; index < 29; index++) begin
       read_request(CHIP_NODE_ID, index, header);
-      packets.push_back(build_async(header, {}, FAULT_NONE));
-      expect_queued(header, {}, words, masks);
+      packets.push_back(build_async(header, none, FAULT_NONE));
+      expect_queued(header, none, words, masks);
     end
     send_packets(packets);
     foreach (packets[index])
@@ -99,11 +101,11 @@
 
     // broadcast quadlet write with 120 used
     read_request(CHIP_NODE_ID, 29, header);
-    packet = build_async(header, {}, FAULT_NONE);
+    packet = build_async(header, none, FAULT_NONE);
     send_async_packet(packet);
     if (packet.ack_received != ACK_PENDING)
       fail($sformatf("RX room: quadlet read request 29 acknowledged %0d", packet.ack_received));
-    expect_queued(header, {}, words, masks);
+    expect_queued(header, none, words, masks);
     write_request(BROADCAST_ID, 32, 0, 32, header, data);
     packet = build_async(header, data, FAULT_NONE);
     send_async_packet(packet);
@@ -120,7 +122,7 @@
     else
       expect_queued(header, data, words, masks);
     read_request(CHIP_NODE_ID, 34, header);
-    packet = build_async(header, {}, FAULT_NONE);
+    packet = build_async(header, none, FAULT_NONE);
     send_async_packet(packet);
     if (packet.ack_received != ACK_BUSY_X)
       fail($sformatf("RX room: quadlet read request into a full queue acknowledged %0d, expected busy_X",
@@ -133,8 +135,8 @@
     packets = {};
     for (int index = 0; index < 30; index++) begin
       write_response(index, header);
-      packets.push_back(build_async(header, {}, FAULT_NONE));
-      expect_queued(header, {}, words, masks);
+      packets.push_back(build_async(header, none, FAULT_NONE));
+      expect_queued(header, none, words, masks);
     end
     send_packets(packets);
     foreach (packets[index])
@@ -142,13 +144,13 @@
         fail($sformatf("RX room: write response %0d acknowledged %0d", index, packets[index].ack_received));
     expect_queue_status(1, 30, 120, "RX room: 30 write responses");
     header = '{{CHIP_NODE_ID, 6'd30, 2'b01, 4'h6, 4'h0}, {BENCH_NODE_ID, 16'h0000}, 32'h0, 32'h5EED_0030};
-    packet = build_async(header, {}, FAULT_NONE);
+    packet = build_async(header, none, FAULT_NONE);
     send_async_packet(packet);
     if (packet.ack_received != ACK_COMPLETE)
       fail($sformatf("RX room: quadlet read response of 5 queue quadlets with 120 of 256 used acknowledged %0d, expected complete",
                      packet.ack_received));
     else
-      expect_queued(header, {}, words, masks);
+      expect_queued(header, none, words, masks);
     drain_and_check(1, words, masks, "RX room: response queue");
   endtask
 
@@ -240,6 +242,7 @@
   endtask
 
   task automatic queues_after_bist();
+    quadlet_t none[$];
     quadlet_t header[$];
     quadlet_t data[$];
     quadlet_t words[$];
@@ -256,11 +259,11 @@
     words = {};
     masks = {};
     header = '{{CHIP_NODE_ID, 6'd63, 2'b01, 4'h6, 4'h0}, {BENCH_NODE_ID, 16'h0000}, 32'h0, 32'h0B15_0300};
-    packet = build_async(header, {}, FAULT_NONE);
+    packet = build_async(header, none, FAULT_NONE);
     send_async_packet(packet);
     if (packet.ack_received != ACK_COMPLETE)
       fail($sformatf("BIST queues: response after BIST acknowledged %0d", packet.ack_received));
-    expect_queued(header, {}, words, masks);
+    expect_queued(header, none, words, masks);
     expect_queue_status(1, 1, 5, "BIST queues: one response after BIST");
     drain_and_check(1, words, masks, "BIST queues: response queue after BIST");
     words = {};
@@ -306,12 +309,11 @@
     expect_reg(REG_IRQ_MASK, 32'h0, '1, "SPI frame after rst_n: IRQ_MASK");
 
     // next frame
-    set_control(CONTROL_RESET_VALUE);
     reg_write(REG_IRQ_MASK, 32'h0000_0A05);
     expect_reg(REG_IRQ_MASK, 32'h0000_0A05, '1, "SPI frame after rst_n: next frame to IRQ_MASK");
-    reg_write(REG_IRQ_MASK, 32'h0);
-    clear_status();
+
+    // The cycle timer restarted with rst_n, so traffic waits until received cycle starts have loaded it.
     link_up(0);
-    wait_cycles(50);
+    wait_cycle_starts(1);
     phy.reset_window = 0;
   endtask
