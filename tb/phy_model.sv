@@ -639,4 +639,38 @@ module phy_model
     status_queue.push_back(16'h2000);
   endtask
 
+  // STATUS TIMED TO A TRANSFER
+  // The status starts at the edge where the PHY samples the given bit of the next LREQ transfer (bit 1 is the
+  // start bit). A bus reset status drops the transfer in flight, every bit sampled while it is sent and the held
+  // requests, so a 1 that the link sends after the status is read as a new start bit.
+  longint status_end_cycle;
+
+  task automatic status_at_transfer_bit(logic [15:0] word, int bit_index);
+    bit started;
+    started = 0;
+    forever begin
+      @(negedge sysclk);
+      #0.1;
+      if (lreq_count == 1)
+        started = 1;
+      if (started && lreq_count == bit_index)
+        break;
+    end
+
+    // keeps the main loop off the bus until the status has ended
+    idle = -12;
+    fork
+      send_status(word);
+      if (word[13]) begin
+        repeat (7) @(negedge sysclk);
+        #0.1;
+        lreq_count = 0;
+        pending_iso = 0;
+        pending_pri = 0;
+        pending_fair = 0;
+      end
+    join
+    status_end_cycle = cycle;
+  endtask
+
 endmodule
