@@ -355,6 +355,7 @@
                      signed_ticks_difference(chip_ticks % TICK_WRAP, bench_ticks % TICK_WRAP)));
 
     status_set_against_clear();
+    phy_access_format();
   endtask
 
   // STATUS SET AGAINST CLEAR
@@ -891,6 +892,8 @@
     expect_status_bit(STATUS_CYCLE_LOST, 1, "CYCLE_LOST after a missing cycle start");
     if (tx_packets[0] < 8)
       fail($sformatf("phy_timing: %0d CIP-only packets", tx_packets[0]));
+    read_reply_after_stop();
+    bus_reset_in_transfers();
   endtask
 
   // ISOCHRONOUS RECEIVE
@@ -1933,6 +1936,7 @@
     wait_cycle_starts(3);
     check_drained("resets");
     print_traffic("resets");
+    link_reset_in_access();
   endtask
 
   // SOFT RESETS IN FLIGHT (R12 and the second review cases)
@@ -2054,3 +2058,5 @@
     check_drained("soft_resets");
     print_traffic("soft_resets");
   endtask
+
+  `include "tests_phy_access.svh"
