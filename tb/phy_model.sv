@@ -29,6 +29,11 @@ module phy_model
   bit verbose = 0;
   bit scan_mode = 0;                   // the chip is in test mode, so its PHY pads carry no protocol
   int ack_script[$];
+  bit hold_arb_reset_gap = 0;          // no arbitration reset gap status of its own
+  bit gap_status_before_cycle_start = 0; // next cycle start follows an arbitration reset gap status
+  bit iso_grants_withheld = 0;         // hold every IsoReq without a grant
+  int iso_grants_in_request = 0;       // grants of the held IsoReq given in the next LREQ transfer
+  bit grant_logging = 0;
 
   int errors = 0;
 
@@ -48,6 +53,11 @@ module phy_model
   } request_t;
 
   request_t request_log[$];
+  bus_packet grant_log[$];
+  logic [15:0] last_status_word;
+  longint last_status_cycle = -1;
+  bit iso_held = 0;
+  int iso_held_speed;
   int r3_latency[$];
   int r3_speed[$];
   real share_log[$];
@@ -291,6 +301,8 @@ module phy_model
       d_drive = {word[15 - 2 * index -: 2], 6'b0};
       next_cycle();
     end
+    last_status_word = word;
+    last_status_cycle = cycle - 1;
     ctl_drive = 2'b00;
     d_drive = 8'h00;
   endtask
@@ -435,6 +447,8 @@ module phy_model
 
   task automatic handle_from_link(bus_packet packet);
     int code;
+    if (grant_logging)
+      grant_log.push_back(packet);
     idle = 0;
     subaction_status_sent = 0;
     arbitration_status_sent = 0;
@@ -546,6 +560,20 @@ module phy_model
         end
       end
 
+      // A withheld IsoReq is granted while the next request is on LREQ, as a PHY that holds the older one.
+      if (pending_iso && (iso_grants_withheld || iso_grants_in_request > 0)) begin
+        pending_iso = 0;
+        iso_held = 1;
+        iso_held_speed = iso_speed;
+      end
+      if (iso_held && iso_grants_in_request > 0 && lreq_count == 4 && idle >= 2) begin
+        iso_held = 0;
+        iso_grants_in_request--;
+        grant(REQ_ISO, iso_held_speed, packet);
+        handle_from_link(packet);
+        continue;
+      end
+
       // status answers
       if (status_queue.size() > 0 && idle >= 2) begin
         send_status(status_queue.pop_front());
@@ -560,6 +588,11 @@ module phy_model
             fail("no PHY register write arrived before the held cycle start");
           cycle_start_on_write = 0;
           cycle_start_pending = 0;
+          if (gap_status_before_cycle_start) begin
+            gap_status_before_cycle_start = 0;
+            send_status(16'hC000);
+            next_cycle();
+          end
           send_cycle_start();
           continue;
         end
@@ -604,6 +637,8 @@ module phy_model
       end
 
       // asynchronous period
+      if (hold_arb_reset_gap)
+        arbitration_status_sent = 1;
       if (idle >= SUBACTION_GAP && !subaction_status_sent) begin
         subaction_status_sent = 1;
         send_status(16'h4000);

@@ -846,6 +846,7 @@
     real latency;
     note("phy_timing: cycle start to IsoReq at most 5 SYSCLK cycles at S100 and S400 (R3)");
     note("phy_timing: PHY register write in flight at a cycle start, false cycle start with a bad header CRC");
+    note("phy_timing: FairReq at a cycle start and before an ImmReq, held IsoReq grants, IsoReq after a dropped round");
     note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
     note("phy_timing: register reads and fair requests arriving during a cycle start wait behind the IsoReq");
     watchdog_ns = 7000000.0;
@@ -891,6 +892,12 @@
     expect_status_bit(STATUS_CYCLE_LOST, 1, "CYCLE_LOST after a missing cycle start");
     if (tx_packets[0] < 8)
       fail($sformatf("phy_timing: %0d CIP-only packets", tx_packets[0]));
+
+    // link transmit and arbitration
+    fair_request_at_cycle_start();
+    fair_request_before_ack(120.0, 1);
+    held_iso_grant();
+    iso_request_after_dropped_round();
   endtask
 
   // ISOCHRONOUS RECEIVE
@@ -1177,6 +1184,7 @@
     int async_before;
     note("master: the chip as cycle master sends a cycle start every 125 us at S100 after a PriReq");
     note("master: eight transmit contexts and asynchronous requests both progress in every cycle");
+    note("master: a cycle start granted late carries the timer offset at its grant");
     chip_reset(200.0);
     wait_cycles(4);
     phy.master_enable = 0;
@@ -1237,6 +1245,7 @@
     stop_streams();
     wait_cycle_starts(2);
     check_drained("master");
+    cycle_start_offset_at_grant();
     print_traffic("master");
   endtask
 
@@ -1948,6 +1957,7 @@
     note("soft_resets: iso reset during a 64-quadlet block write, the host reads the whole request (R12)");
     note("soft_resets: link reset during a transmitted and during a received isochronous packet");
     note("soft_resets: iso resets over 5 us while an asynchronous request follows an isochronous packet");
+    note("soft_resets: iso reset while a packet waits in the FIFO for its grant, no malformed packet");
     chip_reset(200.0);
     wait_cycles(4);
     link_up(0);
@@ -2052,5 +2062,7 @@
     stop_streams();
     wait_cycle_starts(3);
     check_drained("soft_resets");
+    iso_reset_waiting_packet(2400.0);
     print_traffic("soft_resets");
   endtask
+  `include "tests_link_tx.svh"

@@ -1,0 +1,337 @@
+  // LINK TRANSMIT AND ARBITRATION
+  // The loss window stays open until the caller's first cycle starts, because the timer is loaded only then.
+  task automatic restart_link(bit master);
+    open_loss_window();
+    rst_n = 1'b0;
+    bench_flush();
+    phy.pending_iso = 0;
+    phy.pending_fair = 0;
+    phy.pending_pri = 0;
+    phy.pending_imm = 0;
+    phy.iso_held = 0;
+    phy.async_queue = {};
+    #(200.0);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    link_up(master);
+    async_from_link = {};
+  endtask
+
+  function automatic bit whole_iso_packet(bus_packet packet, output string shape);
+    quadlet_t q0;
+    quadlet_t header[$];
+    quadlet_t data[$];
+    int words;
+    shape = $sformatf("%0d bytes", packet.bytes.size());
+    if (packet.truncated || packet.bytes.size() < 16 || packet.bytes.size() % 4 != 0)
+      return 0;
+    q0 = packet.quadlet(0);
+    words = (int'(q0[31:16]) + 3) / 4;
+    shape = $sformatf("%0d quadlets, data_length %0d", packet.quadlets(), q0[31:16]);
+    if (q0[7:4] != 4'hA || packet.quadlets() != words + 3)
+      return 0;
+    header = '{q0};
+    for (int index = 0; index < words; index++)
+      data.push_back(packet.quadlet(2 + index));
+    return packet.quadlet(1) === crc_of(header) && packet.quadlet(2 + words) === crc_of(data);
+  endfunction
+
+  // FAIRREQ AT A CYCLE START
+  // Fairness opens with an arbitration reset gap status that ends one idle cycle before a good cycle start, while
+  // a request waits. The FairReq must not start before the subaction gap that ends the isochronous period.
+  task automatic fair_request_at_cycle_start();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    longint first_data;
+    longint gap_end;
+    int requests;
+    restart_link(0);
+    phy.hold_arb_reset_gap = 1;
+    phy.cycle_start_speed = S100;
+    wait_cycle_starts(1);
+    close_loss_window();
+    write_request(16'hFFC5, 9, 0, 190, header, data);
+    host_send(0, header, data, 1);
+    wait_cycles(100);
+    requests = phy.request_log.size();
+    phy.gap_status_before_cycle_start = 1;
+    wait_cycle_starts(1);
+    first_data = phy.cycle_start_first_data;
+    while (!(phy.last_status_word == 16'h4000 && phy.last_status_cycle > first_data))
+      wait_cycles(1);
+    gap_end = phy.last_status_cycle;
+    wait_cycles(20);
+    for (int index = requests; index < phy.request_log.size(); index++)
+      if (phy.request_log[index].kind == REQ_FAIR && phy.request_log[index].start_cycle >= first_data
+          && phy.request_log[index].start_cycle <= gap_end)
+        fail($sformatf("FairReq: start bit %0d SYSCLK cycles after the last byte of a good cycle start, inside the isochronous period",
+                       phy.request_log[index].start_cycle - phy.cycle_start_last_byte));
+    expect_async(header, data, 30000.0, packet, "request after the isochronous period");
+    phy.hold_arb_reset_gap = 0;
+  endtask
+
+  // FAIRREQ BEFORE AN ACKNOWLEDGE
+  // A commit completes shortly before the end of a received quadlet read request for this node. The ImmReq must
+  // be the first request that starts after the packet, with no FairReq ahead of it.
+  task automatic fair_request_before_ack(real lead_ns, int label);
+    quadlet_t header[$];
+    quadlet_t data[$];
+    quadlet_t read_header[$];
+    quadlet_t no_data[$];
+    bus_packet read;
+    bus_packet packet;
+    realtime commit_start;
+    realtime packet_push;
+    int requests;
+    int imm;
+    write_request(16'hFFC5, label, 0, 200 + label, header, data);
+    spi.write(REG_TX_REQ_DATA, header);
+    read_header = '{{CHIP_NODE_ID, 6'(label), 2'b01, 4'h4, 4'h0}, {BENCH_NODE_ID, 16'hFFFF}, 32'hF000_0400};
+    read = build_async(read_header, no_data, FAULT_NONE);
+
+    // packet from the first negedge after the push, 19 SYSCLK cycles to its end at S400
+    restart_link(0);
+    wait_cycle_starts(1);
+    close_loss_window();
+    wait_cycles(1500);
+    packet_push = $realtime + 150 * SYSCLK_NS + 1.0;
+    commit_start = packet_push + 19 * SYSCLK_NS - lead_ns - 47.5 * 2 * SPI_HALF_NS;
+    requests = phy.request_log.size();
+    fork
+      begin
+        wait_until(commit_start);
+        reg_write(REG_TX_REQ_COMMIT, commit_word(header.size(), 0));
+      end
+      begin
+        wait_until(packet_push);
+        phy.urgent_queue.push_back(read);
+        wait_done(read);
+      end
+    join
+    wait_cycles(40);
+    imm = -1;
+    for (int index = requests; index < phy.request_log.size(); index++)
+      if (phy.request_log[index].kind == REQ_IMM && phy.request_log[index].start_cycle > read.last_cycle) begin
+        imm = index;
+        break;
+      end
+    if (imm < 0)
+      fail($sformatf("ImmReq: none after a request for this node, commit %0.1f ns before its end", lead_ns));
+    for (int index = requests; index < imm; index++)
+      if (phy.request_log[index].kind == REQ_FAIR && phy.request_log[index].start_cycle > read.last_cycle)
+        fail($sformatf("FairReq: start bit %0d SYSCLK cycles after a request for this node, before its ImmReq (commit %0.1f ns before the end)",
+                       phy.request_log[index].start_cycle - read.last_cycle, lead_ns));
+    if (read.ack_received != ACK_PENDING)
+      fail($sformatf("fair_before_ack %0d: quadlet read acknowledged %0d", label, read.ack_received));
+    expect_async(header, data, 30000.0, packet, $sformatf("request committed %0.1f ns before a received end", lead_ns));
+    check_received(0, read_header, no_data, $sformatf("quadlet read %0d", label));
+  endtask
+
+  // GRANT OF A HELD ISOREQ
+  // Context 0 sends at S100 and context 1 at S200. The PHY holds context 0's IsoReq through one cycle, then grants
+  // it during the link's next IsoReq, and grants the request it then holds during the IsoReq for context 1.
+  task automatic held_iso_grant();
+    context_t c;
+    int packets[2];
+    int speeds[2];
+    string shape;
+    restart_link(0);
+    phy.cycle_start_speed = S100;
+    speeds = '{S100, S200};
+    for (int n = 0; n < 2; n++) begin
+      c = tx_context(n);
+      c.speed = speeds[n];
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+    wait_cycle_starts(2);
+    close_loss_window();
+    phy.iso_grants_withheld = 1;
+    wait_cycles(200);
+    phy.iso_grants_withheld = 0;
+    phy.iso_grants_in_request = 2;
+
+    // An idle cycle and release on a grant is allowed, so the PHY model does not judge grants here.
+    phy.reset_window = 1;
+    phy.grant_logging = 1;
+    phy.grant_log = {};
+    wait_cycle_starts(1);
+    packets = '{tx_packets[0], tx_packets[1]};
+    wait_cycles(1500);
+    if (phy.iso_grants_in_request != 0)
+      fail($sformatf("held IsoReq: %0d scripted grants not given", phy.iso_grants_in_request));
+    foreach (phy.grant_log[index]) begin
+      bus_packet packet;
+      packet = phy.grant_log[index];
+      if (packet.bytes.size() == 0)
+        continue;
+      if (!whole_iso_packet(packet, shape))
+        fail($sformatf("IsoReq grant: %s sent on the grant of a request at speed %0d, not a packet at the granted speed",
+                       shape, packet.speed));
+    end
+    for (int n = 0; n < 2; n++)
+      if (tx_packets[n] != packets[n] + 1)
+        fail($sformatf("IsoReq grant: context %0d sent %0d packets at its speed %0d after the held grants, expected 1", n,
+                       tx_packets[n] - packets[n], speeds[n]));
+    phy.grant_logging = 0;
+    phy.reset_window = 0;
+    phy.iso_held = 0;
+    phy.iso_grants_in_request = 0;
+    for (int n = 0; n < 2; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+  endtask
+
+  // ISOREQ AFTER A DROPPED ROUND
+  // Three contexts carry twelve blocks a cycle. One cycle start has a wrong header CRC, so its round stays in the
+  // FIFO, and the next cycle start ends about 210 SYSCLK cycles after its cycle begins.
+  task automatic iso_request_after_dropped_round();
+    context_t c;
+    bus_packet fake;
+    quadlet_t header[$];
+    quadlet_t good[$];
+    realtime boundary;
+    restart_link(0);
+    phy.cycle_start_speed = S100;
+    phy.cycle_start_delay_ns = 4000.0;
+    wait_cycle_starts(1);
+    for (int n = 0; n < 3; n++) begin
+      c = tx_context(n);
+      c.enable = 1'b1;
+      configure_context(n, c);
+      start_tx_stream(n, 12, 300.0 + 1900.0 * n);
+    end
+    wait_cycle_starts(2);
+
+    // bad cycle start in place of the next one
+    boundary = next_boundary();
+    phy.skip_cycle_starts = 1;
+    header = '{32'hFFFF_0000, {BENCH_NODE_ID, 16'hFFFF}, 32'hF000_0200, cycle_time_of_ticks(ticks_at(boundary))};
+    good = header;
+    good[0] = 32'hFFFF_0080;
+    fake = new();
+    fake.speed = S100;
+    foreach (good[index])
+      fake.add_quadlet(good[index]);
+    fake.add_quadlet(crc_of(header));
+    wait_until(boundary + 4000.0);
+    phy.urgent_queue.push_back(fake);
+    wait_done(fake);
+    phy.cycle_start_delay_ns = 2500.0;
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_cycle_starts(1);
+    for (int waited = 0; waited < 1000 && phy.r3_latency.size() == 0; waited += 20)
+      wait_cycles(20);
+    if (phy.r3_latency.size() == 0)
+      fail("IsoReq after a dropped round: no IsoReq after the next good cycle start");
+    else if (phy.r3_latency[0] > 5 || phy.r3_latency[0] < 1)
+      fail($sformatf("IsoReq after a dropped round: start bit %0d SYSCLK cycles after the last byte of the cycle start, limit 5",
+                     phy.r3_latency[0]));
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    phy.cycle_start_delay_ns = 4000.0;
+    stop_streams();
+    for (int n = 0; n < 3; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    wait_cycle_starts(1);
+    close_loss_window();
+  endtask
+
+  // ISOCHRONOUS RESET AGAINST A WAITING PACKET
+  // The round's packet of a DBS 30 context at S200 waits in the FIFO for a cycle start 7.7 us after the cycle
+  // begin, and CONTROL.ISO_RESET lands while it waits. Every packet sent must be whole.
+  task automatic iso_reset_waiting_packet(real reset_ns);
+    context_t c;
+    realtime boundary;
+    string shape;
+    restart_link(0);
+    phy.cycle_start_delay_ns = 7700.0;
+    c = tx_context(0);
+    c.dbs = 30;
+    c.size = 496;
+    c.speed = S200;
+    c.max_blocks = 4;
+    c.enable = 1'b1;
+    configure_context(0, c);
+    start_tx_stream(0, 2, 300.0);
+    wait_cycle_starts(2);
+    phy.grant_logging = 1;
+    phy.grant_log = {};
+    boundary = next_boundary();
+    wait_until(boundary + reset_ns - 47.5 * 2 * SPI_HALF_NS);
+    reg_write(REG_CONTROL, control | CONTROL_ISO_RESET);
+    wait_control_clear(CONTROL_ISO_RESET, 20000.0, "iso reset with a packet waiting");
+    wait_cycle_starts(1);
+    wait_cycles(800);
+    foreach (phy.grant_log[index])
+      if (phy.grant_log[index].bytes.size() > 0 && !whole_iso_packet(phy.grant_log[index], shape))
+        fail($sformatf("ISO_RESET: a packet cut by the reset %0.0f ns into the round went out with %s", reset_ns,
+                       shape));
+    phy.grant_logging = 0;
+    stop_streams();
+    disable_grace[0] = 1;
+    enable_context(0, 0);
+    phy.cycle_start_delay_ns = 4000.0;
+    wait_cycle_starts(2);
+    close_loss_window();
+  endtask
+
+  // CYCLE MASTER OFFSET AT THE GRANT
+  // A packet to another node keeps the bus busy over the cycle begin, so the PriReq is granted about 300 ticks
+  // late. The cycle start must carry the timer as it stands when it goes out.
+  task automatic cycle_start_offset_at_grant();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    quadlet_t q3;
+    bus_packet busy;
+    bus_packet start;
+    longint begin_cycle;
+    int pri;
+    int expected;
+    pri = -1;
+    for (int index = phy.request_log.size() - 1; index >= 0 && pri < 0; index--)
+      if (phy.request_log[index].kind == REQ_PRI)
+        pri = index;
+    if (pri < 0) begin
+      fail("cycle master: no PriReq seen");
+      return;
+    end
+    write_request(OTHER_NODE_ID, 3, 32, 230, header, data);
+    busy = build_async(header, data, FAULT_NONE);
+    busy.speed = S100;
+    busy.expect_ack = 0;
+    begin_cycle = phy.request_log[pri].start_cycle;
+    while (begin_cycle < phy.cycle + 100)
+      begin_cycle += 2 * TICKS_PER_CYCLE;
+    while (phy.cycle < begin_cycle - 60)
+      wait_cycles(1);
+    pri = phy.request_log.size();
+    cycle_starts_from_link = {};
+    phy.urgent_queue.push_back(busy);
+    while (cycle_starts_from_link.size() == 0 && phy.cycle < begin_cycle + 1500)
+      wait_cycles(1);
+    if (cycle_starts_from_link.size() == 0) begin
+      fail("cycle master: no cycle start after a busy bus");
+      return;
+    end
+    start = cycle_starts_from_link.pop_front();
+    while (pri < phy.request_log.size() && phy.request_log[pri].kind != REQ_PRI)
+      pri++;
+    if (pri >= phy.request_log.size()) begin
+      fail("cycle master: no PriReq for the late cycle start");
+      return;
+    end
+    q3 = start.quadlet(3);
+    expected = int'(start.first_cycle - phy.request_log[pri].start_cycle) / 2;
+    note($sformatf("cycle master: PriReq granted %0d SYSCLK cycles after it started, offset %0d",
+                   start.first_cycle - phy.request_log[pri].start_cycle, q3[11:0]));
+    if (int'(q3[11:0]) < expected - 3 || int'(q3[11:0]) > expected + 4)
+      fail($sformatf("cycle master: cycle start sent %0d ticks into the cycle carries offset %0d, not the timer at the grant",
+                     expected, q3[11:0]));
+  endtask
+
