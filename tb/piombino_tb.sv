@@ -852,11 +852,15 @@ module piombino_tb;
 
   // DISPATCH
   bit traffic_unchecked = 0;           // isochronous packets and output blocks taken without checks
+  bit iso_capture = 0;                 // isochronous packets from the link are also kept in iso_captured
+  bus_packet iso_captured[$];
 
   always @(negedge phy_sysclk) begin
     bus_packet packet;
     while (phy.from_link.size() > 0) begin
       packet = phy.from_link.pop_front();
+      if (iso_capture && packet.tcode() == 4'hA)
+        iso_captured.push_back(packet);
       if (traffic_unchecked && packet.tcode() == 4'hA)
         continue;
       if (packet.bytes.size() < 4) begin

@@ -1610,6 +1610,7 @@
     for (int n = 0; n < 16; n++)
       if (rx_blocks_out[n] < 6)
         fail($sformatf("contexts: receive context %0d released %0d blocks", n, rx_blocks_out[n]));
+    iso_context_cases();
     print_traffic("contexts");
   endtask
 
@@ -2052,5 +2053,8 @@
     stop_streams();
     wait_cycle_starts(3);
     check_drained("soft_resets");
+    iso_reset_output_block();
     print_traffic("soft_resets");
   endtask
+
+  `include "tests_iso.svh"

@@ -1,0 +1,314 @@
+  // ISOCHRONOUS DIRECTED CASES
+
+  // blocks of a captured packet, as {ctx, seq} heads, for one channel
+  task automatic captured_blocks(int channel, int dbs, output int heads[$], output int packets);
+    quadlet_t q0;
+    quadlet_t first;
+    int words;
+    heads = {};
+    packets = 0;
+    foreach (iso_captured[index]) begin
+      q0 = iso_captured[index].quadlet(0);
+      if (int'(q0[13:8]) != channel)
+        continue;
+      packets++;
+      words = (int'(q0[31:16]) + 3) / 4;
+      for (int block = 0; 2 + block * dbs < words; block++) begin
+        first = iso_captured[index].quadlet(4 + block * dbs);
+        heads.push_back(int'(first[28:0]));
+      end
+    end
+  endtask
+
+  // ISOREQ WITH 252 BLOCKS
+  task automatic isoreq_large_round();
+    context_t c;
+    real delay_before;
+    int blocks;
+    int completed_before;
+    delay_before = phy.cycle_start_delay_ns;
+    phy.cycle_start_delay_ns = 0.0;
+    c = default_context();
+    c.channel = 50;
+    c.dbs = 1;
+    c.bank = 0;
+    c.base = 0;
+    c.size = 512;
+    c.max_blocks = 252;
+    c.enable = 1'b1;
+    configure_context(0, c);
+    tx_last_seq[0] = tx_source_seq[0] - 1;
+    wait_cycle_starts(2);
+
+    // The bus is idle at the cycle begin, so the cycle start ends about 83 SYSCLK cycles after it.
+    completed_before = source0.completed[0];
+    push_tx_blocks(0, 252);
+    wait_until(next_boundary() - 20000.0);
+    if (source0.completed[0] - completed_before != 252)
+      fail("isoreq case: 252 blocks not complete before the round");
+    tx_recording[0] = 1;
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_cycle_starts(1);
+    wait_cycles(400);
+    if (phy.r3_latency.size() == 0)
+      fail("IsoReq after cycle start: none with 252 blocks of DBS 1 ready");
+    else if (phy.r3_latency[0] > 5)
+      fail($sformatf("IsoReq after cycle start: start bit %0d SYSCLK cycles after the last byte with 252 blocks of DBS 1 ready, limit 5",
+                     phy.r3_latency[0]));
+    wait_cycles(1500);
+    blocks = tx_records[0].size() > 0 ? tx_records[0][0].blocks : -1;
+    if (blocks != 252)
+      fail($sformatf("isoreq case: the measured round sent %0d blocks, expected 252", blocks));
+    tx_recording[0] = 0;
+    tx_records[0].delete();
+    disable_grace[0] = 1;
+    enable_context(0, 0);
+    phy.cycle_start_delay_ns = delay_before;
+  endtask
+
+  // BLOCKS ON THE PORT THAT PORT DOES NOT NAME
+  // Context 1 reads sin0. Blocks 100 and up go to sin1, alone, ahead of, behind and with a block on sin0.
+  localparam int PORT_CONTEXT = 1;
+  localparam int PORT_CHANNEL = 51;
+
+  task automatic port_blocks_push();
+    context_t c;
+    c = default_context();
+    c.channel = PORT_CHANNEL;
+    c.dbs = 7;
+    c.bank = 1;
+    c.base = 0;
+    c.size = 256;
+    c.max_blocks = 8;
+    c.enable = 1'b1;
+    configure_context(PORT_CONTEXT, c);
+    wait_cycles(100);
+
+    source1.push_block(PORT_CONTEXT, 100, 7);
+    wait_cycles(100);
+    source1.push_block(PORT_CONTEXT, 101, 7);
+    wait_cycles(10);
+    source0.push_block(PORT_CONTEXT, 0, 7);
+    wait_cycles(100);
+    source0.push_block(PORT_CONTEXT, 1, 7);
+    wait_cycles(10);
+    source1.push_block(PORT_CONTEXT, 102, 7);
+    wait_cycles(100);
+    source0.push_block(PORT_CONTEXT, 2, 7);
+    source1.push_block(PORT_CONTEXT, 103, 7);
+    wait_cycles(100);
+    source0.push_block(PORT_CONTEXT, 3, 7);
+  endtask
+
+  task automatic port_blocks_check();
+    logic [31:0] status;
+    int heads[$];
+    int packets;
+    int expected;
+    captured_blocks(PORT_CHANNEL, 7, heads, packets);
+    expected = 0;
+    foreach (heads[index]) begin
+      if (heads[index] >> 24 != PORT_CONTEXT)
+        fail($sformatf("PORT: context %0d packet carries a block headed %08h", PORT_CONTEXT, heads[index]));
+      else if ((heads[index] & 24'hFFFFFF) >= 100)
+        fail($sformatf("PORT: context %0d sent block %0d from sin1, which its PORT bit does not name",
+                       PORT_CONTEXT, heads[index] & 24'hFFFFFF));
+      else if ((heads[index] & 24'hFFFFFF) != expected)
+        fail($sformatf("PORT: context %0d sent sin0 block %0d where block %0d was due", PORT_CONTEXT,
+                       heads[index] & 24'hFFFFFF, expected));
+      else
+        expected++;
+    end
+    if (expected != 4)
+      fail($sformatf("PORT: context %0d sent %0d of its 4 blocks from sin0 in %0d packets", PORT_CONTEXT, expected,
+                     packets));
+    read_context_status(PORT_CONTEXT, status);
+    if (status[7:0] != 4)
+      fail($sformatf("PORT: context %0d counts %0d overrun blocks for the 4 blocks tagged on sin1", PORT_CONTEXT,
+                     status[7:0]));
+    disable_grace[PORT_CONTEXT] = 1;
+    enable_context(PORT_CONTEXT, 0);
+  endtask
+
+  // SYT WITH A LARGE TRANSFER_DELAY
+  // A stamp near tick 41000 (cycle 13 of the 16-cycle range) puts stamp + TRANSFER_DELAY above 98304.
+  localparam int SYT_STAMP_TICKS = 41000;
+
+  task automatic large_delay_push();
+    context_t c;
+    int delays[2] = '{60705, 65535};
+    longint phase;
+    for (int k = 0; k < 2; k++) begin
+      c = default_context();
+      c.channel = 52 + k;
+      c.dbs = 2;
+      c.bank = 2;
+      c.base = 256 * k;
+      c.size = 255;
+      c.max_blocks = 4;
+      c.syt_log2 = 0;
+      c.transfer_delay = delays[k];
+      c.enable = 1'b1;
+      configure_context(2 + k, c);
+    end
+    phase = (longint'(SYT_STAMP_TICKS) - ticks_at($realtime) % TICK_WRAP + TICK_WRAP) % TICK_WRAP;
+    wait_until($realtime + phase * TICK_NS);
+    @(negedge phy_sysclk);
+    source0.push_block(2, 0, 2);
+    source0.push_block(3, 0, 2);
+  endtask
+
+  task automatic large_delay_check();
+    quadlet_t q0;
+    quadlet_t cip1;
+    longint stamp;
+    longint expected;
+    int reference;
+    int difference;
+    int found;
+    reference = syt_reference_valid ? syt_reference : -60;
+    for (int k = 0; k < 2; k++) begin
+      found = 0;
+      stamp = ticks_at(source0.tag_time[(longint'(2 + k) << 32)]);
+      expected = (stamp + contexts[2 + k].transfer_delay) % TICK_WRAP;
+      foreach (iso_captured[index]) begin
+        q0 = iso_captured[index].quadlet(0);
+        if (int'(q0[13:8]) != contexts[2 + k].channel || q0[31:16] != 16'd16)
+          continue;
+        found++;
+        cip1 = iso_captured[index].quadlet(3);
+        difference = signed_ticks_difference(longint'(cip1[15:12]) * TICKS_PER_CYCLE + cip1[11:0], expected);
+        if (cip1[11:0] > 12'd3071 || difference < reference - 8 || difference > reference + 8)
+          fail($sformatf("SYT: context %0d with TRANSFER_DELAY %0d sends SYT %04h for the stamp near tick %0d, expected (stamp + TRANSFER_DELAY) mod 49152 = %04h",
+                         2 + k, contexts[2 + k].transfer_delay, cip1[15:0], (stamp + reference + TICK_WRAP) % TICK_WRAP,
+                         syt_of_ticks((expected + reference + TICK_WRAP) % TICK_WRAP)));
+      end
+      if (found != 1)
+        fail($sformatf("SYT: context %0d sent %0d packets with its one block", 2 + k, found));
+    end
+    for (int n = 2; n < 4; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+  endtask
+
+  task automatic iso_context_cases();
+    watchdog_ns = $realtime + 3000000.0;
+    note("contexts: IsoReq within 5 cycles of the cycle start with 252 blocks of DBS 1 in the round");
+    note("contexts: blocks for a transmit context on the port its PORT bit does not name are overruns");
+    note("contexts: SYT with TRANSFER_DELAY 60705 and 65535 for a stamp late in the 16-cycle range");
+    stop_streams();
+    chip_reset(200.0);
+    wait_cycles(4);
+    link_up(0);
+    wait_cycle_starts(1);
+    isoreq_large_round();
+
+    // Both cases run together, each checked from its own channel.
+    traffic_unchecked = 1;
+    iso_captured = {};
+    iso_capture = 1;
+    port_blocks_push();
+    large_delay_push();
+    wait_cycle_starts(2);
+    wait_cycles(200);
+    iso_capture = 0;
+    port_blocks_check();
+    large_delay_check();
+    iso_captured = {};
+    wait_cycle_starts(1);
+    for (int n = 0; n < 4; n++)
+      disable_grace[n] = 0;
+    traffic_unchecked = 0;
+  endtask
+
+  // OUTPUT BLOCKS AT AN ISOCHRONOUS RESET
+  bit frame_watch = 0;
+  int frame_bytes = -1;                // data bytes of the open block on sout0, -1 between blocks
+  int frame_expected = 0;
+  int frame_whole = 0;
+
+  always @(negedge phy_sysclk) begin
+    if (frame_watch) begin
+      if (sout0_valid === 1'b1 && sout0_start === 1'b1) begin
+        if (frame_bytes >= 0)
+          fail($sformatf("ISO_RESET: block on sout0 cut after %0d of %0d data bytes by the next tag", frame_bytes,
+                         frame_expected));
+        if (sin0_ready !== 1'b1)
+          fail("ISO_RESET: block begins on sout0 while the isochronous engines are held in reset");
+        frame_bytes = 0;
+      end else if (sout0_valid === 1'b1) begin
+        if (frame_bytes < 0) begin
+          fail("ISO_RESET: data byte on sout0 outside a block");
+        end else begin
+          frame_bytes++;
+          if (frame_bytes == frame_expected) begin
+            frame_whole++;
+            frame_bytes = -1;
+          end
+        end
+      end else if (frame_bytes >= 0) begin
+        fail($sformatf("ISO_RESET: sout0_valid falls after %0d of %0d data bytes of a block", frame_bytes,
+                       frame_expected));
+        frame_bytes = -1;
+      end
+    end
+  end
+
+  task automatic iso_reset_output_block();
+    context_t c;
+    realtime write_begin;
+    realtime write_ns;
+    realtime watch_begin;
+    realtime tag_time;
+    int whole_before;
+    watchdog_ns = $realtime + 2000000.0;
+    note("soft_resets: iso reset while a block of DBS 40 is on sout0, whole blocks only, none begins in reset");
+    stop_streams();
+    chip_reset(200.0);
+    wait_cycles(4);
+    link_up(0);
+    c = rx_context(8);
+    c.port = 1'b0;
+    c.channel = 46;
+    c.dbs = 40;
+    c.bank = 3;
+    c.base = 0;
+    c.size = 492;
+    c.block_period = 384;
+    c.enable = 1'b1;
+    configure_context(6, c);
+    frame_expected = 4 * c.dbs;
+    write_begin = $realtime;
+    reg_write(REG_IRQ_MASK, 32'h0);
+    write_ns = $realtime - write_begin;
+    wait_cycle_starts(1);
+    start_rx_stream(6, 8, 3000);
+    rx_streaming[6] = 1;
+    frame_watch = 1;
+    watch_begin = $realtime;
+    while (frame_whole < 3 && $realtime - watch_begin < 3.0 * CYCLE_NS)
+      wait_cycles(16);
+
+    // The write ends 200 ns after the next tag, which follows one BLOCK_PERIOD after this one.
+    while (!(sout0_valid === 1'b1 && sout0_start === 1'b1))
+      @(negedge phy_sysclk);
+    tag_time = $realtime;
+    wait_until(tag_time + 384 * TICK_NS + 200.0 - write_ns);
+    open_loss_window();
+    traffic_unchecked = 1;
+    whole_before = frame_whole;
+    reg_write(REG_CONTROL, control | CONTROL_ISO_RESET);
+    wait_control_clear(CONTROL_ISO_RESET, 20000.0, "iso reset with a block on sout0");
+    wait_cycle_starts(2);
+    wait_cycles(1000);
+    if (frame_whole == whole_before)
+      fail($sformatf("ISO_RESET: %0d whole blocks on sout0 after the reset", frame_whole - whole_before));
+    frame_watch = 0;
+    stop_streams();
+    enable_context(6, 0);
+    wait_cycles(200);
+    close_loss_window();
+    traffic_unchecked = 0;
+  endtask
