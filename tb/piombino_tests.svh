@@ -1629,6 +1629,7 @@
     for (int n = 0; n < 16; n++)
       if (rx_blocks_out[n] < 6)
         fail($sformatf("contexts: receive context %0d released %0d blocks", n, rx_blocks_out[n]));
+    iso_context_cases();
     print_traffic("contexts");
   endtask
 
@@ -2075,8 +2076,10 @@
     wait_cycle_starts(3);
     check_drained("soft_resets");
     iso_reset_waiting_packet(2400.0);
+    iso_reset_output_block();
     print_traffic("soft_resets");
   endtask
 
   `include "tests_phy_access.svh"
   `include "tests_link_tx.svh"
+  `include "tests_iso.svh"
