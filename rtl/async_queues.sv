@@ -35,8 +35,8 @@ module async_queues
   output logic         rxasync_ready,
   input  logic [33:0]  rxasync_data,      // {tag, quadlet}
   input  logic         rxasync_response,  // 1 for the response queue
-  output logic         rxreq_room,
-  output logic         rxrsp_room,
+  output logic [8:0]   rxreq_freed_gray,  // quadlets freed by the host, Gray-coded
+  output logic [8:0]   rxrsp_freed_gray,
 
   // MEMORY BIST
   input  logic         bist_en,
@@ -48,12 +48,7 @@ module async_queues
 );
 
   localparam logic [8:0] QUEUE_WORDS = 9'd256;
-  // Room is judged on committed words only, so it must cover the packet being acknowledged and
-  // one earlier packet still in the receive FIFO: two of 4 header and 64 data quadlets plus a
-  // length word each.
-  localparam logic [8:0] ROOM_WORDS = 9'd138;
   localparam logic [1:0] RETRY_LIMIT = 2'd3;
-  localparam int DESCRIPTORS = 4;
 
   // REGISTER DECODE
   logic [1:0] push_request;
@@ -150,29 +145,37 @@ module async_queues
 
   // TRANSMIT QUEUE POINTERS
   // Pointers carry one wrap bit. Packets lie back to back from tx_free (oldest, kept until its
-  // outcome) through tx_commit, and tx_fill runs ahead while the host pushes.
+  // outcome) through tx_commit, and tx_fill runs ahead while the host pushes. Each packet starts
+  // with a lengths word (the commit word), so its first push takes two words.
   logic [8:0]  tx_fill [2];
   logic [8:0]  tx_commit [2];
   logic [8:0]  tx_free [2];
-  logic [2:0]  desc_header [2][DESCRIPTORS];
-  logic [8:0]  desc_data [2][DESCRIPTORS];
-  logic [1:0]  desc_write [2];
-  logic [1:0]  desc_read [2];
-  logic [2:0]  desc_count [2];
+  logic [7:0]  queued [2];                 // committed packets not yet freed
   logic [1:0]  push_pending;
   logic [7:0]  push_addr [2];
+  logic [1:0]  lengths_pending;
+  logic [7:0]  lengths_addr [2];
   logic [31:0] push_data;
   logic [1:0]  commit_good;
   logic [1:0]  commit_bad;
   logic [1:0]  tx_release;
+  logic [8:0]  send_length;                // lengths word and quadlets of the packet in flight
+  logic        send_void;                  // packet in flight when BIST cleared the queues
+  logic [3:0]  queued_field;
 
   for (genvar queue = 0; queue < 2; queue++) begin : gen_tx_queue
-    logic [8:0] pushed;
+    logic       packet_open;
+    logic [8:0] used;
+    logic       push_room;
+    logic [9:0] pushed_quadlets;
     logic [9:0] packet_words;
 
-    assign pushed = tx_fill[queue] - tx_commit[queue];
+    assign packet_open = tx_fill[queue] != tx_commit[queue];
+    assign used = tx_fill[queue] - tx_free[queue];
+    assign push_room = packet_open ? (used != QUEUE_WORDS) : (used < QUEUE_WORDS - 9'd1);
+    assign pushed_quadlets = {1'b0, tx_fill[queue] - tx_commit[queue]} - 10'd1;
     assign packet_words = {7'd0, aq_wdata[18:16]} + {1'b0, aq_wdata[8:0]};
-    assign commit_good[queue] = commit_request[queue] && aq_wdata[18:16] != 3'd0 && packet_words == {1'b0, pushed} && desc_count[queue] != 3'(DESCRIPTORS);
+    assign commit_good[queue] = commit_request[queue] && aq_wdata[18:16] != 3'd0 && packet_words == pushed_quadlets;
     assign commit_bad[queue] = commit_request[queue] && !commit_good[queue];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -180,57 +183,77 @@ module async_queues
         tx_fill[queue] <= '0;
         tx_commit[queue] <= '0;
         tx_free[queue] <= '0;
-        desc_write[queue] <= '0;
-        desc_read[queue] <= '0;
-        desc_count[queue] <= '0;
+        queued[queue] <= '0;
         push_pending[queue] <= 1'b0;
         push_addr[queue] <= '0;
+        lengths_pending[queue] <= 1'b0;
+        lengths_addr[queue] <= '0;
       end else begin
         push_pending[queue] <= 1'b0;
-        if (push_request[queue] && (tx_fill[queue] - tx_free[queue]) != QUEUE_WORDS) begin
+        lengths_pending[queue] <= 1'b0;
+        if (push_request[queue] && push_room) begin
           push_pending[queue] <= 1'b1;
-          push_addr[queue] <= tx_fill[queue][7:0];
-          tx_fill[queue] <= tx_fill[queue] + 9'd1;
+          if (packet_open) begin
+            push_addr[queue] <= tx_fill[queue][7:0];
+            tx_fill[queue] <= tx_fill[queue] + 9'd1;
+          end else begin
+            push_addr[queue] <= tx_fill[queue][7:0] + 8'd1;
+            tx_fill[queue] <= tx_fill[queue] + 9'd2;
+          end
         end
 
         // A commit that does not match the pushed quadlets drops them.
         if (commit_good[queue]) begin
           tx_commit[queue] <= tx_fill[queue];
-          desc_write[queue] <= desc_write[queue] + 2'd1;
+          lengths_pending[queue] <= 1'b1;
+          lengths_addr[queue] <= tx_commit[queue][7:0];
         end else if (commit_bad[queue]) begin
           tx_fill[queue] <= tx_commit[queue];
         end
 
         if (tx_release[queue]) begin
-          tx_free[queue] <= tx_free[queue] + {6'd0, desc_header[queue][desc_read[queue]]} + desc_data[queue][desc_read[queue]];
-          desc_read[queue] <= desc_read[queue] + 2'd1;
+          tx_free[queue] <= tx_free[queue] + send_length;
         end
 
         if (commit_good[queue] && !tx_release[queue]) begin
-          desc_count[queue] <= desc_count[queue] + 3'd1;
+          queued[queue] <= queued[queue] + 8'd1;
         end else if (!commit_good[queue] && tx_release[queue]) begin
-          desc_count[queue] <= desc_count[queue] - 3'd1;
+          queued[queue] <= queued[queue] - 8'd1;
         end
-      end
-    end
 
-    always_ff @(posedge clk) begin
-      if (commit_good[queue]) begin
-        desc_header[queue][desc_write[queue]] <= aq_wdata[18:16];
-        desc_data[queue][desc_write[queue]] <= aq_wdata[8:0];
+        // BIST overwrites the queue, so its packets are lost.
+        if (bist_en) begin
+          tx_fill[queue] <= '0;
+          tx_commit[queue] <= '0;
+          tx_free[queue] <= '0;
+          queued[queue] <= '0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_request != 2'b00) begin
+    if (push_request != 2'b00 || commit_good != 2'b00) begin
       push_data <= aq_wdata;
     end
   end
 
+  // The status field is four bits wide and saturates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_field <= '0;
+    end else if ({1'b0, queued[0]} + {1'b0, queued[1]} > 9'd15) begin
+      queued_field <= 4'd15;
+    end else begin
+      queued_field <= queued[0][3:0] + queued[1][3:0];
+    end
+  end
+
   // TRANSMIT SEQUENCER
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SEND_IDLE,
+    SEND_LENGTHS,
+    SEND_LENGTHS_WAIT,
     SEND_SLOTS,
     SEND_WAIT
   } send_state_t;
@@ -252,18 +275,24 @@ module async_queues
   logic [8:0]  data_left;
   logic        slot_first;
   logic [2:0]  in_flight;
+  logic        port_free;
+  logic        lengths_read;
   logic        slot_send;
   logic        slot_is_crc;
   logic        slot_last;
   logic        pick_response;
   logic        queue_ready;
+  logic [3:0]  pipe_lengths;
+  logic [31:0] tx_word;
 
-  assign pick_response = retry_hold ? send_queue : (desc_count[1] != 3'd0);
-  assign queue_ready = (desc_count[0] != 3'd0) || (desc_count[1] != 3'd0);
+  assign pick_response = retry_hold ? send_queue : (queued[1] != 8'd0);
+  assign queue_ready = (queued[0] != 8'd0) || (queued[1] != 8'd0);
 
-  // Slots stop while a push to the same memory is on its way, because the push takes the port
-  // in the next cycle.
-  assign slot_send = (send_state == SEND_SLOTS) && ({2'd0, in_flight} + 5'd2 < txasync_wr_room) && !push_request[send_queue] && !push_pending[send_queue];
+  // Reads stop while a push or a lengths write to the same memory is on its way, because the
+  // write takes the port in the next cycle.
+  assign port_free = !push_request[send_queue] && !push_pending[send_queue] && !commit_request[send_queue] && !lengths_pending[send_queue];
+  assign lengths_read = (send_state == SEND_LENGTHS) && port_free && !bist_en;
+  assign slot_send = (send_state == SEND_SLOTS) && ({2'd0, in_flight} + 5'd2 < txasync_wr_room) && port_free;
   assign slot_is_crc = (slot_kind == SLOT_HEADER_CRC) || (slot_kind == SLOT_DATA_CRC);
   assign slot_last = (slot_kind == SLOT_DATA_CRC) || (slot_kind == SLOT_HEADER_CRC && data_left == 9'd0);
 
@@ -272,6 +301,7 @@ module async_queues
   logic       outcome_ref;
   logic [1:0] start_count;
   logic       outcome_event;
+  logic       outcome_taken;
 
   sync_2ff #(.WIDTH(1)) u_sync_outcome (
     .clk   (clk),
@@ -281,7 +311,8 @@ module async_queues
   );
 
   // The reference follows the toggle for three cycles after reset, so the core takes the sys
-  // side's state as its own.
+  // side's state as its own. An outcome that arrives while the packet is still being pushed
+  // waits for SEND_WAIT, because a link reset reports missing before the push has ended.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_count <= '0;
@@ -290,7 +321,9 @@ module async_queues
       if (start_count != 2'd3) begin
         start_count <= start_count + 2'd1;
       end
-      outcome_ref <= outcome_sync;
+      if (start_count != 2'd3 || send_state == SEND_IDLE || outcome_taken) begin
+        outcome_ref <= outcome_sync;
+      end
     end
   end
 
@@ -303,16 +336,15 @@ module async_queues
 
   assign outcome_success = tx_outcome_broadcast || (!tx_outcome_missing && (tx_outcome_ack == ACK_COMPLETE || tx_outcome_ack == ACK_PENDING));
   assign outcome_busy = !tx_outcome_broadcast && !tx_outcome_missing && (tx_outcome_ack == ACK_BUSY_X || tx_outcome_ack == ACK_BUSY_A || tx_outcome_ack == ACK_BUSY_B);
-  assign outcome_retry = outcome_busy && (retries != RETRY_LIMIT);
+  assign outcome_retry = outcome_busy && (retries != RETRY_LIMIT) && !send_void;
 
-  logic       outcome_taken;
   logic [3:0] last_ack;
   logic       last_missing;
   logic [1:0] last_retries;
 
   assign outcome_taken = outcome_event && (send_state == SEND_WAIT);
-  assign tx_release[0] = outcome_taken && !outcome_retry && !send_queue;
-  assign tx_release[1] = outcome_taken && !outcome_retry && send_queue;
+  assign tx_release[0] = outcome_taken && !outcome_retry && !send_void && !send_queue;
+  assign tx_release[1] = outcome_taken && !outcome_retry && !send_void && send_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,6 +356,8 @@ module async_queues
       slot_addr <= '0;
       header_left <= '0;
       data_left <= '0;
+      send_length <= '0;
+      send_void <= 1'b0;
       slot_first <= 1'b0;
       last_ack <= '0;
       last_missing <= 1'b0;
@@ -335,14 +369,34 @@ module async_queues
       aq_tx_error_event <= commit_bad != 2'b00;
       case (send_state)
         SEND_IDLE: begin
+          send_void <= 1'b0;
           if (queue_ready && !bist_en) begin
-            send_state <= SEND_SLOTS;
+            send_state <= SEND_LENGTHS;
             send_queue <= pick_response;
+            slot_addr <= tx_free[pick_response][7:0];
+          end
+        end
+
+        // A packet not yet begun when BIST starts is dropped with its queue.
+        SEND_LENGTHS: begin
+          if (bist_en) begin
+            send_state <= SEND_IDLE;
+          end else if (lengths_read) begin
+            send_state <= SEND_LENGTHS_WAIT;
+            slot_addr <= slot_addr + 8'd1;
+          end
+        end
+
+        SEND_LENGTHS_WAIT: begin
+          if (bist_en) begin
+            send_state <= SEND_IDLE;
+          end else if (pipe_lengths[3]) begin
+            send_state <= SEND_SLOTS;
             slot_kind <= SLOT_HEADER;
             slot_first <= 1'b1;
-            slot_addr <= tx_free[pick_response][7:0];
-            header_left <= desc_header[pick_response][desc_read[pick_response]];
-            data_left <= desc_data[pick_response][desc_read[pick_response]];
+            header_left <= tx_word[18:16];
+            data_left <= tx_word[8:0];
+            send_length <= {6'd0, tx_word[18:16]} + tx_word[8:0] + 9'd1;
           end
         end
 
@@ -399,18 +453,29 @@ module async_queues
           send_state <= SEND_IDLE;
         end
       endcase
+
+      // A packet already in the transmit FIFO is finished and waits for its outcome, but frees
+      // nothing, because BIST has cleared the pointers.
+      if (bist_en) begin
+        retry_hold <= 1'b0;
+        if (send_state == SEND_SLOTS || send_state == SEND_WAIT) begin
+          send_void <= 1'b1;
+        end else begin
+          retries <= '0;
+        end
+      end
     end
   end
 
   // TRANSMIT READ PIPELINE
   // Slot on the memory pins (stage 1), macro read (stage 2), wrapper data (stage 3), CRC and
-  // output register (stage 4). The memory data is registered once before the CRC.
+  // output register (stage 4). The memory data is registered once before the CRC. A lengths
+  // read takes the same stages and writes nothing to the FIFO.
   logic [3:0]  pipe_valid;
   logic [3:0]  pipe_crc;
   logic [1:0]  pipe_tag [4];
   logic        pipe_queue [3];
   logic [7:0]  slot_addr_q;
-  logic [31:0] tx_word;
   logic [31:0] tx_crc;
   logic [1:0]  slot_tag;
 
@@ -420,6 +485,7 @@ module async_queues
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_crc <= '0;
+      pipe_lengths <= '0;
       for (int stage = 0; stage < 4; stage++) begin
         pipe_tag[stage] <= '0;
       end
@@ -430,6 +496,7 @@ module async_queues
     end else begin
       pipe_valid <= {pipe_valid[2:0], slot_send};
       pipe_crc <= {pipe_crc[2:0], slot_is_crc};
+      pipe_lengths <= {pipe_lengths[2:0], lengths_read};
       pipe_tag[0] <= slot_tag;
       pipe_queue[0] <= send_queue;
       for (int stage = 1; stage < 4; stage++) begin
@@ -475,15 +542,16 @@ module async_queues
   for (genvar queue = 0; queue < 2; queue++) begin : gen_tx_port
     logic slot_read;
 
-    assign slot_read = pipe_valid[0] && !pipe_crc[0] && (pipe_queue[0] == queue[0]);
-    assign mem_req[queue] = push_pending[queue] || slot_read;
-    assign mem_we[queue] = push_pending[queue];
-    assign mem_addr[queue] = push_pending[queue] ? push_addr[queue] : slot_addr_q;
+    assign slot_read = ((pipe_valid[0] && !pipe_crc[0]) || pipe_lengths[0]) && (pipe_queue[0] == queue[0]);
+    assign mem_req[queue] = push_pending[queue] || lengths_pending[queue] || slot_read;
+    assign mem_we[queue] = push_pending[queue] || lengths_pending[queue];
+    assign mem_addr[queue] = push_pending[queue] ? push_addr[queue] : (lengths_pending[queue] ? lengths_addr[queue] : slot_addr_q);
     assign mem_wdata[queue] = push_data;
   end
 
   // RECEIVE QUEUE STATE
   logic [8:0]  rx_commit [2];
+  logic [8:0]  rx_commit_next [2];
   logic [8:0]  rx_read [2];
   logic [7:0]  rx_packets [2];
   logic [8:0]  host_left [2];             // quadlets left in the packet at the head
@@ -494,57 +562,50 @@ module async_queues
   assign rx_used[1] = rx_commit[1] - rx_read[1];
 
   // RECEIVE WRITER
+  // Every packet that reaches the writer has room, because the link takes a packet only
+  // against the quadlets that the host has freed.
   logic        rx_open;
-  logic        rx_dropping;
+  logic        rx_discard;                 // open packet began before BIST
   logic        rx_queue;                   // 1 for the response queue
   logic [8:0]  rx_start;
   logic [8:0]  rx_count;
   logic [3:0]  rx_tcode;
   logic        length_pending;
-  logic        length_settle;
-  logic [8:0]  rx_used_q [2];
   logic [1:0]  host_read_q;
   logic        rx_accept;
   logic [1:0]  rx_tag;
   logic        rx_target;
   logic [7:0]  rx_base;
   logic [8:0]  rx_offset;
-  logic        rx_fits;
   logic        rx_write;
   logic        length_write;
   logic [1:0]  rx_committed;
+  logic [1:0]  rx_discarded;
 
-  // The writer judges room from registered counts. It pauses one cycle after each commit so that
-  // those counts include the packet just committed. It also holds the router off while BIST owns
-  // the memories.
-  assign rxasync_ready = (host_read_q == 2'b00) && !length_pending && !length_settle && !bist_en;
+  // The writer holds the router off while BIST owns the memories.
+  assign rxasync_ready = (host_read_q == 2'b00) && !length_pending && !bist_en;
   assign rx_accept = rxasync_valid && rxasync_ready;
   assign rx_tag = rxasync_data[33:32];
   assign rx_target = (rx_tag == TAG_FIRST) ? rxasync_response : rx_queue;
   assign rx_base = (rx_tag == TAG_FIRST) ? rx_commit[rx_target][7:0] : rx_start[7:0];
   assign rx_offset = (rx_tag == TAG_FIRST) ? 9'd1 : rx_count + 9'd1;
-  assign rx_fits = ({1'b0, rx_used_q[rx_target]} + {1'b0, rx_offset} + 10'd1) <= {1'b0, QUEUE_WORDS};
-  assign rx_write = rx_accept && rx_fits && ((rx_tag == TAG_FIRST) || (rx_open && !rx_dropping && rx_tag != TAG_MARKER));
+  assign rx_write = rx_accept && ((rx_tag == TAG_FIRST) || (rx_open && rx_tag != TAG_MARKER));
   assign length_write = length_pending && (host_read_q == 2'b00);
-  assign rx_committed[0] = length_write && !rx_queue;
-  assign rx_committed[1] = length_write && rx_queue;
+  assign rx_committed[0] = length_write && !rx_discard && !rx_queue;
+  assign rx_committed[1] = length_write && !rx_discard && rx_queue;
+  assign rx_discarded[0] = length_write && rx_discard && !rx_queue;
+  assign rx_discarded[1] = length_write && rx_discard && rx_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_open <= 1'b0;
-      rx_dropping <= 1'b0;
+      rx_discard <= 1'b0;
       rx_queue <= 1'b0;
       rx_start <= '0;
       rx_count <= '0;
       rx_tcode <= '0;
       length_pending <= 1'b0;
-      length_settle <= 1'b0;
-      rx_used_q[0] <= '0;
-      rx_used_q[1] <= '0;
     end else begin
-      length_settle <= length_write;
-      rx_used_q[0] <= rx_used[0];
-      rx_used_q[1] <= rx_used[1];
       if (length_write) begin
         length_pending <= 1'b0;
         rx_open <= 1'b0;
@@ -555,31 +616,30 @@ module async_queues
         case (rx_tag)
           TAG_FIRST: begin
             rx_open <= 1'b1;
+            rx_discard <= 1'b0;
             rx_queue <= rxasync_response;
             rx_start <= rx_commit[rxasync_response];
             rx_count <= 9'd1;
             rx_tcode <= rxasync_data[7:4];
-            rx_dropping <= !rx_fits;
           end
           TAG_MARKER: begin
             rx_open <= 1'b0;
           end
           default: begin
-            if (rx_open && !rx_dropping) begin
-              if (rx_fits) begin
-                rx_count <= rx_count + 9'd1;
-                if (rx_tag == TAG_LAST) begin
-                  length_pending <= 1'b1;
-                end
-              end else begin
-                rx_dropping <= 1'b1;
+            if (rx_open) begin
+              rx_count <= rx_count + 9'd1;
+              if (rx_tag == TAG_LAST) begin
+                length_pending <= 1'b1;
               end
-            end
-            if (rx_tag == TAG_LAST && (rx_dropping || !rx_fits)) begin
-              rx_open <= 1'b0;
             end
           end
         endcase
+      end
+
+      // The words that a packet open across BIST wrote before it are lost, so the packet is
+      // written to its end and then skipped, which keeps the link's count of taken quadlets.
+      if (bist_en) begin
+        rx_discard <= 1'b1;
       end
     end
   end
@@ -636,10 +696,15 @@ module async_queues
   end
 
   // RECEIVE POINTERS AND COUNTS
+  logic [8:0] rx_freed [2];
+
   for (genvar queue = 0; queue < 2; queue++) begin : gen_rx_queue
     logic peek_here;
+    logic head_pop;
 
     assign peek_here = read_pipe_valid[1] && (read_pipe_queue[1] == queue[0]) && read_pipe_real[1];
+    assign head_pop = rx_pop[queue] && rx_used[queue] != 9'd0;
+    assign rx_commit_next[queue] = (rx_committed[queue] || rx_discarded[queue]) ? rx_start + rx_count + 9'd1 : rx_commit[queue];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -649,12 +714,11 @@ module async_queues
         host_left[queue] <= '0;
         peek_word[queue][0] <= '0;
         peek_word[queue][1] <= '0;
+        rx_freed[queue] <= '0;
       end else begin
-        if (rx_committed[queue]) begin
-          rx_commit[queue] <= rx_start + rx_count + 9'd1;
-        end
+        rx_commit[queue] <= rx_commit_next[queue];
 
-        if (rx_pop[queue] && rx_used[queue] != 9'd0) begin
+        if (head_pop) begin
           rx_read[queue] <= rx_read[queue] + 9'd1;
           peek_word[queue][0] <= peek_word[queue][1];
           if (host_left[queue] == 9'd0) begin
@@ -666,10 +730,27 @@ module async_queues
           peek_word[queue][read_pipe_skip[1]] <= mem_rdata[2 + queue];
         end
 
-        if (rx_committed[queue] && !(rx_pop[queue] && rx_used[queue] != 9'd0 && host_left[queue] == 9'd0)) begin
+        if (rx_committed[queue] && !(head_pop && host_left[queue] == 9'd0)) begin
           rx_packets[queue] <= rx_packets[queue] + 8'd1;
-        end else if (!rx_committed[queue] && rx_pop[queue] && rx_used[queue] != 9'd0 && host_left[queue] == 9'd0) begin
+        end else if (!rx_committed[queue] && head_pop && host_left[queue] == 9'd0) begin
           rx_packets[queue] <= rx_packets[queue] - 8'd1;
+        end
+
+        // A discarded packet and a BIST run leave the queue empty behind the commit pointer.
+        if (rx_discarded[queue] || bist_en) begin
+          rx_read[queue] <= rx_commit_next[queue];
+        end
+        if (bist_en) begin
+          rx_packets[queue] <= '0;
+          host_left[queue] <= '0;
+          peek_word[queue][0] <= '0;
+          peek_word[queue][1] <= '0;
+        end
+
+        // The freed count trails rx_read by one step per cycle, so that its Gray code changes
+        // one bit at a time when rx_read jumps.
+        if (rx_freed[queue] != rx_read[queue]) begin
+          rx_freed[queue] <= rx_freed[queue] + 9'd1;
         end
       end
     end
@@ -679,13 +760,13 @@ module async_queues
     if (!rst_n) begin
       aq_rx_req_event <= 1'b0;
       aq_rx_rsp_event <= 1'b0;
-      rxreq_room <= 1'b0;
-      rxrsp_room <= 1'b0;
+      rxreq_freed_gray <= '0;
+      rxrsp_freed_gray <= '0;
     end else begin
-      aq_rx_req_event <= rx_committed[0];
-      aq_rx_rsp_event <= rx_committed[1];
-      rxreq_room <= (QUEUE_WORDS - rx_used[0]) >= ROOM_WORDS;
-      rxrsp_room <= (QUEUE_WORDS - rx_used[1]) >= ROOM_WORDS;
+      aq_rx_req_event <= rx_committed[0] && !bist_en;
+      aq_rx_rsp_event <= rx_committed[1] && !bist_en;
+      rxreq_freed_gray <= rx_freed[0] ^ (rx_freed[0] >> 1);
+      rxrsp_freed_gray <= rx_freed[1] ^ (rx_freed[1] >> 1);
     end
   end
 
@@ -697,7 +778,7 @@ module async_queues
     end else begin
       status_valid <= status_read || (rx_status_read != 2'b00);
       if (status_read) begin
-        status_word <= {16'd0, desc_count[0] + desc_count[1] + 4'd0, 2'd0, last_missing, send_state != SEND_IDLE, 2'd0, last_retries, last_ack};
+        status_word <= {16'd0, queued_field, 2'd0, last_missing, send_state != SEND_IDLE, 2'd0, last_retries, last_ack};
       end else if (rx_status_read[1]) begin
         status_word <= {7'd0, rx_used[1], 8'd0, rx_packets[1]};
       end else begin

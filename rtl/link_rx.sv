@@ -17,14 +17,15 @@ module link_rx
   input  logic        rx_end,
   input  logic [1:0]  rx_speed,
 
-  // QUEUE ROOM FROM CORE
-  input  logic        rxreq_room,
-  input  logic        rxrsp_room,
+  // QUEUE QUADLETS FREED BY THE HOST
+  input  logic [8:0]  rxreq_freed_gray,
+  input  logic [8:0]  rxrsp_freed_gray,
 
   // RECEIVE FIFO
   output logic        rx_wr_en,
   output logic [33:0] rx_wr_data,
   input  logic [4:0]  rx_wr_room,
+  input  logic        link_block,         // FIFO drops writes
 
   // ACKS
   output logic        rx_done,            // pulse, any receive ended
@@ -41,15 +42,13 @@ module link_rx
 
   // CONFIGURATION SYNC
   logic        link_enable;
-  logic        req_room;
-  logic        rsp_room;
   logic [15:0] node_id;
 
-  sync_2ff #(.WIDTH(19)) u_cfg_sync (
+  sync_2ff #(.WIDTH(17)) u_cfg_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({cfg_link_enable, rxreq_room, rxrsp_room, cfg_node_id}),
-    .q     ({link_enable, req_room, rsp_room, node_id})
+    .d     ({cfg_link_enable, cfg_node_id}),
+    .q     ({link_enable, node_id})
   );
 
   // TCODE TABLE
@@ -139,6 +138,8 @@ module link_rx
   logic        for_this_node;
   logic        broadcast;
   logic        room;
+  logic [14:0] packet_words_q;            // length word, header and data quadlets
+  logic [8:0]  free_q [2];                // request and response queue
   logic [15:0] data_length;
   logic [14:0] data_quads;
   logic        header_good;
@@ -164,7 +165,7 @@ module link_rx
   assign destination   = header_q[0][31:16];
   assign for_this_node = (destination == node_id);
   assign broadcast     = (destination == 16'hFFFF);
-  assign room          = request_q ? req_room : rsp_room;
+  assign room          = packet_words_q <= {6'd0, free_q[request_q ? 0 : 1]};
   assign data_length   = (tcode_q == TCODE_ISOCHRONOUS) ? header_q[0][31:16] : header_q[3][31:16];
   assign data_quads    = data_length[15:2] + {13'd0, data_length[1:0] != 2'd0};
 
@@ -361,6 +362,63 @@ module link_rx
         ack_code       <= first_byte_q[7:4];
         ack_send_code  <= truncated ? ACK_DATA_ERROR : ack_code_q;
         ack_send_speed <= rx_speed;
+      end
+    end
+  end
+
+  // RECEIVE QUEUE CREDIT
+  // Quadlets taken are counted here and quadlets freed by host reads in the core, so the room
+  // of a queue covers every packet taken and not yet read, including those still in the FIFO.
+  logic [8:0] freed_gray [2];
+  logic [8:0] freed [2];
+  logic [8:0] committed_q [2];            // packets whose last word entered the FIFO
+  logic [8:0] held_q;                     // packet taken and not yet closed by a last word or marker
+  logic       held_response_q;
+  logic       commit_write;
+
+  sync_2ff #(.WIDTH(18)) u_freed_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({rxrsp_freed_gray, rxreq_freed_gray}),
+    .q     ({freed_gray[1], freed_gray[0]})
+  );
+
+  for (genvar queue = 0; queue < 2; queue++) begin : gen_freed
+    for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : gen_bit
+      assign freed[queue][bit_index] = ^freed_gray[queue][8:bit_index];
+    end
+  end
+
+  // A last word written while the link reset blocks the FIFO is lost, and the FIFO ends the
+  // packet with a marker, so it is not counted.
+  assign commit_write = rx_wr_en && (rx_wr_data[33:32] == TAG_LAST) && !link_block;
+
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      packet_words_q  <= '0;
+      held_q          <= '0;
+      held_response_q <= 1'b0;
+    end else begin
+      packet_words_q <= {12'd0, header_quadlets_q} + 15'd1 + (has_data_q ? data_quads : 15'd0);
+      if (header_good && header_take) begin
+        held_q          <= (tcode_q == TCODE_ISOCHRONOUS) ? 9'd0 : packet_words_q[8:0];
+        held_response_q <= !request_q;
+      end else if ((rx_wr_en && rx_wr_data[33]) || overflow || truncated || data_bad) begin
+        held_q <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_q <= '{default: '0};
+      free_q      <= '{default: '0};
+    end else begin
+      if (commit_write) begin
+        committed_q[held_response_q] <= committed_q[held_response_q] + held_q;
+      end
+      for (int queue = 0; queue < 2; queue++) begin
+        free_q[queue] <= 9'd256 - (committed_q[queue] - freed[queue]) - ((held_response_q == queue[0]) ? held_q : 9'd0);
       end
     end
   end

@@ -181,8 +181,8 @@ module piombino #(
   logic [3:0]  tx_outcome_ack;
   logic        tx_outcome_missing;
   logic        tx_outcome_broadcast;
-  logic        rxreq_room;
-  logic        rxrsp_room;
+  logic [8:0]  rxreq_freed_gray;
+  logic [8:0]  rxrsp_freed_gray;
 
   // STREAM FIFOS
   logic        sin0_rd_en;
@@ -458,11 +458,12 @@ module piombino #(
     .rx_byte             (rx_byte),
     .rx_end              (rx_end),
     .rx_speed            (rx_speed),
-    .rxreq_room          (rxreq_room),
-    .rxrsp_room          (rxrsp_room),
+    .rxreq_freed_gray    (rxreq_freed_gray),
+    .rxrsp_freed_gray    (rxrsp_freed_gray),
     .rx_wr_en            (rx_wr_en),
     .rx_wr_data          (rx_wr_data),
     .rx_wr_room          (rx_wr_room),
+    .link_block          (link_block),
     .rx_done             (rx_done),
     .ack_valid           (ack_valid),
     .ack_code            (ack_code),
@@ -935,8 +936,8 @@ module piombino #(
     .rxasync_ready       (rxasync_ready),
     .rxasync_data        (rxasync_data),
     .rxasync_response    (rxasync_response),
-    .rxreq_room          (rxreq_room),
-    .rxrsp_room          (rxrsp_room),
+    .rxreq_freed_gray    (rxreq_freed_gray),
+    .rxrsp_freed_gray    (rxrsp_freed_gray),
     .bist_en             (bist_en),
     .aq_bist_sel         (aq_bist_sel),
     .bist_we             (bist_we),

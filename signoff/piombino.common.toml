@@ -69,8 +69,13 @@ reason = "the PHY drives LinkOn without a clock while SYSCLK is stopped, so it e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_cycle_master_reg", "cfg_cycle_timer_enable", "cfg_link_enable_reg", "cfg_node_id", "cfg_node_id[*]_reg", "ev_bus_reset_toggle_reg", "ev_cycle_lost_toggle_reg", "ev_data_crc_toggle_reg", "ev_header_crc_toggle_reg", "phy_done_toggle_reg", "phy_req_toggle_reg", "rxreq_room_reg", "rxrsp_room_reg", "spi_load_toggle_reg", "spi_word_toggle_reg", "tx_outcome_toggle_reg", "u_clk.held_q_reg", "u_clk.iso_hold_reg", "u_clk.u_link_seq.done_toggle_q_reg", "u_clk.u_link_seq.request_toggle_q_reg", "u_cycle.snap_ack_q_reg", "u_cycle.snap_req_q_reg", "u_rx_fifo.u_fifo.rbin_q[4]_reg", "u_rx_fifo.u_fifo.rgray_q[*]_reg", "u_rx_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_sin0.u_fifo.rbin_q[4]_reg", "u_sin0.u_fifo.rgray_q[*]_reg", "u_sin0.u_fifo.u_wgray_sync.d[*]_reg", "u_sin1.u_fifo.rbin_q[4]_reg", "u_sin1.u_fifo.rgray_q[*]_reg", "u_sin1.u_fifo.u_wgray_sync.d[*]_reg", "u_sout0.u_fifo.rbin_q[4]_reg", "u_sout0.u_fifo.rgray_q[*]_reg", "u_sout0.u_fifo.u_wgray_sync.d[*]_reg", "u_sout1.u_fifo.rbin_q[4]_reg", "u_sout1.u_fifo.rgray_q[*]_reg", "u_sout1.u_fifo.u_wgray_sync.d[*]_reg", "u_txasync_fifo.u_fifo.rbin_q[4]_reg", "u_txasync_fifo.u_fifo.rgray_q[*]_reg", "u_txasync_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_txiso_fifo.u_fifo.rbin_q[4]_reg", "u_txiso_fifo.u_fifo.rgray_q[*]_reg", "u_txiso_fifo.u_fifo.u_wgray_sync.d[*]_reg"]
+from = ["cfg_cycle_master_reg", "cfg_cycle_timer_enable", "cfg_link_enable_reg", "cfg_node_id", "cfg_node_id[*]_reg", "ev_bus_reset_toggle_reg", "ev_cycle_lost_toggle_reg", "ev_data_crc_toggle_reg", "ev_header_crc_toggle_reg", "phy_done_toggle_reg", "phy_req_toggle_reg", "spi_load_toggle_reg", "spi_word_toggle_reg", "tx_outcome_toggle_reg", "u_clk.held_q_reg", "u_clk.iso_hold_reg", "u_clk.u_link_seq.done_toggle_q_reg", "u_clk.u_link_seq.request_toggle_q_reg", "u_cycle.snap_ack_q_reg", "u_cycle.snap_req_q_reg", "u_rx_fifo.u_fifo.rbin_q[4]_reg", "u_rx_fifo.u_fifo.rgray_q[*]_reg", "u_rx_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_sin0.u_fifo.rbin_q[4]_reg", "u_sin0.u_fifo.rgray_q[*]_reg", "u_sin0.u_fifo.u_wgray_sync.d[*]_reg", "u_sin1.u_fifo.rbin_q[4]_reg", "u_sin1.u_fifo.rgray_q[*]_reg", "u_sin1.u_fifo.u_wgray_sync.d[*]_reg", "u_sout0.u_fifo.rbin_q[4]_reg", "u_sout0.u_fifo.rgray_q[*]_reg", "u_sout0.u_fifo.u_wgray_sync.d[*]_reg", "u_sout1.u_fifo.rbin_q[4]_reg", "u_sout1.u_fifo.rgray_q[*]_reg", "u_sout1.u_fifo.u_wgray_sync.d[*]_reg", "u_txasync_fifo.u_fifo.rbin_q[4]_reg", "u_txasync_fifo.u_fifo.rgray_q[*]_reg", "u_txasync_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_txiso_fifo.u_fifo.rbin_q[4]_reg", "u_txiso_fifo.u_fifo.rgray_q[*]_reg", "u_txiso_fifo.u_fifo.u_wgray_sync.d[*]_reg"]
 reason = "Gray FIFO pointers, request and acknowledge toggles, event toggles, and configuration bits that change only while the receiving unit ignores them, each into a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rxreq_freed_gray[*]_reg", "rxrsp_freed_gray[*]_reg"]
+reason = "counts of receive queue quadlets freed by host reads, Gray-coded from a counter that steps at most once per core cycle, each bit into a sync_2ff"
 
 [[crossing]]
 scheme = "reset"
