@@ -29,6 +29,7 @@ module clock_reset (
   output logic sin_hold,
   input  logic sin0_held,
   input  logic sin1_held,
+  input  logic link_held,
 
   // LINK RESET SEQUENCE
   input  logic link_reset_req,
@@ -258,7 +259,7 @@ module clock_reset (
     if (!rst_sys_n)
       held_q <= 1'b0;
     else
-      held_q <= sin0_held & sin1_held;
+      held_q <= sin0_held & sin1_held & link_held;
   end
 
   sync_2ff u_held_sync (

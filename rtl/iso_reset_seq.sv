@@ -3,7 +3,7 @@ module iso_reset_seq (
   input  logic clk,
   input  logic rst_n,
   input  logic start,
-  input  logic held,                     // both stream inputs stopped, synchronized
+  input  logic held,                     // stream inputs and isochronous transmit stopped, synchronized
   output logic busy,
   output logic iso_hold,
   output logic iso_block,

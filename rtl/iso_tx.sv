@@ -1,6 +1,8 @@
 // Isochronous transmit engine with its four transmit banks.
 
-module iso_tx #(
+module iso_tx
+  import piombino_pkg::*;
+#(
   parameter int NUM_CHANNELS = 16
 ) (
   input  logic                          clk,
@@ -155,6 +157,7 @@ module iso_tx #(
   logic [1:0]      read_bank;
   logic [8:0]      read_addr;
   logic [3:0][31:0] bank_rdata;
+  logic            build_wr_en;
 
   itx_packet_builder #(
     .NUM_CHANNELS(NUM_CHANNELS)
@@ -192,7 +195,7 @@ module iso_tx #(
     .read_bank             (read_bank),
     .read_addr             (read_addr),
     .bank_rdata            (bank_rdata),
-    .txiso_wr_en           (txiso_wr_en),
+    .txiso_wr_en           (build_wr_en),
     .txiso_wr_data         (txiso_wr_data),
     .txiso_wr_room         (txiso_wr_room),
     .itx_dbc_sample        (itx_dbc_sample),
@@ -201,6 +204,44 @@ module iso_tx #(
     .itx_dbc_index         (itx_dbc_index),
     .itx_dbc_value         (itx_dbc_value)
   );
+
+  // STALE ROUND DROP
+  // A round still being built when the core's timer shows the next cycle is
+  // dropped here, whole packets and markers, because the link would drop it
+  // anyway and could only do so one word per SYSCLK cycle, which delays the
+  // new round behind it. A packet whose first word went out is kept whole.
+  logic [3:0] cycle_low_q;
+  logic       stale_packet_q;
+  logic [1:0] build_tag;
+  logic       build_current;
+  logic       stale_word;
+
+  assign build_tag     = txiso_wr_data[33:32];
+  assign build_current = (txiso_wr_data[39:36] == cycle_low_q);
+
+  always_comb begin
+    case (build_tag)
+      TAG_FIRST,
+      TAG_MARKER: stale_word = !build_current;
+      default:    stale_word = stale_packet_q;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_low_q    <= '0;
+      stale_packet_q <= 1'b0;
+    end else begin
+      if (cycle_time_core_valid) begin
+        cycle_low_q <= cycle_time_core[15:12];
+      end
+      if (build_wr_en && (build_tag == TAG_FIRST)) begin
+        stale_packet_q <= !build_current;
+      end
+    end
+  end
+
+  assign txiso_wr_en = build_wr_en && !stale_word;
 
   // BANK ARBITRATION
   // The reader never waits. A write to the bank being read stays in its register and goes next cycle.

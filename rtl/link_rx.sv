@@ -8,7 +8,7 @@ module link_rx
 
   // CONFIGURATION FROM CORE
   input  logic        cfg_link_enable,
-  input  logic [15:0] cfg_node_id,
+  input  logic [15:0] node_id,            // from link_tx, in clk
 
   // RECEIVE BYTES
   input  logic        rx_start,
@@ -43,13 +43,12 @@ module link_rx
   logic        link_enable;
   logic        req_room;
   logic        rsp_room;
-  logic [15:0] node_id;
 
-  sync_2ff #(.WIDTH(19)) u_cfg_sync (
+  sync_2ff #(.WIDTH(3)) u_cfg_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({cfg_link_enable, rxreq_room, rxrsp_room, cfg_node_id}),
-    .q     ({link_enable, req_room, rsp_room, node_id})
+    .d     ({cfg_link_enable, rxreq_room, rxrsp_room}),
+    .q     ({link_enable, req_room, rsp_room})
   );
 
   // TCODE TABLE

@@ -7,11 +7,18 @@ module link_tx
   input  logic        clk,
   input  logic        rst_n,              // sys reset, crossing flops
   input  logic        rst_link_n,         // link soft reset, protocol state
+  input  logic        clk_core,
+  input  logic        rst_core_n,
 
   // CONFIGURATION FROM CORE
   input  logic        cfg_link_enable,
   input  logic        cfg_cycle_master,
-  input  logic [15:0] cfg_node_id,
+  input  logic [15:0] cfg_node_id,        // clk_core
+  output logic [15:0] node_id,            // clk, for link_rx too
+
+  // ISOCHRONOUS RESET
+  input  logic        iso_hold,           // synchronized
+  output logic        iso_held,           // no isochronous packet on the bus
 
   // ISOCHRONOUS FIFO
   output logic        txiso_rd_en,
@@ -77,17 +84,61 @@ module link_tx
 
   localparam logic [8:0] ACK_TIMEOUT = 9'd492;  // 10 us of SYSCLK
 
+  localparam logic [15:0] NODE_ID_RESET = 16'hFFC0;
+
   // CONFIGURATION SYNC
   logic        link_enable;
   logic        cycle_master;
-  logic [15:0] node_id;
 
-  sync_2ff #(.WIDTH(18)) u_cfg_sync (
+  sync_2ff #(.WIDTH(2)) u_cfg_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({cfg_link_enable, cfg_cycle_master, cfg_node_id}),
-    .q     ({link_enable, cycle_master, node_id})
+    .d     ({cfg_link_enable, cfg_cycle_master}),
+    .q     ({link_enable, cycle_master})
   );
+
+  // NODE ID CROSSING
+  // The host may write NODE_ID at any time, so the word is held in clk_core and
+  // taken whole on a request toggle. Either side recovers from a reset of the other.
+  logic [15:0] node_id_hold_q;
+  logic        node_id_request_q;
+  logic        node_id_request;
+  logic        node_id_ack_q;
+  logic        node_id_ack;
+
+  sync_2ff #(.WIDTH(1)) u_node_id_ack_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (node_id_ack_q),
+    .q     (node_id_ack)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      node_id_hold_q    <= NODE_ID_RESET;
+      node_id_request_q <= 1'b0;
+    end else if ((node_id_request_q == node_id_ack) && (node_id_hold_q != cfg_node_id)) begin
+      node_id_hold_q    <= cfg_node_id;
+      node_id_request_q <= ~node_id_request_q;
+    end
+  end
+
+  sync_2ff #(.WIDTH(1)) u_node_id_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (node_id_request_q),
+    .q     (node_id_request)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node_id       <= NODE_ID_RESET;
+      node_id_ack_q <= 1'b0;
+    end else if (node_id_request != node_id_ack_q) begin
+      node_id       <= node_id_hold_q;
+      node_id_ack_q <= node_id_request;
+    end
+  end
 
   // FIFO HEADS
   logic [1:0] iso_tag;
@@ -129,8 +180,15 @@ module link_tx
   logic [1:0]  ack_owed_speed_q;
   logic        cycle_pending_q;
   logic [31:0] cycle_value_q;
+  logic [3:0]  flight_count_q;            // bus request on LREQ, not yet the PHY's
+  logic [2:0]  flight_type_q;
+  logic [1:0]  flight_speed_q;
   logic        held_valid_q;              // request the PHY holds
   logic [2:0]  held_type_q;
+  logic [1:0]  held_speed_q;
+  logic        held_fresh_q;              // held taken from LREQ in the last cycle
+  logic        prior_valid_q;             // held before that
+  logic [1:0]  prior_speed_q;
   logic        release_q;
   logic        broadcast_q;
   logic [8:0]  ack_timer_q;
@@ -143,6 +201,21 @@ module link_tx
   assign arb_reset_gap = status_valid && status_arb_reset_gap;
   assign subaction_gap = status_valid && status_subaction_gap;
 
+  // GRANTED SPEED
+  // A grant is for the request the PHY holds, also while a newer one is still on LREQ.
+  // The grant pulse comes a cycle after the PHY interface decided to hold or release,
+  // so in the cycle after held changes it still belongs to the prior request.
+  // The speed is unknown only after a link reset, and then every packet may go.
+  function automatic logic [1:0] bus_speed(input logic [1:0] speed);
+    bus_speed = (speed == 2'b11) ? SPEED_S100 : speed;
+  endfunction
+
+  logic       granted_known;
+  logic [1:0] granted_speed;
+
+  assign granted_known = (grant && held_fresh_q) ? prior_valid_q : held_valid_q;
+  assign granted_speed = (grant && held_fresh_q) ? prior_speed_q : held_speed_q;
+
   // GRANT CHOICE
   logic  can_ack;
   logic  can_cycle;
@@ -151,10 +224,10 @@ module link_tx
   logic  can_send;
   kind_t choice;
 
-  assign can_ack   = ack_owed_q;
-  assign can_cycle = cycle_pending_q;
-  assign can_iso   = round_active_q && iso_head_due;
-  assign can_async = !iso_period_q && fairness_q && async_head_first;
+  assign can_ack   = ack_owed_q && (!granted_known || bus_speed(ack_owed_speed_q) == granted_speed);
+  assign can_cycle = cycle_pending_q && (!granted_known || granted_speed == SPEED_S100);
+  assign can_iso   = round_active_q && iso_head_due && !iso_hold && (!granted_known || bus_speed(iso_head_speed) == granted_speed);
+  assign can_async = !iso_period_q && fairness_q && async_head_first && (!granted_known || bus_speed(ASYNC_SPEED) == granted_speed);
   assign can_send  = link_enable && (seq_q == SEQ_IDLE) && (can_ack || can_cycle || can_iso || can_async);
 
   always_comb begin
@@ -188,19 +261,30 @@ module link_tx
     end else if (cycle_pending_q) begin
       want_type  = REQ_PRI;
       want_speed = SPEED_S100;
-    end else if (can_iso) begin
+    end else if (round_active_q && iso_head_due && !iso_hold) begin
       want_type  = REQ_ISO;
       want_speed = iso_head_speed;
-    end else if (!can_async || seq_q != SEQ_IDLE) begin
+    end else if (!(!iso_period_q && fairness_q && async_head_first) || seq_q != SEQ_IDLE) begin
       want = 1'b0;
     end
   end
 
-  assign bus_req       = link_enable && want && !tx_busy && (seq_q == SEQ_IDLE) && !(held_valid_q && held_type_q == want_type);
+  // The request that the PHY will hold once LREQ is idle
+  logic       next_held_valid;
+  logic [2:0] next_held_type;
+  logic [1:0] next_held_speed;
+
+  assign next_held_valid = (flight_count_q != '0) || held_valid_q;
+  assign next_held_type  = (flight_count_q != '0) ? flight_type_q : held_type_q;
+  assign next_held_speed = (flight_count_q != '0) ? flight_speed_q : held_speed_q;
+
+  assign bus_req       = link_enable && want && !tx_busy && (seq_q == SEQ_IDLE) &&
+                         !(next_held_valid && next_held_type == want_type && next_held_speed == bus_speed(want_speed));
   assign bus_req_type  = want_type;
   assign bus_req_speed = want_speed;
-  assign iso_armed     = link_enable && !round_active_q && iso_head_due;
+  assign iso_armed     = link_enable && !round_active_q && iso_head_due && !iso_hold;
   assign iso_speed     = iso_head_speed;
+  assign iso_held      = iso_hold && !((seq_q == SEQ_SEND) && (kind_q == KIND_ISO));
 
   // TRANSMIT WORDS
   logic [31:0] word_q;
@@ -250,7 +334,8 @@ module link_tx
   assign flush_pop  = (seq_q == SEQ_FLUSH) && !fifo_empty;
 
   // A packet whose cycle has passed is dropped word by word, as are markers and the rest of a cut packet.
-  assign iso_idle_pop   = !txiso_rd_empty && !iso_head_due;
+  // During an isochronous reset every packet is dropped, because the reset can cut any of them.
+  assign iso_idle_pop   = !txiso_rd_empty && (!iso_head_due || iso_hold);
   assign async_idle_pop = !txasync_rd_empty && (async_tag != TAG_FIRST);
 
   always_comb begin
@@ -360,8 +445,15 @@ module link_tx
       ack_owed_speed_q <= '0;
       cycle_pending_q  <= 1'b0;
       cycle_value_q    <= '0;
+      flight_count_q   <= '0;
+      flight_type_q    <= '0;
+      flight_speed_q   <= '0;
       held_valid_q     <= 1'b0;
       held_type_q      <= '0;
+      held_speed_q     <= '0;
+      held_fresh_q     <= 1'b0;
+      prior_valid_q    <= 1'b0;
+      prior_speed_q    <= '0;
       release_q        <= 1'b0;
       broadcast_q      <= 1'b0;
       ack_timer_q      <= '0;
@@ -376,14 +468,35 @@ module link_tx
       release_q <= tx_release;
 
       // held request
-      if (grant || bus_reset) begin
-        held_valid_q <= 1'b0;
-      end else if (fast_iso_req) begin
-        held_valid_q <= 1'b1;
-        held_type_q  <= REQ_ISO;
+      // A bus request loaded in cycle L has its stop bit on the pad in L+8, so the
+      // PHY's grant of it reaches the PHY interface in L+10 at the earliest.
+      held_fresh_q <= 1'b0;
+      if (flight_count_q != '0) begin
+        flight_count_q <= flight_count_q - 4'd1;
+      end
+      if (fast_iso_req) begin
+        flight_count_q <= 4'd8;
+        flight_type_q  <= REQ_ISO;
+        flight_speed_q <= bus_speed(iso_speed);
       end else if (bus_req_ack) begin
-        held_valid_q <= 1'b1;
-        held_type_q  <= bus_req_type;
+        flight_count_q <= 4'd9;
+        flight_type_q  <= bus_req_type;
+        flight_speed_q <= bus_speed(bus_req_speed);
+      end
+      if (flight_count_q == 4'd1) begin
+        held_valid_q  <= 1'b1;
+        held_type_q   <= flight_type_q;
+        held_speed_q  <= flight_speed_q;
+        held_fresh_q  <= 1'b1;
+        prior_valid_q <= held_valid_q;
+        prior_speed_q <= held_speed_q;
+      end else if (grant && !held_fresh_q) begin
+        held_valid_q <= 1'b0;
+      end
+      if (bus_reset) begin
+        flight_count_q <= '0;
+        held_valid_q   <= 1'b0;
+        held_fresh_q   <= 1'b0;
       end
 
       // periods and fairness
@@ -412,11 +525,13 @@ module link_tx
       // cycle master
       if (cycle_begin && cycle_master && link_enable) begin
         cycle_pending_q <= 1'b1;
-        cycle_value_q   <= cycle_time;
       end else if (start_send && choice == KIND_CYCLE) begin
         cycle_pending_q <= 1'b0;
       end else if (!cycle_master) begin
         cycle_pending_q <= 1'b0;
+      end
+      if (start_send && choice == KIND_CYCLE) begin
+        cycle_value_q <= cycle_time;
       end
 
       // rounds

@@ -294,9 +294,22 @@ module phy_interface
   // Register, fair and priority requests wait while the packet on the bus may
   // still be a cycle start, so that the IsoReq always finds LREQ free. A good
   // cycle start keeps them waiting to its end.
+  // After the end of every receive they wait three more cycles, until link_tx
+  // has either entered the isochronous period or taken the ack decision that
+  // link_rx gives one cycle after rx_end, so that no request goes ahead of an ImmReq.
   logic request_hold;
+  logic receive_end_q;
 
-  assign request_hold = ((ctl == CTL_RECEIVE) || (rx_state_q != RX_IDLE)) && maybe_cycle_start_q;
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      receive_end_q <= 1'b0;
+    end else begin
+      receive_end_q <= rx_end;
+    end
+  end
+
+  assign request_hold = (((ctl == CTL_RECEIVE) || (rx_state_q != RX_IDLE)) && maybe_cycle_start_q) ||
+                        ((rx_state_q != RX_IDLE) && (ctl != CTL_RECEIVE)) || rx_end || receive_end_q;
 
   // REGISTER ACCESS HANDSHAKE
   logic       access_req;

@@ -92,6 +92,7 @@ module piombino #(
   logic        sin_hold;
   logic        sin0_held;
   logic        sin1_held;
+  logic        link_iso_held;
   logic        link_reset_req;
   logic        link_reset_busy;
   logic        link_block;
@@ -102,6 +103,7 @@ module piombino #(
   logic        cfg_cycle_master;
   logic        cfg_cycle_timer_enable;
   logic [15:0] cfg_node_id;
+  logic [15:0] node_id_sys;
   logic        cfg_lps;
   logic        phy_req_toggle;
   logic        phy_req_write;
@@ -392,6 +394,7 @@ module piombino #(
     .sin_hold       (sin_hold),
     .sin0_held      (sin0_held),
     .sin1_held      (sin1_held),
+    .link_held      (link_iso_held),
     .link_reset_req (link_reset_req),
     .link_reset_busy(link_reset_busy),
     .link_block     (link_block),
@@ -452,7 +455,7 @@ module piombino #(
     .rst_n               (rst_sys_n),
     .rst_link_n          (rst_link_n),
     .cfg_link_enable     (cfg_link_enable),
-    .cfg_node_id         (cfg_node_id),
+    .node_id             (node_id_sys),
     .rx_start            (rx_start),
     .rx_byte_valid       (rx_byte_valid),
     .rx_byte             (rx_byte),
@@ -477,9 +480,14 @@ module piombino #(
     .clk                 (clk_sys),
     .rst_n               (rst_sys_n),
     .rst_link_n          (rst_link_n),
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
     .cfg_link_enable     (cfg_link_enable),
     .cfg_cycle_master    (cfg_cycle_master),
     .cfg_node_id         (cfg_node_id),
+    .node_id             (node_id_sys),
+    .iso_hold            (sin_hold),
+    .iso_held            (link_iso_held),
     .txiso_rd_en         (txiso_rd_en),
     .txiso_rd_data       (txiso_rd_data),
     .txiso_rd_empty      (txiso_rd_empty),
