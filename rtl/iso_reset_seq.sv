@@ -4,7 +4,7 @@ module iso_reset_seq (
   input  logic rst_n,
   input  logic start,
   input  logic hold_reset,               // a BIST run, which overwrites the engines' memories
-  input  logic held,                     // both stream inputs stopped, synchronized
+  input  logic held,                     // stream inputs and isochronous transmit stopped, synchronized
   output logic busy,
   output logic iso_hold,
   output logic iso_block,

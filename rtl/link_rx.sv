@@ -8,7 +8,7 @@ module link_rx
 
   // CONFIGURATION FROM CORE
   input  logic        cfg_link_enable,
-  input  logic [15:0] cfg_node_id,
+  input  logic [15:0] node_id,            // from link_tx, in clk
 
   // RECEIVE BYTES
   input  logic        rx_start,
@@ -42,13 +42,12 @@ module link_rx
 
   // CONFIGURATION SYNC
   logic        link_enable;
-  logic [15:0] node_id;
 
-  sync_2ff #(.WIDTH(17)) u_cfg_sync (
+  sync_2ff #(.WIDTH(1)) u_cfg_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({cfg_link_enable, cfg_node_id}),
-    .q     ({link_enable, node_id})
+    .d     (cfg_link_enable),
+    .q     (link_enable)
   );
 
   // TCODE TABLE
