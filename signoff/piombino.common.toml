@@ -69,7 +69,7 @@ reason = "the PHY drives LinkOn without a clock while SYSCLK is stopped, so it e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_cycle_master_reg", "cfg_cycle_timer_enable", "cfg_link_enable_reg", "cfg_node_id", "cfg_node_id[*]_reg", "ev_bus_reset_toggle_reg", "ev_cycle_lost_toggle_reg", "ev_data_crc_toggle_reg", "ev_header_crc_toggle_reg", "phy_done_toggle_reg", "phy_req_toggle_reg", "spi_load_toggle_reg", "spi_word_toggle_reg", "tx_outcome_toggle_reg", "u_clk.held_q_reg", "u_clk.iso_hold_reg", "u_clk.u_link_seq.done_toggle_q_reg", "u_clk.u_link_seq.request_toggle_q_reg", "u_cycle.snap_ack_q_reg", "u_cycle.snap_req_q_reg", "u_rx_fifo.u_fifo.rbin_q[4]_reg", "u_rx_fifo.u_fifo.rgray_q[*]_reg", "u_rx_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_sin0.u_fifo.rbin_q[4]_reg", "u_sin0.u_fifo.rgray_q[*]_reg", "u_sin0.u_fifo.u_wgray_sync.d[*]_reg", "u_sin1.u_fifo.rbin_q[4]_reg", "u_sin1.u_fifo.rgray_q[*]_reg", "u_sin1.u_fifo.u_wgray_sync.d[*]_reg", "u_sout0.u_fifo.rbin_q[4]_reg", "u_sout0.u_fifo.rgray_q[*]_reg", "u_sout0.u_fifo.u_wgray_sync.d[*]_reg", "u_sout1.u_fifo.rbin_q[4]_reg", "u_sout1.u_fifo.rgray_q[*]_reg", "u_sout1.u_fifo.u_wgray_sync.d[*]_reg", "u_txasync_fifo.u_fifo.rbin_q[4]_reg", "u_txasync_fifo.u_fifo.rgray_q[*]_reg", "u_txasync_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_txiso_fifo.u_fifo.rbin_q[4]_reg", "u_txiso_fifo.u_fifo.rgray_q[*]_reg", "u_txiso_fifo.u_fifo.u_wgray_sync.d[*]_reg"]
+from = ["cfg_cycle_master_reg", "cfg_cycle_timer_enable", "cfg_link_enable_reg", "u_link_tx.node_id_ack_q_reg", "u_link_tx.node_id_request_q_reg", "ev_bus_reset_toggle_reg", "ev_cycle_lost_toggle_reg", "ev_data_crc_toggle_reg", "ev_header_crc_toggle_reg", "phy_done_toggle_reg", "phy_req_toggle_reg", "spi_load_toggle_reg", "spi_word_toggle_reg", "tx_outcome_toggle_reg", "u_clk.held_q_reg", "u_clk.iso_hold_reg", "u_clk.u_link_seq.done_toggle_q_reg", "u_clk.u_link_seq.request_toggle_q_reg", "u_cycle.snap_ack_q_reg", "u_cycle.snap_req_q_reg", "u_rx_fifo.u_fifo.rbin_q[4]_reg", "u_rx_fifo.u_fifo.rgray_q[*]_reg", "u_rx_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_sin0.u_fifo.rbin_q[4]_reg", "u_sin0.u_fifo.rgray_q[*]_reg", "u_sin0.u_fifo.u_wgray_sync.d[*]_reg", "u_sin1.u_fifo.rbin_q[4]_reg", "u_sin1.u_fifo.rgray_q[*]_reg", "u_sin1.u_fifo.u_wgray_sync.d[*]_reg", "u_sout0.u_fifo.rbin_q[4]_reg", "u_sout0.u_fifo.rgray_q[*]_reg", "u_sout0.u_fifo.u_wgray_sync.d[*]_reg", "u_sout1.u_fifo.rbin_q[4]_reg", "u_sout1.u_fifo.rgray_q[*]_reg", "u_sout1.u_fifo.u_wgray_sync.d[*]_reg", "u_txasync_fifo.u_fifo.rbin_q[4]_reg", "u_txasync_fifo.u_fifo.rgray_q[*]_reg", "u_txasync_fifo.u_fifo.u_wgray_sync.d[*]_reg", "u_txiso_fifo.u_fifo.rbin_q[4]_reg", "u_txiso_fifo.u_fifo.rgray_q[*]_reg", "u_txiso_fifo.u_fifo.u_wgray_sync.d[*]_reg"]
 reason = "Gray FIFO pointers, request and acknowledge toggles, event toggles, and configuration bits that change only while the receiving unit ignores them, each into a sync_2ff"
 
 [[crossing]]
@@ -88,6 +88,11 @@ reason = "the chip reset is asserted at once and released through a reset synchr
 scheme = "qualified"
 from = ["phy_rd_data[*]_reg", "phy_req_data[*]_reg", "phy_req_addr[*]_reg", "phy_req_write_reg"]
 reason = "PHY register access words, held from the request toggle until the done toggle returns, and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_tx.node_id_hold_q[*]_reg"]
+reason = "NODE_ID, held from its request toggle until the acknowledge returns, and taken whole on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
