@@ -86,7 +86,6 @@
     int requests;
     int imm;
     write_request(16'hFFC5, label, 0, 200 + label, header, data);
-    spi.write(REG_TX_REQ_DATA, header);
     read_header = '{{CHIP_NODE_ID, 6'(label), 2'b01, 4'h4, 4'h0}, {BENCH_NODE_ID, 16'hFFFF}, 32'hF000_0400};
     read = build_async(read_header, no_data, FAULT_NONE);
 
@@ -94,6 +93,7 @@
     restart_link(0);
     wait_cycle_starts(1);
     close_loss_window();
+    spi.write(REG_TX_REQ_DATA, header);
     wait_cycles(1500);
     packet_push = $realtime + 150 * SYSCLK_NS + 1.0;
     commit_start = packet_push + 19 * SYSCLK_NS - lead_ns - 47.5 * 2 * SPI_HALF_NS;
