@@ -23,12 +23,14 @@ module clock_reset (
 
   // ISO RESET SEQUENCE
   input  logic iso_reset_req,
+  input  logic iso_reset_hold,
   output logic iso_reset_busy,
   output logic iso_block,
   output logic iso_abort,
   output logic sin_hold,
   input  logic sin0_held,
   input  logic sin1_held,
+  input  logic link_held,
 
   // LINK RESET SEQUENCE
   input  logic link_reset_req,
@@ -258,7 +260,7 @@ module clock_reset (
     if (!rst_sys_n)
       held_q <= 1'b0;
     else
-      held_q <= sin0_held & sin1_held;
+      held_q <= sin0_held & sin1_held & link_held;
   end
 
   sync_2ff u_held_sync (
@@ -272,6 +274,7 @@ module clock_reset (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .start      (iso_reset_req),
+    .hold_reset (iso_reset_hold),
     .held       (held_core),
     .busy       (iso_reset_busy),
     .iso_hold   (iso_hold),

@@ -92,6 +92,11 @@ module piombino #(
   logic        sin_hold;
   logic        sin0_held;
   logic        sin1_held;
+  logic        sout0_held;
+  logic        sout1_held;
+  logic        stream0_held;
+  logic        stream1_held;
+  logic        link_iso_held;
   logic        link_reset_req;
   logic        link_reset_busy;
   logic        link_block;
@@ -102,6 +107,7 @@ module piombino #(
   logic        cfg_cycle_master;
   logic        cfg_cycle_timer_enable;
   logic [15:0] cfg_node_id;
+  logic [15:0] node_id_sys;
   logic        cfg_lps;
   logic        phy_req_toggle;
   logic        phy_req_write;
@@ -181,8 +187,8 @@ module piombino #(
   logic [3:0]  tx_outcome_ack;
   logic        tx_outcome_missing;
   logic        tx_outcome_broadcast;
-  logic        rxreq_room;
-  logic        rxrsp_room;
+  logic [8:0]  rxreq_freed_gray;
+  logic [8:0]  rxrsp_freed_gray;
 
   // STREAM FIFOS
   logic        sin0_rd_en;
@@ -386,12 +392,14 @@ module piombino #(
     .rst_iso_n      (rst_iso_n),
     .rst_link_n     (rst_link_n),
     .iso_reset_req  (iso_reset_req),
+    .iso_reset_hold (bist_busy),
     .iso_reset_busy (iso_reset_busy),
     .iso_block      (iso_block),
     .iso_abort      (iso_abort),
     .sin_hold       (sin_hold),
-    .sin0_held      (sin0_held),
-    .sin1_held      (sin1_held),
+    .sin0_held      (stream0_held),
+    .sin1_held      (stream1_held),
+    .link_held      (link_iso_held),
     .link_reset_req (link_reset_req),
     .link_reset_busy(link_reset_busy),
     .link_block     (link_block),
@@ -403,6 +411,7 @@ module piombino #(
     .clk                 (clk_sys),
     .rst_n               (rst_sys_n),
     .rst_link_n          (rst_link_n),
+    .link_block          (link_block),
     .phy_ctl_in          (phy_ctl_in),
     .phy_ctl_out         (phy_ctl_out),
     .phy_ctl_oe          (phy_ctl_oe),
@@ -452,17 +461,18 @@ module piombino #(
     .rst_n               (rst_sys_n),
     .rst_link_n          (rst_link_n),
     .cfg_link_enable     (cfg_link_enable),
-    .cfg_node_id         (cfg_node_id),
+    .node_id             (node_id_sys),
     .rx_start            (rx_start),
     .rx_byte_valid       (rx_byte_valid),
     .rx_byte             (rx_byte),
     .rx_end              (rx_end),
     .rx_speed            (rx_speed),
-    .rxreq_room          (rxreq_room),
-    .rxrsp_room          (rxrsp_room),
+    .rxreq_freed_gray    (rxreq_freed_gray),
+    .rxrsp_freed_gray    (rxrsp_freed_gray),
     .rx_wr_en            (rx_wr_en),
     .rx_wr_data          (rx_wr_data),
     .rx_wr_room          (rx_wr_room),
+    .link_block          (link_block),
     .rx_done             (rx_done),
     .ack_valid           (ack_valid),
     .ack_code            (ack_code),
@@ -477,9 +487,14 @@ module piombino #(
     .clk                 (clk_sys),
     .rst_n               (rst_sys_n),
     .rst_link_n          (rst_link_n),
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
     .cfg_link_enable     (cfg_link_enable),
     .cfg_cycle_master    (cfg_cycle_master),
     .cfg_node_id         (cfg_node_id),
+    .node_id             (node_id_sys),
+    .iso_hold            (sin_hold),
+    .iso_held            (link_iso_held),
     .txiso_rd_en         (txiso_rd_en),
     .txiso_rd_data       (txiso_rd_data),
     .txiso_rd_empty      (txiso_rd_empty),
@@ -633,6 +648,8 @@ module piombino #(
     .port_data   (sout0_data_out),
     .port_valid  (sout0_valid_out),
     .port_start  (sout0_start_out),
+    .sout_hold   (sin_hold),
+    .sout_held   (sout0_held),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .iso_block   (iso_block),
@@ -647,6 +664,8 @@ module piombino #(
     .port_data   (sout1_data_out),
     .port_valid  (sout1_valid_out),
     .port_start  (sout1_start_out),
+    .sout_hold   (sin_hold),
+    .sout_held   (sout1_held),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .iso_block   (iso_block),
@@ -654,6 +673,11 @@ module piombino #(
     .core_wr_data(sout1_wr_data),
     .core_wr_room(sout1_wr_room)
   );
+
+  // An isochronous reset waits for both input ports to stop and for both output ports to finish
+  // the block they have begun.
+  assign stream0_held = sin0_held & sout0_held;
+  assign stream1_held = sin1_held & sout1_held;
 
   // CHANNEL CONTEXTS
   context_store #(
@@ -731,6 +755,7 @@ module piombino #(
     .cycle_time_core_valid(cycle_time_core_valid),
     .ctx_enable           (ctx_enable),
     .ctx_direction        (ctx_direction),
+    .ctx_port             (ctx_port),
     .ctx_channel          (ctx_channel),
     .ctx_speed            (ctx_speed),
     .ctx_sy               (ctx_sy),
@@ -788,6 +813,7 @@ module piombino #(
     .clk                  (clk_core),
     .rst_n                (rst_iso_n),
     .iso_block            (iso_block),
+    .iso_reset_busy       (iso_reset_busy),
     .scan_en              (scan_en_in),
     .rxiso_valid          (rxiso_valid),
     .rxiso_ready          (rxiso_ready),
@@ -833,10 +859,12 @@ module piombino #(
   );
 
   // SPI AND REGISTERS
-  // The SPI word and toggle flops take the core reset, because SCK is not running when it is released.
+  // The SPI word and toggle flops take the core reset. SCK runs while it is released only in a
+  // frame that rst_n has cut, in which no word completes, so their D inputs hold the reset value.
   spi_slave u_spi (
     .clk             (clk_spi),
     .rst_n           (rst_core_n),
+    .rst_frame_n     (rst_n_in),
     .rst_spi_n       (rst_spi_n),
     .spi_cs_n        (spi_cs_n_in),
     .spi_mosi        (spi_mosi_in),
@@ -935,8 +963,8 @@ module piombino #(
     .rxasync_ready       (rxasync_ready),
     .rxasync_data        (rxasync_data),
     .rxasync_response    (rxasync_response),
-    .rxreq_room          (rxreq_room),
-    .rxrsp_room          (rxrsp_room),
+    .rxreq_freed_gray    (rxreq_freed_gray),
+    .rxrsp_freed_gray    (rxrsp_freed_gray),
     .bist_en             (bist_en),
     .aq_bist_sel         (aq_bist_sel),
     .bist_we             (bist_we),

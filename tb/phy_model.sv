@@ -28,7 +28,13 @@ module phy_model
   bit reset_window = 0;                // truncated transfers are expected
   bit verbose = 0;
   bit scan_mode = 0;                   // the chip is in test mode, so its PHY pads carry no protocol
+  bit fair_hold = 0;                   // FairReq held but not granted
   int ack_script[$];
+  bit hold_arb_reset_gap = 0;          // no arbitration reset gap status of its own
+  bit gap_status_before_cycle_start = 0; // next cycle start follows an arbitration reset gap status
+  bit iso_grants_withheld = 0;         // hold every IsoReq without a grant
+  int iso_grants_in_request = 0;       // grants of the held IsoReq given in the next LREQ transfer
+  bit grant_logging = 0;
 
   int errors = 0;
 
@@ -48,6 +54,11 @@ module phy_model
   } request_t;
 
   request_t request_log[$];
+  bus_packet grant_log[$];
+  logic [15:0] last_status_word;
+  longint last_status_cycle = -1;
+  bit iso_held = 0;
+  int iso_held_speed;
   int r3_latency[$];
   int r3_speed[$];
   real share_log[$];
@@ -57,6 +68,7 @@ module phy_model
   int register_reads = 0;
   event cycle_start_done;
   event packet_done;
+  event link_data_start;               // first data cycle after a grant
   longint cycle_starts_sent = 0;
   longint cycle_starts_received = 0;
   realtime last_cycle_start_end;
@@ -291,6 +303,8 @@ module phy_model
       d_drive = {word[15 - 2 * index -: 2], 6'b0};
       next_cycle();
     end
+    last_status_word = word;
+    last_status_cycle = cycle - 1;
     ctl_drive = 2'b00;
     d_drive = 8'h00;
   endtask
@@ -333,6 +347,7 @@ module phy_model
         if (ctl === 2'b10) begin
           receiving = 1;
           packet.first_cycle = cycle;
+          ->link_data_start;
         end else if (ctl === 2'b01) begin
           held++;
           if (held > HOLD_LIMIT) begin
@@ -435,6 +450,8 @@ module phy_model
 
   task automatic handle_from_link(bus_packet packet);
     int code;
+    if (grant_logging)
+      grant_log.push_back(packet);
     idle = 0;
     subaction_status_sent = 0;
     arbitration_status_sent = 0;
@@ -546,6 +563,20 @@ module phy_model
         end
       end
 
+      // A withheld IsoReq is granted while the next request is on LREQ, as a PHY that holds the older one.
+      if (pending_iso && (iso_grants_withheld || iso_grants_in_request > 0)) begin
+        pending_iso = 0;
+        iso_held = 1;
+        iso_held_speed = iso_speed;
+      end
+      if (iso_held && iso_grants_in_request > 0 && lreq_count == 4 && idle >= 2) begin
+        iso_held = 0;
+        iso_grants_in_request--;
+        grant(REQ_ISO, iso_held_speed, packet);
+        handle_from_link(packet);
+        continue;
+      end
+
       // status answers
       if (status_queue.size() > 0 && idle >= 2) begin
         send_status(status_queue.pop_front());
@@ -560,6 +591,11 @@ module phy_model
             fail("no PHY register write arrived before the held cycle start");
           cycle_start_on_write = 0;
           cycle_start_pending = 0;
+          if (gap_status_before_cycle_start) begin
+            gap_status_before_cycle_start = 0;
+            send_status(16'hC000);
+            next_cycle();
+          end
           send_cycle_start();
           continue;
         end
@@ -604,6 +640,8 @@ module phy_model
       end
 
       // asynchronous period
+      if (hold_arb_reset_gap)
+        arbitration_status_sent = 1;
       if (idle >= SUBACTION_GAP && !subaction_status_sent) begin
         subaction_status_sent = 1;
         send_status(16'h4000);
@@ -623,7 +661,7 @@ module phy_model
           pending_pri = 0;
           grant(REQ_PRI, pri_speed, packet);
           handle_from_link(packet);
-        end else if (pending_fair) begin
+        end else if (pending_fair && !fair_hold) begin
           pending_fair = 0;
           grant(REQ_FAIR, fair_speed, packet);
           handle_from_link(packet);
@@ -637,6 +675,40 @@ module phy_model
 
   task automatic report_bus_reset();
     status_queue.push_back(16'h2000);
+  endtask
+
+  // STATUS TIMED TO A TRANSFER
+  // The status starts at the edge where the PHY samples the given bit of the next LREQ transfer (bit 1 is the
+  // start bit). A bus reset status drops the transfer in flight, every bit sampled while it is sent and the held
+  // requests, so a 1 that the link sends after the status is read as a new start bit.
+  longint status_end_cycle;
+
+  task automatic status_at_transfer_bit(logic [15:0] word, int bit_index);
+    bit started;
+    started = 0;
+    forever begin
+      @(negedge sysclk);
+      #0.1;
+      if (lreq_count == 1)
+        started = 1;
+      if (started && lreq_count == bit_index)
+        break;
+    end
+
+    // keeps the main loop off the bus until the status has ended
+    idle = -12;
+    fork
+      send_status(word);
+      if (word[13]) begin
+        repeat (7) @(negedge sysclk);
+        #0.1;
+        lreq_count = 0;
+        pending_iso = 0;
+        pending_pri = 0;
+        pending_fair = 0;
+      end
+    join
+    status_end_cycle = cycle;
   endtask
 
 endmodule

@@ -355,6 +355,7 @@
                      signed_ticks_difference(chip_ticks % TICK_WRAP, bench_ticks % TICK_WRAP)));
 
     status_set_against_clear();
+    phy_access_format();
   endtask
 
   // STATUS SET AGAINST CLEAR
@@ -454,6 +455,8 @@
     phy.master_enable = 1;
     wait_cycle_starts(1);
   endtask
+
+  `include "tests_queues.svh"
 
   // ASYNCHRONOUS QUEUES
   task automatic test_async();
@@ -639,6 +642,9 @@
           fail($sformatf("retried block write %0d acknowledged %0d", index, packet.ack_received));
         check_received(0, header, data, $sformatf("retried block write %0d", index));
       end
+    receive_queue_room();
+    transmit_queue_depth();
+    link_reset_in_async_packet();
   endtask
 
   // PHY TIMING (R3)
@@ -846,9 +852,10 @@
     real latency;
     note("phy_timing: cycle start to IsoReq at most 5 SYSCLK cycles at S100 and S400 (R3)");
     note("phy_timing: PHY register write in flight at a cycle start, false cycle start with a bad header CRC");
+    note("phy_timing: FairReq at a cycle start and before an ImmReq, held IsoReq grants, IsoReq after a dropped round");
     note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
     note("phy_timing: register reads and fair requests arriving during a cycle start wait behind the IsoReq");
-    watchdog_ns = 7000000.0;
+    watchdog_ns = 8000000.0;
     chip_reset(200.0);
     wait_cycles(4);
     phy.cycle_start_delay_ns = 4000.0;
@@ -891,6 +898,14 @@
     expect_status_bit(STATUS_CYCLE_LOST, 1, "CYCLE_LOST after a missing cycle start");
     if (tx_packets[0] < 8)
       fail($sformatf("phy_timing: %0d CIP-only packets", tx_packets[0]));
+    read_reply_after_stop();
+    bus_reset_in_transfers();
+
+    // link transmit and arbitration
+    fair_request_at_cycle_start();
+    fair_request_before_ack(120.0, 1);
+    held_iso_grant();
+    iso_request_after_dropped_round();
   endtask
 
   // ISOCHRONOUS RECEIVE
@@ -1029,6 +1044,7 @@
     note("bist: a run started in traffic passes, and traffic resumes after an iso reset");
     chip_reset(200.0);
     wait_cycles(4);
+    queue_before_bist();
     clear_status();
     run_bist(0, result);
     if (result !== 32'h8000_0000)
@@ -1037,6 +1053,7 @@
     if (!value[STATUS_BIST_DONE] || value[STATUS_BIST_FAIL])
       fail($sformatf("STATUS %08h after a clean BIST", value));
     expect_reg(REG_CONTROL, CONTROL_RESET_VALUE, 32'h0000_0133, "CONTROL after BIST");
+    queues_after_bist();
     clear_status();
     run_bist(1, result);
     if (result !== 32'h8000_0020)
@@ -1177,6 +1194,7 @@
     int async_before;
     note("master: the chip as cycle master sends a cycle start every 125 us at S100 after a PriReq");
     note("master: eight transmit contexts and asynchronous requests both progress in every cycle");
+    note("master: a cycle start granted late carries the timer offset at its grant");
     chip_reset(200.0);
     wait_cycles(4);
     phy.master_enable = 0;
@@ -1237,6 +1255,7 @@
     stop_streams();
     wait_cycle_starts(2);
     check_drained("master");
+    cycle_start_offset_at_grant();
     print_traffic("master");
   endtask
 
@@ -1610,6 +1629,7 @@
     for (int n = 0; n < 16; n++)
       if (rx_blocks_out[n] < 6)
         fail($sformatf("contexts: receive context %0d released %0d blocks", n, rx_blocks_out[n]));
+    iso_context_cases();
     print_traffic("contexts");
   endtask
 
@@ -1890,6 +1910,7 @@
     expect_reg(REG_IRQ_MASK, 32'h0000_0003, '1, "IRQ_MASK after CS cut one bit short");
     spi.cs_high_ns = 50.0;
     reg_write(REG_IRQ_MASK, 32'h0);
+    reset_in_spi_burst();
 
     // iso reset swept against the stream input crossings
     start_small_traffic();
@@ -1933,6 +1954,7 @@
     wait_cycle_starts(3);
     check_drained("resets");
     print_traffic("resets");
+    link_reset_in_access();
   endtask
 
   // SOFT RESETS IN FLIGHT (R12 and the second review cases)
@@ -1948,6 +1970,7 @@
     note("soft_resets: iso reset during a 64-quadlet block write, the host reads the whole request (R12)");
     note("soft_resets: link reset during a transmitted and during a received isochronous packet");
     note("soft_resets: iso resets over 5 us while an asynchronous request follows an isochronous packet");
+    note("soft_resets: iso reset while a packet waits in the FIFO for its grant, no malformed packet");
     chip_reset(200.0);
     wait_cycles(4);
     link_up(0);
@@ -2052,5 +2075,11 @@
     stop_streams();
     wait_cycle_starts(3);
     check_drained("soft_resets");
+    iso_reset_waiting_packet(2400.0);
+    iso_reset_output_block();
     print_traffic("soft_resets");
   endtask
+
+  `include "tests_phy_access.svh"
+  `include "tests_link_tx.svh"
+  `include "tests_iso.svh"
