@@ -8,48 +8,56 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run r23 (commit e9b89ea, release 1.3), drawn by `make picture` (flow/picture.py),
-in which the ECO's 15 cells near the die's centre are too small to show: transmit
-banks in the north corners, receive banks in the south corners, the four queue SRAMs in the east middle, the core
-supply straps faint, and the pad ring with the PHY pads on the north side.
+The picture is the routed layout of run r23 (commit e9b89ea, release 1.3), drawn by `make picture` (flow/picture.py):
+transmit banks in the north corners, receive banks in the south corners, the four queue SRAMs in the east middle,
+the core supply straps faint, and the pad ring with the PHY pads on the north side. Release 1.4 differs from it
+only in the eight pad straps, which are too narrow at this scale to show the change.
 
 ## Status
 
-The chip is not signed off. Release 1.3 is commit e9b89ea, built by run r23 (runs/r23_release.rst), one `make
-signoff FLOW_THREADS=12 JOBS=8` from a clean clone with an empty build folder in 3 hours 29 minutes. It makes one
-late functional change as an ECO on release 1.2's routed layout: a transmit packet with no data block from an
-AM824 context (FMT 0x10) now carries FDF 0xFF, the NO-DATA code of IEC 61883-6 (Audio and Music Data Transmission
-Protocol), where releases up to 1.2 send the context's FDF (doc/eco.rst, doc/interface.rst). The RTL, model and
-bench change is a patch in eco/ that make applies to a copy, and the layout change is a scripted stage on release
-1.2's final database: 15 new cells in filler sites, no cell moved, 36 nets routed, every other wire kept. `make
-signoff` builds release 1.2's layout, applies the ECO and runs the ECO configuration's sign-off
-(signoff/piombino_eco.toml) beside every own check on the ECO layout. The base's final DEF and synthesized netlist
-in r23 equal release 1.2's (r21's) byte for byte; `make signoff` does not make the base's GDS and views, which r22
-made and found equal to r21's. Every ECO database of r23 equals r22's, the run in which the ECO was developed and
-whose sign-off ran first at e1caa2d (three make runs in one clone, runs/r22_release.rst); e9b89ea differs from e1caa2d only
-in docs and run records, and 130 of the sign-off's 131 figures are the same in both runs (the bench's run time is
-the other).
+The chip is not signed off. The released layout is release 1.4, and the RTL at this commit carries release 1.5's
+mends, which are not laid out yet.
 
-The command's verdict on release 1.3 is SIGNOFF OPEN: 30 items passed, among them `frozen` (ports, clock tree,
-placement, pins, pin order and outline kept), `equiv` against the synthesis of the patched RTL, the ECO's goals
-(cells added, none moved, removed or resized, 36 nets rerouted), the three planted faults of the new condition and
-the record, and two stayed open under their pending rows, the same two as release 1.2's:
+Release 1.4 is commit eb75681, built by run r24 (runs/r24_release.rst), one `make signoff FLOW_THREADS=12 JOBS=8`
+from a clean clone. At that commit `make signoff` builds release 1.2's layout, applies release 1.3's NO-DATA FDF ECO
+(doc/eco.rst) and then the strap stage (doc/straps.rst), which draws the eight pad straps again in two fingers so
+that no TopMetal shape outside the pads needs a slit. The command's verdict on release 1.4 was SIGNOFF OPEN, 29
+items passed, `frozen`, `equiv`, goals and record among them, and open only under the two rows that every release
+keeps:
 
 - The bidirectional and tristate pads drive the 10 pF board load plus their own pin capacitance, 10.29 pF at slow,
   while every such pad of the kit ends its delay tables at 10 pF. Nothing in the layout can change that.
 - The command's `top_layer` item counts the 65 port nets whose bond pads are on TopMetal2, where the requirements
   put the pad connections. That row is a tool row, and the own check `routing_layer` stands in.
 
-Setup and hold are met in every mode and corner (func setup +0.056 ns, hold +0.066 ns at fast), the paths through
-the new cells keep at least 4.156 ns of setup at slow and 0.255 ns of hold at fast, and every own check passes on
-the ECO layout, so `make signoff` exits with status 0.
+The kit's extra DRC rules finished for the first time on release 1.4's layout, with 0 markers in every part (4 h
+21 min, slit part 0 markers where release 1.3 had 16). The build folder of r24 was lost with its machine before
+its record was written, so the record gives the figures read while the run went, and it says what was not seen:
+the current density check's verdict on the 1.4 layout and the exit status of `make signoff`.
 
-The previous releases are 1.2 (commit d92dd2d, run r21, `make signoff` at that commit still builds it), 1.1
-(commit cb8e3da, runs r18 and r19) and 1.0 (commit 13d6074, run r11, SIGNOFF FAIL).
+Release 1.5 mends 17 RTL faults found in verification (asynchronous receive room by packet size, transmit queues
+without a packet limit, outcomes during a push, queues and regions after BIST, register reads and PHY_ACCESS,
+link and bus resets of a PHY access and of LREQ, FairReq timing, held IsoReq grants, the five-cycle IsoReq after a
+dropped round and with large rounds, SYT with long transfer delays, PORT for transmit contexts, whole packets and
+blocks at an isochronous reset, the cycle master's offset, rst_n in an SPI frame, and NODE_ID's crossing). Each
+has a directed test in the bench that fails on release 1.4's RTL. Two of them still fail on this RTL and stand in
+signoff/pending (see Open). The RTL also takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a
+patch, and the flow's grid stage now draws the pad straps in fingers itself, so `make signoff` at this commit lays
+the new RTL out from synthesis and signs off its own final layout (signoff/piombino.toml). No such run has been
+made yet. Run r25, a trial of the mended RTL to global route, met setup with no margin and had no overflow
+(runs/r25_trial.rst).
+
+The ECO stages of releases 1.3 and 1.4 (eco/) stay in the tree, outside the build and CI: `make eco-signoff` runs
+release 1.3 at commit e9b89ea and `make signoff` runs release 1.4 at commit eb75681.
+
+The previous releases are 1.3 (commit e9b89ea, run r23), 1.2 (commit d92dd2d, run r21), 1.1 (commit cb8e3da, runs
+r18 and r19) and 1.0 (commit 13d6074, run r11, SIGNOFF FAIL).
 
 The stagger shifts groups 0 and 1 on the rising edge of the core pad and groups 2 and 3 on its falling edge, so
 the high phase lies between groups 0 and 2 at every corner and one delay chain between groups 0 and 1 and between
 groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst).
+
+The table gives release 1.4's figures, which are release 1.3's wherever the straps do not reach.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,12 +76,14 @@ groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst).
 | shift stagger step at every corner, and span, over the high-phase window 8.85 to 9.85 ns | at least 2.0 ns, span at most 18.0 ns | 2.209 ns at fast, step into group 2 2.436 ns at slow at 8.85 ns, span 17.562 ns at slow at 9.85 ns (own check, extracted) | r21 |
 | chains | within 5%, port registers within 200 um of their pads | 2.10% (own check; 155 um at most in r11) | r23 |
 | hold buffers | under 8% of cell area | 2.16% (own check) | r23 |
-| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.24 mV on VSS, 1.91 mV on VDD (0.19%) | r23 |
+| pad straps | no TopMetal shape outside the pads wider than 30 um without a slit | two 17 um fingers with a 6 um gap on TopMetal1 and TopMetal2 at every core supply pad; slit part of the extra rules 0 markers | r24 |
+| static IR drop in func (sign-off, 1.0 times the power) | 1.6% (19.2 mV) | 2.56 mV on VSS, 2.18 mV on VDD (0.21%) | r24 |
+| supply current density against the kit's DC limits (own check) | below the limit on every segment and via | worst 0.291 of the limit (shift, VSS, Metal1), straps at most 0.192, on the strap stage's trial layout; r24's own verdict not seen | trial of r24's DEF |
 | scan shift and memory BIST on the final netlist | pass | pass, 8 chains (0 mismatches in 12,764 bits) and 12 SRAMs (March C-) | r23 |
 | scan shift with the layout's delays (SDF), slow and fast, at 8.85, 9.35 and 9.85 ns | pass | pass, 0 mismatches in 25,492 bits at the pads and 0 wrong in 591,168 cell values at each corner (own check; timing checks not evaluated) | r23 |
-| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 9.78 mV (own check) | r23 |
+| static IR drop in shift at 1.25 times the 50% toggle power | 24 mV per rail | 11.10 mV on VSS, 6.88 mV on VDD (own check) | r24 |
 | gate-level simulation of the bench in sign-off | pass | 24 of 24 pass | r23 |
-| DRC, LVS | clean | clean with the main and density rules, LVS clean; the extra rules did not finish in 4 hours on release 1.3's GDS (one part of 179 rules still running) and found 16 slot markers on TopMetal1 and TopMetal2 in the parts that finished | r23 |
+| DRC, LVS | clean | clean with the main and density rules, LVS clean; the kit's extra rules 0 markers in every part, on the strap stage's trial GDS of r24's DEF | r24 |
 | antennas | clean | clean | r23 |
 | routing top layer | Metal5 for signals | 65 port nets on the TopMetal2 bond pads (open tool row); no signal wire above Metal5 outside the pads (own check) | r23 |
 | utilization, cells and SRAMs over the core | 53% | 48.0% placed, 51.7% final (own check) | r23 |
@@ -84,7 +94,7 @@ groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst).
 | coverage of the RTL | 90% lines and branches | 96.8% lines, 95.9% branches | r23, patched RTL |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95%, survivors 0, 2 and 108 | r23, patched RTL |
 
-Rows marked r23 come from report.json of r23's `signoff run` of the ECO configuration at commit e9b89ea and its own
+Rows marked r24 were read from r24's reports while the run went (runs/r24_release.rst). Rows marked r23 come from report.json of r23's `signoff run` of the ECO configuration at commit e9b89ea and its own
 checks on the ECO layout (runs/r23_release.rst, worst-path excerpts in runs/r23_reports.txt, shift over the window
 in runs/r23_window.txt), which equal r22's (runs/r22_release.rst). Rows marked r21 were not re-read in r22 or r23
 (port skew and the stagger rows); they come from r21's run at commit d92dd2d (runs/r21_release.rst,
@@ -105,6 +115,10 @@ netlist meets, so it is not a miss.
 
 ### Closed
 
+- Release 1.4's strap stage (doc/straps.rst), judged in r24 by its own configuration with a frozen table and goals,
+  open only in the two kept rows, with the plan's review (P1 to P8), the own checks `strap_scope` and
+  `current_density` and the kit's extra rules run to the end with 0 markers. The grid stage of the flow now draws
+  the same fingers (flow/pad_straps.tcl), and `make case-pad_straps` sees it stop on four bad settings.
 - Release 1.3's ECO (doc/eco.rst), judged in r23 (and first in r22) by its own sign-off configuration, open only in the command's two kept rows: the RTL, model and bench patches, the scripted ECO on release 1.2's final
   database and its own sign-off configuration with a frozen table and goals, the plan's review (E1 to E11 in
   doc/design_review.rst), three directed bench cases in `test=contexts` that fail on release 1.2's RTL, three
@@ -139,12 +153,25 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- The kit's extra DRC rules ran twice, on a trial ECO GDS in r22 and on release 1.3's GDS beside r23, and did not
-  finish in their four-hour box either time: one part of 179 rules (fill, contacts, seal ring, pads, devices) was
-  still running after 3 hours 51 and 3 hours 53 minutes. The parts that finished found 16 slot markers on TopMetal1
-  and TopMetal2 (Slt.c.TM1 8, Slt.c.TM2 8), where the ECO changes nothing, and none for the latch-up rules
-  (runs/r23_release.rst, runs/r22_release.rst). They stay out of the sign-off configurations, as a release of this
-  size leaves them out, and are listed as not run to the end.
+- Release 1.5 is not laid out. `make signoff` at this commit builds the new layout from synthesis and signs it
+  off, and no such run has been made; the trial r25 met setup at global route with no margin. The record item
+  will compare the new layout with release 1.4's figures in runs/signoff.csv, which a recording run on the new
+  layout must renew.
+- Two directed tests of release 1.5 fail on this RTL and stand in signoff/pending: the IsoReq after a dropped round
+  (110 SYSCLK cycles after the cycle start's last byte, limit 5), because the packet builder still builds the
+  dropped round's rest when the next cycle begins, and after a round of 252 blocks of DBS 1 (23 cycles). In the
+  second, rounds of 0 and 1 block are 19 and 20 cycles late too: the chip loads its timer at the cycle start's last
+  byte with the time that the cycle start carries, so when the cycle start is sent at the master's cycle begin the
+  chip's own cycle begins after that byte, and the round cannot start before it. Release 1.4's RTL gave 216 and
+  127 cycles. Because two runs fail, coverage and mutants are not judged (open rows), so CI does not hold them
+  either.
+- NODE_ID's crossing has no bench test that fails on release 1.4's RTL: RTL simulation takes all bits of a
+  `sync_2ff` on one edge, and the bench cannot reach inside the chip. The crossing is judged by the command's
+  `crossings` item on the layout.
+- The 12 bench runs took 41 to 55 s together on a loaded machine against the command's 40 s guide, which slows
+  gate-level simulation and mutants.
+- The kit's extra DRC rules are outside the sign-off configurations (`make drc-extra` runs them, about four and a
+  half hours), so the new layout's run must be made apart.
 - The bench cases leave untested a block only partly transferred at the round, a change of FMT or FDF while an
   empty AM824 packet is built, FMT codes two or more bits from 0x10 in an empty packet (7 of 64 codes are sent
   empty), packets of over 128 blocks and the receive of a NO-DATA packet. DBS 0 is outside the supported range and
@@ -183,36 +210,28 @@ PDK in `$PDK_ROOT`.
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make final` | stagger groups, chains, clock trees, repair by mode, global and detailed route, the ECO on extracted parasitics, and the last ECO on the extracted ECO route |
 | `make gds`, `make handoff` | the GDS with seal ring and fill, and the LEF, Liberty, SPEF, SDC and netlists |
-| `make signoff` | release 1.4: everything above from a clean build, release 1.3's ECO on the final database, the strap ECO on that (`make straps-handoff`), then the 1.4 configuration's `signoff run` beside `make checks` and `strap_scope` on the 1.4 layout, `make straps-reports` and `make pad-plan`, then the current density check on the command's currents, with the command's output printed last |
-| `make eco-signoff` | release 1.3's sign-off: its configuration's `signoff run` beside the own checks on the 1.3 layout, `make eco-reports` and `make pad-plan`, then the current density check |
-| `make signoff-base` | the same sign-off on the layout before both ECOs, with the base configuration, as release 1.2 ran it |
-| `make eco-src`, `make eco-bench` | the patched copy of the RTL, model and bench under build/eco/src, and the lock and bench of the ECO configuration on it |
-| `make eco-layout`, `make eco-gds`, `make eco-handoff` | the ECO's final database, its GDS, and its hand-off views under build/eco/final |
-| `make eco-checks`, `make eco-reports` | the own checks on the ECO layout, and the timing reports with the worst paths through the new cells |
-| `make eco-drc-extra` | the kit's extra DRC rules on release 1.3's GDS, with a time box of four hours |
-| `make straps-layout`, `make straps-gds`, `make straps-handoff` | release 1.4's final database, its GDS and its hand-off views under build/straps/final |
-| `make straps-checks`, `make straps-reports` | the own checks (with `strap_scope`) and the timing reports on the 1.4 layout |
-| `make straps-drc-extra` | the kit's extra DRC rules on release 1.4's GDS, with a time box of 5.5 hours |
-| `make case-pad_straps` | the strap stage on its four bad inputs, each of which must stop it |
+| `make signoff` | everything above from a clean build, then `signoff run` of signoff/piombino.toml beside `make checks`, `make reports` and `make pad-plan`, then the current density check on the command's currents, with the command's output printed last |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS (signoff/piombino_drc.toml), with a time box of 5.5 hours |
+| `make case-pad_straps` | the grid stage on four bad strap settings, each of which must stop it |
 | `make reports` | worst paths, port budgets, insertion and skew per mode and corner, and shift at both ends of the high-phase window, each in a session of its own, under build/piombino/reports |
 | `make pad-plan` | doc/pad_plan.rst, the table of all 79 pads and the pin order, generated from the final database |
 | `make checks`, `make check-cases` | the project's own checks on the final layout, and each one on its bad input |
 | `make groute-clocks` | the clock arrival tables, insertion and stagger on global-route parasitics, for trials of the clock tree |
 | `make picture` | the routed layout as runs/layout.png |
 
-`.ci/run` runs `make test`, `make coverage`, `make eco-bench`, `signoff validate` on the two release 1.4
-configurations, the flow through placement, `make early` and `make check-floorplan` from a clean build folder.
+`.ci/run` runs `make test`, `make coverage`, `signoff validate` on the extra rules' configuration, the flow through
+placement, `make early`, `make check-floorplan` and `make case-pad_straps` from a clean build folder.
 
 | folder | contents |
 |---|---|
 | rtl/ | one module per file; `piombino` is the top |
 | tb/ | the top-level bench |
 | model/ | the reference model package and the Murphi models |
-| eco/ | release 1.3's RTL and bench patches and ECO scripts (eco/eco.mk), and release 1.4's strap stage (eco/straps.tcl, eco/straps.mk) |
+| eco/ | release 1.3's RTL and bench patches and ECO scripts (eco/eco.mk, run at e9b89ea) and release 1.4's strap stage (eco/straps.tcl, eco/straps.mk, run at eb75681), outside the build and CI |
 | constraints/ | SDC by mode, clock and interface |
 | flow/ | the flow scripts, flow/flow.mk and flow/final.mk |
 | checks/ | the project's own layout checks and gate-level simulations, with checks/checks.mk |
 | tests/cases/ | the bad inputs on which each own check must fail |
-| signoff/ | the sign-off configurations (base, release 1.3, release 1.4, each release with the extra DRC rules, and their common part), the specification's limits and the pending list |
+| signoff/ | the sign-off configurations (the layout's, its extra DRC rules, releases 1.3 and 1.4 with theirs, and their common part), the specification's limits and the pending list |
 | doc/ | plan, interface, the two ECO plans (doc/eco.rst, doc/straps.rst), review table and protocol models |
 | runs/ | the table of runs and a record of each run that decided something |
