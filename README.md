@@ -126,8 +126,8 @@ netlist meets, so it is not a miss.
 - Specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, R1 to R15, S1 to S6,
   L1 to L25, E1 to E11, P1 to P8), the integration guide (doc/integration.rst), the generated pad plan (doc/pad_plan.rst) and the
   Murphi models.
-- The whole RTL at NUM_CHANNELS = 16, frozen but for the stagger's clock cells, and the self-checking bench with
-  mutants and coverage in CI.
+- The whole RTL at NUM_CHANNELS = 16 and the self-checking bench in CI. Coverage and mutants were judged on
+  release 1.4's RTL and are open on this one while two runs fail (see Open).
 - The flow from synthesis to GDS and hand-off views, with the ECO stages on extracted parasitics, the hand-off
   timing reports (`make reports`) and the project's own checks, each seen to fail on its bad input.
 - In run r23 (as in r22, and in r21 before the ECO): every item of the command but the two open rows below, among them setup and hold in every mode and
