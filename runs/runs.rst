@@ -289,3 +289,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - clean; the extra rules on the strap stage's trial GDS (same DEF) finished with 0 markers in 4 h 21 min
      - 1.323 cells
      - r24_release.rst (build folder lost before the record was written)
+   * - r25
+     - 76e149d (integration of the release 1.5 mends; its RTL is the RTL at c823d2a), ``make groute`` at 8 threads
+     - global route (trial)
+     - 0.00 (after the global-route repair)
+     - 0
+     - +0.02 (core), +0.09 (sys)
+     - 0
+     - not run
+     - not read
+     - r25_trial.rst
