@@ -11,12 +11,14 @@ module cycle_timer (
   input  logic        cfg_cycle_timer_enable,
 
   // RECEIVED CYCLE START
+  input  logic        rx_start,           // pulse, speed code of a received packet seen
   input  logic        cycle_start_rx,     // pulse, good cycle start header
   input  logic [31:0] cycle_start_time,
 
   // SYS TIME
   output logic [31:0] cycle_time,         // {seconds, count, offset}
   output logic        cycle_begin,        // pulse, offset wrapped
+  output logic        cycle_jump,         // pulse, a load moves the count other than to itself or the next
   output logic [15:0] cycle_ticks,
   output logic        ev_cycle_lost_toggle,
 
@@ -40,6 +42,47 @@ module cycle_timer (
     .q     ({link_enable, cycle_master, timer_enable})
   );
 
+  // TIME SINCE THE SPEED CODE
+  // A cycle start carries the master's time as the packet goes out. The SYSCLK cycles from its speed code to
+  // the load are added to it, half a tick each, so that the timer runs with the master's and a cycle begins
+  // here about when it begins at the master, ahead of the cycle start. Saturates well above the length of a
+  // cycle start at S100.
+  logic [7:0] since_start_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start_q <= '0;
+    end else if (rx_start) begin
+      since_start_q <= 8'd1;
+    end else if (since_start_q != 8'hFF) begin
+      since_start_q <= since_start_q + 8'd1;
+    end
+  end
+
+  // LOAD VALUE
+  logic [12:0] load_offset_sum;
+  logic        load_carry;
+  logic [11:0] load_offset;
+  logic [12:0] load_count;
+  logic [6:0]  load_seconds;
+
+  assign load_offset_sum = {1'b0, cycle_start_time[11:0]} + {6'd0, since_start_q[7:1]};
+  assign load_carry      = (load_offset_sum > {1'b0, OFFSET_LAST});
+  assign load_offset     = load_carry ? 12'(load_offset_sum - 13'd3072) : load_offset_sum[11:0];
+
+  always_comb begin
+    load_count   = cycle_start_time[24:12];
+    load_seconds = cycle_start_time[31:25];
+    if (load_carry) begin
+      if (cycle_start_time[24:12] == COUNT_LAST) begin
+        load_count   = '0;
+        load_seconds = cycle_start_time[31:25] + 7'd1;
+      end else begin
+        load_count = cycle_start_time[24:12] + 13'd1;
+      end
+    end
+  end
+
   // TIMER
   logic        half_q;                    // offset steps on every second edge
   logic [11:0] offset_q;
@@ -58,10 +101,10 @@ module cycle_timer (
       count_q   <= '0;
       seconds_q <= '0;
     end else if (load) begin
-      half_q    <= 1'b0;
-      offset_q  <= cycle_start_time[11:0];
-      count_q   <= cycle_start_time[24:12];
-      seconds_q <= cycle_start_time[31:25];
+      half_q    <= since_start_q[0];
+      offset_q  <= load_offset;
+      count_q   <= load_count;
+      seconds_q <= load_seconds;
     end else if (timer_enable) begin
       half_q <= ~half_q;
       if (offset_wrap) begin
@@ -79,6 +122,14 @@ module cycle_timer (
   end
 
   assign cycle_time = {seconds_q, count_q, offset_q};
+
+  // CYCLE JUMP
+  // Queued isochronous packets carry the low bits of their cycle number only, so after a load that moves the
+  // count elsewhere they cannot be told from the new cycle's.
+  logic [12:0] count_next;
+
+  assign count_next = (count_q == COUNT_LAST) ? '0 : count_q + 13'd1;
+  assign cycle_jump = load && (load_count != count_q) && (load_count != count_next);
 
   // CYCLE BEGIN AND TICKS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -81,7 +81,8 @@ module itx_packet_builder
     BUILD_READ,
     BUILD_DATA_CRC,
     BUILD_NEXT,
-    BUILD_MARKER
+    BUILD_MARKER,
+    BUILD_DROP
   } build_state_t;
 
   typedef enum logic [2:0] {
@@ -290,6 +291,21 @@ module itx_packet_builder
   assign read_offset_plus_one = {1'b0, read_offset} + 10'd1;
   assign read_offset_next = (read_offset_plus_one == packet_size) ? 9'd0 : read_offset_plus_one[8:0];
 
+  // STALE ROUND
+  // Once the core's timer shows a cycle after the round's, the link drops what is left of the round. A packet
+  // not yet begun is then dropped here with its blocks, one block a cycle and without reading them, and the
+  // round ends without a marker, so that the next round starts at once. A packet whose first word was issued
+  // is built whole, because the link may be sending it.
+  logic       round_stale;
+  logic [9:0] drop_offset_sum;
+  logic [9:0] drop_offset_wrapped;
+  logic [8:0] drop_offset_next;
+
+  assign round_stale = (cycle_count != round_count);
+  assign drop_offset_sum = {1'b0, read_offset} + {1'b0, stride};
+  assign drop_offset_wrapped = drop_offset_sum - packet_size;
+  assign drop_offset_next = (drop_offset_sum >= packet_size) ? drop_offset_wrapped[8:0] : drop_offset_sum[8:0];
+
   // ISSUE
   logic        issue;
   logic        issue_read;
@@ -340,7 +356,7 @@ module itx_packet_builder
         issue_kind = WORD_DATA_CRC;
       end
       BUILD_MARKER: begin
-        issue = room_ok;
+        issue = room_ok && !round_stale;
         issue_kind = WORD_MARKER;
         issue_word = {28'd0, round_count[3:0]};
       end
@@ -414,7 +430,7 @@ module itx_packet_builder
 
         BUILD_WALK: begin
           if (walk_done)
-            state <= syt_found ? BUILD_STAMP_READ : BUILD_HEADER;
+            state <= (syt_found && !round_stale) ? BUILD_STAMP_READ : BUILD_HEADER;
         end
 
         BUILD_STAMP_READ: begin
@@ -439,7 +455,19 @@ module itx_packet_builder
           emit_count <= '0;
           blocks_left <= block_count;
           read_offset <= packet_offset;
-          state <= BUILD_EMIT;
+          state <= round_stale ? BUILD_DROP : BUILD_EMIT;
+        end
+
+        BUILD_DROP: begin
+          if (blocks_left == 8'd0) begin
+            state <= BUILD_NEXT;
+          end else begin
+            read_offset <= drop_offset_next;
+            release_block <= 1'b1;
+            release_index <= packet_index;
+            release_offset <= drop_offset_next;
+            blocks_left <= blocks_left - 8'd1;
+          end
         end
 
         BUILD_EMIT: begin
@@ -499,7 +527,7 @@ module itx_packet_builder
         end
 
         BUILD_MARKER: begin
-          if (issue)
+          if (issue || round_stale)
             state <= BUILD_IDLE;
         end
 

@@ -38,6 +38,7 @@ module link_tx
 
   // CYCLE TIMER
   input  logic        cycle_begin,
+  input  logic        cycle_jump,
   input  logic [31:0] cycle_time,
 
   // PHY STATUS AND CYCLE START
@@ -197,6 +198,14 @@ module link_tx
   logic        arb_reset_gap;
   logic        subaction_gap;
 
+  // ISOCHRONOUS STOP
+  // During an isochronous reset, and from a cycle jump until the next cycle begins, every queued isochronous
+  // word is dropped and no IsoReq is made.
+  logic jump_q;
+  logic iso_stop;
+
+  assign iso_stop = iso_hold || jump_q;
+
   assign bus_reset     = status_valid && status_bus_reset;
   assign arb_reset_gap = status_valid && status_arb_reset_gap;
   assign subaction_gap = status_valid && status_subaction_gap;
@@ -226,7 +235,7 @@ module link_tx
 
   assign can_ack   = ack_owed_q && (!granted_known || bus_speed(ack_owed_speed_q) == granted_speed);
   assign can_cycle = cycle_pending_q && (!granted_known || granted_speed == SPEED_S100);
-  assign can_iso   = round_active_q && iso_head_due && !iso_hold && (!granted_known || bus_speed(iso_head_speed) == granted_speed);
+  assign can_iso   = round_active_q && iso_head_due && !iso_stop && (!granted_known || bus_speed(iso_head_speed) == granted_speed);
   assign can_async = !iso_period_q && fairness_q && async_head_first && (!granted_known || bus_speed(ASYNC_SPEED) == granted_speed);
   assign can_send  = link_enable && (seq_q == SEQ_IDLE) && (can_ack || can_cycle || can_iso || can_async);
 
@@ -261,7 +270,7 @@ module link_tx
     end else if (cycle_pending_q) begin
       want_type  = REQ_PRI;
       want_speed = SPEED_S100;
-    end else if (round_active_q && iso_head_due && !iso_hold) begin
+    end else if (round_active_q && iso_head_due && !iso_stop) begin
       want_type  = REQ_ISO;
       want_speed = iso_head_speed;
     end else if (!(!iso_period_q && fairness_q && async_head_first) || seq_q != SEQ_IDLE) begin
@@ -282,7 +291,7 @@ module link_tx
                          !(next_held_valid && next_held_type == want_type && next_held_speed == bus_speed(want_speed));
   assign bus_req_type  = want_type;
   assign bus_req_speed = want_speed;
-  assign iso_armed     = link_enable && !round_active_q && iso_head_due && !iso_hold;
+  assign iso_armed     = link_enable && !round_active_q && iso_head_due && !iso_stop;
   assign iso_speed     = iso_head_speed;
   assign iso_held      = iso_hold && !((seq_q == SEQ_SEND) && (kind_q == KIND_ISO));
 
@@ -335,7 +344,7 @@ module link_tx
 
   // A packet whose cycle has passed is dropped word by word, as are markers and the rest of a cut packet.
   // During an isochronous reset every packet is dropped, because the reset can cut any of them.
-  assign iso_idle_pop   = !txiso_rd_empty && (!iso_head_due || iso_hold);
+  assign iso_idle_pop   = !txiso_rd_empty && (!iso_head_due || iso_stop);
   assign async_idle_pop = !txasync_rd_empty && (async_tag != TAG_FIRST);
 
   always_comb begin
@@ -438,6 +447,7 @@ module link_tx
       seq_q            <= SEQ_IDLE;
       kind_q           <= KIND_ACK;
       round_active_q   <= 1'b0;
+      jump_q           <= 1'b0;
       iso_period_q     <= 1'b0;
       fairness_q       <= 1'b0;
       ack_owed_q       <= 1'b0;
@@ -532,6 +542,13 @@ module link_tx
       end
       if (start_send && choice == KIND_CYCLE) begin
         cycle_value_q <= cycle_time;
+      end
+
+      // cycle jump
+      if (cycle_jump) begin
+        jump_q <= 1'b1;
+      end else if (cycle_begin) begin
+        jump_q <= 1'b0;
       end
 
       // rounds

@@ -124,6 +124,7 @@ module piombino #(
   // CYCLE TIME
   logic [31:0] cycle_time;
   logic        cycle_begin;
+  logic        cycle_jump;
   logic [15:0] cycle_ticks;
   logic [31:0] cycle_time_core;
   logic        cycle_time_core_valid;
@@ -506,6 +507,7 @@ module piombino #(
     .tx_outcome_missing  (tx_outcome_missing),
     .tx_outcome_broadcast(tx_outcome_broadcast),
     .cycle_begin         (cycle_begin),
+    .cycle_jump          (cycle_jump),
     .cycle_time          (cycle_time),
     .status_valid        (status_valid),
     .status_arb_reset_gap(status_arb_reset_gap),
@@ -543,10 +545,12 @@ module piombino #(
     .cfg_link_enable       (cfg_link_enable),
     .cfg_cycle_master      (cfg_cycle_master),
     .cfg_cycle_timer_enable(cfg_cycle_timer_enable),
+    .rx_start              (rx_start),
     .cycle_start_rx        (cycle_start_rx),
     .cycle_start_time      (cycle_start_time),
     .cycle_time            (cycle_time),
     .cycle_begin           (cycle_begin),
+    .cycle_jump            (cycle_jump),
     .cycle_ticks           (cycle_ticks),
     .ev_cycle_lost_toggle  (ev_cycle_lost_toggle),
     .cycle_time_core       (cycle_time_core),

@@ -1006,6 +1006,8 @@ module piombino_tb;
   task automatic bench_flush();
     source0.flush();
     source1.flush();
+    sink0.flush();
+    sink1.flush();
     stop_streams();
     for (int n = 0; n < 32; n++) begin
       contexts[n] = default_context();

@@ -1509,7 +1509,9 @@
       boundary = next_boundary();
       wait_until(boundary - 48 * 2 * SPI_HALF_NS - 500.0 + 200.0 * step);
       write_dbc(0, (37 * step + 5) % 256);
+      // A write after the round has taken the DBC goes out in the packet after the next cycle start's.
       wait_cycle_starts(2);
+      wait_tx_packet(0, $sformatf("DBC step %0d", step));
       expect_reconfigured(0, $sformatf("DBC step %0d", step));
     end
 

@@ -74,4 +74,9 @@ module stream_sink
     end
   end
 
+  // A chip reset (rst_n) ends the block on the port, whose other bytes never come.
+  function automatic void flush();
+    open = 0;
+  endfunction
+
 endmodule
