@@ -287,8 +287,12 @@ Cycle timer
 The cycle timer holds a 12-bit offset that counts 0 to 3071 at 24.576 MHz (every other SYSCLK edge), a 13-bit
 count from 0 to 7999 and 7-bit seconds. A new cycle begins when the offset wraps. As cycle master
 (CONTROL.CYCLE_MASTER = 1) the link requests the bus at each cycle begin and sends a cycle start that carries the
-timer value as it stands when the packet goes out. Otherwise the timer is loaded from every good received cycle start in one SYSCLK cycle, while CYCLE_TIMER_ENABLE
-is 1.
+timer value as it stands when the packet goes out. Otherwise the timer is loaded from every good received cycle start,
+while CYCLE_TIMER_ENABLE is 1, with the time that the packet carries plus the SYSCLK cycles from its speed code to
+the load, half a tick each. The timer then runs with the master's, and a cycle begins here about when it begins at
+the master, before the cycle start ends. A load that moves the count to a cycle other than the timer's own or the
+next is a cycle jump: the link sends no isochronous packet and drops every queued one until the next cycle begins,
+because a queued packet carries only the low four bits of its cycle number.
 
 Times inside the chip are ticks: tick = count[3:0] x 3072 + offset, modulo 49152 (16 cycles, 2 ms). The SYT
 format is {count[3:0], offset[11:0]}.
@@ -333,9 +337,13 @@ block count is not 0.
 Every packet belongs to the cycle of its round. The link sends a round's packets after the cycle start of that
 cycle, one IsoReq each, and none after the round's last until the next cycle start. A packet still queued when the
 link's timer reaches the next cycle is dropped with its blocks, so a context never sends two packets after one cycle
-start and every round goes out in its own cycle.
+start and every round goes out in its own cycle. A round still being built when the core's copy of the timer shows a
+later cycle builds no further packet: the packet being written is finished, since the link may be sending it, and
+each later context's packet is dropped with its blocks, one block a core clock cycle, and advances its DBC by their
+number, as a packet dropped by the link does. The next round then begins at once.
 
-After an isochronous, link or bus reset, the packets of the cycle in which the reset ends may be lost. The engine
+After an isochronous, link or bus reset, the packets of the cycle in which the reset ends may be lost, and after
+a cycle jump those of the cycle in which the timer lands. The engine
 builds no round for that cycle after an isochronous reset, and the link sends none after a link or bus reset until
 the next cycle start. From the next cycle on, every enabled transmit context sends one packet after each cycle
 start.
