@@ -10,10 +10,25 @@ if {![grt::have_routes]} {
   error "the global route database holds no routes"
 }
 
+# CLOCK ROOT INPUT NETS
+# The nets into the clock root and stagger cells are dont_touch from global route on (flow/groute.tcl), and
+# a diode cannot join a dont_touch net (ODB-0373). The flag is off while antennas are repaired, so that such
+# a net gets its diode like any other, and on again after, so that the ECO stage's repair leaves them alone.
+proc root_input_nets {} {
+  return [get_nets -of_objects [get_pins -of_objects [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell}] \
+    -filter "direction == input"]]
+}
+proc repair_antennas_with_roots {args} {
+  set nets [root_input_nets]
+  unset_dont_touch $nets
+  repair_antennas {*}$args
+  set_dont_touch $nets
+}
+
 # ANTENNAS BEFORE ROUTING
 # Diodes go in on the global routes, where moving a wire is still cheap.
 set report_dir $build_dir/reports
-repair_antennas -iterations 3 -ratio_margin 20
+repair_antennas_with_roots -iterations 3 -ratio_margin 20
 
 # FILLER CELLS
 # Plain fill only, because the kit's decap cells break Metal1 spacing beside some cells.
@@ -33,7 +48,7 @@ detailed_route {*}$route_args
 # Each round removes the cells' fill under the new diodes, so fill is placed again before routing.
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas -ratio_margin 20
+  repair_antennas_with_roots -ratio_margin 20
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_args
