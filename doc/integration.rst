@@ -217,7 +217,7 @@ Resets
      - ``u_phy``, ``u_link_rx`` and ``u_link_tx``. A PHY register access under way ends and is not sent again
    * - isochronous reset
      - write 1 to CONTROL.ISO_RESET, which reads 1 until the sequence ends
-     - after both input ports stop and both output ports finish the block they have begun, 16 core cycles of reset
+     - after both input ports stop, both output ports finish the block they have begun and the link ends an isochronous packet that it is sending, 16 core cycles of reset
      - ``u_itx`` and ``u_irx``. The contexts keep their configuration. A BIST run holds the engines and resets them
        when it ends
    * - ``spi_cs_n`` high

@@ -156,8 +156,9 @@ Link requests on ``phy_lreq`` are sent one bit a SYSCLK cycle, first bit first. 
 Request rules:
 
 - An acknowledge is sent after an ImmReq, which the PHY grants at the end of the packet being received. The link
-  starts the ImmReq 5 SYSCLK cycles after the last byte of a packet that needs an acknowledge, and the acknowledge
-  about 13 cycles (0.27 us) after that byte, at the packet's speed.
+  starts the ImmReq 6 SYSCLK cycles after the last byte of a packet that needs an acknowledge (counted as for the
+  IsoReq), or when an LREQ transfer under way then has ended. With the grant at the end of the ImmReq, the
+  acknowledge's data begins 18 cycles (0.37 us) after that byte, at the packet's speed.
 - Asynchronous packets are sent after a FairReq, at most one per fairness interval. An arbitration reset gap in
   the status opens the next interval. Asynchronous packets and their FairReq are sent at S100.
 - As cycle master, the link sends the cycle start after a PriReq at S100.
