@@ -219,7 +219,7 @@ Resets
      - write 1 to CONTROL.ISO_RESET, which reads 1 until the sequence ends
      - after both input ports stop and both output ports finish the block they have begun, 16 core cycles of reset
      - ``u_itx`` and ``u_irx``. The contexts keep their configuration. A BIST run holds the engines and resets them
-       when it ends
+       when it ends. ``u_link_tx`` drops every isochronous packet queued before the reset
    * - ``spi_cs_n`` high
      - pad, high between frames
      - 50 ns (one SCK period)

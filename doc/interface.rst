@@ -345,7 +345,8 @@ number, as a packet dropped by the link does. The next round then begins at once
 After an isochronous, link or bus reset, the packets of the cycle in which the reset ends may be lost, and after
 a cycle jump those of the cycle in which the timer lands. The engine
 builds no round for that cycle after an isochronous reset, and the link sends none after a link or bus reset until
-the next cycle start. From the next cycle on, every enabled transmit context sends one packet after each cycle
+the next cycle start. The link drops every isochronous packet queued before an isochronous reset, also when a link
+reset at the same time delays the drop past the end of the isochronous reset. From the next cycle on, every enabled transmit context sends one packet after each cycle
 start.
 
 Isochronous receive

@@ -130,7 +130,8 @@ Arbitration and the link:
 Also decided: the PHY takes an undriven ``phy_ctl`` after a grant as the link's release. A link reset closes the
 fairness interval until the next arbitration reset gap, and after it the link sends no isochronous packet until
 the next cycle start. Each isochronous packet carries its round's cycle number, and the link drops one whose cycle
-has passed. The models leave isochronous rounds out. The FairReq is sent only in the asynchronous period and never while an
+has passed. Every isochronous reset leaves one abort marker in the transmit FIFO, and the link drops every word up to
+it, also after the reset's hold has ended. The models leave isochronous rounds out. The FairReq is sent only in the asynchronous period and never while an
 acknowledge or an IsoReq is wanted.
 
 Queue pipeline:

@@ -24,6 +24,7 @@ module link_tx
   output logic        txiso_rd_en,
   input  logic [39:0] txiso_rd_data,      // {cycle, speed, tag, quadlet}
   input  logic        txiso_rd_empty,
+  input  logic        txiso_rd_block,     // link reset, reads are not taken
 
   // ASYNCHRONOUS FIFO
   output logic        txasync_rd_en,
@@ -203,8 +204,9 @@ module link_tx
   // word is dropped and no IsoReq is made.
   logic jump_q;
   logic iso_stop;
+  logic drain;
 
-  assign iso_stop = iso_hold || jump_q;
+  assign iso_stop = iso_hold || jump_q || drain;
 
   assign bus_reset     = status_valid && status_bus_reset;
   assign arb_reset_gap = status_valid && status_arb_reset_gap;
@@ -362,6 +364,35 @@ module link_tx
       txasync_rd_en = async_idle_pop;
     end else begin
       txiso_rd_en = iso_idle_pop && kind_q != KIND_ISO;
+    end
+  end
+
+  // RESET DRAIN
+  // Each isochronous reset leaves one abort marker in the FIFO, behind every word queued before it.
+  // Dropping goes on until that marker has been read, also after the hold ends, because a link reset
+  // can stop the reads for longer than the hold lasts and the packet that the reset cut would then be
+  // sent up to its marker. These flops sit on the sys reset so that a link reset does not clear them.
+  logic       hold_q;
+  logic [1:0] drain_count_q;
+  logic       hold_begin;
+  logic       abort_mark_read;
+
+  assign hold_begin      = iso_hold && !hold_q;
+  assign abort_mark_read = txiso_rd_en && !txiso_rd_block && !txiso_rd_empty && (iso_tag == TAG_MARKER) &&
+                           txiso_rd_data[0] && drain;
+  assign drain           = (drain_count_q != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q        <= 1'b0;
+      drain_count_q <= '0;
+    end else begin
+      hold_q <= iso_hold;
+      if (hold_begin && !abort_mark_read && drain_count_q != 2'd3) begin
+        drain_count_q <= drain_count_q + 2'd1;
+      end else if (abort_mark_read && !hold_begin) begin
+        drain_count_q <= drain_count_q - 2'd1;
+      end
     end
   end
 
@@ -556,7 +587,7 @@ module link_tx
       // be popped just after it, so only a marker of the timer's cycle closes the round.
       if (cycle_start_event) begin
         round_active_q <= 1'b1;
-      end else if (bus_reset || cycle_begin || (txiso_rd_en && iso_tag == TAG_MARKER && iso_head_current)) begin
+      end else if (bus_reset || cycle_begin || (txiso_rd_en && iso_tag == TAG_MARKER && !txiso_rd_data[0] && iso_head_current)) begin
         round_active_q <= 1'b0;
       end
 

@@ -1,6 +1,7 @@
 // Packet FIFO between clock domains with block and abort controls.
 module packet_fifo #(
-  parameter int WIDTH = 34                // tag in bits 33:32, side bits above it
+  parameter int WIDTH = 34,               // tag in bits 33:32, side bits above it
+  parameter bit MARK_EVERY_ABORT = 1'b0   // abort marker quadlet 1, also with no packet open
 ) (
   input  logic             wclk,
   input  logic             wrst_n,
@@ -42,20 +43,23 @@ module packet_fifo #(
 
   // ABORT MARKER
   // The marker waits for room while the writer is held off, because the reader can leave the FIFO full
-  // for a long time.
+  // for a long time. With MARK_EVERY_ABORT each abort leaves exactly one marker, so the reader can drop
+  // everything queued before the abort by dropping up to its marker.
+  localparam logic [31:0] ABORT_QUADLET = MARK_EVERY_ABORT ? 32'd1 : 32'd0;
+
   assign push_marker = abort_pending_q & ~fifo_full;
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n)
       abort_pending_q <= 1'b0;
-    else if (wr_abort & open_q)
+    else if (wr_abort & (open_q | MARK_EVERY_ABORT))
       abort_pending_q <= 1'b1;
     else if (push_marker)
       abort_pending_q <= 1'b0;
   end
 
   assign fifo_wr_en = writer_en | push_marker;
-  assign fifo_wdata = push_marker ? WIDTH'({TAG_MARKER, 32'd0}) : wr_data;
+  assign fifo_wdata = push_marker ? WIDTH'({TAG_MARKER, ABORT_QUADLET}) : wr_data;
   assign wr_room = abort_pending_q ? 5'd0 : fifo_room;
 
   // FIFO

@@ -499,6 +499,7 @@ module piombino #(
     .txiso_rd_en         (txiso_rd_en),
     .txiso_rd_data       (txiso_rd_data),
     .txiso_rd_empty      (txiso_rd_empty),
+    .txiso_rd_block      (link_block),
     .txasync_rd_en       (txasync_rd_en),
     .txasync_rd_data     (txasync_rd_data),
     .txasync_rd_empty    (txasync_rd_empty),
@@ -559,7 +560,8 @@ module piombino #(
 
   // PACKET FIFOS
   packet_fifo #(
-    .WIDTH(40)
+    .WIDTH           (40),
+    .MARK_EVERY_ABORT(1'b1)
   ) u_txiso_fifo (
     .wclk    (clk_core),
     .wrst_n  (rst_core_n),
