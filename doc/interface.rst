@@ -338,9 +338,11 @@ Every packet belongs to the cycle of its round. The link sends a round's packets
 cycle, one IsoReq each, and none after the round's last until the next cycle start. A packet still queued when the
 link's timer reaches the next cycle is dropped with its blocks, so a context never sends two packets after one cycle
 start and every round goes out in its own cycle. A round still being built when the core's copy of the timer shows a
-later cycle builds no further packet: the packet being written is finished, since the link may be sending it, and
-each later context's packet is dropped with its blocks, one block a core clock cycle, and advances its DBC by their
-number, as a packet dropped by the link does. The next round then begins at once.
+later cycle builds no further packet. The packet being written is finished only when its first quadlet has left the
+transmit FIFO, since the link may be sending it. Otherwise it ends where it stands, and the link drops what was
+queued of it. The rest of that packet's blocks and each later context's packet are dropped, one block a core clock
+cycle, and the DBC advances by the blocks of each packet, as for a packet dropped by the link. The next round then
+begins at once.
 
 After an isochronous, link or bus reset, the packets of the cycle in which the reset ends may be lost, and after
 a cycle jump those of the cycle in which the timer lands. The engine

@@ -178,13 +178,16 @@ module itx_packet_builder
 
   // PACKET SETUP
   logic [7:0] block_count;
+  logic [7:0] setup_blocks;
   logic [7:0] syt_mask;
   logic [7:0] syt_block;
   logic [8:0] stride;
 
+  assign setup_blocks = (packet_blocks < packet_max_blocks) ? packet_blocks : packet_max_blocks;
+
   always_ff @(posedge clk) begin
     if (state == BUILD_SETUP) begin
-      block_count <= (packet_blocks < packet_max_blocks) ? packet_blocks : packet_max_blocks;
+      block_count <= setup_blocks;
       syt_mask <= (packet_syt_log2 >= 4'd8) ? 8'hFF : 8'((9'd1 << packet_syt_log2) - 9'd1);
       stride <= {1'b0, packet_dbs} + 9'd1;
     end
@@ -203,13 +206,15 @@ module itx_packet_builder
   logic [9:0]  syt_distance;
   logic        syt_found;
   logic [10:0] syt_sum;
-  logic [11:0] syt_wrapped;
+  logic        syt_fits;
+  logic [8:0]  syt_wrapped;
   logic [8:0]  syt_offset;
 
   assign walk_bit = 3'd7 - walk_step[2:0];
   assign walk_done = walk_step[3];
   assign syt_sum = {2'b00, packet_offset} + {1'b0, syt_distance};
-  assign syt_wrapped = {1'b0, syt_sum} - {2'b00, packet_size};
+  assign syt_fits = (syt_sum < {1'b0, packet_size});
+  assign syt_wrapped = 9'(syt_sum - {1'b0, packet_size});
 
   always_ff @(posedge clk) begin
     if (state == BUILD_SETUP) begin
@@ -219,7 +224,7 @@ module itx_packet_builder
     end else if (state == BUILD_WALK) begin
       syt_found <= (syt_block < block_count);
       if (walk_done) begin
-        syt_offset <= syt_wrapped[11] ? syt_sum[8:0] : syt_wrapped[8:0];
+        syt_offset <= syt_fits ? syt_sum[8:0] : syt_wrapped;
       end else begin
         walk_step <= walk_step + 4'd1;
         payload_quadlets <= {payload_quadlets[8:0], 1'b0} + (block_count[walk_bit] ? {2'b00, packet_dbs} : 10'd0);
@@ -294,17 +299,52 @@ module itx_packet_builder
   // STALE ROUND
   // Once the core's timer shows a cycle after the round's, the link drops what is left of the round. A packet
   // not yet begun is then dropped here with its blocks, one block a cycle and without reading them, and the
-  // round ends without a marker, so that the next round starts at once. A packet whose first word was issued
-  // is built whole, because the link may be sending it.
+  // round ends without a marker, so that the next round starts at once.
   logic       round_stale;
+  logic [8:0] drop_step;
   logic [9:0] drop_offset_sum;
-  logic [9:0] drop_offset_wrapped;
+  logic [8:0] drop_offset_wrapped;
   logic [8:0] drop_offset_next;
 
   assign round_stale = (cycle_count != round_count);
-  assign drop_offset_sum = {1'b0, read_offset} + {1'b0, stride};
-  assign drop_offset_wrapped = drop_offset_sum - packet_size;
-  assign drop_offset_next = (drop_offset_sum >= packet_size) ? drop_offset_wrapped[8:0] : drop_offset_sum[8:0];
+  assign drop_step = (state == BUILD_READ) ? {1'b0, quadlets_left} : stride;
+  assign drop_offset_sum = {1'b0, read_offset} + {1'b0, drop_step};
+  assign drop_offset_wrapped = 9'(drop_offset_sum - packet_size);
+  assign drop_offset_next = (drop_offset_sum >= packet_size) ? drop_offset_wrapped : drop_offset_sum[8:0];
+
+  // PACKET IN THE FIFO
+  // Once the round is stale, the packet being written is cut short too if its first word never entered the
+  // FIFO or is still in it, because the link reads a first word of a passed cycle only to drop it. The room
+  // comes through a synchronizer as deep as the timer snapshot's, and the round turns stale a cycle after the
+  // snapshot, so a first word still counted in the FIFO was not read before the link's timer left the round's
+  // cycle. The link keeps such a word at the head for 16 SYSCLK cycles after the cycle begins, so this test is
+  // made before it can go. A packet whose first word has left is built whole, since the link is sending it.
+  logic       packet_queued;              // first word passed into the FIFO
+  logic [4:0] packet_words;               // words of it written, first included
+  logic       write_first;
+  logic       first_unread;
+  logic       abandon;
+
+  assign write_first = txiso_wr_en && (txiso_wr_data[33:32] == TAG_FIRST)
+                       && (txiso_wr_data[39:36] == cycle_count[3:0]);
+  assign first_unread = packet_queued && ((5'd16 - txiso_wr_room) >= packet_words);
+  assign abandon = round_stale && !iso_block && (!packet_queued || first_unread)
+                   && ((state == BUILD_EMIT) || (state == BUILD_SKIP) || (state == BUILD_READ)
+                       || (state == BUILD_DATA_CRC));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_queued <= 1'b0;
+      packet_words <= '0;
+    end else if (write_first) begin
+      packet_queued <= 1'b1;
+      packet_words <= 5'd1;
+    end else if (state == BUILD_NEXT) begin
+      packet_queued <= 1'b0;
+    end else if (txiso_wr_en && packet_queued && packet_words != 5'd31) begin
+      packet_words <= packet_words + 5'd1;
+    end
+  end
 
   // ISSUE
   logic        issue;
@@ -327,7 +367,7 @@ module itx_packet_builder
         issue_offset = syt_offset;
       end
       BUILD_EMIT: begin
-        issue = room_ok;
+        issue = room_ok && !abandon;
         case (emit_count)
           2'd0: begin
             issue_kind = WORD_HEADER;
@@ -347,12 +387,12 @@ module itx_packet_builder
         endcase
       end
       BUILD_READ: begin
-        issue = room_ok;
-        issue_read = room_ok;
+        issue = room_ok && !abandon;
+        issue_read = room_ok && !abandon;
         issue_kind = WORD_DATA;
       end
       BUILD_DATA_CRC: begin
-        issue = room_ok;
+        issue = room_ok && !abandon;
         issue_kind = WORD_DATA_CRC;
       end
       BUILD_MARKER: begin
@@ -424,8 +464,16 @@ module itx_packet_builder
           end
         end
 
+        // A stale round's packet needs no walk, only its block count.
         BUILD_SETUP: begin
-          state <= BUILD_WALK;
+          blocks_left <= setup_blocks;
+          read_offset <= packet_offset;
+          if (!round_stale)
+            state <= BUILD_WALK;
+          else if (setup_blocks == 8'd0)
+            state <= BUILD_NEXT;
+          else
+            state <= BUILD_DROP;
         end
 
         BUILD_WALK: begin
@@ -467,11 +515,15 @@ module itx_packet_builder
             release_index <= packet_index;
             release_offset <= drop_offset_next;
             blocks_left <= blocks_left - 8'd1;
+            if (blocks_left == 8'd1)
+              state <= BUILD_NEXT;
           end
         end
 
         BUILD_EMIT: begin
-          if (issue) begin
+          if (abandon) begin
+            state <= BUILD_DROP;
+          end else if (issue) begin
             emit_count <= emit_count + 2'd1;
             if (emit_count == 2'd3)
               state <= (blocks_left == 8'd0) ? BUILD_DATA_CRC : BUILD_SKIP;
@@ -480,22 +532,34 @@ module itx_packet_builder
 
         // Step over the timestamp quadlet at the head of each block.
         BUILD_SKIP: begin
-          read_offset <= read_offset_next;
-          quadlets_left <= packet_dbs;
-          if (packet_dbs == 8'd0) begin
-            release_block <= 1'b1;
-            release_index <= packet_index;
-            release_offset <= read_offset_next;
-            blocks_left <= blocks_left - 8'd1;
-            if (blocks_left == 8'd1)
-              state <= BUILD_DATA_CRC;
+          if (abandon) begin
+            state <= BUILD_DROP;
           end else begin
-            state <= BUILD_READ;
+            read_offset <= read_offset_next;
+            quadlets_left <= packet_dbs;
+            if (packet_dbs == 8'd0) begin
+              release_block <= 1'b1;
+              release_index <= packet_index;
+              release_offset <= read_offset_next;
+              blocks_left <= blocks_left - 8'd1;
+              if (blocks_left == 8'd1)
+                state <= BUILD_DATA_CRC;
+            end else begin
+              state <= BUILD_READ;
+            end
           end
         end
 
+        // A block cut short is released at its end.
         BUILD_READ: begin
-          if (issue) begin
+          if (abandon) begin
+            read_offset <= drop_offset_next;
+            release_block <= 1'b1;
+            release_index <= packet_index;
+            release_offset <= drop_offset_next;
+            blocks_left <= blocks_left - 8'd1;
+            state <= (blocks_left == 8'd1) ? BUILD_NEXT : BUILD_DROP;
+          end else if (issue) begin
             read_offset <= read_offset_next;
             quadlets_left <= quadlets_left - 8'd1;
             if (quadlets_left == 8'd1) begin
@@ -509,7 +573,7 @@ module itx_packet_builder
         end
 
         BUILD_DATA_CRC: begin
-          if (issue)
+          if (issue || abandon)
             state <= BUILD_NEXT;
         end
 

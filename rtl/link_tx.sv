@@ -346,7 +346,13 @@ module link_tx
 
   // A packet whose cycle has passed is dropped word by word, as are markers and the rest of a cut packet.
   // During an isochronous reset every packet is dropped, because the reset can cut any of them.
-  assign iso_idle_pop   = !txiso_rd_empty && (!iso_head_due || iso_stop);
+  // For 16 cycles after a cycle begins a first word of a passed cycle stays at the head, so that the builder
+  // still finds it unread and cuts that packet short instead of writing it whole at the pace of the drop.
+  logic [4:0] begin_wait_q;
+  logic       stale_first_kept;
+
+  assign stale_first_kept = (begin_wait_q != '0) && (iso_tag == TAG_FIRST) && !iso_head_current && !iso_stop;
+  assign iso_idle_pop     = !txiso_rd_empty && (!iso_head_due || iso_stop) && !stale_first_kept;
   assign async_idle_pop = !txasync_rd_empty && (async_tag != TAG_FIRST);
 
   always_comb begin
@@ -479,6 +485,7 @@ module link_tx
       kind_q           <= KIND_ACK;
       round_active_q   <= 1'b0;
       jump_q           <= 1'b0;
+      begin_wait_q     <= '0;
       iso_period_q     <= 1'b0;
       fairness_q       <= 1'b0;
       ack_owed_q       <= 1'b0;
@@ -573,6 +580,12 @@ module link_tx
       end
       if (start_send && choice == KIND_CYCLE) begin
         cycle_value_q <= cycle_time;
+      end
+
+      if (cycle_begin) begin
+        begin_wait_q <= 5'd16;
+      end else if (begin_wait_q != '0) begin
+        begin_wait_q <= begin_wait_q - 5'd1;
       end
 
       // cycle jump
