@@ -85,22 +85,63 @@ module iso_tx
   logic [4:0]  release_index;
   logic [8:0]  release_offset;
 
+  // PACKET IN PROGRESS
+  // A packet with blocks holds its region slots from the builder's sample to its DBC update. When its
+  // context is switched off meanwhile, the region is cleared at once and the packet is orphaned. Its
+  // releases are then ignored and the writer is kept out of the region until it ends, because the
+  // builder still reads the old slots after a quick re-enable.
+  logic                    packet_open;
+  logic                    packet_orphan;
+  logic [4:0]              packet_context;
+  logic [NUM_CHANNELS-1:0] region_clear;
+  logic [NUM_CHANNELS-1:0] region_readable;
+  logic [NUM_CHANNELS-1:0] region_locked;
+  logic                    sample_readable;
+  logic                    packet_cleared;
+
+  always_comb begin
+    sample_readable = 1'b0;
+    packet_cleared = 1'b0;
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      sample_readable |= region_readable[n] && (itx_dbc_sample_index == 5'(n));
+      packet_cleared |= region_clear[n] && (packet_context == 5'(n));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+      packet_orphan <= 1'b0;
+      packet_context <= '0;
+    end else if (itx_dbc_sample) begin
+      packet_open <= sample_readable;
+      packet_orphan <= 1'b0;
+      packet_context <= itx_dbc_sample_index;
+    end else if (itx_dbc_wr) begin
+      packet_open <= 1'b0;
+      packet_orphan <= 1'b0;
+    end else if (packet_open && packet_cleared) begin
+      packet_orphan <= 1'b1;
+    end
+  end
+
   // A context that is off or set to receive loses its buffered blocks.
   for (genvar n = 0; n < NUM_CHANNELS; n++) begin : gen_region
     logic commit_hit;
     logic release_hit;
-    logic clear;
 
     assign commit_hit = write_req && write_grant && write_commit && (write_commit_index == 5'(n));
-    assign release_hit = release_block && (release_index == 5'(n));
-    assign clear = !ctx_enable[n] || ctx_direction[n];
+    assign release_hit = release_block && (release_index == 5'(n)) && !packet_orphan;
+    assign region_clear[n] = !ctx_enable[n] || ctx_direction[n];
+    assign region_readable[n] = (region_blocks[n] != 8'd0) && (ctx_max_blocks[n] != 8'd0);
+    assign region_locked[n] = packet_orphan && (packet_context == 5'(n));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         region_write_offset[n] <= '0;
         region_read_offset[n] <= '0;
         region_blocks[n] <= '0;
-      end else if (clear) begin
+      end else if (region_clear[n]) begin
         region_write_offset[n] <= '0;
         region_read_offset[n] <= '0;
         region_blocks[n] <= '0;
@@ -142,6 +183,7 @@ module iso_tx
     .region_write_offset (region_write_offset),
     .region_read_offset  (region_read_offset),
     .region_blocks       (region_blocks),
+    .region_locked       (region_locked),
     .write_req           (write_req),
     .write_bank          (write_bank),
     .write_addr          (write_addr),
