@@ -162,10 +162,12 @@ Request rules:
   the status opens the next interval. Asynchronous packets and their FairReq are sent at S100.
 - As cycle master, the link sends the cycle start after a PriReq at S100.
 - Isochronous packets are sent after an IsoReq each.
-- No register read or write, FairReq or PriReq starts from the first byte of a received packet until the packet is
-  known not to be a cycle start: at the first header byte that differs from a cycle start's (destination 0xFFFF,
-  tcode 8), at a header CRC byte that does not match, or at its end. No IsoReq follows a packet with a wrong
-  header CRC.
+- No register read or write, FairReq or PriReq starts from the first byte of a received packet until the packet has
+  ended and the link has started the ImmReq for its acknowledge, or found that none is due. A stream packet (tcode
+  A) and a broadcast packet (destination 0xFFFF) are never acknowledged, so for them the wait ends at the fourth
+  byte. A broadcast that may still be a cycle start holds the requests further, until the first header byte that
+  differs from a cycle start's (tcode 8), a header CRC byte that does not match, or its end. No IsoReq follows a
+  packet with a wrong header CRC.
 - When a good cycle start ends and an isochronous packet is ready, the IsoReq start bit is on ``phy_lreq`` at most
   five SYSCLK cycles after the last byte of the cycle start was on ``phy_d`` (at S100, its last bit pair). A packet
   that has tcode 8 but a wrong header CRC starts no IsoReq.
@@ -589,7 +591,10 @@ Requests that meet
      - the rest of the round is dropped, and the next round waits for its own cycle start
    * - LREQ
      - a register, fair or priority request and a cycle start in reception
-     - the request waits until the packet is known not to be a cycle start; the IsoReq after a cycle start goes first
+     - the request waits to the end of the packet, and the IsoReq after a cycle start goes first
+   * - LREQ
+     - a register, fair or priority request and a packet for this node in reception
+     - the request waits to the end of the packet, and the ImmReq for its acknowledge goes first
    * - STATUS bit
      - hardware set and host clear in the same cycle
      - the bit stays set

@@ -314,24 +314,32 @@ module phy_interface
     end
   end
 
-  // Register, fair and priority requests wait while the packet on the bus may
-  // still be a cycle start, so that the IsoReq always finds LREQ free. A good
-  // cycle start keeps them waiting to its end.
-  // After the end of every receive they wait three more cycles, until link_tx
-  // has either entered the isochronous period or taken the ack decision that
-  // link_rx gives one cycle after rx_end, so that no request goes ahead of an ImmReq.
+  // Register, fair and priority requests wait from the start of every receive until link_tx has
+  // either entered the isochronous period or taken the ack decision that link_rx gives one cycle
+  // after rx_end, three cycles after the end of the packet. A request loaded late in a packet for
+  // this node would otherwise still be on LREQ when the ImmReq for its acknowledge is due.
+  // A stream packet (tcode A) or a broadcast is never acknowledged, so the wait ends at its fourth
+  // byte, or for a broadcast once it is known not to be a cycle start. A good cycle start keeps the
+  // requests waiting to its end, so that the IsoReq always finds LREQ free.
   logic request_hold;
   logic receive_end_q;
+  logic ack_free_q;                       // packet on the bus needs no acknowledge
 
   always_ff @(posedge clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       receive_end_q <= 1'b0;
+      ack_free_q    <= 1'b0;
     end else begin
       receive_end_q <= rx_end;
+      if (rx_state_q == RX_IDLE) begin
+        ack_free_q <= 1'b0;
+      end else if (rx_byte_valid && byte_index_q == 5'd3) begin
+        ack_free_q <= (rx_byte[7:4] == 4'hA) || maybe_cycle_start_q;
+      end
     end
   end
 
-  assign request_hold = (((ctl == CTL_RECEIVE) || (rx_state_q != RX_IDLE)) && maybe_cycle_start_q) ||
+  assign request_hold = (((ctl == CTL_RECEIVE) || (rx_state_q != RX_IDLE)) && (maybe_cycle_start_q || !ack_free_q)) ||
                         ((rx_state_q != RX_IDLE) && (ctl != CTL_RECEIVE)) || rx_end || receive_end_q;
 
   // REGISTER ACCESS HANDSHAKE
