@@ -365,9 +365,9 @@ Each block gets a presentation time. The block whose DBC is a multiple of SYT_IN
 ticks and becomes the anchor. Every other block takes the anchor's time plus BLOCK_PERIOD times the DBC difference.
 A packet with SYT 0xFFFF extends the last anchor in the same way. Blocks that arrive before the context's first
 anchor are sent at once, and then one BLOCK_PERIOD apart. A block is due once the current tick minus its time,
-modulo 49152, is below 24576, and is then sent to the context's output port. The two output ports are served one
-block at a time, so a due block can wait while a whole block for the other port is written, at most 1 + 4 x DBS
-SYSCLK cycles of that block's context (about 21 us at DBS 255).
+modulo 49152, is below 24576, and is then sent to the context's output port. Each output port is served on its own,
+one block at a time, and the contexts of a port take turns. A due block waits only for the blocks of its own port
+that go ahead of it, never for a block of the other port.
 
 SPI frame
 ---------

@@ -29,12 +29,13 @@ module irx_release
   // STREAM OUTPUT FIFOS
   output logic                          sout0_wr_en,
   output logic                          sout1_wr_en,
-  output logic [32:0]                   sout_wr_data,
+  output logic [32:0]                   sout0_wr_data,
+  output logic [32:0]                   sout1_wr_data,
   input  logic [4:0]                    sout0_wr_room,
   input  logic [4:0]                    sout1_wr_room,
 
   // BLOCK DONE
-  output logic                          busy,
+  output logic [NUM_CHANNELS-1:0]       held,              // block of the context being moved
   output logic [INDEX_BITS-1:0]         index,
   output logic                          done,
   output logic [8:0]                    done_quadlets      // timestamp and data quadlets freed
@@ -52,161 +53,216 @@ module irx_release
     RELEASE_DONE
   } release_state_t;
 
-  release_state_t                   state_q;
-  logic [INDEX_BITS-1:0]            scan_q;
-  logic [INDEX_BITS-1:0]            index_q;
+  // Each output port has its own lane, which moves one block at a time for the contexts on that
+  // port. The lanes share the bank read pipeline in alternate cycles (slot_q), and a lane ends
+  // its block only in its own slot, so that one read and one done occur in a cycle.
+  logic                             slot_q;
   logic [NUM_CHANNELS-1:0][8:0]     read_ptr_q;
-  logic                             port_q;
-  logic [1:0]                       bank_q;
-  logic [8:0]                       base_q;
-  logic [9:0]                       size_q;
-  logic [7:0]                       dbs_q;
-  logic [8:0]                       ptr_q;
-  logic [8:0]                       ptr_next;
-  logic [7:0]                       issued_q;
-  logic [7:0]                       returned_q;
-  logic [3:0]                       in_flight_q;
-  logic [15:0]                      block_ticks_q;
-  logic [15:0]                      elapsed_q;
+
+  release_state_t [1:0]             state_q;
+  logic [1:0][INDEX_BITS-1:0]       scan_q;
+  logic [1:0][INDEX_BITS-1:0]       index_q;
+  logic [1:0][1:0]                  bank_q;
+  logic [1:0][8:0]                  base_q;
+  logic [1:0][9:0]                  size_q;
+  logic [1:0][7:0]                  dbs_q;
+  logic [1:0][8:0]                  ptr_q;
+  logic [1:0][7:0]                  issued_q;
+  logic [1:0][7:0]                  returned_q;
+  logic [1:0][3:0]                  in_flight_q;
+  logic [1:0][15:0]                 block_ticks_q;
+  logic [1:0][15:0]                 elapsed_q;
+  logic [1:0][1:0]                  written_q;
   logic                             hold_q;
 
   logic                             read_req_q;
   logic [1:0]                       read_bank_q;
   logic [8:0]                       read_addr_q;
   logic                             read_data_q;
+  logic                             read_lane_q;
   logic [1:0]                       pipe_valid_q;
   logic [1:0]                       pipe_data_q;
+  logic [1:0]                       pipe_lane_q;
   logic [1:0][1:0]                  pipe_bank_q;
   logic                             rdata_valid_q;
   logic                             rdata_is_data_q;
+  logic                             rdata_lane_q;
   logic [31:0]                      rdata_q;
 
-  logic                             sout0_wr_q;
-  logic                             sout1_wr_q;
-  logic [32:0]                      sout_data_q;
-  logic [1:0]                       written_q;
+  logic [1:0]                       sout_wr_q;
+  logic [1:0][32:0]                 sout_data_q;
 
-  logic [4:0]                       port_room;
-  logic                             issue_read;
-  logic                             send_tag;
-  logic                             wrote_word;
-  logic                             reached;
-  logic [INDEX_BITS-1:0]            scan_next;
+  logic [1:0][4:0]                  port_room;
+  logic [1:0][8:0]                  ptr_next;
+  logic [1:0][INDEX_BITS-1:0]       scan_next;
+  logic [1:0]                       candidate;
+  logic [1:0]                       poll_read;
+  logic [1:0]                       issue_read;
+  logic [1:0]                       send_tag;
+  logic [1:0]                       reached;
+  logic [1:0]                       lane_rdata;
+  logic [1:0]                       lane_data;
 
-  // CONTEXT SCAN
-  assign scan_next = (scan_q == INDEX_BITS'(NUM_CHANNELS - 1)) ? '0 : scan_q + 1'b1;
-  assign ptr_next  = ({1'b0, ptr_q} + 10'd1 == size_q) ? 9'd0 : ptr_q + 9'd1;
-  assign port_room = port_q ? sout1_wr_room : sout0_wr_room;
-  assign reached   = (elapsed_q < TICKS_HALF);
+  assign port_room = {sout1_wr_room, sout0_wr_room};
 
-  // OUTPUT CREDIT
-  // A word counts against the FIFO room from its read until two cycles after its write,
-  // to cover the write side room count updating late.
-  // No block begins during an isochronous reset. A block already begun is read to its end, because
-  // the output port may have sent its tag and must finish it before the engines are reset.
-  assign send_tag   = (state_q == RELEASE_DECIDE) && reached && !hold_q && (port_room > {1'b0, in_flight_q});
-  assign issue_read = (state_q == RELEASE_SEND) && (issued_q != dbs_q) && (port_room > {1'b0, in_flight_q} + 5'd1);
-  assign wrote_word = sout0_wr_q | sout1_wr_q;
-
+  // READ SLOT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_flight_q <= '0;
-      written_q   <= '0;
-      hold_q      <= 1'b1;
+      slot_q <= 1'b0;
+      hold_q <= 1'b1;
     end else begin
-      hold_q      <= hold;
-      written_q   <= {written_q[0], wrote_word};
-      in_flight_q <= in_flight_q + {3'b0, issue_read | send_tag} - {3'b0, written_q[1]};
+      slot_q <= ~slot_q;
+      hold_q <= hold;
     end
   end
 
-  // SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q       <= RELEASE_SCAN;
-      scan_q        <= '0;
-      index_q       <= '0;
-      port_q        <= 1'b0;
-      bank_q        <= '0;
-      base_q        <= '0;
-      size_q        <= '0;
-      dbs_q         <= '0;
-      ptr_q         <= '0;
-      issued_q      <= '0;
-      returned_q    <= '0;
-      block_ticks_q <= '0;
-      elapsed_q     <= '0;
-    end else begin
-      case (state_q)
-        RELEASE_SCAN: begin
-          if (ctx_has_block[scan_q]) begin
-            index_q <= scan_q;
-            state_q <= RELEASE_LOAD;
-          end else begin
-            scan_q <= scan_next;
-          end
-        end
+  for (genvar p = 0; p < 2; p++) begin : gen_lane
 
-        RELEASE_LOAD: begin
-          port_q  <= ctx_port[index_q];
-          bank_q  <= ctx_bank[index_q];
-          base_q  <= ctx_base[index_q];
-          size_q  <= ctx_size[index_q];
-          dbs_q   <= ctx_dbs[index_q];
-          ptr_q   <= read_ptr_q[index_q];
-          state_q <= RELEASE_POLL;
-        end
+    // CONTEXT SCAN
+    // A context whose port is changed by the host while the other lane moves its block is
+    // skipped, so that its blocks stay in order.
+    assign scan_next[p] = (scan_q[p] == INDEX_BITS'(NUM_CHANNELS - 1)) ? '0 : scan_q[p] + 1'b1;
+    assign ptr_next[p]  = ({1'b0, ptr_q[p]} + 10'd1 == size_q[p]) ? 9'd0 : ptr_q[p] + 9'd1;
+    assign reached[p]   = (elapsed_q[p] < TICKS_HALF);
+    assign candidate[p] = ctx_has_block[scan_q[p]] && (ctx_port[scan_q[p]] == 1'(p)) &&
+                          !((state_q[1-p] != RELEASE_SCAN) && (index_q[1-p] == scan_q[p]));
+    assign lane_rdata[p] = rdata_valid_q && (rdata_lane_q == 1'(p));
+    assign lane_data[p]  = lane_rdata[p] && rdata_is_data_q;
 
-        RELEASE_POLL: begin
-          ptr_q   <= ptr_next;
-          state_q <= RELEASE_WAIT;
-        end
+    // OUTPUT CREDIT
+    // A word counts against the FIFO room from its read until two cycles after its write,
+    // to cover the write side room count updating late.
+    // No block begins during an isochronous reset. A block already begun is read to its end, because
+    // the output port may have sent its tag and must finish it before the engines are reset.
+    assign send_tag[p]   = (state_q[p] == RELEASE_DECIDE) && reached[p] && !hold_q &&
+                           (port_room[p] > {1'b0, in_flight_q[p]});
+    assign poll_read[p]  = (state_q[p] == RELEASE_POLL) && (slot_q == 1'(p));
+    assign issue_read[p] = (state_q[p] == RELEASE_SEND) && (slot_q == 1'(p)) && (issued_q[p] != dbs_q[p]) &&
+                           (port_room[p] > {1'b0, in_flight_q[p]} + 5'd1);
 
-        RELEASE_WAIT: begin
-          if (rdata_valid_q) begin
-            block_ticks_q <= rdata_q[15:0];
-            elapsed_q     <= ticks_sub(now_ticks, rdata_q[15:0]);
-            state_q       <= RELEASE_DECIDE;
-          end
-        end
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_flight_q[p] <= '0;
+        written_q[p]   <= '0;
+      end else begin
+        written_q[p]   <= {written_q[p][0], sout_wr_q[p]};
+        in_flight_q[p] <= in_flight_q[p] + {3'b0, issue_read[p] | send_tag[p]} - {3'b0, written_q[p][1]};
+      end
+    end
 
-        RELEASE_DECIDE: begin
-          if (send_tag) begin
-            issued_q   <= '0;
-            returned_q <= '0;
-            state_q    <= RELEASE_SEND;
-          end else begin
-            scan_q  <= scan_next;
-            state_q <= RELEASE_SCAN;
+    // SEQUENCE
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state_q[p]       <= RELEASE_SCAN;
+        scan_q[p]        <= '0;
+        index_q[p]       <= '0;
+        bank_q[p]        <= '0;
+        base_q[p]        <= '0;
+        size_q[p]        <= '0;
+        dbs_q[p]         <= '0;
+        ptr_q[p]         <= '0;
+        issued_q[p]      <= '0;
+        returned_q[p]    <= '0;
+        block_ticks_q[p] <= '0;
+        elapsed_q[p]     <= '0;
+      end else begin
+        case (state_q[p])
+          RELEASE_SCAN: begin
+            if (candidate[p]) begin
+              index_q[p] <= scan_q[p];
+              state_q[p] <= RELEASE_LOAD;
+            end else begin
+              scan_q[p] <= scan_next[p];
+            end
           end
-        end
 
-        RELEASE_SEND: begin
-          if (issue_read) begin
-            ptr_q    <= ptr_next;
-            issued_q <= issued_q + 8'd1;
+          RELEASE_LOAD: begin
+            bank_q[p]  <= ctx_bank[index_q[p]];
+            base_q[p]  <= ctx_base[index_q[p]];
+            size_q[p]  <= ctx_size[index_q[p]];
+            dbs_q[p]   <= ctx_dbs[index_q[p]];
+            ptr_q[p]   <= read_ptr_q[index_q[p]];
+            state_q[p] <= RELEASE_POLL;
           end
-          if (rdata_valid_q && rdata_is_data_q) begin
-            returned_q <= returned_q + 8'd1;
-          end
-          // A zero DBS can only come from a host write after the block was stored.
-          if ((rdata_valid_q && rdata_is_data_q && returned_q + 8'd1 == dbs_q) || dbs_q == 8'd0) begin
-            state_q <= RELEASE_DONE;
-          end
-        end
 
-        default: begin
-          scan_q  <= scan_next;
-          state_q <= RELEASE_SCAN;
+          RELEASE_POLL: begin
+            if (poll_read[p]) begin
+              ptr_q[p]   <= ptr_next[p];
+              state_q[p] <= RELEASE_WAIT;
+            end
+          end
+
+          RELEASE_WAIT: begin
+            if (lane_rdata[p]) begin
+              block_ticks_q[p] <= rdata_q[15:0];
+              elapsed_q[p]     <= ticks_sub(now_ticks, rdata_q[15:0]);
+              state_q[p]       <= RELEASE_DECIDE;
+            end
+          end
+
+          RELEASE_DECIDE: begin
+            if (send_tag[p]) begin
+              issued_q[p]   <= '0;
+              returned_q[p] <= '0;
+              state_q[p]    <= RELEASE_SEND;
+            end else begin
+              scan_q[p]  <= scan_next[p];
+              state_q[p] <= RELEASE_SCAN;
+            end
+          end
+
+          RELEASE_SEND: begin
+            if (issue_read[p]) begin
+              ptr_q[p]    <= ptr_next[p];
+              issued_q[p] <= issued_q[p] + 8'd1;
+            end
+            if (lane_data[p]) begin
+              returned_q[p] <= returned_q[p] + 8'd1;
+            end
+            // A zero DBS can only come from a host write after the block was stored.
+            if ((lane_data[p] && returned_q[p] + 8'd1 == dbs_q[p]) || dbs_q[p] == 8'd0) begin
+              state_q[p] <= RELEASE_DONE;
+            end
+          end
+
+          default: begin
+            if (slot_q == 1'(p)) begin
+              scan_q[p]  <= scan_next[p];
+              state_q[p] <= RELEASE_SCAN;
+            end
+          end
+        endcase
+      end
+    end
+
+    // STREAM WRITE
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sout_wr_q[p]   <= 1'b0;
+        sout_data_q[p] <= '0;
+      end else begin
+        sout_wr_q[p] <= send_tag[p] | lane_data[p];
+        if (send_tag[p]) begin
+          sout_data_q[p] <= {1'b1, 5'(index_q[p]), dbs_q[p], 3'b0, block_ticks_q[p]};
+        end else begin
+          sout_data_q[p] <= {1'b0, rdata_q};
         end
-      endcase
+      end
+    end
+
+  end
+
+  // BLOCK DONE
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      held[i] = ((state_q[0] != RELEASE_SCAN) && (index_q[0] == INDEX_BITS'(i))) ||
+                ((state_q[1] != RELEASE_SCAN) && (index_q[1] == INDEX_BITS'(i)));
     end
   end
 
-  assign busy          = (state_q != RELEASE_SCAN);
-  assign index         = index_q;
-  assign done          = (state_q == RELEASE_DONE);
-  assign done_quadlets = {1'b0, dbs_q} + 9'd1;
+  assign done          = (state_q[slot_q] == RELEASE_DONE);
+  assign index         = index_q[slot_q];
+  assign done_quadlets = {1'b0, dbs_q[slot_q]} + 9'd1;
 
   // READ POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -216,8 +272,8 @@ module irx_release
       for (int i = 0; i < NUM_CHANNELS; i++) begin
         if (ctx_clear[i]) begin
           read_ptr_q[i] <= '0;
-        end else if (done && index_q == INDEX_BITS'(i)) begin
-          read_ptr_q[i] <= ptr_q;
+        end else if (done && index == INDEX_BITS'(i)) begin
+          read_ptr_q[i] <= ptr_q[slot_q];
         end
       end
     end
@@ -228,13 +284,15 @@ module irx_release
     if (!rst_n) begin
       read_req_q  <= 1'b0;
       read_data_q <= 1'b0;
+      read_lane_q <= 1'b0;
       read_bank_q <= '0;
       read_addr_q <= '0;
     end else begin
-      read_req_q  <= (state_q == RELEASE_POLL) | issue_read;
-      read_data_q <= issue_read;
-      read_bank_q <= bank_q;
-      read_addr_q <= base_q + ptr_q;
+      read_req_q  <= |(poll_read | issue_read);
+      read_data_q <= |issue_read;
+      read_lane_q <= slot_q;
+      read_bank_q <= bank_q[slot_q];
+      read_addr_q <= base_q[slot_q] + ptr_q[slot_q];
     end
   end
 
@@ -248,15 +306,19 @@ module irx_release
     if (!rst_n) begin
       pipe_valid_q    <= '0;
       pipe_data_q     <= '0;
+      pipe_lane_q     <= '0;
       pipe_bank_q     <= '0;
       rdata_valid_q   <= 1'b0;
       rdata_is_data_q <= 1'b0;
+      rdata_lane_q    <= 1'b0;
     end else begin
       pipe_valid_q    <= {pipe_valid_q[0], read_req_q};
       pipe_data_q     <= {pipe_data_q[0], read_data_q};
+      pipe_lane_q     <= {pipe_lane_q[0], read_lane_q};
       pipe_bank_q     <= {pipe_bank_q[0], read_bank_q};
       rdata_valid_q   <= pipe_valid_q[1];
       rdata_is_data_q <= pipe_data_q[1];
+      rdata_lane_q    <= pipe_lane_q[1];
     end
   end
 
@@ -266,25 +328,9 @@ module irx_release
     end
   end
 
-  // STREAM WRITE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sout0_wr_q  <= 1'b0;
-      sout1_wr_q  <= 1'b0;
-      sout_data_q <= '0;
-    end else begin
-      sout0_wr_q <= (send_tag | (rdata_valid_q & rdata_is_data_q)) & ~port_q;
-      sout1_wr_q <= (send_tag | (rdata_valid_q & rdata_is_data_q)) & port_q;
-      if (send_tag) begin
-        sout_data_q <= {1'b1, 5'(index_q), dbs_q, 3'b0, block_ticks_q};
-      end else begin
-        sout_data_q <= {1'b0, rdata_q};
-      end
-    end
-  end
-
-  assign sout0_wr_en  = sout0_wr_q;
-  assign sout1_wr_en  = sout1_wr_q;
-  assign sout_wr_data = sout_data_q;
+  assign sout0_wr_en   = sout_wr_q[0];
+  assign sout1_wr_en   = sout_wr_q[1];
+  assign sout0_wr_data = sout_data_q[0];
+  assign sout1_wr_data = sout_data_q[1];
 
 endmodule

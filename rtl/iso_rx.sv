@@ -364,7 +364,7 @@ module iso_rx
   logic [NUM_CHANNELS-1:0][8:0] write_ptr_q;
   logic [NUM_CHANNELS-1:0][9:0] used_q;
   logic [NUM_CHANNELS-1:0][8:0] blocks_q;
-  logic                         release_busy;
+  logic [NUM_CHANNELS-1:0]      release_held;
   logic [INDEX_BITS-1:0]        release_index;
   logic                         release_done;
   logic [8:0]                   release_quadlets;
@@ -375,7 +375,7 @@ module iso_rx
     assign ctx_active[i]    = ctx_enable[i] & ctx_direction[i];
     assign ctx_clear[i]     = ~ctx_active[i] &
                               ~(writer_busy && pkt_index_q == INDEX_BITS'(i)) &
-                              ~(release_busy && release_index == INDEX_BITS'(i));
+                              ~release_held[i];
     assign ctx_has_block[i] = ctx_active[i] & (blocks_q[i] != 9'd0);
     assign irx_blocks[i]    = blocks_q[i][8] ? 8'hFF : blocks_q[i][7:0];
   end
@@ -582,7 +582,8 @@ module iso_rx
   logic [127:0] bank_rdata;
   logic         release_sout0_wr;
   logic         release_sout1_wr;
-  logic [32:0]  release_sout_data;
+  logic [32:0]  release_sout0_data;
+  logic [32:0]  release_sout1_data;
 
   irx_release #(
     .NUM_CHANNELS (NUM_CHANNELS)
@@ -604,19 +605,20 @@ module iso_rx
     .bank_rdata    (bank_rdata),
     .sout0_wr_en   (release_sout0_wr),
     .sout1_wr_en   (release_sout1_wr),
-    .sout_wr_data  (release_sout_data),
+    .sout0_wr_data (release_sout0_data),
+    .sout1_wr_data (release_sout1_data),
     .sout0_wr_room (sout0_wr_room),
     .sout1_wr_room (sout1_wr_room),
-    .busy          (release_busy),
+    .held          (release_held),
     .index         (release_index),
     .done          (release_done),
     .done_quadlets (release_quadlets)
   );
 
   assign sout0_wr_en   = release_sout0_wr & ~iso_block;
-  assign sout0_wr_data = release_sout_data;
+  assign sout0_wr_data = release_sout0_data;
   assign sout1_wr_en   = release_sout1_wr & ~iso_block;
-  assign sout1_wr_data = release_sout_data;
+  assign sout1_wr_data = release_sout1_data;
 
   // BANK PORTS
   // The release side has priority, because its reads run in a fixed pipeline.
