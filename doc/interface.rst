@@ -163,11 +163,11 @@ Request rules:
 - As cycle master, the link sends the cycle start after a PriReq at S100.
 - Isochronous packets are sent after an IsoReq each.
 - No register read or write, FairReq or PriReq starts from the first byte of a received packet until the packet has
-  ended and the link has started the ImmReq for its acknowledge, or found that none is due. A stream packet (tcode
-  A) and a broadcast packet (destination 0xFFFF) are never acknowledged, so for them the wait ends at the fourth
-  byte. A broadcast that may still be a cycle start holds the requests further, until the first header byte that
-  differs from a cycle start's (tcode 8), a header CRC byte that does not match, or its end. No IsoReq follows a
-  packet with a wrong header CRC.
+  ended and the link has started the ImmReq for its acknowledge, or found that none is due. A packet whose first two
+  bytes are not NODE_ID is never acknowledged, so for it the wait ends at the second byte, and for a stream packet
+  (tcode A) at the fourth byte at the latest. A broadcast (destination 0xFFFF) holds the requests while it may still be
+  a cycle start, until the first header byte that differs from a cycle start's (tcode 8), a header CRC byte that
+  does not match, or its end. No IsoReq follows a packet with a wrong header CRC.
 - When a good cycle start ends and an isochronous packet is ready, the IsoReq start bit is on ``phy_lreq`` at most
   five SYSCLK cycles after the last byte of the cycle start was on ``phy_d`` (at S100, its last bit pair). A packet
   that has tcode 8 but a wrong header CRC starts no IsoReq.

@@ -125,10 +125,10 @@ Arbitration and the link:
   busy packet keeps its place and is sent again before any other packet, a response included.
 - D7. No FairReq, PriReq, RdReg or WrReg starts inside a received packet that may need an acknowledge, nor after
   it until the link has started the ImmReq or found that none is due. Such a request would still be on LREQ when
-  the ImmReq is due and delay it. A stream packet or a broadcast needs no acknowledge, so the wait ends at its
-  fourth byte, but for a broadcast only once it is known not to be a cycle start: at the first header byte that
-  differs from a cycle start's (tcode 8), at a header CRC byte that does not match, or at its end. For a cycle
-  start that is its end.
+  the ImmReq is due and delay it. A packet for another node or a stream packet needs no acknowledge, so the wait
+  ends at its second or fourth byte, but for a broadcast only once it is known not to be a cycle start: at the
+  first header byte that differs from a cycle start's (tcode 8), at a header CRC byte that does not match, or at
+  its end. For a cycle start that is its end.
 
 Also decided: the PHY takes an undriven ``phy_ctl`` after a grant as the link's release. A link reset closes the
 fairness interval until the next arbitration reset gap, and after it the link sends no isochronous packet until

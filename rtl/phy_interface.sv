@@ -18,6 +18,7 @@ module phy_interface
 
   // CONFIGURATION FROM CORE
   input  logic        cfg_link_enable,
+  input  logic [15:0] node_id,            // from link_tx
 
   // PHY REGISTER ACCESS
   input  logic        phy_req_toggle,
@@ -318,23 +319,33 @@ module phy_interface
   // either entered the isochronous period or taken the ack decision that link_rx gives one cycle
   // after rx_end, three cycles after the end of the packet. A request loaded late in a packet for
   // this node would otherwise still be on LREQ when the ImmReq for its acknowledge is due.
-  // A stream packet (tcode A) or a broadcast is never acknowledged, so the wait ends at its fourth
-  // byte, or for a broadcast once it is known not to be a cycle start. A good cycle start keeps the
-  // requests waiting to its end, so that the IsoReq always finds LREQ free.
+  // A packet for another node or a stream packet (tcode A) is never acknowledged, so the wait ends
+  // at its second or fourth byte. A broadcast also holds them while it may be a cycle start, and a
+  // good cycle start keeps them waiting to its end, so that the IsoReq always finds LREQ free.
   logic request_hold;
   logic receive_end_q;
+  logic destination_high_q;               // first destination byte is this node's
   logic ack_free_q;                       // packet on the bus needs no acknowledge
 
   always_ff @(posedge clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      receive_end_q <= 1'b0;
-      ack_free_q    <= 1'b0;
+      receive_end_q      <= 1'b0;
+      destination_high_q <= 1'b0;
+      ack_free_q         <= 1'b0;
     end else begin
       receive_end_q <= rx_end;
       if (rx_state_q == RX_IDLE) begin
         ack_free_q <= 1'b0;
-      end else if (rx_byte_valid && byte_index_q == 5'd3) begin
-        ack_free_q <= (rx_byte[7:4] == 4'hA) || maybe_cycle_start_q;
+      end else if (rx_byte_valid) begin
+        if (byte_index_q == 5'd0) begin
+          destination_high_q <= (rx_byte == node_id[15:8]);
+        end
+        if (byte_index_q == 5'd1 && !(destination_high_q && rx_byte == node_id[7:0])) begin
+          ack_free_q <= 1'b1;
+        end
+        if (byte_index_q == 5'd3 && rx_byte[7:4] == 4'hA) begin
+          ack_free_q <= 1'b1;
+        end
       end
     end
   end

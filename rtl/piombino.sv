@@ -421,6 +421,7 @@ module piombino #(
     .phy_d_oe            (phy_d_oe),
     .phy_lreq_out        (phy_lreq_out),
     .cfg_link_enable     (cfg_link_enable),
+    .node_id             (node_id_sys),
     .phy_req_toggle      (phy_req_toggle),
     .phy_req_write       (phy_req_write),
     .phy_req_addr        (phy_req_addr),
