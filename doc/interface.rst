@@ -163,10 +163,12 @@ Request rules:
   the status opens the next interval. Asynchronous packets and their FairReq are sent at S100.
 - As cycle master, the link sends the cycle start after a PriReq at S100.
 - Isochronous packets are sent after an IsoReq each.
-- No register read or write, FairReq or PriReq starts from the first byte of a received packet until the packet is
-  known not to be a cycle start: at the first header byte that differs from a cycle start's (destination 0xFFFF,
-  tcode 8), at a header CRC byte that does not match, or at its end. No IsoReq follows a packet with a wrong
-  header CRC.
+- No register read or write, FairReq or PriReq starts from the first byte of a received packet until the packet has
+  ended and the link has started the ImmReq for its acknowledge, or found that none is due. A packet whose first two
+  bytes are not NODE_ID is never acknowledged, so for it the wait ends at the second byte, and for a stream packet
+  (tcode A) at the fourth byte at the latest. A broadcast (destination 0xFFFF) holds the requests while it may still be
+  a cycle start, until the first header byte that differs from a cycle start's (tcode 8), a header CRC byte that
+  does not match, or its end. No IsoReq follows a packet with a wrong header CRC.
 - When a good cycle start ends and an isochronous packet is ready, the IsoReq start bit is on ``phy_lreq`` at most
   five SYSCLK cycles after the last byte of the cycle start was on ``phy_d`` (at S100, its last bit pair). A packet
   that has tcode 8 but a wrong header CRC starts no IsoReq.
@@ -367,9 +369,9 @@ Each block gets a presentation time. The block whose DBC is a multiple of SYT_IN
 ticks and becomes the anchor. Every other block takes the anchor's time plus BLOCK_PERIOD times the DBC difference.
 A packet with SYT 0xFFFF extends the last anchor in the same way. Blocks that arrive before the context's first
 anchor are sent at once, and then one BLOCK_PERIOD apart. A block is due once the current tick minus its time,
-modulo 49152, is below 24576, and is then sent to the context's output port. The two output ports are served one
-block at a time, so a due block can wait while a whole block for the other port is written, at most 1 + 4 x DBS
-SYSCLK cycles of that block's context (about 21 us at DBS 255).
+modulo 49152, is below 24576, and is then sent to the context's output port. Each output port is served on its own,
+one block at a time, and the contexts of a port take turns. A due block waits only for the blocks of its own port
+that go ahead of it, never for a block of the other port.
 
 SPI frame
 ---------
@@ -594,7 +596,10 @@ Requests that meet
      - the rest of the round is dropped, and the next round waits for its own cycle start
    * - LREQ
      - a register, fair or priority request and a cycle start in reception
-     - the request waits until the packet is known not to be a cycle start; the IsoReq after a cycle start goes first
+     - the request waits to the end of the packet, and the IsoReq after a cycle start goes first
+   * - LREQ
+     - a register, fair or priority request and a packet for this node in reception
+     - the request waits to the end of the packet, and the ImmReq for its acknowledge goes first
    * - STATUS bit
      - hardware set and host clear in the same cycle
      - the bit stays set

@@ -18,6 +18,7 @@ module phy_interface
 
   // CONFIGURATION FROM CORE
   input  logic        cfg_link_enable,
+  input  logic [15:0] node_id,            // from link_tx
 
   // PHY REGISTER ACCESS
   input  logic        phy_req_toggle,
@@ -314,24 +315,42 @@ module phy_interface
     end
   end
 
-  // Register, fair and priority requests wait while the packet on the bus may
-  // still be a cycle start, so that the IsoReq always finds LREQ free. A good
-  // cycle start keeps them waiting to its end.
-  // After the end of every receive they wait three more cycles, until link_tx
-  // has either entered the isochronous period or taken the ack decision that
-  // link_rx gives one cycle after rx_end, so that no request goes ahead of an ImmReq.
+  // Register, fair and priority requests wait from the start of every receive until link_tx has
+  // either entered the isochronous period or taken the ack decision that link_rx gives one cycle
+  // after rx_end, three cycles after the end of the packet. A request loaded late in a packet for
+  // this node would otherwise still be on LREQ when the ImmReq for its acknowledge is due.
+  // A packet for another node or a stream packet (tcode A) is never acknowledged, so the wait ends
+  // at its second or fourth byte. A broadcast also holds them while it may be a cycle start, and a
+  // good cycle start keeps them waiting to its end, so that the IsoReq always finds LREQ free.
   logic request_hold;
   logic receive_end_q;
+  logic destination_high_q;               // first destination byte is this node's
+  logic ack_free_q;                       // packet on the bus needs no acknowledge
 
   always_ff @(posedge clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      receive_end_q <= 1'b0;
+      receive_end_q      <= 1'b0;
+      destination_high_q <= 1'b0;
+      ack_free_q         <= 1'b0;
     end else begin
       receive_end_q <= rx_end;
+      if (rx_state_q == RX_IDLE) begin
+        ack_free_q <= 1'b0;
+      end else if (rx_byte_valid) begin
+        if (byte_index_q == 5'd0) begin
+          destination_high_q <= (rx_byte == node_id[15:8]);
+        end
+        if (byte_index_q == 5'd1 && !(destination_high_q && rx_byte == node_id[7:0])) begin
+          ack_free_q <= 1'b1;
+        end
+        if (byte_index_q == 5'd3 && rx_byte[7:4] == 4'hA) begin
+          ack_free_q <= 1'b1;
+        end
+      end
     end
   end
 
-  assign request_hold = (((ctl == CTL_RECEIVE) || (rx_state_q != RX_IDLE)) && maybe_cycle_start_q) ||
+  assign request_hold = (((ctl == CTL_RECEIVE) || (rx_state_q != RX_IDLE)) && (maybe_cycle_start_q || !ack_free_q)) ||
                         ((rx_state_q != RX_IDLE) && (ctl != CTL_RECEIVE)) || rx_end || receive_end_q;
 
   // REGISTER ACCESS HANDSHAKE
