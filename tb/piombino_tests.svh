@@ -906,6 +906,7 @@
     fair_request_before_ack(120.0, 1);
     held_iso_grant();
     iso_request_after_dropped_round();
+    write_across_immediate_request();
   endtask
 
   // ISOCHRONOUS RECEIVE

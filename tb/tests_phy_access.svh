@@ -185,3 +185,92 @@
     wait_cycle_starts(1);
     close_loss_window();
   endtask
+
+  // REGISTER WRITE ACROSS AN IMMREQ
+  // A quadlet read request for this node is received at S400 while a WrReg is on LREQ, its start bit placed from
+  // 12 cycles before the last byte to 4 after it, so that the ImmReq becomes due with the WrReg in flight. The
+  // write's latency from its SPI frame is measured first. Both requests must reach the PHY whole: the register
+  // takes the written value, and the packet is acknowledged pending.
+  task automatic write_across_immediate_request();
+    quadlet_t header[$];
+    quadlet_t none[$];
+    bus_packet read;
+    realtime frame_start;
+    realtime push_time;
+    real latency;
+    int requests;
+    int write;
+    int imm;
+    int offset;
+    int overlaps;
+    logic [31:0] value;
+    note("phy_timing: PHY register write on LREQ when the ImmReq after a received request becomes due");
+    wait_cycle_starts(1);
+    wait_cycles(200);
+    requests = phy.request_log.size();
+    frame_start = $realtime;
+    reg_write(REG_PHY_ACCESS, 32'h4D00_005A);
+    phy_access_wait(value);
+    write = -1;
+    for (int index = requests; index < phy.request_log.size(); index++)
+      if (phy.request_log[index].kind == REQ_WRITE)
+        write = index;
+    if (write < 0) begin
+      fail("WrReg across an ImmReq: no register write seen on LREQ");
+      return;
+    end
+    latency = phy.request_log[write].start_time - frame_start;
+
+    overlaps = 0;
+    for (int step = 0; step < 5; step++) begin
+      if (next_boundary() - $realtime < 30000.0) begin
+        wait_cycle_starts(1);
+        wait_cycles(100);
+      end
+      read_request(CHIP_NODE_ID, 40 + step, header);
+      read = build_async(header, none, FAULT_NONE);
+
+      // The packet starts at the first negedge after the push, with one data-on and one speed cycle.
+      @(negedge phy_sysclk);
+      push_time = $realtime + 250 * SYSCLK_NS + 1.0;
+      frame_start = push_time - 1.0 + (2 + 16 + 4 * step - 12) * SYSCLK_NS - latency;
+      requests = phy.request_log.size();
+      fork
+        begin
+          wait_until(frame_start);
+          reg_write(REG_PHY_ACCESS, {8'h4D, 16'h0000, 8'(8'hA0 + step)});
+        end
+        begin
+          wait_until(push_time);
+          phy.urgent_queue.push_back(read);
+          wait_done(read);
+        end
+      join
+      phy_access_wait(value);
+      wait_cycles(40);
+
+      write = -1;
+      imm = -1;
+      for (int index = requests; index < phy.request_log.size(); index++) begin
+        if (phy.request_log[index].kind == REQ_WRITE && write < 0)
+          write = index;
+        if (phy.request_log[index].kind == REQ_IMM && imm < 0)
+          imm = index;
+      end
+      offset = write >= 0 ? int'(phy.request_log[write].start_cycle - read.last_cycle) : 999;
+      if (offset <= 6 && offset + 16 >= 6)
+        overlaps++;
+      if (phy.registers[13] !== 8'(8'hA0 + step))
+        fail($sformatf("WrReg across an ImmReq (start bit %0d cycles after the last byte): PHY register 13 holds %02h, expected %02h",
+                       offset, phy.registers[13], 8'(8'hA0 + step)));
+      if (imm < 0)
+        fail($sformatf("WrReg across an ImmReq (start bit %0d cycles after the last byte): no whole ImmReq on LREQ", offset));
+      if (read.ack_received != ACK_PENDING)
+        fail($sformatf("WrReg across an ImmReq (start bit %0d cycles after the last byte): quadlet read request acknowledged %0d",
+                       offset, read.ack_received));
+      check_received(0, header, none, $sformatf("WrReg across an ImmReq, quadlet read request %0d", step));
+    end
+    note($sformatf("WrReg across an ImmReq: %0d of 5 writes on LREQ 6 cycles after the last byte", overlaps));
+    if (overlaps == 0)
+      fail("WrReg across an ImmReq: no write was on LREQ when the ImmReq became due, the case is not covered");
+  endtask
