@@ -1103,6 +1103,15 @@
     wait_cycle_starts(3);
     check_drained("bist");
     print_traffic("bist");
+
+    // BIST at the start of a push
+    for (int n = 0; n < 16; n += 4) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    wait_cycle_starts(1);
+    bist_at_push_start(-372.0);
+    bist_at_push_start(-344.0);
   endtask
 
   // LINK POWER (R10)

@@ -317,3 +317,97 @@
     wait_cycle_starts(1);
     phy.reset_window = 0;
   endtask
+
+  // BIST AGAINST THE PUSH ENGINE
+  // Two quadlet write requests wait behind a withheld fair grant. The grant is given at a set moment, and BIST
+  // is started so that it lands in the core cycles where the acknowledge of the first request has freed it and
+  // the lengths quadlet of the second is being read. The offset is from the grant to the start of the CONTROL
+  // frame. The second request may be lost or sent whole, and nothing else may leave the link. After the run the
+  // queue must read empty and carry a later request.
+  // The callers' offsets of -372 and -344 ns hit that window of four core cycles with the present latencies,
+  // and the pins cannot show whether a run landed in it, so they must be found again when those latencies change.
+  task automatic bist_at_push_start(real offset_ns);
+    quadlet_t first[$];
+    quadlet_t second[$];
+    quadlet_t later[$];
+    quadlet_t none[$];
+    quadlet_t expected[$];
+    bus_packet packet;
+    realtime grant_time;
+    logic [31:0] result;
+    logic [31:0] value;
+    int first_seen;
+    int second_seen;
+    if (next_boundary() - $realtime < 30000.0)
+      wait_cycle_starts(1);
+    async_from_link = {};
+    phy.fair_hold = 1;
+    write_request(16'hFFC5, 52, 0, 52, first, none);
+    write_request(16'hFFC5, 53, 0, 53, second, none);
+    host_send(0, first, none, 1);
+    host_send(0, second, none, 1);
+    while (!phy.pending_fair)
+      wait_cycles(4);
+    wait_cycles(60);
+    @(negedge phy_sysclk);
+    grant_time = $realtime + 200 * SYSCLK_NS + 1.0;
+    fork
+      begin
+        wait_until(grant_time);
+        phy.fair_hold = 0;
+      end
+      begin
+        wait_until(grant_time + offset_ns);
+        run_bist(0, result);
+      end
+    join
+    if (result !== 32'h8000_0000)
+      fail($sformatf("BIST at a push start (%0.0f ns): BIST_RESULT %08h", offset_ns, result));
+
+    // whole packets only, each one sent once
+    wait_cycles(400);
+    first_seen = 0;
+    second_seen = 0;
+    while (async_from_link.size() > 0) begin
+      packet = async_from_link.pop_front();
+      expected = first;
+      expected.push_back(crc_of(first));
+      if (packet.bytes.size() == 20 && packet.quadlet(0) === first[0]) begin
+        first_seen++;
+      end else if (packet.bytes.size() == 20 && packet.quadlet(0) === second[0]) begin
+        second_seen++;
+        expected = second;
+        expected.push_back(crc_of(second));
+      end else begin
+        fail($sformatf("BIST at a push start (%0.0f ns): link sent %0d bytes starting %08h %08h, not a committed request",
+                       offset_ns, packet.bytes.size(), packet.quadlet(0), packet.quadlet(1)));
+        continue;
+      end
+      foreach (expected[index])
+        if (packet.quadlet(index) !== expected[index]) begin
+          fail($sformatf("BIST at a push start (%0.0f ns): request %0d quadlet %0d is %08h, expected %08h", offset_ns,
+                         second_seen > 0 ? 53 : 52, index, packet.quadlet(index), expected[index]));
+          break;
+        end
+    end
+    if (first_seen != 1 || second_seen > 1)
+      fail($sformatf("BIST at a push start (%0.0f ns): first request sent %0d times, second %0d times", offset_ns,
+                     first_seen, second_seen));
+    note($sformatf("BIST at a push start (%0.0f ns): second request %s", offset_ns,
+                   second_seen > 0 ? "sent" : "lost"));
+
+    // queue after the run
+    reg_read(REG_TX_STATUS, value);
+    if (value[15:12] != 0 || value[8])
+      fail($sformatf("BIST at a push start (%0.0f ns): ASYNC_TX_STATUS %08h after the run, expected an empty queue",
+                     offset_ns, value));
+    write_request(16'hFFC5, 54, 4, 54, later, expected);
+    host_send(0, later, expected, 1);
+    expect_async(later, expected, 40000.0, packet, $sformatf("BIST at a push start (%0.0f ns): request after the run",
+                                                            offset_ns));
+    wait_cycles(400);
+    if (async_from_link.size() != 0)
+      fail($sformatf("BIST at a push start (%0.0f ns): %0d more packets after the request that followed the run",
+                     offset_ns, async_from_link.size()));
+    async_from_link = {};
+  endtask
