@@ -1015,6 +1015,7 @@
     if (worst > 500.0)
       fail($sformatf("context 8: block spacing off by up to %0.0f ns from %0.0f ns", worst, 512 * TICK_NS));
     $display("FIGURE r4_spacing_error_ns %0d", int'(worst));
+    output_port_wait();
     print_traffic("receive");
   endtask
 
