@@ -1633,6 +1633,7 @@
       if (rx_blocks_out[n] < 6)
         fail($sformatf("contexts: receive context %0d released %0d blocks", n, rx_blocks_out[n]));
     iso_context_cases();
+    disable_during_packet();
     print_traffic("contexts");
   endtask
 

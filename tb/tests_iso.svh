@@ -395,3 +395,151 @@
     foreach (wait_contexts[index])
       enable_context(wait_contexts[index], 0);
   endtask
+
+  // TRANSMIT CONTEXT DISABLED DURING ITS PACKET
+  // A cycle start 12 to 18 us late holds an S100 packet of five DBS 27 blocks in the builder while the host disables
+  // the context at 9 us and enables it again at 23 us. Each re-enable is followed by four or five new blocks, which
+  // make the packet in progress at the next disable, so every round checks both sides.
+  localparam int REENABLE_CONTEXT = 0;
+  localparam int REENABLE_CHANNEL = 56;
+  localparam int REENABLE_DBS = 27;
+  localparam int REENABLE_REGION_BLOCKS = 10;
+
+  task automatic check_reenable_packet(bus_packet packet, int round, int first_seq, int blocks, int dbc);
+    quadlet_t q0;
+    quadlet_t cip0;
+    quadlet_t first;
+    quadlet_t data[$];
+    int words;
+    int seq;
+    if (packet.truncated) begin
+      fail($sformatf("REENABLE: packet %0d is cut after %0d bytes", round, packet.bytes.size()));
+      return;
+    end
+    q0 = packet.quadlet(0);
+    words = (int'(q0[31:16]) + 3) / 4;
+    if (words != 2 + blocks * REENABLE_DBS || packet.quadlets() != words + 3) begin
+      fail($sformatf("REENABLE: packet %0d has data_length %0d in %0d quadlets, expected %0d blocks", round,
+                     q0[31:16], packet.quadlets(), blocks));
+      return;
+    end
+    for (int index = 0; index < words; index++)
+      data.push_back(packet.quadlet(2 + index));
+    if (packet.quadlet(2 + words) !== crc_of(data))
+      fail($sformatf("REENABLE: packet %0d data CRC %08h, expected %08h", round, packet.quadlet(2 + words),
+                     crc_of(data)));
+    cip0 = data[0];
+    if (dbc >= 0 && int'(cip0[7:0]) != dbc)
+      fail($sformatf("REENABLE: packet %0d has DBC %0d, the host wrote %0d before it", round, cip0[7:0], dbc));
+    for (int block = 0; block < blocks; block++) begin
+      seq = first_seq + block;
+      first = data[2 + block * REENABLE_DBS];
+      if (first !== block_quadlet(0, REENABLE_CONTEXT, seq, 0)) begin
+        fail($sformatf("REENABLE: packet %0d block %0d begins %08h, expected block %0d (%08h)", round, block, first,
+                       seq, block_quadlet(0, REENABLE_CONTEXT, seq, 0)));
+        continue;
+      end
+      for (int index = 1; index < REENABLE_DBS; index++)
+        if (data[2 + block * REENABLE_DBS + index] !== block_quadlet(0, REENABLE_CONTEXT, seq, index)) begin
+          fail($sformatf("REENABLE: packet %0d block %0d quadlet %0d is %08h, expected %08h", round, seq, index,
+                         data[2 + block * REENABLE_DBS + index], block_quadlet(0, REENABLE_CONTEXT, seq, index)));
+          break;
+        end
+    end
+  endtask
+
+  task automatic disable_during_packet();
+    real delays[3] = '{12000.0, 15000.0, 18000.0};
+    real delay_before;
+    context_t c;
+    realtime boundary;
+    realtime write_begin;
+    realtime write_ns;
+    logic [31:0] status;
+    int round_first[$];
+    int round_blocks[$];
+    int round_dbc[$];
+    int packets;
+    int count;
+    int dbc;
+    watchdog_ns = $realtime + 2000000.0;
+    note("contexts: a transmit context disabled while its packet waits for the grant sends it whole, and after the re-enable sends only new blocks");
+    stop_streams();
+    delay_before = phy.cycle_start_delay_ns;
+    traffic_unchecked = 1;
+
+    c = default_context();
+    c.channel = REENABLE_CHANNEL;
+    c.speed = S100;
+    c.dbs = REENABLE_DBS;
+    c.max_blocks = 5;
+    c.bank = 0;
+    c.base = 0;
+    c.size = REENABLE_REGION_BLOCKS * (REENABLE_DBS + 1);
+    c.enable = 1'b1;
+    configure_context(REENABLE_CONTEXT, c);
+    write_begin = $realtime;
+    reg_write(REG_IRQ_MASK, 32'h0);
+    write_ns = $realtime - write_begin;
+
+    // first packet
+    boundary = next_boundary();
+    if (boundary - $realtime < 45000.0)
+      boundary += CYCLE_NS;
+    wait_until(boundary - 40000.0);
+    round_first.push_back(tx_source_seq[REENABLE_CONTEXT]);
+    round_blocks.push_back(5);
+    round_dbc.push_back(c.dbc);
+    push_tx_blocks(REENABLE_CONTEXT, 5);
+    phy.cycle_start_delay_ns = delays[0];
+    wait_until(boundary - 5000.0);
+    iso_captured = {};
+    iso_capture = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      wait_until(boundary + 9000.0 - write_ns);
+      enable_context(REENABLE_CONTEXT, 0);
+      wait_until(boundary + 23000.0 - 2.0 * write_ns);
+      dbc = (70 * round + 30) % 256;
+      contexts[REENABLE_CONTEXT].dbc = dbc;
+      reg_write(context_address(REENABLE_CONTEXT, 2), context_cip0_word(contexts[REENABLE_CONTEXT]));
+      enable_context(REENABLE_CONTEXT, 1);
+      read_context_status(REENABLE_CONTEXT, status);
+      if (status[31:24] != 0)
+        fail($sformatf("REENABLE: round %0d, %0d blocks buffered right after the re-enable, expected 0", round,
+                       status[31:24]));
+
+      // new blocks
+      count = 4 + round % 2;
+      round_first.push_back(tx_source_seq[REENABLE_CONTEXT]);
+      round_blocks.push_back(count);
+      round_dbc.push_back(dbc);
+      push_tx_blocks(REENABLE_CONTEXT, count);
+      wait_until(boundary + 80000.0);
+      read_context_status(REENABLE_CONTEXT, status);
+      if (status[31:24] != count)
+        fail($sformatf("REENABLE: round %0d, %0d blocks buffered in a region of %0d with %0d written since the re-enable",
+                       round, status[31:24], REENABLE_REGION_BLOCKS, count));
+      phy.cycle_start_delay_ns = round < 2 ? delays[round + 1] : delay_before;
+      boundary = next_boundary();
+    end
+    wait_until(boundary + 70000.0);
+    iso_capture = 0;
+
+    packets = 0;
+    foreach (iso_captured[index]) begin
+      quadlet_t q0;
+      q0 = iso_captured[index].quadlet(0);
+      if (int'(q0[13:8]) != REENABLE_CHANNEL)
+        continue;
+      if (packets < round_first.size())
+        check_reenable_packet(iso_captured[index], packets, round_first[packets], round_blocks[packets],
+                              round_dbc[packets]);
+      packets++;
+    end
+    if (packets != round_first.size())
+      fail($sformatf("REENABLE: %0d packets in %0d rounds", packets, round_first.size()));
+    iso_captured = {};
+    enable_context(REENABLE_CONTEXT, 0);
+    traffic_unchecked = 0;
+  endtask
