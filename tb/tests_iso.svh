@@ -314,16 +314,17 @@
   endtask
 
   // DUE BLOCKS ON BOTH OUTPUT PORTS
-  // Contexts 5 (DBS 254) and 8 (DBS 255) send on sout0 and context 13 (DBS 1) on sout1. Every block is an anchor,
-  // and block k of all three is due at the same tick. BLOCK_PERIOD is not a whole cycle, so each round meets
-  // the release logic at another phase.
-  localparam int WAIT_ROUNDS = 3;
+  // Contexts 5 (DBS 254) and 8 (DBS 255) send on sout0 and context 13 (DBS 1) on sout1, and block k of all three
+  // is due at the same tick. Context 13 also has a block due one to four ticks earlier, and the common tick moves
+  // by one tick a round, so the release logic meets the due blocks after a different history each round.
+  localparam int WAIT_ROUNDS = 4;
   localparam int WAIT_DELAY_TICKS = 1500;
 
   task automatic output_port_wait();
     int wait_contexts[3] = '{5, 8, 13};
     int wait_dbs[3] = '{254, 255, 1};
     int first_index[3];
+    longint due[WAIT_ROUNDS];
     context_t c;
     realtime first;
     realtime released[3];
@@ -346,51 +347,58 @@
       c.base = 0;
       c.size = 2 * (c.dbs + 1);
       c.syt_log2 = 0;
-      c.block_period = TICKS_PER_CYCLE + 24;
+      c.block_period = TICKS_PER_CYCLE;
       c.enable = 1'b1;
       configure_context(wait_contexts[index], c);
+      start_rx_stream(wait_contexts[index], 1, 0);
+      first_index[index] = rx_out_time[wait_contexts[index]].size();
     end
 
     // The port-0 blocks wait for each other, which the usual release window does not allow for.
     rx_timing_check = 0;
-    wait_cycle_starts(1);
-    wait_cycles(10);
-    foreach (wait_contexts[index]) begin
-      start_rx_stream(wait_contexts[index], 1, WAIT_DELAY_TICKS);
-      first_index[index] = rx_out_time[wait_contexts[index]].size();
+    for (int round = 0; round < WAIT_ROUNDS; round++) begin
+      wait_cycle_starts(1);
+      wait_cycles(2);
+      due[round] = ticks_at($realtime) + WAIT_DELAY_TICKS + round;
+      contexts[13].block_period = 1 + round;
+      rebase_rx_stream(5, WAIT_DELAY_TICKS + round);
+      rebase_rx_stream(8, WAIT_DELAY_TICKS + round);
+      rebase_rx_stream(13, WAIT_DELAY_TICKS - 1);
+      phy.iso_queue.push_back(build_rx_packet(5, 1, FAULT_NONE));
+      phy.iso_queue.push_back(build_rx_packet(8, 1, FAULT_NONE));
+      phy.iso_queue.push_back(build_rx_packet(13, 2, FAULT_NONE));
+
+      // The context 13 packet is sent last, well after this write.
+      reg_write(context_address(13, 4), context_timing_word(contexts[13]));
     end
-    foreach (wait_contexts[index])
-      rx_streaming[wait_contexts[index]] = 1;
-    wait_cycle_starts(WAIT_ROUNDS);
-    wait_cycles(10);
-    foreach (wait_contexts[index])
-      rx_streaming[wait_contexts[index]] = 0;
-    wait_until($realtime + (WAIT_DELAY_TICKS + 24 * WAIT_ROUNDS) * TICK_NS + 50000.0);
+    wait_until($realtime + WAIT_DELAY_TICKS * TICK_NS + 50000.0);
     rx_timing_check = 1;
 
     limit = 1 + 4 * wait_dbs[1];
     for (int round = 0; round < WAIT_ROUNDS; round++) begin
+      int position[3];
+      position = '{first_index[0] + round, first_index[1] + round, first_index[2] + 2 * round + 1};
       first = -1.0;
       foreach (wait_contexts[index]) begin
         released[index] = -1.0;
-        if (rx_out_time[wait_contexts[index]].size() > first_index[index] + round)
-          released[index] = rx_out_time[wait_contexts[index]][first_index[index] + round];
+        if (rx_out_time[wait_contexts[index]].size() > position[index])
+          released[index] = rx_out_time[wait_contexts[index]][position[index]];
         if (released[index] < 0.0)
-          fail($sformatf("WAIT: context %0d never released block %0d", wait_contexts[index], round));
+          fail($sformatf("WAIT: context %0d never released its block of round %0d", wait_contexts[index], round));
         else if (first < 0.0 || released[index] < first)
           first = released[index];
       end
       if (released[2] < 0.0 || first < 0.0)
         continue;
-      lateness = int'(ticks_at(first) - rx_expected[rx_key(13, round)]);
+      lateness = int'(ticks_at(first) - due[round]);
       if (lateness < rx_early_limit || lateness > rx_late_limit)
         fail($sformatf("WAIT: first block of round %0d released %0d ticks from its presentation time", round,
                        lateness));
-      waited = int'((released[2] - first) / SYSCLK_NS + 0.5);
+      waited = int'((released[2] - first) / SYSCLK_NS);
       if (waited > limit)
-        fail($sformatf("WAIT: context 13 block %0d on the idle sout1 began %0d SYSCLK cycles after the first due block (sout0 tags %0d and %0d cycles after it), limit %0d",
-                       round, waited, int'((released[0] - first) / SYSCLK_NS + 0.5),
-                       int'((released[1] - first) / SYSCLK_NS + 0.5), limit));
+        fail($sformatf("WAIT: round %0d, context 13 block on the idle sout1 began %0d SYSCLK cycles after the first due block (sout0 tags %0d and %0d cycles after it), limit %0d",
+                       round, waited, int'((released[0] - first) / SYSCLK_NS),
+                       int'((released[1] - first) / SYSCLK_NS), limit));
     end
     foreach (wait_contexts[index])
       enable_context(wait_contexts[index], 0);
