@@ -1016,6 +1016,7 @@
     if (worst > 500.0)
       fail($sformatf("context 8: block spacing off by up to %0.0f ns from %0.0f ns", worst, 512 * TICK_NS));
     $display("FIGURE r4_spacing_error_ns %0d", int'(worst));
+    output_port_wait();
     print_traffic("receive");
   endtask
 
@@ -1642,6 +1643,7 @@
       if (rx_blocks_out[n] < 6)
         fail($sformatf("contexts: receive context %0d released %0d blocks", n, rx_blocks_out[n]));
     iso_context_cases();
+    disable_during_packet();
     print_traffic("contexts");
   endtask
 
