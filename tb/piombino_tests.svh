@@ -906,6 +906,8 @@
     fair_request_before_ack(120.0, 1);
     held_iso_grant();
     iso_request_after_dropped_round();
+    iso_request_after_cut_round();
+    fair_request_before_ack_sweep();
   endtask
 
   // ISOCHRONOUS RECEIVE
@@ -2078,6 +2080,7 @@
     wait_cycle_starts(3);
     check_drained("soft_resets");
     iso_reset_waiting_packet(2400.0);
+    both_resets_waiting_round();
     iso_reset_output_block();
     print_traffic("soft_resets");
   endtask

@@ -74,7 +74,7 @@
   // FAIRREQ BEFORE AN ACKNOWLEDGE
   // A commit completes shortly before the end of a received quadlet read request for this node. The ImmReq must
   // be the first request that starts after the packet, with no FairReq ahead of it.
-  task automatic fair_request_before_ack(real lead_ns, int label);
+  task automatic commit_before_read(real lead_ns, int label, int settle_cycles);
     quadlet_t header[$];
     quadlet_t data[$];
     quadlet_t read_header[$];
@@ -90,11 +90,8 @@
     read = build_async(read_header, no_data, FAULT_NONE);
 
     // packet from the first negedge after the push, 19 SYSCLK cycles to its end at S400
-    restart_link(0);
-    wait_cycle_starts(1);
-    close_loss_window();
     spi.write(REG_TX_REQ_DATA, header);
-    wait_cycles(1500);
+    wait_cycles(settle_cycles);
     packet_push = $realtime + 150 * SYSCLK_NS + 1.0;
     commit_start = packet_push + 19 * SYSCLK_NS - lead_ns - 47.5 * 2 * SPI_HALF_NS;
     requests = phy.request_log.size();
@@ -126,6 +123,30 @@
       fail($sformatf("fair_before_ack %0d: quadlet read acknowledged %0d", label, read.ack_received));
     expect_async(header, data, 30000.0, packet, $sformatf("request committed %0.1f ns before a received end", lead_ns));
     check_received(0, read_header, no_data, $sformatf("quadlet read %0d", label));
+  endtask
+
+  task automatic fair_request_before_ack(real lead_ns, int label);
+    restart_link(0);
+    wait_cycle_starts(1);
+    close_loss_window();
+    commit_before_read(lead_ns, label, 1500);
+  endtask
+
+  // The commit lead is stepped by less than a SYSCLK cycle over six cycles, so one step loads the FairReq in
+  // every cycle near the last byte of the read. A step keeps clear of the cycle start, where the IsoReq goes first.
+  task automatic fair_request_before_ack_sweep();
+    real lead_ns;
+    restart_link(0);
+    wait_cycle_starts(1);
+    close_loss_window();
+    for (int step = 0; step < 9; step++) begin
+      lead_ns = 145.0 + 15.0 * step;
+      if (next_boundary() + phy.cycle_start_delay_ns - $realtime < 30000.0) begin
+        wait_cycle_starts(1);
+        wait_cycles(100);
+      end
+      commit_before_read(lead_ns, 20 + step, 200);
+    end
   endtask
 
   // GRANT OF A HELD ISOREQ
@@ -242,6 +263,61 @@
     close_loss_window();
   endtask
 
+  // ISOREQ AFTER A CUT ROUND
+  // Twelve contexts of DBS 12 to 16 with four blocks a cycle need more than a cycle at S100, so every round is
+  // still on the bus when the next cycle begins. The IsoReq of each next round must start within five SYSCLK
+  // cycles of its cycle start.
+  task automatic iso_request_after_cut_round();
+    context_t c;
+    int packets;
+    int cycles;
+    restart_link(0);
+    phy.cycle_start_speed = S100;
+    for (int n = 0; n < 12; n++) begin
+      c = tx_context(n);
+      c.dbs = 12 + n % 5;
+      c.bank = n % 4;
+      c.base = (n / 4) * 170;
+      c.size = 8 * (c.dbs + 1);
+      c.max_blocks = 4;
+      c.speed = n % 4 == 3 ? S200 : S100;
+      c.enable = 1'b1;
+      configure_context(n, c);
+      start_tx_stream(n, 4, 300.0 + 150.0 * n);
+    end
+    wait_cycle_starts(1);
+
+    // every cycle start of three overloaded cycles
+    cycles = 3;
+    packets = 0;
+    for (int n = 0; n < 12; n++)
+      packets -= tx_packets[n];
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_cycle_starts(cycles);
+    wait_cycles(40);
+    for (int n = 0; n < 12; n++)
+      packets += tx_packets[n];
+    if (packets >= 12 * cycles)
+      fail($sformatf("IsoReq after a cut round: %0d packets in %0d cycles, so no round was cut", packets, cycles));
+    if (phy.r3_latency.size() < cycles)
+      fail($sformatf("IsoReq after a cut round: %0d IsoReq latencies for %0d cycle starts", phy.r3_latency.size(),
+                     cycles));
+    foreach (phy.r3_latency[index])
+      if (phy.r3_latency[index] > 5 || phy.r3_latency[index] < 1)
+        fail($sformatf("IsoReq after a cut round: start bit %0d SYSCLK cycles after the last byte of cycle start %0d, limit 5",
+                       phy.r3_latency[index], index));
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    stop_streams();
+    for (int n = 0; n < 12; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    wait_cycle_starts(1);
+    close_loss_window();
+  endtask
+
   // ISOCHRONOUS RESET AGAINST A WAITING PACKET
   // The round's packet of a DBS 30 context at S200 waits in the FIFO for a cycle start 7.7 us after the cycle
   // begin, and CONTROL.ISO_RESET lands while it waits. Every packet sent must be whole.
@@ -278,6 +354,54 @@
     enable_context(0, 0);
     phy.cycle_start_delay_ns = 4000.0;
     wait_cycle_starts(2);
+    close_loss_window();
+  endtask
+
+  // LINK AND ISOCHRONOUS RESET AGAINST A WAITING ROUND
+  // Four contexts of DBS 2 to 8 queue their round for a cycle start 7.7 us after the cycle begin, and one CONTROL
+  // write sets LINK_RESET and ISO_RESET together at 0 to 3 us into the round. A packet of that cycle may be lost,
+  // but every packet sent must be whole.
+  task automatic both_resets_waiting_round();
+    context_t c;
+    realtime boundary;
+    string shape;
+    real reset_ns;
+    restart_link(0);
+    phy.cycle_start_delay_ns = 7700.0;
+    for (int n = 0; n < 4; n++) begin
+      c = tx_context(n);
+      c.dbs = 2 + 2 * n;
+      c.size = 8 * (c.dbs + 1);
+      c.max_blocks = 4;
+      c.speed = n % 2 ? S200 : S100;
+      c.enable = 1'b1;
+      configure_context(n, c);
+      start_tx_stream(n, 4, 300.0 + 200.0 * n);
+    end
+    wait_cycle_starts(1);
+    for (int step = 0; step < 4; step++) begin
+      reset_ns = 1000.0 * step;
+      phy.grant_logging = 1;
+      phy.grant_log = {};
+      boundary = next_boundary();
+      wait_until(boundary + reset_ns - 47.5 * 2 * SPI_HALF_NS);
+      reg_write(REG_CONTROL, control | CONTROL_LINK_RESET | CONTROL_ISO_RESET);
+      wait_control_clear(CONTROL_LINK_RESET | CONTROL_ISO_RESET, 20000.0, "link and iso reset with a round waiting");
+      wait_cycle_starts(1);
+      wait_cycles(1500);
+      foreach (phy.grant_log[index])
+        if (phy.grant_log[index].bytes.size() > 0 && !whole_iso_packet(phy.grant_log[index], shape))
+          fail($sformatf("LINK_RESET with ISO_RESET: a packet cut by the resets %0.0f ns into the round went out with %s",
+                         reset_ns, shape));
+    end
+    phy.grant_logging = 0;
+    stop_streams();
+    for (int n = 0; n < 4; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    phy.cycle_start_delay_ns = 4000.0;
+    wait_cycle_starts(1);
     close_loss_window();
   endtask
 
