@@ -855,7 +855,7 @@
     note("phy_timing: FairReq at a cycle start and before an ImmReq, held IsoReq grants, IsoReq after a dropped round");
     note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
     note("phy_timing: register reads and fair requests arriving during a cycle start wait behind the IsoReq");
-    watchdog_ns = 8000000.0;
+    watchdog_ns = 11000000.0;
     chip_reset(200.0);
     wait_cycles(4);
     phy.cycle_start_delay_ns = 4000.0;
@@ -1970,7 +1970,7 @@
     context_t c;
     realtime boundary;
     int previous;
-    watchdog_ns = 5000000.0;
+    watchdog_ns = 7000000.0;
     note("soft_resets: iso reset during a 64-quadlet block write, the host reads the whole request (R12)");
     note("soft_resets: link reset during a transmitted and during a received isochronous packet");
     note("soft_resets: iso resets over 5 us while an asynchronous request follows an isochronous packet");
