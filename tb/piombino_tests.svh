@@ -855,7 +855,7 @@
     note("phy_timing: FairReq at a cycle start and before an ImmReq, held IsoReq grants, IsoReq after a dropped round");
     note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
     note("phy_timing: register reads and fair requests arriving during a cycle start wait behind the IsoReq");
-    watchdog_ns = 8000000.0;
+    watchdog_ns = 11000000.0;
     chip_reset(200.0);
     wait_cycles(4);
     phy.cycle_start_delay_ns = 4000.0;
@@ -906,6 +906,8 @@
     fair_request_before_ack(120.0, 1);
     held_iso_grant();
     iso_request_after_dropped_round();
+    iso_request_after_cut_round();
+    fair_request_before_ack_sweep();
     write_across_immediate_request();
   endtask
 
@@ -1980,7 +1982,7 @@
     context_t c;
     realtime boundary;
     int previous;
-    watchdog_ns = 5000000.0;
+    watchdog_ns = 7000000.0;
     note("soft_resets: iso reset during a 64-quadlet block write, the host reads the whole request (R12)");
     note("soft_resets: link reset during a transmitted and during a received isochronous packet");
     note("soft_resets: iso resets over 5 us while an asynchronous request follows an isochronous packet");
@@ -2090,6 +2092,7 @@
     wait_cycle_starts(3);
     check_drained("soft_resets");
     iso_reset_waiting_packet(2400.0);
+    both_resets_waiting_round();
     iso_reset_output_block();
     print_traffic("soft_resets");
   endtask
