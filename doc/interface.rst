@@ -341,9 +341,10 @@ link's timer reaches the next cycle is dropped with its blocks, so a context nev
 start and every round goes out in its own cycle. A round still being built when the core's copy of the timer shows a
 later cycle builds no further packet. The packet being written is finished only when its first quadlet has left the
 transmit FIFO, since the link may be sending it. Otherwise it ends where it stands, and the link drops what was
-queued of it. The rest of that packet's blocks and each later context's packet are dropped, one block a core clock
-cycle, and the DBC advances by the blocks of each packet, as for a packet dropped by the link. The next round then
-begins at once.
+queued of it. The rest of that packet's blocks and each later context's packet are dropped, and the DBC advances by
+the blocks of each packet, as for a packet dropped by the link. A block cut in the middle is released at its end, and
+the blocks still left in a packet are released together, so a dropped context takes at most five core clock cycles
+whatever its number of blocks. The next round then begins at once.
 
 After an isochronous, link or bus reset, the packets of the cycle in which the reset ends may be lost, and after
 a cycle jump those of the cycle in which the timer lands. The engine

@@ -84,6 +84,7 @@ module iso_tx
   logic        release_block;
   logic [4:0]  release_index;
   logic [8:0]  release_offset;
+  logic [7:0]  release_count;
 
   // PACKET IN PROGRESS
   // A packet with blocks holds its region slots from the builder's sample to its DBC update. When its
@@ -150,10 +151,8 @@ module iso_tx
           region_write_offset[n] <= write_commit_offset;
         if (release_hit)
           region_read_offset[n] <= release_offset;
-        if (commit_hit && !release_hit)
-          region_blocks[n] <= region_blocks[n] + 8'd1;
-        else if (release_hit && !commit_hit)
-          region_blocks[n] <= region_blocks[n] - 8'd1;
+        if (commit_hit || release_hit)
+          region_blocks[n] <= region_blocks[n] + {7'd0, commit_hit} - (release_hit ? release_count : 8'd0);
       end
     end
   end
@@ -235,6 +234,7 @@ module iso_tx
     .release_block         (release_block),
     .release_index         (release_index),
     .release_offset        (release_offset),
+    .release_count         (release_count),
     .read_req              (read_req),
     .read_bank             (read_bank),
     .read_addr             (read_addr),

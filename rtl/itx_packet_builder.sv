@@ -40,6 +40,7 @@ module itx_packet_builder
   output logic                          release_block,
   output logic [4:0]                    release_index,
   output logic [8:0]                    release_offset,
+  output logic [7:0]                    release_count,
 
   // BANK READ
   output logic                          read_req,
@@ -298,17 +299,33 @@ module itx_packet_builder
 
   // STALE ROUND
   // Once the core's timer shows a cycle after the round's, the link drops what is left of the round. A packet
-  // not yet begun is then dropped here with its blocks, one block a cycle and without reading them, and the
+  // not yet begun is then dropped here with its blocks, all in one release and without reading them, and the
   // round ends without a marker, so that the next round starts at once.
   logic       round_stale;
-  logic [8:0] drop_step;
+  logic [9:0] cut_offset_sum;
+  logic [8:0] cut_offset_wrapped;
+  logic [8:0] cut_offset_next;
+
+  assign round_stale = (cycle_count != round_count);
+  assign cut_offset_sum = {1'b0, read_offset} + {2'b00, quadlets_left};
+  assign cut_offset_wrapped = 9'(cut_offset_sum - packet_size);
+  assign cut_offset_next = (cut_offset_sum >= packet_size) ? cut_offset_wrapped : cut_offset_sum[8:0];
+
+  // DROPPED BLOCKS
+  // The product is registered before the release, to keep the multiplier off the offset wrap. The dropped
+  // blocks lie in the region, so their span is at most SIZE and the new offset wraps at most once.
+  logic       drop_counted;               // drop_span holds the product
+  logic [9:0] drop_span;
   logic [9:0] drop_offset_sum;
   logic [8:0] drop_offset_wrapped;
   logic [8:0] drop_offset_next;
 
-  assign round_stale = (cycle_count != round_count);
-  assign drop_step = (state == BUILD_READ) ? {1'b0, quadlets_left} : stride;
-  assign drop_offset_sum = {1'b0, read_offset} + {1'b0, drop_step};
+  always_ff @(posedge clk) begin
+    if (state == BUILD_DROP)
+      drop_span <= {2'b00, blocks_left} * {1'b0, stride};
+  end
+
+  assign drop_offset_sum = {1'b0, read_offset} + drop_span;
   assign drop_offset_wrapped = 9'(drop_offset_sum - packet_size);
   assign drop_offset_next = (drop_offset_sum >= packet_size) ? drop_offset_wrapped : drop_offset_sum[8:0];
 
@@ -429,6 +446,8 @@ module itx_packet_builder
       release_block <= 1'b0;
       release_index <= '0;
       release_offset <= '0;
+      release_count <= '0;
+      drop_counted <= 1'b0;
       itx_dbc_wr <= 1'b0;
       itx_dbc_index <= '0;
       itx_dbc_value <= '0;
@@ -509,14 +528,17 @@ module itx_packet_builder
         BUILD_DROP: begin
           if (blocks_left == 8'd0) begin
             state <= BUILD_NEXT;
+          end else if (!drop_counted) begin
+            drop_counted <= 1'b1;
           end else begin
+            drop_counted <= 1'b0;
             read_offset <= drop_offset_next;
             release_block <= 1'b1;
             release_index <= packet_index;
             release_offset <= drop_offset_next;
-            blocks_left <= blocks_left - 8'd1;
-            if (blocks_left == 8'd1)
-              state <= BUILD_NEXT;
+            release_count <= blocks_left;
+            blocks_left <= '0;
+            state <= BUILD_NEXT;
           end
         end
 
@@ -541,6 +563,7 @@ module itx_packet_builder
               release_block <= 1'b1;
               release_index <= packet_index;
               release_offset <= read_offset_next;
+              release_count <= 8'd1;
               blocks_left <= blocks_left - 8'd1;
               if (blocks_left == 8'd1)
                 state <= BUILD_DATA_CRC;
@@ -553,10 +576,11 @@ module itx_packet_builder
         // A block cut short is released at its end.
         BUILD_READ: begin
           if (abandon) begin
-            read_offset <= drop_offset_next;
+            read_offset <= cut_offset_next;
             release_block <= 1'b1;
             release_index <= packet_index;
-            release_offset <= drop_offset_next;
+            release_offset <= cut_offset_next;
+            release_count <= 8'd1;
             blocks_left <= blocks_left - 8'd1;
             state <= (blocks_left == 8'd1) ? BUILD_NEXT : BUILD_DROP;
           end else if (issue) begin
@@ -566,6 +590,7 @@ module itx_packet_builder
               release_block <= 1'b1;
               release_index <= packet_index;
               release_offset <= read_offset_next;
+              release_count <= 8'd1;
               blocks_left <= blocks_left - 8'd1;
               state <= (blocks_left == 8'd1) ? BUILD_DATA_CRC : BUILD_SKIP;
             end
