@@ -351,7 +351,7 @@ module link_tx
   logic [4:0] begin_wait_q;
   logic       stale_first_kept;
 
-  assign stale_first_kept = (begin_wait_q != '0) && (iso_tag == TAG_FIRST) && !iso_head_current && !iso_stop;
+  assign stale_first_kept = ((begin_wait_q != '0) || cycle_begin) && (iso_tag == TAG_FIRST) && !iso_head_current && !iso_stop;
   assign iso_idle_pop     = !txiso_rd_empty && (!iso_head_due || iso_stop) && !stale_first_kept;
   assign async_idle_pop = !txasync_rd_empty && (async_tag != TAG_FIRST);
 
