@@ -587,7 +587,8 @@ Requests that meet
      - ENABLE written 0, or DIRECTION changed
      - the packet or block in progress ends, then the context stops and the blocks it holds are dropped, so its
        region is empty when it is enabled again. A transmit context enabled again while its last packet is still
-       being built drops the blocks tagged for it until that packet is built and counts them as overruns
+       being built drops the blocks tagged for it until that packet is built and counts them as overruns. A
+       receive context enabled again before its last packet or block ends takes no packet until then
    * - isochronous and asynchronous transmit
      - both queues hold packets
      - each has its own FIFO; the grant type selects the FIFO

@@ -134,8 +134,9 @@ module irx_release
     // to cover the write side room count updating late.
     // No block begins during an isochronous reset. A block already begun is read to its end, because
     // the output port may have sent its tag and must finish it before the engines are reset.
+    // No block begins for a context that was disabled after the lane chose it.
     assign send_tag[p]   = (state_q[p] == RELEASE_DECIDE) && reached[p] && !hold_q &&
-                           (port_room[p] > {1'b0, in_flight_q[p]});
+                           ctx_has_block[index_q[p]] && (port_room[p] > {1'b0, in_flight_q[p]});
     assign poll_read[p]  = (state_q[p] == RELEASE_POLL) && (slot_q == 1'(p));
     assign issue_read[p] = (state_q[p] == RELEASE_SEND) && (slot_q == 1'(p)) && (issued_q[p] != dbs_q[p]) &&
                            (port_room[p] > {1'b0, in_flight_q[p]} + 5'd1);

@@ -125,6 +125,7 @@ module iso_rx
   end
 
   // CHANNEL MATCH
+  logic [NUM_CHANNELS-1:0] clear_pending_q;
   logic                  compare;
   logic                  match_hit;
   logic [INDEX_BITS-1:0] match_index;
@@ -136,7 +137,7 @@ module iso_rx
     .rst_n         (rst_n),
     .compare       (compare),
     .channel       (in_word[13:8]),
-    .ctx_enable    (ctx_enable),
+    .ctx_enable    (ctx_enable & ~clear_pending_q),
     .ctx_direction (ctx_direction),
     .ctx_channel   (ctx_channel),
     .hit           (match_hit),
@@ -359,6 +360,7 @@ module iso_rx
 
   // PER-CONTEXT STATE
   logic [NUM_CHANNELS-1:0]      ctx_active;
+  logic [NUM_CHANNELS-1:0]      ctx_busy;
   logic [NUM_CHANNELS-1:0]      ctx_clear;
   logic [NUM_CHANNELS-1:0]      ctx_has_block;
   logic [NUM_CHANNELS-1:0][8:0] write_ptr_q;
@@ -370,14 +372,23 @@ module iso_rx
   logic [8:0]                   release_quadlets;
 
   // A context is cleared while it is not an enabled receive context, but never under a packet
-  // or a block that is still being moved.
+  // or a block that is still being moved. A context disabled under one keeps its clear pending
+  // until that move ends, even if it is enabled again first. Meanwhile it matches no packet,
+  // offers no block and reads 0 blocks.
   for (genvar i = 0; i < NUM_CHANNELS; i++) begin : gen_context
     assign ctx_active[i]    = ctx_enable[i] & ctx_direction[i];
-    assign ctx_clear[i]     = ~ctx_active[i] &
-                              ~(writer_busy && pkt_index_q == INDEX_BITS'(i)) &
-                              ~release_held[i];
-    assign ctx_has_block[i] = ctx_active[i] & (blocks_q[i] != 9'd0);
-    assign irx_blocks[i]    = blocks_q[i][8] ? 8'hFF : blocks_q[i][7:0];
+    assign ctx_busy[i]      = (writer_busy && pkt_index_q == INDEX_BITS'(i)) | release_held[i];
+    assign ctx_clear[i]     = (~ctx_active[i] | clear_pending_q[i]) & ~ctx_busy[i];
+    assign ctx_has_block[i] = ctx_active[i] & ~clear_pending_q[i] & (blocks_q[i] != 9'd0);
+    assign irx_blocks[i]    = clear_pending_q[i] ? 8'd0 : blocks_q[i][8] ? 8'hFF : blocks_q[i][7:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending_q <= '0;
+    end else begin
+      clear_pending_q <= (clear_pending_q | ~ctx_active) & ctx_busy;
+    end
   end
 
   // COUNT UPDATES
