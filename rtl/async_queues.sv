@@ -576,7 +576,7 @@ module async_queues
   logic [1:0]  rx_tag;
   logic        rx_target;
   logic [7:0]  rx_base;
-  logic [8:0]  rx_offset;
+  logic [7:0]  rx_offset;
   logic        rx_write;
   logic        length_write;
   logic [1:0]  rx_committed;
@@ -588,7 +588,7 @@ module async_queues
   assign rx_tag = rxasync_data[33:32];
   assign rx_target = (rx_tag == TAG_FIRST) ? rxasync_response : rx_queue;
   assign rx_base = (rx_tag == TAG_FIRST) ? rx_commit[rx_target][7:0] : rx_start[7:0];
-  assign rx_offset = (rx_tag == TAG_FIRST) ? 9'd1 : rx_count + 9'd1;
+  assign rx_offset = (rx_tag == TAG_FIRST) ? 8'd1 : 8'(rx_count + 9'd1);
   assign rx_write = rx_accept && ((rx_tag == TAG_FIRST) || (rx_open && rx_tag != TAG_MARKER));
   assign length_write = length_pending && (host_read_q == 2'b00);
   assign rx_committed[0] = length_write && !rx_discard && !rx_queue;
@@ -691,7 +691,7 @@ module async_queues
     assign length_here = length_write && (rx_queue == queue[0]);
     assign mem_req[2 + queue] = (host_read_q[queue] && host_read_real[queue]) || writer_here || length_here;
     assign mem_we[2 + queue] = !host_read_q[queue];
-    assign mem_addr[2 + queue] = host_read_q[queue] ? host_read_addr[queue] : (length_here ? rx_start[7:0] : (rx_base + rx_offset[7:0]));
+    assign mem_addr[2 + queue] = host_read_q[queue] ? host_read_addr[queue] : (length_here ? rx_start[7:0] : (rx_base + rx_offset));
     assign mem_wdata[2 + queue] = length_here ? {7'd0, rx_count, 12'd0, rx_tcode} : rxasync_data[31:0];
   end
 
