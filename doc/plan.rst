@@ -318,8 +318,8 @@ loads the IsoReq into the LREQ shift register, whose first stage is the output r
 pads to the LREQ start bit on the pads there are three registers (input register, LREQ load, output register),
 against the limit of five SYSCLK cycles. A corrupted packet that only looks like a cycle start fails the CRC and
 loads nothing. To keep LREQ free at that moment, no register, fair or priority request starts from the first byte
-of a received packet until the packet is known not to be a cycle start. A 17-bit register write started before the
-packet began ends before byte 20 at every speed.
+of a received packet until the packet is known not to be a cycle start, and for a packet to this node until its
+ImmReq has started. A 17-bit register write started before the packet began ends before byte 20 at every speed.
 
 Presentation. A received data block is released at its presentation time. The SYT of a packet gives the time of
 the block whose DBC is a multiple of SYT_INTERVAL. Every other block takes the time of the last block that had one,
@@ -372,7 +372,9 @@ keeps a FIFO pointer from loading some bits and holding others when the reset fa
 
 FIFO pointers between two clock domains are reset by ``rst_n`` alone. A unit that is reset alone never clears a FIFO
 that another unit is still using. When the writer is reset, the FIFO's write side closes the open packet with an
-abort word, and a reader leaving reset discards words up to the next packet start. The logic that reads and routes
+abort word, and a reader leaving reset discards words up to the next packet start. The isochronous transmit FIFO
+takes an abort word at every isochronous reset, open packet or not, and ``u_link_tx`` drops every isochronous word
+up to that word, so no packet that the reset cut is ever sent. The logic that reads and routes
 the receive FIFO (``u_rxroute``) is outside the isochronous reset and discards isochronous packets while ``u_irx``
 is in reset, so an asynchronous packet behind them reaches ``u_aq`` whole.
 
