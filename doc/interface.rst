@@ -588,7 +588,7 @@ Requests that meet
      - ENABLE written 0, or DIRECTION changed
      - the packet or block in progress ends, then the context stops and the blocks it holds are dropped, so its
        region is empty when it is enabled again. A transmit context enabled again while its last packet is still
-       being built drops the blocks tagged for it until that packet is built and counts them as overruns
+       being built takes new blocks behind the old ones, which keep their space until that packet is built
    * - isochronous and asynchronous transmit
      - both queues hold packets
      - each has its own FIFO; the grant type selects the FIFO

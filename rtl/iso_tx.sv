@@ -87,27 +87,46 @@ module iso_tx
   logic [7:0]  release_count;
 
   // PACKET IN PROGRESS
-  // A packet with blocks holds its region slots from the builder's sample to its DBC update. When its
-  // context is switched off meanwhile, the region is cleared at once and the packet is orphaned. Its
-  // releases are then ignored and the writer is kept out of the region until it ends, because the
-  // builder still reads the old slots after a quick re-enable.
+  // A packet with blocks holds its region slots from the builder's sample to its DBC update, and its
+  // region is not cleared meanwhile, because the builder still reads the old slots. If its context is
+  // switched off, the write offset and the block count are tracked in mark and old_count. Blocks
+  // written after a re-enable go behind the old ones, and the old ones are dropped when the packet ends.
   logic                    packet_open;
-  logic                    packet_orphan;
+  logic                    packet_orphan;     // context was off while the packet was held
   logic [4:0]              packet_context;
+  logic [NUM_CHANNELS-1:0] packet_select;
   logic [NUM_CHANNELS-1:0] region_clear;
   logic [NUM_CHANNELS-1:0] region_readable;
-  logic [NUM_CHANNELS-1:0] region_locked;
   logic                    sample_readable;
-  logic                    packet_cleared;
+  logic                    packet_held;
+  logic                    packet_off;
+  logic                    packet_restore;
+  logic [8:0]              packet_write_offset;
+  logic [7:0]              packet_blocks;
+  logic [7:0]              packet_release;
+  logic [8:0]              mark;
+  logic [7:0]              old_count;
+  logic [7:0]              new_blocks;
+
+  assign packet_held = packet_open && !itx_dbc_wr;
+  assign packet_release = (release_block && (release_index == packet_context)) ? release_count : 8'd0;
 
   always_comb begin
     sample_readable = 1'b0;
-    packet_cleared = 1'b0;
+    packet_off = 1'b0;
+    packet_write_offset = '0;
+    packet_blocks = '0;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
+      packet_select[n] = (packet_context == 5'(n));
       sample_readable |= region_readable[n] && (itx_dbc_sample_index == 5'(n));
-      packet_cleared |= region_clear[n] && (packet_context == 5'(n));
+      packet_off |= region_clear[n] && packet_select[n];
+      packet_write_offset |= {9{packet_select[n]}} & region_write_offset[n];
+      packet_blocks |= {8{packet_select[n]}} & region_blocks[n];
     end
   end
+
+  assign packet_restore = itx_dbc_wr && packet_orphan && !packet_off;
+  assign new_blocks = packet_blocks - old_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,43 +140,66 @@ module iso_tx
     end else if (itx_dbc_wr) begin
       packet_open <= 1'b0;
       packet_orphan <= 1'b0;
-    end else if (packet_open && packet_cleared) begin
+    end else if (packet_open && packet_off) begin
       packet_orphan <= 1'b1;
     end
   end
 
-  // A context that is off or set to receive loses its buffered blocks.
+  // Both are loaded on every cycle the context is off, so a second disable takes them anew.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark <= '0;
+      old_count <= '0;
+    end else if (packet_held && packet_off) begin
+      mark <= packet_write_offset;
+      old_count <= packet_blocks - packet_release;
+    end else if (packet_orphan) begin
+      old_count <= old_count - packet_release;
+    end
+  end
+
+  // RELEASE OR RESTORE
+  // A release never falls in the cycle of a DBC update, so the two share one offset and one count.
+  logic [8:0] take_offset;
+  logic [7:0] take_count;
+
+  assign take_offset = itx_dbc_wr ? mark : release_offset;
+  assign take_count = itx_dbc_wr ? old_count : release_count;
+
+  // A context that is off or set to receive loses its buffered blocks, except those of a held packet.
   for (genvar n = 0; n < NUM_CHANNELS; n++) begin : gen_region
     logic commit_hit;
-    logic release_hit;
+    logic take_hit;
 
-    assign commit_hit = write_req && write_grant && write_commit && (write_commit_index == 5'(n));
-    assign release_hit = release_block && (release_index == 5'(n)) && !packet_orphan;
     assign region_clear[n] = !ctx_enable[n] || ctx_direction[n];
     assign region_readable[n] = (region_blocks[n] != 8'd0) && (ctx_max_blocks[n] != 8'd0);
-    assign region_locked[n] = packet_orphan && (packet_context == 5'(n));
+    // A commit still queued at the disable is dropped, because a held region is not cleared.
+    assign commit_hit = write_req && write_grant && write_commit && (write_commit_index == 5'(n))
+                        && !region_clear[n];
+    assign take_hit = (release_block && (release_index == 5'(n))) || (packet_restore && packet_select[n]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         region_write_offset[n] <= '0;
         region_read_offset[n] <= '0;
         region_blocks[n] <= '0;
-      end else if (region_clear[n]) begin
+      end else if (region_clear[n] && !(packet_held && packet_select[n])) begin
         region_write_offset[n] <= '0;
         region_read_offset[n] <= '0;
         region_blocks[n] <= '0;
       end else begin
         if (commit_hit)
           region_write_offset[n] <= write_commit_offset;
-        if (release_hit)
-          region_read_offset[n] <= release_offset;
-        if (commit_hit || release_hit)
-          region_blocks[n] <= region_blocks[n] + {7'd0, commit_hit} - (release_hit ? release_count : 8'd0);
+        if (take_hit)
+          region_read_offset[n] <= take_offset;
+        if (commit_hit || take_hit)
+          region_blocks[n] <= region_blocks[n] + {7'd0, commit_hit} - (take_hit ? take_count : 8'd0);
       end
     end
-  end
 
-  assign itx_blocks = region_blocks;
+    // The old blocks of a held packet are never shown to the host.
+    assign itx_blocks[n] = (packet_orphan && packet_select[n]) ? new_blocks : region_blocks[n];
+  end
 
   // STREAM WRITER
   itx_bank_writer #(
@@ -182,7 +224,6 @@ module iso_tx
     .region_write_offset (region_write_offset),
     .region_read_offset  (region_read_offset),
     .region_blocks       (region_blocks),
-    .region_locked       (region_locked),
     .write_req           (write_req),
     .write_bank          (write_bank),
     .write_addr          (write_addr),

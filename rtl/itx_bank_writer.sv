@@ -28,7 +28,6 @@ module itx_bank_writer #(
   input  logic [NUM_CHANNELS-1:0][8:0]  region_write_offset,
   input  logic [NUM_CHANNELS-1:0][8:0]  region_read_offset,
   input  logic [NUM_CHANNELS-1:0][7:0]  region_blocks,
-  input  logic [NUM_CHANNELS-1:0]       region_locked,   // old packet still reads the region
 
   // BANK WRITE REQUEST
   output logic                          write_req,       // held until granted
@@ -121,7 +120,6 @@ module itx_bank_writer #(
   logic [8:0]            lookup_write_offset;
   logic [8:0]            lookup_read_offset;
   logic [7:0]            lookup_blocks;
-  logic                  lookup_locked;
   logic [NUM_CHANNELS-1:0] tag_select;        // one-hot, empty for an index beyond the contexts
 
   // FREE SPACE
@@ -237,7 +235,7 @@ module itx_bank_writer #(
         // be writing the same context only after a PORT change, and the new tag is then dropped, so
         // that two blocks never share a write offset.
         WRITER_DECIDE: begin
-          if (lookup_usable && lookup_port_match && !lookup_other_busy && !lookup_locked && !blocks_full
+          if (lookup_usable && lookup_port_match && !lookup_other_busy && !blocks_full
               && block_fits) begin
             port_active[tag_port] <= 1'b1;
             port_index[tag_port] <= tag_index;
@@ -304,7 +302,6 @@ module itx_bank_writer #(
   logic [8:0] select_write_offset;
   logic [8:0] select_read_offset;
   logic [7:0] select_blocks;
-  logic       select_locked;
 
   always_comb begin
     select_usable = 1'b0;
@@ -316,7 +313,6 @@ module itx_bank_writer #(
     select_write_offset = '0;
     select_read_offset = '0;
     select_blocks = '0;
-    select_locked = 1'b0;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
       select_usable |= tag_select[n] & ctx_enable[n] & ~ctx_direction[n];
       select_port_match |= tag_select[n] & (ctx_port[n] == tag_port);
@@ -327,7 +323,6 @@ module itx_bank_writer #(
       select_write_offset |= {9{tag_select[n]}} & region_write_offset[n];
       select_read_offset |= {9{tag_select[n]}} & region_read_offset[n];
       select_blocks |= {8{tag_select[n]}} & region_blocks[n];
-      select_locked |= tag_select[n] & region_locked[n];
     end
   end
 
@@ -343,7 +338,6 @@ module itx_bank_writer #(
       lookup_write_offset <= select_write_offset;
       lookup_read_offset <= select_read_offset;
       lookup_blocks <= select_blocks;
-      lookup_locked <= select_locked;
     end
 
     if (state == WRITER_DIFFERENCE) begin
