@@ -908,7 +908,7 @@
     iso_request_after_dropped_round();
     iso_request_after_cut_round();
     fair_request_before_ack_sweep();
-    write_across_immediate_request();
+    fair_requests_in_accesses();
   endtask
 
   // ISOCHRONOUS RECEIVE

@@ -186,91 +186,188 @@
     close_loss_window();
   endtask
 
-  // REGISTER WRITE ACROSS AN IMMREQ
-  // A quadlet read request for this node is received at S400 while a WrReg is on LREQ, its start bit placed from
-  // 12 cycles before the last byte to 4 after it, so that the ImmReq becomes due with the WrReg in flight. The
-  // write's latency from its SPI frame is measured first. Both requests must reach the PHY whole: the register
-  // takes the written value, and the packet is acknowledged pending.
-  task automatic write_across_immediate_request();
+  // FAIRREQ DURING A REGISTER ACCESS
+  // A committed request waits for fairness while the PHY sends no arbitration reset gap of its own. The gap status
+  // is then placed so that the FairReq becomes due at a chosen bit of a WrReg or RdReg on LREQ, using the status to
+  // FairReq delay and the SPI frame to start bit latency measured first. Both requests must reach the PHY whole and
+  // one after the other, the access must complete with the right data, and the packet must be sent.
+  int fair_delay;
+  real access_latency;
+  string fair_positions;
+  string fair_starts;
+
+  function automatic int first_request(int from_index, int kind);
+    for (int index = from_index; index < phy.request_log.size(); index++)
+      if (phy.request_log[index].kind == kind)
+        return index;
+    return -1;
+  endfunction
+
+  // The main loop is kept off the bus until the status has ended.
+  task automatic send_gap_status(output longint start_cycle);
+    start_cycle = phy.cycle;
+    phy.idle = -12;
+    phy.send_status(16'hC000);
+  endtask
+
+  task automatic fair_request_in_access(bit write, int position, int label, inout int covered);
     quadlet_t header[$];
-    quadlet_t none[$];
-    bus_packet read;
-    realtime frame_start;
-    realtime push_time;
-    real latency;
-    int requests;
-    int write;
-    int imm;
-    int offset;
-    int overlaps;
+    quadlet_t data[$];
+    bus_packet packet;
+    logic [7:0] written;
     logic [31:0] value;
-    note("phy_timing: PHY register write on LREQ when the ImmReq after a received request becomes due");
+    realtime anchor;
+    longint status_cycle;
+    string what;
+    int requests;
+    int access;
+    int fair;
+    int bits;
+    int due;
+    if (next_boundary() + phy.cycle_start_delay_ns - $realtime < 40000.0) begin
+      wait_cycle_starts(1);
+      wait_cycles(100);
+    end
+    write_request(16'hFFC5, label, 0, 200 + label, header, data);
+    host_send(0, header, data, 1);
+    wait_cycles(40);
+
+    // access start bit at the anchor, gap status timed to the chosen bit
+    bits = write ? 17 : 9;
+    written = 8'(8'h90 + label);
+    @(negedge phy_sysclk);
+    anchor = $realtime + 250 * SYSCLK_NS;
+    requests = phy.request_log.size();
+    fork
+      begin
+        wait_until(anchor - access_latency);
+        reg_write(REG_PHY_ACCESS, write ? {8'h4D, 16'h0000, written} : 32'h8D00_0000);
+      end
+      begin
+        wait_until(anchor + (position - 1 - fair_delay) * SYSCLK_NS + 0.1);
+        send_gap_status(status_cycle);
+      end
+    join
+    phy_access_wait(value);
+    what = $sformatf("FairReq in a %s (due at bit %0d)", write ? "WrReg" : "RdReg", position);
+    expect_async(header, data, 30000.0, packet, what);
+    wait_cycles(20);
+
+    // both frames whole and apart
+    access = first_request(requests, write ? REQ_WRITE : REQ_READ);
+    fair = first_request(requests, REQ_FAIR);
+    for (int index = requests; index < phy.request_log.size(); index++)
+      if (index != access && index != fair)
+        fail($sformatf("%s: extra LREQ frame of type %0d, address %0d, data %02h", what,
+                       phy.request_log[index].kind, phy.request_log[index].address, phy.request_log[index].data));
+    if (access < 0) begin
+      fail($sformatf("%s: no %s on LREQ", what, write ? "WrReg" : "RdReg"));
+      return;
+    end
+    if (phy.request_log[access].address != 13 || (write && phy.request_log[access].data != written)) begin
+      fail($sformatf("%s: the %s on LREQ has address %0d and data %02h, expected 13 and %02h", what,
+                     write ? "WrReg" : "RdReg", phy.request_log[access].address, phy.request_log[access].data,
+                     write ? written : 8'h00));
+      return;
+    end
+    if (fair < 0) begin
+      fail($sformatf("%s: no whole FairReq on LREQ", what));
+      return;
+    end
+    due = int'(status_cycle + fair_delay - phy.request_log[access].start_cycle) + 1;
+    fair_positions = {fair_positions, $sformatf(" %0d", due)};
+    fair_starts = {fair_starts,
+                   $sformatf(" %0d", phy.request_log[fair].start_cycle - phy.request_log[access].start_cycle + 1)};
+    if (due >= 2 && due <= bits)
+      covered++;
+    if (phy.request_log[fair].start_cycle > phy.request_log[access].start_cycle) begin
+      if (phy.request_log[fair].start_cycle < phy.request_log[access].start_cycle + bits)
+        fail($sformatf("%s: FairReq start bit %0d cycles after the access start bit, inside its %0d bits", what,
+                       phy.request_log[fair].start_cycle - phy.request_log[access].start_cycle, bits));
+    end else if (phy.request_log[access].start_cycle < phy.request_log[fair].start_cycle + 8) begin
+      fail($sformatf("%s: access start bit %0d cycles after the FairReq start bit, inside its 8 bits", what,
+                     phy.request_log[access].start_cycle - phy.request_log[fair].start_cycle));
+    end
+
+    // register contents
+    if (write) begin
+      if (phy.registers[13] !== written)
+        fail($sformatf("%s: PHY register 13 holds %02h, expected %02h", what, phy.registers[13], written));
+      phy_access(0, 13, 0, value);
+      if (value[23:16] !== written)
+        fail($sformatf("%s: PHY register 13 reads back %02h, expected %02h", what, value[23:16], written));
+    end else if (value[23:16] !== phy.registers[13]) begin
+      fail($sformatf("%s: read of PHY register 13 gives %02h, expected %02h", what, value[23:16], phy.registers[13]));
+    end
+  endtask
+
+  task automatic fair_requests_in_accesses();
+    quadlet_t header[$];
+    quadlet_t data[$];
+    bus_packet packet;
+    logic [31:0] value;
+    realtime frame_start;
+    longint status_cycle;
+    int requests;
+    int request;
+    int covered[2];
+    note("phy_timing: FairReq due during a PHY register write or read on LREQ");
+    phy.hold_arb_reset_gap = 1;
     wait_cycle_starts(1);
     wait_cycles(200);
+
+    // close the open fairness interval
+    phy.status_queue.push_back(16'hC000);
+    wait_cycles(40);
+    write_request(16'hFFC5, 40, 0, 240, header, data);
+    host_send(0, header, data, 1);
+    expect_async(header, data, 30000.0, packet, "FairReq in an access: first request");
+
+    // gap status to FairReq with LREQ free
+    write_request(16'hFFC5, 41, 0, 241, header, data);
+    host_send(0, header, data, 1);
+    wait_cycles(100);
     requests = phy.request_log.size();
+    @(negedge phy_sysclk);
+    #0.1;
+    send_gap_status(status_cycle);
+    expect_async(header, data, 30000.0, packet, "FairReq in an access: request after a gap status");
+    request = first_request(requests, REQ_FAIR);
+    if (request < 0) begin
+      fail("FairReq in an access: no FairReq after the arbitration reset gap status");
+      phy.hold_arb_reset_gap = 0;
+      return;
+    end
+    fair_delay = int'(phy.request_log[request].start_cycle - status_cycle);
+
+    // SPI frame to WrReg start bit
+    wait_cycles(100);
+    requests = phy.request_log.size();
+    @(negedge phy_sysclk);
     frame_start = $realtime;
     reg_write(REG_PHY_ACCESS, 32'h4D00_005A);
     phy_access_wait(value);
-    write = -1;
-    for (int index = requests; index < phy.request_log.size(); index++)
-      if (phy.request_log[index].kind == REQ_WRITE)
-        write = index;
-    if (write < 0) begin
-      fail("WrReg across an ImmReq: no register write seen on LREQ");
+    request = first_request(requests, REQ_WRITE);
+    if (request < 0) begin
+      fail("FairReq in an access: no register write seen on LREQ");
+      phy.hold_arb_reset_gap = 0;
       return;
     end
-    latency = phy.request_log[write].start_time - frame_start;
+    access_latency = phy.request_log[request].start_time - frame_start;
 
-    overlaps = 0;
-    for (int step = 0; step < 5; step++) begin
-      if (next_boundary() - $realtime < 30000.0) begin
-        wait_cycle_starts(1);
-        wait_cycles(100);
-      end
-      read_request(CHIP_NODE_ID, 40 + step, header);
-      read = build_async(header, none, FAULT_NONE);
-
-      // The packet starts at the first negedge after the push, with one data-on and one speed cycle.
-      @(negedge phy_sysclk);
-      push_time = $realtime + 250 * SYSCLK_NS + 1.0;
-      frame_start = push_time - 1.0 + (2 + 16 + 4 * step - 12) * SYSCLK_NS - latency;
-      requests = phy.request_log.size();
-      fork
-        begin
-          wait_until(frame_start);
-          reg_write(REG_PHY_ACCESS, {8'h4D, 16'h0000, 8'(8'hA0 + step)});
-        end
-        begin
-          wait_until(push_time);
-          phy.urgent_queue.push_back(read);
-          wait_done(read);
-        end
-      join
-      phy_access_wait(value);
-      wait_cycles(40);
-
-      write = -1;
-      imm = -1;
-      for (int index = requests; index < phy.request_log.size(); index++) begin
-        if (phy.request_log[index].kind == REQ_WRITE && write < 0)
-          write = index;
-        if (phy.request_log[index].kind == REQ_IMM && imm < 0)
-          imm = index;
-      end
-      offset = write >= 0 ? int'(phy.request_log[write].start_cycle - read.last_cycle) : 999;
-      if (offset <= 6 && offset + 16 >= 6)
-        overlaps++;
-      if (phy.registers[13] !== 8'(8'hA0 + step))
-        fail($sformatf("WrReg across an ImmReq (start bit %0d cycles after the last byte): PHY register 13 holds %02h, expected %02h",
-                       offset, phy.registers[13], 8'(8'hA0 + step)));
-      if (imm < 0)
-        fail($sformatf("WrReg across an ImmReq (start bit %0d cycles after the last byte): no whole ImmReq on LREQ", offset));
-      if (read.ack_received != ACK_PENDING)
-        fail($sformatf("WrReg across an ImmReq (start bit %0d cycles after the last byte): quadlet read request acknowledged %0d",
-                       offset, read.ack_received));
-      check_received(0, header, none, $sformatf("WrReg across an ImmReq, quadlet read request %0d", step));
-    end
-    note($sformatf("WrReg across an ImmReq: %0d of 5 writes on LREQ 6 cycles after the last byte", overlaps));
-    if (overlaps == 0)
-      fail("WrReg across an ImmReq: no write was on LREQ when the ImmReq became due, the case is not covered");
+    // sweep over the transfer bits
+    covered = '{0, 0};
+    fair_positions = "";
+    fair_starts = "";
+    for (int position = 2; position <= 17; position += 3)
+      fair_request_in_access(1, position, 10 + position, covered[1]);
+    for (int position = 2; position <= 8; position += 3)
+      fair_request_in_access(0, position, 30 + position, covered[0]);
+    note($sformatf("FairReq in an access: status to FairReq %0d cycles, due at access bits%s, started at bits%s",
+                   fair_delay, fair_positions, fair_starts));
+    if (covered[1] == 0)
+      fail("FairReq in an access: no FairReq became due while a WrReg was on LREQ, the case is not covered");
+    if (covered[0] == 0)
+      fail("FairReq in an access: no FairReq became due while a RdReg was on LREQ, the case is not covered");
+    phy.hold_arb_reset_gap = 0;
   endtask
