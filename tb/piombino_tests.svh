@@ -1644,6 +1644,7 @@
         fail($sformatf("contexts: receive context %0d released %0d blocks", n, rx_blocks_out[n]));
     iso_context_cases();
     disable_during_packet();
+    stale_round_full_regions();
     print_traffic("contexts");
   endtask
 

@@ -551,3 +551,208 @@
     enable_context(REENABLE_CONTEXT, 0);
     traffic_unchecked = 0;
   endtask
+
+  // STALE ROUND WITH FULL REGIONS
+  // Sixteen DBS 1 contexts hold up to 64 blocks each when a cycle start with a wrong header CRC leaves the round's
+  // first packet unsent, so the builder stalls on a full transmit FIFO. At the next cycle begin the rest of the
+  // round is dropped, and the good cycle start that follows on the idle bus must still get its IsoReq in time.
+  localparam int STALE_CONTEXTS = 16;
+  localparam int STALE_STEPS = 3;
+
+  task automatic write_max_blocks(int value);
+    for (int n = 0; n < STALE_CONTEXTS; n++) begin
+      contexts[n].max_blocks = value;
+      reg_write(context_address(n, 0), context_control_word(contexts[n]));
+    end
+  endtask
+
+  task automatic push_stale_blocks(int count);
+    for (int n = 0; n < STALE_CONTEXTS; n++)
+      for (int k = 0; k < count; k++) begin
+        if (contexts[n].port)
+          source1.push_block(n, tx_source_seq[n], 1);
+        else
+          source0.push_block(n, tx_source_seq[n], 1);
+        tx_source_seq[n]++;
+      end
+    while (source0.backlog() > 0 || source1.backlog() > 0)
+      wait_cycles(20);
+    wait_cycles(20);
+  endtask
+
+  // Every packet must continue the DBC and block order, with the dropped blocks skipped once at the stale cycle.
+  task automatic check_stale_packets(int step, realtime stale_begin, int dropped, inout int next_dbc[STALE_CONTEXTS],
+                                     inout int next_seq[STALE_CONTEXTS]);
+    quadlet_t q0;
+    quadlet_t cip0;
+    int n;
+    int blocks;
+    int seq;
+    string shape;
+    bit skipped[STALE_CONTEXTS];
+    bit reported[STALE_CONTEXTS];
+    foreach (iso_captured[index]) begin
+      q0 = iso_captured[index].quadlet(0);
+      n = int'(q0[13:8]) - 20;
+      if (n < 0 || n >= STALE_CONTEXTS)
+        continue;
+      if (!whole_iso_packet(iso_captured[index], shape)) begin
+        fail($sformatf("STALE: step %0d, context %0d sent %s, not a whole packet", step, n, shape));
+        continue;
+      end
+      if (iso_captured[index].start_time >= stale_begin - CYCLE_NS && iso_captured[index].start_time < stale_begin) begin
+        fail($sformatf("STALE: step %0d, context %0d sent a packet after the cycle start with the wrong header CRC",
+                       step, n));
+        continue;
+      end
+      if (iso_captured[index].start_time > stale_begin && !skipped[n]) begin
+        skipped[n] = 1;
+        next_dbc[n] = (next_dbc[n] + dropped) % 256;
+        next_seq[n] += dropped;
+      end
+      cip0 = iso_captured[index].quadlet(2);
+      blocks = (int'(q0[31:16]) - 8) / 4;
+      if (int'(cip0[7:0]) != next_dbc[n] && !reported[n]) begin
+        reported[n] = 1;
+        fail($sformatf("STALE: step %0d, context %0d packet at %0.0f ns after the stale cycle has DBC %0d, expected %0d (%0d blocks dropped)",
+                       step, n, iso_captured[index].start_time - stale_begin, cip0[7:0], next_dbc[n], dropped));
+      end
+      for (int block = 0; block < blocks; block++) begin
+        seq = int'(iso_captured[index].quadlet(4 + block)) & 24'hFFFFFF;
+        if (iso_captured[index].quadlet(4 + block) !== block_quadlet(0, n, next_seq[n], 0) && !reported[n]) begin
+          reported[n] = 1;
+          fail($sformatf("STALE: step %0d, context %0d packet at %0.0f ns after the stale cycle carries block %0d where block %0d was due",
+                         step, n, iso_captured[index].start_time - stale_begin, seq, next_seq[n]));
+        end
+        next_seq[n] = seq + 1;
+      end
+      next_dbc[n] = (int'(cip0[7:0]) + blocks) % 256;
+    end
+    for (n = 0; n < STALE_CONTEXTS; n++) begin
+      if (!skipped[n])
+        fail($sformatf("STALE: step %0d, context %0d sent no packet after the stale cycle", step, n));
+      else if (next_seq[n] != tx_source_seq[n] && !reported[n])
+        fail($sformatf("STALE: step %0d, context %0d sent blocks up to %0d of %0d", step, n, next_seq[n] - 1,
+                       tx_source_seq[n] - 1));
+    end
+  endtask
+
+  task automatic stale_round_full_regions();
+    real delays[STALE_STEPS] = '{0.0, 90.0, 180.0};
+    int filled[STALE_STEPS] = '{64, 40, 64};
+    int follow[STALE_STEPS] = '{30, 7, 3};
+    int next_dbc[STALE_CONTEXTS];
+    int next_seq[STALE_CONTEXTS];
+    context_t c;
+    bus_packet fake;
+    quadlet_t header[$];
+    quadlet_t good[$];
+    logic [31:0] status;
+    realtime boundary;
+    realtime stale_begin;
+    int cycles_after_begin;
+    int packets;
+    watchdog_ns = $realtime + 3000000.0;
+    note("contexts: IsoReq within 5 cycles of the cycle start after a stale round of sixteen full DBS 1 regions");
+    restart_link(0);
+    phy.cycle_start_delay_ns = 1000.0;
+    traffic_unchecked = 1;
+    for (int n = 0; n < STALE_CONTEXTS; n++) begin
+      c = tx_context(n);
+      c.channel = 20 + n;
+      c.port = n % 2;
+      c.dbs = 1;
+      c.bank = n % 4;
+      c.base = (n / 4) * 128;
+      c.size = 128;
+      c.max_blocks = 0;
+      c.enable = 1'b1;
+      configure_context(n, c);
+      next_dbc[n] = c.dbc;
+      next_seq[n] = tx_source_seq[n];
+    end
+    wait_cycle_starts(1);
+
+    // The read offset enters the steps at 0, then at 30 blocks with 40 buffered, then at 13 blocks.
+    for (int step = 0; step < STALE_STEPS; step++) begin
+      iso_captured = {};
+      iso_capture = 1;
+
+      // regions filled under MAX_BLOCKS 0
+      push_stale_blocks(filled[step]);
+      for (int n = 0; n < STALE_CONTEXTS; n++) begin
+        read_context_status(n, status);
+        if (status[31:24] != filled[step])
+          fail($sformatf("STALE: step %0d, context %0d holds %0d blocks before the stale round, expected %0d", step, n,
+                         status[31:24], filled[step]));
+      end
+      boundary = next_boundary();
+      wait_until(boundary + 5000.0);
+      write_max_blocks(64);
+
+      // bad cycle start in place of the next one
+      boundary = next_boundary();
+      stale_begin = boundary + CYCLE_NS;
+      phy.skip_cycle_starts = 1;
+      header = '{32'hFFFF_0000, {BENCH_NODE_ID, 16'hFFFF}, 32'hF000_0200, cycle_time_of_ticks(ticks_at(boundary))};
+      good = header;
+      good[0] = 32'hFFFF_0080;
+      fake = new();
+      fake.speed = S100;
+      foreach (good[index])
+        fake.add_quadlet(good[index]);
+      fake.add_quadlet(crc_of(header));
+      wait_until(boundary + 4000.0);
+      phy.urgent_queue.push_back(fake);
+      wait_done(fake);
+      phy.cycle_start_delay_ns = delays[step];
+      phy.r3_latency = {};
+      phy.r3_speed = {};
+      wait_cycle_starts(1);
+      cycles_after_begin = int'(($realtime - stale_begin) / SYSCLK_NS);
+      for (int waited = 0; waited < 1000 && phy.r3_latency.size() == 0; waited += 20)
+        wait_cycles(20);
+      if (phy.r3_latency.size() == 0)
+        fail($sformatf("STALE: step %0d, no IsoReq after the cycle start that follows the stale round", step));
+      else if (phy.r3_latency[0] > 5 || phy.r3_latency[0] < 1)
+        fail($sformatf("STALE: step %0d, IsoReq start bit %0d SYSCLK cycles after the last byte of the cycle start that follows a stale round of %0d blocks a context, limit 5",
+                       step, phy.r3_latency[0], filled[step]));
+      else
+        note($sformatf("contexts: stale round step %0d, cycle start ends %0d SYSCLK cycles after the cycle begin, IsoReq start bit %0d after it",
+                       step, cycles_after_begin, phy.r3_latency[0]));
+      phy.cycle_start_delay_ns = 1000.0;
+
+      // dropped blocks released
+      wait_until(stale_begin + 20000.0);
+      for (int n = 0; n < STALE_CONTEXTS; n++) begin
+        read_context_status(n, status);
+        if (status[31:24] != 0)
+          fail($sformatf("STALE: step %0d, context %0d holds %0d blocks after its %0d were dropped, expected 0", step, n,
+                         status[31:24], filled[step]));
+      end
+
+      // next blocks after the dropped ones
+      // MAX_BLOCKS goes back to 0 only once the whole round is on the bus, because the builder waits for FIFO room.
+      push_stale_blocks(follow[step]);
+      wait_cycle_starts(1);
+      packets = 0;
+      for (int waited = 0; waited < 5000 && packets < STALE_CONTEXTS; waited += 50) begin
+        wait_cycles(50);
+        packets = 0;
+        foreach (iso_captured[index])
+          if (iso_captured[index].start_time > stale_begin + CYCLE_NS)
+            packets++;
+      end
+      write_max_blocks(0);
+      iso_capture = 0;
+      check_stale_packets(step, stale_begin, filled[step], next_dbc, next_seq);
+    end
+    iso_captured = {};
+    traffic_unchecked = 0;
+    for (int n = 0; n < STALE_CONTEXTS; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    wait_cycle_starts(1);
+    close_loss_window();
+  endtask
