@@ -265,13 +265,17 @@
 
   // ISOREQ AFTER A CUT ROUND
   // Twelve contexts of DBS 12 to 16 with four blocks a cycle need more than a cycle at S100, so every round is
-  // still on the bus when the next cycle begins. The IsoReq of each next round must start within five SYSCLK
-  // cycles of its cycle start.
+  // still on the bus when the next cycle begins. Each step delays one cycle start by 0 to 4.5 us, which moves the
+  // round and so the packet on the bus at the next cycle begin and the builder's place in the packet after it.
+  // The next cycle start follows that packet as soon as the bus is free. The IsoReq of every round must start
+  // within five SYSCLK cycles of its cycle start.
   task automatic iso_request_after_cut_round();
     context_t c;
     int packets;
     int cycles;
+    real delay_ns;
     restart_link(0);
+    delay_ns = phy.cycle_start_delay_ns;
     phy.cycle_start_speed = S100;
     for (int n = 0; n < 12; n++) begin
       c = tx_context(n);
@@ -287,14 +291,19 @@
     end
     wait_cycle_starts(1);
 
-    // every cycle start of three overloaded cycles
-    cycles = 3;
+    // a delayed cycle start, then one at the end of the cut round
+    cycles = 8;
     packets = 0;
     for (int n = 0; n < 12; n++)
       packets -= tx_packets[n];
     phy.r3_latency = {};
     phy.r3_speed = {};
-    wait_cycle_starts(cycles);
+    for (int step = 0; step < cycles / 2; step++) begin
+      phy.cycle_start_delay_ns = 1500.0 * step;
+      wait_cycle_starts(1);
+      phy.cycle_start_delay_ns = 0.0;
+      wait_cycle_starts(1);
+    end
     wait_cycles(40);
     for (int n = 0; n < 12; n++)
       packets += tx_packets[n];
@@ -309,6 +318,7 @@
                        phy.r3_latency[index], index));
     phy.r3_latency = {};
     phy.r3_speed = {};
+    phy.cycle_start_delay_ns = delay_ns;
     stop_streams();
     for (int n = 0; n < 12; n++) begin
       disable_grace[n] = 1;
@@ -359,8 +369,9 @@
 
   // LINK AND ISOCHRONOUS RESET AGAINST A WAITING ROUND
   // Four contexts of DBS 2 to 8 queue their round for a cycle start 7.7 us after the cycle begin, and one CONTROL
-  // write sets LINK_RESET and ISO_RESET together at 0 to 3 us into the round. A packet of that cycle may be lost,
-  // but every packet sent must be whole.
+  // write sets LINK_RESET and ISO_RESET together 0.5 to 2.9 us into the round. Context 0 carries one block a
+  // cycle, so its packet of seven quadlets leaves the FIFO room to begin the packet of context 1, and the resets
+  // cut that one. A packet of that cycle may be lost, but every packet sent must be whole.
   task automatic both_resets_waiting_round();
     context_t c;
     realtime boundary;
@@ -376,11 +387,11 @@
       c.speed = n % 2 ? S200 : S100;
       c.enable = 1'b1;
       configure_context(n, c);
-      start_tx_stream(n, 4, 300.0 + 200.0 * n);
+      start_tx_stream(n, n == 0 ? 1 : 4, 300.0 + 200.0 * n);
     end
     wait_cycle_starts(1);
     for (int step = 0; step < 4; step++) begin
-      reset_ns = 1000.0 * step;
+      reset_ns = 500.0 + 800.0 * step;
       phy.grant_logging = 1;
       phy.grant_log = {};
       boundary = next_boundary();
