@@ -265,10 +265,10 @@
 
   // ISOREQ AFTER A CUT ROUND
   // Twelve contexts of DBS 12 to 16 with four blocks a cycle need more than a cycle at S100, so every round is
-  // still on the bus when the next cycle begins. Each step delays one cycle start by 0 to 4.5 us, which moves the
-  // round and so the packet on the bus at the next cycle begin and the builder's place in the packet after it.
-  // The next cycle start follows that packet as soon as the bus is free. The IsoReq of every round must start
-  // within five SYSCLK cycles of its cycle start.
+  // still on the bus when the next cycle begins. Each step sends one cycle start 0 to 4.5 us after the bus is free,
+  // which moves the round and so the packet on the bus at the next cycle begin and the builder's place in the
+  // packet after it. The next cycle start follows that packet as soon as the bus is free. The IsoReq of every
+  // round must start within five SYSCLK cycles of its cycle start.
   task automatic iso_request_after_cut_round();
     context_t c;
     int packets;
