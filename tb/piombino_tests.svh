@@ -1017,6 +1017,7 @@
       fail($sformatf("context 8: block spacing off by up to %0.0f ns from %0.0f ns", worst, 512 * TICK_NS));
     $display("FIGURE r4_spacing_error_ns %0d", int'(worst));
     output_port_wait();
+    receive_reenable_during_output();
     print_traffic("receive");
   endtask
 
@@ -2097,3 +2098,4 @@
   `include "tests_phy_access.svh"
   `include "tests_link_tx.svh"
   `include "tests_iso.svh"
+  `include "tests_receive.svh"
