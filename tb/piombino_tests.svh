@@ -1648,6 +1648,7 @@
     iso_context_cases();
     disable_during_packet();
     stale_round_full_regions();
+    stale_round_data_crc();
     print_traffic("contexts");
   endtask
 

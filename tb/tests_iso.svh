@@ -756,3 +756,93 @@
     wait_cycle_starts(1);
     close_loss_window();
   endtask
+
+  // STALE ROUND AT A DATA CRC
+  // The cycle start of a round is lost while context 0 waits for FIFO room to write its data CRC, with the first
+  // quadlet of its packet still queued. The next cycle begin must cut that packet and drop the blocks of contexts 1
+  // to 15 at once, not after the link starts to drop the queued words 16 SYSCLK cycles into the cycle. The read of
+  // CTX_STATUS for context 1 begins 400 ns before the cycle begin, so its fetch, 16 SCK periods and a few core
+  // cycles into the frame, falls about 400 ns after it.
+  task automatic stale_round_data_crc();
+    context_t c;
+    logic [31:0] status;
+    realtime boundary;
+    realtime stale_begin;
+    longint starts;
+    int cycles_after_begin;
+    real delay_ns;
+    watchdog_ns = $realtime + 2000000.0;
+    note("contexts: a stale round cuts a packet that waits to write its data CRC and drops the later contexts at once");
+    restart_link(0);
+    traffic_unchecked = 1;
+    for (int n = 0; n < STALE_CONTEXTS; n++) begin
+      c = tx_context(n);
+      c.channel = 20 + n;
+      c.port = 0;
+      c.dbs = n == 0 ? 10 : 1;
+      c.bank = n % 4;
+      c.base = (n / 4) * 128;
+      c.size = 8 * (c.dbs + 1);
+      c.max_blocks = 0;
+      c.enable = 1'b1;
+      configure_context(n, c);
+    end
+    for (int n = 0; n < STALE_CONTEXTS; n++)
+      for (int k = 0; k < 3; k++) begin
+        source0.push_block(n, tx_source_seq[n], contexts[n].dbs);
+        tx_source_seq[n]++;
+      end
+    wait_cycle_starts(1);
+
+    // Fourteen quadlets of context 0 leave the FIFO two words of room.
+    boundary = next_boundary();
+    wait_until(boundary + 5000.0);
+    for (int n = 0; n < STALE_CONTEXTS; n++) begin
+      contexts[n].max_blocks = n == 0 ? 1 : 8;
+      reg_write(context_address(n, 0), context_control_word(contexts[n]));
+    end
+
+    // round left without its cycle start
+    boundary = next_boundary();
+    stale_begin = boundary + CYCLE_NS;
+    phy.skip_cycle_starts = 1;
+    wait_until(stale_begin - 600.0);
+    delay_ns = phy.cycle_start_delay_ns;
+    phy.cycle_start_delay_ns = 0.0;
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    wait_until(stale_begin - 400.0);
+    starts = phy.cycle_starts_sent;
+    fork
+      begin
+        wait (phy.cycle_starts_sent != starts);
+        cycles_after_begin = int'(($realtime - stale_begin) / SYSCLK_NS);
+      end
+      read_context_status(1, status);
+    join
+    if (status[31:24] != 0)
+      fail($sformatf("STALE CRC: context 1 holds %0d blocks 400 ns after the cycle begin that made the round stale, expected 0",
+                     status[31:24]));
+
+    // IsoReq after the next cycle start
+    for (int waited = 0; waited < 1000 && phy.r3_latency.size() == 0; waited += 20)
+      wait_cycles(20);
+    if (phy.r3_latency.size() == 0)
+      fail("STALE CRC: no IsoReq after the cycle start that follows the stale round");
+    else if (phy.r3_latency[0] > 5 || phy.r3_latency[0] < 1)
+      fail($sformatf("STALE CRC: IsoReq start bit %0d SYSCLK cycles after the last byte of the cycle start, limit 5",
+                     phy.r3_latency[0]));
+    else
+      note($sformatf("contexts: stale round at a data CRC, cycle start ends %0d SYSCLK cycles after the cycle begin, IsoReq start bit %0d after it",
+                     cycles_after_begin, phy.r3_latency[0]));
+    phy.cycle_start_delay_ns = delay_ns;
+
+    // close
+    traffic_unchecked = 0;
+    for (int n = 0; n < STALE_CONTEXTS; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    wait_cycle_starts(1);
+    close_loss_window();
+  endtask
