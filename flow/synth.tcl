@@ -45,8 +45,31 @@ yosys rename -wire -suffix _reg t:sg13g2_dfrbp*
 
 # LOGIC MAPPING
 # Delay-driven map with area recovery, at the core period in picoseconds.
+# The mapper chooses its wire-load model by the logic's area from the kit's selection table, and run
+# r27's logic passed the table's step from the 50k to the 100k model at 317,520 um2, which more than
+# doubled the mapped delays and added about 25,000 buffers. The mapper therefore reads a copy of the
+# cell library, made here under the build folder, whose default is the 50k model and which has no
+# selection table, the model that every earlier netlist was mapped with.
+set abc_lib $build_dir/synth/abc_cells.lib
+set source [open $cell_lib]
+set copy [open $abc_lib w]
+set models 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*default_wire_load_selection\s*:} $line]} {
+    continue
+  }
+  if {[regsub {^(\s*default_wire_load\s*:\s*)"[^"]*"} $line {\1"50k"} line]} {
+    incr models
+  }
+  puts $copy $line
+}
+close $source
+close $copy
+if {$models != 1} {
+  error "synth: expected one default wire-load line in $cell_lib, found $models"
+}
 setundef -zero
-abc -D 8680 -liberty $cell_lib {*}$dont_use_args \
+abc -D 8680 -liberty $abc_lib {*}$dont_use_args \
   -script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,{D},-c;dnsize,{D},-c"
 splitnets
 opt_clean -purge

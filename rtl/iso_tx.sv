@@ -126,7 +126,17 @@ module iso_tx
   end
 
   assign packet_restore = itx_dbc_wr && packet_orphan && !packet_off;
-  assign new_blocks = packet_blocks - old_count;
+
+  // The host's count of a held context is registered, which keeps the held context's select and the
+  // subtraction off the status read path. It is one cycle old, and 0 from the cycle after the disable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      new_blocks <= '0;
+    else if (packet_held && packet_off)
+      new_blocks <= '0;
+    else
+      new_blocks <= packet_blocks - old_count;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
