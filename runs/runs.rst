@@ -299,3 +299,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - not read
      - r25_trial.rst
+   * - r27
+     - 5628dfa (release 1.5's RTL; the clone moved to b0c3c62, bench only, during the run), ``make signoff``
+     - ECO route, stopped
+     - -0.338 (last setup session's report)
+     - not read
+     - repaired in every mode (291, 609 and 953 buffers)
+     - 48 at global route, 0 after detailed route
+     - 0 detailed route violations, 0 antenna violations
+     - 1.28 (synthesis, 85,443 cells)
+     - r27_release.rst

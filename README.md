@@ -15,8 +15,9 @@ only in the eight pad straps, which are too narrow at this scale to show the cha
 
 ## Status
 
-The chip is not signed off. The released layout is release 1.4, and the RTL at this commit carries release 1.5's
-mends, which are not laid out yet.
+The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, whose
+layout run r27 was stopped in its ECO route on a synthesis and a timing finding, which this commit takes away,
+so release 1.5 still has to be laid out and signed off (see Open and runs/r27_release.rst).
 
 Release 1.4 is commit eb75681, built by run r24 (runs/r24_release.rst), one `make signoff FLOW_THREADS=12 JOBS=8`
 from a clean clone. At that commit `make signoff` builds release 1.2's layout, applies release 1.3's NO-DATA FDF ECO
@@ -35,20 +36,33 @@ The kit's extra DRC rules finished for the first time on release 1.4's layout, w
 its record was written, so the record gives the figures read while the run went, and it says what was not seen:
 the current density check's verdict on the 1.4 layout and the exit status of `make signoff`.
 
-Release 1.5 mends 17 RTL faults found in verification (asynchronous receive room by packet size, transmit queues
-without a packet limit, outcomes during a push, queues and regions after BIST, register reads and PHY_ACCESS,
-link and bus resets of a PHY access and of LREQ, FairReq timing, held IsoReq grants, the five-cycle IsoReq after a
-dropped round and with large rounds, SYT with long transfer delays, PORT for transmit contexts, whole packets and
-blocks at an isochronous reset, the cycle master's offset, rst_n in an SPI frame, and NODE_ID's crossing). Each
-has a directed test in the bench that fails on release 1.4's RTL. Two of them still fail on this RTL and stand in
-signoff/pending (see Open). The RTL also takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a
-patch, and the flow's grid stage now draws the pad straps in fingers itself, so `make signoff` at this commit lays
-the new RTL out from synthesis and signs off its own final layout (signoff/piombino.toml). No such run has been
-made yet. Run r25, a trial of the mended RTL to global route, met setup with no margin and had no overflow
-(runs/r25_trial.rst).
+Release 1.5 mends RTL faults found in verification. Each has a directed test in the bench that fails on release
+1.4's RTL and passes on this one:
+
+- asynchronous receive room by packet size, transmit queues without a packet limit, outcomes during a push, queues
+  and regions after BIST, register reads and the PHY_ACCESS format, link and bus resets of a PHY access and of
+  LREQ, held IsoReq grants, SYT with long transfer delays, PORT for transmit contexts, whole packets and blocks at
+  an isochronous reset, the cycle master's offset and rst_n in an SPI frame;
+- the five-cycle IsoReq after a round that the bus did not carry in full: the timer load adds the time since the
+  cycle start's speed code, a stale round's begun packet is cut short while its first word is still in the
+  transmit FIFO, and a dropped context releases its blocks by count in at most five core cycles;
+- packets cut by an isochronous reset are dropped up to the reset's abort marker, whatever the timing of a link
+  reset written with it;
+- register, fair and priority requests wait for the ImmReq of a packet to this node;
+- each output port has its own release lane, so a due block never waits for a block of the other port;
+- transmit and receive contexts disabled and enabled again while a packet or block of theirs is still moving
+  end with an empty region, and only what comes after the re-enable is sent.
+
+NODE_ID's crossing is mended too but has no pin-level test (see Open). On this RTL the command's design, bench,
+coverage and mutants groups pass (coverage 96.9% of lines and 95.5% of branches, mutants 93.3% and 95% with
+survivors 0, 1 and 100, at commit 084f3f6; the bench case for survivor 100 came after that run). The RTL also
+takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a patch, and the flow's grid stage
+draws the pad straps in fingers itself, so `make signoff` at this commit lays the RTL out from synthesis and signs
+off its own final layout (signoff/piombino.toml).
 
 The ECO stages of releases 1.3 and 1.4 (eco/) stay in the tree, outside the build and CI: `make eco-signoff` runs
-release 1.3 at commit e9b89ea and `make signoff` runs release 1.4 at commit eb75681.
+release 1.3 at commit e9b89ea and `make signoff` runs release 1.4 at commit eb75681. The new layout does not need
+them.
 
 The previous releases are 1.3 (commit e9b89ea, run r23), 1.2 (commit d92dd2d, run r21), 1.1 (commit cb8e3da, runs
 r18 and r19) and 1.0 (commit 13d6074, run r11, SIGNOFF FAIL).
@@ -126,8 +140,8 @@ netlist meets, so it is not a miss.
 - Specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, R1 to R15, S1 to S6,
   L1 to L25, E1 to E11, P1 to P8), the integration guide (doc/integration.rst), the generated pad plan (doc/pad_plan.rst) and the
   Murphi models.
-- The whole RTL at NUM_CHANNELS = 16 and the self-checking bench in CI. Coverage and mutants were judged on
-  release 1.4's RTL and are open on this one while two runs fail (see Open).
+- The whole RTL at NUM_CHANNELS = 16 and the self-checking bench in CI, with coverage and mutants judged on
+  release 1.5's RTL.
 - The flow from synthesis to GDS and hand-off views, with the ECO stages on extracted parasitics, the hand-off
   timing reports (`make reports`) and the project's own checks, each seen to fail on its bad input.
 - In run r23 (as in r22, and in r21 before the ECO): every item of the command but the two open rows below, among them setup and hold in every mode and
@@ -153,22 +167,43 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- Release 1.5 is not laid out. `make signoff` at this commit builds the new layout from synthesis and signs it
-  off, and no such run has been made; the trial r25 met setup at global route with no margin. The record item
-  will compare the new layout with release 1.4's figures in runs/signoff.csv, which a recording run on the new
-  layout must renew.
-- Two directed tests of release 1.5 fail on this RTL and stand in signoff/pending: the IsoReq after a dropped round
-  (110 SYSCLK cycles after the cycle start's last byte, limit 5), because the packet builder still builds the
-  dropped round's rest when the next cycle begins, and after a round of 252 blocks of DBS 1 (23 cycles). In the
-  second, rounds of 0 and 1 block are 19 and 20 cycles late too: the chip loads its timer at the cycle start's last
-  byte with the time that the cycle start carries, so when the cycle start is sent at the master's cycle begin the
-  chip's own cycle begins after that byte, and the round cannot start before it. Release 1.4's RTL gave 216 and
-  127 cycles. Because two runs fail, coverage and mutants are not judged (open rows), so CI does not hold them
-  either.
+- Release 1.5 is not laid out. Run r27 (runs/r27_release.rst) laid its RTL out from synthesis to the ECO route
+  and was stopped there, on two findings that this commit takes away:
+  - Synthesis gave 85,443 cells against 51,816 for the RTL before the release's last changes, 29,178 of them
+    `sg13g2_buf_1`. The mapper chooses its wire-load model from the logic's area, and the release's logic passed
+    the kit's step from the 50k to the 100k model. The synthesis script now gives the mapper a copy of the cell
+    library with the 50k model fixed, as every earlier netlist had it by its area: 55,259 cells, 49,616 without
+    buffers.
+  - Functional setup on the context status reads was short: -1.76 ns at global route and -0.34 ns after the last
+    setup session, on `ctx_rdata` from `aq_addr` and from `u_itx.packet_context`. The second path took the blocks
+    of a packet still held after a quick re-enable off the context's count in the read cycle. That count is now
+    registered. The first path, the address decode of the context registers, had +0.056 ns in release 1.2 and
+    is not changed.
+  A new `make signoff` at this commit is the next step (about 3.5 hours). The record item will compare the new
+  layout with release 1.4's figures in runs/signoff.csv, which a recording run on the new layout must renew.
+- With a cycle start at S400 sent at the cycle begin, right after a round that stalled with its first packet in the
+  transmit FIFO, a probe of the current RTL gave the IsoReq 15 SYSCLK cycles after the cycle start's last byte
+  with 2 contexts and 30 with 16 (limit 5): the link keeps the stale first word 16 cycles and drops the queued
+  words one a cycle, while such a cycle start ends about 25 cycles after the cycle begin. At S100 the bench's
+  cases give 3 cycles. No bench case holds the S400 case.
+- A BIST run that starts while the asynchronous push engine reads a packet's quadlets makes the link send a packet
+  of stale words with a good CRC (a probe, with the start 305 to 330 ns later than the bench case that kills the
+  mutant of that state). The interface specification says traffic during BIST is lost, not sent. Not mended; no
+  bench case holds it.
+- Bench cases that depend on phase or timing: the IsoReq after a cut round meets its condition in 2 of its 8
+  cycle starts; the case of both resets in one word relies on the FIFO depth and the builder's room threshold and
+  would also pass if nothing were sent; the BIST-at-push-start case's offsets are tied to today's latencies; the
+  receive re-enable's third step lands at the edge of its window. The rule that register accesses wait for the
+  ImmReq of a packet to this node has no case of its own (the FairReq sweep covers fair requests). The BIST
+  traffic section of `test=bist` failed once when another case ran before it; its cause was not found.
+- A transmit context enabled again while its last packet is still built keeps new blocks behind the old ones; a
+  CTX_REGION written in that time is outside the interface specification (it asks for 250 us after ENABLE 0) and
+  would put new blocks at the old write offset. A stale drop by count assumes DBS and SIZE do not change while
+  the packet is held. The link's count of isochronous resets still to drain saturates at 3.
 - NODE_ID's crossing has no bench test that fails on release 1.4's RTL: RTL simulation takes all bits of a
   `sync_2ff` on one edge, and the bench cannot reach inside the chip. The crossing is judged by the command's
   `crossings` item on the layout.
-- The 12 bench runs took 41 to 55 s together on a loaded machine against the command's 40 s guide, which slows
+- The 12 bench runs took 57 to 63 s together on a loaded machine against the command's 40 s guide, which slows
   gate-level simulation and mutants.
 - The kit's extra DRC rules are outside the sign-off configurations (`make drc-extra` runs them, about four and a
   half hours), so the new layout's run must be made apart.
@@ -185,9 +220,14 @@ netlist meets, so it is not a miss.
 - The command's `top_layer` item counts the 65 port nets on the TopMetal2 bond pads, while the requirements put
   the pad connections on TopMetal2. Its pending row starts with 'tool:', and the own check `routing_layer` (no
   signal or clock wire above Metal5 outside the bond pads and pad cells) stands in.
-- Surviving mutants 0, 2 and 108 (the bars allow them): a never-reset read-bank register in `irx_release` and an
-  SRAM wrapper's read flag, which the pins cannot show, and a host push condition in `u_aq` that needs two pushes
-  in consecutive core cycles, which SPI cannot produce.
+- Surviving mutants on release 1.5's RTL (the bars allow them): 0, a never-reset read-bank register in
+  `irx_release`, and 1, the read flag of receive bank 3's wrapper stuck at 1, which the pins cannot show (the
+  wrapper's output register differs only between a reset and that bank's next read, and its users read it two
+  cycles after their own read); and 100, the builder's cut of a stale packet waiting to write its data CRC. The
+  case `stale_round_data_crc` (test=contexts) fails with mutant 100 applied by hand, but no run of the command
+  has judged it yet. The cases `fair_requests_in_accesses` (test=phy_timing) and `bist_at_push_start`
+  (test=bist) kill two mutants that survived on the earlier draw (a bus request loaded while LREQ is busy, and
+  the push engine kept running at a BIST start).
 - The MISO multicycle from `spi_cs_n` in capture rests on the test program's strobe rule in the integration notes,
   because no bench runs capture with chip select (doc/plan.rst, Timing exceptions).
 - The scan shift with the layout's delays judges only the bits that arrive: Icarus evaluates no timing checks,
