@@ -54,8 +54,8 @@ Release 1.5 mends RTL faults found in verification. Each has a directed test in 
   end with an empty region, and only what comes after the re-enable is sent.
 
 NODE_ID's crossing is mended too but has no pin-level test (see Open). On this RTL the command's design, bench,
-coverage and mutants groups pass (coverage 96.9% of lines and 95.5% of branches, mutants 93.3% and 95% with
-survivors 0, 1 and 100, at commit 084f3f6; the bench case for survivor 100 came after that run). The RTL also
+coverage and mutants groups pass (coverage 96.9% of lines and 95.5% of branches, mutants 93.3% and 100% in
+control with survivors 0 and 1, in a clean-clone run of the CI script at commit 643584f). The RTL also
 takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a patch, and the flow's grid stage
 draws the pad straps in fingers itself, so `make signoff` at this commit lays the RTL out from synthesis and signs
 off its own final layout (signoff/piombino.toml).
@@ -123,6 +123,7 @@ equal r22's and r23's.
 The requirements plan about 31,000 cells. The full-load workload runs 16 channels, so NUM_CHANNELS is 16, and at
 that size synthesis gives 50,035 cells, of which the command counts 45,155 as logic cells (r18; r11 had 49,873 and
 45,009 before the stagger's clock cells changed, and runs/cell_count.rst has r11's counts at 8, 16 and 32 channels).
+Release 1.5's RTL gives 55,259 cells, 49,616 without buffers (`make synth` at commit 643584f).
 We take about 45,000 logic cells at NUM_CHANNELS = 16 as the planned
 size. The specification's `cells` limit of 62,000 is a ceiling of twice the first estimate, which the synthesized
 netlist meets, so it is not a miss.
@@ -223,11 +224,10 @@ netlist meets, so it is not a miss.
 - Surviving mutants on release 1.5's RTL (the bars allow them): 0, a never-reset read-bank register in
   `irx_release`, and 1, the read flag of receive bank 3's wrapper stuck at 1, which the pins cannot show (the
   wrapper's output register differs only between a reset and that bank's next read, and its users read it two
-  cycles after their own read); and 100, the builder's cut of a stale packet waiting to write its data CRC. The
-  case `stale_round_data_crc` (test=contexts) fails with mutant 100 applied by hand, but no run of the command
-  has judged it yet. The cases `fair_requests_in_accesses` (test=phy_timing) and `bist_at_push_start`
-  (test=bist) kill two mutants that survived on the earlier draw (a bus request loaded while LREQ is busy, and
-  the push engine kept running at a BIST start).
+  cycles after their own read). The cases `stale_round_data_crc` (test=contexts), `fair_requests_in_accesses`
+  (test=phy_timing) and `bist_at_push_start` (test=bist) kill three mutants that survived earlier draws (a stale
+  packet waiting to write its data CRC not cut, a bus request loaded while LREQ is busy, and the push engine kept
+  running at a BIST start).
 - The MISO multicycle from `spi_cs_n` in capture rests on the test program's strobe rule in the integration notes,
   because no bench runs capture with chip select (doc/plan.rst, Timing exceptions).
 - The scan shift with the layout's delays judges only the bits that arrive: Icarus evaluates no timing checks,
