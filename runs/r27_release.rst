@@ -60,8 +60,8 @@ kit's selection table, and the logic passed the table's step at 317,520 um2::
    r27:  WireLoad = "100k"  Gates = 36337   Area = 330527.12   Delay = 340459.34 ps
 
 With the 100k model the mapped delays more than double, and the mapper buffers the nets it finds critical.
-Placement's repair removes most of these buffers: a trial at commit 643584f (the fixed model, 55,259 cells),
-stopped in its global route, had 2,068,094 um2 of design area after placement against r27's 2,069,835 um2, so
+Placement's repair removes most of these buffers: trial r28, a ``make groute FLOW_THREADS=6`` at commit 643584f
+(the fixed model, 55,259 cells) that was stopped in its global route, had 2,068,094 um2 of design area after placement against r27's 2,069,835 um2, so
 the wire-load step cost synthesis time and cell count more than the layout.
 
 Timing

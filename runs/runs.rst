@@ -309,3 +309,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - 0 detailed route violations, 0 antenna violations
      - 1.28 (synthesis, 85,443 cells)
      - r27_release.rst
+   * - r28
+     - 643584f (fixed wire-load model in synthesis, registered status count), ``make groute`` at 6 threads
+     - global route, stopped before its repair
+     - +0.17 at placement (ideal clocks); -2.53 before the global-route repair
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1.02 (synthesis, 55,259 cells)
+     - r27_release.rst (design area after placement)

@@ -174,8 +174,8 @@ netlist meets, so it is not a miss.
     `sg13g2_buf_1`. The mapper chooses its wire-load model from the logic's area, and the release's logic passed
     the kit's step from the 50k to the 100k model. The synthesis script now gives the mapper a copy of the cell
     library with the 50k model fixed, as every earlier netlist had it by its area: 55,259 cells, 49,616 without
-    buffers. Placement's repair had removed most of the extra buffers (a trial at this commit's RTL had the same
-    design area after placement as r27), so the timing finding below is the one that needs a new run.
+    buffers. Placement's repair had removed most of the extra buffers (trial r28 at commit 643584f had the same
+    design area after placement as r27, runs/r27_release.rst), so the timing finding below is the one that needs a new run.
   - Functional setup on the context status reads was short: -1.76 ns at global route and -0.34 ns after the last
     setup session, on `ctx_rdata` from `aq_addr` and from `u_itx.packet_context`. The second path took the blocks
     of a packet still held after a quick re-enable off the context's count in the read cycle. That count is now
