@@ -507,6 +507,61 @@ proc strengthen_pad_inputs {} {
   puts "ECO: $strengthened pad input drivers strengthened"
 }
 
+# HOLD CELLS ON SETUP MISSES
+# A hold cell that an earlier session put on a path which now misses setup is taken out before
+# setup is repaired, and the hold repair that follows puts back what hold needs where setup has room.
+# In r29 the global-route stage's hold repair had put two to four sg13g2_dlygate4sd3_1 cells on
+# every bit of the context status read (ctx_rdata), at the end that the long select paths share
+# with the short data paths, and those paths missed setup by up to 1.46 ns at global route: the
+# registers of ctx_rdata take their clock through a far trunk whose wire delay barely shrinks at
+# the fast corner, so they are 0.72 ns later than the registers they read at fast and 0.34 ns at
+# slow, and hold cells sized at fast cost 2.7 ns at slow. On r29's global-route database, taking
+# out the 182 hold cells on paths with negative setup slack and repairing hold again left setup at
+# -0.25 ns before any setup repair, with hold met at +0.05 ns. Only cells named hold* go, as named
+# arguments: remove_buffers with no argument would strip every buffer, the clock tree's too.
+proc remove_hold_cells_on_setup_misses {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < 0} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  puts "ECO: [llength $names] hold cells on paths that miss setup taken out"
+  if {[llength $names] == 0} {
+    return
+  }
+  # The net that is left where a cell went out keeps its wires, which do not reach the loads that
+  # it takes over, and only nets without wires are routed again: its wires go too.
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  remove_buffers {*}$names
+  set unwired 0
+  foreach name [lsort -unique $nets] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "ECO: $unwired nets left by them to route again"
+}
+
 # CLOCK ROOTS
 set_dont_touch [get_cells {u_clk.u_root_*.u_cell u_clk.u_stagger_*.u_cell u_clk.u_fall_*}]
 
@@ -549,6 +604,7 @@ if {[string match eco_last_* $stage]} {
   # r13 such nets came out of the ECO route at a median of 1.14 times the half perimeter's
   # capacitance and 2.6 times at the 90th percentile, with the longest detours round the queue SRAMs.
   load_unwired_nets 2.0
+  remove_hold_cells_on_setup_misses
   repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 20
   load_unwired_nets 1.3
   repair_timing -hold -hold_margin 0.05
@@ -556,6 +612,7 @@ if {[string match eco_last_* $stage]} {
   strengthen_pad_inputs
   split_spread_clock_leaves
   buffer_electrical_violators
+  remove_hold_cells_on_setup_misses
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 0.05
 } else {
