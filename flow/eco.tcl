@@ -574,6 +574,12 @@ set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# Hold cells on setup misses go in the functional sessions before the repair, and before the
+# incremental global route starts: removed inside it, a buffer whose nets the router holds stops
+# the session (GRT-0703 in r29's first eco_func).
+if {$mode eq "func" && ![string match eco_last_* $stage]} {
+  remove_hold_cells_on_setup_misses
+}
 remove_fillers
 global_route -start_incremental
 if {[string match eco_last_* $stage]} {
@@ -604,7 +610,6 @@ if {[string match eco_last_* $stage]} {
   # r13 such nets came out of the ECO route at a median of 1.14 times the half perimeter's
   # capacitance and 2.6 times at the 90th percentile, with the longest detours round the queue SRAMs.
   load_unwired_nets 2.0
-  remove_hold_cells_on_setup_misses
   repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 20
   load_unwired_nets 1.3
   repair_timing -hold -hold_margin 0.05
@@ -612,7 +617,6 @@ if {[string match eco_last_* $stage]} {
   strengthen_pad_inputs
   split_spread_clock_leaves
   buffer_electrical_violators
-  remove_hold_cells_on_setup_misses
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin 0.05
 } else {
