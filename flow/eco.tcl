@@ -536,6 +536,13 @@ proc remove_hold_cells_on_setup_misses {} {
     }
   }
   puts "ECO: [llength $names] hold cells on paths that miss setup taken out"
+  # Later sessions read the same extraction, which still names these cells: the stage's guard
+  # against a SPEF that does not fit the database passes their names and no other.
+  set list [open $::report_dir/${::stage}_hold_cells_removed.txt w]
+  foreach name $names {
+    puts $list $name
+  }
+  close $list
   if {[llength $names] == 0} {
     return
   }
