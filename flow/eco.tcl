@@ -536,16 +536,6 @@ proc remove_hold_cells_on_setup_misses {} {
     }
   }
   puts "ECO: [llength $names] hold cells on paths that miss setup taken out"
-  # Later sessions read the same extraction, which still names these cells: the stage's guard
-  # against a SPEF that does not fit the database passes their names and no other.
-  set list [open $::report_dir/${::stage}_hold_cells_removed.txt w]
-  foreach name $names {
-    puts $list $name
-  }
-  close $list
-  if {[llength $names] == 0} {
-    return
-  }
   # The net that is left where a cell went out keeps its wires, which do not reach the loads that
   # it takes over, and only nets without wires are routed again: its wires go too.
   set nets {}
@@ -557,16 +547,32 @@ proc remove_hold_cells_on_setup_misses {} {
       }
     }
   }
-  remove_buffers {*}$names
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
   set unwired 0
+  set gone {}
   foreach name [lsort -unique $nets] {
     set net [$::block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      lappend gone $name
+    } elseif {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr unwired
     }
   }
-  puts "ECO: $unwired nets left by them to route again"
+  puts "ECO: $unwired nets left by them to route again, [llength $gone] nets gone"
+  # Later sessions read the same extraction, which still names these cells and nets: the stage's
+  # guard against a SPEF that does not fit the database passes the timer's warnings on these
+  # names (one line each, as the warnings put them) and no other.
+  set list [open $::report_dir/${::stage}_hold_cells_removed.txt w]
+  foreach name $names {
+    puts $list "instance $name:"
+  }
+  foreach name $gone {
+    puts $list "net $name not found"
+  }
+  close $list
 }
 
 # CLOCK ROOTS

@@ -105,14 +105,14 @@ $(ECO_SPEF) &: $(FLOW_BUILD)/droute/piombino.odb flow/eco_extract.tcl flow/extra
 # One session a mode, each on the database of the one before, a last setup session in func, then
 # one route of the changed nets.
 # A session fails on a timer warning that the extraction names something that the database lacks,
-# except for the hold cells that the eco_func session took out after reading it (eco.tcl, HOLD
-# CELLS ON SETUP MISSES), whose names that session lists. eco_setup takes cells out too, but the
+# except for the hold cells and nets that the eco_func session took out after reading it (eco.tcl,
+# HOLD CELLS ON SETUP MISSES), which that session lists. eco_setup takes cells out too, but the
 # sessions after it read a new extraction.
 define eco_stage
 $(FLOW_BUILD)/$(1)/piombino.odb: $(FLOW_BUILD)/$(3)/piombino.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
 	ECO_STAGE=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > /dev/null || { rm -f $$@; exit 1; }
-	@removed=$$$$(sed 's/.*/instance &:/' $(FLOW_BUILD)/reports/eco_func_hold_cells_removed.txt); \
+	@removed=$$$$(cat $(FLOW_BUILD)/reports/eco_func_hold_cells_removed.txt); \
 	if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/$(1).log \
 	  | { if [ -n "$$$$removed" ]; then grep -v -F "$$$$removed"; else cat; fi; }; then rm -f $$@; exit 1; fi
 endef
