@@ -566,8 +566,11 @@ proc remove_hold_cells_on_setup_misses {} {
   # guard against a SPEF that does not fit the database passes the timer's warnings on these
   # names (one line each, as the warnings put them) and no other.
   set list [open $::report_dir/${::stage}_hold_cells_removed.txt w]
+  # A removed cell is named twice in the warnings: as an instance, and as a net where the
+  # extraction's name map gives its pins.
   foreach name $names {
     puts $list "instance $name:"
+    puts $list "net $name not found"
   }
   foreach name $gone {
     puts $list "net $name not found"
