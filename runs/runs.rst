@@ -319,3 +319,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - not run
      - 1.02 (synthesis, 55,259 cells)
      - r27_release.rst (design area after placement)
+   * - r29
+     - 654d896 (release 1.5's RTL), ``make signoff``; from eco_func on at 552a04b (hold cells on setup misses taken out in the ECO)
+     - last ECO route, running when the submission landed
+     - -0.101 (extracted ECO route); +0.112 after the last ECO session (estimates); capture output ``sin0_ready`` -0.271
+     - not read
+     - +0.045 at fast (func, capture), +0.063 (shift), after the last ECO sessions
+     - 0 at global route (26 gcells without capacity at SRAM pins apart)
+     - 0 detailed route violations; 0 antenna violations after the ECO route's four rounds
+     - 1.02 (synthesis, 55,259 cells)
+     - r29_release.rst

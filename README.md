@@ -15,9 +15,14 @@ only in the eight pad straps, which are too narrow at this scale to show the cha
 
 ## Status
 
-The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, whose
-layout run r27 was stopped in its ECO route on a synthesis and a timing finding, which this commit takes away,
-so release 1.5 still has to be laid out and signed off (see Open and runs/r27_release.rst).
+The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, which is
+not laid out yet. Its layout run r29 (`make signoff` from a clean clone, runs/r29_release.rst) was still going when
+this commit landed: it had passed the detailed route and the ECO route with 0 violations and 0 antenna violations, and was in
+its last ECO route, with functional setup at +0.112 ns on estimates after the last ECO session (-0.101 ns on
+the extracted ECO route before it) and the capture output `sin0_ready` 0.271 ns short of its 8 ns budget. On the way it found
+that hold cells put in at global route made the host's context status read miss setup by up to 1.46 ns, and the
+flow's ECO sessions now take such cells out before their setup repair (flow/eco.tcl). A full `make signoff` at
+this commit is the next step.
 
 Release 1.4 is commit eb75681, built by run r24 (runs/r24_release.rst), one `make signoff FLOW_THREADS=12 JOBS=8`
 from a clean clone. At that commit `make signoff` builds release 1.2's layout, applies release 1.3's NO-DATA FDF ECO
@@ -55,7 +60,8 @@ Release 1.5 mends RTL faults found in verification. Each has a directed test in 
 
 NODE_ID's crossing is mended too but has no pin-level test (see Open). On this RTL the command's design, bench,
 coverage and mutants groups pass (coverage 96.9% of lines and 95.5% of branches, mutants 93.3% and 100% in
-control with survivors 0 and 1, in a clean-clone run of the CI script at commit 643584f). The RTL also
+control with survivors 0 and 1, in a clean-clone run of the CI script at commit 643584f, and
+the same figures in one at c4c0be4, whose bench runs took 51 s). The RTL also
 takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a patch, and the flow's grid stage
 draws the pad straps in fingers itself, so `make signoff` at this commit lays the RTL out from synthesis and signs
 off its own final layout (signoff/piombino.toml).
@@ -168,21 +174,25 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- Release 1.5 is not laid out. Run r27 (runs/r27_release.rst) laid its RTL out from synthesis to the ECO route
-  and was stopped there, on two findings that commit 643584f takes away:
-  - Synthesis gave 85,443 cells against 51,816 for the RTL before the release's last changes, 29,178 of them
-    `sg13g2_buf_1`. The mapper chooses its wire-load model from the logic's area, and the release's logic passed
-    the kit's step from the 50k to the 100k model. The synthesis script now gives the mapper a copy of the cell
-    library with the 50k model fixed, as every earlier netlist had it by its area: 55,259 cells, 49,616 without
-    buffers. Placement's repair had removed most of the extra buffers (trial r28 at commit 643584f had the same
-    design area after placement as r27, runs/r27_release.rst), so the timing finding below is the one that needs a new run.
-  - Functional setup on the context status reads was short: -1.76 ns at global route and -0.34 ns after the last
-    setup session, on `ctx_rdata` from `aq_addr` and from `u_itx.packet_context`. The second path took the blocks
-    of a packet still held after a quick re-enable off the context's count in the read cycle. That count is now
-    registered. The first path, the address decode of the context registers, had +0.056 ns in release 1.2 and
-    is not changed.
-  A new `make signoff` at this commit is the next step (about 3.5 hours). The record item will compare the new
-  layout with release 1.4's figures in runs/signoff.csv, which a recording run on the new layout must renew.
+- Release 1.5 is not laid out and not signed off. Run r29 (runs/r29_release.rst), one `make signoff` from a clean
+  clone, was stopped by this submission in its last ECO route, before the GDS, hand-off views and sign-off. Its
+  findings:
+  - The global-route stage's hold repair put two to four `sg13g2_dlygate4sd3_1` cells on every bit of the host's
+    context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns at global route and 3.04 ns on
+    the first extracted wires. The registers of `ctx_rdata` take their clock through root 3's far trunk and are
+    clocked 0.72 ns after the registers they read at fast, 0.34 ns at slow, so hold cells sized at fast cost
+    nearly three times as much at slow. The ECO's functional sessions now take out every hold cell on a path
+    that misses setup before they repair setup, and repair hold again where setup has room: eco_func took out
+    271 and ended at +0.046 ns, eco_setup at +0.253 ns on estimates. The clock skew itself is not changed.
+  - eco_setup asked the resizer to take out 53 hold cells that the capture session had put on functional paths,
+    and it took none (RSZ-0097); the cause was not found, and setup was repaired with them in place.
+  - After the last ECO sessions the capture output `sin0_ready` missed its 8 ns budget by 0.271 ns (capture
+    sessions repair hold only; release 1.4 had every capture output met with +0.964 ns at worst). Not mended.
+  - Synthesis gave 55,259 cells with the fixed 50k wire-load model (run r27, stopped in its ECO route, had 85,443
+    with the kit's 100k model, runs/r27_release.rst).
+  The record item will compare the new layout with release 1.4's figures in runs/signoff.csv, which a recording
+  run on the new layout must renew. The kit's extra DRC rules (about four and a half hours) were not run on
+  release 1.5, and the `top_layer` tool row could not be tried again without a final layout.
 - With a cycle start at S400 sent at the cycle begin, right after a round that stalled with its first packet in the
   transmit FIFO, a probe of the current RTL gave the IsoReq 15 SYSCLK cycles after the cycle start's last byte
   with 2 contexts and 30 with 16 (limit 5): the link keeps the stale first word 16 cycles and drops the queued
