@@ -16,7 +16,8 @@ only in the eight pad straps, which are too narrow at this scale to show the cha
 ## Status
 
 The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, which is
-not laid out yet. Its layout run r29 (`make signoff` from a clean clone, runs/r29_release.rst) was still going when
+not laid out yet. Its layout run r29 (`make signoff` from a clean clone at commit 654d896, its ECO stages at 552a04b,
+runs/r29_release.rst) was still going when
 this commit landed: it had passed the detailed route and the ECO route with 0 violations and 0 antenna violations, and was in
 its last ECO route, with functional setup at +0.112 ns on estimates after the last ECO session (-0.101 ns on
 the extracted ECO route before it) and the capture output `sin0_ready` 0.271 ns short of its 8 ns budget. On the way it found
