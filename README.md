@@ -179,8 +179,8 @@ netlist meets, so it is not a miss.
   clone, was stopped by this submission in its last ECO route, before the GDS, hand-off views and sign-off. Its
   findings:
   - The global-route stage's hold repair put two to four `sg13g2_dlygate4sd3_1` cells on every bit of the host's
-    context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns at global route and 3.04 ns on
-    the first extracted wires. The registers of `ctx_rdata` take their clock through root 3's far trunk and are
+    context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns at global route (worst functional
+    setup -3.035 ns on the first extracted wires, endpoint not read). The registers of `ctx_rdata` take their clock through root 3's far trunk and are
     clocked 0.72 ns after the registers they read at fast, 0.34 ns at slow, so hold cells sized at fast cost
     nearly three times as much at slow. The ECO's functional sessions now take out every hold cell on a path
     that misses setup before they repair setup, and repair hold again where setup has room: eco_func took out
