@@ -23,6 +23,7 @@ module phy_model
   real cycle_start_delay_ns = 1000.0;
   int cycle_start_speed = S100;
   int skip_cycle_starts = 0;
+  bit bad_cycle_start_crc = 0;         // next cycle start goes out with a wrong header CRC
   bit cycle_start_on_write = 0;        // hold the next cycle start until a WrReg start bit
   bit stop_on_lps = 0;
   bit reset_window = 0;                // truncated transfers are expected
@@ -521,9 +522,25 @@ module phy_model
     header = '{32'hFFFF_0080, {BENCH_NODE_ID, 16'hFFFF}, 32'hF000_0200, cycle_time_of_ticks(now_ticks)};
     foreach (header[index])
       packet.add_quadlet(header[index]);
+    awaiting_cycle_start = 0;
+
+    // The link takes no cycle from a start with a wrong CRC, so the cycle is closed as a skipped one.
+    if (bad_cycle_start_crc) begin
+      bad_cycle_start_crc = 0;
+      packet.add_quadlet(~crc_of(header));
+      drive_packet(packet, 0);
+      packet.done = 1;
+      ->packet_done;
+      idle = 0;
+      subaction_status_sent = 0;
+      arbitration_status_sent = 0;
+      close_cycle();
+      iso_period = 0;
+      return;
+    end
+
     packet.add_quadlet(crc_of(header));
     cycle_start_window_end = -1;
-    awaiting_cycle_start = 0;
     drive_packet(packet, 1);
     cycle_start_window_end = packet.last_cycle;
     cycle_start_last_byte = packet.last_cycle;

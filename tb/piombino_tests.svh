@@ -852,10 +852,10 @@
     real latency;
     note("phy_timing: cycle start to IsoReq at most 5 SYSCLK cycles at S100 and S400 (R3)");
     note("phy_timing: PHY register write in flight at a cycle start, false cycle start with a bad header CRC");
-    note("phy_timing: FairReq at a cycle start and before an ImmReq, held IsoReq grants, IsoReq after a dropped round");
+    note("phy_timing: FairReq at a cycle start and before an ImmReq, held IsoReq grants, IsoReq after a dropped or stalled round");
     note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
     note("phy_timing: register reads and fair requests arriving during a cycle start wait behind the IsoReq");
-    watchdog_ns = 11000000.0;
+    watchdog_ns = 15000000.0;
     chip_reset(200.0);
     wait_cycles(4);
     phy.cycle_start_delay_ns = 4000.0;
@@ -907,6 +907,8 @@
     held_iso_grant();
     iso_request_after_dropped_round();
     iso_request_after_cut_round();
+    iso_request_after_stalled_round(2);
+    iso_request_after_stalled_round(16);
     fair_request_before_ack_sweep();
     fair_requests_in_accesses();
   endtask

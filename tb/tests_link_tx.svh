@@ -328,6 +328,81 @@
     close_loss_window();
   endtask
 
+  // ISOREQ AFTER A STALLED ROUND AT S400
+  // Every other cycle start has a wrong header CRC. All cycle starts go at S400 right at the cycle begin, so the
+  // round of a bad one still holds its first packet in the FIFO when the next cycle begins, and the good cycle
+  // start after it ends about 23 SYSCLK cycles later. The first good cycle start follows a round that was sent.
+  task automatic iso_request_after_stalled_round(int count);
+    context_t c;
+    int latencies[$];
+    string list;
+    int speed;
+    real delay_ns;
+    int measured;
+    int pairs;
+    restart_link(0);
+    speed = phy.cycle_start_speed;
+    delay_ns = phy.cycle_start_delay_ns;
+    phy.cycle_start_speed = S400;
+    phy.cycle_start_delay_ns = 0.0;
+    for (int n = 0; n < count; n++) begin
+      c = tx_context(n);
+      c.port = n % 2;
+      c.dbs = 2;
+      c.bank = n % 4;
+      c.base = (n / 4) * 128;
+      c.size = 128;
+      c.max_blocks = 4;
+      c.speed = S400;
+      c.enable = 1'b1;
+      configure_context(n, c);
+      start_tx_stream(n, 2, 300.0 + 150.0 * n);
+    end
+    wait_cycle_starts(2);
+    wait_cycles(200);
+
+    // one cycle after a sent round, then bad and good cycle starts in turn
+    // Each step waits out the latest IsoReq and its eight bits, so that the next step counts only its own.
+    pairs = 3;
+    for (int step = 0; step <= pairs; step++) begin
+      if (step > 0)
+        phy.bad_cycle_start_crc = 1;
+      measured = phy.r3_latency.size();
+      wait_cycle_starts(1);
+      wait_cycles(200);
+      if (phy.r3_latency.size() == measured)
+        latencies.push_back(-1);
+      else
+        latencies.push_back(phy.r3_latency[measured]);
+    end
+
+    list = "";
+    foreach (latencies[index])
+      list = {list, $sformatf(" %0d", latencies[index])};
+    note($sformatf("IsoReq after a stalled round, %0d contexts: start bit latencies%s (first after a sent round)",
+                   count, list));
+    foreach (latencies[index])
+      if (latencies[index] < 0)
+        fail($sformatf("IsoReq after a stalled round: no IsoReq after good cycle start %0d, %0d contexts", index,
+                       count));
+      else if (latencies[index] > 5 || latencies[index] < 1)
+        fail($sformatf("IsoReq after a %s round: start bit %0d SYSCLK cycles after the last byte of good cycle start %0d, %0d contexts, limit 5",
+                       index == 0 ? "sent" : "stalled", latencies[index], index, count));
+
+    // close
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    phy.cycle_start_speed = speed;
+    phy.cycle_start_delay_ns = delay_ns;
+    stop_streams();
+    for (int n = 0; n < count; n++) begin
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+    end
+    wait_cycle_starts(1);
+    close_loss_window();
+  endtask
+
   // ISOCHRONOUS RESET AGAINST A WAITING PACKET
   // The round's packet of a DBS 30 context at S200 waits in the FIFO for a cycle start 7.7 us after the cycle
   // begin, and CONTROL.ISO_RESET lands while it waits. Every packet sent must be whole.
