@@ -70,6 +70,7 @@ module phy_model
   event cycle_start_done;
   event packet_done;
   event link_data_start;               // first data cycle after a grant
+  bus_packet link_packet;              // packet of the latest grant, filled as its bytes arrive
   longint cycle_starts_sent = 0;
   longint cycle_starts_received = 0;
   realtime last_cycle_start_end;
@@ -329,6 +330,7 @@ module phy_model
     packet = new();
     packet.speed = speed;
     packet.request = kind;
+    link_packet = packet;
     if (verbose)
       $display("[%0.0f ns] phy: grant for request type %0d", $realtime, kind);
     bits_per_cycle = speed == S400 ? 8 : speed == S200 ? 4 : 2;

@@ -1046,7 +1046,7 @@
     logic [31:0] result;
     logic [31:0] value;
     int previous[32];
-    watchdog_ns = 6000000.0;
+    watchdog_ns = 9000000.0;
     note("bist: March C- over the 12 SRAMs passes, then BIST_INJECT reports memory 5");
     note("bist: a run started in traffic passes, and traffic resumes after an iso reset");
     chip_reset(200.0);
@@ -1118,6 +1118,13 @@
     wait_cycle_starts(1);
     bist_at_push_start(-372.0);
     bist_at_push_start(-344.0);
+
+    // BIST in a packet on the bus
+    note("bist: a run started in an asynchronous packet at S100 leaves it whole or unreadable, never wrong with good CRCs");
+    bist_in_async_packet(1, 124, 101);
+    bist_in_async_packet(1, 64, 65);
+    bist_in_async_packet(0, 151, 300);
+    bist_in_async_packet(0, 163, 528);
   endtask
 
   // LINK POWER (R10)

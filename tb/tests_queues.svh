@@ -411,3 +411,154 @@
                      offset_ns, async_from_link.size()));
     async_from_link = {};
   endtask
+
+  // BIST IN A TRANSMITTED PACKET
+  // BIST is started while a block packet goes out at S100, and the CONTROL write completes when a set number of
+  // its bytes are on the bus. The link may send the packet as committed, or end it so that no receiver takes it
+  // (cut short, or with a wrong length or CRC). A packet that a receiver would take must carry exactly the
+  // committed quadlets. The write is started 29 bytes ahead, the time its frame takes at S100.
+  function automatic int header_quadlets_of(int tcode);
+    case (tcode)
+      4'h2, 4'h4: return 3;
+      4'h0, 4'h1, 4'h5, 4'h6, 4'h7, 4'h9, 4'hB: return 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit taken_by_receiver(bus_packet packet);
+    quadlet_t header[$];
+    quadlet_t data[$];
+    int header_quadlets;
+    int words;
+    if (packet.truncated || packet.bytes.size() % 4 != 0)
+      return 0;
+    header_quadlets = header_quadlets_of(packet.tcode());
+    if (header_quadlets == 0 || packet.quadlets() < header_quadlets + 1)
+      return 0;
+    for (int index = 0; index < header_quadlets; index++)
+      header.push_back(packet.quadlet(index));
+    if (packet.quadlet(header_quadlets) !== crc_of(header))
+      return 0;
+    if (!(packet.tcode() inside {4'h1, 4'h7, 4'h9, 4'hB}))
+      return packet.quadlets() == header_quadlets + 1;
+
+    // block packets
+    words = (int'(header[3][31:16]) + 3) / 4;
+    if (words == 0)
+      return packet.quadlets() == header_quadlets + 1 || packet.quadlets() == header_quadlets + 2;
+    if (packet.quadlets() != header_quadlets + words + 2)
+      return 0;
+    for (int index = 0; index < words; index++)
+      data.push_back(packet.quadlet(header_quadlets + 1 + index));
+    return packet.quadlet(header_quadlets + 1 + words) === crc_of(data);
+  endfunction
+
+  task automatic bist_in_async_packet(bit response, int data_quadlets, int bytes_on_bus);
+    quadlet_t header[$];
+    quadlet_t data[$];
+    quadlet_t expected[$];
+    bus_packet previous;
+    bus_packet sent;
+    bus_packet packet;
+    logic [31:0] result;
+    logic [31:0] value;
+    string what;
+    string dropped;
+    int waited;
+    int bytes_at_write;
+    int whole;
+    int index;
+    what = $sformatf("BIST in a %0d-quadlet block %s at byte %0d", data_quadlets, response ? "read response" :
+                     "write request", bytes_on_bus);
+    if (response) begin
+      header = '{{16'hFFC5, 6'd55, 2'b01, 4'h7, 4'h0}, {CHIP_NODE_ID, 16'h0000}, 32'h0,
+                 {16'(4 * data_quadlets), 16'h0000}};
+      for (int word = 0; word < data_quadlets; word++)
+        data.push_back(block_quadlet(6, 55, bytes_on_bus, word + 1));
+    end else begin
+      write_request(16'hFFC5, 56, data_quadlets, bytes_on_bus % 32, header, data);
+    end
+    expected = header;
+    expected.push_back(crc_of(header));
+    foreach (data[word])
+      expected.push_back(data[word]);
+    expected.push_back(crc_of(data));
+
+    // packet start
+    async_from_link = {};
+    clear_status();
+    previous = phy.link_packet;
+    host_send(response, header, data, 1);
+    waited = 0;
+    while (!(phy.link_packet != previous && phy.link_packet.request == REQ_FAIR && phy.link_packet.bytes.size() > 0)
+           && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited == 5000) begin
+      fail($sformatf("%s: no packet on the bus within 100 us of the commit", what));
+      return;
+    end
+    sent = phy.link_packet;
+
+    // BIST_START write
+    while (sent.bytes.size() < bytes_on_bus - 29 && !sent.done)
+      wait_cycles(1);
+    if (sent.done)
+      fail($sformatf("%s: the packet ended after %0d bytes, before BIST was started", what, sent.bytes.size()));
+
+    // Traffic during BIST may be lost, so the PHY model does not judge grants until the run has ended.
+    phy.reset_window = 1;
+    fork
+      run_bist(0, result);
+      begin
+        @(posedge spi_cs_n);
+        bytes_at_write = sent.bytes.size();
+      end
+    join
+    if (result !== 32'h8000_0000)
+      fail($sformatf("%s: BIST_RESULT %08h", what, result));
+    while (!sent.done)
+      wait_cycles(16);
+    wait_cycles(400);
+    phy.reset_window = 0;
+
+    // packets from the link
+    if (async_from_link.size() == 0)
+      fail($sformatf("%s: no asynchronous packet from the link", what));
+    whole = 0;
+    dropped = "none";
+    while (async_from_link.size() > 0) begin
+      packet = async_from_link.pop_front();
+      if (!taken_by_receiver(packet)) begin
+        dropped = $sformatf("%s%0d bytes", dropped == "none" ? "" : {dropped, ", "}, packet.bytes.size());
+        continue;
+      end
+      for (index = 0; index < expected.size() && index < packet.quadlets(); index++)
+        if (packet.quadlet(index) !== expected[index])
+          break;
+      if (index < expected.size() && index < packet.quadlets())
+        fail($sformatf("%s: the link sent %0d quadlets with good CRCs, and quadlet %0d is %08h where %08h was committed",
+                       what, packet.quadlets(), index, packet.quadlet(index), expected[index]));
+      else if (packet.quadlets() != expected.size())
+        fail($sformatf("%s: the link sent %0d quadlets with good CRCs where %0d were committed", what,
+                       packet.quadlets(), expected.size()));
+      else
+        whole++;
+    end
+    note($sformatf("%s: write completed with %0d bytes on the bus, %0d sent whole, not taken: %s", what,
+                   bytes_at_write, whole, dropped));
+
+    // queue after the run
+    reg_read(REG_TX_STATUS, value);
+    if (value[15:12] != 0 || value[8])
+      fail($sformatf("%s: ASYNC_TX_STATUS %08h after the run, expected an empty queue", what, value));
+    clear_status();
+    write_request(16'hFFC5, 57, 4, 57, header, data);
+    host_send(0, header, data, 1);
+    expect_async(header, data, 40000.0, packet, {what, ": request after the run"});
+    wait_cycles(400);
+    if (async_from_link.size() != 0)
+      fail($sformatf("%s: %0d more packets after the request that followed the run", what, async_from_link.size()));
+    async_from_link = {};
+  endtask
