@@ -343,10 +343,11 @@ link's timer reaches the next cycle is dropped with its blocks, so a context nev
 start and every round goes out in its own cycle. A round still being built when the core's copy of the timer shows a
 later cycle builds no further packet. The packet being written is finished only when its first quadlet has left the
 transmit FIFO, since the link may be sending it. Otherwise it ends where it stands, and the link drops what was
-queued of it. The rest of that packet's blocks and each later context's packet are dropped, and the DBC advances by
-the blocks of each packet, as for a packet dropped by the link. A block cut in the middle is released at its end, and
-the blocks still left in a packet are released together, so a dropped context takes at most five core clock cycles
-whatever its number of blocks. The next round then begins at once.
+queued of it. The rest of that packet's blocks are dropped, and the next round then begins at once. Meanwhile
+each later context's packet is dropped in context order, from the blocks complete at its drop, in about four core
+clock cycles whatever its number of blocks, and the next round waits at a context whose drop is still to come. A
+context switched off before its drop is left out. The DBC advances by the blocks of each dropped packet, as for a
+packet dropped by the link, and a block cut in the middle is released at its end.
 
 After an isochronous, link or bus reset, the packets of the cycle in which the reset ends may be lost, and after
 a cycle jump those of the cycle in which the timer lands. The engine
@@ -613,4 +614,6 @@ Requests that meet
    * - BIST and traffic
      - BIST_START while packets flow
      - the order is free; BIST owns the memories until done, and traffic during BIST is lost. Every queue and
-       region is empty after the run, and the isochronous engines are held during it and reset after it
+       region is empty after the run, and the isochronous engines are held during it and reset after it. An
+       asynchronous packet still being read from its queue when BIST starts ends short with a wrong CRC, or is not
+       sent if its first quadlet was not read yet, so no node takes it

@@ -292,9 +292,26 @@ module async_queues
   // write takes the port in the next cycle.
   assign port_free = !push_request[send_queue] && !push_pending[send_queue] && !commit_request[send_queue] && !lengths_pending[send_queue];
   assign lengths_read = (send_state == SEND_LENGTHS) && port_free && !bist_en;
-  assign slot_send = (send_state == SEND_SLOTS) && ({2'd0, in_flight} + 5'd2 < txasync_wr_room) && port_free;
+  assign slot_send = (send_state == SEND_SLOTS) && ({2'd0, in_flight} + 5'd2 < txasync_wr_room) && port_free && !bist_en;
   assign slot_is_crc = (slot_kind == SLOT_HEADER_CRC) || (slot_kind == SLOT_DATA_CRC);
   assign slot_last = (slot_kind == SLOT_DATA_CRC) || (slot_kind == SLOT_HEADER_CRC && data_left == 9'd0);
+
+  // BIST CUT
+  // BIST takes the memories in the cycle that it starts, so the slot then on the memory pins reads for the
+  // BIST. A packet caught in its slots gets no more reads, and that slot is replaced by a last word that
+  // holds the running CRC uninverted. It is never the right CRC, so no receiver takes the packet. A packet
+  // whose first word has not passed the memory pins is dropped whole.
+  logic [3:0] pipe_valid;
+  logic [1:0] pipe_tag [4];
+  logic       bist_cut;
+  logic       cut_first;
+  logic       tail_added;
+  logic       first_killed;
+
+  assign bist_cut = bist_en && (send_state == SEND_SLOTS);
+  assign cut_first = slot_first || (pipe_valid[0] && pipe_tag[0] == TAG_FIRST);
+  assign tail_added = bist_cut && !cut_first && !pipe_valid[0];
+  assign first_killed = bist_cut && cut_first && pipe_valid[0];
 
   // OUTCOME CROSSING
   logic       outcome_sync;
@@ -401,7 +418,9 @@ module async_queues
         end
 
         SEND_SLOTS: begin
-          if (slot_send) begin
+          if (bist_en) begin
+            send_state <= cut_first ? SEND_IDLE : SEND_WAIT;
+          end else if (slot_send) begin
             slot_first <= 1'b0;
             case (slot_kind)
               SLOT_HEADER: begin
@@ -471,9 +490,8 @@ module async_queues
   // Slot on the memory pins (stage 1), macro read (stage 2), wrapper data (stage 3), CRC and
   // output register (stage 4). The memory data is registered once before the CRC. A lengths
   // read takes the same stages and writes nothing to the FIFO.
-  logic [3:0]  pipe_valid;
   logic [3:0]  pipe_crc;
-  logic [1:0]  pipe_tag [4];
+  logic [3:1]  pipe_bad;
   logic        pipe_queue [3];
   logic [7:0]  slot_addr_q;
   logic [31:0] tx_crc;
@@ -485,6 +503,7 @@ module async_queues
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_crc <= '0;
+      pipe_bad <= '0;
       pipe_lengths <= '0;
       for (int stage = 0; stage < 4; stage++) begin
         pipe_tag[stage] <= '0;
@@ -494,13 +513,17 @@ module async_queues
       end
       slot_addr_q <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[2:0], slot_send};
-      pipe_crc <= {pipe_crc[2:0], slot_is_crc};
+      pipe_valid <= {pipe_valid[2:1], bist_cut ? !cut_first : pipe_valid[0], slot_send};
+      pipe_crc <= {pipe_crc[2:1], pipe_crc[0] || bist_cut, slot_is_crc};
+      pipe_bad <= {pipe_bad[2:1], bist_cut};
       pipe_lengths <= {pipe_lengths[2:0], lengths_read};
       pipe_tag[0] <= slot_tag;
       pipe_queue[0] <= send_queue;
       for (int stage = 1; stage < 4; stage++) begin
         pipe_tag[stage] <= pipe_tag[stage - 1];
+      end
+      if (bist_cut) begin
+        pipe_tag[1] <= TAG_LAST;
       end
       for (int stage = 1; stage < 3; stage++) begin
         pipe_queue[stage] <= pipe_queue[stage - 1];
@@ -523,18 +546,14 @@ module async_queues
       txasync_wr_en <= pipe_valid[3];
       if (pipe_valid[3]) begin
         if (pipe_crc[3]) begin
-          txasync_wr_data <= {pipe_tag[3], ~tx_crc};
+          txasync_wr_data <= {pipe_tag[3], pipe_bad[3] ? tx_crc : ~tx_crc};
           tx_crc <= CRC32_PRESET;
         end else begin
           txasync_wr_data <= {pipe_tag[3], tx_word};
           tx_crc <= crc32_quadlet(tx_crc, tx_word);
         end
       end
-      if (slot_send && !txasync_wr_en) begin
-        in_flight <= in_flight + 3'd1;
-      end else if (!slot_send && txasync_wr_en) begin
-        in_flight <= in_flight - 3'd1;
-      end
+      in_flight <= in_flight + 3'(slot_send) + 3'(tail_added) - 3'(txasync_wr_en) - 3'(first_killed);
     end
   end
 

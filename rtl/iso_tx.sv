@@ -92,6 +92,7 @@ module iso_tx
   // switched off, the write offset and the block count are tracked in mark and old_count. Blocks
   // written after a re-enable go behind the old ones, and the old ones are dropped when the packet ends.
   logic                    packet_open;
+  logic                    packet_end;        // the builder's DBC update of the sampled packet
   logic                    packet_orphan;     // context was off while the packet was held
   logic [4:0]              packet_context;
   logic [NUM_CHANNELS-1:0] packet_select;
@@ -108,7 +109,7 @@ module iso_tx
   logic [7:0]              old_count;
   logic [7:0]              new_blocks;
 
-  assign packet_held = packet_open && !itx_dbc_wr;
+  assign packet_held = packet_open && !packet_end;
   assign packet_release = (release_block && (release_index == packet_context)) ? release_count : 8'd0;
 
   always_comb begin
@@ -125,7 +126,7 @@ module iso_tx
     end
   end
 
-  assign packet_restore = itx_dbc_wr && packet_orphan && !packet_off;
+  assign packet_restore = packet_end && packet_orphan && !packet_off;
 
   // The host's count of a held context is registered, which keeps the held context's select and the
   // subtraction off the status read path. It is one cycle old, and 0 from the cycle after the disable.
@@ -147,7 +148,7 @@ module iso_tx
       packet_open <= sample_readable;
       packet_orphan <= 1'b0;
       packet_context <= itx_dbc_sample_index;
-    end else if (itx_dbc_wr) begin
+    end else if (packet_end) begin
       packet_open <= 1'b0;
       packet_orphan <= 1'b0;
     end else if (packet_open && packet_off) begin
@@ -169,12 +170,12 @@ module iso_tx
   end
 
   // RELEASE OR RESTORE
-  // A release never falls in the cycle of a DBC update, so the two share one offset and one count.
+  // A release never falls in the cycle of a packet end, so the two share one offset and one count.
   logic [8:0] take_offset;
   logic [7:0] take_count;
 
-  assign take_offset = itx_dbc_wr ? mark : release_offset;
-  assign take_count = itx_dbc_wr ? old_count : release_count;
+  assign take_offset = packet_end ? mark : release_offset;
+  assign take_count = packet_end ? old_count : release_count;
 
   // A context that is off or set to receive loses its buffered blocks, except those of a held packet.
   for (genvar n = 0; n < NUM_CHANNELS; n++) begin : gen_region
@@ -297,7 +298,8 @@ module iso_tx
     .itx_dbc_sample_index  (itx_dbc_sample_index),
     .itx_dbc_wr            (itx_dbc_wr),
     .itx_dbc_index         (itx_dbc_index),
-    .itx_dbc_value         (itx_dbc_value)
+    .itx_dbc_value         (itx_dbc_value),
+    .itx_packet_end        (packet_end)
   );
 
   // STALE ROUND DROP

@@ -58,7 +58,8 @@ module itx_packet_builder
   output logic [4:0]                    itx_dbc_sample_index,
   output logic                          itx_dbc_wr,
   output logic [4:0]                    itx_dbc_index,
-  output logic [7:0]                    itx_dbc_value
+  output logic [7:0]                    itx_dbc_value,
+  output logic                          itx_packet_end     // the DBC update ends the sampled packet
 );
 
   localparam int INDEX_BITS = $clog2(NUM_CHANNELS);
@@ -132,6 +133,7 @@ module itx_packet_builder
   logic [NUM_CHANNELS-1:0] scan_select;       // one-hot copy of scan_index
   logic                    scan_usable;
   logic                    scan_last;
+  logic                    scan_dropping;    // a drop of a stale round is pending here
   logic [5:0]              packet_channel;
   logic [1:0]              packet_speed;
   logic [3:0]              packet_sy;
@@ -153,6 +155,7 @@ module itx_packet_builder
   logic [7:0]              packet_blocks;
 
   assign scan_usable = |(scan_select & ctx_enable & ~ctx_direction);
+  assign scan_dropping = |(scan_select & drop_pending);
   assign scan_last = scan_select[NUM_CHANNELS-1];
 
   localparam int FIELD_BITS = 120;
@@ -329,6 +332,143 @@ module itx_packet_builder
   assign drop_offset_wrapped = 9'(drop_offset_sum - packet_size);
   assign drop_offset_next = (drop_offset_sum >= packet_size) ? drop_offset_wrapped : drop_offset_sum[8:0];
 
+  // DROP ENGINE
+  // A stale round ends once its current context is dropped, so that the next round begins at once. The packets
+  // of the later contexts are dropped here meanwhile, lowest context first, and the builder waits at a context
+  // whose drop is still pending. A drop counts the blocks complete when it starts, up to MAX_BLOCKS, and takes
+  // four core cycles. Its release and DBC update wait for a cycle in which the builder makes neither, and a
+  // context switched off during the drop is left alone, because its region is cleared.
+  logic       build_release;
+  logic [4:0] build_release_index;
+  logic [8:0] build_release_offset;
+  logic [7:0] build_release_count;
+  logic       build_dbc_wr;
+  logic [4:0] build_dbc_index;
+  logic [7:0] build_dbc_value;
+
+  typedef enum logic [1:0] {
+    DROP_IDLE,
+    DROP_COUNT,
+    DROP_SPAN,
+    DROP_FIRE
+  } drop_state_t;
+
+  drop_state_t             drop_state;
+  logic [NUM_CHANNELS-1:0] drop_pending;
+  logic [NUM_CHANNELS-1:0] drop_pick;        // lowest pending context, one-hot
+  logic [NUM_CHANNELS-1:0] drop_select;
+  logic [4:0]              drop_index;
+  logic [4:0]              drop_pick_index;
+  logic                    drop_void;
+  logic [7:0]              drop_blocks;
+  logic [7:0]              drop_max_blocks;
+  logic [8:0]              drop_stride;
+  logic [8:0]              drop_offset;
+  logic [9:0]              drop_size;
+  logic [7:0]              drop_dbc;
+  logic [9:0]              drop_product;
+  logic [9:0]              drop_engine_sum;
+  logic [8:0]              drop_engine_offset;
+  logic                    drop_on;          // the context is still set to transmit
+  logic                    drop_fire;
+  logic                    stale_marks;
+
+  assign drop_pick = drop_pending & (~drop_pending + NUM_CHANNELS'(1));
+
+  always_comb begin
+    drop_pick_index = '0;
+    for (int n = 0; n < NUM_CHANNELS; n++)
+      if (drop_pick[n])
+        drop_pick_index = 5'(n);
+  end
+
+  assign drop_on = |(drop_select & ctx_enable & ~ctx_direction);
+  assign drop_engine_sum = {1'b0, drop_offset} + drop_product;
+  assign drop_engine_offset = (drop_engine_sum >= drop_size) ? 9'(drop_engine_sum - drop_size) : drop_engine_sum[8:0];
+  assign drop_fire = (drop_state == DROP_FIRE) && !build_release && !build_dbc_wr && drop_on && !drop_void
+                     && (drop_blocks != 8'd0);
+
+  // The builder marks the later contexts in the cycle that it leaves a stale round.
+  assign stale_marks = round_stale && ((state == BUILD_SCAN) || (state == BUILD_NEXT));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_state <= DROP_IDLE;
+      drop_pending <= '0;
+      drop_select <= '0;
+      drop_index <= '0;
+      drop_void <= 1'b0;
+    end else begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        if (!ctx_enable[n] || ctx_direction[n])
+          drop_pending[n] <= 1'b0;
+        else if (stale_marks && (n > int'(scan_index) || (n == int'(scan_index) && state == BUILD_SCAN)))
+          drop_pending[n] <= 1'b1;
+        else if (drop_state == DROP_FIRE && drop_select[n] && (drop_fire || drop_void || !drop_on || drop_blocks == 8'd0))
+          drop_pending[n] <= 1'b0;
+      end
+
+      case (drop_state)
+        DROP_IDLE: begin
+          drop_void <= 1'b0;
+          if (drop_pending != '0) begin
+            drop_select <= drop_pick;
+            drop_index <= drop_pick_index;
+            drop_state <= DROP_COUNT;
+          end
+        end
+        DROP_COUNT: begin
+          drop_state <= DROP_SPAN;
+        end
+        DROP_SPAN: begin
+          drop_state <= DROP_FIRE;
+        end
+        default: begin
+          if (drop_fire || drop_void || !drop_on || drop_blocks == 8'd0)
+            drop_state <= DROP_IDLE;
+        end
+      endcase
+      if (drop_state != DROP_IDLE && !drop_on)
+        drop_void <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_state == DROP_COUNT) begin
+      drop_blocks <= '0;
+      drop_max_blocks <= '0;
+      drop_stride <= '0;
+      drop_offset <= '0;
+      drop_size <= '0;
+      drop_dbc <= '0;
+      for (int n = 0; n < NUM_CHANNELS; n++)
+        if (drop_select[n]) begin
+          drop_blocks <= region_blocks[n];
+          drop_max_blocks <= ctx_max_blocks[n];
+          drop_stride <= {1'b0, ctx_dbs[n]} + 9'd1;
+          drop_offset <= region_read_offset[n];
+          drop_size <= ctx_size[n];
+          drop_dbc <= ctx_dbc[n];
+        end
+    end
+    if (drop_state == DROP_SPAN) begin
+      if (drop_blocks > drop_max_blocks)
+        drop_blocks <= drop_max_blocks;
+      drop_product <= ((drop_blocks > drop_max_blocks) ? {2'b00, drop_max_blocks} : {2'b00, drop_blocks})
+                      * {1'b0, drop_stride};
+    end
+  end
+
+  // RELEASE AND DBC PORTS
+  assign release_block = build_release || drop_fire;
+  assign release_index = build_release ? build_release_index : drop_index;
+  assign release_offset = build_release ? build_release_offset : drop_engine_offset;
+  assign release_count = build_release ? build_release_count : drop_blocks;
+  assign itx_dbc_wr = build_dbc_wr || drop_fire;
+  assign itx_dbc_index = build_dbc_wr ? build_dbc_index : drop_index;
+  assign itx_dbc_value = build_dbc_wr ? build_dbc_value : drop_dbc + drop_blocks;
+  assign itx_packet_end = build_dbc_wr;
+
   // PACKET IN THE FIFO
   // Once the round is stale, the packet being written is cut short too if its first word never entered the
   // FIFO or is still in it, because the link reads a first word of a passed cycle only to drop it. The room
@@ -430,7 +570,7 @@ module itx_packet_builder
 
   // The packet fields are taken in the last scan cycle, and the DBC in them from then on belongs to
   // this packet.
-  assign itx_dbc_sample = (state == BUILD_SCAN) && scan_usable;
+  assign itx_dbc_sample = (state == BUILD_SCAN) && scan_usable && !scan_dropping && !round_stale;
   assign itx_dbc_sample_index = packet_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -443,17 +583,17 @@ module itx_packet_builder
       blocks_left <= '0;
       quadlets_left <= '0;
       read_offset <= '0;
-      release_block <= 1'b0;
-      release_index <= '0;
-      release_offset <= '0;
-      release_count <= '0;
+      build_release <= 1'b0;
+      build_release_index <= '0;
+      build_release_offset <= '0;
+      build_release_count <= '0;
       drop_counted <= 1'b0;
-      itx_dbc_wr <= 1'b0;
-      itx_dbc_index <= '0;
-      itx_dbc_value <= '0;
+      build_dbc_wr <= 1'b0;
+      build_dbc_index <= '0;
+      build_dbc_value <= '0;
     end else begin
-      release_block <= 1'b0;
-      itx_dbc_wr <= 1'b0;
+      build_release <= 1'b0;
+      build_dbc_wr <= 1'b0;
 
       case (state)
         // A round with no transmit context is skipped, so no end-of-round markers pile up in the FIFO
@@ -473,7 +613,11 @@ module itx_packet_builder
         end
 
         BUILD_SCAN: begin
-          if (scan_usable)
+          if (round_stale)
+            state <= BUILD_IDLE;
+          else if (scan_usable && scan_dropping)
+            state <= BUILD_SCAN;
+          else if (scan_usable)
             state <= BUILD_SETUP;
           else if (scan_last)
             state <= BUILD_MARKER;
@@ -533,10 +677,10 @@ module itx_packet_builder
           end else begin
             drop_counted <= 1'b0;
             read_offset <= drop_offset_next;
-            release_block <= 1'b1;
-            release_index <= packet_index;
-            release_offset <= drop_offset_next;
-            release_count <= blocks_left;
+            build_release <= 1'b1;
+            build_release_index <= packet_index;
+            build_release_offset <= drop_offset_next;
+            build_release_count <= blocks_left;
             blocks_left <= '0;
             state <= BUILD_NEXT;
           end
@@ -560,10 +704,10 @@ module itx_packet_builder
             read_offset <= read_offset_next;
             quadlets_left <= packet_dbs;
             if (packet_dbs == 8'd0) begin
-              release_block <= 1'b1;
-              release_index <= packet_index;
-              release_offset <= read_offset_next;
-              release_count <= 8'd1;
+              build_release <= 1'b1;
+              build_release_index <= packet_index;
+              build_release_offset <= read_offset_next;
+              build_release_count <= 8'd1;
               blocks_left <= blocks_left - 8'd1;
               if (blocks_left == 8'd1)
                 state <= BUILD_DATA_CRC;
@@ -577,20 +721,20 @@ module itx_packet_builder
         BUILD_READ: begin
           if (abandon) begin
             read_offset <= cut_offset_next;
-            release_block <= 1'b1;
-            release_index <= packet_index;
-            release_offset <= cut_offset_next;
-            release_count <= 8'd1;
+            build_release <= 1'b1;
+            build_release_index <= packet_index;
+            build_release_offset <= cut_offset_next;
+            build_release_count <= 8'd1;
             blocks_left <= blocks_left - 8'd1;
             state <= (blocks_left == 8'd1) ? BUILD_NEXT : BUILD_DROP;
           end else if (issue) begin
             read_offset <= read_offset_next;
             quadlets_left <= quadlets_left - 8'd1;
             if (quadlets_left == 8'd1) begin
-              release_block <= 1'b1;
-              release_index <= packet_index;
-              release_offset <= read_offset_next;
-              release_count <= 8'd1;
+              build_release <= 1'b1;
+              build_release_index <= packet_index;
+              build_release_offset <= read_offset_next;
+              build_release_count <= 8'd1;
               blocks_left <= blocks_left - 8'd1;
               state <= (blocks_left == 8'd1) ? BUILD_DATA_CRC : BUILD_SKIP;
             end
@@ -603,10 +747,12 @@ module itx_packet_builder
         end
 
         BUILD_NEXT: begin
-          itx_dbc_wr <= (block_count != 8'd0);
-          itx_dbc_index <= packet_index;
-          itx_dbc_value <= packet_dbc + block_count;
-          if (scan_last) begin
+          build_dbc_wr <= (block_count != 8'd0);
+          build_dbc_index <= packet_index;
+          build_dbc_value <= packet_dbc + block_count;
+          if (round_stale) begin
+            state <= BUILD_IDLE;
+          end else if (scan_last) begin
             state <= BUILD_MARKER;
           end else begin
             scan_index <= scan_index + 1'b1;

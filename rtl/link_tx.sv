@@ -346,9 +346,14 @@ module link_tx
 
   // A packet whose cycle has passed is dropped word by word, as are markers and the rest of a cut packet.
   // During an isochronous reset every packet is dropped, because the reset can cut any of them.
-  // For 16 cycles after a cycle begins a first word of a passed cycle stays at the head, so that the builder
+  // For six cycles after a cycle begins a first word of a passed cycle stays at the head, so that the builder
   // still finds it unread and cuts that packet short instead of writing it whole at the pace of the drop.
-  logic [4:0] begin_wait_q;
+  // The builder decides in its first core cycle on the new cycle number, which the timer snapshot brings at
+  // most 122 ns after the cycle begins, from a FIFO room at least 17 ns old. The hold is kept that short
+  // because every stale word waits behind it, and so does the IsoReq after an S400 cycle start that follows a
+  // stalled round. A later decision costs time only, since the builder then writes the packet whole and its
+  // words are dropped here.
+  logic [2:0] begin_wait_q;
   logic       stale_first_kept;
 
   assign stale_first_kept = ((begin_wait_q != '0) || cycle_begin) && (iso_tag == TAG_FIRST) && !iso_head_current && !iso_stop;
@@ -583,9 +588,9 @@ module link_tx
       end
 
       if (cycle_begin) begin
-        begin_wait_q <= 5'd16;
+        begin_wait_q <= 3'd5;
       end else if (begin_wait_q != '0) begin
-        begin_wait_q <= begin_wait_q - 5'd1;
+        begin_wait_q <= begin_wait_q - 3'd1;
       end
 
       // cycle jump
