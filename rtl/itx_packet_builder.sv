@@ -155,7 +155,6 @@ module itx_packet_builder
   logic [7:0]              packet_blocks;
 
   assign scan_usable = |(scan_select & ctx_enable & ~ctx_direction);
-  assign scan_dropping = |(scan_select & drop_pending);
   assign scan_last = scan_select[NUM_CHANNELS-1];
 
   localparam int FIELD_BITS = 120;
@@ -382,6 +381,7 @@ module itx_packet_builder
         drop_pick_index = 5'(n);
   end
 
+  assign scan_dropping = |(scan_select & drop_pending);
   assign drop_on = |(drop_select & ctx_enable & ~ctx_direction);
   assign drop_engine_sum = {1'b0, drop_offset} + drop_product;
   assign drop_engine_offset = (drop_engine_sum >= drop_size) ? 9'(drop_engine_sum - drop_size) : drop_engine_sum[8:0];
