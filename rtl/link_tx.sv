@@ -102,6 +102,9 @@ module link_tx
   // NODE ID CROSSING
   // The host may write NODE_ID at any time, so the word is held in clk_core and
   // taken whole on a request toggle. Either side recovers from a reset of the other.
+  // The held word is the difference from the reset value, so that its flops reset to 0.
+  // A flop that resets to 1 becomes an inverted flop in synthesis and loses its name,
+  // which the crossing list needs.
   logic [15:0] node_id_hold_q;
   logic        node_id_request_q;
   logic        node_id_request;
@@ -117,10 +120,10 @@ module link_tx
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      node_id_hold_q    <= NODE_ID_RESET;
+      node_id_hold_q    <= '0;
       node_id_request_q <= 1'b0;
-    end else if ((node_id_request_q == node_id_ack) && (node_id_hold_q != cfg_node_id)) begin
-      node_id_hold_q    <= cfg_node_id;
+    end else if ((node_id_request_q == node_id_ack) && (node_id_hold_q != (cfg_node_id ^ NODE_ID_RESET))) begin
+      node_id_hold_q    <= cfg_node_id ^ NODE_ID_RESET;
       node_id_request_q <= ~node_id_request_q;
     end
   end
@@ -137,7 +140,7 @@ module link_tx
       node_id       <= NODE_ID_RESET;
       node_id_ack_q <= 1'b0;
     end else if (node_id_request != node_id_ack_q) begin
-      node_id       <= node_id_hold_q;
+      node_id       <= node_id_hold_q ^ NODE_ID_RESET;
       node_id_ack_q <= node_id_request;
     end
   end
