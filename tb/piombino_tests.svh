@@ -1657,7 +1657,8 @@
     iso_context_cases();
     disable_during_packet();
     stale_round_full_regions();
-    stale_round_data_crc();
+    stale_round_data_crc(S100);
+    stale_round_data_crc(S400);
     print_traffic("contexts");
   endtask
 

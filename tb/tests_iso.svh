@@ -762,8 +762,10 @@
   // quadlet of its packet still queued. The next cycle begin must cut that packet and drop the blocks of contexts 1
   // to 15 at once, not after the link starts to drop the queued words 16 SYSCLK cycles into the cycle. The read of
   // CTX_STATUS for context 1 begins 400 ns before the cycle begin, so its fetch, 16 SCK periods and a few core
-  // cycles into the frame, falls about 400 ns after it.
-  task automatic stale_round_data_crc();
+  // cycles into the frame, falls about 400 ns after it. The cycle start after the stale round goes out with no
+  // delay at the given speed. At S400 it ends about 22 SYSCLK cycles after the cycle begin, early enough that a
+  // builder still writing the data CRC of the cut packet delays the next IsoReq past its limit. S100 hides that.
+  task automatic stale_round_data_crc(int cycle_start_speed);
     context_t c;
     logic [31:0] status;
     realtime boundary;
@@ -771,8 +773,12 @@
     longint starts;
     int cycles_after_begin;
     real delay_ns;
+    int speed;
+    string label;
     watchdog_ns = $realtime + 2000000.0;
-    note("contexts: a stale round cuts a packet that waits to write its data CRC and drops the later contexts at once");
+    label = $sformatf("S%0d", 100 << cycle_start_speed);
+    note($sformatf("contexts: a stale round cuts a packet that waits to write its data CRC and drops the later contexts at once, %s cycle start",
+                   label));
     restart_link(0);
     traffic_unchecked = 1;
     for (int n = 0; n < STALE_CONTEXTS; n++) begin
@@ -808,7 +814,9 @@
     phy.skip_cycle_starts = 1;
     wait_until(stale_begin - 600.0);
     delay_ns = phy.cycle_start_delay_ns;
+    speed = phy.cycle_start_speed;
     phy.cycle_start_delay_ns = 0.0;
+    phy.cycle_start_speed = cycle_start_speed;
     phy.r3_latency = {};
     phy.r3_speed = {};
     wait_until(stale_begin - 400.0);
@@ -821,21 +829,22 @@
       read_context_status(1, status);
     join
     if (status[31:24] != 0)
-      fail($sformatf("STALE CRC: context 1 holds %0d blocks 400 ns after the cycle begin that made the round stale, expected 0",
-                     status[31:24]));
+      fail($sformatf("STALE CRC: %s, context 1 holds %0d blocks 400 ns after the cycle begin that made the round stale, expected 0",
+                     label, status[31:24]));
 
     // IsoReq after the next cycle start
     for (int waited = 0; waited < 1000 && phy.r3_latency.size() == 0; waited += 20)
       wait_cycles(20);
     if (phy.r3_latency.size() == 0)
-      fail("STALE CRC: no IsoReq after the cycle start that follows the stale round");
+      fail($sformatf("STALE CRC: %s, no IsoReq after the cycle start that follows the stale round", label));
     else if (phy.r3_latency[0] > 5 || phy.r3_latency[0] < 1)
-      fail($sformatf("STALE CRC: IsoReq start bit %0d SYSCLK cycles after the last byte of the cycle start, limit 5",
-                     phy.r3_latency[0]));
+      fail($sformatf("STALE CRC: %s, IsoReq start bit %0d SYSCLK cycles after the last byte of the cycle start, limit 5",
+                     label, phy.r3_latency[0]));
     else
-      note($sformatf("contexts: stale round at a data CRC, cycle start ends %0d SYSCLK cycles after the cycle begin, IsoReq start bit %0d after it",
-                     cycles_after_begin, phy.r3_latency[0]));
+      note($sformatf("contexts: stale round at a data CRC, %s cycle start ends %0d SYSCLK cycles after the cycle begin, IsoReq start bit %0d after it",
+                     label, cycles_after_begin, phy.r3_latency[0]));
     phy.cycle_start_delay_ns = delay_ns;
+    phy.cycle_start_speed = speed;
 
     // close
     traffic_unchecked = 0;
