@@ -474,7 +474,7 @@ module itx_packet_builder
   // FIFO or is still in it, because the link reads a first word of a passed cycle only to drop it. The room
   // comes through a synchronizer as deep as the timer snapshot's, and the round turns stale a cycle after the
   // snapshot, so a first word still counted in the FIFO was not read before the link's timer left the round's
-  // cycle. The link keeps such a word at the head for 16 SYSCLK cycles after the cycle begins, so this test is
+  // cycle. The link keeps such a word at the head for six SYSCLK cycles after the cycle begins, so this test is
   // made before it can go. A packet whose first word has left is built whole, since the link is sending it.
   logic       packet_queued;              // first word passed into the FIFO
   logic [4:0] packet_words;               // words of it written, first included

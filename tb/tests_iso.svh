@@ -760,7 +760,7 @@
   // STALE ROUND AT A DATA CRC
   // The cycle start of a round is lost while context 0 waits for FIFO room to write its data CRC, with the first
   // quadlet of its packet still queued. The next cycle begin must cut that packet and drop the blocks of contexts 1
-  // to 15 at once, not after the link starts to drop the queued words 16 SYSCLK cycles into the cycle. The read of
+  // to 15 at once, not after the link starts to drop the queued words six SYSCLK cycles into the cycle. The read of
   // CTX_STATUS for context 1 begins 400 ns before the cycle begin, so its fetch, 16 SCK periods and a few core
   // cycles into the frame, falls about 400 ns after it. The cycle start after the stale round goes out with no
   // delay at the given speed. At S400 it ends about 22 SYSCLK cycles after the cycle begin, early enough that a
