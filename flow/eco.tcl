@@ -642,7 +642,14 @@ if {[string match eco_last_* $stage]} {
   buffer_electrical_violators 0
   # The test modes' margin covers the change from these parasitics to the routed ones, which took
   # 0.07 ns from one capture endpoint in run r07.
-  repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+  # Capture may not trade its setup for hold. In r29 this session took capture setup at slow from
+  # +0.276 to -0.287 ns: a hold cell for sin0_held_reg went on sin0_ready_out_reg's output ahead of
+  # the pad branch, and the output sin0_ready missed its 8 ns budget by 0.272 ns at sign-off.
+  if {$mode eq "capture"} {
+    repair_timing -hold -hold_margin 0.10
+  } else {
+    repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+  }
 }
 
 # LEGALIZE NEW CELLS
