@@ -1,5 +1,5 @@
-Run r29: release 1.5 through the ECO route, stopped when this submission landed
-===============================================================================
+Run r29: release 1.5 before its last mends, to sign-off
+=======================================================
 
 Run r29 is a ``make signoff FLOW_THREADS=12 JOBS=8`` in a clean clone with an empty build folder, started at
 11:00 on 2026-12-31 at commit 654d896 (release 1.5's RTL with the fixed wire-load model of 643584f). Its ECO
@@ -7,7 +7,7 @@ sessions stopped three times on the change below, which commits c4c0be4 to 552a0
 flow/flow.mk only; each time ``make signoff`` was started again in the same clone at the new commit and went on
 from the first stage whose inputs had changed (eco_func). Every stage before eco_func is therefore 654d896's,
 and those from eco_func on ran at 552a04b, whose flow they equal. The run was still going when this
-submission landed, so it made no GDS and no sign-off here.
+submission landed; the section on the last ECO route tells how it went on to sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,11 @@ submission landed, so it made no GDS and no sign-off here.
    * - extraction of the ECO route, last ECO sessions in func, shift and capture
      - to 16:32
    * - last ECO route
-     - from 16:32, still going when this submission landed
+     - from 16:32, ended by the submission; again 19:02 to 19:32
+   * - final database, GDS, hand-off views
+     - 19:32 to 19:46
+   * - sign-off beside the own checks
+     - 19:46 to 21:57 (``make signoff`` exited at 22:05 with status 2, the command's verdict)
 
 Synthesis and placement
 -----------------------
@@ -139,12 +143,88 @@ The context status read is met on these estimates. The capture output ``sin0_rea
 0.271 ns; the capture sessions repair hold only, and release 1.4 had every capture output met with +0.964 ns at
 worst. Nothing is mended for it yet; the sign-off on the final extraction would judge it.
 
+Last ECO route and sign-off
+---------------------------
+
+The submission that landed while the run was in its last ECO route ended the run, but its build folder was kept.
+``make signoff FLOW_THREADS=8 JOBS=6`` in a new clone at fa7a3a0 (documents only after 552a04b), with every
+file dated before the kept stages so that make took them as they were, went on from the last ECO route at 19:02
+on 2026-12-31. The last ECO route had 19 nets without wires and ended with 0 violations and 0 antenna violations
+by 19:32. The final database, GDS and hand-off views followed, then the command's sign-off beside the own checks,
+which ended at 21:57 (``make signoff`` exited at 22:05 with status 2, the command's verdict).
+
+The command's verdict::
+
+   SIGNOFF FAIL piombino (not signed off): 24 passed; failed: crossings, slack, record;
+   open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+``record`` fails as expected, because runs/signoff.csv still holds release 1.2's figures (among them
+``synth_cells`` 55247 against 50035 recorded, ``cell_area_um2`` 1.4068e+06 against 1.3225e+06 and ``power_mw``
+53.973 against 50.632). ``electrical`` and ``routing`` are open only under their kept rows. Every other item
+passed, among them DRC, LVS, IR drop, antennas, equivalence, gate-level simulation of the bench (24 of 24) and
+mutants. Every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - stagger_step
+     - 2.069 ns
+   * - insertion_delay
+     - 3.388 ns (core_clk at slow, at ``ctx_rdata[14]_reg``)
+   * - chain_length
+     - 1.73% spread
+   * - hold_buffer_area
+     - 3.05%
+   * - utilization
+     - 49.52% placed
+   * - routing_layer, tm2_spacing
+     - 0 signal nets above Metal5 outside their pads, 0 pairs under 5 um
+   * - current_density
+     - 0.309 of the limit at worst
+   * - shift_ir_drop
+     - 9.55 mV
+   * - scan_shift_sim, scan_shift_sdf, bist_sim, phy_scan_sim, xprop_sim
+     - pass (0 mismatches in 25,945 bits at the pads at slow and fast with the layout's delays)
+
+Worst slacks from the command's timing reports (5% OCV, the specification's uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at slow
+     - hold at fast
+   * - func
+     - +0.043 ns (``aq_addr[3]_reg`` to ``ctx_rdata[17]_reg``)
+     - +0.045 ns
+   * - shift
+     - +0.373 ns
+     - +0.062 ns
+   * - capture
+     - -0.272 ns (output ``sin0_ready``)
+     - +0.045 ns
+
+Two items missed beyond the two rows that every release keeps:
+
+- ``crossings``: 10 crossings from core_clk to sys_clk had no entry. They are bits 6 to 15 of the NODE_ID hold
+  register, whose reset value 0xFFC0 has those bits at 1. Synthesis maps a flop that resets to 1 as an inverted
+  flop, which loses the register's name (``_84391_`` in the netlist), so the list's
+  ``u_link_tx.node_id_hold_q[*]_reg`` did not match it. Commit 189125c keeps the held word as its difference
+  from the reset value, so that every bit resets to 0; ``make synth`` then names all 16 flops.
+- ``slack``: the capture output ``sin0_ready`` missed its 8 ns budget by 0.272 ns at slow. The capture ECO
+  session put a hold cell (``hold29624``, 0.662 ns at slow) on ``sin0_ready_out_reg``'s output ahead of the pad
+  branch, for the hold of ``sin0_held_reg``, which keeps 0.438 ns at fast with it on the final layout. That
+  session allowed setup misses and took capture setup from +0.276 to -0.287 ns. Commit 805fbb8 makes the capture
+  sessions repair hold without setup misses allowed.
+
+The ``top_layer`` tool row was tried again here: the command still counts the 65 port nets on the TopMetal2 bond
+pads, so the row stays.
+
 What is left
 ------------
 
-The layout is not finished and was not signed off: the last ECO route, the GDS, the hand-off views, the
-command's sign-off and the own checks had not run when this submission landed, and the run ended with it. The
-figures above were read from the run's logs and reports while it went. Open from it: the capture output
-``sin0_ready`` at -0.271 ns, the clock skew of the ``ctx_rdata`` registers that made the hold cells necessary
-(the ECO works round it, the tree is not changed), and eco_setup's refused removals. The next step is one
-``make signoff`` at the current commit, then a recording run to renew runs/signoff.csv.
+This layout is not a release: its RTL lacks the last three mends of release 1.5, which run r30 lays out. The
+clock skew of the ``ctx_rdata`` registers that made the hold cells necessary is not changed (the ECO works round
+it), and why eco_setup's removals were refused was not found.

@@ -320,11 +320,11 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - 1.02 (synthesis, 55,259 cells)
      - r27_release.rst (design area after placement)
    * - r29
-     - 654d896 (release 1.5's RTL), ``make signoff``; from eco_func on at 552a04b (hold cells on setup misses taken out in the ECO)
-     - last ECO route, running when the submission landed
-     - -0.101 (extracted ECO route); +0.112 after the last ECO session (estimates); capture output ``sin0_ready`` -0.271
+     - 654d896 (release 1.5's RTL before its last three mends), ``make signoff``; from eco_func on at 552a04b (hold cells on setup misses taken out in the ECO), from the last ECO route on at fa7a3a0
+     - sign-off: SIGNOFF FAIL (crossings, slack, record; open under the kept rows)
+     - +0.043 at sign-off; capture output ``sin0_ready`` -0.272
      - not read
-     - +0.045 at fast (func, capture), +0.063 (shift), after the last ECO sessions
+     - +0.045 at fast (func, capture), +0.062 (shift), at sign-off
      - 0 at global route (26 gcells without capacity at SRAM pins apart)
      - 0 detailed route violations; 0 antenna violations after the ECO route's four rounds
      - 1.02 (synthesis, 55,259 cells)

@@ -8,22 +8,25 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run r23 (commit e9b89ea, release 1.3), drawn by `make picture` (flow/picture.py):
-transmit banks in the north corners, receive banks in the south corners, the four queue SRAMs in the east middle,
-the core supply straps faint, and the pad ring with the PHY pads on the north side. Release 1.4 differs from it
-only in the eight pad straps, which are too narrow at this scale to show the change.
+The picture is the routed layout of run r29 (release 1.5's RTL before its last three mends, commits 654d896 and
+552a04b), drawn by `make picture` (flow/picture.py): transmit banks in the north corners, receive banks in the
+south corners, the four queue SRAMs in the east middle, the core supply straps faint, and the pad ring with the
+PHY pads on the north side.
 
 ## Status
 
 The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, which is
-not laid out yet. Its layout run r29 (`make signoff` from a clean clone at commit 654d896, its ECO stages at 552a04b,
-runs/r29_release.rst) was still going when
-this commit landed: it had passed the detailed route and the ECO route with 0 violations and 0 antenna violations, and was in
-its last ECO route, with functional setup at +0.112 ns on estimates after the last ECO session (-0.101 ns on
-the extracted ECO route before it) and the capture output `sin0_ready` 0.271 ns short of its 8 ns budget. On the way it found
-that hold cells put in at global route made the host's context status read miss setup by up to 1.46 ns, and the
-flow's ECO sessions now take such cells out before their setup repair (flow/eco.tcl). A full `make signoff` at
-this commit is the next step.
+not laid out yet. Its layout run r30 (`make signoff FLOW_THREADS=12 JOBS=8` from a clean clone at commit 189125c,
+runs/r30_release.rst) was still going when this commit landed. Its ECO stages take flow/eco.tcl of commit
+805fbb8, and the other commits after 189125c change comments, the bench and documents only. R30_STATUS
+
+Run r29 laid out release 1.5's RTL as it was before its last three mends (commit 654d896, its ECO stages at
+552a04b and the rest at fa7a3a0, which changes documents only) and ran to the command's sign-off: SIGNOFF FAIL,
+24 items passed, failed `crossings`, `slack` and `record`, open only under the two kept rows, with every own
+check passed and functional setup met at +0.043 ns. `record` fails
+because runs/signoff.csv holds release 1.2's figures. `crossings` found 10 NODE_ID hold flops that synthesis had
+renamed, which this RTL mends, and `slack` the capture output `sin0_ready` 0.272 ns short, behind a hold cell of
+the capture ECO session, which now may not break capture setup (runs/r29_release.rst).
 
 Release 1.4 is commit eb75681, built by run r24 (runs/r24_release.rst), one `make signoff FLOW_THREADS=12 JOBS=8`
 from a clean clone. At that commit `make signoff` builds release 1.2's layout, applies release 1.3's NO-DATA FDF ECO
@@ -51,7 +54,13 @@ Release 1.5 mends RTL faults found in verification. Each has a directed test in 
   an isochronous reset, the cycle master's offset and rst_n in an SPI frame;
 - the five-cycle IsoReq after a round that the bus did not carry in full: the timer load adds the time since the
   cycle start's speed code, a stale round's begun packet is cut short while its first word is still in the
-  transmit FIFO, and a dropped context releases its blocks by count in at most five core cycles;
+  transmit FIFO, and a dropped context releases its blocks by count;
+- the five-cycle IsoReq after a stalled round at S400, whose cycle start ends about 22 SYSCLK cycles after the
+  cycle begin: the link holds a stale first word six cycles instead of 16, and a drop engine beside the builder
+  drops the stale round's later contexts while the next round begins at once (3 cycles with 2 and 16 contexts,
+  5 in the data-CRC case, against 10 and 29 to 31 before);
+- an asynchronous packet caught in its queue reads by a BIST start ends short with a wrong CRC instead of going
+  out with quadlets that the BIST wrote under good CRCs;
 - packets cut by an isochronous reset are dropped up to the reset's abort marker, whatever the timing of a link
   reset written with it;
 - register, fair and priority requests wait for the ImmReq of a packet to this node;
@@ -59,10 +68,11 @@ Release 1.5 mends RTL faults found in verification. Each has a directed test in 
 - transmit and receive contexts disabled and enabled again while a packet or block of theirs is still moving
   end with an empty region, and only what comes after the re-enable is sent.
 
-NODE_ID's crossing is mended too but has no pin-level test (see Open). On this RTL the command's design, bench,
-coverage and mutants groups pass (coverage 96.9% of lines and 95.5% of branches, mutants 93.3% and 100% in
-control with survivors 0 and 1, in a clean-clone run of the CI script at commit 643584f, and
-the same figures in one at c4c0be4, whose bench runs took 51 s). The RTL also
+NODE_ID's crossing is mended too but has no pin-level test (see Open); its held word is kept as its difference
+from the reset value, so that its flops keep their names, which the crossing list needs. On this RTL the
+command's design, bench, coverage and mutants groups pass (coverage 96.8% of lines and 95.4% of branches,
+mutants 93.3% and 95% in control with survivors 0, 1 and 94, in a clean-clone run of the CI script at commit
+3fdfd8e with an empty HOME, whose bench runs took 77 s on a loaded machine). The RTL also
 takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a patch, and the flow's grid stage
 draws the pad straps in fingers itself, so `make signoff` at this commit lays the RTL out from synthesis and signs
 off its own final layout (signoff/piombino.toml).
@@ -130,7 +140,8 @@ equal r22's and r23's.
 The requirements plan about 31,000 cells. The full-load workload runs 16 channels, so NUM_CHANNELS is 16, and at
 that size synthesis gives 50,035 cells, of which the command counts 45,155 as logic cells (r18; r11 had 49,873 and
 45,009 before the stagger's clock cells changed, and runs/cell_count.rst has r11's counts at 8, 16 and 32 channels).
-Release 1.5's RTL gives 55,259 cells, 49,616 without buffers (`make synth` at commit 643584f).
+Release 1.5's RTL gave 55,259 cells, 49,616 without buffers (`make synth` at commit 643584f), before the drop
+engine, which brings the synthesis report to 58,401 (r30 at 189125c).
 We take about 45,000 logic cells at NUM_CHANNELS = 16 as the planned
 size. The specification's `cells` limit of 62,000 is a ceiling of twice the first estimate, which the synthesized
 netlist meets, so it is not a miss.
@@ -175,34 +186,32 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- Release 1.5 is not laid out and not signed off. Run r29 (runs/r29_release.rst), one `make signoff` from a clean
-  clone, was stopped by this submission in its last ECO route, before the GDS, hand-off views and sign-off. Its
-  findings:
+- Release 1.5 is not laid out and not signed off. Run r30 (runs/r30_release.rst) is its layout; it was stopped
+  by this submission in R30_STAGE, and its clone and build folder are kept on the machine, so that `make signoff`
+  in that clone goes on from there.
+- Run r29's findings (runs/r29_release.rst), on release 1.5's RTL before its last three mends:
   - The global-route stage's hold repair put two to four `sg13g2_dlygate4sd3_1` cells on every bit of the host's
-    context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns at global route (worst functional
-    setup -3.035 ns on the first extracted wires, endpoint not read). The registers of `ctx_rdata` take their clock through root 3's far trunk and are
-    clocked 0.72 ns after the registers they read at fast, 0.34 ns at slow, so hold cells sized at fast cost
-    nearly three times as much at slow. The ECO's functional sessions now take out every hold cell on a path
-    that misses setup before they repair setup, and repair hold again where setup has room: eco_func took out
-    271 and ended at +0.046 ns, eco_setup at +0.253 ns on estimates. The clock skew itself is not changed.
+    context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns. The registers of `ctx_rdata`
+    take their clock through root 3's far trunk and are clocked 0.72 ns after the registers they read at fast,
+    0.34 ns at slow, so hold cells sized at fast cost nearly three times as much at slow. The ECO's functional
+    sessions take out every hold cell on a path that misses setup before they repair setup, and r29's
+    sign-off met functional setup. The clock skew itself is not changed.
   - eco_setup asked the resizer to take out 53 hold cells that the capture session had put on functional paths,
-    and it took none (RSZ-0097); the cause was not found, and setup was repaired with them in place.
-  - After the last ECO sessions the capture output `sin0_ready` missed its 8 ns budget by 0.271 ns (capture
-    sessions repair hold only; release 1.4 had every capture output met with +0.964 ns at worst). Not mended.
-  - Synthesis gave 55,259 cells with the fixed 50k wire-load model (run r27, stopped in its ECO route, had 85,443
-    with the kit's 100k model, runs/r27_release.rst).
+    and it took none (RSZ-0097); the cause was not found.
+  - The capture output `sin0_ready` missed its 8 ns budget by 0.272 ns at sign-off. The capture ECO session
+    put a hold cell on `sin0_ready_out_reg`'s output ahead of the pad branch, for `sin0_held_reg`, whose hold at
+    fast keeps 0.438 ns with it on the final layout. That session repaired hold with setup misses allowed; the
+    capture sessions now may not break capture setup (805fbb8), and r30's ECO stages run that way.
+  - The crossings item found 10 NODE_ID hold flops that synthesis had turned into inverted flops without
+    their names, so the crossing list did not match them. This RTL mends it; r30 will judge it.
   The record item will compare the new layout with release 1.4's figures in runs/signoff.csv, which a recording
   run on the new layout must renew. The kit's extra DRC rules (about four and a half hours) were not run on
-  release 1.5, and the `top_layer` tool row could not be tried again without a final layout.
-- With a cycle start at S400 sent at the cycle begin, right after a round that stalled with its first packet in the
-  transmit FIFO, a probe of the current RTL gave the IsoReq 15 SYSCLK cycles after the cycle start's last byte
-  with 2 contexts and 30 with 16 (limit 5): the link keeps the stale first word 16 cycles and drops the queued
-  words one a cycle, while such a cycle start ends about 25 cycles after the cycle begin. At S100 the bench's
-  cases give 3 cycles. No bench case holds the S400 case.
-- A BIST run that starts while the asynchronous push engine reads a packet's quadlets makes the link send a packet
-  of stale words with a good CRC (a probe, with the start 305 to 330 ns later than the bench case that kills the
-  mutant of that state). The interface specification says traffic during BIST is lost, not sent. Not mended; no
-  bench case holds it.
+  release 1.5.
+- The S400 case of `stale_round_data_crc` gives the IsoReq start bit exactly 5 SYSCLK cycles after the cycle
+  start, the limit, with seeds 1, 2, 3 and 7 and core periods of 8.60 to 8.76 ns. The new round's first packet
+  waits for FIFO room behind the cut packet's 14 quadlets, so one more cycle anywhere on that path misses.
+- The drop engine takes about 3,100 cells: the synthesis report gives 58,401 cells at 189125c (r30) against
+  55,273 at 654d896 (r29), within the `cells` limit.
 - Bench cases that depend on phase or timing: the IsoReq after a cut round meets its condition in 2 of its 8
   cycle starts; the case of both resets in one word relies on the FIFO depth and the builder's room threshold and
   would also pass if nothing were sent; the BIST-at-push-start case's offsets are tied to today's latencies; the
@@ -216,8 +225,8 @@ netlist meets, so it is not a miss.
 - NODE_ID's crossing has no bench test that fails on release 1.4's RTL: RTL simulation takes all bits of a
   `sync_2ff` on one edge, and the bench cannot reach inside the chip. The crossing is judged by the command's
   `crossings` item on the layout.
-- The 12 bench runs took 57 to 63 s together on a loaded machine against the command's 40 s guide, which slows
-  gate-level simulation and mutants.
+- The 12 bench runs took 73 to 77 s together on a loaded machine (CI script runs at fb701b9 and 3fdfd8e) against
+  the command's 40 s guide, which slows gate-level simulation and mutants.
 - The kit's extra DRC rules are outside the sign-off configurations (`make drc-extra` runs them, about four and a
   half hours), so the new layout's run must be made apart.
 - The bench cases leave untested a block only partly transferred at the round, a change of FMT or FDF while an
@@ -236,7 +245,11 @@ netlist meets, so it is not a miss.
 - Surviving mutants on release 1.5's RTL (the bars allow them): 0, a never-reset read-bank register in
   `irx_release`, and 1, the read flag of receive bank 3's wrapper stuck at 1, which the pins cannot show (the
   wrapper's output register differs only between a reset and that bank's next read, and its users read it two
-  cycles after their own read). The cases `stale_round_data_crc` (test=contexts), `fair_requests_in_accesses`
+  cycles after their own read). Survivor 94 keeps the drop engine's `drop_void` at 0. That flag only matters when
+  a context is switched off and on again within one drop of four to six core cycles, while each of the two
+  register writes takes a whole SPI frame, so no test at the pins can kill it. The S400 case of
+  `stale_round_data_crc` kills survivor 101 of the first draw on this RTL (the cut of a packet waiting for its
+  data CRC). The cases `stale_round_data_crc` (test=contexts), `fair_requests_in_accesses`
   (test=phy_timing) and `bist_at_push_start` (test=bist) kill three mutants that survived earlier draws (a stale
   packet waiting to write its data CRC not cut, a bus request loaded while LREQ is busy, and the push engine kept
   running at a BIST start).
