@@ -329,3 +329,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - 0 detailed route violations; 0 antenna violations after the ECO route's four rounds
      - 1.02 (synthesis, 55,259 cells)
      - r29_release.rst
+   * - r30
+     - 189125c (release 1.5's RTL with its last mends), ``make signoff``; ECO stages with flow/eco.tcl of 805fbb8
+     - sign-off (GDS and hand-off views done), running when the submission landed
+     - +0.179 on the extracted ECO route (last ECO session's estimates the same); capture +0.200, shift +0.339
+     - not read
+     - +0.064 at fast (func), +0.070 (shift), +0.043 (capture), after the last ECO sessions
+     - 0 at global route (39 gcells without capacity at SRAM pins apart)
+     - 0 detailed route violations; 0 antenna violations after the ECO route's rounds
+     - 1.05 (synthesis, 58,401 cells)
+     - r30_release.rst

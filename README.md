@@ -8,17 +8,21 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run r29 (release 1.5's RTL before its last three mends, commits 654d896 and
-552a04b), drawn by `make picture` (flow/picture.py): transmit banks in the north corners, receive banks in the
+The picture is the routed final layout of run r30 (release 1.5, commit 189125c), before its sign-off, drawn by
+`make picture` (flow/picture.py): transmit banks in the north corners, receive banks in the
 south corners, the four queue SRAMs in the east middle, the core supply straps faint, and the pad ring with the
 PHY pads on the north side.
 
 ## Status
 
-The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, which is
-not laid out yet. Its layout run r30 (`make signoff FLOW_THREADS=12 JOBS=8` from a clean clone at commit 189125c,
-runs/r30_release.rst) was still going when this commit landed. Its ECO stages take flow/eco.tcl of commit
-805fbb8, and the other commits after 189125c change comments, the bench and documents only. R30_STATUS
+The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, whose
+layout is not signed off yet. Its layout run r30 (`make signoff FLOW_THREADS=12 JOBS=8` from a clean clone at
+commit 189125c, runs/r30_release.rst) passed the detailed route and the ECO route with 0 violations and 0 antenna
+violations, and its last ECO sessions read every mode met on the extracted ECO route: functional setup +0.179 ns
+at slow, shift +0.339 ns, capture +0.200 ns with its outputs, and hold +0.064, +0.070 and +0.043 ns at fast. Its
+GDS and hand-off views were written, and its sign-off had just begun when this commit landed, which ended it. Its
+ECO stages took flow/eco.tcl of commit 805fbb8; the other commits after 189125c change comments, the bench and
+documents only.
 
 Run r29 laid out release 1.5's RTL as it was before its last three mends (commit 654d896, its ECO stages at
 552a04b and the rest at fa7a3a0, which changes documents only) and ran to the command's sign-off: SIGNOFF FAIL,
@@ -59,8 +63,8 @@ Release 1.5 mends RTL faults found in verification. Each has a directed test in 
   cycle begin: the link holds a stale first word six cycles instead of 16, and a drop engine beside the builder
   drops the stale round's later contexts while the next round begins at once (3 cycles with 2 and 16 contexts,
   5 in the data-CRC case, against 10 and 29 to 31 before);
-- an asynchronous packet caught in its queue reads by a BIST start ends short with a wrong CRC instead of going
-  out with quadlets that the BIST wrote under good CRCs;
+- an asynchronous packet whose quadlets are still being read from its queue when BIST starts ends short with a
+  wrong CRC, instead of going out under good CRCs with quadlets that the BIST wrote;
 - packets cut by an isochronous reset are dropped up to the reset's abort marker, whatever the timing of a link
   reset written with it;
 - register, fair and priority requests wait for the ImmReq of a packet to this node;
@@ -186,9 +190,9 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- Release 1.5 is not laid out and not signed off. Run r30 (runs/r30_release.rst) is its layout; it was stopped
-  by this submission in R30_STAGE, and its clone and build folder are kept on the machine, so that `make signoff`
-  in that clone goes on from there.
+- Release 1.5 is not signed off. Run r30 (runs/r30_release.rst) is its layout; this submission stopped it in its
+  sign-off, after the GDS and hand-off views, and its clone and build folder are kept on the machine, so that
+  `make signoff` in that clone goes on from there.
 - Run r29's findings (runs/r29_release.rst), on release 1.5's RTL before its last three mends:
   - The global-route stage's hold repair put two to four `sg13g2_dlygate4sd3_1` cells on every bit of the host's
     context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns. The registers of `ctx_rdata`
