@@ -208,8 +208,9 @@ netlist meets, so it is not a miss.
     capture sessions now may not break capture setup (805fbb8), and r30's ECO stages run that way.
   - The crossings item found 10 NODE_ID hold flops that synthesis had turned into inverted flops without
     their names, so the crossing list did not match them. This RTL mends it; r30 will judge it.
-  The record item will compare the new layout with release 1.4's figures in runs/signoff.csv, which a recording
-  run on the new layout must renew. The kit's extra DRC rules (about four and a half hours) were not run on
+  The record item compares the new layout with the figures in runs/signoff.csv, which are release 1.2's and
+  which a recording run on the new layout must renew; until then it stands in signoff/pending with r29's
+  figures. The kit's extra DRC rules (about four and a half hours) were not run on
   release 1.5.
 - The S400 case of `stale_round_data_crc` gives the IsoReq start bit exactly 5 SYSCLK cycles after the cycle
   start, the limit, with seeds 1, 2, 3 and 7 and core periods of 8.60 to 8.76 ns. The new round's first packet
