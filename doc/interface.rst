@@ -616,4 +616,6 @@ Requests that meet
      - the order is free; BIST owns the memories until done, and traffic during BIST is lost. Every queue and
        region is empty after the run, and the isochronous engines are held during it and reset after it. An
        asynchronous packet still being read from its queue when BIST starts ends short with a wrong CRC, or is not
-       sent if its first quadlet was not read yet, so no node takes it
+       sent if its first quadlet was not read yet, so no node takes it. An isochronous packet whose header has been
+       built and whose data CRC has not ends short with a wrong CRC in the same way, and a block being moved to a
+       stream output ends short there

@@ -46,6 +46,8 @@ module context_store #(
   input  logic [7:0]                    irx_dbc_value,
   input  logic                          itx_dbc_sample,    // engine takes ctx_dbc for a packet
   input  logic [4:0]                    itx_dbc_sample_index,
+  input  logic                          itx_drop_sample,   // drop engine takes ctx_dbc for a dropped packet
+  input  logic [4:0]                    itx_drop_sample_index,
   input  logic                          irx_dbc_sample,
   input  logic [4:0]                    irx_dbc_sample_index,
   input  logic                          itx_overrun_inc,
@@ -122,6 +124,7 @@ module context_store #(
     assign cip_error_hit = irx_cip_error_inc && (irx_cip_error_index == 5'(n));
     assign dbc_error_hit = irx_dbc_error_inc && (irx_dbc_error_index == 5'(n));
     assign dbc_sample_hit = (itx_dbc_sample && (itx_dbc_sample_index == 5'(n)))
+                         || (itx_drop_sample && (itx_drop_sample_index == 5'(n)))
                          || (irx_dbc_sample && (irx_dbc_sample_index == 5'(n)));
 
     always_ff @(posedge clk or negedge rst_n) begin

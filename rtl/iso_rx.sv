@@ -626,9 +626,24 @@ module iso_rx
     .done_quadlets (release_quadlets)
   );
 
-  assign sout0_wr_en   = release_sout0_wr & ~iso_block;
+  // BIST CUT
+  // BIST takes the banks in the cycle that it starts, so a block being moved then would go on with words
+  // read for the BIST. The stream outputs take no word from that cycle until the engines are reset after
+  // the run, and such a block ends short.
+  logic bist_stop;                        // BIST has started since reset
+  logic release_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_stop <= 1'b0;
+    else if (bist_en)
+      bist_stop <= 1'b1;
+  end
+
+  assign release_open = !iso_block && !bist_stop;
+  assign sout0_wr_en   = release_sout0_wr & release_open;
   assign sout0_wr_data = release_sout0_data;
-  assign sout1_wr_en   = release_sout1_wr & ~iso_block;
+  assign sout1_wr_en   = release_sout1_wr & release_open;
   assign sout1_wr_data = release_sout1_data;
 
   // BANK PORTS

@@ -8,6 +8,7 @@ module itx_packet_builder
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          iso_block,
+  input  logic                          bist_en,
 
   // CYCLE TIME
   input  logic [31:0]                   cycle_time_core,
@@ -56,6 +57,8 @@ module itx_packet_builder
   // DBC UPDATE
   output logic                          itx_dbc_sample,
   output logic [4:0]                    itx_dbc_sample_index,
+  output logic                          itx_drop_sample,    // the drop engine takes ctx_dbc
+  output logic [4:0]                    itx_drop_sample_index,
   output logic                          itx_dbc_wr,
   output logic [4:0]                    itx_dbc_index,
   output logic [7:0]                    itx_dbc_value,
@@ -94,7 +97,8 @@ module itx_packet_builder
     WORD_DATA,
     WORD_DATA_CRC,
     WORD_MARKER,
-    WORD_STAMP
+    WORD_STAMP,
+    WORD_CUT
   } word_kind_t;
 
   build_state_t state;
@@ -132,7 +136,6 @@ module itx_packet_builder
   logic [INDEX_BITS-1:0]   scan_index;
   logic [NUM_CHANNELS-1:0] scan_select;       // one-hot copy of scan_index
   logic                    scan_usable;
-  logic                    scan_last;
   logic                    scan_dropping;    // a drop of a stale round is pending here
   logic [5:0]              packet_channel;
   logic [1:0]              packet_speed;
@@ -154,8 +157,35 @@ module itx_packet_builder
   logic [8:0]              packet_offset;
   logic [7:0]              packet_blocks;
 
-  assign scan_usable = |(scan_select & ctx_enable & ~ctx_direction);
-  assign scan_last = scan_select[NUM_CHANNELS-1];
+  // CONTEXT PICK
+  // The scan jumps straight to the lowest transmit context above the current one, so that the first
+  // packet of a round starts at the same time whatever its context number.
+  logic [NUM_CHANNELS-1:0] transmit_mask;
+  logic [NUM_CHANNELS-1:0] first_pick;
+  logic [NUM_CHANNELS-1:0] later_mask;
+  logic [NUM_CHANNELS-1:0] next_pick;
+  logic [INDEX_BITS-1:0]   first_pick_index;
+  logic [INDEX_BITS-1:0]   next_pick_index;
+  logic                    later_any;
+
+  assign transmit_mask = ctx_enable & ~ctx_direction;
+  assign first_pick = transmit_mask & (~transmit_mask + NUM_CHANNELS'(1));
+  assign later_mask = transmit_mask & ~(scan_select | (scan_select - NUM_CHANNELS'(1)));
+  assign next_pick = later_mask & (~later_mask + NUM_CHANNELS'(1));
+  assign later_any = |later_mask;
+
+  always_comb begin
+    first_pick_index = '0;
+    next_pick_index = '0;
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      if (first_pick[n])
+        first_pick_index = INDEX_BITS'(n);
+      if (next_pick[n])
+        next_pick_index = INDEX_BITS'(n);
+    end
+  end
+
+  assign scan_usable = |(scan_select & transmit_mask);
 
   localparam int FIELD_BITS = 120;
 
@@ -464,6 +494,8 @@ module itx_packet_builder
   assign release_index = build_release ? build_release_index : drop_index;
   assign release_offset = build_release ? build_release_offset : drop_engine_offset;
   assign release_count = build_release ? build_release_count : drop_blocks;
+  assign itx_drop_sample = (drop_state == DROP_COUNT);
+  assign itx_drop_sample_index = drop_index;
   assign itx_dbc_wr = build_dbc_wr || drop_fire;
   assign itx_dbc_index = build_dbc_wr ? build_dbc_index : drop_index;
   assign itx_dbc_value = build_dbc_wr ? build_dbc_value : drop_dbc + drop_blocks;
@@ -503,6 +535,27 @@ module itx_packet_builder
     end
   end
 
+  // BIST CUT
+  // BIST takes the banks in the cycle that it starts, so a data read then on the bank pins reads for the
+  // BIST. From that cycle on the builder issues no word until the engines are reset after the run. A packet
+  // caught with its first word issued and its data CRC not yet issued ends with a last word that holds the
+  // running CRC uninverted, which is never the right CRC, so no receiver takes it. That word replaces the
+  // data read on the pins, or follows the words issued before.
+  logic bist_stop;                        // BIST has started since reset
+  logic stopped;
+  logic packet_open;                      // first word issued, data CRC not yet
+  logic cut_stage1;
+  logic cut_issue;
+
+  assign stopped = bist_en || bist_stop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_stop <= 1'b0;
+    else if (bist_en)
+      bist_stop <= 1'b1;
+  end
+
   // ISSUE
   logic        issue;
   logic        issue_read;
@@ -518,13 +571,13 @@ module itx_packet_builder
     issue_offset = read_offset;
     case (state)
       BUILD_STAMP_READ: begin
-        issue = !iso_block;
-        issue_read = !iso_block;
+        issue = !iso_block && !stopped;
+        issue_read = !iso_block && !stopped;
         issue_kind = WORD_STAMP;
         issue_offset = syt_offset;
       end
       BUILD_EMIT: begin
-        issue = room_ok && !abandon;
+        issue = room_ok && !abandon && !stopped;
         case (emit_count)
           2'd0: begin
             issue_kind = WORD_HEADER;
@@ -544,16 +597,16 @@ module itx_packet_builder
         endcase
       end
       BUILD_READ: begin
-        issue = room_ok && !abandon;
-        issue_read = room_ok && !abandon;
+        issue = room_ok && !abandon && !stopped;
+        issue_read = room_ok && !abandon && !stopped;
         issue_kind = WORD_DATA;
       end
       BUILD_DATA_CRC: begin
-        issue = room_ok && !abandon;
+        issue = room_ok && !abandon && !stopped;
         issue_kind = WORD_DATA_CRC;
       end
       BUILD_MARKER: begin
-        issue = room_ok && !round_stale;
+        issue = room_ok && !round_stale && !stopped;
         issue_kind = WORD_MARKER;
         issue_word = {28'd0, round_count[3:0]};
       end
@@ -605,8 +658,8 @@ module itx_packet_builder
             round_count <= cycle_count;
           end else if (round_due) begin
             round_count <= cycle_count;
-            scan_index <= '0;
-            scan_select <= NUM_CHANNELS'(1);
+            scan_index <= first_pick_index;
+            scan_select <= first_pick;
             if (any_transmit)
               state <= BUILD_SCAN;
           end
@@ -619,12 +672,11 @@ module itx_packet_builder
             state <= BUILD_SCAN;
           else if (scan_usable)
             state <= BUILD_SETUP;
-          else if (scan_last)
+          else if (later_any) begin
+            scan_index <= next_pick_index;
+            scan_select <= next_pick;
+          end else
             state <= BUILD_MARKER;
-          else begin
-            scan_index <= scan_index + 1'b1;
-            scan_select <= scan_select << 1;
-          end
         end
 
         // A stale round's packet needs no walk, only its block count.
@@ -752,12 +804,12 @@ module itx_packet_builder
           build_dbc_value <= packet_dbc + block_count;
           if (round_stale) begin
             state <= BUILD_IDLE;
-          end else if (scan_last) begin
-            state <= BUILD_MARKER;
-          end else begin
-            scan_index <= scan_index + 1'b1;
-            scan_select <= scan_select << 1;
+          end else if (later_any) begin
+            scan_index <= next_pick_index;
+            scan_select <= next_pick;
             state <= BUILD_SCAN;
+          end else begin
+            state <= BUILD_MARKER;
           end
         end
 
@@ -783,6 +835,18 @@ module itx_packet_builder
   word_kind_t stage4_kind;
   logic       stage1_valid;
 
+  assign cut_stage1 = bist_en && stage1_valid && (stage1_kind == WORD_DATA);
+  assign cut_issue = stopped && packet_open && !cut_stage1 && room_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      packet_open <= 1'b0;
+    else if (cut_stage1 || cut_issue || abandon || (issue && issue_kind == WORD_DATA_CRC))
+      packet_open <= 1'b0;
+    else if (issue && issue_kind == WORD_HEADER)
+      packet_open <= 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -791,7 +855,7 @@ module itx_packet_builder
       stage4_valid <= 1'b0;
       read_req <= 1'b0;
     end else begin
-      stage1_valid <= issue;
+      stage1_valid <= issue || cut_issue;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
@@ -799,13 +863,19 @@ module itx_packet_builder
     end
   end
 
+  word_kind_t issue_or_cut_kind;
+  word_kind_t stage1_or_cut_kind;
+
+  assign issue_or_cut_kind = cut_issue ? WORD_CUT : issue_kind;
+  assign stage1_or_cut_kind = cut_stage1 ? WORD_CUT : stage1_kind;
+
   assign stamp_arrived = stage4_valid && (stage4_kind == WORD_STAMP);
 
   // CYCLE 1, ADDRESS TO BANK
   logic [31:0] stage1_word;
 
   always_ff @(posedge clk) begin
-    stage1_kind <= issue_kind;
+    stage1_kind <= issue_or_cut_kind;
     stage1_word <= issue_word;
     if (issue_read) begin
       read_bank <= packet_bank;
@@ -820,7 +890,7 @@ module itx_packet_builder
   logic [1:0]  stage3_bank;
 
   always_ff @(posedge clk) begin
-    stage2_kind <= stage1_kind;
+    stage2_kind <= stage1_or_cut_kind;
     stage2_word <= stage1_word;
     stage2_bank <= read_bank;
     stage3_kind <= stage2_kind;
@@ -873,6 +943,7 @@ module itx_packet_builder
       WORD_HEADER:     txiso_wr_data <= {round_count[3:0], packet_speed, TAG_FIRST, stage4_word};
       WORD_HEADER_CRC: txiso_wr_data <= {4'd0, 2'b00, TAG_MIDDLE, ~crc};
       WORD_DATA_CRC:   txiso_wr_data <= {4'd0, 2'b00, TAG_LAST, ~crc};
+      WORD_CUT:        txiso_wr_data <= {4'd0, 2'b00, TAG_LAST, crc};
       WORD_MARKER:     txiso_wr_data <= {stage4_word[3:0], 2'b00, TAG_MARKER, 32'd0};
       default:         txiso_wr_data <= {4'd0, 2'b00, TAG_MIDDLE, stage4_word};
     endcase

@@ -270,6 +270,8 @@ module piombino #(
   // CONTEXT UPDATES
   logic                          itx_dbc_sample;
   logic [4:0]                    itx_dbc_sample_index;
+  logic                          itx_drop_sample;
+  logic [4:0]                    itx_drop_sample_index;
   logic                          irx_dbc_sample;
   logic [4:0]                    irx_dbc_sample_index;
   logic                          itx_dbc_wr;
@@ -727,6 +729,8 @@ module piombino #(
     .irx_dbc_value      (irx_dbc_value),
     .itx_dbc_sample     (itx_dbc_sample),
     .itx_dbc_sample_index(itx_dbc_sample_index),
+    .itx_drop_sample    (itx_drop_sample),
+    .itx_drop_sample_index(itx_drop_sample_index),
     .irx_dbc_sample     (irx_dbc_sample),
     .irx_dbc_sample_index(irx_dbc_sample_index),
     .itx_overrun_inc    (itx_overrun_inc),
@@ -782,6 +786,8 @@ module piombino #(
     .ctx_transfer_delay   (ctx_transfer_delay),
     .itx_dbc_sample       (itx_dbc_sample),
     .itx_dbc_sample_index (itx_dbc_sample_index),
+    .itx_drop_sample      (itx_drop_sample),
+    .itx_drop_sample_index(itx_drop_sample_index),
     .itx_dbc_wr           (itx_dbc_wr),
     .itx_dbc_index        (itx_dbc_index),
     .itx_dbc_value        (itx_dbc_value),
