@@ -1125,6 +1125,12 @@
     bist_in_async_packet(1, 64, 65);
     bist_in_async_packet(0, 151, 300);
     bist_in_async_packet(0, 163, 528);
+
+    // BIST in an isochronous packet on the bus
+    note("bist: a run started in an isochronous packet at S100 leaves it whole or unreadable, never wrong with good CRCs");
+    bist_in_iso_packet(1, 8, 8, 144);
+    bist_in_iso_packet(13, 11, 10, 174);
+    bist_in_iso_packet(4, 14, 11, 199);
   endtask
 
   // LINK POWER (R10)

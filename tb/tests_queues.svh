@@ -562,3 +562,196 @@
       fail($sformatf("%s: %0d more packets after the request that followed the run", what, async_from_link.size()));
     async_from_link = {};
   endtask
+
+  // BIST IN A TRANSMITTED ISOCHRONOUS PACKET
+  // A transmit context on channel 7 sends a full-rate burst of MAX_BLOCKS blocks in one S100 packet, and the CONTROL
+  // write that starts BIST completes when a set number of its bytes are on the bus. The link may send the packet as
+  // written, or end it so that no receiver takes it. Any packet of the context with good CRCs, this one or a later
+  // one, must carry only blocks that were written to the context.
+  localparam int BIST_ISO_CHANNEL = 7;
+
+  function automatic string block_words(bus_packet packet, int first_quadlet, int dbs);
+    string words;
+    words = "";
+    for (int index = 0; index < dbs; index++)
+      words = {words, index == 0 ? "" : " ", $sformatf("%08h", packet.quadlet(first_quadlet + index))};
+    return words;
+  endfunction
+
+  function automatic string written_words(int n, int seq, int dbs);
+    string words;
+    words = "";
+    for (int index = 0; index < dbs; index++)
+      words = {words, index == 0 ? "" : " ", $sformatf("%08h", block_quadlet(0, n, seq, index))};
+    return words;
+  endfunction
+
+  task automatic bist_in_iso_packet(int n, int dbs, int max_blocks, int bytes_on_bus);
+    context_t c;
+    bus_packet previous;
+    bus_packet sent;
+    bus_packet packet;
+    quadlet_t q0;
+    quadlet_t head;
+    logic [31:0] result;
+    string what;
+    string shape;
+    string outcome;
+    int quadlets;
+    int first_seq;
+    int next_seq;
+    int seq;
+    int blocks;
+    int base;
+    int waited;
+    int bytes_at_write;
+    int bad_blocks;
+    int first_bad;
+    int later;
+    watchdog_ns = $realtime + 1500000.0;
+    what = $sformatf("BIST in an S100 packet of context %0d (DBS %0d, %0d blocks) at byte %0d", n, dbs, max_blocks,
+                     bytes_on_bus);
+    quadlets = 5 + dbs * max_blocks;
+    c = tx_context(n);
+    c.channel = BIST_ISO_CHANNEL;
+    c.speed = S100;
+    c.dbs = dbs;
+    c.max_blocks = max_blocks;
+    c.enable = 1'b1;
+    traffic_unchecked = 1;
+    iso_captured = {};
+    iso_capture = 1;
+    configure_context(n, c);
+
+    // full-rate burst, whole before the next cycle boundary
+    if (next_boundary() - $realtime < 40000.0)
+      wait_cycle_starts(1);
+    first_seq = tx_source_seq[n];
+    for (int block = 0; block < max_blocks; block++) begin
+      if (c.port)
+        source1.push_block(n, tx_source_seq[n], dbs);
+      else
+        source0.push_block(n, tx_source_seq[n], dbs);
+      tx_source_seq[n]++;
+    end
+    while (source0.backlog() > 0 || source1.backlog() > 0)
+      wait_cycles(20);
+    if (next_boundary() - $realtime < ROUND_MARGIN_NS)
+      fail($sformatf("%s: the burst ended %0.0f ns before the cycle boundary", what, next_boundary() - $realtime));
+
+    // packet start
+    wait_until(next_boundary());
+    wait_cycle_starts(1);
+    previous = phy.link_packet;
+    waited = 0;
+    while (!(phy.link_packet != previous && phy.link_packet.request == REQ_ISO && phy.link_packet.bytes.size() >= 4)
+           && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    sent = phy.link_packet;
+    q0 = sent.quadlet(0);
+    if (waited == 2000 || int'(q0[13:8]) != BIST_ISO_CHANNEL || int'(q0[31:16]) != 4 * (quadlets - 3)) begin
+      fail($sformatf("%s: the round's packet starts %08h, expected channel %0d and data_length %0d", what, q0,
+                     BIST_ISO_CHANNEL, 4 * (quadlets - 3)));
+      disable_grace[n] = 1;
+      enable_context(n, 0);
+      iso_capture = 0;
+      iso_captured = {};
+      traffic_unchecked = 0;
+      return;
+    end
+
+    // BIST_START write, started 29 bytes ahead
+    while (sent.bytes.size() < bytes_on_bus - 29 && !sent.done)
+      wait_cycles(1);
+    if (sent.done)
+      fail($sformatf("%s: the packet ended after %0d bytes, before BIST was started", what, sent.bytes.size()));
+    phy.reset_window = 1;
+    fork
+      run_bist(0, result);
+      begin
+        @(posedge spi_cs_n);
+        bytes_at_write = sent.bytes.size();
+      end
+    join
+    if (result !== 32'h8000_0000)
+      fail($sformatf("%s: BIST_RESULT %08h", what, result));
+    while (!sent.done)
+      wait_cycles(16);
+
+    // one round after the run
+    wait_cycle_starts(1);
+    wait_cycles(400);
+    phy.reset_window = 0;
+    iso_capture = 0;
+
+    // packet on the bus at the write
+    if (!whole_iso_packet(sent, shape)) begin
+      outcome = $sformatf("not taken (%s)", shape);
+    end else if (sent.quadlets() != quadlets) begin
+      fail($sformatf("%s: the link sent %0d quadlets with good header and data CRCs where %0d were written", what,
+                     sent.quadlets(), quadlets));
+      outcome = "wrong length";
+    end else begin
+      bad_blocks = 0;
+      first_bad = -1;
+      for (int block = 0; block < max_blocks; block++) begin
+        base = 4 + block * dbs;
+        if (block_words(sent, base, dbs) != written_words(n, first_seq + block, dbs)) begin
+          bad_blocks++;
+          if (first_bad < 0)
+            first_bad = block;
+        end
+      end
+      if (bad_blocks > 0) begin
+        fail($sformatf("%s: the link sent all %0d quadlets with good header and data CRCs, and %0d of %0d blocks differ from those written",
+                       what, sent.quadlets(), bad_blocks, max_blocks));
+        fail($sformatf("%s: block %0d of %0d is %s, written as %s", what, first_bad + 1, max_blocks,
+                       block_words(sent, 4 + first_bad * dbs, dbs), written_words(n, first_seq + first_bad, dbs)));
+        outcome = "sent with good CRCs over unwritten words";
+      end else begin
+        outcome = "sent as written";
+      end
+    end
+
+    // later packets of the context
+    next_seq = first_seq + (outcome == "sent as written" ? max_blocks : 0);
+    later = 0;
+    foreach (iso_captured[index]) begin
+      packet = iso_captured[index];
+      if (packet == sent || packet.start_time < sent.start_time)
+        continue;
+      q0 = packet.quadlet(0);
+      if (int'(q0[13:8]) != BIST_ISO_CHANNEL || !whole_iso_packet(packet, shape))
+        continue;
+      later++;
+      if ((packet.quadlets() - 5) % dbs != 0) begin
+        fail($sformatf("%s: a later packet of %0d quadlets with good CRCs is not whole blocks of DBS %0d", what,
+                       packet.quadlets(), dbs));
+        continue;
+      end
+      blocks = (packet.quadlets() - 5) / dbs;
+      for (int block = 0; block < blocks; block++) begin
+        base = 4 + block * dbs;
+        head = packet.quadlet(base);
+        seq = int'(head[23:0]);
+        if (head[31:24] != {3'b000, 5'(n)} || seq < next_seq || seq >= first_seq + max_blocks
+            || block_words(packet, base, dbs) != written_words(n, seq, dbs)) begin
+          fail($sformatf("%s: a packet %0.0f us after the one at the write carries %s as block %0d of %0d with good CRCs, not a written block",
+                         what, (packet.start_time - sent.start_time) / 1000.0, block_words(packet, base, dbs), block + 1,
+                         blocks));
+          break;
+        end
+        next_seq = seq + 1;
+      end
+    end
+    note($sformatf("%s: write completed with %0d bytes on the bus, packet %s, %0d later packets with good CRCs", what,
+                   bytes_at_write, outcome, later));
+
+    // The round after the run is on the bus already, so the context is quiet once disabled.
+    disable_grace[n] = 1;
+    enable_context(n, 0);
+    iso_captured = {};
+    traffic_unchecked = 0;
+  endtask
