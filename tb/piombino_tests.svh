@@ -909,6 +909,7 @@
     iso_request_after_cut_round();
     iso_request_after_stalled_round(2);
     iso_request_after_stalled_round(16);
+    iso_request_high_contexts(11, 15);
     fair_request_before_ack_sweep();
     fair_requests_in_accesses();
   endtask

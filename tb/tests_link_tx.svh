@@ -403,6 +403,91 @@
     close_loss_window();
   endtask
 
+  // ISOREQ FOR HIGH CONTEXT NUMBERS
+  // The stalled round case with two high transmit contexts and none below them, so the builder has far to go
+  // before the first packet of a round. Two good cycle starts follow sent rounds, then every other one has a
+  // wrong header CRC. The IsoReq after every good cycle start must start within five SYSCLK cycles.
+  // The latency moves with the phase of the core clock to SYSCLK, which drifts by about a twelfth of a core
+  // period each cycle, so seven stalled rounds are taken to cover most phases.
+  task automatic iso_request_high_contexts(int first, int second);
+    context_t c;
+    int numbers[2];
+    int packets[2];
+    int latencies[$];
+    longint last_bytes[$];
+    string list;
+    int speed;
+    real delay_ns;
+    int measured;
+    string round;
+    restart_link(0);
+    speed = phy.cycle_start_speed;
+    delay_ns = phy.cycle_start_delay_ns;
+    phy.cycle_start_speed = S400;
+    phy.cycle_start_delay_ns = 0.0;
+    numbers = '{first, second};
+    foreach (numbers[index]) begin
+      c = tx_context(numbers[index]);
+      c.port = index;
+      c.dbs = 2;
+      c.bank = index;
+      c.base = 0;
+      c.size = 128;
+      c.max_blocks = 4;
+      c.speed = S400;
+      c.enable = 1'b1;
+      configure_context(numbers[index], c);
+      start_tx_stream(numbers[index], 2, 300.0 + 150.0 * index);
+    end
+    wait_cycle_starts(2);
+    wait_cycles(200);
+    foreach (numbers[index])
+      packets[index] = tx_packets[numbers[index]];
+
+    // two sent rounds, then bad and good cycle starts in turn
+    for (int step = 0; step < 9; step++) begin
+      if (step >= 2)
+        phy.bad_cycle_start_crc = 1;
+      measured = phy.r3_latency.size();
+      wait_cycle_starts(1);
+      last_bytes.push_back(phy.cycle_start_last_byte);
+      wait_cycles(200);
+      latencies.push_back(phy.r3_latency.size() == measured ? -1 : phy.r3_latency[measured]);
+    end
+
+    list = "";
+    foreach (latencies[index])
+      list = {list, $sformatf(" %0d", latencies[index])};
+    note($sformatf("IsoReq for contexts %0d and %0d: start bit latencies%s (first two after sent rounds)", first,
+                   second, list));
+    foreach (latencies[index]) begin
+      round = index < 2 ? "sent" : "stalled";
+      if (latencies[index] < 0)
+        fail($sformatf("IsoReq for contexts %0d and %0d: none after good cycle start %0d", first, second, index));
+      else if (latencies[index] > 5 || latencies[index] < 1)
+        fail($sformatf("IsoReq for contexts %0d and %0d after a %s round: start bit %0d SYSCLK cycles after the last byte of good cycle start %0d (edges %0d and %0d), limit 5",
+                       first, second, round, latencies[index], index, last_bytes[index],
+                       last_bytes[index] + latencies[index]));
+    end
+    foreach (numbers[index])
+      if (tx_packets[numbers[index]] == packets[index])
+        fail($sformatf("IsoReq for contexts %0d and %0d: context %0d sent no whole packet in the measured cycles", first,
+                       second, numbers[index]));
+
+    // close
+    phy.r3_latency = {};
+    phy.r3_speed = {};
+    phy.cycle_start_speed = speed;
+    phy.cycle_start_delay_ns = delay_ns;
+    stop_streams();
+    foreach (numbers[index]) begin
+      disable_grace[numbers[index]] = 1;
+      enable_context(numbers[index], 0);
+    end
+    wait_cycle_starts(1);
+    close_loss_window();
+  endtask
+
   // ISOCHRONOUS RESET AGAINST A WAITING PACKET
   // The round's packet of a DBS 30 context at S200 waits in the FIFO for a cycle start 7.7 us after the cycle
   // begin, and CONTROL.ISO_RESET lands while it waits. Every packet sent must be whole.
