@@ -855,7 +855,7 @@
     note("phy_timing: FairReq at a cycle start and before an ImmReq, held IsoReq grants, IsoReq after a dropped or stalled round");
     note("phy_timing: cycle lost without a cycle start, LREQ rules during a received cycle start");
     note("phy_timing: register reads and fair requests arriving during a cycle start wait behind the IsoReq");
-    watchdog_ns = 15000000.0;
+    watchdog_ns = 18000000.0;
     chip_reset(200.0);
     wait_cycles(4);
     phy.cycle_start_delay_ns = 4000.0;
@@ -910,6 +910,7 @@
     iso_request_after_stalled_round(2);
     iso_request_after_stalled_round(16);
     iso_request_high_contexts(11, 15);
+    iso_request_high_contexts(14, 15);
     fair_request_before_ack_sweep();
     fair_requests_in_accesses();
   endtask
