@@ -314,8 +314,10 @@ and counted as an overrun, with ``ready`` high.
 
 An output port sends a block as the tag byte (``start`` = 1, the receive context number) and then its DBS x 4 data
 bytes, one byte a cycle with ``valid`` = 1. Output ports have no ready: the host accepts every byte. An output
-port shows whole blocks only. At an isochronous reset a block that has begun on the port is finished, blocks not
-begun are dropped, and no block begins while CONTROL.ISO_RESET reads 1.
+port shows whole blocks only, except at a BIST start. At an isochronous reset a block that has begun on the port is
+finished, blocks not begun are dropped, and no block begins while CONTROL.ISO_RESET reads 1. A block being moved to
+the port when BIST starts ends short after the bytes read before the start, and the next block on the port begins
+with its tag byte as usual.
 
 Isochronous transmit
 --------------------

@@ -62,7 +62,8 @@ module iso_rx
   input  logic                          bist_we,
   input  logic [8:0]                    bist_addr,
   input  logic [31:0]                   bist_wdata,
-  output logic [127:0]                  irx_bist_rdata
+  output logic [127:0]                  irx_bist_rdata,
+  output logic                          bist_cut           // stream outputs cut by a BIST start
 );
 
   localparam int INDEX_BITS = $clog2(NUM_CHANNELS);
@@ -629,7 +630,8 @@ module iso_rx
   // BIST CUT
   // BIST takes the banks in the cycle that it starts, so a block being moved then would go on with words
   // read for the BIST. The stream outputs take no word from that cycle until the engines are reset after
-  // the run, and such a block ends short.
+  // the run, and such a block ends short. The output ports learn of the cut through bist_cut, so that the
+  // isochronous reset does not wait for the rest of that block.
   logic bist_stop;                        // BIST has started since reset
   logic release_open;
 
@@ -641,6 +643,7 @@ module iso_rx
   end
 
   assign release_open = !iso_block && !bist_stop;
+  assign bist_cut = bist_stop;
   assign sout0_wr_en   = release_sout0_wr & release_open;
   assign sout0_wr_data = release_sout0_data;
   assign sout1_wr_en   = release_sout1_wr & release_open;

@@ -651,6 +651,17 @@ module piombino #(
     .core_rd_empty(sin1_rd_empty)
   );
 
+  // The BIST cut flag is set once at a BIST start and cleared by the isochronous reset after the run.
+  logic irx_bist_cut;
+  logic sout_cut;
+
+  sync_2ff #(.WIDTH(1)) u_sync_sout_cut (
+    .clk   (clk_sys),
+    .rst_n (rst_sys_n),
+    .d     (irx_bist_cut),
+    .q     (sout_cut)
+  );
+
   stream_out u_sout0 (
     .clk         (clk_sys),
     .rst_n       (rst_sys_n),
@@ -659,6 +670,7 @@ module piombino #(
     .port_start  (sout0_start_out),
     .sout_hold   (sin_hold),
     .sout_held   (sout0_held),
+    .sout_cut    (sout_cut),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .iso_block   (iso_block),
@@ -675,6 +687,7 @@ module piombino #(
     .port_start  (sout1_start_out),
     .sout_hold   (sin_hold),
     .sout_held   (sout1_held),
+    .sout_cut    (sout_cut),
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .iso_block   (iso_block),
@@ -684,7 +697,7 @@ module piombino #(
   );
 
   // An isochronous reset waits for both input ports to stop and for both output ports to finish
-  // the block they have begun.
+  // the block they have begun, or after a BIST start to send what they hold of it.
   assign stream0_held = sin0_held & sout0_held;
   assign stream1_held = sin1_held & sout1_held;
 
@@ -868,7 +881,8 @@ module piombino #(
     .bist_we              (bist_we),
     .bist_addr            (bist_addr),
     .bist_wdata           (bist_wdata),
-    .irx_bist_rdata       (irx_bist_rdata)
+    .irx_bist_rdata       (irx_bist_rdata),
+    .bist_cut             (irx_bist_cut)
   );
 
   // SPI AND REGISTERS

@@ -11,6 +11,7 @@ module stream_out (
   // ISO RESET HOLD
   input  logic        sout_hold,
   output logic        sout_held,
+  input  logic        sout_cut,             // the core cut the open block at a BIST start
 
   // CORE SIDE
   input  logic        clk_core,
@@ -66,7 +67,8 @@ module stream_out (
   // back to back and the crossing of that word would otherwise open a gap after the tag byte. A block
   // whose tag has left is sent to its last word, also under the hold, and the port then reports itself
   // held. Under the hold no tag is sent, and a held tag and every word outside an open block are
-  // discarded, so that only whole blocks leave the port.
+  // discarded, so that only whole blocks leave the port. A block cut by a BIST start gets no more words,
+  // so the port reports itself held once it has sent what its FIFO holds.
   assign head_tag   = ~rd_empty & rd_data[32];
   assign head_data  = ~rd_empty & ~rd_data[32];
   assign word_idle  = (bytes_left_q == 2'd0);
@@ -104,7 +106,7 @@ module stream_out (
     if (!rst_n)
       held_q <= 1'b0;
     else
-      held_q <= sout_hold & ~block_open & word_idle;
+      held_q <= sout_hold & (~block_open | (sout_cut & rd_empty)) & word_idle;
   end
 
   assign sout_held = held_q;

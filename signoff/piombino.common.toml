@@ -74,6 +74,11 @@ reason = "Gray FIFO pointers, request and acknowledge toggles, event toggles, an
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_irx.bist_stop_reg"]
+reason = "the receive engine's BIST cut flag, set once at a BIST start and cleared by the isochronous reset after the run, into a sync_2ff on SYSCLK for the output ports' hold"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["rxreq_freed_gray[*]_reg", "rxrsp_freed_gray[*]_reg"]
 reason = "counts of receive queue quadlets freed by host reads, Gray-coded from a counter that steps at most once per core cycle, each bit into a sync_2ff"
 
