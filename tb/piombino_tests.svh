@@ -1125,6 +1125,9 @@
     bist_in_async_packet(1, 64, 65);
     bist_in_async_packet(0, 151, 300);
     bist_in_async_packet(0, 163, 528);
+
+    // BIST while blocks go out on the stream outputs
+    bist_in_stream_output();
   endtask
 
   // LINK POWER (R10)

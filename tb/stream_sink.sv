@@ -19,6 +19,8 @@ module stream_sink
   bit scan_mode = 0;                   // the data pads carry scan outputs
   bit armed = 0;                       // set once the chip reset has acted
   output_block_t current;
+  bit logging = 0;                     // every byte with valid goes to byte_log
+  logic [8:0] byte_log[$];             // {start, data}
 
   function automatic void fail(string message);
     if (scan_mode)
@@ -73,6 +75,10 @@ module stream_sink
         fail($sformatf("gap inside the block of context %0d after %0d bytes", current.ctx, assembly.size()));
     end
   end
+
+  always @(negedge clk)
+    if (armed && logging && valid === 1'b1)
+      byte_log.push_back({start === 1'b1, data});
 
   // A chip reset (rst_n) ends the block on the port, whose other bytes never come.
   function automatic void flush();

@@ -145,3 +145,293 @@
       fail($sformatf("RX_REENABLE: %0d DBC discontinuities in a stream whose DBC never jumps", status[23:16]));
     enable_context(RESTART_CONTEXT, 0);
   endtask
+
+  // BIST AGAINST THE STREAM OUTPUTS
+  // Contexts 10 (sout0) and 15 (sout1) each get one block of DBS 120, due 120 ticks apart, while transmit context 1
+  // sends 125 quadlets at S100, which delays the engines' block. The CONTROL write that starts BIST completes about
+  // 6.4 us after the sout0 tag, when sout0 is about two thirds through its block and sout1 about one sixth. Every
+  // byte on the two ports must belong, in order, to a block that the PHY sent. A block may end short or come whole,
+  // but never with other words and never twice. A block sent to each context after the run must come out whole.
+  localparam int STREAM_BIST_DBS = 120;
+  localparam int STREAM_BIST_SPACING = 120;          // ticks between the two blocks' presentation times
+  localparam real STREAM_BIST_LEAD_NS = 4000.0;      // sout0 tag to the start of the CONTROL frame
+  localparam int STREAM_BIST_AFTER_TICKS = 1000;
+  localparam int STREAM_BIST_TX_CONTEXT = 1;
+  localparam int STREAM_BIST_TX_DBS = 12;
+  localparam int STREAM_BIST_TX_BLOCKS = 10;
+
+  int stream_bist_last[2];              // last block delivered on each port, else -1
+  int stream_bist_bytes[longint];       // data bytes delivered, by rx_key
+
+  function automatic int stream_bist_context(int port);
+    return port ? 15 : 10;
+  endfunction
+
+  function automatic void stream_log(int port, output logic [8:0] bytes[$]);
+    if (port)
+      bytes = sink1.byte_log;
+    else
+      bytes = sink0.byte_log;
+  endfunction
+
+  // Data bytes of the block under way on a port, or -1 when its last block is whole.
+  function automatic int stream_bytes_open(int port);
+    logic [8:0] log[$];
+    int count;
+    stream_log(port, log);
+    count = 0;
+    for (int index = log.size() - 1; index >= 0; index--) begin
+      if (log[index][8])
+        return count < 4 * STREAM_BIST_DBS ? count : -1;
+      count++;
+    end
+    return -1;
+  endfunction
+
+  // A quadlet as delivered, with dashes for the bytes that never came.
+  function automatic string delivered_word(logic [7:0] bytes[$], int index);
+    string text;
+    text = "";
+    for (int offset = 0; offset < 4; offset++)
+      if (4 * index + offset < bytes.size())
+        text = {text, $sformatf("%02h", bytes[4 * index + offset])};
+      else
+        text = {text, "--"};
+    return text;
+  endfunction
+
+  function automatic bit word_matches(logic [7:0] bytes[$], int index, quadlet_t expected);
+    for (int offset = 0; offset < 4 && 4 * index + offset < bytes.size(); offset++)
+      if (bytes[4 * index + offset] !== expected[31 - 8 * offset -: 8])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic stream_bist_block(int port, int tag, logic [7:0] bytes[$]);
+    string shape;
+    string got;
+    string expected;
+    int n;
+    int seq;
+    int wrong;
+    int first_wrong;
+    n = stream_bist_context(port);
+    if (tag != n) begin
+      fail($sformatf("BIST in stream output: sout%0d sent tag %02h and %0d bytes, expected context %0d", port, tag,
+                     bytes.size(), n));
+      return;
+    end
+    if (bytes.size() == 0)
+      return;
+
+    // which block
+    seq = -1;
+    for (int candidate = stream_bist_last[port] + 1; candidate < rx_seq[n] && seq < 0; candidate++)
+      if (word_matches(bytes, 0, block_quadlet(1, n, candidate, 0)))
+        seq = candidate;
+    if (seq < 0) begin
+      if (stream_bist_last[port] >= 0 && word_matches(bytes, 0, block_quadlet(1, n, stream_bist_last[port], 0)))
+        fail($sformatf("BIST in stream output: sout%0d sent block %0d of context %0d again (%0d bytes)", port,
+                       stream_bist_last[port], n, bytes.size()));
+      else
+        fail($sformatf("BIST in stream output: sout%0d sent %0d bytes for context %0d starting %s, not a block received after block %0d",
+                       port, bytes.size(), n, delivered_word(bytes, 0), stream_bist_last[port]));
+      return;
+    end
+    stream_bist_last[port] = seq;
+    stream_bist_bytes[rx_key(n, seq)] = bytes.size();
+    if (bytes.size() > 4 * STREAM_BIST_DBS)
+      fail($sformatf("BIST in stream output: sout%0d sent %0d bytes for block %0d of context %0d, which has %0d",
+                     port, bytes.size(), seq, n, 4 * STREAM_BIST_DBS));
+    shape = bytes.size() >= 4 * STREAM_BIST_DBS ? "whole" : $sformatf("short, %0d of %0d bytes", bytes.size(),
+                                                                       4 * STREAM_BIST_DBS);
+
+    // words against those received
+    wrong = 0;
+    first_wrong = -1;
+    for (int index = 0; index < STREAM_BIST_DBS && 4 * index < bytes.size(); index++)
+      if (!word_matches(bytes, index, block_quadlet(1, n, seq, index))) begin
+        wrong++;
+        if (first_wrong < 0)
+          first_wrong = index;
+      end
+    if (wrong == 0)
+      return;
+    got = "";
+    expected = "";
+    for (int index = first_wrong; index < first_wrong + 4 && index < STREAM_BIST_DBS && 4 * index < bytes.size();
+         index++) begin
+      got = {got, index == first_wrong ? "" : " ", delivered_word(bytes, index)};
+      expected = {expected, index == first_wrong ? "" : " ", $sformatf("%08h", block_quadlet(1, n, seq, index))};
+    end
+    fail($sformatf("BIST in stream output: sout%0d block %0d of context %0d (%s) has %0d of %0d quadlets unlike those received",
+                   port, seq, n, shape, wrong, (bytes.size() + 3) / 4));
+    fail($sformatf("BIST in stream output: sout%0d block %0d quadlets %0d on are %s, received as %s", port, seq,
+                   first_wrong, got, expected));
+  endtask
+
+  task automatic stream_bist_check_port(int port);
+    logic [8:0] log[$];
+    logic [7:0] bytes[$];
+    int tag;
+    stream_log(port, log);
+    tag = -1;
+    for (int index = 0; index <= log.size(); index++) begin
+      if (index == log.size() || log[index][8]) begin
+        if (tag >= 0)
+          stream_bist_block(port, tag, bytes);
+        else if (bytes.size() > 0)
+          fail($sformatf("BIST in stream output: sout%0d sent %0d bytes before its first tag", port, bytes.size()));
+        if (index < log.size())
+          tag = int'(log[index][7:0]);
+        bytes = {};
+      end else begin
+        bytes.push_back(log[index][7:0]);
+      end
+    end
+  endtask
+
+  function automatic string stream_bist_outcome(int port, int seq);
+    longint key;
+    key = rx_key(stream_bist_context(port), seq);
+    if (!stream_bist_bytes.exists(key))
+      return "not sent";
+    if (stream_bist_bytes[key] >= 4 * STREAM_BIST_DBS)
+      return "whole";
+    return $sformatf("short after %0d bytes", stream_bist_bytes[key]);
+  endfunction
+
+  task automatic bist_in_stream_output();
+    context_t c;
+    logic [31:0] result;
+    realtime boundary;
+    realtime tag_time;
+    realtime write_time;
+    realtime pushed;
+    longint delay;
+    int n;
+    int before_seq[2];
+    int after_seq[2];
+    int bytes_at_write[2];
+    int bus_bytes;
+    int under_way;
+    watchdog_ns = $realtime + 1500000.0;
+    note("bist: a run started while blocks go out on both stream outputs cuts them or leaves them whole, never with other words");
+
+    // contexts
+    for (int port = 0; port < 2; port++) begin
+      n = stream_bist_context(port);
+      c = rx_context(n);
+      c.port = 1'(port);
+      c.dbs = STREAM_BIST_DBS;
+      c.bank = port ? 3 : 1;
+      c.base = 0;
+      c.size = 2 * (STREAM_BIST_DBS + 1);
+      c.syt_log2 = 0;
+      c.enable = 1'b1;
+      configure_context(n, c);
+      start_rx_stream(n, 1, 0);
+      stream_bist_last[port] = -1;
+    end
+    c = tx_context(STREAM_BIST_TX_CONTEXT);
+    c.speed = S100;
+    c.dbs = STREAM_BIST_TX_DBS;
+    c.max_blocks = STREAM_BIST_TX_BLOCKS;
+    c.enable = 1'b1;
+    configure_context(STREAM_BIST_TX_CONTEXT, c);
+    traffic_unchecked = 1;
+    sink0.byte_log = {};
+    sink1.byte_log = {};
+    sink0.logging = 1;
+    sink1.logging = 1;
+
+    // blocks due early in the next cycle, whose round sends the burst at S100
+    wait_cycle_starts(1);
+    boundary = next_boundary();
+    delay = longint'((boundary + 10000.0 - $realtime) / TICK_NS);
+    for (int port = 0; port < 2; port++) begin
+      n = stream_bist_context(port);
+      rebase_rx_stream(n, delay + port * STREAM_BIST_SPACING);
+      before_seq[port] = rx_seq[n];
+      phy.iso_queue.push_back(build_rx_packet(n, 1, FAULT_NONE));
+    end
+    for (int block = 0; block < STREAM_BIST_TX_BLOCKS; block++) begin
+      source0.push_block(STREAM_BIST_TX_CONTEXT, tx_source_seq[STREAM_BIST_TX_CONTEXT], STREAM_BIST_TX_DBS);
+      tx_source_seq[STREAM_BIST_TX_CONTEXT]++;
+    end
+
+    // sout0 tag
+    while (sink0.byte_log.size() == 0 && $realtime < boundary + 40000.0)
+      @(negedge phy_sysclk);
+    if (sink0.byte_log.size() == 0)
+      fail("BIST in stream output: no block on sout0 by 40 us after the cycle boundary");
+    tag_time = $realtime - SYSCLK_HIGH_NS;
+
+    // BIST_START write
+    wait_until(tag_time + STREAM_BIST_LEAD_NS);
+    phy.reset_window = 1;
+    sink0.reset_window = 1;
+    sink1.reset_window = 1;
+    fork
+      run_bist(0, result);
+      begin
+        @(posedge spi_cs_n);
+        write_time = $realtime;
+        for (int port = 0; port < 2; port++)
+          bytes_at_write[port] = stream_bytes_open(port);
+        bus_bytes = -1;
+        if (phy.link_packet != null && phy.link_packet.request == REQ_ISO && !phy.link_packet.done)
+          bus_bytes = phy.link_packet.bytes.size();
+      end
+    join
+    if (result !== 32'h8000_0000)
+      fail($sformatf("BIST in stream output: BIST_RESULT %08h", result));
+    wait_control_clear(CONTROL_ISO_RESET, 50000.0, "BIST in stream output: engines' reset after the run");
+    phy.reset_window = 0;
+
+    // a block on each port after the run
+    sink0.flush();
+    sink1.flush();
+    sink0.reset_window = 0;
+    sink1.reset_window = 0;
+    wait_cycle_starts(1);
+    pushed = $realtime;
+    for (int port = 0; port < 2; port++) begin
+      n = stream_bist_context(port);
+      rebase_rx_stream(n, STREAM_BIST_AFTER_TICKS);
+      after_seq[port] = rx_seq[n];
+      phy.iso_queue.push_back(build_rx_packet(n, 1, FAULT_NONE));
+    end
+    wait_until(pushed + STREAM_BIST_AFTER_TICKS * TICK_NS + 15000.0);
+    sink0.logging = 0;
+    sink1.logging = 0;
+
+    // bytes on the ports
+    stream_bist_bytes.delete();
+    for (int port = 0; port < 2; port++)
+      stream_bist_check_port(port);
+    // A block counts as under way while more of it is still to be read than the output FIFO holds.
+    under_way = 0;
+    for (int port = 0; port < 2; port++) begin
+      if (bytes_at_write[port] >= 0 && bytes_at_write[port] < 4 * STREAM_BIST_DBS - 80)
+        under_way++;
+      if (stream_bist_outcome(port, after_seq[port]) != "whole")
+        fail($sformatf("BIST in stream output: sout%0d block %0d, received after the run, %s", port,
+                       after_seq[port], stream_bist_outcome(port, after_seq[port])));
+    end
+    if (under_way == 0)
+      fail($sformatf("BIST in stream output: the write completed with sout0 at byte %0d and sout1 at byte %0d, so no block was under way",
+                     bytes_at_write[0], bytes_at_write[1]));
+    note($sformatf("BIST in stream output: write completed %0.0f ns after the sout0 tag, sout0 at byte %0d and sout1 at byte %0d of %0d, S100 packet at byte %0d of %0d; sout0 block %s, sout1 block %s",
+                   write_time - tag_time, bytes_at_write[0], bytes_at_write[1], 4 * STREAM_BIST_DBS, bus_bytes,
+                   4 * (5 + STREAM_BIST_TX_DBS * STREAM_BIST_TX_BLOCKS), stream_bist_outcome(0, before_seq[0]),
+                   stream_bist_outcome(1, before_seq[1])));
+
+    for (int port = 0; port < 2; port++)
+      enable_context(stream_bist_context(port), 0);
+    disable_grace[STREAM_BIST_TX_CONTEXT] = 1;
+    enable_context(STREAM_BIST_TX_CONTEXT, 0);
+    sink0.byte_log = {};
+    sink1.byte_log = {};
+    traffic_unchecked = 0;
+  endtask
