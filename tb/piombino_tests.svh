@@ -1133,6 +1133,9 @@
     bist_in_iso_packet(1, 8, 8, 144);
     bist_in_iso_packet(13, 11, 10, 174);
     bist_in_iso_packet(4, 14, 11, 199);
+
+    // BIST while blocks go out on the stream outputs
+    bist_in_stream_output();
   endtask
 
   // LINK POWER (R10)
