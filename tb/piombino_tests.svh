@@ -1659,6 +1659,7 @@
     stale_round_full_regions();
     stale_round_data_crc(S100);
     stale_round_data_crc(S400);
+    drop_after_cip0_write();
     print_traffic("contexts");
   endtask
 

@@ -855,3 +855,186 @@
     wait_cycle_starts(1);
     close_loss_window();
   endtask
+
+  // DROP BEFORE THE FIRST BUILD AFTER A CIP0 WRITE
+  // Twelve contexts get their registers while disabled, and are then enabled and given four blocks each within one
+  // cycle, so the round of the next cycle start is the first to reach them. Contexts 1 to 7 fill that cycle at S100
+  // and the next cycle begins near the end of context 7's packet, so context 9's packet is cut and those of contexts
+  // 11 to 15 are dropped before any packet of theirs was built. Every context's DBC must still count all four blocks.
+  localparam int DROP_CONTEXTS = 12;
+  localparam int DROP_BLOCKS = 4;
+
+  task automatic drop_after_cip0_write();
+    int numbers[DROP_CONTEXTS] = '{1, 2, 3, 4, 6, 7, 9, 11, 12, 13, 14, 15};
+    int sizes[DROP_CONTEXTS] = '{12, 13, 14, 15, 16, 16, 13, 14, 15, 16, 12, 13};
+    int written[DROP_CONTEXTS] = '{16, 32, 48, 64, 96, 112, 206, 255, 54, 245, 246, 241};
+    int first_seq[32];
+    int sent[32];
+    int after[32];
+    int checked[32];
+    int wrong[32];
+    int wrong_dbc[32];
+    int wrong_blocks[32];
+    int wrong_expected[32];
+    realtime wrong_time[32];
+    bit in_round[32];
+    bit early[32];
+    context_t c;
+    logic [31:0] status;
+    quadlet_t q0;
+    quadlet_t cip0;
+    realtime round_begin;
+    realtime stale_begin;
+    realtime last_start;
+    realtime last_end;
+    string shape;
+    int n;
+    int blocks;
+    int dbc;
+    int expected;
+    int seq;
+    watchdog_ns = $realtime + 2000000.0;
+    note("contexts: DBC advanced by the blocks of a packet dropped before the context's first build after a CTX_CIP0 write");
+    restart_link(0);
+    traffic_unchecked = 1;
+
+    // registers while disabled
+    foreach (numbers[k]) begin
+      n = numbers[k];
+      c = tx_context(n);
+      c.port = k % 2;
+      c.speed = n == 13 ? S200 : n == 14 ? S400 : S100;
+      c.dbs = sizes[k];
+      c.dbc = written[k];
+      c.max_blocks = DROP_BLOCKS;
+      c.bank = k % 4;
+      c.base = (k / 4) * 128;
+      c.size = 5 * (c.dbs + 1);
+      configure_context(n, c);
+    end
+
+    // enabled and filled between two rounds
+    wait_cycle_starts(1);
+    round_begin = next_boundary();
+    stale_begin = round_begin + CYCLE_NS;
+    foreach (numbers[k]) begin
+      n = numbers[k];
+      enable_context(n, 1);
+      first_seq[n] = tx_source_seq[n];
+      for (int block = 0; block < DROP_BLOCKS; block++) begin
+        if (contexts[n].port)
+          source1.push_block(n, tx_source_seq[n], contexts[n].dbs);
+        else
+          source0.push_block(n, tx_source_seq[n], contexts[n].dbs);
+        tx_source_seq[n]++;
+      end
+    end
+    while (source0.backlog() > 0 || source1.backlog() > 0)
+      wait_cycles(20);
+    foreach (numbers[k]) begin
+      read_context_status(numbers[k], status);
+      if (status[31:24] != DROP_BLOCKS)
+        fail($sformatf("CIP0 DROP: context %0d holds %0d blocks before its first round, expected %0d", numbers[k],
+                       status[31:24], DROP_BLOCKS));
+    end
+    if ($realtime > round_begin - ROUND_MARGIN_NS)
+      fail($sformatf("CIP0 DROP: setup ends %0.0f ns before the round, margin %0.0f ns", round_begin - $realtime,
+                     ROUND_MARGIN_NS));
+
+    // round, stale cycle and two rounds after it
+    iso_captured = {};
+    iso_capture = 1;
+    wait_until(stale_begin + CYCLE_NS + 50000.0);
+    iso_capture = 0;
+
+    // DBC CHECK
+    // A packet with blocks carries the DBC of its first block. A packet without blocks after the stale cycle comes
+    // when all four blocks are gone, sent or dropped, so it carries the written DBC plus four.
+    foreach (numbers[k]) begin
+      n = numbers[k];
+      sent[n] = 0;
+      after[n] = 0;
+      checked[n] = 0;
+      wrong[n] = 0;
+      in_round[n] = 0;
+      early[n] = 0;
+    end
+    foreach (iso_captured[index]) begin
+      q0 = iso_captured[index].quadlet(0);
+      n = int'(q0[13:8]) - 10;
+      if (n < 0 || n >= 16 || !contexts[n].enable)
+        continue;
+      if (iso_captured[index].start_time < stale_begin)
+        early[n] = 1;
+      if (!whole_iso_packet(iso_captured[index], shape))
+        continue;
+      cip0 = iso_captured[index].quadlet(2);
+      dbc = int'(cip0[7:0]);
+      blocks = (int'(q0[31:16]) - 8) / (4 * contexts[n].dbs);
+      if (iso_captured[index].start_time < stale_begin && blocks == DROP_BLOCKS)
+        in_round[n] = 1;
+      if (iso_captured[index].start_time < stale_begin && n == 7) begin
+        last_start = iso_captured[index].start_time;
+        last_end = iso_captured[index].end_time;
+      end
+      if (blocks > 0) begin
+        seq = int'(iso_captured[index].quadlet(4)) & 24'hFFFFFF;
+        expected = (contexts[n].dbc + seq - first_seq[n]) % 256;
+      end else if (iso_captured[index].start_time > stale_begin) begin
+        expected = (contexts[n].dbc + DROP_BLOCKS) % 256;
+      end else begin
+        expected = (contexts[n].dbc + sent[n]) % 256;
+      end
+      sent[n] += blocks;
+      checked[n]++;
+      if (iso_captured[index].start_time > stale_begin)
+        after[n]++;
+      if (dbc != expected) begin
+        if (wrong[n] == 0) begin
+          wrong_dbc[n] = dbc;
+          wrong_blocks[n] = blocks;
+          wrong_expected[n] = expected;
+          wrong_time[n] = iso_captured[index].start_time - stale_begin;
+        end
+        wrong[n]++;
+      end
+    end
+
+    // case reached
+    for (n = 1; n <= 7; n++)
+      if (contexts[n].enable && !in_round[n])
+        fail($sformatf("CIP0 DROP: context %0d sent no packet of %0d blocks in the round of the first cycle start", n,
+                       DROP_BLOCKS));
+    if (in_round[7] && (last_start > stale_begin || last_end < stale_begin))
+      fail($sformatf("CIP0 DROP: context 7's packet is on the bus from %0.0f to %0.0f ns of its cycle, not across the next cycle begin",
+                     last_start - round_begin, last_end - round_begin));
+    else if (in_round[7])
+      note($sformatf("contexts: drop after a CIP0 write, context 7's packet on the bus from %0.0f to %0.0f ns of its %0.0f ns cycle",
+                     last_start - round_begin, last_end - round_begin, CYCLE_NS));
+    for (n = 11; n <= 14; n++)
+      if (early[n])
+        fail($sformatf("CIP0 DROP: context %0d sent a packet before the next cycle began, so it was built", n));
+
+    // DBC after the drop
+    foreach (numbers[k]) begin
+      n = numbers[k];
+      if (after[n] == 0)
+        fail($sformatf("CIP0 DROP: context %0d sent no packet after the stale cycle", n));
+      else if (wrong[n] > 0)
+        fail($sformatf("CIP0 DROP: context %0d, packet at %0.0f ns from the stale cycle begin carries DBC %0d with %0d blocks, expected %0d, the written DBC %0d plus %0d blocks before it (%0d of %0d packets wrong)",
+                       n, wrong_time[n], wrong_dbc[n], wrong_blocks[n], wrong_expected[n], contexts[n].dbc,
+                       (wrong_expected[n] - contexts[n].dbc + 256) % 256, wrong[n], checked[n]));
+    end
+
+    // close
+    iso_captured = {};
+    traffic_unchecked = 0;
+    foreach (numbers[k]) begin
+      disable_grace[numbers[k]] = 1;
+      enable_context(numbers[k], 0);
+    end
+    wait_cycle_starts(1);
+    foreach (numbers[k])
+      disable_grace[numbers[k]] = 0;
+    close_loss_window();
+  endtask
