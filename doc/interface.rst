@@ -619,5 +619,6 @@ Requests that meet
        region is empty after the run, and the isochronous engines are held during it and reset after it. An
        asynchronous packet still being read from its queue when BIST starts ends short with a wrong CRC, or is not
        sent if its first quadlet was not read yet, so no node takes it. An isochronous packet whose header has been
-       built and whose data CRC has not ends short with a wrong CRC in the same way, and a block being moved to a
-       stream output ends short there
+       built and whose data CRC has not ends short with a wrong CRC in the same way, and its context's DBC is not
+       advanced for it, so the context's first packet after the run carries the DBC of the cut packet. A block
+       being moved to a stream output ends short there
