@@ -74,8 +74,8 @@ reason = "Gray FIFO pointers, request and acknowledge toggles, event toggles, an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_irx.bist_stop_reg"]
-reason = "the receive engine's BIST cut flag, set once at a BIST start and cleared by the isochronous reset after the run, into a sync_2ff on SYSCLK for the output ports' hold"
+from = ["irx_bist_cut_reg"]
+reason = "the receive engine's BIST cut flag (synthesis names its flop after the port net), set once at a BIST start and cleared by the isochronous reset after the run, into a sync_2ff on SYSCLK for the output ports' hold"
 
 [[crossing]]
 scheme = "synchroniser"
