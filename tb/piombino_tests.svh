@@ -1136,6 +1136,10 @@
 
     // BIST while blocks go out on the stream outputs
     bist_in_stream_output();
+
+    // BIST while a data CRC waits for FIFO room
+    note("bist: a packet cut at its data CRC leaves its context's DBC unchanged for the first packet after the run");
+    bist_at_data_crc(2, 7, 8, '{184, 192, 200});
   endtask
 
   // LINK POWER (R10)

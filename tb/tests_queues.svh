@@ -755,3 +755,136 @@
     iso_captured = {};
     traffic_unchecked = 0;
   endtask
+
+  // BIST AT THE DATA CRC
+  // With DBS 7 at S100 the builder holds every packet's data CRC for about two microseconds while the transmit FIFO
+  // has no room for it, from about byte 180 to byte 204 of an eight-block packet on the bus. A BIST start there cuts
+  // the packet, and its context's DBC must not advance for it. The first packet of the context with good CRCs after
+  // the run carries the cut packet's DBC, or that DBC plus MAX_BLOCKS where the packet went out whole.
+  task automatic bist_at_data_crc(int n, int dbs, int max_blocks, int bytes_on_bus[$]);
+    context_t c;
+    bus_packet previous;
+    bus_packet sent;
+    bus_packet after;
+    quadlet_t q0;
+    logic [31:0] result;
+    string what;
+    string shape;
+    string outcome;
+    int quadlets;
+    int waited;
+    int bytes_at_write;
+    int sent_dbc;
+    int expected_dbc;
+    int cut;
+    watchdog_ns = $realtime + 800000.0 * bytes_on_bus.size();
+    quadlets = 5 + dbs * max_blocks;
+    c = tx_context(n);
+    c.channel = BIST_ISO_CHANNEL;
+    c.speed = S100;
+    c.dbs = dbs;
+    c.max_blocks = max_blocks;
+    c.enable = 1'b1;
+    traffic_unchecked = 1;
+    configure_context(n, c);
+    cut = 0;
+
+    foreach (bytes_on_bus[run]) begin
+      what = $sformatf("BIST at byte %0d of %0d in an S100 packet of context %0d", bytes_on_bus[run], 4 * quadlets, n);
+      iso_captured = {};
+      iso_capture = 1;
+
+      // full-rate burst
+      if (next_boundary() - $realtime < 40000.0)
+        wait_cycle_starts(1);
+      for (int block = 0; block < max_blocks; block++) begin
+        if (c.port)
+          source1.push_block(n, tx_source_seq[n], dbs);
+        else
+          source0.push_block(n, tx_source_seq[n], dbs);
+        tx_source_seq[n]++;
+      end
+      while (source0.backlog() > 0 || source1.backlog() > 0)
+        wait_cycles(20);
+      if (next_boundary() - $realtime < ROUND_MARGIN_NS)
+        fail($sformatf("%s: the burst ended %0.0f ns before the cycle boundary", what, next_boundary() - $realtime));
+
+      // packet start and its DBC
+      wait_until(next_boundary());
+      wait_cycle_starts(1);
+      previous = phy.link_packet;
+      waited = 0;
+      while (!(phy.link_packet != previous && phy.link_packet.request == REQ_ISO && phy.link_packet.bytes.size() >= 12)
+             && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      sent = phy.link_packet;
+      q0 = sent.quadlet(0);
+      if (waited == 2000 || int'(q0[13:8]) != BIST_ISO_CHANNEL || int'(q0[31:16]) != 4 * (quadlets - 3)) begin
+        fail($sformatf("%s: the round's packet starts %08h, expected channel %0d and data_length %0d", what, q0,
+                       BIST_ISO_CHANNEL, 4 * (quadlets - 3)));
+        break;
+      end
+      sent_dbc = int'(sent.quadlet(2) & 32'hFF);
+
+      // BIST_START write, started 29 bytes ahead
+      while (sent.bytes.size() < bytes_on_bus[run] - 29 && !sent.done)
+        wait_cycles(1);
+      if (sent.done)
+        fail($sformatf("%s: the packet ended after %0d bytes, before BIST was started", what, sent.bytes.size()));
+      phy.reset_window = 1;
+      fork
+        run_bist(0, result);
+        begin
+          @(posedge spi_cs_n);
+          bytes_at_write = sent.bytes.size();
+        end
+      join
+      if (result !== 32'h8000_0000)
+        fail($sformatf("%s: BIST_RESULT %08h", what, result));
+      wait_control_clear(CONTROL_ISO_RESET, 50000.0, {what, ": engines' reset after the run"});
+      while (!sent.done)
+        wait_cycles(16);
+
+      // first round after the run
+      wait_cycle_starts(1);
+      wait_cycles(400);
+      phy.reset_window = 0;
+      iso_capture = 0;
+      if (whole_iso_packet(sent, shape)) begin
+        outcome = "sent whole";
+        expected_dbc = (sent_dbc + max_blocks) % 256;
+      end else begin
+        outcome = $sformatf("cut (%s)", shape);
+        expected_dbc = sent_dbc;
+        cut++;
+      end
+      after = null;
+      foreach (iso_captured[index]) begin
+        q0 = iso_captured[index].quadlet(0);
+        if (iso_captured[index].start_time > sent.start_time && int'(q0[13:8]) == BIST_ISO_CHANNEL
+            && whole_iso_packet(iso_captured[index], shape)) begin
+          after = iso_captured[index];
+          break;
+        end
+      end
+      if (after == null) begin
+        fail($sformatf("%s: no packet of the context with good CRCs in the round after the run", what));
+      end else begin
+        if (int'(after.quadlet(2) & 32'hFF) != expected_dbc)
+          fail($sformatf("%s: packet with DBC %0d %s, and the first packet after the run carries DBC %0d, expected %0d",
+                         what, sent_dbc, outcome, int'(after.quadlet(2) & 32'hFF), expected_dbc));
+        note($sformatf("%s: write completed with %0d bytes on the bus, packet with DBC %0d %s, next DBC %0d", what,
+                       bytes_at_write, sent_dbc, outcome, int'(after.quadlet(2) & 32'hFF)));
+      end
+      iso_captured = {};
+    end
+    if (cut == 0)
+      fail($sformatf("BIST at the data CRC: no run of context %0d cut its packet", n));
+
+    disable_grace[n] = 1;
+    enable_context(n, 0);
+    iso_capture = 0;
+    traffic_unchecked = 0;
+  endtask
