@@ -12,9 +12,9 @@ bench and documents only. A first start at 6410baa stopped in synthesis, on a si
 declaration, which slang rejects and Verilator accepts (mended at fb701b9); a second start at fb701b9 was stopped
 in its global route for the NODE_ID change.
 
-The clone and its build folder are kept on the machine (under /var/cache), so that a later ``make signoff`` in
-the same clone goes on from the last finished stage. The GDS and the hand-off views were written, and the
-command's sign-off had just begun when this submission landed, which ended it.
+The GDS and the hand-off views were written, and the command's sign-off had just begun when this submission
+landed, which ended it. The clone and its build folder were lost with the machine before the next session, so
+r30's layout never reached a sign-off verdict; run r32 lays out the RTL with the mends that followed.
 
 .. list-table::
    :header-rows: 1
