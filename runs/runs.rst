@@ -330,8 +330,8 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - 1.02 (synthesis, 55,259 cells)
      - r29_release.rst
    * - r30
-     - 189125c (release 1.5's RTL with its last mends), ``make signoff``; ECO stages with flow/eco.tcl of 805fbb8
-     - sign-off (GDS and hand-off views done), running when the submission landed
+     - 189125c (release 1.5's RTL before the mends of b84f83f), ``make signoff``; ECO stages with flow/eco.tcl of 805fbb8
+     - sign-off (GDS and hand-off views done), ended by the submission; build folder lost with the machine
      - +0.179 on the extracted ECO route (last ECO session's estimates the same); capture +0.200, shift +0.339
      - not read
      - +0.064 at fast (func), +0.070 (shift), +0.043 (capture), after the last ECO sessions
@@ -339,3 +339,23 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - 0 detailed route violations; 0 antenna violations after the ECO route's rounds
      - 1.05 (synthesis, 58,401 cells)
      - r30_release.rst
+   * - r31
+     - 1b4b8b6 (release 1.5 with the BIST cuts, the drop engine's DBC sample and the scan jump), ``make signoff``
+     - global route, stopped: the stream-output cut of that commit kept the isochronous reset from ending
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1.05 (synthesis, 58,573 cells)
+     - r32_release.rst
+   * - r32
+     - b84f83f (release 1.5 with all of its mends), ``make signoff``
+     - first ECO session (eco_func), running when the submission landed
+     - +0.024 after the global-route repair; -3.861 on the extracted detailed route, -1.446 after eco_func's first setup repair
+     - not read
+     - -0.324 at fast after the global-route repair; +0.050 (func) after eco_func's hold repair
+     - 0 at global route
+     - 0 detailed route violations; 0 antenna violations
+     - 1.05 (synthesis, 58,565 cells)
+     - r32_release.rst

@@ -8,21 +8,29 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed final layout of run r30 (release 1.5, commit 189125c), before its sign-off, drawn by
+The picture is the routed final layout of run r30 (release 1.5 before its last four mends, commit 189125c), drawn by
 `make picture` (flow/picture.py): transmit banks in the north corners, receive banks in the
 south corners, the four queue SRAMs in the east middle, the core supply straps faint, and the pad ring with the
 PHY pads on the north side.
 
 ## Status
 
-The chip is not signed off. The released layout is release 1.4. The RTL at this commit is release 1.5, whose
-layout is not signed off yet. Its layout run r30 (`make signoff FLOW_THREADS=12 JOBS=8` from a clean clone at
-commit 189125c, runs/r30_release.rst) passed the detailed route and the ECO route with 0 violations and 0 antenna
-violations, and its last ECO sessions read every mode met on the extracted ECO route: functional setup +0.179 ns
-at slow, shift +0.339 ns, capture +0.200 ns with its outputs, and hold +0.064, +0.070 and +0.043 ns at fast. Its
-GDS and hand-off views were written, and its sign-off had just begun when this commit landed, which ended it. Its
-ECO stages took flow/eco.tcl of commit 805fbb8; the other commits after 189125c change comments, the bench and
-documents only.
+The chip is not signed off. The last signed-off layout is release 1.4 (commit eb75681, run r24, SIGNOFF OPEN under
+the two rows that every release keeps, below). The RTL at this commit is release 1.5 with all of its mends. Its RTL
+last changed at commit b84f83f, and the commits after it change the bench, documents, the pending list and the
+crossing list of the sign-off configuration only. Its layout run r32 (`make signoff FLOW_THREADS=12 JOBS=8` from a
+clean clone at b84f83f, runs/r32_release.rst) was in its first ECO session (eco_func) when this commit landed,
+which ended it, so release 1.5 has no finished layout and no sign-off verdict yet. It passed the global route with
+no overflow (functional setup +0.024 ns at slow after its repair) and the detailed route with 0 violations and 0
+antenna violations. On the extracted detailed route its first ECO session read functional setup at -3.861 ns at
+slow and left -1.446 ns after its first setup repair, on the host's context status read (`aq_addr[4]_reg` to
+`ctx_rdata[2]_reg`), which the later setup session repairs again; hold was met at +0.050 ns at fast in func after
+it.
+
+The last layout that finished is run r30's (commit 189125c, release 1.5 before its last four mends), through
+the ECO routes, the GDS and the hand-off views, with every mode met on its extracted ECO route (functional setup
++0.179 ns at slow, hold +0.043 ns at fast in capture). Its build folder was lost with the machine before its
+sign-off ran, so it has no verdict (runs/r30_release.rst).
 
 Run r29 laid out release 1.5's RTL as it was before its last three mends (commit 654d896, its ECO stages at
 552a04b and the rest at fa7a3a0, which changes documents only) and ran to the command's sign-off: SIGNOFF FAIL,
@@ -50,7 +58,8 @@ its record was written, so the record gives the figures read while the run went,
 the current density check's verdict on the 1.4 layout and the exit status of `make signoff`.
 
 Release 1.5 mends RTL faults found in verification. Each has a directed test in the bench that fails on release
-1.4's RTL and passes on this one:
+1.4's RTL and passes on this one, and the cases of the isochronous BIST cut, the stream-output cut, the drop
+engine's DBC and the scan fail on the RTL of commit b723720 as well (runs/r32_release.rst gives their lines):
 
 - asynchronous receive room by packet size, transmit queues without a packet limit, outcomes during a push, queues
   and regions after BIST, register reads and the PHY_ACCESS format, link and bus resets of a PHY access and of
@@ -63,8 +72,16 @@ Release 1.5 mends RTL faults found in verification. Each has a directed test in 
   cycle begin: the link holds a stale first word six cycles instead of 16, and a drop engine beside the builder
   drops the stale round's later contexts while the next round begins at once (3 cycles with 2 and 16 contexts,
   5 in the data-CRC case, against 10 and 29 to 31 before);
-- an asynchronous packet whose quadlets are still being read from its queue when BIST starts ends short with a
-  wrong CRC, instead of going out under good CRCs with quadlets that the BIST wrote;
+- a packet being read from the memories when BIST starts ends short with a wrong CRC, instead of going out under
+  good CRCs with words that the BIST wrote: an asynchronous packet whose quadlets are still being read from its
+  queue, and an isochronous packet whose header has been built and whose data CRC has not, which leaves its
+  context's DBC unchanged; a block being moved to a stream output ends short there, and the output port then
+  reports itself held, so the isochronous reset after the run still comes;
+- the drop engine takes the context's DBC with a sample, so a packet dropped before its context's first build
+  after a CTX_CIP0 write advances the host's DBC by its blocks, where the update was discarded before;
+- the packet builder's scan jumps to the next transmit context instead of stepping one context a core cycle from
+  context 0, so the IsoReq start bit comes 3 SYSCLK cycles after the cycle start's last byte with only contexts
+  11 and 15 or 14 and 15 enabled (up to 6 and 7 before);
 - packets cut by an isochronous reset are dropped up to the reset's abort marker, whatever the timing of a link
   reset written with it;
 - register, fair and priority requests wait for the ImmReq of a packet to this node;
@@ -74,9 +91,9 @@ Release 1.5 mends RTL faults found in verification. Each has a directed test in 
 
 NODE_ID's crossing is mended too but has no pin-level test (see Open); its held word is kept as its difference
 from the reset value, so that its flops keep their names, which the crossing list needs. On this RTL the
-command's design, bench, coverage and mutants groups pass (coverage 96.8% of lines and 95.4% of branches,
+command's design, bench, coverage and mutants groups pass (coverage 96.7% of lines and 95.2% of branches,
 mutants 93.3% and 95% in control with survivors 0, 1 and 94, in a clean-clone run of the CI script at commit
-3fdfd8e with an empty HOME, whose bench runs took 77 s on a loaded machine). The RTL also
+e248e72 with an empty HOME, whose bench runs took 108 s beside r32's global route). The RTL also
 takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a patch, and the flow's grid stage
 draws the pad straps in fingers itself, so `make signoff` at this commit lays the RTL out from synthesis and signs
 off its own final layout (signoff/piombino.toml).
@@ -92,7 +109,8 @@ The stagger shifts groups 0 and 1 on the rising edge of the core pad and groups 
 the high phase lies between groups 0 and 2 at every corner and one delay chain between groups 0 and 1 and between
 groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst).
 
-The table gives release 1.4's figures, which are release 1.3's wherever the straps do not reach.
+The table gives release 1.4's figures, which are release 1.3's wherever the straps do not reach. Release 1.5 has
+no layout figures yet; its bench, coverage and mutant figures are given above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -190,9 +208,21 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- Release 1.5 is not signed off. Run r30 (runs/r30_release.rst) is its layout; this submission stopped it in its
-  sign-off, after the GDS and hand-off views, and its clone and build folder are kept on the machine, so that
-  `make signoff` in that clone goes on from there.
+- Release 1.5 is not signed off and has no finished layout. Run r32 (runs/r32_release.rst) is its layout, and this
+  submission stopped it in its first ECO session (eco_func). Its clone and build folder are kept on the machine
+  under /var/cache, so that `make signoff` in that clone goes on from the last finished stage if they survive; a
+  new machine needs the whole run again (about four and a half hours to the hand-off views, then about two hours of
+  sign-off beside the own checks). The last finished layout is r30's (commit 189125c) and the last signed-off one
+  is release 1.4's (commit eb75681, r24).
+- The new cases run only at NUM_CHANNELS = 16, the bench's one configuration. Variants with 32
+  contexts (context 17 of 32 at a BIST start, context 25's DBC, contexts 24 and 27 or 12 and 26 for the IsoReq) and
+  configurations of 8 to 32 contexts are not simulated. The scan's jump takes one core cycle whatever the number of
+  contexts and the drop engine's DBC sample is taken per context, so the mends do not depend on it, by reasoning
+  only.
+- The first call of `iso_request_high_contexts` (contexts 11 and 15) fails on the RTL of b723720 in one sample of
+  nine only, because the latency follows the phase of the core clock against SYSCLK; the second call (contexts 14
+  and 15) fails in five. `bist_at_data_crc` and `bist_in_stream_output` start BIST at fixed byte positions and
+  times that depend on today's FIFO and release latencies; each fails if none of its runs reaches the case.
 - Run r29's findings (runs/r29_release.rst), on release 1.5's RTL before its last three mends:
   - The global-route stage's hold repair put two to four `sg13g2_dlygate4sd3_1` cells on every bit of the host's
     context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns. The registers of `ctx_rdata`
@@ -230,8 +260,8 @@ netlist meets, so it is not a miss.
 - NODE_ID's crossing has no bench test that fails on release 1.4's RTL: RTL simulation takes all bits of a
   `sync_2ff` on one edge, and the bench cannot reach inside the chip. The crossing is judged by the command's
   `crossings` item on the layout.
-- The 12 bench runs took 73 to 77 s together on a loaded machine (CI script runs at fb701b9 and 3fdfd8e) against
-  the command's 40 s guide, which slows gate-level simulation and mutants.
+- The 12 bench runs took 108 s together beside a layout run (CI script run at e248e72; 80 to 88 s in other runs of
+  this round) against the command's 40 s guide, which slows gate-level simulation and mutants.
 - The kit's extra DRC rules are outside the sign-off configurations (`make drc-extra` runs them, about four and a
   half hours), so the new layout's run must be made apart.
 - The bench cases leave untested a block only partly transferred at the round, a change of FMT or FDF while an
@@ -257,7 +287,8 @@ netlist meets, so it is not a miss.
   data CRC). The cases `stale_round_data_crc` (test=contexts), `fair_requests_in_accesses`
   (test=phy_timing) and `bist_at_push_start` (test=bist) kill three mutants that survived earlier draws (a stale
   packet waiting to write its data CRC not cut, a bus request loaded while LREQ is busy, and the push engine kept
-  running at a BIST start).
+  running at a BIST start). `bist_at_data_crc` (test=bist) kills survivor 12 of the draw on the BIST cut (the
+  data CRC issued after a BIST start, which left the builder free to advance the cut packet's DBC).
 - The MISO multicycle from `spi_cs_n` in capture rests on the test program's strobe rule in the integration notes,
   because no bench runs capture with chip select (doc/plan.rst, Timing exceptions).
 - The scan shift with the layout's delays judges only the bits that arrive: Icarus evaluates no timing checks,
