@@ -1,4 +1,4 @@
-Run r32: release 1.5 with all of its mends, stopped in its first ECO session
+Run r32: release 1.5 with all of its mends, stopped at its first ECO session
 ===========================================================================
 
 Run r32 is a ``make signoff FLOW_THREADS=12 JOBS=8`` in a clean clone with an empty build folder, started at
@@ -60,7 +60,7 @@ Stages
    * - detailed route, antenna repair
      - 09:29 to 11:11
    * - extraction, first ECO session (eco_func)
-     - from 11:11, still running when this submission landed, which ended it
+     - 11:11 to 11:48, exit status 1 at its database write
 
 The global route and the detailed route ran beside a clean-clone run of the CI script (four jobs, 08:56 to 09:34)
 and the bench runs of this round, so they took longer than r30's (45 and 102 minutes against 36 and 87).
@@ -82,10 +82,13 @@ at -0.294 ns at fast, against r30's -1.886 and -0.261 ns. It took out no hold ce
 clock leaf nets, strengthened 40 pad input drivers and repaired 244 drivers near a slew or capacitance limit.
 Its first setup repair (72 cells upsized, 18 pin swaps) left one endpoint at -1.446 ns, the host's context
 status read (``aq_addr[4]_reg`` to ``ctx_rdata[2]_reg``), the path that has had the least margin in every run,
-and its hold repair put in 121 cells for +0.050 ns at fast. The session was still legalizing its new cells and laying global routes for the changed nets,
-with one thread busy, 35 minutes after it began, when this submission landed. Its later setup session (eco_setup)
-repairs setup again with a 0.25 ns margin, and r30's did so from -1.886 ns to +0.306 ns; whether this layout
-meets the context status read is not known yet.
+and its hold repair put in 121 cells for +0.050 ns at fast. After legalizing 706 cells and the incremental global route of the changed nets it read
+functional setup at -1.446 ns at slow (TNS -1.45 ns) and hold at +0.050 ns at fast, with 252 pins over a slew or
+capacitance limit on its estimates of the changed nets. It then ended with exit status 1 while it wrote its
+database: the log stops after that last report line, with no error message, the stage folder stayed empty, and
+make stopped the run there at 11:48. The cause was not found before this submission landed. The setup session
+after the test modes' sessions (eco_setup) repairs setup again with a 0.25 ns margin, as r30's did from -1.886
+to +0.306 ns; whether this layout meets the context status read is not known yet.
 
 What is left
 ------------
@@ -94,5 +97,6 @@ The run made no sign-off here. The ECO sessions in shift and capture, the last s
 the last ECO sessions and their route, the GDS and hand-off views, the command's sign-off beside the own checks,
 and the recording run that must renew runs/signoff.csv are still to come. The clone (/var/cache/piombino/r32 at
 the landing commit, whose later commits change no flow input) and its build folder are kept on the machine, so
-that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from eco_func if they survive. The kit's extra
+that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from eco_func if they survive, which must first
+show whether the failed database write repeats. The kit's extra
 DRC rules were not run. The figures above were read from the run's logs and reports while it went.
