@@ -86,7 +86,8 @@ and its hold repair put in 121 cells for +0.050 ns at fast. After legalizing 706
 functional setup at -1.446 ns at slow (TNS -1.45 ns) and hold at +0.050 ns at fast, with 252 pins over a slew or
 capacitance limit on its estimates of the changed nets. It then ended with exit status 1 while it wrote its
 database: the log stops after that last report line, with no error message, the stage folder stayed empty, and
-make stopped the run there at 11:48. The cause was not found before this submission landed. The setup session
+make stopped the run there at 11:48. The cause was not found before this submission landed; a probe that read the detailed route's
+database and wrote it again (two threads) worked. The setup session
 after the test modes' sessions (eco_setup) repairs setup again with a 0.25 ns margin, as r30's did from -1.886
 to +0.306 ns; whether this layout meets the context status read is not known yet.
 
