@@ -84,9 +84,9 @@ Its first setup repair (72 cells upsized, 18 pin swaps) left one endpoint at -1.
 status read (``aq_addr[4]_reg`` to ``ctx_rdata[2]_reg``), the path that has had the least margin in every run,
 and its hold repair put in 121 cells for +0.050 ns at fast. After legalizing 706 cells and the incremental global route of the changed nets it read
 functional setup at -1.446 ns at slow (TNS -1.45 ns) and hold at +0.050 ns at fast, with 252 pins over a slew or
-capacitance limit on its estimates of the changed nets. It then ended with exit status 1 while it wrote its
-database: the log stops after that last report line, with no error message, the stage folder stayed empty, and
-make stopped the run there at 11:48. The cause was not found before this submission landed; a probe that read the detailed route's
+capacitance limit on its estimates of the changed nets. Its OpenROAD then ended with a non-zero status: the log stops after that last report line, with no
+error message, the flow's rule deleted the stage database as it does after every failed session, and make
+stopped the run there at 11:48. So whether the database write or the exit failed is not known. The cause was not found before this submission landed; a probe that read the detailed route's
 database and wrote it again (two threads) worked. The setup session
 after the test modes' sessions (eco_setup) repairs setup again with a 0.25 ns margin, as r30's did from -1.886
 to +0.306 ns; whether this layout meets the context status read is not known yet.

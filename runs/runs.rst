@@ -351,7 +351,7 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - r32_release.rst
    * - r32
      - b84f83f (release 1.5 with all of its mends), ``make signoff``
-     - first ECO session (eco_func), exit status 1 at its database write
+     - first ECO session (eco_func), OpenROAD ended with a non-zero status after its last report
      - +0.024 after the global-route repair; -3.861 on the extracted detailed route, -1.446 after eco_func's first setup repair
      - not read
      - -0.324 at fast after the global-route repair; +0.050 (func) after eco_func's hold repair

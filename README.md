@@ -19,13 +19,13 @@ The chip is not signed off. The last signed-off layout is release 1.4 (commit eb
 the two rows that every release keeps, below). The RTL at this commit is release 1.5 with all of its mends. Its RTL
 last changed at commit b84f83f, and the commits after it change the bench, documents, the pending list and the
 crossing list of the sign-off configuration only. Its layout run r32 (`make signoff FLOW_THREADS=12 JOBS=8` from a
-clean clone at b84f83f, runs/r32_release.rst) stopped in its first ECO session (eco_func): the session ended with
-exit status 1 as it wrote its database, with no message in its log, so make stopped there and release 1.5 has no
-finished layout and no sign-off verdict yet. It passed the global route with no overflow (functional setup +0.024
-ns at slow after its repair) and the detailed route with 0 violations and 0 antenna violations. On the extracted
-detailed route its first ECO session read functional setup at -3.861 ns at slow and left -1.446 ns after its first
-setup repair, on the host's context status read (`aq_addr[4]_reg` to `ctx_rdata[2]_reg`), which the later setup
-session repairs again; hold was met at +0.050 ns at fast in func after it, and 252 pins were over a slew or
+clean clone at b84f83f, runs/r32_release.rst) stopped in its first ECO session (eco_func): its OpenROAD ended with
+a non-zero status after its last report line, with no message in its log, so make stopped there and release 1.5 has
+no finished layout and no sign-off verdict yet. It passed the global route with no overflow (functional setup
++0.024 ns at slow after its repair) and the detailed route with 0 violations and 0 antenna violations. On the
+extracted detailed route its first ECO session read functional setup at -3.861 ns at slow and left -1.446 ns after
+its first setup repair, on the host's context status read (`aq_addr[4]_reg` to `ctx_rdata[2]_reg`), which the later
+setup session repairs again; hold was met at +0.050 ns at fast in func after it, and 252 pins were over a slew or
 capacitance limit on its estimates of the changed nets.
 
 The last layout that finished is run r30's (commit 189125c, release 1.5 before its last four mends), through
@@ -210,11 +210,12 @@ netlist meets, so it is not a miss.
 ### Open
 
 - Release 1.5 is not signed off and has no finished layout. Run r32 (runs/r32_release.rst) is its layout, and this
-  run stopped in its first ECO session (eco_func), which failed at its database write for a cause not yet found.
-  Its clone and build folder are kept on the machine under /var/cache, so that `make signoff` in that clone goes on
-  from the last finished stage if they survive; a new machine needs the whole run again (about four and a half
-  hours to the hand-off views, then about two hours of sign-off beside the own checks). The last finished layout is
-  r30's (commit 189125c) and the last signed-off one is release 1.4's (commit eb75681, r24).
+  run stopped in its first ECO session (eco_func), whose OpenROAD ended with a non-zero status after its last
+  report, for a cause not yet found. Its clone and build folder are kept on the machine under /var/cache, so that
+  `make signoff` in that clone goes on from the last finished stage if they survive; a new machine needs the whole
+  run again (about four and a half hours to the hand-off views, then about two hours of sign-off beside the own
+  checks). The last finished layout is r30's (commit 189125c) and the last signed-off one is release 1.4's (commit
+  eb75681, r24).
 - The new cases run only at NUM_CHANNELS = 16, the bench's one configuration. Variants with 32
   contexts (context 17 of 32 at a BIST start, context 25's DBC, contexts 24 and 27 or 12 and 26 for the IsoReq) and
   configurations of 8 to 32 contexts are not simulated. The scan's jump takes one core cycle whatever the number of
