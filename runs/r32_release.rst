@@ -60,7 +60,7 @@ Stages
    * - detailed route, antenna repair
      - 09:29 to 11:11
    * - extraction, first ECO session (eco_func)
-     - 11:11 to 11:48, exit status 1 at its database write
+     - 11:11 to 11:48, ended with a non-zero status after its last report
 
 The global route and the detailed route ran beside a clean-clone run of the CI script (four jobs, 08:56 to 09:34)
 and the bench runs of this round, so they took longer than r30's (45 and 102 minutes against 36 and 87).
