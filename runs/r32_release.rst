@@ -77,19 +77,20 @@ ECO sessions repair on extracted wires. The detailed route ended with 0 violatio
 ECO sessions
 ------------
 
-On the extracted detailed route, eco_func read functional setup at -3.861 ns at slow (TNS -67.72 ns) and hold
-at -0.294 ns at fast, against r30's -1.886 and -0.261 ns. It took out no hold cell on a setup miss, split 18
-clock leaf nets, strengthened 40 pad input drivers and repaired 244 drivers near a slew or capacitance limit.
-Its first setup repair (72 cells upsized, 18 pin swaps) left one endpoint at -1.446 ns, the host's context
-status read (``aq_addr[4]_reg`` to ``ctx_rdata[2]_reg``), the path that has had the least margin in every run,
-and its hold repair put in 121 cells for +0.050 ns at fast. After legalizing 706 cells and the incremental global route of the changed nets it read
-functional setup at -1.446 ns at slow (TNS -1.45 ns) and hold at +0.050 ns at fast, with 252 pins over a slew or
-capacitance limit on its estimates of the changed nets. Its OpenROAD then ended with a non-zero status: the log stops after that last report line, with no
-error message, the flow's rule deleted the stage database as it does after every failed session, and make
-stopped the run there at 11:48. So whether the database write or the exit failed is not known. The cause was not found before this submission landed; a probe that read the detailed route's
-database and wrote it again (two threads) worked. The setup session
-after the test modes' sessions (eco_setup) repairs setup again with a 0.25 ns margin, as r30's did from -1.886
-to +0.306 ns; whether this layout meets the context status read is not known yet.
+On the extracted detailed route, eco_func read functional setup at -3.861 ns at slow (TNS -67.72 ns) and hold at
+-0.294 ns at fast, against r30's -1.886 and -0.261 ns. It took out no hold cell on a setup miss, split 18 clock
+leaf nets, strengthened 40 pad input drivers and repaired 244 drivers near a slew or capacitance limit. Its first
+setup repair (72 cells upsized, 18 pin swaps) left one endpoint at -1.446 ns, the host's context status read
+(``aq_addr[4]_reg`` to ``ctx_rdata[2]_reg``), the path that has had the least margin in every run, and its hold
+repair put in 121 cells for +0.050 ns at fast. After legalizing 706 cells and the incremental global route of the
+changed nets it read functional setup at -1.446 ns at slow (TNS -1.45 ns) and hold at +0.050 ns at fast, with 252
+pins over a slew or capacitance limit on its estimates of the changed nets. Its OpenROAD then ended with a non-zero
+status: the log stops after that last report line, with no error message, the flow's rule deleted the stage
+database as it does after every failed session, and make stopped the run there at 11:48. So whether the database
+write or the exit failed is not known. The cause was not found before this submission landed; a probe that read the
+detailed route's database and wrote it again (two threads) worked. The setup session after the test modes' sessions
+(eco_setup) repairs setup again with a 0.25 ns margin, as r30's did from -1.886 to +0.306 ns; whether this layout
+meets the context status read is not known yet.
 
 What is left
 ------------
@@ -99,5 +100,5 @@ the last ECO sessions and their route, the GDS and hand-off views, the command's
 and the recording run that must renew runs/signoff.csv are still to come. The clone (/var/cache/piombino/r32 at
 the landing commit, whose later commits change no flow input) and its build folder are kept on the machine, so
 that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from eco_func if they survive, which must first
-show whether the failed database write repeats. The kit's extra
+show whether the failure repeats. The kit's extra
 DRC rules were not run. The figures above were read from the run's logs and reports while it went.
