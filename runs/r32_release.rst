@@ -81,7 +81,7 @@ On the extracted detailed route, eco_func read functional setup at -3.861 ns at 
 -0.294 ns at fast, against r30's -1.886 and -0.261 ns. It took out no hold cell on a setup miss, split 18 clock
 leaf nets, strengthened 40 pad input drivers and repaired 244 drivers near a slew or capacitance limit. Its first
 setup repair (72 cells upsized, 18 pin swaps) left one endpoint at -1.446 ns, the host's context status read
-(``aq_addr[4]_reg`` to ``ctx_rdata[2]_reg``), the path that has had the least margin in every run, and its hold
+(``aq_addr[4]_reg`` to ``ctx_rdata[2]_reg``), the path that has had the least margin in every run (path in runs/r32_reports.txt), and its hold
 repair put in 121 cells for +0.050 ns at fast. After legalizing 706 cells and the incremental global route of the
 changed nets it read functional setup at -1.446 ns at slow (TNS -1.45 ns) and hold at +0.050 ns at fast, with 252
 pins over a slew or capacitance limit on its estimates of the changed nets. Its OpenROAD then ended with a non-zero
