@@ -38,7 +38,7 @@ $(FLOW_BUILD)/synth/piombino.v: flow/synth.tcl $(FLOW_COMMON) $(RTL_FILES)
 define openroad_stage
 $(FLOW_BUILD)/$(1)/piombino.odb: $(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null || { rm -f $$@; exit 1; }
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).out 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).out; rm -f $$@; exit 1; }
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/$(1).log; then rm -f $$@; exit 1; fi
 endef
 
@@ -82,7 +82,7 @@ $(eval $(call openroad_stage,cts,$(FLOW_BUILD)/chains/piombino.odb))
 define repair_stage
 $(FLOW_BUILD)/repair_$(1)/piombino.odb: $(2) flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
-	REPAIR_MODE=$(1) REPAIR_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/repair_$(1).log flow/repair.tcl > /dev/null || { rm -f $$@; exit 1; }
+	REPAIR_MODE=$(1) REPAIR_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/repair_$(1).log flow/repair.tcl > $(FLOW_BUILD)/logs/repair_$(1).out 2>&1 || { tail -20 $(FLOW_BUILD)/logs/repair_$(1).out; rm -f $$@; exit 1; }
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/repair_$(1).log; then rm -f $$@; exit 1; fi
 endef
 
@@ -107,14 +107,15 @@ $(ECO_SPEF) &: $(FLOW_BUILD)/droute/piombino.odb flow/eco_extract.tcl flow/extra
 # A session fails on a timer warning that the extraction names something that the database lacks,
 # except for the hold cells and nets that the eco_func session took out after reading it (eco.tcl,
 # HOLD CELLS ON SETUP MISSES), which that session lists. eco_setup takes cells out too, but the
-# sessions after it read a new extraction.
+# sessions after it read a new extraction. The last grep fails the session only on a line that is
+# left, so an empty list of taken-out cells passes a log without such warnings.
 define eco_stage
 $(FLOW_BUILD)/$(1)/piombino.odb: $(FLOW_BUILD)/$(3)/piombino.odb $(ECO_SPEF) flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
-	ECO_STAGE=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > /dev/null || { rm -f $$@; exit 1; }
+	ECO_STAGE=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > $(FLOW_BUILD)/logs/$(1).out 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).out; rm -f $$@; exit 1; }
 	@removed=$$$$(cat $(FLOW_BUILD)/reports/eco_func_hold_cells_removed.txt); \
 	if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/$(1).log \
-	  | { if [ -n "$$$$removed" ]; then grep -v -F "$$$$removed"; else cat; fi; }; then rm -f $$@; exit 1; fi
+	  | { if [ -n "$$$$removed" ]; then grep -v -F "$$$$removed"; else cat; fi; } | grep .; then rm -f $$@; exit 1; fi
 endef
 
 $(eval $(call eco_stage,eco_func,func,droute))
@@ -135,7 +136,7 @@ $(ECO_LAST_SPEF) &: $(FLOW_BUILD)/eco_route/piombino.odb flow/eco_extract.tcl fl
 define eco_last_stage
 $(FLOW_BUILD)/$(1)/piombino.odb: $(FLOW_BUILD)/$(3)/piombino.odb $(ECO_LAST_SPEF) flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(FLOW_BUILD)/logs
-	ECO_STAGE=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF_DIR=eco_last $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > /dev/null || { rm -f $$@; exit 1; }
+	ECO_STAGE=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF_DIR=eco_last $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > $(FLOW_BUILD)/logs/$(1).out 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).out; rm -f $$@; exit 1; }
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_BUILD)/logs/$(1).log; then rm -f $$@; exit 1; fi
 endef
 

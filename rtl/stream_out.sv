@@ -38,6 +38,8 @@ module stream_out (
   logic [7:0]  tag_words_q;
   logic [7:0]  words_left_q;
   logic        held_q;
+  logic [1:0]  cut_age_q;
+  logic        cut_end;
   logic [1:0]  bytes_left_q;
   logic [23:0] shift_q;
   logic [7:0]  data_q;
@@ -68,7 +70,10 @@ module stream_out (
   // whose tag has left is sent to its last word, also under the hold, and the port then reports itself
   // held. Under the hold no tag is sent, and a held tag and every word outside an open block are
   // discarded, so that only whole blocks leave the port. A block cut by a BIST start gets no more words,
-  // so the port reports itself held once it has sent what its FIFO holds.
+  // so the port ends it once it has sent what its FIFO holds. The cut flag crosses in two flops and the
+  // FIFO's write pointer in two flops and the empty flag, and either may resolve a cycle late, so the
+  // block ends only when the FIFO is still empty three cycles after the cut is seen: every word that the
+  // core wrote before the cut has been read by then.
   assign head_tag   = ~rd_empty & rd_data[32];
   assign head_data  = ~rd_empty & ~rd_data[32];
   assign word_idle  = (bytes_left_q == 2'd0);
@@ -77,6 +82,16 @@ module stream_out (
   assign rd_en      = word_idle & ~rd_empty & ~send_tag;
   assign take_tag   = rd_en & head_tag & ~sout_hold;
   assign send_word  = rd_en & head_data & block_open;
+  assign cut_end    = (cut_age_q == 2'd3) & rd_empty & word_idle & block_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cut_age_q <= '0;
+    else if (!sout_cut)
+      cut_age_q <= '0;
+    else if (cut_age_q != 2'd3)
+      cut_age_q <= cut_age_q + 2'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +108,7 @@ module stream_out (
         tag_held_q <= 1'b0;
       end
 
-      if (take_tag)
+      if (take_tag || cut_end)
         words_left_q <= '0;
       else if (send_tag)
         words_left_q <= tag_words_q;
@@ -106,7 +121,7 @@ module stream_out (
     if (!rst_n)
       held_q <= 1'b0;
     else
-      held_q <= sout_hold & (~block_open | (sout_cut & rd_empty)) & word_idle;
+      held_q <= sout_hold & ~block_open & word_idle;
   end
 
   assign sout_held = held_q;
