@@ -151,7 +151,12 @@
   // sends 125 quadlets at S100, which delays the engines' block. The CONTROL write that starts BIST completes about
   // 6.4 us after the sout0 tag, when sout0 is about two thirds through its block and sout1 about one sixth. Every
   // byte on the two ports must belong, in order, to a block that the PHY sent. A block may end short or come whole,
-  // but never with other words and never twice. A block sent to each context after the run must come out whole.
+  // but never with other words and never twice. After the run the host writes ISO_RESET before any later block.
+  // Both ports then hold a cut block that has ended, so the sequence has no block to wait for and takes about
+  // 28 core and 8 SYSCLK cycles (0.45 us) with the link idle. A CONTROL read begun 2 us after the write must show
+  // ISO_RESET 0 with sin0_ready and sin1_ready high. That bound stays well below the 9.8 us that a whole block
+  // takes on a port, so a sequence that waits for a block fails. A block sent to each context after the reset
+  // must come out whole.
   localparam int STREAM_BIST_DBS = 120;
   localparam int STREAM_BIST_SPACING = 120;          // ticks between the two blocks' presentation times
   localparam real STREAM_BIST_LEAD_NS = 4000.0;      // sout0 tag to the start of the CONTROL frame
@@ -159,6 +164,8 @@
   localparam int STREAM_BIST_TX_CONTEXT = 1;
   localparam int STREAM_BIST_TX_DBS = 12;
   localparam int STREAM_BIST_TX_BLOCKS = 10;
+  localparam real STREAM_BIST_RESET_AT_NS = 20000.0;     // cycle start to the ISO_RESET write, bus idle by then
+  localparam real STREAM_BIST_RESET_LIMIT_NS = 2000.0;
 
   int stream_bist_last[2];              // last block delivered on each port, else -1
   int stream_bist_bytes[longint];       // data bytes delivered, by rx_key
@@ -308,15 +315,19 @@
     realtime tag_time;
     realtime write_time;
     realtime pushed;
+    realtime reset_written;
+    logic [31:0] value;
     longint delay;
     int n;
     int before_seq[2];
     int after_seq[2];
     int bytes_at_write[2];
+    int bytes_at_reset[2];
     int bus_bytes;
     int under_way;
     watchdog_ns = $realtime + 1500000.0;
     note("bist: a run started while blocks go out on both stream outputs cuts them or leaves them whole, never with other words");
+    note("bist: an iso reset after that run finishes within 2 us, and later blocks come out whole");
 
     // contexts
     for (int port = 0; port < 2; port++) begin
@@ -387,9 +398,41 @@
     if (result !== 32'h8000_0000)
       fail($sformatf("BIST in stream output: BIST_RESULT %08h", result));
     wait_control_clear(CONTROL_ISO_RESET, 50000.0, "BIST in stream output: engines' reset after the run");
+
+    // iso reset before any later block
+    for (int port = 0; port < 2; port++) begin
+      bytes_at_reset[port] = stream_bytes_open(port);
+      if (bytes_at_reset[port] < 0)
+        fail($sformatf("BIST in stream output: sout%0d has no cut block before the iso reset, expected its block cut by the run",
+                       port));
+    end
+    wait_cycle_starts(1);
+    wait_until($realtime + STREAM_BIST_RESET_AT_NS);
+    watch_ready();
+    reg_write(REG_CONTROL, control | CONTROL_ISO_RESET);
+    reset_written = $realtime;
+    wait_until(reset_written + STREAM_BIST_RESET_LIMIT_NS);
+    reg_read(REG_CONTROL, value);
+    ready_watch = 0;
+    if ((value & CONTROL_ISO_RESET) != 0)
+      fail($sformatf("BIST in stream output: CONTROL reads %08h in a read begun %0.1f us after the ISO_RESET write, expected ISO_RESET 0",
+                     value, STREAM_BIST_RESET_LIMIT_NS / 1000.0));
+    if (sin0_ready !== 1'b1 || sin1_ready !== 1'b1)
+      fail($sformatf("BIST in stream output: sin0_ready %b and sin1_ready %b %0.1f us after the ISO_RESET write, expected both high",
+                     sin0_ready, sin1_ready, ($realtime - reset_written) / 1000.0));
+    else if (ready_low_longest[0] < 16 * core_period_ns || ready_low_longest[1] < 16 * core_period_ns)
+      fail($sformatf("BIST in stream output: sin0_ready low for %0.0f ns and sin1_ready for %0.0f ns after the ISO_RESET write, expected the 16 core cycles of reset at least",
+                     ready_low_longest[0], ready_low_longest[1]));
+    note($sformatf("BIST in stream output: iso reset written with sout0 cut after %0d bytes and sout1 after %0d, CONTROL %08h %0.1f us later, sin0_ready low for %0.0f ns and sin1_ready for %0.0f ns",
+                   bytes_at_reset[0], bytes_at_reset[1], value, STREAM_BIST_RESET_LIMIT_NS / 1000.0,
+                   ready_low_longest[0], ready_low_longest[1]));
+
+    // A stuck sequence is told apart from a slow one.
+    if ((value & CONTROL_ISO_RESET) != 0)
+      wait_control_clear(CONTROL_ISO_RESET, 50000.0, "BIST in stream output: iso reset after the run");
     phy.reset_window = 0;
 
-    // a block on each port after the run
+    // a block on each port after the reset
     sink0.flush();
     sink1.flush();
     sink0.reset_window = 0;
@@ -416,7 +459,7 @@
       if (bytes_at_write[port] >= 0 && bytes_at_write[port] < 4 * STREAM_BIST_DBS - 80)
         under_way++;
       if (stream_bist_outcome(port, after_seq[port]) != "whole")
-        fail($sformatf("BIST in stream output: sout%0d block %0d, received after the run, %s", port,
+        fail($sformatf("BIST in stream output: sout%0d block %0d, received after the run and the iso reset, %s, expected whole", port,
                        after_seq[port], stream_bist_outcome(port, after_seq[port])));
     end
     if (under_way == 0)
