@@ -76,8 +76,8 @@ engine's DBC and the scan fail on the RTL of commit b723720 as well (runs/r32_re
 - a packet being read from the memories when BIST starts ends short with a wrong CRC, instead of going out under
   good CRCs with words that the BIST wrote: an asynchronous packet whose quadlets are still being read from its
   queue, and an isochronous packet whose header has been built and whose data CRC has not, which leaves its
-  context's DBC unchanged; a block being moved to a stream output ends short there, and the output port then
-  reports itself held, so the isochronous reset after the run still comes;
+  context's DBC unchanged; a block being moved to a stream output ends short there, and the output port ends
+  it once its FIFO stays empty, so neither the isochronous reset after the run nor a later one waits for it;
 - the drop engine takes the context's DBC with a sample, so a packet dropped before its context's first build
   after a CTX_CIP0 write advances the host's DBC by its blocks, where the update was discarded before;
 - the packet builder's scan jumps to the next transmit context instead of stepping one context a core cycle from
