@@ -1,0 +1,69 @@
+Run r33: release 1.5 with the stream-output cut ended in the port
+=================================================================
+
+Run r33 is a ``make signoff FLOW_THREADS=12 JOBS=8`` in a clean clone with an empty build folder, started at
+14:11 on 2027-01-01 at commit a9cd1e6. Its RTL adds one mend to r32's. An output port whose block was cut by a
+BIST start now ends that block once its FIFO is still empty three SYSCLK cycles after the cut flag is seen, so
+``words_left_q`` no longer keeps the cut block open after the engines' reset clears the flag. Before, the port
+reported itself held only while the flag was high, and an isochronous reset written after the run, before a
+later block reached the port, waited in ``WAIT_HELD`` for a held flag that never came (CONTROL read 0x39 on
+every read, and both ``sin*_ready`` stayed low). The three cycles cover the crossing of the FIFO's write pointer
+and empty flag against the cut flag's two flops, either of which can resolve a cycle late, so every word that
+the core wrote before the cut is read before the block ends.
+
+The same commit mends the flow's ECO stage rule that stopped r32. Its filter of the timer's "not found" warnings
+ended in ``cat`` when eco_func had taken out no hold cell, and ``cat`` returns 0 on empty input, so a clean log
+deleted the stage database and stopped make without a message. A last ``grep .`` now fails the session only on a
+warning line that is left. The rule's shell was run on four inputs (a clean log and one with a warning, each
+with an empty and a matching list of taken-out cells): the old form failed the clean log with the empty list,
+which is r32's case, and the new one fails only the warning that the list does not name. Each OpenROAD session's
+output now goes to a ``.out`` file beside its log, and its tail is printed when the session fails.
+
+Bench case
+----------
+
+``bist_in_stream_output`` (test=bist) now writes CONTROL.ISO_RESET after its BIST run, while both output ports
+still hold a cut block and before any later block reaches them, and reads CONTROL 2 us later. On the RTL of
+afb6a95 it fails:
+
+.. code-block:: text
+
+   BENCH FAIL: at 9779961 ns: BIST in stream output: CONTROL reads 00000039 in a read begun 2.0 us after the ISO_RESET write, expected ISO_RESET 0
+   BENCH FAIL: at 9779961 ns: BIST in stream output: sin0_ready 0 and sin1_ready 0 4.8 us after the ISO_RESET write, expected both high
+   BENCH FAIL: at 9831261 ns: BIST in stream output: iso reset after the run: CONTROL 00000039 still busy
+   BENCH FAIL: at 9933350 ns: BIST in stream output: sout0 block 1, received after the run and the iso reset, not sent, expected whole
+   BENCH FAIL: at 9933350 ns: BIST in stream output: sout1 block 1, received after the run and the iso reset, not sent, expected whole
+
+On a9cd1e6 it passes (CONTROL 0x31 2 us after the write, ``sin0_ready`` and ``sin1_ready`` low for 264 ns), and
+the blocks sent after the reset leave both ports whole, tag byte first. A clean-clone run of the CI script at
+06062d6 with an empty HOME passed (ci: 7 passed; coverage 96.7% of lines and 95.3% of branches; mutants 93.3%
+and 95% with survivors 0, 1 and 94 as before; the 12 bench runs 106 s beside this run's global route).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - time
+   * - synthesis to placement
+     - 14:11 to 14:20
+   * - stagger groups, chains, clock trees, repair in each mode
+     - 14:20 to 14:27
+   * - global route with its repair
+     - 14:27 to 14:53
+   * - detailed route, antenna repair
+     - 14:53 to 16:30
+   * - extraction, ECO sessions in func, shift and capture, last setup session
+     - from 16:30
+
+Synthesis to detailed route
+---------------------------
+
+The synthesis report gives 58,720 cells (1,052,261 um2), against 58,565 for r32's RTL. After placement the design
+area is 2,103,453 um2 (50%). The global route had no overflow on any layer. Its repair met functional setup at
++0.072 ns at slow with 23 hold buffers, and hold at fast at +0.010 ns.
+The detailed route's ten passes ended with 4 shorts to VSS (3 on Metal2 at the clock net
+``clock_balance_net27045``, 1 on Metal3 at net ``_23968_``), which the flow leaves to the ECO route, as its
+detailed route stage says. Its two antenna rounds (32 nets, then 2) left 0 net and 0 pin violations.
