@@ -67,3 +67,43 @@ area is 2,103,453 um2 (50%). The global route had no overflow on any layer. Its 
 The detailed route's ten passes ended with 4 shorts to VSS (3 on Metal2 at the clock net
 ``clock_balance_net27045``, 1 on Metal3 at net ``_23968_``), which the flow leaves to the ECO route, as its
 detailed route stage says. Its two antenna rounds (32 nets, then 2) left 0 net and 0 pin violations.
+
+ECO sessions
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - worst setup at slow, the mode's own
+     - worst hold
+   * - eco_func, extracted wires, before repair
+     - -3.131 ns
+     - -0.033 ns at fast
+   * - eco_func, after electrical repair (41 pad drivers, 10 clock leaves split, 209 drivers), setup and hold
+       repair (94 hold cells), on estimates of the changed nets
+     - +0.057 ns
+     - +0.051 ns at fast
+   * - eco_shift, after hold repair (441 cells)
+     - +0.045 ns
+     - +0.100 ns at fast
+   * - eco_capture, after hold repair (761 cells), setup misses not allowed
+     - -0.077 ns, as before the repair (output ``phy_lps``)
+     - +0.100 ns at fast
+   * - eco_setup, before repair, with the test modes' hold cells
+     - -1.321 ns
+     - +0.053 ns at fast
+   * - eco_setup, after electrical, setup and hold repair (8 hold cells), on estimates
+     - +0.264 ns
+     - +0.053 ns at fast
+
+eco_func took out no hold cell, which is the case that stopped r32, and the session passed. eco_setup asked the
+resizer to take out 44 hold cells on paths that missed setup, and it refused each one (RSZ-0097), as in r29 and
+r30. The capture output ``phy_lps`` missed its 8 ns budget by 0.077 ns in eco_capture, behind a flop that drives
+0.143 pF and a ``sg13g2_buf_2`` placement repeater that drives 0.212 pF (path in runs/r33_reports.txt). A probe
+of eco_setup's database in capture (its own parasitics, two threads) read it at +0.205 ns, with the nets that
+the sessions changed at their pins' capacitance only, so that figure is optimistic; the last capture session
+reads it again on the extracted ECO route.
+
+The ECO route took 3,433 nets without wires. Its first pass left 0 violations, the 4 shorts of the detailed
+route among them; its antenna repair then took three rounds (64, then 4 nets).

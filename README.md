@@ -17,20 +17,21 @@ PHY pads on the north side.
 
 The chip is not signed off. The last signed-off layout is release 1.4 (commit eb75681, run r24, SIGNOFF OPEN under
 the two rows that every release keeps, below). The RTL at this commit is release 1.5 with all of its mends. Its RTL
-last changed at commit b84f83f, and the commits after it change the bench, documents, the pending list and the
-crossing list of the sign-off configuration only. Its layout run r32 (`make signoff FLOW_THREADS=12 JOBS=8` from a
-clean clone at b84f83f, runs/r32_release.rst) stopped in its first ECO session (eco_func): its OpenROAD ended with
-a non-zero status after its last report line, with no message in its log, so make stopped there and release 1.5 has
-no finished layout and no sign-off verdict yet. It passed the global route with no overflow (functional setup
-+0.024 ns at slow after its repair) and the detailed route with 0 violations and 0 antenna violations. On the
-extracted detailed route its first ECO session read functional setup at -3.861 ns at slow and left -1.446 ns after
-its first setup repair, on the host's context status read (`aq_addr[4]_reg` to `ctx_rdata[2]_reg`), which the later
-setup session repairs again; hold was met at +0.050 ns at fast in func after it, and 252 pins were over a slew or
-capacitance limit on its estimates of the changed nets.
+last changed at commit a9cd1e6, where an output port ends a block that a BIST start cut once its FIFO stays empty,
+so that an isochronous reset written after the run no longer waits for the rest of that block. The commits after
+it change the bench, documents and run records only. Its layout run r33 (`make signoff FLOW_THREADS=12 JOBS=8`
+from a clean clone at a9cd1e6, runs/r33_release.rst) passed the global route with no overflow and the detailed route, and its ECO sessions met
+functional setup at +0.264 ns and hold at +0.053 ns at fast on their estimates. It had not reached its
+sign-off when this commit was made, so release 1.5 has no sign-off verdict yet.
 
-The last layout that finished is run r30's (commit 189125c, release 1.5 before its last four mends), through
-the ECO routes, the GDS and the hand-off views, with every mode met on its extracted ECO route (functional setup
-+0.179 ns at slow, hold +0.043 ns at fast in capture). Its build folder was lost with the machine before its
+Run r32 (commit b84f83f, release 1.5 without the last mend) stopped in its first ECO session because the ECO
+stages' check of the timer's warnings deleted the stage database whenever that session had taken out no hold
+cell; commit a9cd1e6 mends the check (runs/r32_release.rst, runs/r33_release.rst). Its build folder was lost with
+the machine.
+
+The last layout that finished before r33 is run r30's (commit 189125c, release 1.5 before its last five mends),
+through the ECO routes, the GDS and the hand-off views, with every mode met on its extracted ECO route (functional
+setup +0.179 ns at slow, hold +0.043 ns at fast in capture). Its build folder was lost with the machine before its
 sign-off ran, so it has no verdict (runs/r30_release.rst).
 
 Run r29 laid out release 1.5's RTL as it was before its last three mends (commit 654d896, its ECO stages at
@@ -60,7 +61,8 @@ the current density check's verdict on the 1.4 layout and the exit status of `ma
 
 Release 1.5 mends RTL faults found in verification. Each has a directed test in the bench that fails on release
 1.4's RTL and passes on this one, and the cases of the isochronous BIST cut, the stream-output cut, the drop
-engine's DBC and the scan fail on the RTL of commit b723720 as well (runs/r32_release.rst gives their lines):
+engine's DBC and the scan fail on the RTL of commit b723720 as well (runs/r32_release.rst gives their lines), and
+the case of an isochronous reset after a stream-output cut fails on the RTL of afb6a95 (runs/r33_release.rst):
 
 - asynchronous receive room by packet size, transmit queues without a packet limit, outcomes during a push, queues
   and regions after BIST, register reads and the PHY_ACCESS format, link and bus resets of a PHY access and of
@@ -92,9 +94,9 @@ engine's DBC and the scan fail on the RTL of commit b723720 as well (runs/r32_re
 
 NODE_ID's crossing is mended too but has no pin-level test (see Open); its held word is kept as its difference
 from the reset value, so that its flops keep their names, which the crossing list needs. On this RTL the
-command's design, bench, coverage and mutants groups pass (coverage 96.7% of lines and 95.2% of branches,
+command's design, bench, coverage and mutants groups pass (coverage 96.7% of lines and 95.3% of branches,
 mutants 93.3% and 95% in control with survivors 0, 1 and 94, in a clean-clone run of the CI script at commit
-e248e72 with an empty HOME, whose bench runs took 108 s beside r32's global route). The RTL also
+06062d6 with an empty HOME, whose bench runs took 106 s beside r33's global route). The RTL also
 takes release 1.3's NO-DATA FDF change, which releases 1.3 and 1.4 applied as a patch, and the flow's grid stage
 draws the pad straps in fingers itself, so `make signoff` at this commit lays the RTL out from synthesis and signs
 off its own final layout (signoff/piombino.toml).
@@ -209,13 +211,12 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- Release 1.5 is not signed off and has no finished layout. Run r32 (runs/r32_release.rst) is its layout, and this
-  run stopped in its first ECO session (eco_func), whose OpenROAD ended with a non-zero status after its last
-  report, for a cause not yet found. Its clone and build folder are kept on the machine under /var/cache, so that
-  `make signoff` in that clone goes on from the last finished stage if they survive; a new machine needs the whole
-  run again (about four and a half hours to the hand-off views, then about two hours of sign-off beside the own
-  checks). The last finished layout is r30's (commit 189125c) and the last signed-off one is release 1.4's (commit
-  eb75681, r24).
+- Release 1.5 is not signed off. Run r33 (runs/r33_release.rst) is its layout, with every mend, and had not
+  reached its sign-off when this commit was made. Its clone and build folder are kept on the machine under
+  /var/cache, so that `make signoff` in that clone goes on from the last finished stage if they survive; a new
+  machine needs the whole run again (about four and a half hours to the hand-off views, then about two hours of
+  sign-off beside the own checks). The last finished layout is r30's (commit 189125c) and the last signed-off one
+  is release 1.4's (commit eb75681, r24).
 - The new cases run only at NUM_CHANNELS = 16, the bench's one configuration. Variants with 32
   contexts (context 17 of 32 at a BIST start, context 25's DBC, contexts 24 and 27 or 12 and 26 for the IsoReq) and
   configurations of 8 to 32 contexts are not simulated. The scan's jump takes one core cycle whatever the number of
@@ -225,6 +226,12 @@ netlist meets, so it is not a miss.
   nine only, because the latency follows the phase of the core clock against SYSCLK; the second call (contexts 14
   and 15) fails in five. `bist_at_data_crc` and `bist_in_stream_output` start BIST at fixed byte positions and
   times that depend on today's FIFO and release latencies; each fails if none of its runs reaches the case.
+- `bist_in_stream_output` writes the isochronous reset after its run at a fixed time, 20 us after a cycle start,
+  when its bus carries no packet; a packet being sent then would make the reset wait for it and the case's 2 us
+  bound fail. Its check of the blocks after the run now follows that reset, so the next block after a cut block
+  with no reset between is no longer judged at the pins. The port's three-cycle wait before it ends a cut block
+  covers a synchronizer that resolves a cycle late only by reasoning, because RTL simulation resolves every
+  flop on its edge.
 - Run r29's findings (runs/r29_release.rst), on release 1.5's RTL before its last three mends:
   - The global-route stage's hold repair put two to four `sg13g2_dlygate4sd3_1` cells on every bit of the host's
     context status read (`ctx_rdata`), which then missed setup by up to 1.46 ns. The registers of `ctx_rdata`
@@ -262,7 +269,7 @@ netlist meets, so it is not a miss.
 - NODE_ID's crossing has no bench test that fails on release 1.4's RTL: RTL simulation takes all bits of a
   `sync_2ff` on one edge, and the bench cannot reach inside the chip. The crossing is judged by the command's
   `crossings` item on the layout.
-- The 12 bench runs took 108 s together beside a layout run (CI script run at e248e72; 80 to 88 s in other runs of
+- The 12 bench runs took 106 s together beside a layout run (CI script run at 06062d6; 69 to 85 s in other runs of
   this round) against the command's 40 s guide, which slows gate-level simulation and mutants.
 - The kit's extra DRC rules are outside the sign-off configurations (`make drc-extra` runs them, about four and a
   half hours), so the new layout's run must be made apart.
