@@ -351,7 +351,7 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - r32_release.rst
    * - r32
      - b84f83f (release 1.5 with all of its mends), ``make signoff``
-     - first ECO session (eco_func), OpenROAD ended with a non-zero status after its last report
+     - first ECO session (eco_func), stopped by the ECO stage rule's warning filter, which failed on an empty list of taken-out hold cells (mended at a9cd1e6)
      - +0.024 after the global-route repair; -3.861 on the extracted detailed route, -1.446 after eco_func's first setup repair
      - not read
      - -0.324 at fast after the global-route repair; +0.050 (func) after eco_func's hold repair
@@ -359,3 +359,13 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - 0 detailed route violations; 0 antenna violations
      - 1.05 (synthesis, 58,565 cells)
      - r32_release.rst
+   * - r33
+     - a9cd1e6 (release 1.5 with all of its mends, the stream-output cut ended in the port), ``make signoff``
+     - ECO route (running when this row was written)
+     - +0.072 after the global-route repair; -3.131 on the extracted detailed route, +0.264 after eco_setup (estimates)
+     - not read
+     - +0.010 at fast after the global-route repair; +0.053 (func), +0.100 (shift, capture) after the ECO sessions
+     - 0 at global route
+     - 4 shorts after the detailed route, 0 after the ECO route's first pass
+     - 1.05 (synthesis, 58,720 cells)
+     - r33_release.rst
