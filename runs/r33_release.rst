@@ -107,3 +107,34 @@ reads it again on the extracted ECO route.
 
 The ECO route took 3,433 nets without wires. Its first pass left 0 violations, the 4 shorts of the detailed
 route among them; its antenna repair then took three rounds (64, then 4 nets).
+
+After the ECO route
+-------------------
+
+The extraction of the ECO route and the last ECO sessions (hold in each mode with a small margin, and in func
+the electrical and setup repair first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - worst setup at slow, the mode's own
+     - worst hold at fast
+   * - eco_last_func, extracted ECO route, before repair
+     - +0.167 ns
+     - -0.293 ns
+   * - eco_last_func, after repair (78 hold cells)
+     - +0.050 ns
+     - +0.035 ns
+   * - eco_last_shift, before and after repair (nothing to repair)
+     - +0.368 ns
+     - +0.035 ns
+   * - eco_last_capture, before and after repair (one hold cell)
+     - +0.254 ns
+     - +0.023 ns, then +0.035 ns
+
+On the extracted ECO route the capture output ``phy_lps`` meets its budget (worst capture setup +0.254 ns) with
+the same cells: the repeater's output net came out of the ECO route's extraction at 0.114 pF, where eco_capture
+read 0.212 pF. Why that net changed was not looked into. Functional hold at fast came out of the ECO route at -0.293 ns, and its repair took functional setup
+from +0.167 to +0.050 ns at slow on the estimates of the 151 changed nets, which leaves a small margin for the
+last ECO route.
