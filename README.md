@@ -113,7 +113,8 @@ the high phase lies between groups 0 and 2 at every corner and one delay chain b
 groups 2 and 3 (doc/plan.rst; trials in runs/stagger_edges_trial.rst).
 
 The table gives release 1.4's figures, which are release 1.3's wherever the straps do not reach. Release 1.5 has
-no layout figures yet; its bench, coverage and mutant figures are given above.
+no sign-off figures yet; its bench, coverage and mutant figures are given above, and the flow's own readings of
+r33's layout, which the sign-off has not judged, are in runs/r33_release.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
