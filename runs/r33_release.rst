@@ -56,7 +56,17 @@ Stages
    * - detailed route, antenna repair
      - 14:53 to 16:30
    * - extraction, ECO sessions in func, shift and capture, last setup session
-     - from 16:30
+     - 16:30 to 16:43
+   * - ECO route with antenna repair
+     - 16:43 to 18:09
+   * - extraction of the ECO route, last ECO sessions in func, shift and capture
+     - 18:09 to 18:15
+   * - last ECO route with antenna repair
+     - 18:15 to 19:04
+   * - final database, GDS, hand-off views
+     - from 19:04
+   * - sign-off beside the own checks
+     - not reached when this record was written
 
 Synthesis to detailed route
 ---------------------------
@@ -138,3 +148,17 @@ the same cells: the repeater's output net came out of the ECO route's extraction
 read 0.212 pF. Why that net changed was not looked into. Functional hold at fast came out of the ECO route at -0.293 ns, and its repair took functional setup
 from +0.167 to +0.050 ns at slow on the estimates of the 151 changed nets, which leaves a small margin for the
 last ECO route.
+
+The last ECO route laid the 153 changed nets with 0 violations, and its antenna rounds left none. On the
+extracted final route the flow's own timing (flow/final.tcl) read functional setup at +0.262 ns at slow and hold
+at +0.035 ns at fast. runs/layout.png is this run's final layout (flow/picture.py on its DEF).
+
+What is left
+------------
+
+The GDS, the hand-off views, the command's sign-off beside the own checks and the recording run that must renew
+runs/signoff.csv had not finished when this record was written; the sign-off takes about two hours after the
+hand-off views, which did not fit before the submission. The clone (/var/cache/piombino/r33) and its build folder
+are kept on the machine, so that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from the last
+finished stage if they survive. The kit's extra DRC rules were not run. The figures above were read from the
+run's logs and reports while it went.

@@ -8,7 +8,7 @@ pads, and eight scan chains in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed final layout of run r30 (release 1.5 before its last four mends, commit 189125c), drawn by
+The picture is the routed final layout of run r33 (release 1.5 with all of its mends, commit a9cd1e6), drawn by
 `make picture` (flow/picture.py): transmit banks in the north corners, receive banks in the
 south corners, the four queue SRAMs in the east middle, the core supply straps faint, and the pad ring with the
 PHY pads on the north side.
@@ -20,9 +20,10 @@ the two rows that every release keeps, below). The RTL at this commit is release
 last changed at commit a9cd1e6, where an output port ends a block that a BIST start cut once its FIFO stays empty,
 so that an isochronous reset written after the run no longer waits for the rest of that block. The commits after
 it change the bench, documents and run records only. Its layout run r33 (`make signoff FLOW_THREADS=12 JOBS=8`
-from a clean clone at a9cd1e6, runs/r33_release.rst) passed the global route with no overflow and the detailed route, and its ECO sessions met
-functional setup at +0.264 ns and hold at +0.053 ns at fast on their estimates. It had not reached its
-sign-off when this commit was made, so release 1.5 has no sign-off verdict yet.
+from a clean clone at a9cd1e6, runs/r33_release.rst) ran through the ECO routes to its final database with 0 routing violations and 0 antenna
+violations, where the flow's own timing read functional setup at +0.262 ns at slow and hold at +0.035 ns at fast
+on the extracted final route. Its GDS, hand-off views and sign-off were still running when this commit was made,
+so release 1.5 has no sign-off verdict yet.
 
 Run r32 (commit b84f83f, release 1.5 without the last mend) stopped in its first ECO session because the ECO
 stages' check of the timer's warnings deleted the stage database whenever that session had taken out no hold
@@ -212,8 +213,8 @@ netlist meets, so it is not a miss.
 
 ### Open
 
-- Release 1.5 is not signed off. Run r33 (runs/r33_release.rst) is its layout, with every mend, and had not
-  reached its sign-off when this commit was made. Its clone and build folder are kept on the machine under
+- Release 1.5 is not signed off. Run r33 (runs/r33_release.rst) is its layout, with every mend; its final
+  database was written, and its GDS, hand-off views and sign-off were still running when this commit was made. Its clone and build folder are kept on the machine under
   /var/cache, so that `make signoff` in that clone goes on from the last finished stage if they survive; a new
   machine needs the whole run again (about four and a half hours to the hand-off views, then about two hours of
   sign-off beside the own checks). The last finished layout is r30's (commit 189125c) and the last signed-off one
