@@ -60,7 +60,7 @@ Stages
    * - detailed route, antenna repair
      - 09:29 to 11:11
    * - extraction, first ECO session (eco_func)
-     - 11:11 to 11:48, ended with a non-zero status after its last report
+     - 11:11 to 11:48, stopped by the rule's check of the timer's warnings
 
 The global route and the detailed route ran beside a clean-clone run of the CI script (four jobs, 08:56 to 09:34)
 and the bench runs of this round, so they took longer than r30's (45 and 102 minutes against 36 and 87).
@@ -84,11 +84,12 @@ setup repair (72 cells upsized, 18 pin swaps) left one endpoint at -1.446 ns, th
 (``aq_addr[4]_reg`` to ``ctx_rdata[2]_reg``), the path that has had the least margin in every run (path in runs/r32_reports.txt), and its hold
 repair put in 121 cells for +0.050 ns at fast. After legalizing 706 cells and the incremental global route of the
 changed nets it read functional setup at -1.446 ns at slow (TNS -1.45 ns) and hold at +0.050 ns at fast, with 252
-pins over a slew or capacitance limit on its estimates of the changed nets. Its OpenROAD then ended with a non-zero
-status: the log stops after that last report line, with no error message, the flow's rule deleted the stage
-database as it does after every failed session, and make stopped the run there at 11:48. So whether the database
-write or the exit failed is not known. The cause was not found before this submission landed; a probe that read the
-detailed route's database and wrote it again (two threads) worked. The setup session after the test modes' sessions
+pins over a slew or capacitance limit on its estimates of the changed nets. The stage then failed with no
+message, the stage database was deleted, and make stopped the run there at 11:48. The cause is the rule's check
+of the timer's warnings after the session: its filter ended in ``cat`` when eco_func had taken out no hold cell,
+and ``cat`` returns 0 on empty input, so the check took a clean log for a failure. The rule's shell fails that way
+when run on such a log, and r33's eco_func, which took out no hold cell either, passed with the rule of commit
+a9cd1e6 (runs/r33_release.rst). OpenROAD's own exit status was not recorded. The setup session after the test modes' sessions
 (eco_setup) repairs setup again with a 0.25 ns margin, as r30's did from -1.886 to +0.306 ns; whether this layout
 meets the context status read is not known yet.
 
