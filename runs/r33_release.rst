@@ -64,9 +64,9 @@ Stages
    * - last ECO route with antenna repair
      - 18:15 to 19:04
    * - final database, GDS, hand-off views
-     - from 19:04
+     - 19:04 to 19:17
    * - sign-off beside the own checks
-     - not reached when this record was written
+     - from 19:17, still running when this record was written
 
 Synthesis to detailed route
 ---------------------------
@@ -156,9 +156,10 @@ at +0.035 ns at fast. runs/layout.png is this run's final layout (flow/picture.p
 What is left
 ------------
 
-The GDS, the hand-off views, the command's sign-off beside the own checks and the recording run that must renew
-runs/signoff.csv had not finished when this record was written; the sign-off takes about two hours after the
-hand-off views, which did not fit before the submission. The clone (/var/cache/piombino/r33) and its build folder
+The GDS and the hand-off views were written by 19:17. The command's sign-off beside the own checks, which takes
+about two hours, and the recording run that must renew runs/signoff.csv had not finished when this record was
+written, which was before the submission's deadline. The items that had ended by then passed (design, size,
+structure); none of them is a verdict on the layout. The clone (/var/cache/piombino/r33) and its build folder
 are kept on the machine, so that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from the last
 finished stage if they survive. The kit's extra DRC rules were not run. The figures above were read from the
 run's logs and reports while it went.

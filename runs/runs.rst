@@ -361,7 +361,7 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
      - r32_release.rst
    * - r33
      - a9cd1e6 (release 1.5 with all of its mends, the stream-output cut ended in the port), ``make signoff``
-     - final database (GDS, hand-off views and sign-off running when this row was written)
+     - GDS and hand-off views (sign-off running when this row was written)
      - +0.072 after the global-route repair; -3.131 on the extracted detailed route; +0.262 on the extracted final route (flow's own)
      - not read
      - +0.010 at fast after the global-route repair; +0.035 at fast (func, shift, capture) after the last ECO sessions
