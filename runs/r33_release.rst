@@ -158,7 +158,7 @@ What is left
 
 The GDS and the hand-off views were written by 19:17. The command's sign-off beside the own checks, which takes
 about two hours, and the recording run that must renew runs/signoff.csv had not finished when this record was
-written, which was before the submission's deadline. The items that had ended by then passed (design, size,
+written. The items that had ended by then passed (design, size,
 structure); none of them is a verdict on the layout. The clone (/var/cache/piombino/r33) and its build folder
 are kept on the machine, so that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from the last
 finished stage if they survive. The kit's extra DRC rules were not run. The figures above were read from the
