@@ -153,13 +153,37 @@ The last ECO route laid the 153 changed nets with 0 violations, and its antenna 
 extracted final route the flow's own timing (flow/final.tcl) read functional setup at +0.262 ns at slow and hold
 at +0.035 ns at fast. runs/layout.png is this run's final layout (flow/picture.py on its DEF).
 
-What is left
-------------
+Own checks and sign-off items that had ended
+--------------------------------------------
+
+By 19:31 the command's design, size, structure, crossings and equiv items had passed; the crossings item, which
+found the renamed NODE_ID flops in r29, passes with the cut flag's crossing. Of the own checks on the final
+layout, chain_length (1.90%), hold_buffer_area (2.43%), utilization (50.36%), routing_layer, tm2_spacing, scan
+shift and BIST simulation on the final netlist, xprop_sim and phy_scan_sim passed, and two failed:
+
+.. code-block:: text
+
+   core_clk arrives 3.633 ns after its pad at ctx_sy[29]_reg/CLK, over 3.500 ns
+   FAIL insertion_delay 3.633 ns
+
+   fast  nominal   9.350 0       3208     2.103     2.707     1.889
+   fast  nominal   9.350 2       3223    11.356    12.150     1.931
+   FAIL stagger_step 1.889 ns
+
+The latest core_clk sink at slow is 0.133 ns over the plan's 3.5 ns insertion limit, and at the fast corner the
+steps from shift group 0 to group 1 and from group 2 to group 3 are 1.889 and 1.931 ns against the 2.0 ns
+minimum, where r21 to r23 kept 2.209 ns. A probe of the final database with its slow extraction (two threads)
+shows the clock path to ``ctx_sy[29]_reg``: behind root 0's trunk and the clock gate ``_90536_``, the subtree's
+first buffer ``clkbuf_0__44702_`` (``sg13g2_buf_16``) drives 0.401 pF of wire, and the ``sg13g2_buf_8`` after it
+takes 0.724 ns. Whether an ECO session changed that subtree, and which sinks set the fast steps, was not traced
+before the submission, so both checks stand open, and an ECO on the final database must bring them back.
+
+What was not seen
+-----------------
 
 The GDS and the hand-off views were written by 19:17. The command's sign-off beside the own checks, which takes
 about two hours, and the recording run that must renew runs/signoff.csv had not finished when this record was
-written. The items that had ended by then passed (design, size,
-structure); none of them is a verdict on the layout. The clone (/var/cache/piombino/r33) and its build folder
+written. The clone (/var/cache/piombino/r33) and its build folder
 are kept on the machine, so that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from the last
 finished stage if they survive. The kit's extra DRC rules were not run. The figures above were read from the
 run's logs and reports while it went.

@@ -23,7 +23,8 @@ it change the bench, documents and run records only. Its layout run r33 (`make s
 from a clean clone at a9cd1e6, runs/r33_release.rst) ran through the ECO routes to its final database with 0 routing violations and 0 antenna
 violations, where the flow's own timing read functional setup at +0.262 ns at slow and hold at +0.035 ns at fast
 on the extracted final route. Its GDS and hand-off views were written, and its sign-off was still running when
-this commit was made, so release 1.5 has no sign-off verdict yet.
+this commit was made, so release 1.5 has no sign-off verdict yet. Two own checks fail on it, `insertion_delay`
+(3.633 ns against 3.5 ns) and `stagger_step` (1.889 ns against 2.0 ns at fast), as Open says.
 
 Run r32 (commit b84f83f, release 1.5 without the last mend) stopped in its first ECO session because the ECO
 stages' check of the timer's warnings deleted the stage database whenever that session had taken out no hold
@@ -214,7 +215,12 @@ netlist meets, so it is not a miss.
 ### Open
 
 - Release 1.5 is not signed off. Run r33 (runs/r33_release.rst) is its layout, with every mend; its final
-  database, GDS and hand-off views were written, and its sign-off was still running when this commit was made. Its clone and build folder are kept on the machine under
+  database, GDS and hand-off views were written, and its sign-off was still running when this commit was made.
+  Two own checks fail on r33's final layout: `insertion_delay` (core_clk at `ctx_sy[29]_reg` 3.633 ns after its
+  pad at slow, over the 3.5 ns limit, behind a clock-gate subtree whose first buffer drives 0.401 pF) and
+  `stagger_step` (1.889 ns from shift group 0 to group 1 and 1.931 ns from group 2 to group 3 at fast, under
+  2.0 ns). Their cause is not traced, and an ECO on the final database must mend them before release 1.5 can be
+  signed off. Its clone and build folder are kept on the machine under
   /var/cache, so that `make signoff` in that clone goes on from the last finished stage if they survive; a new
   machine needs the whole run again (about four and a half hours to the hand-off views, then about two hours of
   sign-off beside the own checks). The last finished layout is r30's (commit 189125c) and the last signed-off one
