@@ -156,8 +156,12 @@ at +0.035 ns at fast. runs/layout.png is this run's final layout (flow/picture.p
 Own checks and sign-off items that had ended
 --------------------------------------------
 
-By 19:31 the command's design, size, structure, crossings and equiv items had passed; the crossings item, which
-found the renamed NODE_ID flops in r29, passes with the cut flag's crossing. Of the own checks on the final
+By 19:45 the command's design, size, structure, crossings, equiv, antenna, bench, parasitics, grid, slack,
+corners and placement items had passed, and electrical was open only under the kept rows of the pads' 10 pF
+tables (11 pins in each mode and corner). The crossings item, which found the renamed NODE_ID flops in r29,
+passes with the cut flag's crossing. The slack item's reports (build/signoff/piombino/timing) give the worst
+setup at slow as +0.262 ns in func, +0.368 ns in shift and +0.255 ns in capture, and the worst hold at fast as
++0.035 ns in func, +0.034 ns in shift and +0.035 ns in capture. Of the own checks on the final
 layout, chain_length (1.90%), hold_buffer_area (2.43%), utilization (50.36%), routing_layer, tm2_spacing, scan
 shift and BIST simulation on the final netlist, xprop_sim and phy_scan_sim passed, and two failed:
 
@@ -182,7 +186,8 @@ What was not seen
 -----------------
 
 The GDS and the hand-off views were written by 19:17. The command's sign-off beside the own checks, which takes
-about two hours, and the recording run that must renew runs/signoff.csv had not finished when this record was
+about two hours, had not given its verdict (gatesim, drc, lvs, power, ir, mutants, coverage and the rest still
+running), and the recording run that must renew runs/signoff.csv had not finished when this record was
 written. The clone (/var/cache/piombino/r33) and its build folder
 are kept on the machine, so that ``make signoff FLOW_THREADS=12 JOBS=8`` in that clone goes on from the last
 finished stage if they survive. The kit's extra DRC rules were not run. The figures above were read from the

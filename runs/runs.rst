@@ -362,9 +362,9 @@ otherwise, with 5% OCV and the specification's uncertainty. Placement rows have 
    * - r33
      - a9cd1e6 (release 1.5 with all of its mends, the stream-output cut ended in the port), ``make signoff``
      - GDS and hand-off views (sign-off running when this row was written)
-     - +0.072 after the global-route repair; -3.131 on the extracted detailed route; +0.262 on the extracted final route (flow's own)
+     - +0.072 after the global-route repair; -3.131 on the extracted detailed route; +0.262 at sign-off (slack item's reports)
      - not read
-     - +0.010 at fast after the global-route repair; +0.035 at fast (func, shift, capture) after the last ECO sessions
+     - +0.010 at fast after the global-route repair; +0.034 at fast (shift), +0.035 (func, capture) at sign-off
      - 0 at global route
      - 4 shorts after the detailed route; 0 violations and 0 antenna violations after the ECO routes
      - 1.05 (synthesis, 58,720 cells)

@@ -23,7 +23,10 @@ it change the bench, documents and run records only. Its layout run r33 (`make s
 from a clean clone at a9cd1e6, runs/r33_release.rst) ran through the ECO routes to its final database with 0 routing violations and 0 antenna
 violations, where the flow's own timing read functional setup at +0.262 ns at slow and hold at +0.035 ns at fast
 on the extracted final route. Its GDS and hand-off views were written, and its sign-off was still running when
-this commit was made, so release 1.5 has no sign-off verdict yet. Two own checks fail on it, `insertion_delay`
+this commit was made, so release 1.5 has no sign-off verdict yet. The command's items that had ended by then
+passed (design, size, structure, crossings, equiv, antenna, bench, parasitics, grid, slack, corners, placement),
+and electrical was open only under the kept rows; the slack item's reports give functional setup +0.262 ns at
+slow and hold +0.034 ns at fast (shift) as the worst. Two own checks fail on it, `insertion_delay`
 (3.633 ns against 3.5 ns) and `stagger_step` (1.889 ns against 2.0 ns at fast), as Open says.
 
 Run r32 (commit b84f83f, release 1.5 without the last mend) stopped in its first ECO session because the ECO
